@@ -1,0 +1,93 @@
+{
+  "top": "bf_quadrant",
+  "files": [
+    "rtl/bf_pkg.sv",
+    "rtl/bf_sync.sv",
+    "rtl/bf_clock_gate.sv",
+    "rtl/bf_clock_mux.sv",
+    "rtl/bf_reset_sync.sv",
+    "rtl/bf_reset_stage.sv",
+    "rtl/bf_ring_node.sv",
+    "rtl/bf_setting_link.sv",
+    "rtl/bf_status_link.sv",
+    "rtl/bf_capture.sv",
+    "rtl/bf_weights.sv",
+    "rtl/bf_cmul.sv",
+    "rtl/bf_adder_tree.sv",
+    "rtl/bf_quad_regs.sv",
+    "rtl/bf_quadrant.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "cyclades_bf_tb",
+    "files": [
+      "rtl/bf_crossbar.sv",
+      "rtl/bf_detector.sv",
+      "rtl/bf_divider.sv",
+      "rtl/bf_loop.sv",
+      "rtl/bf_weight_engine.sv",
+      "rtl/bf_track.sv",
+      "rtl/bf_chbuf.sv",
+      "rtl/bf_top_regs.sv",
+      "rtl/bf_top_core_regs.sv",
+      "rtl/bf_clock_reset.sv",
+      "rtl/bf_sram_512x32.sv",
+      "rtl/bf_sram_256x32.sv",
+      "rtl/bf_pll.sv",
+      "rtl/cyclades_bf.sv",
+      "tb/cyclades_bf_tb.sv"
+    ],
+    "instance": "dut.u_quad0",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bf_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bf_quadrant.func.sdc",
+      "constraints/bf_quadrant.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
