@@ -1,0 +1,17 @@
+# ============================================================================
+# model.mk
+# Reference model case generation and checks
+# ============================================================================
+
+MODEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CASE_DIR  := $(abspath $(MODEL_DIR)/../tests/cases)
+PYTHON    ?= python3
+
+.PHONY: cases model-test
+
+cases:
+	rm -rf $(CASE_DIR)
+	$(PYTHON) $(MODEL_DIR)/gen_cases.py --out $(CASE_DIR)
+
+model-test:
+	$(PYTHON) $(MODEL_DIR)/test_model.py
