@@ -1,0 +1,82 @@
+// ============================================================================
+// bf_status_link.sv
+// Core to ring status snapshot transfer
+// ============================================================================
+
+module bf_status_link #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] core_value,
+
+  input  logic             ring_clk,
+  input  logic             ring_rst_n,
+  output logic [WIDTH-1:0] ring_value
+);
+
+  // ----------------------------------------------------------------------------
+  // Crossing signals
+  // ----------------------------------------------------------------------------
+  logic request;
+  logic request_sync;
+  logic acknowledge;
+  logic acknowledge_sync;
+
+  bf_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  bf_sync u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Ring side
+  // ----------------------------------------------------------------------------
+  logic [WIDTH-1:0] payload;
+
+  // Requests follow each other without a gap
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= !acknowledge_sync;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_value <= '0;
+    end else if (request && acknowledge_sync) begin
+      ring_value <= payload;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Core side
+  // ----------------------------------------------------------------------------
+  logic snapshot;
+
+  assign snapshot = request_sync && !acknowledge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  // Payload, held without reset while the acknowledge is up
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      payload <= core_value;
+    end
+  end
+
+endmodule
