@@ -24,58 +24,65 @@ module bf_status_link #(
   logic acknowledge_sync;
 
   bf_sync u_request_sync (
-    .clk (clk),
+    .clk (ring_clk),
     .d   (request),
     .q   (request_sync)
   );
 
+  // The sender's acknowledge synchroniser has no reset, so that after a core
+  // reset the payload is not reloaded while the ring may still be taking it.
   bf_sync u_acknowledge_sync (
-    .clk (ring_clk),
+    .clk (clk),
     .d   (acknowledge),
     .q   (acknowledge_sync)
   );
 
   // ----------------------------------------------------------------------------
-  // Ring side
-  // ----------------------------------------------------------------------------
-  logic [WIDTH-1:0] payload;
-
-  // Requests follow each other without a gap
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= !acknowledge_sync;
-    end
-  end
-
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      ring_value <= '0;
-    end else if (request && acknowledge_sync) begin
-      ring_value <= payload;
-    end
-  end
-
-  // ----------------------------------------------------------------------------
   // Core side
   // ----------------------------------------------------------------------------
-  logic snapshot;
+  logic             load;
+  logic [WIDTH-1:0] payload;
 
-  assign snapshot = request_sync && !acknowledge;
+  assign load = !request && !acknowledge_sync;
 
+  // Snapshots follow each other without a gap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request <= 1'b0;
+    end else if (load) begin
+      request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Payload, loaded only while request and acknowledge are both low
+  always_ff @(posedge clk) begin
+    if (load) begin
+      payload <= core_value;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring side
+  // ----------------------------------------------------------------------------
+  logic take;
+
+  assign take = request_sync && !acknowledge;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
     end
   end
 
-  // Payload, held without reset while the acknowledge is up
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      payload <= core_value;
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_value <= '0;
+    end else if (take) begin
+      ring_value <= payload;
     end
   end
 
