@@ -13,14 +13,32 @@ NUM_BEAMS      = 2
 SLOT_WORDS     = 256
 STEER_WORDS    = 512
 CAL_WORDS      = 256
-SET_PERIOD     = 2
+PARTIAL_WIDTH  = 21
+WEIGHT_LIMIT   = 2047
 
+T_RATIO        = 16
+RATIO_CYCLES   = 18
 T_LOOP_DONE    = 120
 T_LATCH        = 140
 T_WGT          = 160
 
-R_DRAIN        = 4
-WRITE_EDGE     = 8
+R_DRAIN        = 3
+QUEUE_DEPTH    = 4
+
+
+class Timing:
+
+    def __init__(self, set_period, strobe_delay, word_delay):
+        self.set_period = set_period
+        self.strobe_delay = strobe_delay
+        self.word_delay = word_delay
+
+
+# set spacing, slot_start delay, cycle of each beam's word at the buffer writer
+TIMING = {
+    4: Timing(2, 5, (7, 8)),
+    2: Timing(4, 6, (8, 10)),
+}
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -132,7 +150,10 @@ def quadrant_partial(samples, weights, mute):
         product_i, product_q = complex_product(samples[k], weights[k])
         total_i += product_i
         total_q += product_q
-    return (total_i + 1) >> 1, (total_q + 1) >> 1
+
+    # wraps only for a weight of -2048, which the engine never writes
+    return (to_signed((total_i + 1) >> 1, PARTIAL_WIDTH),
+            to_signed((total_q + 1) >> 1, PARTIAL_WIDTH))
 
 
 # ----------------------------------------------------------------------------
@@ -227,7 +248,11 @@ def engine_weight(steer_word, cal_word):
     cal_q = to_signed(cal_word, 12)
     product_i = cosine * cal_i - sine * cal_q
     product_q = cosine * cal_q + sine * cal_i
-    return saturate((product_i + (1 << 14)) >> 15, 12), saturate((product_q + (1 << 14)) >> 15, 12)
+    return limit_weight((product_i + (1 << 14)) >> 15), limit_weight((product_q + (1 << 14)) >> 15)
+
+
+def limit_weight(value):
+    return max(-WEIGHT_LIMIT, min(WEIGHT_LIMIT, value))
 
 
 def engine_weights(gradient_az, gradient_el, steer_table, cal_table, channel):
@@ -314,7 +339,7 @@ class Settings:
 
 
 # ----------------------------------------------------------------------------
-# Channel buffer sequence
+# Channel buffer
 # ----------------------------------------------------------------------------
 
 def slot_words(slot):
@@ -328,50 +353,191 @@ def slot_words(slot):
     return words
 
 
-def cut_sum_words(words, cuts):
-    """Zero the rest of each cut slot; cuts are (slot, position) pairs."""
-    result = list(words)
-    slot_length = SLOT_WORDS * NUM_BEAMS
-    for slot, position in cuts:
-        for index in range(slot * slot_length + position, (slot + 1) * slot_length):
-            result[index] = (index % NUM_BEAMS) << 32
-    return result
+def ready_function(stalls):
+    def ready(cycle):
+        return not any(start <= cycle < start + length for start, length in stalls)
+    return ready
 
 
-def drain_margin(strobe_cycles, slot_lengths, set_period=SET_PERIOD):
-    """Smallest lead in cycles of the drain over the writer, with sum_ready always 1."""
-    margin = None
-    drain_free = 0
-    drain_start = []
-    for slot in range(len(slot_lengths) - 1):
-        first_word = strobe_cycles[slot + 1] + WRITE_EDGE + 1 + R_DRAIN
-        start = max(first_word, drain_free)
-        drain_start.append(start)
-        drain_free = start + SLOT_WORDS * NUM_BEAMS
+class DrainResult:
 
-    # the writer of slot m + 2 reuses the half of slot m
-    for slot in range(len(slot_lengths) - 2):
-        later = slot + 2
-        for k in range(min(slot_lengths[later], SLOT_WORDS)):
-            for beam in range(NUM_BEAMS):
-                write = strobe_cycles[later] + set_period * k + WRITE_EDGE + beam
-                read = drain_start[slot] + 2 * k + beam
-                if margin is None or write - read < margin:
-                    margin = write - read
-    return margin
+    def __init__(self):
+        self.words = []
+        self.cycles = []
+        self.overflow = False
+        self.long_slot = False
+        self.lead = None
+        self.cuts = []
+        self.dropped = []
+
+
+class ChannelBuffer:
+    """Writer, drain and output queue of both beams, one call per core cycle."""
+
+    def __init__(self, ready):
+        self.ready = ready
+        self.result = DrainResult()
+        self.memory = [[0] * (NUM_BEAMS * SLOT_WORDS) for half in range(2)]
+
+        # writer
+        self.started = False
+        self.half = 0
+        self.index = 0
+        self.slot = -1
+
+        # complete halves
+        self.closing = False
+        self.closing_length = 0
+        self.closing_slot = None
+        self.waiting = None
+
+        # drain
+        self.draining = None
+        self.position = 0
+        self.lost = False
+        self.read_cycles = {}
+
+        # Reads in flight and queued words, as (first cycle at the port, word).
+        # A half is taken at the write edge of beam 1's strobe word and read
+        # from the next cycle on, so a read reaches the port R_DRAIN cycles later.
+        self.queue = []
+        self.occupancy = 0
+
+    def idle(self):
+        return (self.draining is None and self.waiting is None and not self.closing
+                and self.occupancy == 0)
+
+    def step(self, cycle, word):
+        result = self.result
+        valid = word is not None
+        beam, slot_flag, data = word if valid else (0, False, 0)
+
+        # writer
+        strobe_word = valid and slot_flag and beam == 0
+        write = valid and (strobe_word or (self.started and self.index < SLOT_WORDS))
+        write_half = 1 - self.half if strobe_word else self.half
+        write_position = 0 if strobe_word else NUM_BEAMS * self.index + beam
+        write_slot = self.slot + 1 if strobe_word else self.slot
+        if valid and self.started and not strobe_word and self.index >= SLOT_WORDS:
+            result.long_slot = True
+
+        # complete and waiting halves
+        completed = None
+        if self.closing and valid and beam == 1 and slot_flag:
+            completed = (self.closing_slot, self.closing_length, 1 - self.half)
+        if strobe_word and self.waiting is not None:
+            result.overflow = True
+            result.dropped.append(self.waiting[0])
+            self.waiting = None
+        candidate = completed or self.waiting
+
+        # output port
+        pop = bool(self.queue) and self.queue[0][0] <= cycle and self.ready(cycle)
+        if pop:
+            result.cycles.append(cycle)
+            result.words.append(self.queue.pop(0)[1])
+
+        # drain read
+        issue = self.draining is not None and self.occupancy < QUEUE_DEPTH
+        last_issue = issue and self.position == NUM_BEAMS * SLOT_WORDS - 1
+
+        # The write may not reach a word the drain has not read; a read at the
+        # same edge as the write counts as unread.
+        collision = (write and self.draining is not None and not self.lost
+                     and write_half == self.draining[2] and self.position <= write_position)
+        if collision:
+            result.overflow = True
+            result.cuts.append((self.draining[0], self.position))
+
+        if issue:
+            slot, length, half = self.draining
+            zero = self.lost or collision or self.position // NUM_BEAMS >= length
+            value = 0 if zero else self.memory[half][self.position]
+            self.queue.append((cycle + R_DRAIN, ((self.position % NUM_BEAMS) << 32) | value))
+            self.read_cycles[(slot, self.position)] = cycle
+
+        # lead of every write over the read of the older slot in its half
+        if write and write_slot >= 2:
+            read = self.read_cycles.get((write_slot - 2, write_position))
+            if read is not None and read < cycle:
+                lead = cycle - read
+                if result.lead is None or lead < result.lead:
+                    result.lead = lead
+
+        # next state of the drain
+        take = candidate is not None and (self.draining is None or last_issue)
+        self.occupancy += int(issue) - int(pop)
+        if take:
+            self.draining = candidate
+            self.position = 0
+            self.lost = False
+            self.waiting = None
+        else:
+            if issue:
+                self.position += 1
+            if last_issue:
+                self.draining = None
+            if collision:
+                self.lost = True
+            self.waiting = candidate
+
+        # next state of the writer
+        if strobe_word:
+            self.closing = self.started
+            self.closing_length = self.index
+            self.closing_slot = self.slot
+            self.started = True
+            self.half = 1 - self.half
+            self.index = 0
+            self.slot += 1
+        else:
+            if valid and beam == 1:
+                self.closing = False
+            if write and beam == 1:
+                self.index += 1
+        if write:
+            self.memory[write_half][write_position] = data
+
+
+def drain(stream, timing, stalls=()):
+    """Words at the sum port for a stream of (cycle, strobe, sum words) sets."""
+    inputs = {}
+    for cycle, strobe, words in stream:
+        for beam in range(NUM_BEAMS):
+            inputs[cycle + timing.word_delay[beam]] = (beam, strobe, words[beam])
+
+    buffer = ChannelBuffer(ready_function(stalls))
+    last_input = max(inputs) if inputs else 0
+    last_stall = max([start + length for start, length in stalls] + [0])
+    cycle = 0
+    while cycle <= max(last_input, last_stall) or not buffer.idle():
+        buffer.step(cycle, inputs.get(cycle))
+        cycle += 1
+    return buffer.result
 
 
 # ----------------------------------------------------------------------------
 # Beamformer
 # ----------------------------------------------------------------------------
 
+class Sequence:
+    """Work started by one strobe, from the ratios to the weight writes."""
+
+    def __init__(self, index, measurement, settings):
+        self.index = index
+        self.measurement = measurement
+        self.settings = settings
+        self.weights = None
+
+
 class Beamformer:
 
-    def __init__(self, steer_tables, cal_tables, set_period=SET_PERIOD, loop_function=loop_step):
+    def __init__(self, steer_tables, cal_tables, num_cmul=4, loop_function=loop_step, stalls=()):
         self.steer_tables = steer_tables
         self.cal_tables = cal_tables
-        self.set_period = set_period
+        self.timing = TIMING[num_cmul]
         self.loop_function = loop_function
+        self.stalls = list(stalls)
 
         self.staged = Settings()
         self.applied = Settings()
@@ -383,7 +549,6 @@ class Beamformer:
 
         self.gradient = [[0, 0] for beam in range(NUM_BEAMS)]
         self.integrator = [[0, 0] for beam in range(NUM_BEAMS)]
-        self.latched = None
 
         self.detector = Detector()
         self.events = []
@@ -392,114 +557,124 @@ class Beamformer:
 
         self.slots = []
         self.current_slot = None
-        self.current_length = 0
-        self.slot_lengths = []
         self.strobe_cycles = []
+        self.stream = []
 
         self.long_slot = False
         self.zero_power = [False] * NUM_BEAMS
 
-        self.gradient_log = []
+        self.gradient_lines = []
         self.weight_log = []
         self.measurement_log = []
+        self.write_log = []
+        self.drain_result = None
 
     # ring access
     def ring_write(self, node, address, data):
         self.staged.write(node, address, data)
 
-    # event queue
-    def _run_events(self, cycle, inclusive):
-        remaining = []
-        for event in self.events:
-            if event[0] < cycle or (inclusive and event[0] == cycle):
-                self._execute(event)
-            else:
-                remaining.append(event)
-        self.events = remaining
+    # sequence events, in cycle order
+    def _schedule(self, cycle, kind, sequence, *details):
+        self.events.append((cycle, len(self.events), kind, sequence) + details)
+
+    def _run_events(self, before):
+        self.events.sort(key=lambda event: event[:2])
+        while self.events and self.events[0][0] < before:
+            self._execute(self.events.pop(0))
+
+    def _cancel(self, after):
+        self.events = [event for event in self.events if event[0] <= after]
 
     def _execute(self, event):
-        kind = event[1]
-        if kind == "commit":
-            self.gradient = event[2]
-            self.integrator = event[3]
+        cycle, _, kind, sequence = event[:4]
+        if kind == "zero_power":
+            self.zero_power[event[4]] = True
+        elif kind == "commit":
+            self.gradient, self.integrator = self._loop_update(sequence)
+            self.gradient_lines[sequence.index] = [list(axes) for axes in self.gradient]
         elif kind == "latch":
-            channel = self.applied.cal_channel
-            self.latched = [engine_weights(self.gradient[beam][AXIS_AZ], self.gradient[beam][AXIS_EL],
-                                           self.steer_tables[beam], self.cal_tables[beam], channel)
-                            for beam in range(NUM_BEAMS)]
+            channel = sequence.settings.cal_channel
+            sequence.weights = [engine_weights(self.gradient[beam][AXIS_AZ], self.gradient[beam][AXIS_EL],
+                                               self.steer_tables[beam], self.cal_tables[beam], channel)
+                                for beam in range(NUM_BEAMS)]
         elif kind == "write":
-            beam, element = event[2], event[3]
-            self.shadow[beam][element] = self.latched[beam][element]
+            beam, element = event[4], event[5]
+            weight = sequence.weights[beam][element]
+            self.shadow[beam][element] = weight
             if element == 0:
                 self.armed[beam] = False
             if element == NUM_ELEMENTS - 1:
                 self.armed[beam] = True
+            self.write_log.append((cycle, sequence.index, beam, element, weight))
 
-    # loop update of one sequence
-    def _loop_update(self, measurement):
+    # loop update of one sequence, from the gradients in use at its commit
+    def _loop_update(self, sequence):
+        settings = sequence.settings
+        measurement = sequence.measurement
+        ratios = self._ratios(measurement)
         gradient = [list(axes) for axes in self.gradient]
         integrator = [list(axes) for axes in self.integrator]
-        ratios = [[0, 0] for beam in range(NUM_BEAMS)]
         for beam in range(NUM_BEAMS):
-            power_zero = False
-            if measurement is not None:
-                for axis in (AXIS_AZ, AXIS_EL):
-                    ratios[beam][axis], power_zero = divide(measurement[beam][axis], measurement[beam][2])
-                if power_zero:
-                    self.zero_power[beam] = True
-
+            measured = measurement is not None and measurement[beam][2] != 0
             for axis in (AXIS_AZ, AXIS_EL):
-                if self.applied.forced(beam, axis):
-                    gradient[beam][axis] = self.applied.force_value(beam, axis)
+                if settings.forced(beam, axis):
+                    gradient[beam][axis] = settings.force_value(beam, axis)
                     integrator[beam][axis] = 0
-                elif measurement is None or power_zero or self.applied.hold(beam, axis):
-                    continue
-                else:
-                    kp, ki = self.applied.gain(beam, axis)
+                elif measured and not settings.hold(beam, axis):
+                    kp, ki = settings.gain(beam, axis)
                     gradient[beam][axis], integrator[beam][axis] = self.loop_function(
                         gradient[beam][axis], integrator[beam][axis], ratios[beam][axis], kp, ki)
-        return gradient, integrator, ratios
+        return gradient, integrator
+
+    def _ratios(self, measurement):
+        ratios = [[0, 0] for beam in range(NUM_BEAMS)]
+        if measurement is not None:
+            for beam in range(NUM_BEAMS):
+                for axis in (AXIS_AZ, AXIS_EL):
+                    ratios[beam][axis] = divide(measurement[beam][axis], measurement[beam][2])[0]
+        return ratios
 
     # strobe set
     def _strobe(self, cycle):
-        self._run_events(cycle, inclusive=False)
+        self._run_events(cycle)
 
         for beam in range(NUM_BEAMS):
             if self.armed[beam]:
                 self.active[beam] = list(self.shadow[beam])
                 self.armed[beam] = False
 
-        # same-cycle writes land after the swap decision
-        self._run_events(cycle, inclusive=True)
-        self.events = []
+        # The sequencer hears of the strobe strobe_delay cycles late, so work
+        # of the old sequence due up to then still happens, after the swap.
+        self._cancel(cycle + self.timing.strobe_delay)
         self.applied = self.staged.copy()
-
-        if self.started:
-            self.gradient_log.append([list(axes) for axes in self.gradient])
         self.weight_log.append([list(weights) for weights in self.active])
 
         measurement = None
         if self.started:
             measurement = [list(sums) for sums in self.detector.sums]
             self.slots.append(self.current_slot)
-            self.slot_lengths.append(self.current_length)
         self.detector.restart()
         self.current_slot = [[] for beam in range(NUM_BEAMS)]
-        self.current_length = 0
         self.strobe_cycles.append(cycle)
         self.started = True
+        self.measurement_log.append((measurement, self._ratios(measurement)))
 
-        gradient, integrator, ratios = self._loop_update(measurement)
-        self.measurement_log.append((measurement, ratios))
-        self.events.append((cycle + T_LOOP_DONE, "commit", gradient, integrator))
-        self.events.append((cycle + T_LATCH, "latch"))
+        sequence = Sequence(len(self.gradient_lines), measurement, self.applied)
+        self.gradient_lines.append(None)
+        if measurement is not None:
+            for beam in range(NUM_BEAMS):
+                if measurement[beam][2] == 0:
+                    pulse = T_RATIO + RATIO_CYCLES * (2 * beam + 1) + 1
+                    self._schedule(cycle + pulse, "zero_power", sequence, beam)
+        self._schedule(cycle + T_LOOP_DONE, "commit", sequence)
+        self._schedule(cycle + T_LATCH, "latch", sequence)
         for beam in range(NUM_BEAMS):
             for element in range(NUM_ELEMENTS):
-                self.events.append((cycle + T_WGT + 16 * beam + element, "write", beam, element))
+                self._schedule(cycle + T_WGT + 16 * beam + element, "write", sequence, beam, element)
 
-    # one element set on the pins
+    # one accepted element set on the pins
     def present(self, elem_data, strobe):
-        cycle = self.set_count * self.set_period
+        cycle = self.set_count * self.timing.set_period
         self.set_count += 1
         if strobe:
             self._strobe(cycle)
@@ -515,11 +690,12 @@ class Beamformer:
                                                  self.applied.mute[quadrant]))
             channels_by_beam.append(crossbar(partials, self.applied.beam_signs(beam)))
 
+        sums = [pack_sum_word(0, channels_by_beam[beam][0]) for beam in range(NUM_BEAMS)]
+        self.stream.append((cycle, bool(strobe), sums))
         if not self.started:
             return channels_by_beam
 
         self.detector.add(channels_by_beam)
-        self.current_length += 1
         if len(self.current_slot[0]) < SLOT_WORDS:
             for beam in range(NUM_BEAMS):
                 self.current_slot[beam].append(channels_by_beam[beam][0])
@@ -529,13 +705,23 @@ class Beamformer:
 
     # end of traffic
     def finish(self):
-        self._run_events(1 << 62, inclusive=True)
-        self.events = []
-        if self.started:
-            self.gradient_log.append([list(axes) for axes in self.gradient])
+        self._run_events(1 << 62)
+        self.drain_result = drain(self.stream, self.timing, self.stalls)
 
     # expected results
+    @property
+    def gradient_log(self):
+        lines = []
+        previous = [[0, 0] for beam in range(NUM_BEAMS)]
+        for line in self.gradient_lines:
+            previous = line if line is not None else previous
+            lines.append(previous)
+        return lines
+
     def sum_words(self):
+        return list(self.drain_result.words)
+
+    def padded_words(self):
         words = []
         for slot in self.slots:
             words.extend(slot_words(slot))
@@ -543,7 +729,9 @@ class Beamformer:
 
     def status(self):
         value = 0
-        if self.long_slot:
+        if self.drain_result.overflow:
+            value |= STATUS_OVERFLOW
+        if self.drain_result.long_slot:
             value |= STATUS_LONG_SLOT
         for beam in range(NUM_BEAMS):
             if self.zero_power[beam]:

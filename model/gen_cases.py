@@ -6,6 +6,7 @@
 import argparse
 import math
 import os
+import shutil
 import sys
 
 import bf_model as model
@@ -24,6 +25,8 @@ TABLE_SEED      = 0x5EED_0001
 MARGIN_SETS     = 128
 FRAME_SETS      = 16
 MIN_DRAIN_LEAD  = 64
+SHORT_STALL     = (1100, 100)
+LONG_STALL      = (2100, 600)
 
 
 # ----------------------------------------------------------------------------
@@ -212,7 +215,7 @@ def case_workload():
     settings.cal_channel = 5
     ring = start_beam_1(settings)
     lengths = [256] * 6
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 6.0, 101), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 6.0, 101), ring, []
 
 
 def case_tracking():
@@ -229,7 +232,7 @@ def case_tracking():
         (slot_start(lengths, 14) + 8, model.TOP_NODE, model.REG_LOOP_CTRL, 0x1C),
         (slot_start(lengths, 17) + 8, model.TOP_NODE, model.REG_LOOP_CTRL, 0x00),
     ]
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 102), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 102), ring, []
 
 
 def case_strobes():
@@ -237,7 +240,7 @@ def case_strobes():
     settings.gains = [TRACK_GAINS, TRACK_GAINS]
     ring = start_beam_1(settings)
     lengths = [256, 256, 55, 300, 512, 88, 256]
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 103), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 103), ring, []
 
 
 def case_mute():
@@ -253,7 +256,7 @@ def case_mute():
     ]
     for quadrant in range(model.NUM_QUADRANTS):
         ring.append((slot_start(lengths, 3) + 8, quadrant, model.REG_MUTE, 0x0))
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 104), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 104), ring, []
 
 
 def case_zero_power():
@@ -261,7 +264,7 @@ def case_zero_power():
     settings.gains = [gains(50, 8, 50, 8), gains(50, 8, 50, 8)]
     ring = start_beam_1(settings)
     lengths = [256] * 6
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 105, zero_slots=(3,)), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 105, zero_slots=(3,)), ring, []
 
 
 def case_signs():
@@ -270,13 +273,23 @@ def case_signs():
     ring = start_beam_1(settings)
     lengths = [256] * 5
     ring.append((slot_start(lengths, 1) + 8, model.TOP_NODE, model.REG_SIGNS, 0xCA135F))
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 106), ring
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 106), ring, []
 
 
 def case_reset():
     settings = model.Settings()
     lengths = [256, 256]
-    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 107, leading=8), []
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 107, leading=8), [], []
+
+
+def case_stall():
+    settings = model.Settings()
+    settings.gains = [0, TRACK_GAINS]
+    settings.loop_ctrl = 0x30
+    settings.force[0] = gradient_word(*TARGET_A.gradient())
+    ring = start_beam_1(settings)
+    lengths = [256] * 8
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 108), ring, [SHORT_STALL, LONG_STALL]
 
 
 CASES = [
@@ -287,6 +300,7 @@ CASES = [
     ("zero_power", case_zero_power),
     ("signs",      case_signs),
     ("reset",      case_reset),
+    ("stall",      case_stall),
 ]
 
 
@@ -294,8 +308,8 @@ CASES = [
 # Model run
 # ----------------------------------------------------------------------------
 
-def run_case(settings, sets, ring, steer_tables, cal_tables):
-    beamformer = model.Beamformer(steer_tables, cal_tables)
+def run_case(settings, sets, ring, stalls, steer_tables, cal_tables):
+    beamformer = model.Beamformer(steer_tables, cal_tables, stalls=stalls)
     for node, address, data in settings.register_writes():
         beamformer.ring_write(node, address, data)
 
@@ -318,16 +332,15 @@ def check_case(name, sets, ring, beamformer):
         if not later or later[0] - write[0] < MARGIN_SETS + FRAME_SETS * queued:
             raise ValueError("%s: ring write at set %d is too close to a strobe" % (name, write[0]))
 
-    # keep clear of the one product that needs 21 bits (weight -2048 - 2048j)
-    for active in beamformer.weight_log:
-        for weights in active:
-            if any(-2048 in weight for weight in weights):
-                raise ValueError("%s: weight component of -2048" % name)
-
-    margin = model.drain_margin(beamformer.strobe_cycles, beamformer.slot_lengths + [1])
-    if margin is not None and margin < MIN_DRAIN_LEAD:
-        raise ValueError("%s: drain leads the writer by only %d cycles" % (name, margin))
-    return margin
+    # without stalls the drain must keep clear of the writer by a margin
+    free = model.drain(beamformer.stream, beamformer.timing)
+    if free.overflow:
+        raise ValueError("%s: channel buffer overflows without a stall" % name)
+    if free.words != beamformer.padded_words():
+        raise ValueError("%s: drain differs from the padded slots" % name)
+    if free.lead is not None and free.lead < MIN_DRAIN_LEAD:
+        raise ValueError("%s: drain leads the writer by only %d cycles" % (name, free.lead))
+    return free.lead
 
 
 # ----------------------------------------------------------------------------
@@ -352,8 +365,9 @@ def gradient_value(gradient):
     return (gradient[0][0] << 48) | (gradient[0][1] << 32) | (gradient[1][0] << 16) | gradient[1][1]
 
 
-def write_case(folder, settings, sets, ring, tables, beamformer):
-    os.makedirs(folder, exist_ok=True)
+def write_case(folder, settings, sets, ring, stalls, tables, beamformer):
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
     steer_tables, cal_tables = tables
     config = settings.register_writes()
     words = beamformer.sum_words()
@@ -370,6 +384,8 @@ def write_case(folder, settings, sets, ring, tables, beamformer):
     write_hex(os.path.join(folder, "gradient.hex"), [gradient_value(line) for line in beamformer.gradient_log], 16)
     write_hex(os.path.join(folder, "weights.hex"), [weights_value(line) for line in beamformer.weight_log], 192)
     write_hex(os.path.join(folder, "status.hex"), [beamformer.status()], 8)
+    if stalls:
+        write_hex(os.path.join(folder, "stall.hex"), [(start << 32) | length for start, length in stalls], 16)
     write_hex(os.path.join(folder, "counts.hex"),
               [len(sets), len(words), len(beamformer.strobe_cycles), len(ring), len(config)], 8)
 
@@ -388,18 +404,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", action="append")
+    parser.add_argument("--stall", action="append", metavar="START,LENGTH",
+                        help="sum_ready low from cycle START for LENGTH cycles, replaces the case's stalls")
     arguments = parser.parse_args()
 
     tables = shared_tables()
     for name, builder in CASES:
         if arguments.case and name not in arguments.case:
             continue
-        settings, sets, ring = builder()
-        beamformer = run_case(settings, sets, ring, *tables)
-        margin = check_case(name, sets, ring, beamformer)
-        write_case(os.path.join(arguments.out, name), settings, sets, ring, tables, beamformer)
+        settings, sets, ring, stalls = builder()
+        if arguments.stall:
+            stalls = [tuple(int(field) for field in stall.split(",")) for stall in arguments.stall]
+        beamformer = run_case(settings, sets, ring, stalls, *tables)
+        lead = check_case(name, sets, ring, beamformer)
+        write_case(os.path.join(arguments.out, name), settings, sets, ring, stalls, tables, beamformer)
         print("%-10s  sets %5d  words %6d  strobes %3d  drain lead %s"
-              % (name, len(sets), len(beamformer.sum_words()), len(beamformer.strobe_cycles), margin))
+              % (name, len(sets), len(beamformer.sum_words()), len(beamformer.strobe_cycles), lead))
     return 0
 
 

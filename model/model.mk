@@ -9,8 +9,8 @@ PYTHON    ?= python3
 
 .PHONY: cases model-test
 
+# Other folders under tests/cases are left alone
 cases:
-	rm -rf $(CASE_DIR)
 	$(PYTHON) $(MODEL_DIR)/gen_cases.py --out $(CASE_DIR)
 
 model-test:

@@ -59,8 +59,9 @@ def plane_wave_sets(target, count, first_index=0):
 
 
 def run(slot_lengths, settings, target=PLANE_WAVE, loop_function=model.loop_step, ring=(), zero_slots=(),
-        cal_table=FLAT_CAL):
-    beamformer = model.Beamformer([STEER_TABLE] * 2, [cal_table] * 2, loop_function=loop_function)
+        num_cmul=4, stalls=()):
+    beamformer = model.Beamformer([STEER_TABLE] * 2, [FLAT_CAL] * 2, num_cmul=num_cmul,
+                                  loop_function=loop_function, stalls=stalls)
     for write in settings.register_writes():
         beamformer.ring_write(*write)
 
@@ -112,6 +113,15 @@ def unclamped_divide(numerator, denominator):
     return (-quotient if numerator < 0 else quotient), False
 
 
+def asymmetric_weight(steer_word, cal_word):
+    cosine = model.to_signed(steer_word >> 16, 16)
+    sine = model.to_signed(steer_word, 16)
+    cal_i = model.to_signed(cal_word >> 12, 12)
+    cal_q = model.to_signed(cal_word, 12)
+    return (model.saturate((cosine * cal_i - sine * cal_q + (1 << 14)) >> 15, 12),
+            model.saturate((cosine * cal_q + sine * cal_i + (1 << 14)) >> 15, 12))
+
+
 def unsaturated_weight(steer_word, cal_word):
     cosine = model.to_signed(steer_word >> 16, 16)
     sine = model.to_signed(steer_word, 16)
@@ -127,10 +137,6 @@ def unpadded_slot_words(slot):
         for beam in range(model.NUM_BEAMS):
             words.append(model.pack_sum_word(beam, slot[beam][k]))
     return words
-
-
-def late_cut_sum_words(words, cuts):
-    return model.cut_sum_words(words, [(slot, position + 1) for slot, position in cuts])
 
 
 def tracking_settings():
@@ -209,33 +215,23 @@ def check_zero_power_skips_update(zero_slots):
 
 def check_partial_range(partial_function):
     extremes = (-128, 127)
-    weight_extremes = (-2048, 2047)
+    weight_extremes = (-model.WEIGHT_LIMIT, model.WEIGHT_LIMIT)
     corners = [((i, q), (wi, wq)) for i in extremes for q in extremes
                for wi in weight_extremes for wq in weight_extremes]
-    overflow = []
     largest = 0
     for sample, weight in corners:
         partial = partial_function([sample] * 4, [weight] * 4, 0)
-        if not (model.fits(partial[0], 21) and model.fits(partial[1], 21)):
-            overflow.append((sample, weight, partial))
-            continue
+        assert model.fits(partial[0], 21) and model.fits(partial[1], 21), (sample, weight, partial)
         largest = max(largest, abs(partial[0]), abs(partial[1]))
 
         # four full-scale partials still round inside 16 bits
         total = 4 * partial[0]
         assert -32768 <= (total + 64) >> 7 <= 32767
+    assert largest == 1048064, largest
 
-    # one corner leaves 21 bits: Q = 2 * 128 * 2048 on all four elements
-    assert overflow == [((-128, -128), (-2048, -2048), (0, 1 << 20))], overflow
-    assert largest == 1048320, largest
-
-    # three elements on that corner still fit
-    corner = ((-128, -128), (-2048, -2048))
-    for other_sample, other_weight in corners:
-        if (other_sample, other_weight) == corner:
-            continue
-        partial = partial_function([corner[0]] * 3 + [other_sample], [corner[1]] * 3 + [other_weight], 0)
-        assert model.fits(partial[0], 21) and model.fits(partial[1], 21), (other_sample, other_weight)
+    # a weight of -2048 - 2048j, never written by the engine, wraps the Q partial
+    partial = partial_function([(-128, -128)] * 4, [(-2048, -2048)] * 4, 0)
+    assert partial == (0, -(1 << 20)), partial
 
 
 def check_crossbar_rounding(crossbar_function):
@@ -268,7 +264,15 @@ def check_weight_saturation(weight_function):
     diagonal = STEER_TABLE[64]
     assert weight_function(STEER_TABLE[0], FLAT_CAL[0]) == (1843, 0)
     assert weight_function(diagonal, (2047 << 12) | 0x800) == (2047, -1)
-    assert weight_function(diagonal, (0x800 << 12) | 2047) == (-2048, -1)
+    assert weight_function(diagonal, (0x800 << 12) | 2047) == (-2047, -1)
+
+
+def check_weight_range(weight_function):
+    corner = (0x800 << 12) | 0x800
+    assert weight_function(STEER_TABLE[0], corner) == (-2047, -2047)
+    for steer_word in STEER_TABLE:
+        weight = weight_function(steer_word, corner)
+        assert max(abs(weight[0]), abs(weight[1])) <= model.WEIGHT_LIMIT, (steer_word, weight)
 
 
 def check_loop_integrator(loop_function):
@@ -291,10 +295,30 @@ def check_short_slot_swap(length_and_swaps):
         assert (before[beam] != after[beam]) == swaps[beam], (length, beam)
 
 
-def check_update_dropped(length):
-    beamformer = run([256, 256, length, 256], tracking_settings())
+def check_update_dropped(cmul_and_length):
+    num_cmul, length = cmul_and_length
+    beamformer = run([256, 256, length, 256], tracking_settings(), num_cmul=num_cmul)
     assert beamformer.gradient_log[2] == beamformer.gradient_log[1], length
     assert beamformer.gradient_log[3] != beamformer.gradient_log[2], length
+
+
+def check_writes_before_cancel(length):
+    beamformer = run([256, 256, length, 256], tracking_settings())
+    issued = [(beam, element) for cycle, sequence, beam, element, weight in beamformer.write_log if sequence == 2]
+    assert issued == [(0, 0), (0, 1)], (length, issued)
+
+
+def check_late_arming(length):
+    beamformer = run([256, 256, length, 40, 256], tracking_settings())
+    log = beamformer.weight_log
+    assert log[3] == log[2], length
+    assert log[4][0] != log[3][0] and log[4][1] == log[3][1], length
+
+
+def check_first_zero_power(length_and_flags):
+    length, flags = length_and_flags
+    beamformer = run([256, length, 256], model.Settings())
+    assert beamformer.zero_power == list(flags), (length, beamformer.zero_power)
 
 
 def check_first_256(length):
@@ -329,19 +353,48 @@ def check_padding(words_function):
     assert all(word & 0xFFFFFFFF == 0 for word in short[110:])
 
 
-def check_cut(cut_function):
-    words = [(index % 2) << 32 | 0x10001 for index in range(3 * 512)]
-    cut = cut_function(words, [(1, 100)])
-    assert cut[:612] == words[:612]
-    assert cut[612:1024] == [(index % 2) << 32 for index in range(612, 1024)]
-    assert cut[1024:] == words[1024:]
+def check_first_word(latencies):
+    for num_cmul, latency in latencies:
+        beamformer = run([256, 256], model.Settings(), num_cmul=num_cmul)
+        result = beamformer.drain_result
+        assert result.cycles[0] - beamformer.strobe_cycles[1] == latency, (num_cmul, result.cycles[0])
+        assert len(result.words) == 2 * model.SLOT_WORDS * model.NUM_BEAMS
+
+
+def check_stall(stall_and_outcome):
+    stalls, cut, dropped = stall_and_outcome
+    beamformer = run([256] * 6, model.Settings(), stalls=stalls)
+    ideal = beamformer.padded_words()
+    slot_length = model.SLOT_WORDS * model.NUM_BEAMS
+
+    # expected words: zeros from the cut to the end of its slot, dropped slots left out
+    expected = list(ideal)
+    if cut is not None:
+        slot, position = cut
+        for index in range(slot * slot_length + position, (slot + 1) * slot_length):
+            expected[index] = (index % model.NUM_BEAMS) << 32
+    for slot in sorted(dropped, reverse=True):
+        del expected[slot * slot_length:(slot + 1) * slot_length]
+
+    result = beamformer.drain_result
+    assert result.words == expected, stalls
+    assert result.cuts == ([cut] if cut else []) and result.dropped == dropped, (result.cuts, result.dropped)
+    assert result.overflow == (cut is not None or bool(dropped))
+    assert all(cycle not in range(start, start + length)
+               for cycle in result.cycles for start, length in stalls)
 
 
 def check_drain_lead(lengths):
     cycles = [0]
     for length in lengths:
-        cycles.append(cycles[-1] + model.SET_PERIOD * length)
-    assert model.drain_margin(cycles, lengths + [1]) >= gen_cases.MIN_DRAIN_LEAD
+        cycles.append(cycles[-1] + model.TIMING[4].set_period * length)
+    stream = []
+    for slot, length in enumerate(lengths + [1]):
+        for k in range(length):
+            stream.append((cycles[slot] + model.TIMING[4].set_period * k, k == 0, (1, 1)))
+    result = model.drain(stream, model.TIMING[4])
+    assert not result.overflow
+    assert result.lead >= gen_cases.MIN_DRAIN_LEAD, result.lead
 
 
 # ----------------------------------------------------------------------------
@@ -361,11 +414,6 @@ def check_ring_margin(write_set):
     generator_accepts(sets, ring, run([256, 256], model.Settings()))
 
 
-def check_weight_guard(cal_word):
-    sets = [(0, 1 if index % 256 == 0 else 0) for index in range(513)]
-    generator_accepts(sets, [], run([256, 256], model.Settings(), cal_table=[cal_word] * model.CAL_WORDS))
-
-
 # ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------
@@ -375,11 +423,11 @@ def check_cases_match(corrupt):
     with tempfile.TemporaryDirectory() as scratch:
         tables = gen_cases.shared_tables()
         for name, builder in gen_cases.CASES:
-            settings, sets, ring = builder()
-            beamformer = gen_cases.run_case(settings, sets, ring, *tables)
+            settings, sets, ring, stalls = builder()
+            beamformer = gen_cases.run_case(settings, sets, ring, stalls, *tables)
             gen_cases.check_case(name, sets, ring, beamformer)
             folder = os.path.join(scratch, name)
-            gen_cases.write_case(folder, settings, sets, ring, tables, beamformer)
+            gen_cases.write_case(folder, settings, sets, ring, stalls, tables, beamformer)
 
             # bad input: one beam bit changed in the expected words
             if corrupt and name == "strobes":
@@ -399,8 +447,14 @@ def check_cases_match(corrupt):
 # Runner
 # ----------------------------------------------------------------------------
 
-STROBE_LENGTHS = [256, 256, 55, 300, 512, 88, 256]
-PILED_LENGTHS  = [256, 256, 55, 300, 88, 512, 256]
+STROBE_LENGTHS   = [256, 256, 55, 300, 512, 88, 256]
+PILED_LENGTHS    = [256, 256, 55, 300, 88, 512, 256]
+FIRST_WORDS      = ((4, 12), (2, 14))
+LATE_FIRST_WORDS = ((4, 13), (2, 14))
+LONG_STALL       = ([(1036, 600)], (1, 4), [2])
+LATER_LONG_STALL = ([(1037, 600)], (1, 4), [2])
+SHORT_STALLS     = ([(1100, 1), (1600, 100), (2200, 400)], None, [])
+EDGE_STALLS      = ([(1100, 1), (1600, 100), (2200, 410)], None, [])
 
 CHECKS = [
     ("ratio equals tan of residual",  check_ratio_is_tangent,               model.crossbar,         unrotated_crossbar),
@@ -412,18 +466,25 @@ CHECKS = [
     ("crossbar rounding",             check_crossbar_rounding,              model.crossbar,         truncating_crossbar),
     ("divider corners",               check_divider_corners,                model.divide,           unclamped_divide),
     ("weight saturation",             check_weight_saturation,              model.engine_weight,    unsaturated_weight),
+    ("weight range symmetric",        check_weight_range,                   model.engine_weight,    asymmetric_weight),
     ("loop integrator",               check_loop_integrator,                model.loop_step,        unsaturated_loop_step),
     ("55-set slot keeps weights",     check_short_slot_swap,                (55, (False, False)),   (96, (False, False))),
     ("88-set slot swaps beam 0",      check_short_slot_swap,                (88, (True, False)),    (80, (True, False))),
     ("96-set slot swaps both beams",  check_short_slot_swap,                (96, (True, True)),     (95, (True, True))),
-    ("59-set slot drops loop update", check_update_dropped,                 59,                     60),
+    ("57-set slot drops loop update", check_update_dropped,                 (4, 57),                (4, 58)),
+    ("28 sets drop it at NUM_CMUL 2", check_update_dropped,                 (2, 28),                (2, 29)),
+    ("78-set slot keeps two writes",  check_writes_before_cancel,           78,                     79),
+    ("85-set slot arms beam 0 late",  check_late_arming,                    85,                     84),
+    ("zero power of beam 0 kept",     check_first_zero_power,               (15, (True, False)),    (14, (True, False))),
+    ("zero power of beam 1 kept",     check_first_zero_power,               (33, (True, True)),     (32, (True, True))),
     ("detector takes first 256 sets", check_first_256,                      300,                    200),
     ("setting applied at strobe",     check_setting_at_strobe,              256 + 8,                8),
     ("short slot padded with zeros",  check_padding,                        model.slot_words,       unpadded_slot_words),
-    ("drain cut zero-fills the slot", check_cut,                            model.cut_sum_words,    late_cut_sum_words),
+    ("first word after the strobe",   check_first_word,                     FIRST_WORDS,            LATE_FIRST_WORDS),
+    ("stall cuts and drops a slot",   check_stall,                          LONG_STALL,             LATER_LONG_STALL),
+    ("short stalls absorbed",         check_stall,                          SHORT_STALLS,           EDGE_STALLS),
     ("drain leads writer",            check_drain_lead,                     STROBE_LENGTHS,         PILED_LENGTHS),
     ("ring write margin",             check_ring_margin,                    8,                      200),
-    ("weight of -2048 refused",       check_weight_guard,                   FLAT_CAL[0],            0x800800),
     ("committed cases match",         check_cases_match,                    False,                  True),
 ]
 
