@@ -12,6 +12,7 @@ all: views
 
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

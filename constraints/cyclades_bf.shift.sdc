@@ -1,0 +1,77 @@
+# ============================================================================
+# cyclades_bf.shift.sdc
+# Scan shift mode of the beamformer top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+# The clock muxes after the PLL and on the ring tree pass it to both trees.
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift: scan clock through both muxes, reset bypass, every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and slew
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# As in the functional mode, for the SRAM inputs
+set_max_transition -data_path 0.5 [get_clocks scan_clk]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$scan -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan -min 0.0  [get_ports {scan_in[*]}]
+set_output_delay {*}$scan -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0.0  [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+# In shift the reset pins reach every flop through the bypass muxes.
+set_input_delay {*}$scan -max 16.0 [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$scan -min 0.0  [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+# Driven and read by the tester during shift, budgeted like the chains
+set_input_delay  {*}$scan -max 16.0 [get_ports {elem_data[*] elem_valid elem_slot sum_ready ring_in_data[*] ring_in_frame}]
+set_input_delay  {*}$scan -min 0.0  [get_ports {elem_data[*] elem_valid elem_slot sum_ready ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$scan -max 16.0 [get_ports {sum_data[*] sum_beam sum_valid ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$scan -min 0.0  [get_ports {sum_data[*] sum_beam sum_valid ring_out_data[*] ring_out_frame}]
+
+# ----------------------------------------------------------------------------
+# PLL lock
+# ----------------------------------------------------------------------------
+# The lock flag has no clock of its own and is synchronised into the ring
+# domain for the status register; the reset path is masked in test mode.
+set_max_delay 40.0 -ignore_clock_latency -from [get_pins u_pll/lock] \
+  -to [get_pins {u_top_regs/u_pll_lock_sync/stage*/D}]
+set_false_path -hold -from [get_pins u_pll/lock] \
+  -to [get_pins {u_top_regs/u_pll_lock_sync/stage*/D}]

@@ -1,0 +1,19 @@
+# ============================================================================
+# settings.tcl
+# Flow settings of the beamformer top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The quadrant is hardened on its own and the PLL is the analog black box.
+set synth_blackboxes {bf_quadrant bf_pll}
+set synth_macro_libs [list \
+  $kit_libs/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $kit_libs/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set synth_args       {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set routing_layers   met1-met5

@@ -1,0 +1,167 @@
+# ============================================================================
+# flow.mk
+# Synthesis and layout stages of both levels
+# ============================================================================
+
+THREADS  := 8
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+
+# ABC hangs when TMPDIR is long or TERM is dumb.
+export TMPDIR := /tmp
+export TERM   := xterm
+
+# Pictures are drawn without a display.
+export QT_QPA_PLATFORM := offscreen
+
+QUAD    := build/bf_quadrant
+TOP     := build/cyclades_bf
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: synth synth-quadrant synth-top floorplan-quadrant pdn-quadrant place-quadrant \
+        views kit-views quadrant-views floorplan-top pdn-top FORCE
+
+synth:              synth-quadrant synth-top
+synth-quadrant:     $(QUAD)/1_synth.v
+synth-top:          $(TOP)/1_synth.v
+floorplan-quadrant: $(QUAD)/2_floorplan.odb
+pdn-quadrant:       $(QUAD)/3_pdn.odb
+place-quadrant:     $(QUAD)/4_place.odb
+views:              kit-views quadrant-views
+kit-views:          build/kit/views.stamp
+quadrant-views:     $(QUAD)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD)/bf_quadrant_$(corner).lib)
+floorplan-top:      $(TOP)/2_floorplan.odb
+pdn-top:            $(TOP)/3_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates: its
+# stamp holds a hash of the inputs and is rewritten only when that differs.
+define stamp
+	@mkdir -p $(@D)/logs
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# design_files(level): the RTL that designs/LEVEL.json lists
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+KIT_SCRIPTS := flow/kit.tcl flow/platform.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(QUAD)/synth.stamp: designs/bf_quadrant.json $(call design_files,bf_quadrant) \
+                     flow/synth.tcl flow/kit.tcl flow/bf_quadrant/settings.tcl FORCE
+	$(stamp)
+
+$(TOP)/synth.stamp: designs/cyclades_bf.json $(call design_files,cyclades_bf) \
+                    flow/synth.tcl flow/kit.tcl flow/cyclades_bf/settings.tcl FORCE
+	$(stamp)
+
+%/1_synth.v: %/synth.stamp
+	rm -f $@
+	DESIGN=$(notdir $*) OUT=$* $(YOSYS) -c flow/synth.tcl > $*/logs/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Quadrant layout
+# ----------------------------------------------------------------------------
+$(QUAD)/floorplan.stamp: $(QUAD)/1_synth.v flow/bf_quadrant/floorplan.tcl flow/scan_replace.tcl \
+                         flow/bf_quadrant/settings.tcl $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/pdn.stamp: $(QUAD)/2_floorplan.odb flow/bf_quadrant/pdn.tcl \
+                   flow/bf_quadrant/settings.tcl $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/place.stamp: $(QUAD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+                     flow/bf_quadrant/settings.tcl constraints/bf_quadrant.func.sdc $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/2_floorplan.odb: $(QUAD)/floorplan.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/bf_quadrant/floorplan.tcl > $(QUAD)/logs/floorplan.log 2>&1
+
+$(QUAD)/3_pdn.odb: $(QUAD)/pdn.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/bf_quadrant/pdn.tcl > $(QUAD)/logs/pdn.log 2>&1
+
+$(QUAD)/4_place.odb: $(QUAD)/place.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/place.tcl > $(QUAD)/logs/place.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# The quadrant's abstract and Liberty come from its latest layout stage, the
+# placed database until the quadrant is routed.
+QUAD_VIEW_STAGE := 4_place
+
+build/kit/views.stamp: flow/macro_views.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else tclsh flow/macro_views.tcl build/kit && mv $@.new $@; fi
+
+$(QUAD)/abstract.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb flow/abstract.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(QUAD)/bf_quadrant.lef: $(QUAD)/abstract.stamp
+	DESIGN=bf_quadrant OUT=$(QUAD) STAGE=$(QUAD_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl > $(QUAD)/logs/abstract.log 2>&1
+
+$(QUAD)/timing_model.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb flow/timing_model.tcl flow/kit.tcl \
+                            flow/bf_quadrant/settings.tcl constraints/bf_quadrant.func.sdc FORCE
+	$(stamp)
+
+$(QUAD)/bf_quadrant_%.lib: $(QUAD)/timing_model.stamp
+	DESIGN=bf_quadrant OUT=$(QUAD) STAGE=$(QUAD_VIEW_STAGE) CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(QUAD)/logs/timing_model_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Top layout
+# ----------------------------------------------------------------------------
+TOP_VIEWS := build/kit/views.stamp $(QUAD)/bf_quadrant.lef \
+             $(foreach corner,$(CORNERS),$(QUAD)/bf_quadrant_$(corner).lib) \
+             views/bf_pll.lef views/bf_pll_ss.lib views/bf_pll_ff.lib
+
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS) flow/cyclades_bf/floorplan.tcl flow/cyclades_bf/views.tcl \
+                        flow/cyclades_bf/settings.tcl $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/pdn.stamp: $(TOP)/2_floorplan.odb flow/cyclades_bf/pdn.tcl flow/cyclades_bf/views.tcl \
+                  flow/cyclades_bf/settings.tcl $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	rm -f $@
+	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1
+
+$(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
+	rm -f $@
+	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/pdn.tcl > $(TOP)/logs/pdn.log 2>&1
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan-quadrant check-floorplan-cases
+
+check-floorplan-quadrant: $(QUAD)/4_place.odb
+	DESIGN=bf_quadrant ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each case damages a copy of the placed quadrant, and the check must fail
+# on it with the case's expected line.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*)
+
+check-floorplan-cases: $(QUAD)/4_place.odb
+	@mkdir -p build/floorplan_cases
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); \
+	  printf 'read_db %s\nsource %s/edit.tcl\nwrite_db build/floorplan_cases/%s.odb\n' $< $$case $$name > build/floorplan_cases/$$name.tcl; \
+	  $(OPENROAD) build/floorplan_cases/$$name.tcl > build/floorplan_cases/$$name.edit.log 2>&1 || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  if DESIGN=bf_quadrant ODB=build/floorplan_cases/$$name.odb $(OPENROAD) scripts/check_floorplan.tcl > build/floorplan_cases/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a damaged layout"; exit 1; \
+	  fi; \
+	  grep -qF "$$(cat $$case/expected.txt)" build/floorplan_cases/$$name.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
+	  echo "PASS $$name: $$(cat $$case/expected.txt)"; \
+	done

@@ -1,0 +1,79 @@
+# ============================================================================
+# place.tcl
+# Placement, scan chains and electrical repair of one level
+# ============================================================================
+
+set design $::env(DESIGN)
+set out    $::env(OUT)
+set report $out/reports
+source flow/kit.tcl
+source flow/$design/settings.tcl
+
+read_db $out/3_pdn.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+read_sdc constraints/$design.func.sdc
+set_dont_use $dont_use
+
+# The functional mode holds scan_en low. As a constant its net would get no
+# buffers from the resizer, so the flow lifts that case.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $routing_layers -clock $routing_layers
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report/place_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > $report/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/place_electrical.txt
+set handle [open $report/place_summary.txt w]
+puts $handle "setup_wns_ns [format %.3f [sta::worst_slack -corner slow -max]]"
+puts $handle "setup_tns_ns [format %.3f [sta::total_negative_slack -corner slow -max]]"
+puts $handle "hold_wns_ns  [format %.3f [sta::worst_slack -corner fast -min]]"
+puts $handle "hold_tns_ns  [format %.3f [sta::total_negative_slack -corner fast -min]]"
+
+set block [ord::get_db_block]
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts $handle "cells        [llength [$block getInsts]]"
+puts $handle "area_um2     [format %.0f [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]]"
+puts $handle "utilisation  [format %.1f [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]"
+close $handle
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report/4_place.png
+
+write_db $out/4_place.odb
