@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/bf_quadrant.func.sdc",
-      "constraints/bf_quadrant.shift.sdc"
+      "constraints/bf_quadrant.func.sdc"
     ]
   },
   "goal": {

@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/cyclades_bf.func.sdc",
-      "constraints/cyclades_bf.shift.sdc"
+      "constraints/cyclades_bf.func.sdc"
     ]
   },
   "goal": {

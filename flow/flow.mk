@@ -18,7 +18,7 @@ QUAD    := build/bf_quadrant
 TOP     := build/cyclades_bf
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: synth synth-quadrant synth-top floorplan-quadrant pdn-quadrant place-quadrant \
+.PHONY: synth synth-quadrant synth-top floorplan-quadrant pdn-quadrant place-quadrant place-top \
         views kit-views quadrant-views floorplan-top pdn-top FORCE
 
 synth:              synth-quadrant synth-top
@@ -32,6 +32,7 @@ kit-views:          build/kit/views.stamp
 quadrant-views:     $(QUAD)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD)/bf_quadrant_$(corner).lib)
 floorplan-top:      $(TOP)/2_floorplan.odb
 pdn-top:            $(TOP)/3_pdn.odb
+place-top:          $(TOP)/4_place.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -131,6 +132,10 @@ $(TOP)/pdn.stamp: $(TOP)/2_floorplan.odb flow/cyclades_bf/pdn.tcl flow/cyclades_
                   flow/cyclades_bf/settings.tcl $(KIT_SCRIPTS) FORCE
 	$(stamp)
 
+$(TOP)/place.stamp: $(TOP)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/cyclades_bf/views.tcl \
+                    flow/cyclades_bf/settings.tcl constraints/cyclades_bf.func.sdc $(KIT_SCRIPTS) FORCE
+	$(stamp)
+
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	rm -f $@
 	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1
@@ -138,6 +143,10 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
 	rm -f $@
 	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/pdn.tcl > $(TOP)/logs/pdn.log 2>&1
+
+$(TOP)/4_place.odb: $(TOP)/place.stamp
+	rm -f $@
+	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/place.tcl > $(TOP)/logs/place.log 2>&1
 
 FORCE:
 

@@ -8,6 +8,9 @@ set out    $::env(OUT)
 set report $out/reports
 source flow/kit.tcl
 source flow/$design/settings.tcl
+if {[file exists flow/$design/views.tcl]} {
+  source flow/$design/views.tcl
+}
 
 read_db $out/3_pdn.odb
 source flow/platform.tcl

@@ -53,3 +53,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Beyond the locked limits: scan chains in func, every port in shift
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "elem_*"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "sum_ready"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "sum_*"
+output_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 16.0]
+modes = ["shift"]

@@ -16,4 +16,13 @@ set synth_args       {}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+set place_density    0.50
 set routing_layers   met1-met5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chain 0 on the core clock from the PLL through the clock mux, chain 1 on the
+# ring clock; the quadrants' chains are their own and reach the top's ports.
+set scan_chains       {0 u_pll/clk_out 1 ring_clk}
+set scan_stripe_width 80.0
