@@ -165,3 +165,15 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_sync
 set core_to_ring_data [get_pins {u_top_regs/u_status_link/ring_value*/D}]
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring_data
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_data
+
+# ----------------------------------------------------------------------------
+# Core reset into the quadrants' ring domain
+# ----------------------------------------------------------------------------
+# Each quadrant forms its both-reset from its rst_n and ring_rst_n ports and
+# releases it through a ring-clock synchroniser, so the core reset also
+# reaches ring-clock flops inside the quadrant. That crossing is bounded like
+# the others, and its hold is not checked.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] \
+  -through [get_pins {u_quad*/rst_n}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] \
+  -through [get_pins {u_quad*/rst_n}] -to [get_clocks ring_clk]

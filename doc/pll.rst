@@ -129,15 +129,17 @@ clk_out    output                                            0.500
 lock       output                                            0.100
 =========  =========  ================  ===================  ================
 
-The views hold no timing arc. The loop regenerates the clock, so clk_out has
-no arc from ref_clk. The constraints create ``core_clk`` (11.111 ns) on
-``u_pll/clk_out``, and ``ref_clk`` (100 ns) on its port reaches only
-``u_pll/ref_clk``. The lock flag is asynchronous to every clock and is
-synchronised into the ring domain. The configuration bits are static
-ring-domain outputs.
+The loop regenerates the clock, so clk_out has no arc from ref_clk. The
+constraints create ``core_clk`` (11.111 ns) on ``u_pll/clk_out``, and
+``ref_clk`` (100 ns) on its port reaches only ``u_pll/ref_clk``. The lock
+detector runs on the reference, so lock has one arc, from the rising edge of
+ref_clk (1.5 ns at ss, 1.0 ns at tt, 0.7 ns at ff). It gives the timer a start
+for the lock paths, which the top bounds with ``set_max_delay`` because lock is
+asynchronous to the core and ring clocks. It is synchronised into the ring
+domain. The configuration bits are static ring-domain outputs.
 
-Note that without an arc the timing tools see an ideal transition at clk_out
-and lock, so the first clock buffer's delay is slightly optimistic.
+Note that without an arc the timing tools see an ideal transition at clk_out,
+so the first clock buffer's delay is slightly optimistic.
 
 6. Behavioural model
 ====================

@@ -77,6 +77,34 @@ puts $handle "area_um2     [format %.0f [expr {$area / pow([$block getDbUnitsPer
 puts $handle "utilisation  [format %.1f [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]"
 close $handle
 
+# A copy for debugging stays behind when a check below stops the stage.
+write_db $out/4_place_unchecked.odb
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+# The stage fails on an unconstrained endpoint or a supply pin left open;
+# check_placement above has already failed on an illegal cell or macro.
+# The scan_en case goes back first, as the mode's SDC has it, since the
+# lifted case leaves every scan enable pin without a constraint.
+set_case_analysis 0 [get_ports scan_en]
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report/place_check_setup.txt
+if {[file size $report/place_check_setup.txt] > 0} {
+  error "place: check_setup reports problems in $report/place_check_setup.txt"
+}
+
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open_supplies] > 0} {
+  error "place: [llength $open_supplies] supply pins are open, first [lindex $open_supplies 0]"
+}
+
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report/4_place.png
 
 write_db $out/4_place.odb

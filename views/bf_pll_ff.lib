@@ -103,12 +103,23 @@ library ("bf_pll__ff_n40C_1v95") {
             related_ground_pin    : "VSSA";
         }
 
-        /* Lock is asynchronous to every clock and has no arc. */
+        /* The lock detector runs on the reference, so lock changes after a
+           reference edge. The arc gives the timer a start for the paths that
+           the top bounds with set_max_delay; lock is asynchronous to the
+           core and ring clocks. */
         pin ("lock") {
             direction             : "output";
             max_capacitance       : 0.100;
             related_power_pin     : "VDDA";
             related_ground_pin    : "VSSA";
+            timing () {
+                related_pin       : "ref_clk";
+                timing_type       : rising_edge;
+                cell_rise (scalar)       { values ("0.700"); }
+                cell_fall (scalar)       { values ("0.700"); }
+                rise_transition (scalar) { values ("0.100"); }
+                fall_transition (scalar) { values ("0.100"); }
+            }
         }
     }
 }
