@@ -112,11 +112,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}] \
 # ----------------------------------------------------------------------------
 # PLL lock
 # ----------------------------------------------------------------------------
-# The lock flag has no clock of its own. It holds the core synchroniser in
-# reset and is synchronised into the ring domain for the status register.
-set_max_delay 11.111 -ignore_clock_latency -from [get_pins u_pll/lock] \
+# The PLL's lock detector runs on the reference, which launches nothing else.
+# Lock holds the core synchroniser in reset and is synchronised into the ring
+# domain for the status register, so only a bound applies.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks ref_clk] \
   -to [get_pins {u_clock_reset/u_core_reset_sync/stage*/RESET_B u_top_regs/u_pll_lock_sync/stage*/D}]
-set_false_path -hold -from [get_pins u_pll/lock] \
+set_false_path -hold -from [get_clocks ref_clk] \
   -to [get_pins {u_clock_reset/u_core_reset_sync/stage*/RESET_B u_top_regs/u_pll_lock_sync/stage*/D}]
 
 # ----------------------------------------------------------------------------
@@ -173,7 +174,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_data
 # releases it through a ring-clock synchroniser, so the core reset also
 # reaches ring-clock flops inside the quadrant. That crossing is bounded like
 # the others, and its hold is not checked.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] \
-  -through [get_pins {u_quad*/rst_n}] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] \
-  -through [get_pins {u_quad*/rst_n}] -to [get_clocks ring_clk]
+# The core synchroniser's flops launch nothing else into the ring domain.
+set_max_delay 11.111 -ignore_clock_latency -from [get_cells {u_clock_reset/u_core_reset_sync/stage*}] \
+  -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells {u_clock_reset/u_core_reset_sync/stage*}] \
+  -to [get_clocks ring_clk]

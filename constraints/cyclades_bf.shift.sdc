@@ -69,9 +69,7 @@ set_output_delay {*}$scan -min 0.0  [get_ports {sum_data[*] sum_beam sum_valid r
 # ----------------------------------------------------------------------------
 # PLL lock
 # ----------------------------------------------------------------------------
-# The lock flag has no clock of its own and is synchronised into the ring
-# domain for the status register; the reset path is masked in test mode.
-set_max_delay 40.0 -ignore_clock_latency -from [get_pins u_pll/lock] \
-  -to [get_pins {u_top_regs/u_pll_lock_sync/stage*/D}]
-set_false_path -hold -from [get_pins u_pll/lock] \
-  -to [get_pins {u_top_regs/u_pll_lock_sync/stage*/D}]
+# The reference is held idle during shift, so the PLL stays unlocked and its
+# lock output is held low; the core reset's lock term is masked in test mode.
+set_case_analysis 0 [get_ports ref_clk]
+set_case_analysis 0 [get_pins u_pll/lock]

@@ -58,6 +58,11 @@
       "rtl/bf_sram_256x32.sv",
       "rtl/bf_pll.sv",
       "rtl/cyclades_bf.sv",
+      "tb/bf_tb_pkg.sv",
+      "tb/bf_tb_clocks.sv",
+      "tb/bf_tb_ring.sv",
+      "tb/bf_tb_elem.sv",
+      "tb/bf_tb_sum.sv",
       "tb/cyclades_bf_tb.sv"
     ],
     "instance": "dut.u_quad0",
@@ -67,7 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tracking",
+      "+test=resets",
+      "+test=reset_length",
+      "+test=reset_transfer",
+      "+test=release",
+      "+test=strobes",
+      "+test=stalls",
+      "+test=tables",
+      "+test=controls",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

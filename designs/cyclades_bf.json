@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -63,6 +63,11 @@
   "bench": {
     "top": "cyclades_bf_tb",
     "files": [
+      "tb/bf_tb_pkg.sv",
+      "tb/bf_tb_clocks.sv",
+      "tb/bf_tb_ring.sv",
+      "tb/bf_tb_elem.sv",
+      "tb/bf_tb_sum.sv",
       "tb/cyclades_bf_tb.sv"
     ],
     "inc": [],
@@ -71,7 +76,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tracking",
+      "+test=resets",
+      "+test=reset_length",
+      "+test=reset_transfer",
+      "+test=release",
+      "+test=strobes",
+      "+test=stalls",
+      "+test=tables",
+      "+test=controls",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

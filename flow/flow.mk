@@ -19,7 +19,7 @@ TOP     := build/cyclades_bf
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: synth synth-quadrant synth-top floorplan-quadrant pdn-quadrant place-quadrant place-top \
-        views kit-views quadrant-views floorplan-top pdn-top FORCE
+        cts-quadrant route-quadrant finish-quadrant views kit-views quadrant-views floorplan-top pdn-top FORCE
 
 synth:              synth-quadrant synth-top
 synth-quadrant:     $(QUAD)/1_synth.v
@@ -27,6 +27,9 @@ synth-top:          $(TOP)/1_synth.v
 floorplan-quadrant: $(QUAD)/2_floorplan.odb
 pdn-quadrant:       $(QUAD)/3_pdn.odb
 place-quadrant:     $(QUAD)/4_place.odb
+cts-quadrant:       $(QUAD)/5_cts.odb
+route-quadrant:     $(QUAD)/6_route.odb
+finish-quadrant:    $(QUAD)/final.odb $(QUAD)/final.gds
 views:              kit-views quadrant-views
 kit-views:          build/kit/views.stamp
 quadrant-views:     $(QUAD)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD)/bf_quadrant_$(corner).lib)
@@ -91,6 +94,43 @@ $(QUAD)/3_pdn.odb: $(QUAD)/pdn.stamp
 $(QUAD)/4_place.odb: $(QUAD)/place.stamp
 	rm -f $@
 	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/place.tcl > $(QUAD)/logs/place.log 2>&1
+	@! grep -E '\[WARNING STA-[0-9]+\].* (not found|is not a valid)' $(QUAD)/logs/place.log || { rm -f $@; echo 'a constraint matches nothing'; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Quadrant clock tree, routing and final views
+# ----------------------------------------------------------------------------
+STAGE_SCRIPTS := flow/summary.tcl flow/bf_quadrant/settings.tcl constraints/bf_quadrant.func.sdc $(KIT_SCRIPTS)
+
+$(QUAD)/cts.stamp: $(QUAD)/4_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/route.stamp: $(QUAD)/5_cts.odb flow/route.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/finish.stamp: $(QUAD)/6_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD)/gds.stamp: $(QUAD)/final.def flow/gds.py FORCE
+	$(stamp)
+
+$(QUAD)/5_cts.odb: $(QUAD)/cts.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/cts.tcl > $(QUAD)/logs/cts.log 2>&1
+
+$(QUAD)/6_route.odb: $(QUAD)/route.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/route.tcl > $(QUAD)/logs/route.log 2>&1
+
+# The final database comes with its DEF, netlist and parasitics at each corner.
+$(QUAD)/final.odb: $(QUAD)/finish.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(QUAD)/logs/finish.log 2>&1
+
+$(QUAD)/final.def $(QUAD)/final.v $(foreach corner,$(CORNERS),$(QUAD)/parasitics_$(corner).spef): $(QUAD)/final.odb
+
+$(QUAD)/final.gds: $(QUAD)/gds.stamp
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py bf_quadrant $(QUAD)/final.def $@ > $(QUAD)/logs/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -147,6 +187,7 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.stamp
 $(TOP)/4_place.odb: $(TOP)/place.stamp
 	rm -f $@
 	DESIGN=cyclades_bf OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/place.tcl > $(TOP)/logs/place.log 2>&1
+	@! grep -E '\[WARNING STA-[0-9]+\].* (not found|is not a valid)' $(TOP)/logs/place.log || { rm -f $@; echo 'a constraint matches nothing'; exit 1; }
 
 FORCE:
 

@@ -70,10 +70,11 @@ module bf_crossbar (
   assign slot_start = in_valid[0] && in_slot[0] && !in_beam[0];
 
   // ----------------------------------------------------------------------------
-  // Pair sums and differences
+  // Pair terms
   // ----------------------------------------------------------------------------
-  // Every signed sum of the four partials is a signed sum of one value per
-  // quadrant pair, so this stage needs no signs.
+  // All four sign patterns of each quadrant pair are formed here, with the
+  // rounding offset in the first pair, so that the sign stage only picks one
+  // term per pair and adds the two.
   logic signed [20:0] in_i [4];
   logic signed [20:0] in_q [4];
 
@@ -82,10 +83,22 @@ module bf_crossbar (
     assign in_q[q] = in_data[q][20:0];
   end
 
-  logic signed [21:0] pair_sum_i  [2];
-  logic signed [21:0] pair_sum_q  [2];
-  logic signed [21:0] pair_diff_i [2];
-  logic signed [21:0] pair_diff_q [2];
+  function automatic logic signed [22:0] pair_term(
+    input logic        [1:0]  pattern,
+    input logic               offset,
+    input logic signed [20:0] first,
+    input logic signed [20:0] second
+  );
+    logic signed [22:0] first_term;
+    logic signed [22:0] second_term;
+
+    first_term  = pattern[0] ? -23'(first)  : 23'(first);
+    second_term = pattern[1] ? -23'(second) : 23'(second);
+    pair_term   = first_term + second_term + (offset ? 23'sd64 : 23'sd0);
+  endfunction
+
+  logic signed [22:0] pair_i [2][4];
+  logic signed [22:0] pair_q [2][4];
   logic               pair_valid;
   logic               pair_beam;
   logic               pair_slot;
@@ -93,20 +106,20 @@ module bf_crossbar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
-        pair_sum_i[p]  <= '0;
-        pair_sum_q[p]  <= '0;
-        pair_diff_i[p] <= '0;
-        pair_diff_q[p] <= '0;
+        for (int k = 0; k < 4; k++) begin
+          pair_i[p][k] <= '0;
+          pair_q[p][k] <= '0;
+        end
       end
       pair_valid <= 1'b0;
       pair_beam  <= 1'b0;
       pair_slot  <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        pair_sum_i[p]  <= 22'(in_i[2*p]) + 22'(in_i[2*p+1]);
-        pair_sum_q[p]  <= 22'(in_q[2*p]) + 22'(in_q[2*p+1]);
-        pair_diff_i[p] <= 22'(in_i[2*p]) - 22'(in_i[2*p+1]);
-        pair_diff_q[p] <= 22'(in_q[2*p]) - 22'(in_q[2*p+1]);
+        for (int k = 0; k < 4; k++) begin
+          pair_i[p][k] <= pair_term(2'(k), (p == 0), in_i[2*p], in_i[2*p+1]);
+          pair_q[p][k] <= pair_term(2'(k), (p == 0), in_q[2*p], in_q[2*p+1]);
+        end
       end
       pair_valid <= in_valid[0];
       pair_beam  <= in_beam[0];
@@ -117,31 +130,16 @@ module bf_crossbar (
   // ----------------------------------------------------------------------------
   // Signs, rotation and rounding
   // ----------------------------------------------------------------------------
-  // A pair adds its sum when both quadrants have the same sign and its
-  // difference otherwise, negated when the first quadrant is subtracted.
+  // The signs come straight from the applied settings. These change at the end
+  // of the slot_start cycle and must act on the strobe set in the next cycle,
+  // so they cannot be registered in the stage before.
   function automatic logic [15:0] round_channel(
-    input logic        [3:0]  channel_signs,
-    input logic               negate,
-    input logic signed [21:0] sum_low,
-    input logic signed [21:0] diff_low,
-    input logic signed [21:0] sum_high,
-    input logic signed [21:0] diff_high
+    input logic signed [22:0] low_term,
+    input logic signed [22:0] high_term
   );
-    logic signed [23:0] term_low;
-    logic signed [23:0] term_high;
-    logic        [16:0] rounded;
+    logic [16:0] rounded;
 
-    term_low  = (channel_signs[0] == channel_signs[1]) ? 24'(sum_low)  : 24'(diff_low);
-    term_high = (channel_signs[2] == channel_signs[3]) ? 24'(sum_high) : 24'(diff_high);
-
-    if (channel_signs[0] ^ negate) begin
-      term_low = -term_low;
-    end
-    if (channel_signs[2] ^ negate) begin
-      term_high = -term_high;
-    end
-
-    rounded = 17'((term_low + term_high + 24'sd64) >>> 7);
+    rounded = 17'((24'(low_term) + 24'(high_term)) >>> 7);
 
     if (rounded[16] != rounded[15]) begin
       round_channel = {rounded[16], {15{!rounded[16]}}};
@@ -160,7 +158,8 @@ module bf_crossbar (
   assign az_signs   = beam_signs[7:4];
   assign el_signs   = beam_signs[11:8];
 
-  // Differences turn a quarter (I' = -Q, Q' = I)
+  // Differences turn a quarter (I' = -Q, Q' = I), and -Q takes the inverted
+  // sign pattern.
   logic [15:0] sum_i;
   logic [15:0] sum_q;
   logic [15:0] az_i;
@@ -168,12 +167,12 @@ module bf_crossbar (
   logic [15:0] el_i;
   logic [15:0] el_q;
 
-  assign sum_i = round_channel(sum_signs, 1'b0, pair_sum_i[0], pair_diff_i[0], pair_sum_i[1], pair_diff_i[1]);
-  assign sum_q = round_channel(sum_signs, 1'b0, pair_sum_q[0], pair_diff_q[0], pair_sum_q[1], pair_diff_q[1]);
-  assign az_i  = round_channel(az_signs,  1'b1, pair_sum_q[0], pair_diff_q[0], pair_sum_q[1], pair_diff_q[1]);
-  assign az_q  = round_channel(az_signs,  1'b0, pair_sum_i[0], pair_diff_i[0], pair_sum_i[1], pair_diff_i[1]);
-  assign el_i  = round_channel(el_signs,  1'b1, pair_sum_q[0], pair_diff_q[0], pair_sum_q[1], pair_diff_q[1]);
-  assign el_q  = round_channel(el_signs,  1'b0, pair_sum_i[0], pair_diff_i[0], pair_sum_i[1], pair_diff_i[1]);
+  assign sum_i = round_channel(pair_i[0][sum_signs[1:0]], pair_i[1][sum_signs[3:2]]);
+  assign sum_q = round_channel(pair_q[0][sum_signs[1:0]], pair_q[1][sum_signs[3:2]]);
+  assign az_i  = round_channel(pair_q[0][~az_signs[1:0]], pair_q[1][~az_signs[3:2]]);
+  assign az_q  = round_channel(pair_i[0][az_signs[1:0]],  pair_i[1][az_signs[3:2]]);
+  assign el_i  = round_channel(pair_q[0][~el_signs[1:0]], pair_q[1][~el_signs[3:2]]);
+  assign el_q  = round_channel(pair_i[0][el_signs[1:0]],  pair_i[1][el_signs[3:2]]);
 
   // ----------------------------------------------------------------------------
   // Output register

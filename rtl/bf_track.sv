@@ -70,7 +70,7 @@ module bf_track (
   localparam int T_DIVIDE       = 16;
   localparam int T_LOOP_DONE    = 120;
   localparam int T_WGT          = 160;
-  localparam int ENGINE_LATENCY = 6;
+  localparam int ENGINE_LATENCY = 7;
   localparam int T_READ         = T_WGT - ENGINE_LATENCY;
   localparam int T_READ_LAST    = T_READ + 31;
 

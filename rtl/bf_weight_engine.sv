@@ -73,6 +73,46 @@ module bf_weight_engine (
   end
 
   // ----------------------------------------------------------------------------
+  // Table select
+  // ----------------------------------------------------------------------------
+  // The two beams' tables sit at opposite ends of the die. The selected words
+  // are registered here so that the wires and the beam mux get a cycle of
+  // their own and the multipliers start from a register.
+  logic [31:0] steer_word;
+  logic [23:0] cal_word;
+
+  assign steer_word = tag_beam[2] ? steer1_read_data : steer0_read_data;
+  assign cal_word   = tag_beam[2] ? cal1_read_data : cal0_read_data;
+
+  logic [15:0] cosine;
+  logic [15:0] sine;
+  logic [11:0] cal_i;
+  logic [11:0] cal_q;
+  logic        select_valid;
+  logic        select_beam;
+  logic [3:0]  select_element;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine         <= '0;
+      sine           <= '0;
+      cal_i          <= '0;
+      cal_q          <= '0;
+      select_valid   <= 1'b0;
+      select_beam    <= 1'b0;
+      select_element <= '0;
+    end else begin
+      cosine         <= steer_word[31:16];
+      sine           <= steer_word[15:0];
+      cal_i          <= cal_word[23:12];
+      cal_q          <= cal_word[11:0];
+      select_valid   <= tag_valid[2] && !cancel;
+      select_beam    <= tag_beam[2];
+      select_element <= tag_element[2];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Partial products
   // ----------------------------------------------------------------------------
   // The steering values split into a signed upper and an unsigned lower byte,
@@ -90,20 +130,6 @@ module bf_weight_engine (
   );
     lower_product = 21'($signed({1'b0, steer_lower})) * 21'($signed(cal));
   endfunction
-
-  logic [31:0] steer_word;
-  logic [23:0] cal_word;
-  logic [15:0] cosine;
-  logic [15:0] sine;
-  logic [11:0] cal_i;
-  logic [11:0] cal_q;
-
-  assign steer_word = tag_beam[2] ? steer1_read_data : steer0_read_data;
-  assign cal_word   = tag_beam[2] ? cal1_read_data : cal0_read_data;
-  assign cosine     = steer_word[31:16];
-  assign sine       = steer_word[15:0];
-  assign cal_i      = cal_word[23:12];
-  assign cal_q      = cal_word[11:0];
 
   logic signed [20:0] cos_i_upper;
   logic signed [20:0] cos_i_lower;
@@ -139,9 +165,9 @@ module bf_weight_engine (
       sin_i_lower     <= lower_product(sine[7:0], cal_i);
       sin_q_upper     <= upper_product(sine[15:8], cal_q);
       sin_q_lower     <= lower_product(sine[7:0], cal_q);
-      product_valid   <= tag_valid[2] && !cancel;
-      product_beam    <= tag_beam[2];
-      product_element <= tag_element[2];
+      product_valid   <= select_valid && !cancel;
+      product_beam    <= select_beam;
+      product_element <= select_element;
     end
   end
 

@@ -107,3 +107,12 @@ modes = ["shift"]
 name = "ring_rst_n"
 input_ns = [0.0, 16.0]
 modes = ["shift"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload's sustained traffic, without the table loads before it
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"

@@ -1,0 +1,150 @@
+// ============================================================================
+// bf_tb_elem.sv
+// Element bus driver for the case element sets
+// ============================================================================
+
+module bf_tb_elem
+  import bf_tb_pkg::*;
+(
+  input  logic         core_clk,
+  input  longint       cycle,
+  output logic [255:0] elem_data,
+  output logic         elem_valid,
+  output logic         elem_slot
+);
+
+  localparam int MAX_SETS = 8192;
+
+  // Bit 263 is 0 in every case line, so a 1 there marks the end of the file
+  logic [263:0] sets [MAX_SETS];
+  int           set_count;
+
+  longint       strobe_cycles [$];
+  longint       set_cycles [MAX_SETS];
+  int           current_set;
+  bit           stop_request;
+  bit           extra_sets;
+
+  event         set_driven;
+
+  initial begin
+    elem_data    = '0;
+    elem_valid   = 1'b0;
+    elem_slot    = 1'b0;
+    set_count    = 0;
+    current_set  = -1;
+    stop_request = 1'b0;
+    extra_sets   = 1'b0;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Case loading
+  // ----------------------------------------------------------------------------
+  task automatic load(input string case_name);
+    foreach (sets[index])
+      sets[index] = {1'b1, 263'h0};
+    $readmemh({"tests/cases/", case_name, "/elem.hex"}, sets);
+    set_count = 0;
+    while (set_count < MAX_SETS && !sets[set_count][263])
+      set_count++;
+    check(set_count > 0, $sformatf("case %s has element sets", case_name));
+  endtask
+
+  function automatic bit is_strobe(input int index);
+    return sets[index][256];
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Bus driving
+  // ----------------------------------------------------------------------------
+  // Idle cycles carry random data and a random slot bit, which the design must
+  // ignore while elem_valid is low.
+  function automatic logic [255:0] random_bus();
+    logic [255:0] value;
+    for (int word = 0; word < 8; word++)
+      value[32*word +: 32] = $urandom;
+    return value;
+  endfunction
+
+  task automatic drive_idle();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    elem_valid = 1'b0;
+    elem_slot  = 1'($urandom);
+    elem_data  = random_bus();
+  endtask
+
+  task automatic drive_set(input int index);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    elem_valid = 1'b1;
+    elem_slot  = sets[index][256];
+    elem_data  = sets[index][255:0];
+  endtask
+
+  // A valid set right behind an accepted one must be ignored, so the random
+  // data here never reaches the outputs.
+  task automatic drive_extra();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    elem_valid = 1'b1;
+    elem_slot  = 1'b0;
+    elem_data  = random_bus();
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles)
+      drive_idle();
+  endtask
+
+  // Sets first to last - 1, one every SET_SPACING cycles
+  task automatic play(input int first, input int last);
+    stop_request = 1'b0;
+    for (int index = first; index < last && !stop_request; index++) begin
+      drive_set(index);
+      current_set       = index;
+      set_cycles[index] = cycle;
+      if (is_strobe(index))
+        strobe_cycles.push_back(cycle);
+      -> set_driven;
+      for (int gap = 1; gap < SET_SPACING; gap++) begin
+        if (gap == 1 && extra_sets && $urandom_range(3) == 0)
+          drive_extra();
+        else
+          drive_idle();
+      end
+    end
+    drive_idle();
+  endtask
+
+  // Random sets and slots of 40 to 400 sets, until stopped
+  task automatic play_random();
+    int until_strobe;
+    stop_request = 1'b0;
+    until_strobe = $urandom_range(40, 400);
+    while (!stop_request) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      elem_valid = 1'b1;
+      elem_slot  = until_strobe == 0;
+      elem_data  = random_bus();
+      until_strobe = (until_strobe == 0) ? $urandom_range(40, 400) : until_strobe - 1;
+      idle(SET_SPACING - 1);
+    end
+  endtask
+
+  task automatic stop();
+    stop_request = 1'b1;
+  endtask
+
+  task automatic wait_set(input int index);
+    while (current_set < index)
+      @(set_driven);
+  endtask
+
+  task automatic restart();
+    strobe_cycles.delete();
+    current_set = -1;
+  endtask
+
+endmodule
