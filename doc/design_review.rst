@@ -5,14 +5,18 @@ Cyclades-BF design review
 The plan was reviewed against the specification before design work started, by reviewers
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
-plan and rows S1 to S5 from the review of the revised plan. Each row below gives the
-failing case, its severity, the fix now in the design and the test or run that covers it.
-Bench runs are named by their plusargs, model checks are in model/test_model.py, and run
-records are in runs/.
+plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W6 are weaknesses of
+the design as it stands, found since. Each row below gives the failing case, its severity,
+the fix now in the design or the reason for none, and the test or run that covers it.
+
+Bench runs are named by their ``test=`` plusarg. Model checks are those of Reference model,
+section 7, run by ``make model-test``. The floorplan check is ``scripts/check_floorplan.tcl``,
+and ``check-reset-x`` and ``check-scan-shift`` are the four-state reset and scan shift
+simulations. A run that does not exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 33 8 30 24
 
    * - ID
      - Failing case
@@ -27,8 +31,8 @@ records are in runs/.
      - Each difference channel is rotated by a quarter turn in the crossbar. The ratio is
        then tan of the residual phase per column, and the loop sign follows from it
        (Cyclades-BF specification, section 3.6).
-     - Model checks of the ratio against tan at known offsets, ``test=tracking`` (closed
-       loop from offset targets)
+     - Model checks "ratio equals tan of residual", "unrotated ratio is zero" and "closed
+       loop converges", ``test=tracking``
    * - R2
      - A toggle handshake replays or drops settings by write parity after a ring reset
        alone. A ring reset returns the PLL configuration to its default, the PLL loses lock
@@ -38,61 +42,66 @@ records are in runs/.
      - Four-phase level handshake for every setting group, full replay after a core reset
        with nothing applied before the next strobe, and setting registers and PLL
        configuration cleared only while both resets are asserted.
-     - ``test=resets`` (each reset alone in mid-traffic, readback, PLL configuration
-       unchanged)
+     - ``test=resets`` (each reset alone after three and after two writes, readback and
+       ``PLL_CFG`` checked), ``test=reset_length``
    * - R3
      - In scan shift the reference may be idle, so the lock-qualified reset holds every
        core flop, and a synchroniser flop on a chain pulses the resets behind it.
      - high
      - In ``test_mode`` every reset comes from its pin through a mux after its
        synchroniser, the lock term is masked and synchroniser flops stay off the chains.
-     - Scan shift simulation through every chain with the PLL unlocked and ``ref_clk``
-       idle (planned), sign-off timing in mode shift
+     - ``check-scan-shift`` (passed on the quadrant, planned on the placed top with
+       ``ref_clk`` idle), ``test=test_mode`` (reference stopped), the floorplan check
+       (synchronisers on no chain), sign-off timing in mode shift
    * - R4
      - Five independent synchronisers on a reset net 3.5 mm long release up to one cycle
        apart, so Q3 can miss the first element set that Q0 to Q2 take.
      - high
-     - One synchroniser at the top, and one local release stage in each quadrant, so all
-       quadrants leave reset at the same edge. At ``NUM_CMUL`` = 2 every accepted set
-       restarts the acceptance window.
-     - ``test=release`` (release at each phase of the element stream), flat recovery
-       timing in the flat timing script (planned)
+     - One synchroniser at the top, and one local release stage in each quadrant and in
+       the top's core logic, so all levels leave reset at the same edge. At ``NUM_CMUL`` =
+       2 every accepted set restarts the acceptance window.
+     - ``test=release`` (release 0 to 6 cycles before the strobe, early and late in the
+       cycle), ``check-reset-x``, flat recovery timing (planned)
    * - R5
      - The PLL keep-out lies under 23 south-edge pins of ``u_steer0``, with at most 15 um of
        routing room, and the port-0 pins were wrongly placed all on the south edge.
      - high
-     - The SRAM row starts east of the keep-out at x 250, pin sides are stated correctly,
-       and orientations face every pin side to a gap or the band.
-     - ``scripts/check_floorplan`` (keep-out empty, orientations), top global route record
-       in runs/
+     - The SRAM row starts east of the keep-out at x 250.24, pin sides are stated
+       correctly, and orientations face every pin side to a gap or the band.
+     - Floorplan check (nothing within 20 um of ``u_pll``, orientations), planned on the
+       placed top, global route of the top (planned)
    * - R6
      - A band register on the outer partial buses alone adds beam 0 of one set to beam 1
        of the previous set, because each bus changes beam every cycle.
      - medium
      - Any band stage goes on all four buses with their tags, and the crossbar checks that
        the tags agree.
-     - Tag assertion in the crossbar in every bench run, sign-off mutants
+     - Tag assertion in the crossbar in every bench run, ``tag_error`` checked in
+       ``STATUS`` at the end of every case, sign-off mutants
    * - R7
      - ``NUM_CMUL`` = 3 takes sets at uneven spacing or at the rate of 2, and at 2 the
        latency reached 12 with no room for a band stage.
      - medium
      - ``NUM_CMUL`` is 2 or 4. The adder tree feeds the partial register and the crossbar
        adds and rounds in one stage, which leaves 3 spare cycles at 4 and 1 at 2.
-     - ``FIGURE sum_latency_cycles`` of ``test=workload``, trial synthesis record in runs/
+     - ``FIGURE sum_latency_cycles`` of ``test=workload`` (9), Trial synthesis and the
+       multiplier count (both values)
    * - R8
      - The drain has no slack at ``NUM_CMUL`` = 4, so a cycle with ``sum_ready`` low is
        never made up and data is overwritten from then on.
      - medium
-     - The drain may fall one slot behind before a loss, a loss sets the sticky flag
+     - The drain may fall 509 cycles behind before a loss, a loss sets the sticky flag
        ``overflow``, and ``sum_ready`` must be 1 in steady traffic. The recovery is
-       revised under S4.
-     - ``test=stalls`` (stalls of 1, 100 and 600 cycles)
+       revised under S4 and W1.
+     - ``test=stalls`` (stalls of 1, 100 and 600 cycles), model checks "stall cuts and
+       drops a slot" and "short stalls absorbed"
    * - R9
      - An early strobe swaps in a half-written weight set, so the array is steered by two
        gradients for a slot.
      - medium
      - A beam swaps only when armed by a complete write of its set (S5).
-     - ``test=strobes`` (slots of 55 and 300 sets, a missing strobe)
+     - ``test=strobes`` (slots of 55, 300 and 88 sets, a missing strobe), model checks of
+       the 55-, 88- and 96-set slots
    * - R10
      - A clock trunk branched at the west end shares 0.4 ns between Q0 and the far end.
        OCV on the 4.6 ns left spreads arrivals by 0.46 ns, and with 0.25 ns inside a level
@@ -100,22 +109,23 @@ records are in runs/.
      - medium
      - Unbranched trunk to the band centre, then symmetric spines, about 1.5 ns shared, and
        OCV in the clock budget (Cyclades-BF specification, section 11).
-     - Flat insertion and skew script at every corner on the routed design (planned)
+     - Flat insertion and skew at every corner on the routed design (planned)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
      - medium
-     - Quadrant outline 1,020 x 370 um and die 4,280 x 1,070 um, set at RTL freeze from
-       the trial placement.
-     - ``scripts/check_floorplan`` (utilisation at placement and at the end), sign-off
-       utilisation figure of the quadrant
+     - The outline is sized from the trial placement at 42%. With the synthesised area it
+       is 1,020 x 300 um (Cyclades-BF specification, section 10.2).
+     - Floorplan check (utilisation of the placed quadrant at most 50%), Quadrant placement,
+       first cut, sign-off utilisation of the quadrant
    * - R12
      - With bottom edges aligned, the top edges of the 2 kB macros sit at an offset from
        the 6.9 um grid that overflowed global routing in the kit's notes.
      - medium
-     - Each macro's top edge lies 0.8 um above a multiple of 6.9 um, so the two sizes sit
-       at different heights.
-     - ``scripts/check_floorplan`` (macro positions), top global route record in runs/
+     - Every macro's top edge lies at 147 x 6.9 + 0.8 um, so the two sizes sit at
+       different heights.
+     - Floorplan check (macro top edges), planned on the placed top, global route of the
+       top (planned)
    * - S1
      - The port budgets ignore about 5 ns of clock insertion, and no port gives the
        neighbours the core clock, so the budgets do not say against which edge the
@@ -124,7 +134,7 @@ records are in runs/.
      - Budgets count from the mean clock arrival at the port registers, as sign-off
        measures them, and the integration notes state the phase the neighbours must use.
        The physical delivery of that phase stays open until the tree is built.
-     - Flat timing script once the tree exists (planned)
+     - Flat timing across both levels (planned)
    * - S2
      - A short loss of PLL lock resets the core for less time than the ring handshake needs
        to clear, so the core leaves reset while the ring side still waits on the old
@@ -133,14 +143,15 @@ records are in runs/.
      - The replay handshake is self-timed and works for a core reset of any length
        (Cyclades-BF interface, section 8).
      - ``test=reset_length`` (minimum-length resets from a random state),
-       ``test=reset_transfer``
+       ``test=reset_transfer``, ``test=resets`` (loss of lock)
    * - S3
      - A ring reset clears the held setting data while the core still sees the request, so
        the core takes a cleared value.
      - high
      - Payload registers have no reset and load only while request and acknowledge are
-       both low, in both directions.
-     - ``test=reset_transfer`` (resets in each cycle of a setting transfer)
+       both low, in both directions. W5 remains for the status link.
+     - ``test=reset_transfer`` (core, ring and both resets at ten points across a setting
+       transfer), ``check-reset-x``
    * - S4
      - After an overflow the sum output lost up to two slots and its slot alignment.
      - medium
@@ -148,11 +159,62 @@ records are in runs/.
        per beam, and the drain continues with the next complete half. A slot that waits
        while a further one completes is dropped and flagged, which lets the drain regain
        its slack (Cyclades-BF interface, section 6.3).
-     - ``test=stalls``
+     - ``test=stalls`` (one slot cut and one dropped by the 600-cycle stall)
    * - S5
      - The arming rule could swap in weights from two gradients.
      - medium
      - The first write of a set (element 0) clears a beam's armed bit in every quadrant and
        the last (element 15) sets it, observed on the broadcast weight bus, so no extra
        port is needed.
-     - ``test=strobes``
+     - ``test=strobes``, model checks "85-set slot arms beam 0 late" and "78-set slot
+       keeps two writes"
+   * - W1
+     - When the drain was 510 + 512k cycles behind the writer, it took each half one cycle
+       before the writer returned to it. Every later slot then collided at its first word
+       and was sent as zeros, until the slot length changed or traffic paused. A stall of
+       510 cycles, a slot of one set, or two slots of 128 and 129 sets led there.
+     - high
+     - Fixed. A half that collides before its first read is dropped, and the drain takes
+       the next complete half, so the drain leaves this phase after one lost slot
+       (Cyclades-BF interface, section 6.3).
+     - Model checks "510-cycle stall recovers" and "128 + 129 slot pair recovers", a
+       block co-simulation of ``bf_chbuf`` against the model (stalls of 1 to 2,100
+       cycles, short-slot pairs), ``test=stalls`` with the case ``stall_510`` (planned)
+   * - W2
+     - A loss of lock while ``ring_rst_n`` is low asserts the quadrants' both-reset, since
+       their core reset port carries the lock term, but not the top's, which takes the
+       pins. ``MUTE`` returns to 0 while the top's settings stay.
+     - low
+     - None. A host that resets the ring while the PLL may lose lock writes ``MUTE`` again
+       (Cyclades-BF specification, section 8).
+     - ``test=resets`` (lock loss during a ring reset)
+   * - W3
+     - The PLL's views give ``clk_out`` no output slew, so the first stage of the core tree
+       is timed with an ideal edge and its delay is optimistic.
+     - medium
+     - None until the analog team supplies the output drive. The insertion budget keeps
+       1.0 ns below the limit.
+     - Flat insertion and skew with the delivered PLL view (planned)
+   * - W4
+     - The quadrant's tree as first built takes 2.58 ns from its ``clk`` pin, 1.08 ns over
+       its 1.5 ns share, with 0.56 ns of spread against 0.25 ns for one level, which
+       threatens the 6.0 ns insertion and 0.7 ns skew limits.
+     - medium
+     - Open. The top's part of the tree or the quadrant's tree must give up the 1.08 ns.
+     - Quadrant clock tree, flat insertion and skew (planned)
+   * - W5
+     - A core reset drops the status link's request at once, and the core reloads its
+       payload while the ring side may still take a snapshot. That snapshot can hold each
+       bit at its value before the reset or at its reset value.
+     - low
+     - None. The first snapshot after the reset replaces it (Cyclades-BF interface,
+       section 9.1).
+     - Planned bench run with core resets in each ring cycle of a snapshot transfer
+   * - W6
+     - The top synthesises to 50,929 cells, three times the plan's 17,000, and the
+       quadrant to 18,470, 23% over 15,000. The band and the quadrant outline were sized
+       from the plan's figures.
+     - medium
+     - The quadrant outline was re-derived from its synthesised area. The band, 274 um high,
+       holds the top's cells at about 28% before placement.
+     - Trial synthesis and the multiplier count, placement of the top (planned)

@@ -9,8 +9,8 @@ sky130 at 90 MHz. Its documents are listed below.
    pipeline, loop, memories, clocks, resets, floorplan and budgets.
 2. `Cyclades-BF interface <interface.rst>`_ gives every port, bus protocol and register,
    and the outcome wherever requests meet.
-3. `Cyclades-BF design review <design_review.rst>`_ lists the review findings, their fixes
-   and the tests that cover them.
+3. `Cyclades-BF design review <design_review.rst>`_ lists the review findings and the known
+   weaknesses, their fixes and the tests that cover them.
 4. `Cyclades-BF integration notes <integration.rst>`_ gives the hand-off views, supplies,
    clocking and reset sequence for chip integration.
 5. `PLL macro bf_pll <pll.rst>`_ gives the PLL's footprint, pins, supplies, views and

@@ -14,53 +14,57 @@ given in Cyclades-BF specification, and its ports and registers in Cyclades-BF i
 2. Hand-off views
 =================
 
-The Makefile builds every view below from a clean checkout. Liberty and SPEF are written
-for each corner (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), and the constraints for
-each mode (func and shift).
+The views of each level are listed below with their state. Available views are built from a
+clean checkout by the Makefile. Scripted views have their flow stage and make target but
+have not been produced yet, because that level is not yet routed. Planned views have no
+script yet. Liberty and SPEF are written for each corner (ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95), and the constraints for each mode (func and shift).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 26 26 24
+   :widths: 16 28 30 26
 
    * - View
      - ``cyclades_bf``
      - ``bf_quadrant``
      - ``bf_pll``
    * - Layout
-     - GDS
-     - GDS
+     - GDS, planned
+     - GDS, scripted
      - none, cell left empty
    * - Abstract
-     - LEF
-     - LEF
-     - LEF (views/bf_pll.lef)
+     - LEF, planned
+     - LEF, available from the placed database until the quadrant is routed
+     - LEF, available
    * - Timing
-     - Liberty per corner
-     - Liberty per corner
-     - Liberty per corner (views/bf_pll_*.lib)
+     - Liberty per corner, planned
+     - Liberty per corner, available from the placed database until the quadrant is routed
+     - Liberty per corner, available
    * - Netlist
-     - Verilog
-     - Verilog
-     - RTL stub and behavioural model
+     - Synthesised Verilog, available. Final netlist planned.
+     - Synthesised Verilog, available. Final netlist scripted.
+     - RTL stub and behavioural model, available
    * - Parasitics
-     - SPEF per corner
-     - SPEF per corner
+     - SPEF per corner, planned
+     - SPEF per corner, scripted
      -
    * - Constraints
-     - SDC per mode
-     - SDC per mode, with the port budgets
+     - SDC per mode, available
+     - SDC per mode with the port budgets, available
      -
 
 The block's GDS places cell ``bf_pll`` without content, and the analog team's layout is
 merged into it at chip level. The PLL views are written by the project from the analog
-team's figures: a footprint of 180 x 140 um, a keep-out of 20 um, and 3 mA at 1.8 V on
-``VDDA``. The quadrant views are needed only to rebuild or time the block flat.
+team's figures, a footprint of 180 x 140 um, a keep-out of 20 um and 3 mA at 1.8 V on
+``VDDA`` (PLL macro bf_pll). The quadrant views are needed only to rebuild or time the
+block flat.
 
 3. Outline and pins
 ===================
 
 The outline is 4,280 x 1,070 um, a strip of 4:1, fixed at RTL freeze. The pins face the
-neighbours as listed below.
+neighbours as listed below. Their exact positions are given in Cyclades-BF specification,
+section 10.5.
 
 ======  ===================================================  ============================
 Edge    Pins                                                 Neighbour
@@ -74,29 +78,34 @@ West    ``ref_clk``, ``VDDA``, ``VSSA``, ``ring_clk``,       Clock, supply, ring
 East    ``ring_out_*``                                       Next node of the ring
 ======  ===================================================  ============================
 
-The stretch of the west edge beside the PLL lies in its keep-out and carries only ``VDDA``
-and ``VSSA``. No chip-level wire may cross the keep-out on met1 to met5. It spans x 0 to 220
-and y 415 to 595 um in the first cut, and the LEF gives the final figures.
+The PLL zone spans x 0 to 220.24 and y 371.0 to 551.0 um. The stretch of the west edge
+beside it carries only ``ref_clk`` (met3, y 460.7), ``VDDA`` (met4, y 411 to 431) and
+``VSSA`` (met4, y 491 to 511). No chip-level wire may cross the zone on met1 to met5
+except on those pins.
 
 4. Supplies
 ===========
 
 The block has two supply pairs, listed below. They share no metal.
 
-=========  =======  =================================================  ================
-Net        Voltage  Fed at                                             Current
-=========  =======  =================================================  ================
-``VPWR``   1.8 V    Every met4 strap end on the north and south edges  see the README
-``VGND``   0 V      Every met4 strap end on the north and south edges  see the README
-``VDDA``   1.8 V    West-edge pin on met4, in line with the PLL's pin  3 mA
-``VSSA``   0 V      West-edge pin on met4, in line with the PLL's pin  3 mA
-=========  =======  =================================================  ================
+=========  =======  ====================================================  ==============
+Net        Voltage  Fed at                                                Current
+=========  =======  ====================================================  ==============
+``VPWR``   1.8 V    met4 strap ends on the north and south edges, at      see the README
+                    x = 52.76 + 100k um
+``VGND``   0 V      met4 strap ends on the north and south edges, at      see the README
+                    x = 102.76 + 100k um
+``VDDA``   1.8 V    West-edge pin on met4, y 411 to 431 um                3 mA
+``VSSA``   0 V      West-edge pin on met4, y 491 to 511 um                3 mA
+=========  =======  ====================================================  ==============
 
-The drop analysis of the block takes the met4 strap ends on both long edges as its sources,
-so the chip grid must feed every one of them. ``VDDA`` and ``VSSA`` must reach the west pins
-on their own wires and never join the digital grid. The static drop inside the block is
-held to 1.2% at the top level and 0.8% inside a quadrant, and the drop of the chip grid
-comes on top.
+The met4 straps are 3 um wide, 43 for ``VPWR`` and 42 for ``VGND`` (k = 0 to 42 and 0 to
+41). They are cut over the quadrants, the SRAMs and the PLL zone, and the met5 straps along
+the block join the pieces. The chip grid must feed every strap end on both long edges,
+which are the block's intended sources for the drop analysis.
+``VDDA`` and ``VSSA`` must reach the west pins on their own wires and never join the digital
+grid. The static drop inside the block is held to 1.2% at the top level and 0.8% inside a
+quadrant, and the drop of the chip grid comes on top.
 
 5. Clocks
 =========
@@ -117,9 +126,9 @@ those ports, about 5.0 ns after the PLL output on the clock budget of Cyclades-B
 specification, section 11. The converter interface must launch element sets, and the modem
 must capture ``sum_*`` and launch ``sum_ready``, on a 90 MHz clock from the same reference,
 whose edge at their own registers matches that arrival. How the chip delivers that clock
-phase is open until the block's tree is built. The measured mean arrival will then be given
-in the README. The ring ports are timed the same way against ``ring_clk`` at the ring
-registers, and the 40 ns period leaves ample room.
+phase stays open until the block's tree is built and its mean arrival measured. The ring
+ports are timed the same way against ``ring_clk`` at the ring registers, and the 40 ns
+period leaves ample room.
 
 6. Port budgets
 ===============
@@ -133,18 +142,20 @@ the floorplan, and they hold only inside this block.
 7. Reset sequence
 =================
 
-Both resets are asserted at power-up. The minimum lengths are given in Cyclades-BF
-specification, section 8. The sequence below brings the block up.
+Both resets are asserted at power-up. Their minimum lengths, from Cyclades-BF specification,
+section 8, are 204.4 ns for ``rst_n`` (4 ring periods and 4 core cycles, counted once the
+core clock runs), 160 ns for ``ring_rst_n``, and 204.4 ns of overlap for both together. The
+sequence below brings the block up.
 
 1. Hold ``rst_n`` and ``ring_rst_n`` low together, with ``ref_clk`` and ``ring_clk``
-   running, for at least the minimum of both resets. This clears the setting registers and
-   ``PLL_CFG``.
-2. Release ``ring_rst_n``. Ring frames are handled from the cycle given in Cyclades-BF
-   interface, section 11.
-3. Release ``rst_n``. The order of steps 2 and 3 is free. The core leaves reset three core
-   edges after the PLL reports lock. The behavioural PLL model locks after 32 reference
-   cycles (3.2 us) and drops lock 2 to 2.5 reference periods after the reference stops,
-   and the analog team's figures govern the silicon.
+   running, for at least 204.4 ns after the PLL output runs. This clears the setting
+   registers and ``PLL_CFG``.
+2. Release ``ring_rst_n``. Ring frames are handled from the fourth ``ring_clk`` edge after
+   the release (Cyclades-BF interface, section 11).
+3. Release ``rst_n``. The order of steps 2 and 3 is free. The core leaves reset at the third
+   core edge after the later of the release and the PLL's lock. The behavioural PLL model
+   locks after 32 reference cycles (3.2 us) and drops lock 2 to 2.5 reference periods
+   after the reference stops, and the analog team's figures govern the silicon.
 4. Write the settings and load the tables over the ring. A setting written before the
    core leaves reset is sent to it afterwards.
 5. Wait until ``STATUS`` shows ``settings_valid`` at 1 and ``table_busy`` at 0, then start
@@ -152,13 +163,14 @@ specification, section 8. The sequence below brings the block up.
 
 Either reset can be asserted alone at any later time for at least its minimum length. A
 ring reset alone leaves the core running, and a core reset alone leaves every ring register
-unchanged.
+unchanged. After a core reset the first slot runs on zero weights, so software clears
+``STATUS`` after the first two slots.
 
 8. Estimates and open points
 ============================
 
-The figures below rest on views that are not characterised, and they are marked as
-estimates wherever they appear.
+The figures and items below rest on views that are not characterised or on work that is
+not done yet.
 
 .. list-table::
    :header-rows: 1
@@ -172,13 +184,17 @@ estimates wherever they appear.
    * - PLL timing and power
      - The Liberty views are written from the analog team's figures. The output
        ``clk_out`` has no characterised slew, so the first stage of the core tree is timed
-       with an ideal edge until the analog team supplies one.
+       with an ideal edge until the analog team supplies one. The ``lock`` output has an
+       arc from the rising edge of ``ref_clk`` (1.5 ns at the slow corner).
    * - PLL configuration
      - Both resets clear ``PLL_CFG`` to 0. The analog team must confirm that configuration
        0 gives 90 MHz from 10 MHz, because the behavioural model ignores the configuration
        bits.
    * - Neighbour clock phase
      - Open until the tree is built, as stated in section 5.
+   * - Top layout
+     - The top is not yet placed, routed or analysed for drop, so its GDS, LEF, Liberty and
+       SPEF are planned.
    * - Measured figures
      - Timing, insertion, skew, power and drop come from runs and are given in the README
        with the state of sign-off.

@@ -71,22 +71,22 @@ sign-off measures it. The earliest outside delay is 0 ns on every port. ``VDDA``
    * - ``scan_en``
      - in
      - 1
-     - ``scan_clk``
-     - input 16 ns (shift)
+     - static
      -
-     - Scan enable
+     -
+     - Scan enable, 1 in mode shift
    * - ``scan_in``
      - in
      - 10
      - ``scan_clk``
-     - input 16 ns (shift)
+     - input 16 ns (shift), see below (func)
      -
      - Chain inputs
    * - ``scan_out``
      - out
      - 10
      - ``scan_clk``
-     - output 16 ns (shift)
+     - output 16 ns (shift), see below (func)
      - last flop of its chain
      - Chain outputs, tied 0 in the RTL
    * - ``elem_data``
@@ -168,16 +168,21 @@ sign-off measures it. The earliest outside delay is 0 ns on every port. ``VDDA``
      - Byte belongs to a frame
 
 ``sum_*`` outputs take their reset value from the core reset and ``ring_out_*`` from the
-ring reset. The core clock is made inside the block, so no port carries it out. The phase in
-which the neighbours must launch and capture is stated in Cyclades-BF integration notes,
-section 4.
+ring reset. In mode func the even chains are timed on ``core_clk`` with 3.0 ns outside, so
+that a quadrant 4 mm away still meets its own budget, and the odd chains on ``ring_clk``
+with 16 ns. In mode shift every other port is budgeted at 16 ns of the 40 ns ``scan_clk``
+period, and the two reset pins, which are asynchronous in mode func, reach the flops through
+the test bypass. The core clock is made inside the block, so no port carries it out. The
+phase in which the neighbours must launch and capture is stated in Cyclades-BF integration
+notes, section 5.
 
 2. Quadrant ports
 =================
 
 Every port of ``bf_quadrant`` is listed below. Quadrant q takes ``elem_data[64q+63:64q]``
-of the top bus, and its element k is global element 4q + k. In mode shift both clock ports
-carry ``scan_clk``.
+of the top bus, and its element k is global element 4q + k. The budgets are those of mode
+func. In mode shift both clock ports carry ``scan_clk``, and every port except ``clk``,
+``ring_clk``, ``test_mode``, ``scan_en`` and ``quad_id`` is budgeted at 19 ns.
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +213,14 @@ carry ``scan_clk``.
      - in
      - 1
      - ``clk``
-     - input 7.2 ns
+     - input 5.5 ns
      -
      - Synchronised core reset, re-timed by one local stage
    * - ``ring_rst_n``
      - in
      - 1
      - ``ring_clk``
-     - input 30 ns
+     - input 17 ns
      -
      - Synchronised ring reset, re-timed by one local stage
    * - ``test_mode``
@@ -228,129 +233,152 @@ carry ``scan_clk``.
    * - ``scan_en``
      - in
      - 1
-     - ``scan_clk``
-     - input 30 ns (shift)
+     - static
      -
-     - Scan enable
+     -
+     - 1 in mode shift
    * - ``scan_in``
      - in
      - 2
-     - ``scan_clk``
-     - input 30 ns (shift)
+     - ``clk``, ``ring_clk``
+     - input 5.5 ns, 18 ns
      -
      - Chain 0 core, chain 1 ring
    * - ``scan_out``
      - out
      - 2
-     - ``scan_clk``
-     - output 30 ns (shift)
+     - ``clk``, ``ring_clk``
+     - output 5.5 ns, 24 ns
      - last flop of its chain
      - Tied 0 in the RTL
    * - ``quad_id``
      - in
      - 2
      - static
-     -
+     - 11.111 ns bound
      -
      - Tied to q at the top
    * - ``elem_data``
      - in
      - 64
      - ``clk``
-     - input 7.2 ns
+     - input 5.0 ns
      -
      - Element slice
    * - ``elem_valid``, ``elem_slot``
      - in
      - 1 each
      - ``clk``
-     - input 7.2 ns
+     - input 5.0 ns
      -
      - As at the top
    * - ``part_data``
      - out
      - 42
      - ``clk``
-     - output 7.2 ns
+     - output 6.0 ns
      - 0
      - Partial ``{I[20:0], Q[20:0]}``, section 5
    * - ``part_valid``, ``part_beam``, ``part_slot``
      - out
      - 1 each
      - ``clk``
-     - output 7.2 ns
+     - output 6.0 ns
      - 0
      - Tags of the partial
    * - ``wgt_valid``, ``wgt_beam``
      - in
      - 1 each
      - ``clk``
-     - input 7.2 ns
+     - input 5.5 ns
      -
      - Weight write, section 4
    * - ``wgt_elem``
      - in
      - 4
      - ``clk``
-     - input 7.2 ns
+     - input 5.5 ns
      -
      - Global element 0 to 15
    * - ``wgt_data``
      - in
      - 24
      - ``clk``
-     - input 7.2 ns
+     - input 5.5 ns
      -
      - Weight ``{I[11:0], Q[11:0]}``
    * - ``ring_in_data``, ``ring_in_frame``
      - in
      - 8, 1
      - ``ring_clk``
-     - input 30 ns
+     - input 17 ns
      -
      - Ring from the west
    * - ``ring_out_data``, ``ring_out_frame``
      - out
      - 8, 1
      - ``ring_clk``
-     - output 30 ns
+     - output 24 ns
      - 0
      - Ring to the east
 
-The quadrant's budgets are derived from the top's budgets and the floorplan. A path that
-crosses the quadrant boundary shares the period, less the setup uncertainty, between the
-quadrant, the top and a reserve of 0.7 ns, the specification's skew limit, so that the flat
-path closes whenever both levels meet their own shares and the tree meets the skew limit.
-The shares are shown below.
+The quadrant's budgets are derived from the top's budgets and the floorplan. Each is the
+top's budget at its own pins plus the top's wiring to the quadrant's pin, at the slow corner
+and about 0.45 ns per mm of buffered wire, as shown below. ``quad_id`` has no launching
+clock and is bounded by one core period, without a hold check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 14 14 32
+   :widths: 24 12 12 52
 
-   * - Boundary
-     - Available
-     - Quadrant
-     - Top
-     - Top's share covers
-   * - Core ports (11.111 ns)
-     - 10.76 ns
-     - 3.56 ns
-     - 6.50 ns
-     - engine register to ``wgt_*`` pins, pins of ``part_*`` to the crossbar input
-       register, reset synchroniser to ``rst_n``
-   * - Element ports
-     - 10.76 ns
-     - 3.56 ns
-     - 6.50 ns
-     - 4.4 ns outside the die and 2.1 ns from the die pins to the quadrant pins
-   * - Ring and scan ports (40 ns)
-     - 39.65 ns
-     - 9.65 ns
-     - up to 29.30 ns
-     - 13.3 ns from a die pin after its 16 ns, 19.65 ns between two quadrants
+   * - Ports
+     - Direction
+     - Budget
+     - Derivation
+   * - ``elem_*``
+     - input
+     - 5.0 ns
+     - 4.4 ns at the top's pins, 50 um of wire and a port buffer
+   * - ``wgt_*``
+     - input
+     - 5.5 ns
+     - Engine register, up to 3.6 mm along the band
+   * - ``rst_n``
+     - input
+     - 5.5 ns
+     - Top's synchroniser at the west end, up to 4 mm
+   * - ``part_*``
+     - output
+     - 6.0 ns
+     - Crossbar input register at the band centre, up to 1.8 mm
+   * - ``ring_in_*``, ``ring_rst_n``
+     - input
+     - 17 ns
+     - 16 ns at the top's pins and 1 ns of margin
+   * - ``ring_out_*``
+     - output
+     - 24 ns
+     - 16 ns at the top's pins and 1 ns of margin. With ``ring_in_*`` it leaves 1.3 ns
+       for the hop between neighbouring nodes in one period.
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - both
+     - 5.5 ns
+     - 3.0 ns at the top's west pins, up to 4 mm
+   * - ``scan_in[1]``
+     - input
+     - 18 ns
+     - 16 ns at the top's west pins, up to 4 mm
+   * - ``scan_out[1]``
+     - output
+     - 24 ns
+     - As ``ring_out_*``
+   * - Every port in mode shift
+     - both
+     - 19 ns
+     - 16 ns at the top's west pins and 3 ns for up to 4 mm of the top's wiring
 
-The quadrant's input and output budget of 7.2 ns is 10.76 ns less its share of 3.56 ns, and
-the 30 ns of the ring and scan ports is 39.65 ns less 9.65 ns.
+A budget is counted from the mean clock arrival at the quadrant's registers on that port,
+and the earliest outside delay is 0 ns on every port.
 
 3. Element bus
 ==============
@@ -384,7 +412,8 @@ Signal           Width  Meaning
 ===============  =====  ====================================================================
 
 In every sequence the writes are on the bus in cycles t_s + 160 + 16b + e, beam 0 first and
-element 0 first, one per cycle. The quadrant with ``quad_id`` = ``wgt_elem[3:2]`` takes the
+element 0 first, one per cycle, unless the next strobe cancels them (Cyclades-BF
+specification, section 5.1). The quadrant with ``quad_id`` = ``wgt_elem[3:2]`` takes the
 write into its shadow set at the edge that ends the write's cycle.
 
 Arming is per beam and kept in every quadrant from the whole bus, so no other port is
@@ -416,8 +445,10 @@ difference sets ``tag_error``.
 
 The sum port is a valid and ready interface. A word moves at a rising edge at which
 ``sum_valid`` and ``sum_ready`` are both 1. While ``sum_valid`` is 1 and ``sum_ready`` is 0,
-``sum_data`` and ``sum_beam`` hold. ``sum_valid`` never depends on ``sum_ready`` in the same
-cycle.
+``sum_data`` and ``sum_beam`` hold. The three outputs come straight from the head of a
+four-entry queue, so ``sum_valid`` never depends on ``sum_ready`` in the same cycle. The
+drain reads a word from the SRAMs in every cycle in which fewer than four words are read
+and not yet taken by the port.
 
 The drain sends every slot as 512 words, beams interleaved: (beam 0, word 0), (beam 1, word
 0), (beam 0, word 1) and so on to (beam 1, word 255). A slot is sent once the next strobe has
@@ -426,11 +457,11 @@ closed it. With the drain idle and ``sum_ready`` at 1, word (beam 0, word 0) of 
 slot, and in cycle t_s + 14 at 2. That is 3 cycles after the SRAM write edge of beam 1's
 strobe word, at both values.
 
-At ``NUM_CMUL`` = 4 the beams produce one word per cycle together, and the drain sends at
-most one, so ``sum_ready`` must be 1 in every cycle of steady traffic. A cycle with
-``sum_ready`` at 0 delays every later word by one cycle, and the delay is recovered only
-when the drain runs idle, which happens after a slot of more than 256 sets or a pause in
-traffic.
+At ``NUM_CMUL`` = 4 the beams produce one word per cycle together and the drain sends at
+most one, so ``sum_ready`` must be 1 in every cycle of steady traffic. The drain falls one
+cycle behind for every cycle in which ``sum_ready`` is 0 while a word waits, and 512 - 2n
+cycles behind for every slot of n < 256 sets, which is sent whole. It catches up only while
+it is idle, which happens after a slot of more than 256 sets or a pause in traffic.
 
 6.2 Short and long slots
 ------------------------
@@ -442,26 +473,34 @@ sent, and the sticky flag ``long_slot`` is set.
 6.3 Drain behind the writer
 ---------------------------
 
-The drain may fall behind the writer by up to one slot. The rules below decide what
-happens beyond that, and each event sets the sticky flag ``overflow``.
+At ``NUM_CMUL`` = 4 the drain can fall up to 509 cycles behind without a loss. Beyond that
+the rules below decide what happens, and each event sets the sticky flag ``overflow``.
 
 1. Collision. The writer is about to write a word of the half that the drain is sending,
-   and that word comes at or after the drain's next read in the order of section 6.1. The
-   drain then sends zero words for that word and every later word of the half, so the slot
-   still has 256 words per beam. A word whose read is taken by the SRAM at the same edge as
-   the colliding write counts as unread.
+   and that word comes at or after the drain's next read in the order of section 6.1. If
+   the drain has read part of the half, it sends zero words for that word and every later
+   word of the half, so the slot still has 256 words per beam. If it has read none of the
+   half, the slot is dropped without a word sent, and the drain takes the next complete
+   half. A word whose read is taken by the SRAM at the same edge as the colliding write
+   counts as unread.
 2. Dropped slot. One complete slot can wait while the drain sends another. If the writer
-   re-enters the waiting half before the drain has started it, which happens as a further
-   slot completes, the waiting slot is dropped and never sent, and the new one waits in its
-   place. The drain then continues with the newest complete
-   slot, one slot later than without the stall, and back within its slack.
+   re-enters the waiting half before the drain has started it, the waiting slot is dropped
+   and never sent, and the new one waits in its place. Each dropped slot puts the drain
+   512 cycles closer to the writer.
 
-A stall that the buffer absorbs loses nothing. A longer stall costs the unread rest of the
-slot being sent, as zero words, and every slot that completes while another is waiting. A
-stall of 600 cycles that starts as the drain begins a slot costs the rest of that slot and
-the whole of the next one. The
-modem sees every slot it receives aligned on 512 words and can count dropped slots only
-through ``overflow``.
+A stall of S cycles in steady traffic costs nothing up to S = 509, and from S = 510 on at
+most 2 + floor((S - 510) / 512) slots. Only the first of them can be sent in part, with
+zero words, and every later slot is sent whole. A stall of 510 to 1,021 cycles therefore
+costs at most the unread rest of the slot being sent, as zero words, and the whole of the
+next slot. Without a stall the drain reads as fast as the writer writes, so a collision can
+only come before the first read, and short slots that put the drain 510 or more cycles
+behind lose whole slots only. A slot of one set, or two short slots of 257 sets together
+(128 and 129, for example), costs one slot.
+
+Because a half that collides before its first read is dropped rather than filled with
+zeros, the drain can never stay one cycle behind the writer's return, and no stall or slot
+pattern keeps it losing slots once traffic is steady. The modem sees every slot it
+receives aligned on 512 words and can count lost slots only through ``overflow``.
 
 7. Register ring
 ================
@@ -522,10 +561,16 @@ both request and acknowledge are low, raises the request, waits for the acknowle
 the request and waits for the acknowledge to fall. The core takes the payload when it sees
 the request and raises its acknowledge, which it lowers when the request falls. A group
 written again while in flight is marked again and sent once more, so the core always ends
-with the last value written. The same handshake works in the opposite direction for the
-status snapshot, whose payload is likewise loaded only while request and acknowledge are
-both low. A reset on either side therefore never changes data
-that the other side is still reading.
+with the last value written.
+
+The core pushes status snapshots to the ring over the same handshake in the other
+direction, one after the other, and loads its payload likewise only while its request and
+the synchronised acknowledge are both low. A reset of the receiving side never changes data
+that it has still to take. A reset of the sending side lowers the request at once, and the
+sender can load a new payload before the receiver has seen the request fall. In the setting
+links that load comes at a ring edge at least 40 ns after the request rose, later than the
+core's capture, which follows the request by three core cycles at most. In the status link
+the ring side can take the new payload, as stated in section 9.1.
 
 The core keeps a staged and an applied copy of every group. A received value goes to the
 staged copy. At every strobe, if every group has been received since the last core reset,
@@ -638,8 +683,10 @@ that sets the value, and a setting register is cleared only while both reset pin
      - 0
 
 The bits of ``STATUS`` are listed below. Bits [8:4] and the gradients come from the core by
-a continuous snapshot and follow a change in the core within 1 us. During a core reset they
-keep the last snapshot, and a ring reset sets them to 0 until the next snapshot.
+a continuous snapshot and follow a change in the core within 1 us. A ring reset sets them to
+0 until the next snapshot. During a core reset they keep the last snapshot, except that a
+snapshot in flight when the reset starts can be taken with each bit at its value before the
+reset or at its reset value. The first snapshot after the reset replaces it.
 
 =====  ==================  ==========  ===================================================
 Bit    Name                Kind        Set when
@@ -714,11 +761,12 @@ is in reset. The outcomes at the ports are shown below.
 
 The core reset is released at the third ``core_clk`` edge after ``rst_n`` rises, or after
 the PLL lock rises if that is later, and at the fourth if the synchroniser resolves late.
-Every quadrant is released at that same edge, and the set on the pins in the cycle that it
-starts is accepted by all four quadrants. The quadrants' ring nodes are released in the
-same way at the third or fourth ``ring_clk`` edge after ``ring_rst_n`` rises, and the top
-node no later. A frame whose B0 is on ``ring_in`` in the cycle that starts at the fourth
-``ring_clk`` edge after ``ring_rst_n`` rises, or later, is handled.
+The top's core logic and every quadrant are released at that same edge, and the set on the
+pins in the cycle that it starts is accepted by all four quadrants. The quadrants' ring
+nodes are released in the same way at the third or fourth ``ring_clk`` edge after
+``ring_rst_n`` rises, and the top node no later. A frame whose B0 is on ``ring_in`` in the
+cycle that starts at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is
+handled.
 
 After a core reset nothing is sent until the first slot after the reset is closed. That is
 the slot from the first strobe to the second, whose first word follows the second strobe
@@ -740,9 +788,15 @@ resource, or a timing rule is broken, and says where the order is free.
      - The later set is ignored whole, its strobe included (section 3).
    * - Early strobe (slot of n < 256 sets)
      - The measurement covers n samples and is valid. The slot is sent with zero words to
-       256 per beam. The new sequence starts, the loop update of the old one takes effect
-       only if n is 60 or more, and a beam whose weight set was not complete keeps its
-       weights (Cyclades-BF specification, section 5).
+       256 per beam. The new sequence starts, and the work of the old one due after the
+       new strobe is dropped. At ``NUM_CMUL`` = 4 a slot of 57 sets or fewer drops the loop
+       update, and a beam whose weight set was not complete at the strobe keeps its
+       weights (Cyclades-BF specification, section 5.1).
+   * - Strobe while a beam's weight set is being written
+     - Writes due up to D cycles after the strobe still land in the shadow set. A beam
+       whose element 15 lands after the swap stays armed and swaps at the next strobe,
+       unless the new sequence has written its element 0 first. A set cut after element 0
+       is never swapped in (Cyclades-BF specification, section 5.1).
    * - Late strobe (slot of more than 256 sets)
      - The first 256 samples are measured and sent, the rest is ignored, and ``long_slot``
        is set.
@@ -750,7 +804,9 @@ resource, or a timing rule is broken, and says where the order is free.
      - As a late strobe. Nothing more is sent until a strobe closes the slot.
    * - Zero sum power
      - The ratio is 0, ``zero_power`` of the beam is set, and the loop update of that beam
-       is skipped on both axes unless forced.
+       is skipped on both axes unless forced. A strobe that comes fewer than 15 sets after
+       the one that latched the measurement cancels the flag of beam 0, and fewer than 33
+       that of beam 1 (``NUM_CMUL`` = 4).
    * - Ring write to a setting during a slot
      - The readback shows the new value at once. The core applies it at the first strobe
        whose set is on the pins at least 2 us after the frame's last byte at
@@ -775,10 +831,16 @@ resource, or a timing rule is broken, and says where the order is free.
      - Zero words for the unread rest of the slot, ``overflow`` set (section 6.3).
    * - A slot completes while another waits for the drain
      - The waiting slot is dropped, ``overflow`` set (section 6.3).
+   * - Channel-buffer writer reaches a half before its first read
+     - The slot is dropped and the drain takes the next complete half, ``overflow`` set
+       (section 6.3).
    * - Core reset alone in mid-traffic
      - As section 11. The settings are sent again and applied at the first strobe after the
        replay. The first slot after the reset runs on zero weights and sets ``zero_power``
        for both beams.
+   * - Core reset during a status snapshot transfer
+     - The snapshot taken can hold each bit at its value before the reset or at its reset
+       value, until the next snapshot (section 9.1).
    * - Ring reset alone in mid-traffic
      - As section 11. The core keeps running on its applied settings. A table write or
        status clear that the core has not yet taken is lost, and one it has taken is

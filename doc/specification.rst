@@ -21,25 +21,33 @@ multiplies the 10 MHz reference by 9. Every setting and status is reached over a
 ring that runs on its own 25 MHz clock. Ports and registers are specified in Cyclades-BF
 interface, and what chip integration needs is in Cyclades-BF integration notes.
 
-1.1 Levels
-----------
+1.1 Levels and sizes
+--------------------
 
 Two levels are signed off, and the PLL is a black box whose views the project writes. The
-cell counts below are estimates, and the figures measured after synthesis are in the
-README.
+cell counts of the plan and of the trial synthesis at ``NUM_CMUL`` = 4 are shown below.
 
-=========  ===============  ===========================  ====================
-Level      Module           Instances                    Own cells (estimate)
-=========  ===============  ===========================  ====================
-Top        ``cyclades_bf``  1                            17,000
-Partition  ``bf_quadrant``  ``u_quad0`` to ``u_quad3``   15,000 each
+=========  ===============  ===========================  ============  ===================
+Level      Module           Instances                    Plan (cells)  Synthesised (cells)
+=========  ===============  ===========================  ============  ===================
+Top        ``cyclades_bf``  1                            17,000        50,929
+Partition  ``bf_quadrant``  ``u_quad0`` to ``u_quad3``   15,000 each   18,470 each
 Black box  ``bf_pll``       ``u_pll``                    analog macro
-=========  ===============  ===========================  ====================
+=========  ===============  ===========================  ============  ===================
+
+The top's count includes its six SRAMs and the five black-box instances (Trial synthesis
+and the multiplier count, section 2). The design is off the plan's estimates. The quadrant
+is 23% above its 15,000 cells and the top three times its 17,000, mainly because of the
+ratio detector (16,685 cells), the weight engine (11,600) and the crossbar (5,538). The
+block holds about 124,800 cells before placement against the 77,000 placed cells of the
+plan, and about 69,400 unique cells against 32,000.
 
 The number of complex multipliers in a quadrant is ``NUM_CMUL`` in package ``bf_pkg``. It
 is never overridden at an instance. The design is signed off at ``NUM_CMUL`` = 4 and also
 works at 2, the other value in the accepted range of 2 to 4 that divides the eight products
-of an element set evenly. Every figure that depends on it is given for both values.
+of an element set evenly. The quadrant has 10,730 cells at 2, which is further from the
+plan's 15,000 than the 18,470 at 4, and only 4 gives the specified throughput. Every figure
+that depends on ``NUM_CMUL`` is given for both values.
 
 2. Data formats
 ===============
@@ -234,11 +242,11 @@ finished the previous set. At ``NUM_CMUL`` = 4 the four multipliers form beam 0 
 and beam 1 in the next, so a set is accepted at least two cycles after the previous one. At
 ``NUM_CMUL`` = 2 each multiplier serves two elements, a beam takes two cycles, and a set is
 accepted at least four cycles after the previous one. A set that comes earlier is ignored
-whole, its strobe included. The quadrants leave reset at the same edge (section 8), so
-all four always accept the same sets.
+whole, its strobe included. The top and the quadrants leave reset at the same edge
+(section 8), so all four quadrants always accept the same sets.
 
 The partial bus of each quadrant carries beam 0 and beam 1 on alternate cycles, and one
-crossbar serves both beams. The rates follow from the acceptance rule.
+crossbar serves both beams. The rates that follow from the acceptance rule are shown below.
 
 ==============================  ====================  ====================
 Figure                          ``NUM_CMUL`` = 4      ``NUM_CMUL`` = 2
@@ -316,6 +324,9 @@ at ``NUM_CMUL`` = 4 and 6 at 2.
        D + 5 and t_s + D + 7 at ``NUM_CMUL`` = 2), and restarts with the strobe sample.
    * - t_s + 16 to about t_s + 90
      - The divider forms the four ratios.
+   * - t_s + 35, t_s + 71
+     - First ``zero_power`` pulse of beam 0 and of beam 1, when the measurement is valid
+       and its power is 0.
    * - t_s + 120
      - The four new gradients are in use from this cycle.
    * - t_s + 140
@@ -329,12 +340,55 @@ The measurement of slot N is thus divided and filtered early in slot N+1, the we
 written during slot N+1 and swapped in at the strobe that starts slot N+2. The sequence
 ends at t_s + 191, which leaves 320 of the 512 cycles of a full slot unused.
 
-A new strobe in cycle t_s' cancels every event of the previous sequence that falls in a
-later cycle. A loop update therefore takes effect only when the next strobe comes at least
-120 cycles after t_s, and a weight write in cycle t_s' is still issued. The quadrants swap a
-beam only when its whole set was written, which is the arming rule of Cyclades-BF interface,
-section 4. A slot of 96 sets or more therefore swaps both beams, 88 to 95 sets swap beam 0
-only, and a shorter slot keeps both beams' weights.
+5.1 Cancellation
+----------------
+
+The sequencer learns of a new strobe t_s' in cycle t_s' + D, when the beam-0 partial of the
+strobe set reaches the crossbar input register. Every event of the previous sequence due in
+cycle t_s' + D or earlier still happens, and every later one is dropped. An event is the
+gradient commit (all four axes or none), a ``zero_power`` pulse or one weight write. Writes
+due in cycles t_s' to t_s' + D land in the shadow set after the swap at t_s'.
+
+A slot of n sets ends at t_s' = t_s + 2n at ``NUM_CMUL`` = 4 and at t_s + 4n at 2. The
+outcomes for the slot that ends at t_s' are shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Outcome
+     - ``NUM_CMUL`` = 4
+     - ``NUM_CMUL`` = 2
+   * - Loop update of the slot's own strobe kept
+     - n >= 58
+     - n >= 29
+   * - ``zero_power`` of beam 0, beam 1 kept
+     - n >= 15, n >= 33
+     - n >= 8, n >= 17
+   * - Weight write of beam b, element e issued
+     - 160 + 16b + e <= 2n + 5
+     - 160 + 16b + e <= 4n + 6
+   * - Beam 0 swaps at t_s'
+     - n >= 88
+     - n >= 44
+   * - Beam 1 swaps at t_s'
+     - n >= 96
+     - n >= 48
+   * - Beam 0, beam 1 armed after t_s'
+     - n = 85 to 87, n = 93 to 95
+     - n = 43, n = 47
+
+A slot of 57 sets therefore drops the gradient update of its strobe and a slot of 58 keeps
+it. A beam whose sequence is cut after its element 0 is left with a partial shadow set and
+unarmed, because element 0 clears the arming and only element 15 sets it. Such a beam keeps
+its active weights until a later sequence writes a whole set. At ``NUM_CMUL`` = 4 a slot of
+78 sets, for example, writes elements 0 and 1 of beam 0 and nothing more.
+
+In the last row of the table the whole set of a beam is written, but element 15 lands after
+the swap at t_s'. The beam stays armed and swaps that set in at the next strobe, unless the
+new sequence has written the beam's element 0 by then. At ``NUM_CMUL`` = 4 that needs a
+next slot of more than 80 sets for beam 0 and more than 88 for beam 1, and at 2 more than
+40 and 44.
 
 6. Memories
 ===========
@@ -371,14 +425,22 @@ read back. A reset does not clear any SRAM.
 
 The macros have a typical Liberty view only. Every timing figure that involves them is
 therefore an estimate, derated by 10% at every corner. No library cell meets their 0.04 ns
-slew limit on address and mask pins at the slow corner, so those pins are driven straight
-from registers and listed as macro-pin exceptions held to the constraints' own limit.
+slew limit on address and mask pins, so the run-time copy of each timing view drops that
+limit, the pins are driven straight from registers, and the constraints hold every core
+data net, the SRAM inputs included, to 0.5 ns. The sign-off configuration does not yet list
+these pins as macro-pin exceptions.
+
+The capture registers of the two unused read ports (port 1 of the steering tables, port 0
+of the channel buffers) are in the wrappers but have no load, and synthesis removes them.
 
 The channel buffer of each beam is written in two halves of 256 words, one half per slot,
 and the completed half is read out while the other is written. Words are written at address
-``{half, k}`` for the k-th set of the slot. The drain outputs exactly 256 words per beam
-for every slot it sends, beams interleaved, and pads a short slot with zero words. The
-rules for a drain that falls behind are in Cyclades-BF interface, section 6.
+``{half, k}`` for the k-th set of the slot. The drain reads one word per cycle, from the
+two beams' buffers in turn, into a four-entry output queue whose head drives the sum port. It
+outputs exactly 256 words per beam for every slot it sends, beams interleaved, and pads a
+short slot with zero words. The first word of a slot reaches the port 3 cycles (R_DRAIN)
+after the SRAM write edge of beam 1's strobe word. The rules for a drain that falls behind
+are in Cyclades-BF interface, section 6.
 
 7. Clocks and crossings
 =======================
@@ -435,7 +497,7 @@ taken as a new transfer.
      - Same handshake, no replay
    * - Status link
      - core to ring
-     - Same handshake, continuous snapshots
+     - Same handshake, snapshots pushed by the core one after the other
    * - PLL lock, pending table write, replay state
      - to ring
      - Two-flop synchroniser ``bf_sync``
@@ -446,17 +508,25 @@ taken as a new transfer.
      - pin to each domain
      - ``bf_reset_sync``, asserted asynchronously, released through two flops
 
+In every handshake the sender loads its payload registers, which have no reset, only while
+its request and the synchronised acknowledge are both low, and the receiver takes the
+payload when it sees the request. A reset of the sending side is the one exception, stated
+in Cyclades-BF interface, section 8. The PLL's lock output has an arc from the rising edge of
+``ref_clk`` in its views (1.5 ns at the slow corner), which gives the timer a start for the
+lock paths. Those paths are bounded by ``set_max_delay`` because lock is asynchronous to the
+core and ring clocks.
+
 8. Resets
 =========
 
 There are two reset inputs. ``rst_n`` resets the core, and ``ring_rst_n`` resets the ring.
 The core reset is asserted while ``rst_n`` is 0 or the PLL reports no lock, and it is
-released through one ``bf_reset_sync`` on the core clock at the top. Each quadrant asserts
-the synchronised reset asynchronously and re-times its release through one local stage
-(``bf_reset_stage``), so the four quadrants leave reset at the same edge and the top's core
-logic no later. Independent synchronisers in each quadrant would release up to one cycle
-apart across the 4 mm strip. The ring reset is released in the same
-way on the ring clock. A third reset, asserted only while both pins are 0 and released
+released through one ``bf_reset_sync`` on the core clock at the top. The top's own core
+logic and each quadrant take the synchronised reset, assert it asynchronously and re-time
+its release through one local stage (``bf_reset_stage``), so the top and all four
+quadrants leave reset at the same edge. Independent synchronisers in each quadrant would
+release up to one cycle apart across the 4 mm strip. The ring reset is released in the
+same way on the ring clock. A third reset, asserted only while both pins are 0 and released
 through a synchroniser on the ring clock, clears the setting registers and the PLL
 configuration.
 
@@ -497,7 +567,7 @@ or through a handshake. That is two edges for a synchroniser, one for the regist
 it and one for the unknown phase. The core reset is observed by the core clock and, through
 the acknowledges of the links, by the ring clock, and the two counts are added. The ring
 reset is observed by the ring clock and, through the requests, by the core clock, whose
-four cycles fit inside four ring periods.
+four cycles fit inside four ring periods. The minimum lengths that follow are shown below.
 
 =================================  ==========================  ==========
 Reset                              Rule                        Minimum
@@ -510,13 +580,13 @@ Both together (overlap)            the longer of the two       204.4 ns
 A loss of lock while ``ring_rst_n`` is low asserts the both reset of the quadrants, whose
 core reset port carries the lock term, but not that of the top, which takes the pins. The
 quadrants' ``MUTE`` registers then return to 0 while the top's settings stay. This is a
-known weakness, and a host that resets the ring while the PLL may lose lock writes
-``MUTE`` again.
+known weakness (Cyclades-BF design review, W2), and a host that resets the ring while the
+PLL may lose lock writes ``MUTE`` again.
 
 The core figure counts core cycles once the PLL runs. The handshakes themselves recover
 from a core reset of any length, so a short loss of lock is safe. A loss of lock holds the
-core in reset until lock returns, and the core then leaves reset at the second core edge
-after lock rises, plus the local stage.
+core in reset until lock returns, and the core then leaves reset at the third core edge
+after lock rises (the synchroniser and the local stage).
 
 9. Modes and scan
 =================
@@ -557,11 +627,11 @@ on the north side. Data flows from south to north. Each quadrant takes its eleme
 straight up from the south edge, and its partial leaves from its north edge into the band
 that leads to the crossbar at the centre. The channel buffers lie above the crossbar, so
 they are written from the band and read towards the sum output pins on the north edge. The
-floorplan below is the first cut. It is fixed at RTL freeze from the trial placement.
+regions are shown below, as the floorplan script builds them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 38 42
+   :widths: 18 40 42
 
    * - Region
      - Extent (um)
@@ -570,139 +640,217 @@ floorplan below is the first cut. It is fixed at RTL freeze from the trial place
      - 4,280 x 1,070
      -
    * - South strip
-     - y 0 to 25
+     - y 0 to 24.48
      - Port buffers of the element bus, with taps
    * - Quadrant row
-     - y 25 to 395
-     - Q0 to Q3 west to east, 1,020 x 370 each, at x 55, 1,105, 2,155 and 3,205
+     - y 24.48 to 324.48
+     - Q0 to Q3 west to east, 1,020 x 300 each, at x 54.74, 1,104.64, 2,154.54 and
+       3,204.44, with channels of 29.9 um
    * - Band
-     - y 395 to 596.9
+     - y 324.48 to 598.56 (617.6 below the 1 kB macros)
      - PLL at the west end, crossbar and detector at the centre, each engine near its
        tables, clock trunk, weight bus, partial buses, ring
    * - SRAM row
-     - x 250 to 4,241.96, y 596.9 to 1,015.1
-     - steer0, cal0, chbuf0, chbuf1, cal1, steer1 west to east, 60 um gaps
+     - x 250.24 to 4,243.5, y 598.56 to 1,015.1
+     - steer0, cal0, chbuf0, chbuf1, cal1, steer1 west to east, gaps of 60.26 um
    * - North strip
      - y 1,015.1 to 1,070
      - Channel-buffer read capture, output queue, output registers
 
+The core rows start 2.76 um (six sites) inside the east and west edges and one row inside
+the north and south edges. Rows are cut around every macro with a halo of 1.38 um across and
+1.36 um up and down, and rows that cross the PLL zone are cut back to 1.38 um east of it.
+
 10.1 Width
 ----------
 
-The SRAM row sets the width. Four 2 kB macros, two 1 kB macros and five gaps of 60 um take
-4 x 683.10 + 2 x 479.78 + 5 x 60 = 3,991.96 um. The row starts at x 250, east of the PLL
-keep-out, and ends at x 4,241.96, which leaves 38.04 um to the east edge. The die is
+The SRAM row sets the width. The gap of 60 um is rounded down to the site grid and one site
+is added, so each gap is 60.26 um. Four 2 kB macros, two 1 kB macros and five gaps take
+4 x 683.10 + 2 x 479.78 + 5 x 60.26 = 3,993.26 um. The row starts at x 250.24, 30 um east of
+the PLL zone, and ends at x 4,243.5, which leaves 36.5 um to the east edge. The die is
 4,280 um wide and 1,070 um high, an aspect ratio of exactly 4:1.
 
 The macros are placed as follows, mirrored about the centre gap. In orientation N, port 0
 has its data, mask and two address pins on the south edge and its clock, select, write
 enable and other address pins on the west edge, and port 1 has its pins on the north and
 east edges. FN swaps west and east. Every port 0 therefore faces the band and a gap, the
-open area west of the row or the east margin. The channel buffers face each other (N and
-FN), so that their read address pins and the read logic share the centre gap.
+open area west of the row or the east margin. The channel buffers face each other, so that
+their read address pins and the read logic share the centre gap.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 26 15 15
+   :widths: 18 30 30 22
 
    * - Instance
      - x (um)
      - y (um)
-     - Top edge
      - Orientation
    * - ``u_steer0``
-     - 250.00 to 933.10
+     - 250.24 to 933.34
      - 598.56 to 1,015.10
-     - 147 x 6.9 + 0.8
-     - N
+     - N (R0)
    * - ``u_cal0``
-     - 993.10 to 1,472.88
-     - 596.90 to 994.40
-     - 144 x 6.9 + 0.8
-     - N
+     - 993.60 to 1,473.38
+     - 617.60 to 1,015.10
+     - N (R0)
    * - ``u_chbuf0``
-     - 1,532.88 to 2,215.98
+     - 1,533.64 to 2,216.74
      - 598.56 to 1,015.10
-     - 147 x 6.9 + 0.8
-     - N
+     - N (R0)
    * - ``u_chbuf1``
-     - 2,275.98 to 2,959.08
+     - 2,277.00 to 2,960.10
      - 598.56 to 1,015.10
-     - 147 x 6.9 + 0.8
-     - FN
+     - FN (MY)
    * - ``u_cal1``
-     - 3,019.08 to 3,498.86
-     - 596.90 to 994.40
-     - 144 x 6.9 + 0.8
-     - FN
+     - 3,020.36 to 3,500.14
+     - 617.60 to 1,015.10
+     - FN (MY)
    * - ``u_steer1``
-     - 3,558.86 to 4,241.96
+     - 3,560.40 to 4,243.50
      - 598.56 to 1,015.10
-     - 147 x 6.9 + 0.8
-     - FN
+     - FN (MY)
 
-Each macro's top edge lies 0.8 um above a multiple of 6.9 um from the die origin. That
-offset routed cleanly in the kit's notes, where offsets of 2.5 and 3.6 um overflowed global
-routing, so the two macro sizes sit at slightly different heights (bottoms at 598.56 and
-596.90 um). Strips lower than 14 um between a macro and a row boundary get a placement
-blockage, because rows that short get no tap. The centre gap between the channel buffers is
-at x 2,245.98, 106 um east of the die centre, because the row must start east of the PLL.
+Every macro's top edge lies at 1,015.1 um, which is 147 x 6.9 + 0.8 um from the die
+origin. An offset of 0.8 um above the 6.9 um grid routed cleanly in the kit's notes, where
+offsets of 2.5 and 3.6 um overflowed global routing. The 2 kB macros (416.54 um high)
+therefore sit at y 598.56 and the 1 kB macros (397.5 um high) at y 617.6. The centre gap
+between the channel buffers is centred at x 2,246.87, 106.87 um east of the die centre,
+because the row must start east of the PLL.
 
 10.2 Height
 -----------
 
-The quadrants set the height of the south row. The plan assumes about 157,000 um2 of
-synthesised quadrant cell area with scan. The quadrant flow leaves a core margin of
-5.44 um, so the core of a 1,020 x 370 um outline is 1,009.12 x 359.12 = 362,400 um2, and the
-cells fill 43.3% of it at trial placement. Taps, repair and the clock tree add 7 to 10
-points, which gives 50 to 53% at the end against the target of 50%. The earlier outline of
-975 x 323 um would have started at 49.9% and ended near 58%. The outline is set from the
-trial placement at RTL freeze, when the measured cell area replaces the estimate.
+The quadrants set the height of the south row. Synthesis gives 108,900 um2 of quadrant
+cells, scan flops add about 6,600 um2 and taps about 4,900 um2, so about 120,000 um2 are
+placed before repair. At 42% at trial placement that needs a core of about 286,000 um2. The
+width of 1,020 um is fixed by the quadrant row, and the quadrant flow leaves a core margin
+of 5.44 um, so an outline of 1,020 x 300 um gives a core of 1,008.96 x 288.32 um (106 rows)
+and about 290,900 um2. Trial placement read 40.0 to 40.2% and the clock-tree stage 41.5%,
+against the final target of 50% (Quadrant placement, first cut, section 1).
 
-The vertical stack adds up as 25 (south strip) + 370 (quadrants) + 201.9 (band) + 418.2
-(SRAM row) + 54.9 (north strip) = 1,070 um. Four quadrants and three 30 um channels take
-4,170 um, which leaves 55 um on each side, so the centre channel is centred on x 2,140.
+The vertical stack adds up as 24.48 (south strip) + 300 (quadrants) + 274.08 (band) +
+416.54 (SRAM row) + 54.9 (north strip) = 1,070 um. Four quadrants and three channels of
+29.9 um take 4,169.7 um. The row starts at x 54.74 and ends at x 4,224.44, and the centre
+channel spans x 2,124.64 to 2,154.54. Quadrant positions are kept on the met2 and met3
+track grids, so that the abstract's pins land on the top's tracks.
 
-The band is 201.9 um high. The top's 17,000 cells, at the quadrant's average cell area,
-take about 178,000 um2, which is 22% of the band less the PLL zone. The west half of the
-band carries the partial buses of Q0 and Q1 (90 wires with tags), the weight bus (30) and
-the ring (about 20), about 140 horizontal wires against about 297 met3 tracks.
+The band is 274.08 um high below the 2 kB macros. The top's standard cells take about
+312,000 um2 after synthesis (the top's area less its six SRAMs), which is 28% of the band
+less the PLL zone, and the north strip and the area west of the SRAM row add room. The west
+half of the band carries the partial buses of Q0 and Q1 (90 wires with tags), the weight
+bus (30) and the ring (about 20), about 140 horizontal wires against about 403 met3
+tracks.
 
-10.3 PLL
---------
+10.3 PLL and keep-out
+---------------------
 
-The PLL (180 x 140 um) sits at x 20 to 200 and y 435 to 575, west of the SRAM row. Its
-keep-out of 20 um on every side covers x 0 to 220 and y 415 to 595. It holds no cells, no
-grid and no routing but the PLL's own nets on met1 to met4, and the PLL's view blocks met1
-to met5 over its body. The keep-out leaves 30 um to the first SRAM at x 250 and 20 um above
-Q0, where Q0's west-end north pins and the ring are reached. ``VDDA`` and ``VSSA`` run on
-their own met4 straps from west-edge pins to the PLL's west pins, across the keep-out. The
-west edge carries no other pin between y 415 and 595.
+The PLL (180 x 140 um) sits at x 20.24 to 200.24 and y 391.0 to 531.0, west of the SRAM
+row. Its y position centres it in the band below the 2 kB macros, rounded down to the
+0.68 um track grid. Its keep-out of 20 um on every side makes a zone of x 0 to 220.24 and
+y 371.0 to 551.0, which holds a hard placement blockage and no rows. The zone leaves 30 um
+to the SRAM row, 46.52 um above the quadrant row and 47.56 um below ``u_steer0``.
 
-10.4 Pins
+Routing is obstructed on met1 to met5 over the whole zone, except corridors that run across
+it at the height of each PLL pin, 2 um wider than the pin on each side. Signal pins get
+corridors on met1 to met4 and the supply pins on met4 only, and met5 has none. The PLL's
+view also blocks met1 to met5 over its body. ``VDDA`` and ``VSSA`` run on their own met4
+straps from west-edge pins to the PLL's west pins, across the keep-out. The power grid stops
+at the zone (section 12).
+
+10.4 Blockages
+--------------
+
+Besides the PLL zone, soft placement blockages fill the five SRAM gaps, from the bottom of
+the western macro of each gap to y 1,015.1, and the three quadrant channels, from y 24.48 to
+324.48. Only repair buffers go there, so that the routes into the macros' side pins and
+the ring hops between quadrants keep their room.
+
+10.5 Pins
 ---------
 
-The die pins sit on the edges below. The south edge carries 258 pins over 4,280 um, one per
-16.6 um on average.
+The die pins sit on the edges below. Signal pins are on met3 on the east and west edges and
+on met2 on the north and south edges, and the supply pins are on met4.
 
-=====  ===============================================================================
-Edge   Pins
-=====  ===============================================================================
-South  ``elem_data[255:0]``, ``elem_valid``, ``elem_slot``, each slice below its quadrant
-North  ``sum_data[31:0]``, ``sum_beam``, ``sum_valid``, ``sum_ready``, above the channel buffers
-West   ``ref_clk``, ``VDDA``, ``VSSA``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
-       ``ring_in_frame``, ``rst_n``, ``test_mode``, ``scan_clk``, ``scan_en``,
-       ``scan_in[9:0]``, ``scan_out[9:0]``
-East   ``ring_out_data[7:0]``, ``ring_out_frame``
-=====  ===============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-The quadrant has one abstract for all four copies. Its element slice is on the south edge
-(66 pins over 1,020 um), and its partial, weight bus, clocks, resets and scan pins are on
-the north edge. Ring in is on the west edge and ring out on the east edge, both within 60 um
-of the north corners, so the ring hops straight across the channels. The ring enters Q0
-from the west margin below the keep-out and runs through Q0, Q1, the top node at the
-centre, Q2 and Q3 to the east pins. Quadrants route met1 to met4 with their supply pins on
-met4, and the top routes met1 to met5.
+   * - Edge
+     - Pins
+     - Position
+   * - South
+     - ``elem_data[255:0]``
+     - Bits 64q to 64q+31 below 5 to 45% and bits 64q+32 to 64q+63 below 55 to 95% of
+       quadrant q's width
+   * - South
+     - ``elem_valid``, ``elem_slot``
+     - Within 10 um of the die centre, below the centre channel
+   * - North
+     - ``sum_data[31:0]``, ``sum_beam``, ``sum_valid``, ``sum_ready``
+     - Within 200 um of the centre gap of the channel buffers (x 2,246.87)
+   * - West
+     - ``ring_in_frame``, ``ring_in_data[7:0]``
+     - y 264.48 to 314.48, level with Q0's ring input
+   * - West
+     - ``ref_clk``
+     - y 460.7, level with the PLL's pin and inside its corridor
+   * - West
+     - ``VDDA``, ``VSSA``
+     - y 411 to 431 and y 491 to 511, level with the PLL's supply pins
+   * - West
+     - ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``test_mode``, ``scan_clk``, ``scan_en``
+     - y 571 to 631, above the zone
+   * - West
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - y 651 to 871
+   * - East
+     - ``ring_out_frame``, ``ring_out_data[7:0]``
+     - y 264.48 to 314.48, level with Q3's ring output
+
+No other pin lies on the west edge beside the zone. The south edge carries 258 pins over
+4,280 um, one per 16.6 um on average.
+
+The quadrant has one abstract for all four copies, with the pins below. Positions are given
+as fractions of the 1,020 um width, and the ring pins as heights above the quadrant's
+south edge. Pins are on met2 on the north and south edges and on met3 on the east and west
+edges, and the supply pins are the met4 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Pins
+     - Position
+   * - South
+     - ``elem_data[31:0]``, then ``elem_valid``, ``elem_slot``, then ``elem_data[63:32]``
+     - 5 to 45%, 48 to 52%, 55 to 95%
+   * - North
+     - ``scan_in[1:0]`` and ``quad_id[1:0]``
+     - 2 to 8%
+   * - North
+     - ``wgt_valid``, ``wgt_beam``, ``wgt_elem[3:0]``, ``wgt_data[23:0]``
+     - 12 to 42%
+   * - North
+     - ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``
+     - 47 to 53%
+   * - North
+     - ``part_valid``, ``part_beam``, ``part_slot``, ``part_data[41:0]``
+     - 58 to 90%
+   * - North
+     - ``scan_out[1:0]``
+     - 94 to 98%
+   * - West
+     - ``ring_in_frame``, ``ring_in_data[7:0]``
+     - 240 to 290 um
+   * - East
+     - ``ring_out_frame``, ``ring_out_data[7:0]``
+     - 240 to 290 um
+
+The ring pins lie within 60 um of the north corners, so the ring hops straight across the
+channels. It enters Q0 from the west margin below the keep-out and runs through Q0, Q1, the
+top node at the centre, Q2 and Q3 to the east pins. Quadrants route met1 to met4, and the
+top routes met1 to met5.
 
 11. Clock structure
 ===================
@@ -723,7 +871,7 @@ same time. The budget at the slow corner is shown below.
      - Budget
    * - PLL pin to the centre split (about 1,940 um)
      - 1.8 ns
-   * - Centre split to the farthest quadrant pin (about 1,680 um)
+   * - Centre split to the farthest quadrant pin (about 1,720 um)
      - 1.7 ns
    * - Inside a quadrant
      - 1.5 ns
@@ -746,16 +894,31 @@ would spread arrivals by 0.46 ns and the skew would reach 0.71 ns, over the limi
 Skew is measured flat at every corner as the largest difference in propagated clock arrival
 between any two register or SRAM clock pins of the core clock, with the timing derates and
 common path credit. The ring clock has its own balanced tree along the band to every ring
-node. Measured insertion and skew are in the README.
+node.
+
+The quadrant's tree as first built reaches its registers 2.58 ns after the ``clk`` pin at
+the slow corner, with a spread of 0.56 ns (Quadrant clock tree, section 2). That is 1.08 ns
+over the share above and 0.31 ns over the skew of one level. The top's tree is not built
+yet, so insertion and skew across both levels are not measured. The PLL's views give
+``clk_out`` no output slew, so the first stage of the tree is timed with an ideal edge.
 
 12. Power grid and IR drop
 ==========================
 
-The top's grid has met4 straps across the width and met5 straps along it, except over the
-PLL and its keep-out. It connects the quadrants' met4 straps and the SRAMs' met4 rings. The
-chip feeds ``VPWR`` and ``VGND`` at the met4 strap ends on both long edges, and those points
-are the sources of the drop analysis. Each SRAM counts 4 mW and the PLL 5.4 mW (3 mA at
+The top's grid has met1 rails along the rows, met4 straps 3 um wide at a pitch of 100 um
+across the strip, and met5 straps 3 um wide at a pitch of 60 um along it. ``VPWR`` and
+``VGND`` straps alternate 50 um apart on met4 and 30 um apart on met5. The met4 straps end
+on the north and south die edges and are cut over the quadrants and the SRAMs, whose own
+met4 takes their place, and the met5 straps run the length of the strip and join the pieces.
+Neither layer enters the PLL zone. Macro grids drop vias from the top's met5 straps onto the
+quadrants' met4 straps and the SRAMs' met4 supply pins. The chip feeds ``VPWR`` and ``VGND``
+at the met4 strap ends on both long edges. Each SRAM counts 4 mW and the PLL 5.4 mW (3 mA at
 1.8 V on ``VDDA``).
+
+The quadrant's grid has met1 rails and met4 straps 1.6 um wide at a pitch of 40.48 um, from
+20.24 um inside its core. Those straps are its supply pins, and the top's met5 straps cross
+them every 60 um. The crossings, 120 for ``VPWR`` and 125 for ``VGND``, are the sources of
+the quadrant's drop analysis.
 
 The drops of the two levels add, so the specification's limit of 2% is shared out as shown
 below. The figures are at the 1.8 V typical corner at which the drop is analysed.
@@ -769,10 +932,11 @@ Sum                     2.0%       36.0 mV
 ======================  =========  ========  ===============================================
 
 ``VDDA`` and ``VSSA`` are held to the top's share of 1.2%, 21.6 mV, which at 3 mA allows
-7.2 ohm on each net. Each strap is 20 um wide, as tall as the PLL's supply pin, and runs
-20 um across the keep-out from the west edge. That is one square of met4 at 0.047 ohm,
-which drops 0.14 mV. The analog supply is never joined to the digital grid. Measured drops
-are in the README.
+7.2 ohm on each net. Each runs on its own met4 strap, 20 um wide (the height of the PLL's
+supply pin), from a pin on the west edge to the east end of the PLL's pin, 28.24 um in. The
+20.24 um from the edge to the pin are about one square of met4 at 0.047 ohm, which drops
+0.14 mV. The analog supply is never joined to the digital grid. The drop at the top has not
+been analysed yet.
 
 13. Timing budget
 =================
@@ -807,7 +971,7 @@ includes 150 ps of PLL jitter, and hold is checked at the slow and fast corners 
 The partial output register of a quadrant and the crossbar input register are one full
 cycle apart, with registers at both ends. The 8 x 12, 16 x 12 and 16 x 16 multipliers are
 split over two register stages, since a full adder alone takes about 1.2 ns at this
-corner, and scan flops add about 0.2 ns to each path. Placed timing with scan, clock gates, OCV and
-uncertainty must come within 5% of the period before routing starts. The budgets at the
+corner, and scan flops add about 0.2 ns to each path. Placed timing with scan, clock gates,
+OCV and uncertainty must come within 5% of the period before routing starts. The budgets at the
 quadrant's own ports are derived in Cyclades-BF interface, section 2. Measured slack is in
 the README.

@@ -407,6 +407,11 @@ class ChannelBuffer:
         return (self.draining is None and self.waiting is None and not self.closing
                 and self.occupancy == 0)
 
+    # A collision before the first read drops the half, so the drain takes
+    # the next one on time instead of one cycle late for ever.
+    def abandons(self, collision):
+        return collision and self.position == 0
+
     def step(self, cycle, word):
         result = self.result
         valid = word is not None
@@ -437,17 +442,22 @@ class ChannelBuffer:
             result.cycles.append(cycle)
             result.words.append(self.queue.pop(0)[1])
 
-        # drain read
-        issue = self.draining is not None and self.occupancy < QUEUE_DEPTH
-        last_issue = issue and self.position == NUM_BEAMS * SLOT_WORDS - 1
-
         # The write may not reach a word the drain has not read; a read at the
         # same edge as the write counts as unread.
         collision = (write and self.draining is not None and not self.lost
                      and write_half == self.draining[2] and self.position <= write_position)
-        if collision:
+
+        abandon = self.abandons(collision)
+        if abandon:
+            result.overflow = True
+            result.dropped.append(self.draining[0])
+        elif collision:
             result.overflow = True
             result.cuts.append((self.draining[0], self.position))
+
+        # drain read
+        issue = self.draining is not None and self.occupancy < QUEUE_DEPTH and not abandon
+        last_issue = issue and self.position == NUM_BEAMS * SLOT_WORDS - 1
 
         if issue:
             slot, length, half = self.draining
@@ -475,7 +485,7 @@ class ChannelBuffer:
         else:
             if issue:
                 self.position += 1
-            if last_issue:
+            if last_issue or abandon:
                 self.draining = None
             if collision:
                 self.lost = True
@@ -499,14 +509,14 @@ class ChannelBuffer:
             self.memory[write_half][write_position] = data
 
 
-def drain(stream, timing, stalls=()):
+def drain(stream, timing, stalls=(), buffer_type=ChannelBuffer):
     """Words at the sum port for a stream of (cycle, strobe, sum words) sets."""
     inputs = {}
     for cycle, strobe, words in stream:
         for beam in range(NUM_BEAMS):
             inputs[cycle + timing.word_delay[beam]] = (beam, strobe, words[beam])
 
-    buffer = ChannelBuffer(ready_function(stalls))
+    buffer = buffer_type(ready_function(stalls))
     last_input = max(inputs) if inputs else 0
     last_stall = max([start + length for start, length in stalls] + [0])
     cycle = 0

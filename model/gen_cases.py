@@ -27,6 +27,7 @@ FRAME_SETS      = 16
 MIN_DRAIN_LEAD  = 64
 SHORT_STALL     = (1100, 100)
 LONG_STALL      = (2100, 600)
+LOCK_STALL      = (2100, 510)
 
 
 # ----------------------------------------------------------------------------
@@ -292,6 +293,28 @@ def case_stall():
     return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 108), ring, [SHORT_STALL, LONG_STALL]
 
 
+# A stall of exactly 510 cycles leaves the drain starting every later half one
+# cycle before the writer returns to it, unless the first of them is dropped.
+def case_stall_510():
+    settings = model.Settings()
+    settings.gains = [0, TRACK_GAINS]
+    settings.loop_ctrl = 0x30
+    settings.force[0] = gradient_word(*TARGET_A.gradient())
+    ring = start_beam_1(settings)
+    lengths = [256] * 8
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 109), ring, [LOCK_STALL]
+
+
+# The 84-set slot ends with 14 of beam 0's 16 weights written, so neither
+# beam is armed at its closing strobe.
+def case_arming():
+    settings = model.Settings()
+    settings.gains = [TRACK_GAINS, TRACK_GAINS]
+    ring = start_beam_1(settings)
+    lengths = [256, 256, 84, 256, 256]
+    return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 110), ring, []
+
+
 CASES = [
     ("workload",   case_workload),
     ("tracking",   case_tracking),
@@ -301,6 +324,8 @@ CASES = [
     ("signs",      case_signs),
     ("reset",      case_reset),
     ("stall",      case_stall),
+    ("stall_510",  case_stall_510),
+    ("arming",     case_arming),
 ]
 
 

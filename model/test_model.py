@@ -139,6 +139,13 @@ def unpadded_slot_words(slot):
     return words
 
 
+class ZeroFillBuffer(model.ChannelBuffer):
+
+    # fills a half that collides before its first read with zeros
+    def abandons(self, collision):
+        return False
+
+
 def tracking_settings():
     settings = model.Settings()
     settings.gains = [TRACK_GAINS, TRACK_GAINS]
@@ -361,13 +368,9 @@ def check_first_word(latencies):
         assert len(result.words) == 2 * model.SLOT_WORDS * model.NUM_BEAMS
 
 
-def check_stall(stall_and_outcome):
-    stalls, cut, dropped = stall_and_outcome
-    beamformer = run([256] * 6, model.Settings(), stalls=stalls)
-    ideal = beamformer.padded_words()
+def lossy_words(ideal, cut, dropped):
+    """Zeros from the cut to the end of its slot, dropped slots left out."""
     slot_length = model.SLOT_WORDS * model.NUM_BEAMS
-
-    # expected words: zeros from the cut to the end of its slot, dropped slots left out
     expected = list(ideal)
     if cut is not None:
         slot, position = cut
@@ -375,6 +378,13 @@ def check_stall(stall_and_outcome):
             expected[index] = (index % model.NUM_BEAMS) << 32
     for slot in sorted(dropped, reverse=True):
         del expected[slot * slot_length:(slot + 1) * slot_length]
+    return expected
+
+
+def check_stall(stall_and_outcome):
+    stalls, cut, dropped = stall_and_outcome
+    beamformer = run([256] * 6, model.Settings(), stalls=stalls)
+    expected = lossy_words(beamformer.padded_words(), cut, dropped)
 
     result = beamformer.drain_result
     assert result.words == expected, stalls
@@ -382,6 +392,22 @@ def check_stall(stall_and_outcome):
     assert result.overflow == (cut is not None or bool(dropped))
     assert all(cycle not in range(start, start + length)
                for cycle in result.cycles for start, length in stalls)
+
+
+def check_drain_recovers(lengths_stalls_and_outcome, buffer_type):
+    lengths, stalls, cut, dropped = lengths_stalls_and_outcome
+    beamformer = run(lengths, model.Settings())
+    result = model.drain(beamformer.stream, beamformer.timing, stalls, buffer_type)
+    assert result.cuts == ([cut] if cut else []) and result.dropped == dropped, (result.cuts, result.dropped)
+    assert result.words == lossy_words(beamformer.padded_words(), cut, dropped)
+
+
+def check_stall_510(buffer_type):
+    check_drain_recovers(([256] * 8, [(1036, 510)], (1, 4), [2]), buffer_type)
+
+
+def check_short_pair(buffer_type):
+    check_drain_recovers(([256, 256, 128, 129, 256, 256, 256, 256], [], None, [2]), buffer_type)
 
 
 def check_drain_lead(lengths):
@@ -475,6 +501,7 @@ CHECKS = [
     ("28 sets drop it at NUM_CMUL 2", check_update_dropped,                 (2, 28),                (2, 29)),
     ("78-set slot keeps two writes",  check_writes_before_cancel,           78,                     79),
     ("85-set slot arms beam 0 late",  check_late_arming,                    85,                     84),
+    ("84-set slot keeps weights",     check_short_slot_swap,                (84, (False, False)),   (88, (False, False))),
     ("zero power of beam 0 kept",     check_first_zero_power,               (15, (True, False)),    (14, (True, False))),
     ("zero power of beam 1 kept",     check_first_zero_power,               (33, (True, True)),     (32, (True, True))),
     ("detector takes first 256 sets", check_first_256,                      300,                    200),
@@ -483,6 +510,8 @@ CHECKS = [
     ("first word after the strobe",   check_first_word,                     FIRST_WORDS,            LATE_FIRST_WORDS),
     ("stall cuts and drops a slot",   check_stall,                          LONG_STALL,             LATER_LONG_STALL),
     ("short stalls absorbed",         check_stall,                          SHORT_STALLS,           EDGE_STALLS),
+    ("510-cycle stall recovers",      check_stall_510,                      model.ChannelBuffer,    ZeroFillBuffer),
+    ("128 + 129 slot pair recovers",  check_short_pair,                     model.ChannelBuffer,    ZeroFillBuffer),
     ("drain leads writer",            check_drain_lead,                     STROBE_LENGTHS,         PILED_LENGTHS),
     ("ring write margin",             check_ring_margin,                    8,                      200),
     ("committed cases match",         check_cases_match,                    False,                  True),

@@ -118,6 +118,8 @@ module bf_chbuf (
   logic       take;
   logic       in_length;
   logic       collision;
+  logic       abandon;
+  logic       queued;
 
   assign issue      = drain_active && !occupancy[2];
   assign last_issue = issue && (drain_word == 8'hFF) && drain_beam;
@@ -132,6 +134,12 @@ module bf_chbuf (
                   && !drain_lost
                   && (buffer_write_address[8] == drain_half)
                   && ({drain_word, drain_beam} <= {buffer_write_address[7:0], word_beam});
+
+  // A collision before the first read drops the half. Filling it with zeros
+  // instead would leave the drain one cycle late for every later half. The
+  // read issued in that cycle is discarded.
+  assign abandon = collision && (drain_word == 8'h00) && !drain_beam;
+  assign queued  = issue && !abandon;
 
   assign overflow_event = collision || dropped;
 
@@ -165,7 +173,7 @@ module bf_chbuf (
       drain_lost   <= 1'b0;
       drain_length <= candidate_length;
     end else begin
-      if (last_issue) begin
+      if (last_issue || abandon) begin
         drain_active <= 1'b0;
       end
       if (issue) begin
@@ -205,7 +213,7 @@ module bf_chbuf (
       capture_beam  <= 1'b0;
       capture_zero  <= 1'b0;
     end else begin
-      macro_valid   <= issue;
+      macro_valid   <= queued;
       macro_beam    <= drain_beam;
       macro_zero    <= drain_lost || collision || !in_length;
       capture_valid <= macro_valid;
@@ -246,9 +254,9 @@ module bf_chbuf (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= 3'd0;
-    end else if (issue && !pop) begin
+    end else if (queued && !pop) begin
       occupancy <= occupancy + 3'd1;
-    end else if (pop && !issue) begin
+    end else if (pop && !queued) begin
       occupancy <= occupancy - 3'd1;
     end
   end
