@@ -13,6 +13,7 @@ all: views
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -44,6 +44,15 @@ repair_design
 global_connect
 
 # ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Setup only (the slow corner binds), so that placed timing is
+# judged after the same kind of repair the later stages make.
+estimate_parasitics -placement
+repair_timing -setup
+global_connect
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
