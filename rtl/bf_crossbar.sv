@@ -63,7 +63,7 @@ module bf_crossbar (
     end
   end
 
-  tags_agree : assert property (@(posedge clk) !tag_mismatch);
+  tags_agree : assert property (@(posedge clk) disable iff (!rst_n) !tag_mismatch);
 
   // The top applies new settings at the end of this cycle, and the signs are
   // first used one stage later, so the strobe set is the first with new signs.
