@@ -18,20 +18,24 @@ module bf_tb_clocks
 
   realtime ref_period;
   realtime core_period;
-  logic    edge_follower;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", ref_period))
       ref_period = 100.0;
-    ref_period    = ref_period * 1.0ns;
-    core_period   = ref_period / 9.0;
-    ref_clk       = 1'b0;
-    ring_clk      = 1'b0;
-    scan_clk      = 1'b0;
-    core_clk      = 1'b0;
-    sample_clk    = 1'b0;
-    cycle         = 0;
-    edge_follower = 1'b0;
+    ref_period  = ref_period * 1.0ns;
+
+    // A quadrant's sign-off gives the period of its own clock, the core clock,
+    // so a period below the ring clock's is taken as that
+    if (ref_period < RING_PERIOD)
+      ref_period = 9.0 * ref_period;
+
+    core_period = ref_period / 9.0;
+    ref_clk     = 1'b0;
+    ring_clk    = 1'b0;
+    scan_clk    = 1'b0;
+    core_clk    = 1'b0;
+    sample_clk  = 1'b0;
+    cycle       = 0;
   end
 
   // ----------------------------------------------------------------------------
@@ -65,15 +69,6 @@ module bf_tb_clocks
       if (edge_index < 8)
         #(core_period / 2.0);
     end
-  end
-
-  // The PLL model's first output edge after a reference edge reaches the
-  // design only at the next event of the simulation in Verilator, so this
-  // toggle makes one 1 ps after every reference edge, well ahead of the
-  // bench's drive point.
-  always @(posedge ref_clk) begin
-    #(1ps);
-    edge_follower = ~edge_follower;
   end
 
   // Sampling point, just before each rising edge of the core clock

@@ -50,6 +50,16 @@ module bf_tb_elem
     check(set_count > 0, $sformatf("case %s has element sets", case_name));
   endtask
 
+  // Slots of the given lengths with one sample on every element, and a
+  // strobe set that closes the last slot
+  task automatic load_uniform(input logic [15:0] sample, input int lengths [$]);
+    set_count = 0;
+    foreach (lengths[slot])
+      for (int index = 0; index < lengths[slot]; index++)
+        sets[set_count++] = {7'h0, index == 0, {16{sample}}};
+    sets[set_count++] = {7'h0, 1'b1, {16{sample}}};
+  endtask
+
   function automatic bit is_strobe(input int index);
     return sets[index][256];
   endfunction
@@ -117,20 +127,31 @@ module bf_tb_elem
     drive_idle();
   endtask
 
+  task automatic drive_random_set(input bit strobe);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    elem_valid = 1'b1;
+    elem_slot  = strobe;
+    elem_data  = random_bus();
+    idle(SET_SPACING - 1);
+  endtask
+
   // Random sets and slots of 40 to 400 sets, until stopped
   task automatic play_random();
     int until_strobe;
     stop_request = 1'b0;
     until_strobe = $urandom_range(40, 400);
     while (!stop_request) begin
-      @(posedge core_clk);
-      #(DRIVE_DELAY);
-      elem_valid = 1'b1;
-      elem_slot  = until_strobe == 0;
-      elem_data  = random_bus();
+      drive_random_set(until_strobe == 0);
       until_strobe = (until_strobe == 0) ? $urandom_range(40, 400) : until_strobe - 1;
-      idle(SET_SPACING - 1);
     end
+  endtask
+
+  // Slots of random sets, each opened by its strobe set
+  task automatic play_slots(input int slots, input int length);
+    for (int index = 0; index < slots * length; index++)
+      drive_random_set(index % length == 0);
+    drive_idle();
   endtask
 
   task automatic stop();

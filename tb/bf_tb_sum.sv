@@ -24,12 +24,7 @@ module bf_tb_sum
 
   int           position;
   bit           checking;
-  bit           allow_cut;
   int           word_limit;
-  int           cut_count;
-  int           cut_position;
-  int           cut_end;
-  int           drop_count;
   int           mismatches;
   longint       word_cycles [MAX_WORDS];
   longint       transfers;
@@ -48,11 +43,6 @@ module bf_tb_sum
     expected_count   = 0;
     position         = 0;
     checking         = 1'b0;
-    allow_cut        = 1'b0;
-    cut_count        = 0;
-    cut_position     = -1;
-    cut_end          = -1;
-    drop_count       = 0;
     word_limit       = 0;
     mismatches       = 0;
     transfers        = 0;
@@ -75,16 +65,11 @@ module bf_tb_sum
   endtask
 
   // Compare from the first expected word again, as after a core reset
-  task automatic start(input int limit, input bit cut_allowed = 1'b0);
-    position         = 0;
-    word_limit       = limit;
-    checking         = 1'b1;
-    allow_cut        = cut_allowed;
-    cut_count        = 0;
-    cut_position     = -1;
-    cut_end          = -1;
-    drop_count       = 0;
-    mismatches       = 0;
+  task automatic start(input int limit);
+    position   = 0;
+    word_limit = limit;
+    checking   = 1'b1;
+    mismatches = 0;
   endtask
 
   task automatic ignore();
@@ -129,17 +114,6 @@ module bf_tb_sum
     if (!checking)
       return;
 
-    // After a cut the drain may drop the slot that waited behind it, and then
-    // goes on with the slot after that
-    if (allow_cut && cut_count == 1 && drop_count == 0 && position == cut_end
-        && position + SLOT_WORDS < word_limit
-        && {beam, data} != expected[position][32:0]
-        && {beam, data} == expected[position + SLOT_WORDS][32:0]) begin
-      drop_count = 1;
-      note($sformatf("sum slot from word %0d dropped", position));
-      position += SLOT_WORDS;
-    end
-
     if (position >= word_limit) begin
       check(1'b0, $sformatf("sum word %0d beyond the %0d expected: beam %0d data %08h",
                             position, word_limit, beam, data));
@@ -149,22 +123,7 @@ module bf_tb_sum
 
     want                  = expected[position];
     word_cycles[position] = cycle;
-
-    // A collision zeroes the unread rest of one slot, from the first zero
-    // word that differs from the model
-    if (allow_cut && cut_count == 0 && data == 32'h0 && beam == want[32]
-        && want[31:0] != 32'h0) begin
-      cut_count    = 1;
-      cut_position = position;
-      cut_end      = (position / SLOT_WORDS + 1) * SLOT_WORDS;
-      note($sformatf("sum words zeroed from word %0d to the end of the slot at %0d",
-                     position, cut_end));
-    end
-
-    if (position >= cut_position && position < cut_end)
-      word_ok = beam == want[32] && data == 32'h0;
-    else
-      word_ok = beam == want[32] && data == want[31:0];
+    word_ok               = beam == want[32] && data == want[31:0];
 
     if (!word_ok)
       mismatches++;

@@ -16,6 +16,13 @@ module cyclades_bf_tb;
   localparam realtime SETTING_MARGIN       = 2us;
   localparam realtime REFERENCE_GAP        = 1us;
   localparam realtime RELOCK_TIME          = 5us;
+  localparam realtime MUTE_WAIT            = 5us;
+  localparam realtime RING_RESET_FOLLOW    = 80ns;
+  localparam realtime SNAPSHOT_HOLD        = 1us;
+  localparam realtime SNAPSHOT_STEP        = 37ns;
+
+  // The ring and reference clocks stand in the same phase every 200 ns
+  localparam realtime CLOCK_ALIGNMENT      = 5 * RING_PERIOD;
 
   localparam int      MAX_LINES            = 64;
   localparam int      LOOP_DONE_CYCLES     = 120;
@@ -27,8 +34,17 @@ module cyclades_bf_tb;
   localparam int      RELEASE_DELAYS       = 7;
   localparam int      SETTLED_LINE         = 5;
   localparam int      STEERING_STEP        = 128;
+  localparam int      SNAPSHOT_TRIALS      = 8;
+  localparam int      ZERO_POWER_SETS      = 40;
 
   localparam logic [7:0] PLL_TEST_CONFIG   = 8'hA5;
+
+  // Uniform slots, on a calibration channel that no case uses
+  localparam logic [15:0] UNIFORM_SAMPLE   = 16'h0800;
+  localparam logic [31:0] UNIFORM_CAL_WORD = {8'h00, 12'd32, 12'd0};
+  localparam logic [31:0] UNIFORM_SUM_WORD = 32'h0010_0000;
+  localparam int          UNIFORM_CHANNEL  = 15;
+  localparam logic [31:0] TRACK_GAINS      = 32'h3202_3202;
 
   typedef enum int {
     RESET_RING,
@@ -140,8 +156,10 @@ module cyclades_bf_tb;
   logic [63:0]  gradient_lines [MAX_LINES];
   logic [31:0]  case_status    [1];
   logic [31:0]  case_counts    [5];
+  logic [63:0]  stall_lines    [MAX_LINES];
   int           config_count;
   int           timed_count;
+  int           stall_count;
   int           strobe_count;
   int           strobe_sets    [MAX_LINES];
 
@@ -201,6 +219,10 @@ module cyclades_bf_tb;
       @(negedge ring_clk);
   endtask
 
+  task automatic align_clocks();
+    #(CLOCK_ALIGNMENT - ($realtime - $floor($realtime / CLOCK_ALIGNMENT) * CLOCK_ALIGNMENT));
+  endtask
+
   // ----------------------------------------------------------------------------
   // Register access with shadow
   // ----------------------------------------------------------------------------
@@ -238,6 +260,7 @@ module cyclades_bf_tb;
                        $sformatf("%s, MUTE of quadrant %0d", what, quadrant));
     ring.read_expect(NODE_TOP, REG_PLL_CFG, {24'h0, pll_config}, '1,
                      $sformatf("%s, PLL_CFG", what));
+    check_equal(bf_pll_model_pkg::cfg_pins, pll_config, $sformatf("%s, PLL cfg pins", what));
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -352,6 +375,7 @@ module cyclades_bf_tb;
   // ----------------------------------------------------------------------------
   task automatic load_case(input string name);
     string folder;
+    int    file;
     folder    = {"tests/cases/", name, "/"};
     case_name = name;
 
@@ -367,6 +391,18 @@ module cyclades_bf_tb;
       $readmemh({folder, "ring.hex"}, timed_lines);
     $readmemh({folder, "gradient.hex"}, gradient_lines);
     $readmemh({folder, "status.hex"}, case_status);
+
+    // Only a case with stalls has the file, and all ones never occurs in it
+    foreach (stall_lines[index])
+      stall_lines[index] = '1;
+    file = $fopen({folder, "stall.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "stall.hex"}, stall_lines);
+    end
+    stall_count = 0;
+    while (stall_count < MAX_LINES && stall_lines[stall_count] != '1)
+      stall_count++;
 
     elem.load(name);
     sum.load(name);
@@ -570,21 +606,30 @@ module cyclades_bf_tb;
     end
   endtask
 
-  // Plays the first sets of the case, every set by default
-  task automatic play_case(input bit read_gradients = 1'b1, input bit cut_allowed = 1'b0,
-                           input int sets = 0);
-    play_sets    = (sets > 0) ? sets : elem.set_count;
-    play_strobes = 0;
-    for (int index = 0; index < strobe_count; index++)
-      if (strobe_sets[index] < play_sets)
-        play_strobes++;
-    play_words = SLOT_WORDS * (play_strobes - 1);
+  // sum_ready is low from cycle start to start + length - 1 of each line,
+  // counted from the cycle of set 0
+  task automatic timed_stalls();
+    longint first_cycle;
+    elem.wait_set(0);
+    first_cycle = elem.set_cycles[0];
+    for (int index = 0; index < stall_count; index++) begin
+      wait_cycle(first_cycle + longint'(stall_lines[index][63:32]));
+      sum.stall(int'(stall_lines[index][31:0]));
+    end
+  endtask
 
-    sum.start(play_words, cut_allowed);
+  // A case with stalls loses the words that its sum file leaves out
+  task automatic play_case(input bit read_gradients = 1'b1);
+    play_sets    = elem.set_count;
+    play_strobes = strobe_count;
+    play_words   = (stall_count > 0) ? sum.expected_count : SLOT_WORDS * (strobe_count - 1);
+
+    sum.start(play_words);
     elem.restart();
     fork
       elem.play(0, play_sets);
       timed_writes();
+      timed_stalls();
       begin
         if (read_gradients)
           gradient_reads();
@@ -653,6 +698,82 @@ module cyclades_bf_tb;
     return (difference < 0) ? -difference : difference;
   endfunction
 
+  // Every element carries the same sample and gets the same weight, from
+  // gradient 0 and one calibration word, so both difference channels are
+  // exactly zero and the gradients must stay at 0. The sum channel is only
+  // 16, so the power is low enough that an error of a few hundred in a
+  // difference sum would move a gradient. The slots of 256 and 255 sets give
+  // both parities of the sample count.
+  task automatic uniform_low_power();
+    int          lengths [$] = '{100, 256, 255};
+    logic [31:0] values [SETTING_COUNT];
+    logic [31:0] gradient [2];
+    longint      strobe_cycle;
+    int          next_word;
+    int          slot;
+    int          word;
+
+    case_name      = "uniform low power";
+    case_status[0] = 32'h0;
+    pulse_reset(RESET_CORE, 2 * CORE_RESET_MIN);
+    values = '{SIGNS_DEFAULT, TRACK_GAINS, TRACK_GAINS, 32'h0, 32'h0, 32'h0, UNIFORM_CHANNEL};
+    for (int group = 0; group < SETTING_COUNT; group++)
+      setting_write(NODE_TOP, setting_address(group), values[group]);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      setting_write(quadrant, REG_MUTE, 32'h0);
+
+    // The calibration words are marked as not loaded, so that a later case
+    // writes the case tables again
+    for (int beam = 0; beam < 2; beam++) begin
+      next_word = -1;
+      if (!steer_loaded[beam][0])
+        load_word(1'b0, 1'(beam), 0, next_word);
+      for (int element = 0; element < 16; element++) begin
+        word = 16 * element + UNIFORM_CHANNEL;
+        ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b1, 1'(beam), word));
+        ring.write(NODE_TOP, REG_TABLE_DATA, UNIFORM_CAL_WORD);
+        cal_loaded[beam][word] = 1'b0;
+      end
+    end
+    wait_status((32'h1 << STATUS_TABLE_BUSY) | (32'h1 << STATUS_OVERRUN), 32'h0,
+                SETTLE_TIMEOUT, "uniform low power: table path idle without overrun");
+    wait_ready_for_traffic();
+
+    // Zero words while the weights are 0, and as padding of the short slot
+    elem.load_uniform(UNIFORM_SAMPLE, lengths);
+    play_words = SLOT_WORDS * lengths.size();
+    for (int position = 0; position < play_words; position++) begin
+      slot = position / SLOT_WORDS;
+      word = (position % SLOT_WORDS) / 2;
+      sum.expected[position] = {3'b000, 1'(position % 2),
+                                (slot > 0 && word < lengths[slot]) ? UNIFORM_SUM_WORD : 32'h0};
+    end
+    sum.expected_count = play_words;
+
+    // The first slot runs on zero weights and sets zero_power, which is
+    // cleared, so the other slots show that their power is not zero
+    sum.start(play_words);
+    elem.restart();
+    fork
+      elem.play(0, elem.set_count);
+      for (int index = 1; index <= lengths.size(); index++) begin
+        while (elem.strobe_cycles.size() <= index)
+          @(posedge core_clk);
+        strobe_cycle = elem.strobe_cycles[index];
+        wait_cycle(strobe_cycle + LOOP_DONE_CYCLES + SNAPSHOT_CYCLES);
+        if (index == 1) begin
+          ring.write(NODE_TOP, REG_STATUS_CLEAR, STICKY_CORE);
+        end else begin
+          ring.read(NODE_TOP, REG_GRADIENT0, gradient[0]);
+          ring.read(NODE_TOP, REG_GRADIENT1, gradient[1]);
+          check_equal({gradient[0], gradient[1]}, 64'h0,
+                      $sformatf("uniform low power: gradients after strobe %0d", index));
+        end
+      end
+    join
+    finish_case();
+  endtask
+
   // From line 5 until a later timed write changes the loop, every axis stays
   // within one steering step of its target, so two lines differ by two at most.
   task automatic run_tracking();
@@ -686,6 +807,8 @@ module cyclades_bf_tb;
                         axis, line, later, first));
       end
     end
+
+    uniform_low_power();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -837,6 +960,87 @@ module cyclades_bf_tb;
     finish_case();
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Core reset under a ring reset
+  // ----------------------------------------------------------------------------
+  // MUTE writes wait across a core reset and the core takes them at its
+  // release. The ring reset follows before the ring side can send anything
+  // more, so the core runs case reset on the reset values of every setting
+  // without a replay, although its gains were last applied from a case that
+  // tracks beam 1. The two calls release the core 200 ns apart with the
+  // clocks in the same phase, so the MUTE payloads wait for an odd number
+  // of ring cycles in one of them.
+  task automatic core_reset_ring_held(input realtime release_delay);
+    string       what;
+    realtime     start;
+    logic [31:0] gradient [2];
+
+    what = $sformatf("core reset with MUTE writes waiting, released at %0.0f ns",
+                     (MUTE_WAIT + release_delay) / 1ns);
+    prepare_case("reset");
+    align_clocks();
+    start = $realtime;
+    rst_n = 1'b0;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      setting_write(quadrant, REG_MUTE, {28'h0, mute[quadrant]});
+    check($realtime - start < MUTE_WAIT, {what, ": MUTE writes done in time"});
+    #(MUTE_WAIT + release_delay - ($realtime - start));
+    rst_n = 1'b1;
+
+    #(RING_RESET_FOLLOW);
+    ring.hold();
+    ring_rst_n = 1'b0;
+    play_case(1'b0);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(8);
+    ring.resume();
+
+    wait_status(32'h1 << STATUS_SETTINGS, 32'h1 << STATUS_SETTINGS, SETTLE_TIMEOUT,
+                {what, ": settings replayed after the ring reset"});
+    finish_case();
+    ring.read(NODE_TOP, REG_GRADIENT0, gradient[0]);
+    ring.read(NODE_TOP, REG_GRADIENT1, gradient[1]);
+    check_equal({gradient[0], gradient[1]}, gradient_lines[strobe_count - 1],
+                {what, ": GRADIENT0 and GRADIENT1 at the end"});
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Status snapshot across a core reset
+  // ----------------------------------------------------------------------------
+  // Two strobes after a core reset set zero_power for both beams. A second
+  // core reset keeps that snapshot in STATUS, except that one in flight as it
+  // starts may be taken with reset values. Each trial starts the reset a
+  // little later, so that several of them miss the transfer.
+  task automatic snapshot_over_reset();
+    logic [31:0] zero_power;
+    logic [31:0] status;
+    int          kept;
+
+    zero_power = (32'h1 << STATUS_ZERO0) | (32'h1 << STATUS_ZERO1);
+    kept       = 0;
+    sum.ignore();
+    for (int trial = 0; trial < SNAPSHOT_TRIALS; trial++) begin
+      pulse_reset(RESET_CORE, 2 * CORE_RESET_MIN);
+      wait_ring_cycles(2);
+      elem.play_slots(2, ZERO_POWER_SETS);
+      wait_status(STICKY_CORE, zero_power, SETTLE_TIMEOUT,
+                  "zero_power of both beams after two strobes");
+
+      #(trial * SNAPSHOT_STEP);
+      rst_n = 1'b0;
+      #(SNAPSHOT_HOLD);
+      read_status(status);
+      rst_n = 1'b1;
+
+      check((status & STICKY_CORE) == zero_power || (status & STICKY_CORE) == 32'h0,
+            $sformatf("STATUS %08h during a core reset, trial %0d", status, trial));
+      if ((status & STICKY_CORE) == zero_power)
+        kept++;
+    end
+    note($sformatf("snapshot kept over %0d of %0d core resets", kept, SNAPSHOT_TRIALS));
+    check(kept > 0, "STATUS keeps the last snapshot during a core reset");
+  endtask
+
   task automatic run_resets();
     for (int writes = 3; writes >= 2; writes--)
       core_reset_after_writes(writes);
@@ -844,6 +1048,9 @@ module cyclades_bf_tb;
       ring_reset_after_writes(writes);
     for (int with_ring_reset = 0; with_ring_reset < 2; with_ring_reset++)
       lock_loss(1'(with_ring_reset));
+    core_reset_ring_held(0ns);
+    core_reset_ring_held(CLOCK_ALIGNMENT);
+    snapshot_over_reset();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1112,10 +1319,23 @@ module cyclades_bf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Early, late and missing strobes
+  // ----------------------------------------------------------------------------
+  // Case arming closes a slot after 84 sets, when beam 0's weight set is only
+  // partly written, so both beams keep their weights for the next slot.
+  task automatic run_strobes();
+    run_case("strobes");
+    run_case("arming");
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Output stalls
   // ----------------------------------------------------------------------------
-  // A 600-cycle stall from word 58 of a slot passes the one-slot margin: the
-  // rest of that slot comes as zero words and the slot behind it is dropped.
+  // Stalls of 1 and 100 cycles are absorbed. Case stall adds one of 600 cycles
+  // from word 58 of a slot, which passes the one-slot margin, so the rest of
+  // that slot comes as zero words and the slot behind it is dropped. The
+  // single stall of case stall_510 leaves the drain exactly 510 cycles behind,
+  // after which every later slot must still come whole.
   task automatic run_stalls();
     prepare_case("workload");
     fork
@@ -1128,19 +1348,9 @@ module cyclades_bf_tb;
       end
     join
     finish_case();
-    check_equal(sum.cut_count, 0, "no slot cut by stalls of 1 and 100 cycles");
 
-    prepare_case("workload");
-    fork
-      play_case(1'b0, 1'b1);
-      begin
-        elem.wait_set(3 * SLOT_SETS + 64);
-        sum.stall(600);
-      end
-    join
-    finish_case(32'h1 << STATUS_OVERFLOW);
-    check_equal(sum.cut_count, 1, "one slot cut by a 600-cycle stall");
-    check_equal(sum.drop_count, 1, "one slot dropped behind the cut one");
+    run_case("stall");
+    run_case("stall_510");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1359,7 +1569,7 @@ module cyclades_bf_tb;
       "reset_length":   run_reset_length();
       "reset_transfer": run_reset_transfer();
       "release":        run_release();
-      "strobes":        run_case("strobes");
+      "strobes":        run_strobes();
       "stalls":         run_stalls();
       "tables":         run_tables();
       "controls":       run_controls();
