@@ -93,15 +93,17 @@ simulations. A run that does not exist yet is marked planned.
      - The drain may fall 509 cycles behind before a loss, a loss sets the sticky flag
        ``overflow``, and ``sum_ready`` must be 1 in steady traffic. The recovery is
        revised under S4 and W1.
-     - ``test=stalls`` (stalls of 1, 100 and 600 cycles), model checks "stall cuts and
-       drops a slot" and "short stalls absorbed"
+     - ``test=stalls`` (cases ``stall`` with stalls of 100 and 600 cycles and
+       ``stall_510``, every word checked), model checks "stall cuts and drops a slot" and
+       "short stalls absorbed"
    * - R9
      - An early strobe swaps in a half-written weight set, so the array is steered by two
        gradients for a slot.
      - medium
      - A beam swaps only when armed by a complete write of its set (S5).
-     - ``test=strobes`` (slots of 55, 300 and 88 sets, a missing strobe), model checks of
-       the 55-, 88- and 96-set slots
+     - ``test=strobes`` (slots of 55, 300 and 88 sets, a missing strobe, and the case
+       ``arming`` with a slot of 84 sets that leaves a set half written), model checks of
+       the 55-, 84-, 88- and 96-set slots
    * - R10
      - A clock trunk branched at the west end shares 0.4 ns between Q0 and the far end.
        OCV on the 4.6 ns left spreads arrivals by 0.46 ns, and with 0.25 ns inside a level
@@ -159,15 +161,16 @@ simulations. A run that does not exist yet is marked planned.
        per beam, and the drain continues with the next complete half. A slot that waits
        while a further one completes is dropped and flagged, which lets the drain regain
        its slack (Cyclades-BF interface, section 6.3).
-     - ``test=stalls`` (one slot cut and one dropped by the 600-cycle stall)
+     - ``test=stalls`` (case ``stall``: the 600-cycle stall cuts one slot and drops the
+       next, every word checked)
    * - S5
      - The arming rule could swap in weights from two gradients.
      - medium
      - The first write of a set (element 0) clears a beam's armed bit in every quadrant and
        the last (element 15) sets it, observed on the broadcast weight bus, so no extra
        port is needed.
-     - ``test=strobes``, model checks "85-set slot arms beam 0 late" and "78-set slot
-       keeps two writes"
+     - ``test=strobes`` (case ``arming``), model checks "84-set slot keeps weights",
+       "85-set slot arms beam 0 late" and "78-set slot keeps two writes"
    * - W1
      - When the drain was 510 + 512k cycles behind the writer, it took each half one cycle
        before the writer returned to it. Every later slot then collided at its first word
@@ -179,7 +182,7 @@ simulations. A run that does not exist yet is marked planned.
        (Cyclades-BF interface, section 6.3).
      - Model checks "510-cycle stall recovers" and "128 + 129 slot pair recovers", a
        block co-simulation of ``bf_chbuf`` against the model (stalls of 1 to 2,100
-       cycles, short-slot pairs), ``test=stalls`` with the case ``stall_510`` (planned)
+       cycles, short-slot pairs), ``test=stalls`` with the case ``stall_510``
    * - W2
      - A loss of lock while ``ring_rst_n`` is low asserts the quadrants' both-reset, since
        their core reset port carries the lock term, but not the top's, which takes the
@@ -209,7 +212,7 @@ simulations. A run that does not exist yet is marked planned.
      - low
      - None. The first snapshot after the reset replaces it (Cyclades-BF interface,
        section 9.1).
-     - Planned bench run with core resets in each ring cycle of a snapshot transfer
+     - ``test=resets`` (eight core resets spread over the snapshot cycle)
    * - W6
      - The top synthesises to 50,929 cells, three times the plan's 17,000, and the
        quadrant to 18,470, 23% over 15,000. The band and the quadrant outline were sized
@@ -217,4 +220,4 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - The quadrant outline was re-derived from its synthesised area. The band, 274 um high,
        holds the top's cells at about 28% before placement.
-     - Trial synthesis and the multiplier count, placement of the top (planned)
+     - Trial synthesis and the multiplier count, placement of the top (runs/place_top.rst)

@@ -168,6 +168,11 @@ Period step or missing edge   the next edge ends the burst, and a rise closer
 Any value on cfg              no effect, the ratio stays at 9
 ============================  ================================================
 
+The model copies the value on cfg into the variable ``cfg_pins`` of the
+package ``bf_pll_model_pkg``, defined in the same file, so that a testbench
+can compare the configuration the PLL receives with ``PLL_CFG`` without
+reaching into the design.
+
 The model uses ``timescale 1ns/1ps``. RTL files without a timescale must
 follow it in the file list, or Verilator needs ``--timescale 1ns/1ps``.
 
