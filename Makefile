@@ -14,6 +14,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include flow/top_backend.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -135,9 +135,9 @@ $(QUAD)/final.gds: $(QUAD)/gds.stamp
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# The quadrant's abstract and Liberty come from its latest layout stage, the
-# placed database until the quadrant is routed.
-QUAD_VIEW_STAGE := 4_place
+# The quadrant's abstract and Liberty come from its final layout, the
+# Liberty with the parasitics extracted from it at the same corner.
+QUAD_VIEW_STAGE := final
 
 build/kit/views.stamp: flow/macro_views.tcl FORCE
 	@mkdir -p $(@D)
@@ -150,8 +150,9 @@ $(QUAD)/abstract.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb flow/abstract.tcl flow/ki
 $(QUAD)/bf_quadrant.lef: $(QUAD)/abstract.stamp
 	DESIGN=bf_quadrant OUT=$(QUAD) STAGE=$(QUAD_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl > $(QUAD)/logs/abstract.log 2>&1
 
-$(QUAD)/timing_model.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb flow/timing_model.tcl flow/kit.tcl \
-                            flow/bf_quadrant/settings.tcl constraints/bf_quadrant.func.sdc FORCE
+$(QUAD)/timing_model.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb $(foreach corner,$(CORNERS),$(QUAD)/parasitics_$(corner).spef) \
+                            flow/timing_model.tcl flow/kit.tcl flow/bf_quadrant/settings.tcl \
+                            constraints/bf_quadrant.func.sdc FORCE
 	$(stamp)
 
 $(QUAD)/bf_quadrant_%.lib: $(QUAD)/timing_model.stamp

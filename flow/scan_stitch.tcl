@@ -71,12 +71,22 @@ set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 set stripes    [expr {2 * max(1, round($core_width / $scan_stripe_width / 2.0))}]
 set stripe_dbu [expr {[[$block getCoreArea] dx] / double($stripes)}]
 
+# Flops above scan_north_y (the top's north strip, beyond the SRAM row) form
+# one segment at the end of the chain, walked from the east, so that a chain
+# crosses the SRAM row once instead of once a stripe.
+set north_dbu [expr {[info exists scan_north_y] ? round($scan_north_y * $dbu) : 1 << 40}]
+
 dict for {chain flops} $members {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
-    set stripe [expr {min($stripes - 1, int(($x - $core_x) / $stripe_dbu))}]
-    set key    [expr {$stripe % 2 ? $y : -$y}]
+    if {$y >= $north_dbu} {
+      set stripe $stripes
+      set key    [expr {-$x}]
+    } else {
+      set stripe [expr {min($stripes - 1, int(($x - $core_x) / $stripe_dbu))}]
+      set key    [expr {$stripe % 2 ? $y : -$y}]
+    }
     lappend keyed [list $stripe $key $inst]
   }
   set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]

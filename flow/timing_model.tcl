@@ -21,6 +21,21 @@ read_liberty $kit_libs/sky130_fd_sc_hd/lib/$lib
 read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The final layout brings extracted parasitics and a built tree, whose
+# latency the view carries into every arc.
+if {$stage eq "final"} {
+  read_spef $out/parasitics_$corner.spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 # The view is written without the port drivers, which would otherwise be
 # counted into every arc.
 set handle [open constraints/$design.func.sdc]
@@ -32,9 +47,4 @@ puts $handle [regsub -all -line {^set_driving_cell.*$} $sdc ""]
 close $handle
 read_sdc $view_sdc
 
-if {[file exists $out/parasitics_$corner.spef]} {
-  read_spef $out/parasitics_$corner.spef
-} else {
-  estimate_parasitics -placement
-}
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

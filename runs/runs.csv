@@ -11,3 +11,15 @@ place_top_2,cyclades_bf,placement,-3.191,-67.411,0.131,,,3149543
 place_top_3,cyclades_bf,placement,-1.518,-46.652,0.130,,,3149250
 place_top_4,cyclades_bf,placement,-0.701,-0.921,0.117,,,3151092
 place_top_5,cyclades_bf,placement,-0.093,-0.195,0.117,,,3151101
+cts_top_1,cyclades_bf,clock tree (stopped),,,,,,
+cts_top_2,cyclades_bf,clock tree,0.108,0.000,0.029,,,3166774
+cts_quadrant_1,bf_quadrant,clock tree,1.446,0.000,0.048,,,123725
+cts_quadrant_2,bf_quadrant,clock tree,1.460,0.000,0.037,,,120687
+route_quadrant_1,bf_quadrant,global route,,,,0,,
+route_quadrant_2,bf_quadrant,final,1.022,0.000,0.035,0,0,122619
+signoff_quadrant_1,bf_quadrant,sign-off,1.023,0.000,-0.623,0,0,122619
+route_quadrant_3,bf_quadrant,final,0.909,0.000,0.027,0,0,122674
+signoff_quadrant_2,bf_quadrant,sign-off,0.909,0.000,0.026,0,0,122674
+route_quadrant_4,bf_quadrant,final,1.026,0.000,0.028,0,0,122775
+signoff_quadrant_3,bf_quadrant,sign-off,1.027,0.000,0.026,0,0,122775
+route_top_1,cyclades_bf,global route (stopped),,,,445,,3166774

@@ -4,7 +4,7 @@
 # ============================================================================
 include = "signoff/cyclades_bf.limits.toml"
 design  = "designs/cyclades_bf.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/cyclades_bf/1_synth.v"
@@ -109,10 +109,196 @@ input_ns = [0.0, 16.0]
 modes = ["shift"]
 
 # ----------------------------------------------------------------------------
+# SRAM pins
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_*u_macro/addr0*", "u_*u_macro/addr1*", "u_*u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit cell can drive; the SDC holds these data pins to 0.5 ns"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The workload's sustained traffic, without the table loads before it
+# The workload's sustained traffic, without the table loads before it. The
+# chip feeds VPWR and VGND at every met4 strap end on both long edges, and
+# the PLL supplies at their west-edge pins. The points below are generated
+# by flow/cyclades_bf/power_sources.tcl; run it again after a grid change.
 [power]
 workload = "test=workload"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
+sources.VPWR = [
+  ["met4", 52.760, 1.000],
+  ["met4", 52.760, 1069.000],
+  ["met4", 152.760, 1.000],
+  ["met4", 152.760, 1069.000],
+  ["met4", 252.760, 1.000],
+  ["met4", 252.760, 1069.000],
+  ["met4", 352.760, 1.000],
+  ["met4", 352.760, 1069.000],
+  ["met4", 452.760, 1.000],
+  ["met4", 452.760, 1069.000],
+  ["met4", 552.760, 1.000],
+  ["met4", 552.760, 1069.000],
+  ["met4", 652.760, 1.000],
+  ["met4", 652.760, 1069.000],
+  ["met4", 752.760, 1.000],
+  ["met4", 752.760, 1069.000],
+  ["met4", 852.760, 1.000],
+  ["met4", 852.760, 1069.000],
+  ["met4", 952.760, 1.000],
+  ["met4", 952.760, 1069.000],
+  ["met4", 1052.760, 1.000],
+  ["met4", 1052.760, 1069.000],
+  ["met4", 1152.760, 1.000],
+  ["met4", 1152.760, 1069.000],
+  ["met4", 1252.760, 1.000],
+  ["met4", 1252.760, 1069.000],
+  ["met4", 1352.760, 1.000],
+  ["met4", 1352.760, 1069.000],
+  ["met4", 1452.760, 1.000],
+  ["met4", 1452.760, 1069.000],
+  ["met4", 1552.760, 1.000],
+  ["met4", 1552.760, 1069.000],
+  ["met4", 1652.760, 1.000],
+  ["met4", 1652.760, 1069.000],
+  ["met4", 1752.760, 1.000],
+  ["met4", 1752.760, 1069.000],
+  ["met4", 1852.760, 1.000],
+  ["met4", 1852.760, 1069.000],
+  ["met4", 1952.760, 1.000],
+  ["met4", 1952.760, 1069.000],
+  ["met4", 2052.760, 1.000],
+  ["met4", 2052.760, 1069.000],
+  ["met4", 2152.760, 1.000],
+  ["met4", 2152.760, 1069.000],
+  ["met4", 2252.760, 1.000],
+  ["met4", 2252.760, 1069.000],
+  ["met4", 2352.760, 1.000],
+  ["met4", 2352.760, 1069.000],
+  ["met4", 2452.760, 1.000],
+  ["met4", 2452.760, 1069.000],
+  ["met4", 2552.760, 1.000],
+  ["met4", 2552.760, 1069.000],
+  ["met4", 2652.760, 1.000],
+  ["met4", 2652.760, 1069.000],
+  ["met4", 2752.760, 1.000],
+  ["met4", 2752.760, 1069.000],
+  ["met4", 2852.760, 1.000],
+  ["met4", 2852.760, 1069.000],
+  ["met4", 2952.760, 1.000],
+  ["met4", 2952.760, 1069.000],
+  ["met4", 3052.760, 1.000],
+  ["met4", 3052.760, 1069.000],
+  ["met4", 3152.760, 1.000],
+  ["met4", 3152.760, 1069.000],
+  ["met4", 3252.760, 1.000],
+  ["met4", 3252.760, 1069.000],
+  ["met4", 3352.760, 1.000],
+  ["met4", 3352.760, 1069.000],
+  ["met4", 3452.760, 1.000],
+  ["met4", 3452.760, 1069.000],
+  ["met4", 3552.760, 1.000],
+  ["met4", 3552.760, 1069.000],
+  ["met4", 3652.760, 1.000],
+  ["met4", 3652.760, 1069.000],
+  ["met4", 3752.760, 1.000],
+  ["met4", 3752.760, 1069.000],
+  ["met4", 3852.760, 1.000],
+  ["met4", 3852.760, 1069.000],
+  ["met4", 3952.760, 1.000],
+  ["met4", 3952.760, 1069.000],
+  ["met4", 4052.760, 1.000],
+  ["met4", 4052.760, 1069.000],
+  ["met4", 4152.760, 1.000],
+  ["met4", 4152.760, 1069.000],
+  ["met4", 4252.760, 1.000],
+  ["met4", 4252.760, 1069.000],
+]
+sources.VGND = [
+  ["met4", 102.760, 1.000],
+  ["met4", 102.760, 1069.000],
+  ["met4", 202.760, 1.000],
+  ["met4", 202.760, 1069.000],
+  ["met4", 302.760, 1.000],
+  ["met4", 302.760, 1069.000],
+  ["met4", 402.760, 1.000],
+  ["met4", 402.760, 1069.000],
+  ["met4", 502.760, 1.000],
+  ["met4", 502.760, 1069.000],
+  ["met4", 602.760, 1.000],
+  ["met4", 602.760, 1069.000],
+  ["met4", 702.760, 1.000],
+  ["met4", 702.760, 1069.000],
+  ["met4", 802.760, 1.000],
+  ["met4", 802.760, 1069.000],
+  ["met4", 902.760, 1.000],
+  ["met4", 902.760, 1069.000],
+  ["met4", 1002.760, 1.000],
+  ["met4", 1002.760, 1069.000],
+  ["met4", 1102.760, 1.000],
+  ["met4", 1102.760, 1069.000],
+  ["met4", 1202.760, 1.000],
+  ["met4", 1202.760, 1069.000],
+  ["met4", 1302.760, 1.000],
+  ["met4", 1302.760, 1069.000],
+  ["met4", 1402.760, 1.000],
+  ["met4", 1402.760, 1069.000],
+  ["met4", 1502.760, 1.000],
+  ["met4", 1502.760, 1069.000],
+  ["met4", 1602.760, 1.000],
+  ["met4", 1602.760, 1069.000],
+  ["met4", 1702.760, 1.000],
+  ["met4", 1702.760, 1069.000],
+  ["met4", 1802.760, 1.000],
+  ["met4", 1802.760, 1069.000],
+  ["met4", 1902.760, 1.000],
+  ["met4", 1902.760, 1069.000],
+  ["met4", 2002.760, 1.000],
+  ["met4", 2002.760, 1069.000],
+  ["met4", 2102.760, 1.000],
+  ["met4", 2102.760, 1069.000],
+  ["met4", 2202.760, 1.000],
+  ["met4", 2202.760, 1069.000],
+  ["met4", 2302.760, 1.000],
+  ["met4", 2302.760, 1069.000],
+  ["met4", 2402.760, 1.000],
+  ["met4", 2402.760, 1069.000],
+  ["met4", 2502.760, 1.000],
+  ["met4", 2502.760, 1069.000],
+  ["met4", 2602.760, 1.000],
+  ["met4", 2602.760, 1069.000],
+  ["met4", 2702.760, 1.000],
+  ["met4", 2702.760, 1069.000],
+  ["met4", 2802.760, 1.000],
+  ["met4", 2802.760, 1069.000],
+  ["met4", 2902.760, 1.000],
+  ["met4", 2902.760, 1069.000],
+  ["met4", 3002.760, 1.000],
+  ["met4", 3002.760, 1069.000],
+  ["met4", 3102.760, 1.000],
+  ["met4", 3102.760, 1069.000],
+  ["met4", 3202.760, 1.000],
+  ["met4", 3202.760, 1069.000],
+  ["met4", 3302.760, 1.000],
+  ["met4", 3302.760, 1069.000],
+  ["met4", 3402.760, 1.000],
+  ["met4", 3402.760, 1069.000],
+  ["met4", 3502.760, 1.000],
+  ["met4", 3502.760, 1069.000],
+  ["met4", 3602.760, 1.000],
+  ["met4", 3602.760, 1069.000],
+  ["met4", 3702.760, 1.000],
+  ["met4", 3702.760, 1069.000],
+  ["met4", 3802.760, 1.000],
+  ["met4", 3802.760, 1069.000],
+  ["met4", 3902.760, 1.000],
+  ["met4", 3902.760, 1069.000],
+  ["met4", 4002.760, 1.000],
+  ["met4", 4002.760, 1069.000],
+  ["met4", 4102.760, 1.000],
+  ["met4", 4102.760, 1069.000],
+  ["met4", 4202.760, 1.000],
+  ["met4", 4202.760, 1069.000],
+]
+sources.VDDA = [["met4", 1.000, 421.000]]
+sources.VSSA = [["met4", 1.000, 501.000]]

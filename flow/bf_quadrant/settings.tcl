@@ -41,3 +41,28 @@ set scan_stripe_width    40.0
 # ----------------------------------------------------------------------------
 set place_density        0.60
 set routing_layers       met1-met4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_layers         met3-met4
+set clock_wire_layer     met3
+set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_margin         0.0
+set hold_margin          0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set layer_adjustments    {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_iterations   5
+set antenna_margin       30
+set slew_margin          10
+set cap_margin           10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -19,6 +19,13 @@ set synth_args       {}
 set place_density    0.50
 set routing_layers   met1-met5
 
+# The channel buffers' read capture and the output queue stay in the north
+# strip, between the SRAM row's top edge (1,015.1 um) and the core's.
+set placement_regions {
+  north_strip {2.76 1016.48 4277.24 1067.28}
+  {u_chbuf0/read_data1* u_chbuf1/read_data1* u_chbuf/queue_* u_chbuf/occupancy*}
+}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -26,3 +33,4 @@ set routing_layers   met1-met5
 # ring clock; the quadrants' chains are their own and reach the top's ports.
 set scan_chains       {0 u_pll/clk_out 1 ring_clk}
 set scan_stripe_width 80.0
+set scan_north_y      1015.1

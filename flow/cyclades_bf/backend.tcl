@@ -1,0 +1,33 @@
+# ============================================================================
+# backend.tcl
+# Clock tree, routing and finish settings of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_layers         met3-met5
+set clock_wire_layer     met3
+set trunk_buffer         sky130_fd_sc_hd__clkbuf_16
+set trunk_step           950.0
+set quadrant_tap_buffer  sky130_fd_sc_hd__clkbuf_8
+set delay_buffer         sky130_fd_sc_hd__clkdlybuf4s50_2
+set trim_buffer          sky130_fd_sc_hd__clkbuf_4
+set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_margin         0.05
+set hold_margin          0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set layer_adjustments    {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_iterations   5
+set antenna_margin       30
+set antenna_gate_area    0.06
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,400 @@
+# ============================================================================
+# cts.tcl
+# Core clock trunk, spines and local trees of the top
+# ============================================================================
+
+set design cyclades_bf
+set out    $::env(OUT)
+set report $out/reports
+set stage  5_cts
+source flow/kit.tcl
+source flow/$design/settings.tcl
+source flow/$design/views.tcl
+source flow/$design/backend.tcl
+
+read_db $out/4_place.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+file mkdir $report
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A placed clock buffer fed from input; returns the net it drives.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A buffer put in series in front of the clock buffer named driver.
+proc delay_in_front {driver master name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $driver]
+  set input [$inst findITerm A]
+  set net   [$input getNet]
+  set origin [$inst getLocation]
+  $input disconnect
+  set inner [clock_buffer $name $master [microns [lindex $origin 0]] [microns [lindex $origin 1]] $net]
+  $input connect $inner
+}
+
+# A buffer put between the driver of net and all its sinks
+proc delay_behind {net master name} {
+  set block  [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set origin [$driver getLocation]
+  set sinks  [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set inner [clock_buffer $name $master [microns [lindex $origin 0]] [microns [lindex $origin 1]] $net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+}
+
+# Arrival in ns of the core clock's rising edge at one pin, midway between
+# early and late, at the slow corner.
+proc pin_arrival {name} {
+  sta::worst_slack -max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e9}]
+}
+
+# Mean arrival at the top's core-clock registers of each spine node's region.
+proc region_arrivals {} {
+  global region_nodes
+  set sums   [lrepeat [llength $region_nodes] 0.0]
+  set counts [lrepeat [llength $region_nodes] 0]
+  set all    [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set region [nearest_node [microns [lindex [$inst getLocation] 0]]]
+    lset sums   $region [expr {[lindex $sums $region] + [dict get $corners slow] * 1e9}]
+    lset counts $region [expr {[lindex $counts $region] + 1}]
+  }
+  return [lmap sum $sums count $counts {expr {$count ? $sum / $count : 0.0}}]
+}
+
+proc nearest_node {x} {
+  global region_nodes
+  set best 0
+  for {set i 1} {$i < [llength $region_nodes]} {incr i} {
+    if {abs($x - [lindex $region_nodes $i]) < abs($x - [lindex $region_nodes $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+# Buffers that synthesis left on the clock nets at module ports would split
+# the nets into pieces that the tree builder balances on its own. They are
+# removed from the PLL output and behind the first buffer of each clock port,
+# which stays as the port's own buffer. The work is done in the database
+# because remove_buffers stops on an assertion in dbNetwork::findPin here.
+set worklist [list [[$block findITerm u_pll/clk_out] getNet]]
+foreach port {ring_clk scan_clk} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  lappend worklist [[$port_buffer findITerm X] getNet]
+}
+set buffers {}
+set gates   {}
+set seen    {}
+while {[llength $worklist] > 0} {
+  set worklist [lassign $worklist net]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[regexp {__(clk)?buf_\d+$} $master]} {
+      lappend buffers $inst
+      lappend worklist [[$inst findITerm X] getNet]
+    } elseif {[regexp {__s?dlclkp_\d+$} $master]} {
+      lappend gates $inst
+      lappend worklist [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {__mux2_\d+$} $master]} {
+      lappend worklist [[$inst findITerm X] getNet]
+    }
+  }
+}
+foreach inst [lsort -unique $buffers] {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+set gates [lsort -unique $gates]
+puts "cts: [llength [lsort -unique $buffers]] buffers removed, [llength $gates] clock gates"
+
+# ----------------------------------------------------------------------------
+# Trunk and spine plan
+# ----------------------------------------------------------------------------
+# The trunk runs along the middle of the band from the clock mux to the
+# centre between the two inner quadrants' clock pins. Each spine has a node
+# above its inner and its outer quadrant's pin. Stages are long, since at
+# the slow corner a clock buffer costs far more than the wire it drives.
+set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
+set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
+set core_root [[$core_mux findITerm X] getNet]
+set ring_root [[$ring_mux findITerm X] getNet]
+
+set quad_pin_x {}
+foreach q {0 1 2 3} {
+  lappend quad_pin_x [lindex [centre_of [$block findITerm u_quad$q/clk]] 0]
+}
+set band_bottom [microns [[[$block findInst u_quad0] getBBox] yMax]]
+set band_top    [microns [[[$block findInst {u_steer0\/u_macro}] getBBox] yMin]]
+set trunk_y     [expr {($band_bottom + $band_top) / 2.0}]
+set centre_x    [expr {([lindex $quad_pin_x 1] + [lindex $quad_pin_x 2]) / 2.0}]
+set mux_x       [microns [lindex [$core_mux getLocation] 0]]
+
+set west_nodes [list [lindex $quad_pin_x 1] [lindex $quad_pin_x 0]]
+set east_nodes [list [lindex $quad_pin_x 2] [lindex $quad_pin_x 3]]
+set region_nodes [concat [lreverse $west_nodes] $east_nodes]
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+# Quadrant pins go to their own taps and the SRAM clock pins wait for the
+# register trees, so that the builder puts no macro tree of its own beside
+# them. Everything else joins the region tap of its nearest spine node.
+set quad_sinks   {}
+set sram_sinks   {}
+set region_sinks [lrepeat [llength $region_nodes] {}]
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "bf_quadrant"} {
+    lappend quad_sinks $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_sinks $iterm
+  } else {
+    set region [nearest_node [lindex [centre_of $iterm] 0]]
+    lset region_sinks $region [concat [lindex $region_sinks $region] [list $iterm]]
+  }
+}
+foreach iterm [concat $quad_sinks $sram_sinks [join $region_sinks]] {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# Equal stages from the mux to the centre splitter
+set stages [expr {int(ceil(($centre_x - $mux_x) / $trunk_step))}]
+set net [clock_buffer clock_trunk_0 $trunk_buffer [expr {$mux_x + 10.0}] $trunk_y $core_root]
+for {set i 1} {$i < $stages} {incr i} {
+  set x   [expr {$mux_x + ($centre_x - $mux_x) * $i / $stages}]
+  set net [clock_buffer clock_trunk_$i $trunk_buffer $x $trunk_y $net]
+}
+set splitter [clock_buffer clock_centre $trunk_buffer $centre_x $trunk_y $net]
+
+# ----------------------------------------------------------------------------
+# Spines
+# ----------------------------------------------------------------------------
+set node_nets {}
+foreach side {west east} nodes [list $west_nodes $east_nodes] {
+  set net $splitter
+  set i 0
+  foreach x $nodes {
+    set net [clock_buffer clock_${side}_[incr i] $trunk_buffer $x $trunk_y $net]
+    dict set node_nets $x $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Quadrant taps
+# ----------------------------------------------------------------------------
+# Each quadrant pin hangs from the spine node above it, on a buffer of its
+# own just above the quadrant's north edge.
+foreach iterm $quad_sinks {
+  set name [[$iterm getInst] getName]
+  lassign [centre_of $iterm] x y
+  set net [clock_buffer clock_tap_$name $quadrant_tap_buffer $x [expr {$band_bottom + 8.0}] [dict get $node_nets $x]]
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Register taps
+# ----------------------------------------------------------------------------
+# One tap for each spine node's region, beside the node, so that the spine
+# carries only short stubs.
+set tap_nets {}
+foreach node $region_nodes sinks $region_sinks {
+  set tap [clock_buffer clock_tap_[llength $tap_nets] $cts_root_buffer $node [expr {$trunk_y + 20.0}] [dict get $node_nets $node]]
+  foreach iterm $sinks {
+    $iterm connect $tap
+  }
+  lappend tap_nets $tap
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------------
+# The builder runs on the region taps, the ring clock and every gate's
+# output, and leaves the trunk and spines as they are. No non-default rule:
+# repair_timing after the tree stops with ODB-0445 on them. No dummy loads,
+# because the builder finds no master for its dummy inverter (CTS-0118).
+set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_root getName]] \
+                       [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]]
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own beside it, fed from its
+# region's tap and delayed below to that region's registers.
+set sram_buffers {}
+foreach iterm $sram_sinks {
+  lassign [centre_of $iterm] x y
+  set name clock_sram_[llength $sram_buffers]
+  $iterm connect [clock_buffer $name $quadrant_tap_buffer $x $y [lindex $tap_nets [nearest_node $x]]]
+  lappend sram_buffers [list $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [nearest_node $x]]
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+# A quadrant's registers lie the view's clock tree path behind its pin. The
+# quadrant taps and the register taps are delayed until the quadrants'
+# registers and each region's registers arrive together, on average, with
+# the latest of them.
+set handle [open [lindex $block_libs_slow 0]]
+set view   [read $handle]
+close $handle
+regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> late
+regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> early
+set inside [expr {($late + $early) / 2.0}]
+puts "cts: quadrant clock tree $early to $late ns at the slow corner"
+
+set quad_names [lmap iterm $quad_sinks {[$iterm getInst] getName}]
+set arrivals   [region_arrivals]
+set target     [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}[lmap name $quad_names {pin_arrival $name/clk}]] + $inside}] {*}$arrivals]
+set pad 0
+foreach name $quad_names {
+  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
+    while {$target - $inside - [pin_arrival $name/clk] > $step} {
+      delay_in_front clock_tap_$name $master clock_pad_[incr pad]
+      estimate_parasitics -placement
+    }
+  }
+  puts "cts: $name/clk at [format %.3f [pin_arrival $name/clk]] ns, its registers at [format %.3f [expr {[pin_arrival $name/clk] + $inside}]]"
+}
+
+set arrivals [region_arrivals]
+for {set region 0} {$region < [llength $tap_nets]} {incr region} {
+  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
+    while {$target - [lindex $arrivals $region] > $step} {
+      delay_in_front clock_tap_$region $master clock_pad_[incr pad]
+      estimate_parasitics -placement
+      set arrivals [region_arrivals]
+    }
+  }
+  puts "cts: region [format %.0f [lindex $region_nodes $region]] at [format %.3f [lindex $arrivals $region]] ns, target [format %.3f $target]"
+}
+
+foreach sram $sram_buffers {
+  lassign $sram name pin region
+  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
+    while {[lindex $arrivals $region] - [pin_arrival $pin] > $step} {
+      delay_in_front $name $master clock_pad_[incr pad]
+      estimate_parasitics -placement
+    }
+  }
+  puts "cts: $pin at [format %.3f [pin_arrival $pin]] ns, its region at [format %.3f [lindex $arrivals $region]]"
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Budgets on the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the tree's mean arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Ring tree latency
+# ----------------------------------------------------------------------------
+# In scan shift both trees carry scan_clk, so the ring registers are timed
+# against the core registers. Delay at the ring root brings its mean arrival
+# to the core tree's at the slow corner.
+estimate_parasitics -placement
+set delays 0
+foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
+  while {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ring_clk slow] > $step} {
+    delay_behind $ring_root $master ring_delay_[incr delays]
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $delays delay buffers at the ring root"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source flow/summary.tcl
+
+write_db $out/5_cts.odb

@@ -1,0 +1,76 @@
+# ============================================================================
+# route.tcl
+# Global routing, antenna repair and detailed routing
+# ============================================================================
+
+set design $::env(DESIGN)
+set out    $::env(OUT)
+set report $out/reports
+set stage  6_route
+source flow/kit.tcl
+source flow/$design/settings.tcl
+if {[file exists flow/$design/views.tcl]} {
+  source flow/$design/views.tcl
+}
+
+read_db $out/5_cts.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Capacity held back on the lower layers spreads the wires, so that detailed
+# routing has room to finish. The placer never sees these figures.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# Extraction reads a few percent more capacitance than the global routes
+# give, so slew and capacitance are repaired with a margin.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $report/antennas_global.txt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
+
+# Wires that break an antenna rule after detailed routing get diodes and are
+# routed again.
+set rounds 0
+while {[check_antennas -report_file $report/antennas.txt] > 0 && $rounds < $antenna_iterations} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
+  incr rounds
+}
+
+estimate_parasitics -global_routing
+source flow/summary.tcl
+
+write_db $out/6_route.odb

@@ -1,0 +1,66 @@
+# ============================================================================
+# top_backend.mk
+# Clock tree, routing and final views of the top
+# ============================================================================
+
+.PHONY: cts-top route-top finish-top gds-top picture-top
+
+cts-top:     $(TOP)/5_cts.odb
+route-top:   $(TOP)/6_route.odb
+finish-top:  $(TOP)/final.odb $(TOP)/final.gds
+gds-top:     $(TOP)/final.gds
+picture-top: runs/cyclades_bf_route.png
+
+TOP_STAGE_SCRIPTS := flow/summary.tcl flow/cyclades_bf/settings.tcl flow/cyclades_bf/views.tcl \
+                     flow/cyclades_bf/backend.tcl constraints/cyclades_bf.func.sdc $(KIT_SCRIPTS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/route.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/finish.stamp: $(TOP)/6_route.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+# The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
+$(TOP)/gds.stamp: $(TOP)/final.def flow/cyclades_bf/gds.py $(QUAD)/final.gds $(TOP_VIEWS) FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(TOP)/5_cts.odb: $(TOP)/cts.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/cts.tcl > $(TOP)/logs/cts.log 2>&1
+
+$(TOP)/6_route.odb: $(TOP)/route.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/route.tcl > $(TOP)/logs/route.log 2>&1
+
+# The final database comes with its DEF, netlist and parasitics at each corner.
+$(TOP)/final.odb: $(TOP)/finish.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/finish.tcl > $(TOP)/logs/finish.log 2>&1
+
+$(TOP)/final.def $(TOP)/final.v $(foreach corner,$(CORNERS),$(TOP)/parasitics_$(corner).spef): $(TOP)/final.odb
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	rm -f $@
+	$(PYTHON_EXE) flow/cyclades_bf/gds.py $(TOP)/final.def $@ > $(TOP)/logs/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                    build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                    $(QUAD)/bf_quadrant.lef views/bf_pll.lef
+
+comma := ,
+space := $() $()
+
+runs/cyclades_bf_route.png: $(TOP)/final.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd lefs=$(subst $(space),$(comma),$(strip $(TOP_PICTURE_LEFS))) -rd png=$@

@@ -1,0 +1,68 @@
+===========================
+Quadrant clock tree
+===========================
+
+1. Runs
+=======
+
+The clock tree stage (``flow/cts.tcl``) builds the trees of ``core_clk`` and ``ring_clk`` on the
+placed quadrant, reads the SDC again on the built tree, repairs setup and hold and legalises. The
+first attempt stopped inside the tree builder::
+
+    [ERROR CTS-0118] No phyiscal master cell found for dummy cell sky130_fd_sc_hd__clkinvlp_4.
+
+The master is in the database, so the builder now runs with ``-dont_use_dummy_load``.
+
+The second run built the trees, but ``core_clk`` reached the flops 2.58 to 3.27 ns after the pin
+at ss_100C_1v60, against the 1.5 ns that the plan gives the inside of a quadrant. The builder had
+split the clock into 25 nets, one for each ``buf_2`` that synthesis leaves on a clock net at a
+module port, and balanced every piece with chains of ``clkbuf_16`` delay buffers::
+
+    2    0.023    0.072    0.231    1.350 ^ delaybuf_17_core_clk/X (sky130_fd_sc_hd__clkbuf_16)
+    1    0.070    0.540    0.561    1.911 ^ _16985_/X (sky130_fd_sc_hd__buf_2)
+   16    0.247    0.383    0.707    2.618 ^ clkbuf_0_g_cmul[3].u_cmul/clk/X (sky130_fd_sc_hd__clkbuf_16)
+
+The reset re-timing flop ``u_core_reset_stage`` sat behind eleven such buffers. The stage now
+removes every buffer between a clock source and the flops, through the clock gates, before the
+tree is built (41 buffers), and the builder sees one net for each clock and gate.
+
+A third run, kept out of the flow, added ``-distance_between_buffers 100``,
+``-sink_clustering_size 10`` and ``-sink_clustering_max_diameter 60``. The latest arrival rose to
+3.52 ns and the spread to 0.94 ns, so the settings stayed at the builder's defaults.
+
+The first sign-off run then added two steps after the tree (``signoff_quadrant.rst``). Every
+port that does not meet a single buffer gets one, and ``clkbuf_16`` stages at the ring root
+bring the ring tree's mean arrival within 0.1 ns of the core tree's at the slow corner, because
+both trees carry ``scan_clk`` in shift mode. The fourth run of the stage added 10 port buffers
+and eight ring stages.
+
+2. Results
+==========
+
+The figures below are taken from the stage's reports with placement parasitics, 5% derates and
+the SDC's uncertainty. Insertion is the latest arrival of a rising edge at a register clock pin,
+and spread is the latest less the earliest.
+
+=======================  ==============  ===============  ===============
+Figure                   Buffers kept    Buffers removed  Ring root added
+=======================  ==============  ===============  ===============
+core_clk insertion, ss   3.27 ns         2.58 ns          2.66 ns
+core_clk spread, ss      0.69 ns         0.56 ns          0.56 ns
+core_clk insertion, ff   1.25 ns         1.02 ns          1.05 ns
+core_clk spread, ff      0.28 ns         0.25 ns          0.25 ns
+ring_clk insertion, ss   2.50 ns         1.11 ns          2.55 ns
+ring_clk spread, ss      0.62 ns         0.14 ns          0.28 ns
+Setup WNS, ss            +1.446 ns       +1.460 ns        +1.460 ns
+Hold WNS, ff             +0.048 ns       +0.037 ns        +0.037 ns
+Hold buffers             70              77               77
+Utilisation              42.5%           41.5%            41.6%
+=======================  ==============  ===============  ===============
+
+3. Open points
+==============
+
+The core tree is still 1.16 ns over the plan's 1.5 ns inside the quadrant and its spread is over
+the 0.25 ns of one level. Of about 2.6 ns, 0.37 ns is the pin's own net behind the SDC's
+``buf_2`` driver and 1.18 ns is one stage in which a ``clkbuf_16`` drives 19 leaf buffers over
+0.354 pF (0.536 ns slew) and the leaves that follow it. The top's flat insertion figure has to
+show whether the 6.0 ns limit of the specification still holds. Flat timing was not run here.

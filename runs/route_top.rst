@@ -1,0 +1,62 @@
+===========================
+Top routing, first attempt
+===========================
+
+1. Run
+======
+
+The routing stage (``flow/cyclades_bf/route.tcl``) read the clock tree database of
+``runs/cts_top.rst`` and ran global routing on met1 to met5, with capacity held back by 0.45 on
+met1, 0.35 on met2 and 0.1 on met3 to met5. After 50 extra iterations the router stopped::
+
+    Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    met1       280416   122630      43.73%       1 /  0 /  21
+    met2       300702   110980      36.91%       0 /  2 / 135
+    met3       327822   137221      41.86%       2 /  0 / 101
+    met4       213669    25588      11.98%       1 /  1 / 187
+    met5        37611    11257      29.93%       1 /  0 /   1
+    Total     1160220   407676      35.14%       5 /  3 / 445
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+No repair, antenna work, detailed routing, fill or GDS followed, so there is no routed
+database yet.
+
+2. Cause
+========
+
+The die is far from full (35% of the derated capacity), and the overflow is local. Of the 445
+overflows, 315 are vertical and lie over ``u_chbuf0`` (x 1,960 to 2,084 um, y 600 to 1,014 um),
+where the macro leaves no vertical capacity. Five nets cross it, each overflowing every one of
+the 60 cells that it passes. They join cells in the band to cells in the north strip:
+
+=================  ==========================================================================
+Net                Ends
+=================  ==========================================================================
+``_38641_``        ``u_track/u_weight_engine/cal_q[10]`` (band) to the scan input of
+                   ``u_chbuf0/read_data1[28]`` (north strip), a scan hop across the SRAM row
+``_39948_``        an inverter at y 566 driving NAND gates at y 559 and y 1,021
+``_40059_``        an inverter at y 1,026 driving NAND gates at y 1,027 and y 521
+``net9697``        a ``buf_12`` at y 1,023 driving NAND gates at y 1,021 and y 477
+``_00786_``        a NAND gate at x 2,299 driving a gate at x 1,990, both in the north strip
+=================  ==========================================================================
+
+The rest is spread thinly over the band near the centre (29 horizontal overflows) and the north
+strip above the channel buffers (17). The centre gap between the channel buffers, which carries
+both read ports' address pins, shows a few overflows too, so the crossing nets found no detour
+there.
+
+3. Next steps
+=============
+
+The placer shares gates between the read capture in the north strip and the logic in the
+band, and scan stitching by location links the two sides of the SRAM row. Keeping the north
+strip's cells in a region of their own, and ending each scan stripe at the SRAM row, should
+take the five crossings away. Global routing is then to be run again before any change to the
+layer adjustments.
+
+4. Not checked
+==============
+
+Detailed routing, antennas, fill, the final database, the GDS, the routed picture, the
+sign-off run and the flat timing and clock skew scripts were not run. Clock insertion and skew
+are known only from the placement estimate in ``runs/cts_top.rst``.
