@@ -19,7 +19,7 @@ include flow/top_backend.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The test command of the README: bench and lock at both levels, the model's
+# The test command of the README: lock, bench and mutants at both levels, the model's
 # own checks, the quadrant's flow through placement with its floorplan and
 # scan checks, and the early constraint checks of every level.
 test: test-model test-bench test-flow test-early
@@ -27,8 +27,8 @@ test: test-model test-bench test-flow test-early
 test-model: model-test
 
 test-bench:
-	signoff run signoff/bf_quadrant.toml --only lock,design,bench --out build/signoff_ci/bf_quadrant_bench
-	signoff run signoff/cyclades_bf.toml --only lock,design,bench --out build/signoff_ci/cyclades_bf_bench
+	signoff run signoff/bf_quadrant.toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci/bf_quadrant_bench
+	signoff run signoff/cyclades_bf.toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci/cyclades_bf_bench
 
 test-flow: place-quadrant check-floorplan-quadrant check-floorplan-cases check-scan-shift-quadrant check-reset-x
 
