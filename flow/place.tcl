@@ -26,39 +26,6 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 file mkdir $report
 
 # ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-# A level may keep named cells inside a box, such as the top's read capture
-# and output queue in the north strip, whose data pins face the sum port.
-if {[info exists placement_regions]} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  foreach {name box patterns} $placement_regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group   [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-      set plain [string map {\\ {}} [$inst getName]]
-      foreach pattern $patterns {
-        if {[string match $pattern $plain]} {
-          $group addInst $inst
-          incr members
-          break
-        }
-      }
-    }
-    if {$members == 0} {
-      error "place: region $name matches no instance"
-    }
-    puts "place: region $name holds $members instances"
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -55,7 +55,24 @@ electrical repair; it now runs ``repair_timing -setup`` after it, which upsized
 four cells and left -0.093 ns, within the 0.56 ns (5% of the period) allowed
 before routing.
 
-3. Not checked
+3. North strip region, abandoned
+================================
+
+After global routing stopped on nets that cross the SRAM row
+(runs/route_top.rst), a sixth run kept the channel buffers' read capture and
+the output queue (169 named flops) inside an inclusive region over the north
+strip, and stitched the north strip's scan flops as one segment at the end of
+each chain. Repair then inserted 3,242 buffers, many on long wires between the
+region and the band over the SRAMs, and detailed placement failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 61 instances:
+    [INFO DPL-0035]  wire18108
+    [ERROR DPL-0036] Detailed placement failed.
+
+The region was taken out again. The scan change stays, since it removes the
+chain's hops across the SRAM row without moving any cell.
+
+4. Not checked
 ==============
 
 Hold is not repaired before the clock tree, and the shift mode was not timed at

@@ -19,13 +19,6 @@ set synth_args       {}
 set place_density    0.50
 set routing_layers   met1-met5
 
-# The channel buffers' read capture and the output queue stay in the north
-# strip, between the SRAM row's top edge (1,015.1 um) and the core's.
-set placement_regions {
-  north_strip {2.76 1016.48 4277.24 1067.28}
-  {u_chbuf0/read_data1* u_chbuf1/read_data1* u_chbuf/queue_* u_chbuf/occupancy*}
-}
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

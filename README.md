@@ -13,25 +13,61 @@ integer PLL `bf_pll` as a black box whose views are written here.
 
 ## Targets and results
 
-The figures below come from commit `PENDING` and name the run that gave them.
-Runs are recorded in `runs/`.
+The figures below name the run that gave them; `runs/` holds the records
+and `runs/runs.csv` the table of runs. They come from the commit named at the
+end of this section. Figures at the slow corner (ss, 1.60 V, 100 C) include 5%
+OCV derates and the 0.35 ns setup uncertainty; those that involve the SRAMs
+rest on their typical-only view, derated 10%, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per sum triple of one beam | 2 | 2.000 | bench `test=workload` |
+| Throughput, cycles between sum triples of one beam | 2 | 2.000 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup at ss 1.60 V 100 C, placed, OCV and 0.35 ns uncertainty | within 5% of the period (-0.56 ns) | PENDING | runs/place_quadrant.rst |
-| Top setup at ss, placed | within 5% of the period | PENDING | PENDING |
-| Setup and hold, routed, extracted, both modes | no violation | not yet routed | |
-| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | clock tree not built | |
-| Skew across the quadrants and the top | 0.7 ns or less | clock tree not built | |
-| Static IR drop, VPWR/VGND (top 1.2%, quadrant 0.8%) and VDDA/VSSA | 2% | not yet measured | |
-| Quadrant utilisation | 50% final | PENDING | |
+| Quadrant setup, placed | within 5% of the period (-0.56 ns) | +1.781 ns | runs/place_quadrant.rst |
+| Top setup, placed | within 5% of the period (-0.56 ns) | -0.093 ns | runs/place_top.rst |
+| Quadrant setup and hold, routed, extracted, mode func | no violation | setup +1.023 ns (ss), hold +0.035 ns (ff) | `signoff run` on the quadrant |
+| Quadrant hold, mode shift | no violation | -0.623 ns (ss), open | `signoff run` on the quadrant |
+| Quadrant DRC, LVS, antennas, routing | clean | clean | `signoff run` on the quadrant |
+| Top setup and hold, routed, extracted | no violation | not yet routed | |
+| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | top tree not built; quadrant's own tree 2.55 ns at ss | scripts/clock_skew.tcl |
+| Skew across the quadrants and the top | 0.7 ns or less | top tree not built; 0.52 ns inside the quadrant at ss | scripts/clock_skew.tcl |
+| Static IR drop, VPWR/VGND (top 1.2%, quadrant 0.8%), VDDA/VSSA | 2% | not yet measured | |
+| Quadrant utilisation | 50% final | 42.2% routed | `signoff run` on the quadrant |
 | Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
+
+Figures from commit `PENDING`.
 
 ## Status
 
-PENDING
+Neither level is signed off. The command `signoff` gives SIGNOFF PASS only when
+every check passes; each open item stands in `signoff/pending` with its figure.
+
+Closed:
+- Specification, interface, review table, integration notes and PLL views in `doc/`.
+- Bit-exact reference model with its own checks (`make model-test`) and the
+  bench's cases in `tests/cases/`.
+- RTL of both levels; the testbench passes all eleven runs at both levels and
+  catches 29 of 30 mutants (19 of 20 in control logic).
+- Synthesis of both levels (`NUM_CMUL` = 4; runs/synth_trial.rst), constraints
+  for modes func and shift, `signoff run --early` PARTIAL at both levels.
+- Both levels placed on the designed floorplan within 5% of the period.
+- The quadrant routed to GDS with its hand-off views; its sign-off run passes
+  every check except gatesim (runs/signoff_quadrant.rst).
+- The project's own checks: floorplan and scan targets, four-state reset
+  simulation, scan shift through every chain of the placed quadrant, flat timing
+  and clock skew scripts, each seen to fail on a bad input.
+
+Open:
+- The top is not routed: global routing first stopped on five nets crossing the
+  SRAM row (runs/route_top.rst). The top's sign-off has not run, so its timing,
+  DRC, LVS, IR drop and power are not measured.
+- Clock insertion and skew across both levels: the placement estimate of the
+  designed tree reaches the SRAM clock pins at 6.77 ns against 6.0 ns
+  (runs/cts_top.rst). The quadrant's own tree takes 2.15 to 2.70 ns against the
+  plan's 1.5 ns share.
+- The neighbours' clock phase at the element and sum ports is open until the
+  top's tree is final (Cyclades-BF design review, row S1).
+- RTL freeze is not declared and coverage is not yet in CI.
 
 ## Building and testing
 
