@@ -5,7 +5,7 @@ Cyclades-BF design review
 The plan was reviewed against the specification before design work started, by reviewers
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
-plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W6 are weaknesses of
+plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W7 are weaknesses of
 the design as it stands, found since. Each row below gives the failing case, its severity,
 the fix now in the design or the reason for none, and the test or run that covers it.
 
@@ -69,7 +69,7 @@ simulations. A run that does not exist yet is marked planned.
      - The SRAM row starts east of the keep-out at x 250.24, pin sides are stated
        correctly, and orientations face every pin side to a gap or the band.
      - Floorplan check (nothing within 20 um of ``u_pll``, orientations), planned on the
-       placed top, global route of the top (planned)
+       placed top, global route of the top (first attempt stopped on overflow, W7)
    * - R6
      - A band register on the outer partial buses alone adds beam 0 of one set to beam 1
        of the previous set, because each bus changes beam every cycle.
@@ -110,8 +110,11 @@ simulations. A run that does not exist yet is marked planned.
        the skew is 0.71 ns, over the limit of 0.7 ns.
      - medium
      - Unbranched trunk to the band centre, then symmetric spines, about 1.5 ns shared, and
-       OCV in the clock budget (Cyclades-BF specification, section 11).
-     - Flat insertion and skew at every corner on the routed design (planned)
+       OCV in the clock budget (Cyclades-BF specification, section 11). The trunk is built
+       as designed, three ``clkbuf_16`` stages along the band to the split at x 2,144.6 um
+       (Top clock tree, section 1).
+     - Flat insertion and skew at every corner on the routed top (planned, the top is not
+       yet routed, W7)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -127,7 +130,7 @@ simulations. A run that does not exist yet is marked planned.
      - Every macro's top edge lies at 147 x 6.9 + 0.8 um, so the two sizes sit at
        different heights.
      - Floorplan check (macro top edges), planned on the placed top, global route of the
-       top (planned)
+       top (first attempt stopped on overflow, W7)
    * - S1
      - The port budgets ignore about 5 ns of clock insertion, and no port gives the
        neighbours the core clock, so the budgets do not say against which edge the
@@ -135,8 +138,10 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Budgets count from the mean clock arrival at the port registers, as sign-off
        measures them, and the integration notes state the phase the neighbours must use.
-       The physical delivery of that phase stays open until the tree is built.
-     - Flat timing across both levels (planned)
+       The top's tree is built, and its placement estimate puts the mean arrival at the
+       top's registers at 5.94 to 6.20 ns (Top clock tree, section 2). The phase is fixed
+       only by a flat measurement on the routed top.
+     - Flat timing across both levels (planned, the top is not yet routed)
    * - S2
      - A short loss of PLL lock resets the core for less time than the ring handshake needs
        to clear, so the core leaves reset while the ring side still waits on the old
@@ -196,15 +201,23 @@ simulations. A run that does not exist yet is marked planned.
        is timed with an ideal edge and its delay is optimistic.
      - medium
      - None until the analog team supplies the output drive. The insertion budget keeps
-       1.0 ns below the limit.
+       1.0 ns below the limit, but the placement estimate of the built tree already misses
+       the limit (W4).
      - Flat insertion and skew with the delivered PLL view (planned)
    * - W4
-     - The quadrant's tree as first built takes 2.58 ns from its ``clk`` pin, 1.08 ns over
-       its 1.5 ns share, with 0.56 ns of spread against 0.25 ns for one level, which
-       threatens the 6.0 ns insertion and 0.7 ns skew limits.
-     - medium
-     - Open. The top's part of the tree or the quadrant's tree must give up the 1.08 ns.
-     - Quadrant clock tree, flat insertion and skew (planned)
+     - The quadrant's tree as finally built reaches its registers 2.15 to 2.70 ns after
+       its ``clk`` pin at the slow corner, 1.20 ns over its 1.5 ns share, with 0.55 ns of
+       spread against 0.25 ns for one level (Quadrant routing, section 2). With the top's
+       tree, the placement estimate reaches the latest SRAM clock pin at 6.77 ns, over the
+       6.0 ns insertion limit, and the mean arrivals spread from 5.80 to 6.46 ns (Top clock
+       tree, sections 2 and 3).
+     - high
+     - Open. Synthesis buffers on the clock nets are removed before the tree is built,
+       which took the quadrant's tree from 3.27 to 2.58 ns (Quadrant clock tree, section
+       2), and the top's tree follows the designed trunk and spines. Neither level has yet
+       given up the excess.
+     - Quadrant routing, Top clock tree, flat insertion and skew on the routed top
+       (planned)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
        payload while the ring side may still take a snapshot. That snapshot can hold each
@@ -220,4 +233,17 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - The quadrant outline was re-derived from its synthesised area. The band, 274 um high,
        holds the top's cells at about 28% before placement.
-     - Trial synthesis and the multiplier count, placement of the top (runs/place_top.rst)
+     - Trial synthesis and the multiplier count, Top placement, first cuts
+   * - W7
+     - The first global route of the top stopped with 445 overflows, 315 of them vertical
+       over ``u_chbuf0`` (x 1,960 to 2,084 um), where the macro leaves no vertical capacity.
+       Five nets cross it from the band to the north strip, one of them a scan hop (Top
+       routing, first attempt, section 2).
+     - high
+     - Open. Each scan chain now ends with the north strip's flops as one segment, which
+       removes the chains' hops across the SRAM row without moving a cell (Cyclades-BF
+       specification, section 9). A placement region that kept the north strip's read
+       capture and output queue together made detailed placement fail and was taken out
+       (Top placement, first cuts, section 3). Nothing keeps the other four nets off the
+       SRAM row yet.
+     - Top routing, first attempt, global route of the top (planned)

@@ -15,10 +15,13 @@ given in Cyclades-BF specification, and its ports and registers in Cyclades-BF i
 =================
 
 The views of each level are listed below with their state. Available views are built from a
-clean checkout by the Makefile. Scripted views have their flow stage and make target but
-have not been produced yet, because that level is not yet routed. Planned views have no
-script yet. Liberty and SPEF are written for each corner (ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95), and the constraints for each mode (func and shift).
+clean checkout by the Makefile. The quadrant's come from its final layout, ``make
+finish-quadrant`` for the GDS, the final netlist and the SPEF, and ``make quadrant-views``
+for the LEF and the Liberty. Scripted views have their flow stage and make target (``make
+finish-top`` at the top) but have not been produced yet, because that level is not yet
+routed. Planned views have no script yet. Liberty and SPEF are written for each corner
+(ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), and the constraints for each mode (func and
+shift).
 
 .. list-table::
    :header-rows: 1
@@ -29,24 +32,24 @@ ff_n40C_1v95), and the constraints for each mode (func and shift).
      - ``bf_quadrant``
      - ``bf_pll``
    * - Layout
-     - GDS, planned
      - GDS, scripted
+     - GDS, available
      - none, cell left empty
    * - Abstract
      - LEF, planned
-     - LEF, available from the placed database until the quadrant is routed
+     - LEF with the antenna areas of its signal pins, available
      - LEF, available
    * - Timing
      - Liberty per corner, planned
-     - Liberty per corner, available from the placed database until the quadrant is routed
+     - Liberty per corner with the extracted parasitics of that corner, available
      - Liberty per corner, available
    * - Netlist
-     - Synthesised Verilog, available. Final netlist planned.
      - Synthesised Verilog, available. Final netlist scripted.
+     - Synthesised and final Verilog, available
      - RTL stub and behavioural model, available
    * - Parasitics
-     - SPEF per corner, planned
      - SPEF per corner, scripted
+     - SPEF per corner, available
      -
    * - Constraints
      - SDC per mode, available
@@ -125,8 +128,10 @@ out. Their budgets count from the mean arrival of ``core_clk`` at the block's re
 those ports, about 5.0 ns after the PLL output on the clock budget of Cyclades-BF
 specification, section 11. The converter interface must launch element sets, and the modem
 must capture ``sum_*`` and launch ``sum_ready``, on a 90 MHz clock from the same reference,
-whose edge at their own registers matches that arrival. How the chip delivers that clock
-phase stays open until the block's tree is built and its mean arrival measured. The ring
+whose edge at their own registers matches that arrival. The block's tree is built, and a
+placement estimate puts the mean arrival at the top's registers at 5.94 to 6.20 ns (Top
+clock tree, section 2). How the chip delivers that clock phase stays open until the arrival
+is measured on the routed block. The ring
 ports are timed the same way against ``ring_clk`` at the ring registers, and the 40 ns
 period leaves ample room.
 
@@ -191,10 +196,11 @@ not done yet.
        0 gives 90 MHz from 10 MHz, because the behavioural model ignores the configuration
        bits.
    * - Neighbour clock phase
-     - Open until the tree is built, as stated in section 5.
+     - Open until the arrival is measured on the routed block, as stated in section 5.
    * - Top layout
-     - The top is not yet placed, routed or analysed for drop, so its GDS, LEF, Liberty and
-       SPEF are planned.
+     - The top is placed and has its clock tree, but its first global route stopped on
+       overflow (Top routing, first attempt). Its GDS, final netlist and SPEF are scripted
+       but not built, its LEF and Liberty are planned, and its drop is not analysed.
    * - Measured figures
      - Timing, insertion, skew, power and drop come from runs and are given in the README
        with the state of sign-off.

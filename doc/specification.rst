@@ -619,6 +619,13 @@ Chain                       Flops
 3 + 2q                      quadrant q, ring domain (its chain 1)
 ==========================  ====================================
 
+The chains are stitched after placement and ordered by location, in vertical stripes that
+are walked down and up in turn from the west. At the top, the flops of the north strip (y
+1,015.1 um and above) form one segment at the end of each chain, walked from the east. A
+chain then crosses the SRAM row once, instead of once for every stripe. A scan hop across
+the row was one of the nets that overflowed the first global route of the top (Top routing,
+first attempt, section 2).
+
 10. Floorplan
 =============
 
@@ -855,13 +862,25 @@ top routes met1 to met5.
 11. Clock structure
 ===================
 
-The core clock leaves ``u_pll/clk_out`` on the PLL's east edge, passes the clock mux just
-east of the keep-out and runs unbranched along the band to its centre as a trunk with
-non-default width and spacing. There it splits into symmetric east and west spines, whose
-taps feed each quadrant's ``clk`` pin, the SRAM clock pins and the top's local trees. The
-quadrant pins are tapped earlier than the top's registers by the quadrant's own insertion,
-which its timing view carries, so every register and SRAM clock pin is reached at about the
-same time. The budget at the slow corner is shown below.
+The core clock leaves ``u_pll/clk_out`` on the PLL's east edge and passes the clock mux in
+``u_clock_reset`` just east of the keep-out. From there it runs unbranched along the middle
+of the band (y 461.5 um) as a trunk of three ``clkbuf_16`` stages to a splitter at x 2,144.6
+um, midway between the clock pins of Q1 and Q2. An east and a west spine leave the
+splitter, each with a ``clkbuf_16`` node above the clock pin of its inner and of its outer
+quadrant. A node drives a ``clkbuf_8`` just above the quadrant's ``clk`` pin and a register
+tap beside it. The tap's region holds every top register and clock gate that is nearer to
+that node than to any other. The tree builder builds the local trees below the four taps,
+below the outputs of the 18 clock gates and for the ring clock. Each SRAM clock pin has a
+``clkbuf_8`` of its own beside it, fed from its region's tap, because the builder would
+otherwise put the SRAMs on a separate macro tree. The trunk and spines carry no non-default
+rule.
+
+Synthesis leaves buffers on the clock nets at module ports, and the builder would balance
+each piece behind them on its own. They are removed at both levels before the tree is
+built, 41 in the quadrant (Quadrant clock tree, section 1) and 81 at the top (Top clock
+tree, section 1). The quadrant pins are reached earlier than the top's registers by about
+the quadrant's own insertion, which its timing view carries, so every register and SRAM
+clock pin is reached at about the same time. The budget at the slow corner is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -896,11 +915,36 @@ between any two register or SRAM clock pins of the core clock, with the timing d
 common path credit. The ring clock has its own balanced tree along the band to every ring
 node.
 
-The quadrant's tree as first built reaches its registers 2.58 ns after the ``clk`` pin at
-the slow corner, with a spread of 0.56 ns (Quadrant clock tree, section 2). That is 1.08 ns
-over the share above and 0.31 ns over the skew of one level. The top's tree is not built
-yet, so insertion and skew across both levels are not measured. The PLL's views give
-``clk_out`` no output slew, so the first stage of the tree is timed with an ideal edge.
+The quadrant's tree as finally built reaches its registers 2.15 to 2.70 ns after the
+``clk`` pin at the slow corner, a spread of 0.55 ns, with extracted parasitics (Quadrant
+routing, section 2). The latest arrival is 1.20 ns over the share above and the spread is
+0.30 ns over the skew of one level. Removing the synthesis buffers took the first tree's
+latest arrival from 3.27 to 2.58 ns (Quadrant clock tree, section 2). The quadrant's ring
+tree has ``clkbuf_16`` stages at its root, which bring its mean arrival within 0.1 ns of the
+core tree's at the slow corner, because both trees carry ``scan_clk`` in mode shift.
+
+The top's tree exists only on the placed design. Its estimates with placement parasitics at
+ss_100C_1v60 are shown below, as means of the early and late arrival after the PLL output
+(Top clock tree, section 2). A quadrant's registers are taken to lie the clock tree path of
+its timing view (2.22 to 2.53 ns) behind its pin.
+
+====================================  ===============
+Sinks                                 Arrival
+====================================  ===============
+Quadrant ``clk`` pins                 3.43 to 3.87 ns
+Quadrant registers                    5.80 to 6.24 ns
+Top registers, mean of each region    5.94 to 6.20 ns
+SRAM clock pins                       6.27 to 6.46 ns
+====================================  ===============
+
+The estimate misses the insertion limit of 6.0 ns. The late arrival at the latest SRAM
+clock pin is 6.77 ns, and the regions' own trees take about 2.3 ns of it (Top clock tree,
+section 3). The balance step of the clock tree stage, which is to delay the earlier taps to
+the latest arrival, added no delay, because its first reading set the target below the
+later readings. Insertion and skew on extracted parasitics need a routed top, and the first
+global route of the top stopped on overflow (Top routing, first attempt, section 1). The
+PLL's views give ``clk_out`` no output slew, so the first stage of the tree is timed with an
+ideal edge.
 
 12. Power grid and IR drop
 ==========================
@@ -912,13 +956,17 @@ on the north and south die edges and are cut over the quadrants and the SRAMs, w
 met4 takes their place, and the met5 straps run the length of the strip and join the pieces.
 Neither layer enters the PLL zone. Macro grids drop vias from the top's met5 straps onto the
 quadrants' met4 straps and the SRAMs' met4 supply pins. The chip feeds ``VPWR`` and ``VGND``
-at the met4 strap ends on both long edges. Each SRAM counts 4 mW and the PLL 5.4 mW (3 mA at
+at the met4 strap ends on both long edges. The sources of the top's drop analysis are
+generated from its power-grid database at every such strap end, 1 um inside the die, and
+``VDDA`` and ``VSSA`` are fed at their west-edge pins. Each SRAM counts 4 mW and the PLL 5.4 mW (3 mA at
 1.8 V on ``VDDA``).
 
 The quadrant's grid has met1 rails and met4 straps 1.6 um wide at a pitch of 40.48 um, from
 20.24 um inside its core. Those straps are its supply pins, and the top's met5 straps cross
 them every 60 um. The crossings, 120 for ``VPWR`` and 125 for ``VGND``, are the sources of
-the quadrant's drop analysis.
+the quadrant's drop analysis. They are generated from the quadrant's power-grid database
+and the pitch and offset of the top's met5 straps. Fed there, the quadrant's static drop is
+0.31 mV, 0.017% against its share of 0.8% (Quadrant sign-off, section 3).
 
 The drops of the two levels add, so the specification's limit of 2% is shared out as shown
 below. The figures are at the 1.8 V typical corner at which the drop is analysed.
@@ -936,7 +984,7 @@ Sum                     2.0%       36.0 mV
 supply pin), from a pin on the west edge to the east end of the PLL's pin, 28.24 um in. The
 20.24 um from the edge to the pin are about one square of met4 at 0.047 ohm, which drops
 0.14 mV. The analog supply is never joined to the digital grid. The drop at the top has not
-been analysed yet.
+been analysed yet, because the top is not routed.
 
 13. Timing budget
 =================
