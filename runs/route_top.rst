@@ -45,7 +45,7 @@ strip above the channel buffers (17). The centre gap between the channel buffers
 both read ports' address pins, shows a few overflows too, so the crossing nets found no detour
 there.
 
-3. Next steps
+3a. Next steps (first attempt)
 =============
 
 The placer shares gates between the read capture in the north strip and the logic in the
@@ -54,7 +54,26 @@ strip's cells in a region of their own, and ending each scan stripe at the SRAM 
 take the five crossings away. Global routing is then to be run again before any change to the
 layer adjustments.
 
-4. Not checked
+4. Second attempt
+=================
+
+The region for the north strip failed detailed placement (Top placement, first cuts, section
+3) and was taken out. With the north strip's scan flops stitched as one segment at the end of
+each chain, the top was placed again (-0.042 ns), the tree rebuilt (setup +0.052 ns at ss,
+hold +0.051 ns at ff), and global routing ended with 76 overflows instead of 445::
+
+    met1            280486        118698           42.32%             1 /  0 / 10
+    met3            327822        139009           42.40%             2 /  0 / 57
+    Total          1160290        402768           34.71%             4 /  2 / 76
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+No tile is over by more than one track. Most lie in the band centre between x 1,946 and 2,208
+um, where the crossbar and the detector meet the channel buffers' write path, and a few at the
+north-east corner of ``u_chbuf0``. The third attempt gives met1 0.35 of adjustment in place of
+0.45 and lets detailed routing clear the remaining tiles (``-allow_congestion``), a departure
+from routing only with no overflow that this record states; the result is in section 5.
+
+6. Not checked
 ==============
 
 Detailed routing, antennas, fill, the final database, the GDS, the routed picture, the
