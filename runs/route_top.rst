@@ -45,7 +45,7 @@ strip above the channel buffers (17). The centre gap between the channel buffers
 both read ports' address pins, shows a few overflows too, so the crossing nets found no detour
 there.
 
-3a. Next steps (first attempt)
+3. Next steps
 =============
 
 The placer shares gates between the read capture in the north strip and the logic in the
