@@ -24,18 +24,19 @@ rest on their typical-only view, derated 10%, and are estimates.
 | Throughput, cycles between sum triples of one beam | 2 | 2.000 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
 | Quadrant setup, placed | within 5% of the period (-0.56 ns) | +1.781 ns | runs/place_quadrant.rst |
-| Top setup, placed | within 5% of the period (-0.56 ns) | -0.093 ns | runs/place_top.rst |
-| Quadrant setup and hold, routed, extracted, mode func | no violation | setup +1.023 ns (ss), hold +0.035 ns (ff) | `signoff run` on the quadrant |
-| Quadrant hold, mode shift | no violation | -0.623 ns (ss), open | `signoff run` on the quadrant |
-| Quadrant DRC, LVS, antennas, routing | clean | clean | `signoff run` on the quadrant |
-| Top setup and hold, routed, extracted | no violation | not yet routed | |
-| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | top tree not built; quadrant's own tree 2.55 ns at ss | scripts/clock_skew.tcl |
-| Skew across the quadrants and the top | 0.7 ns or less | top tree not built; 0.52 ns inside the quadrant at ss | scripts/clock_skew.tcl |
-| Static IR drop, VPWR/VGND (top 1.2%, quadrant 0.8%), VDDA/VSSA | 2% | not yet measured | |
-| Quadrant utilisation | 50% final | 42.2% routed | `signoff run` on the quadrant |
+| Top setup, placed | within 5% of the period (-0.56 ns) | -0.042 ns | runs/place_top.rst, runs/route_top.rst |
+| Top global route | no overflow | 0 overflows; setup -0.030 ns after repair, estimated wires | runs/route_top.rst |
+| Quadrant setup and hold, routed, extracted, modes func and shift | no violation | setup +1.027 ns, hold +0.026 ns (worst over modes and corners) | runs/signoff_quadrant.rst |
+| Quadrant DRC, LVS, antennas, routing | clean | clean | runs/signoff_quadrant.rst |
+| Quadrant static IR drop | 0.8% | 0.017% (11.76 mW) | runs/signoff_quadrant.rst |
+| Top setup and hold, routed, extracted | no violation | detailed routing not finished | |
+| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 6.77 ns, placement estimate at an SRAM clock pin (missed); quadrant's own tree 2.15 to 2.70 ns | runs/cts_top.rst, runs/cts_quadrant.rst |
+| Skew across the quadrants and the top | 0.7 ns or less | not measured on a routed top; mean arrivals of the top's register regions 5.94 to 6.20 ns (estimate) | runs/cts_top.rst |
+| Static IR drop at the top, VPWR/VGND 1.2%, VDDA/VSSA 2% | | not measured (top not routed) | |
+| Quadrant utilisation | 50% final | 42.2% routed | runs/signoff_quadrant.rst |
 | Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
 
-Figures from commit `PENDING`.
+Figures from the design and flow at commit `d776c29`.
 
 ## Status
 
@@ -52,15 +53,17 @@ Closed:
   for modes func and shift, `signoff run --early` PARTIAL at both levels.
 - Both levels placed on the designed floorplan within 5% of the period.
 - The quadrant routed to GDS with its hand-off views; its sign-off run passes
-  every check except gatesim (runs/signoff_quadrant.rst).
+  every check except gatesim, which fails from one random start of three
+  (`signoff/pending` gives the cause; runs/signoff_quadrant.rst).
 - The project's own checks: floorplan and scan targets, four-state reset
   simulation, scan shift through every chain of the placed quadrant, flat timing
   and clock skew scripts, each seen to fail on a bad input.
 
 Open:
-- The top is not routed: global routing first stopped on five nets crossing the
-  SRAM row (runs/route_top.rst). The top's sign-off has not run, so its timing,
-  DRC, LVS, IR drop and power are not measured.
+- The top is not routed to GDS: global routing passes with no overflow since the
+  north strip's scan flops form one segment (runs/route_top.rst), and detailed
+  routing had not finished at the figures' commit. The top's sign-off has not
+  run, so its timing, DRC, LVS, IR drop and power are not measured.
 - Clock insertion and skew across both levels: the placement estimate of the
   designed tree reaches the SRAM clock pins at 6.77 ns against 6.0 ns
   (runs/cts_top.rst). The quadrant's own tree takes 2.15 to 2.70 ns against the
