@@ -68,8 +68,9 @@ simulations. A run that does not exist yet is marked planned.
      - high
      - The SRAM row starts east of the keep-out at x 250.24, pin sides are stated
        correctly, and orientations face every pin side to a gap or the band.
-     - Floorplan check (nothing within 20 um of ``u_pll``, orientations), planned on the
-       placed top, global route of the top (first attempt stopped on overflow, W7)
+     - Floorplan check on the top's clock-tree database (``make check-floorplan-top``:
+       nothing within 20 um of ``u_pll``, orientations, pins, chains), global route of the
+       top (no overflow at the third attempt, W7)
    * - R6
      - A band register on the outer partial buses alone adds beam 0 of one set to beam 1
        of the previous set, because each bus changes beam every cycle.
@@ -129,8 +130,8 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Every macro's top edge lies at 147 x 6.9 + 0.8 um, so the two sizes sit at
        different heights.
-     - Floorplan check (macro top edges), planned on the placed top, global route of the
-       top (first attempt stopped on overflow, W7)
+     - Floorplan check on the top's clock-tree database (macro top edges and rows),
+       global route of the top (no overflow at the third attempt, W7)
    * - S1
      - The port budgets ignore about 5 ns of clock insertion, and no port gives the
        neighbours the core clock, so the budgets do not say against which edge the
@@ -244,6 +245,8 @@ simulations. A run that does not exist yet is marked planned.
        removes the chains' hops across the SRAM row without moving a cell (Cyclades-BF
        specification, section 9). A placement region that kept the north strip's read
        capture and output queue together made detailed placement fail and was taken out
-       (Top placement, first cuts, section 3). Nothing keeps the other four nets off the
-       SRAM row yet.
-     - Top routing, first attempt, global route of the top (planned)
+       (Top placement, first cuts, section 3). With the scan change the second global
+       route ended with 76 tiles one track over, and with met1's adjustment at 0.35 the
+       third ended with none (Top routing, first attempt, sections 4 and 5). Detailed
+       routing of the top is not finished.
+     - Top routing, first attempt

@@ -64,3 +64,11 @@ space := $() $()
 
 runs/cyclades_bf_route.png: $(TOP)/final.def scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd lefs=$(subst $(space),$(comma),$(strip $(TOP_PICTURE_LEFS))) -rd png=$@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check of the top
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan-top
+
+check-floorplan-top: $(TOP)/5_cts.odb
+	DESIGN=cyclades_bf ODB=$< $(OPENROAD) scripts/check_floorplan.tcl

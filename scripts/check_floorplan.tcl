@@ -320,6 +320,36 @@ set handle   [open $build/scan_off.txt]
 set scan_off [split [string trim [read $handle]] \n]
 close $handle
 
+# Hold repair and port buffering put buffers and delay cells on the links:
+# the output net of the buffer run that reaches a scan input or the port.
+proc scan_buffer {net scan_out} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    for {set depth 0} {$out ne "NULL" && $depth < 8} {incr depth} {
+      if {[lsearch -exact [$out getBTerms] $scan_out] >= 0} {
+        return [[$inst findITerm X] getNet]
+      }
+      foreach load [$out getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} {
+          return [[$inst findITerm X] getNet]
+        }
+      }
+      set follow NULL
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[[$load getInst] getMaster] getName]]} {
+          set follow [[[$load getInst] findITerm X] getNet]
+        }
+      }
+      set out $follow
+    }
+  }
+  return NULL
+}
+
 set on_chain [dict create]
 dict for {chain root} [dict get $target chains] {
   set scan_in  [$block findBTerm scan_in\[$chain\]]
@@ -341,7 +371,14 @@ dict for {chain root} [dict get $target chains] {
         set next [$iterm getInst]
       }
     }
+    # Hold repair and port buffering put buffers and delay cells on the
+    # links; the walk passes through a cell of that kind that the net feeds.
     if {$next eq "NULL"} {
+      set through [scan_buffer $net $scan_out]
+      if {$through ne "NULL"} {
+        set net $through
+        continue
+      }
       set broken "net [$net getName] feeds no scan input and no scan output"
       break
     }
