@@ -73,6 +73,23 @@ north-east corner of ``u_chbuf0``. The third attempt gives met1 0.35 of adjustme
 0.45 and lets detailed routing clear the remaining tiles (``-allow_congestion``), a departure
 from routing only with no overflow that this record states; the result is in section 5.
 
+5. Third attempt
+================
+
+With met1's adjustment at 0.35 in place of 0.45, global routing of the same clock-tree
+database ended in two minutes with no overflow::
+
+    met1            340145        135455           39.82%             0 /  0 /  0
+    met3            327822        125452           38.27%             0 /  0 /  0
+    Total          1219949        385803           31.62%             0 /  0 /  0
+
+so ``-allow_congestion`` was not needed in this run. Repair on the global routes fixed 1,549
+slew and 15 capacitance violations and took setup from -1.180 ns to -0.030 ns at ss on one
+endpoint (``u_track/u_weight_engine/sin_q_lower[15]``), with 124 hold buffers. Antenna repair
+found 1,344 violations, inserted 1,003 jumpers on 854 nets and then 2,865 diodes. Detailed
+routing had not finished when these records were committed, so there is no routed database,
+DRC count or GDS of the top yet.
+
 6. Not checked
 ==============
 

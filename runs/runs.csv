@@ -25,3 +25,4 @@ signoff_quadrant_3,bf_quadrant,sign-off,1.027,0.000,0.026,0,0,122775
 route_top_1,cyclades_bf,global route (stopped),,,,445,,3166774
 place_top_6,cyclades_bf,placement (failed),,,,,,
 route_top_2,cyclades_bf,global route (stopped),,,,76,,3166774
+route_top_3,cyclades_bf,global route,-0.030,,,0,,3166774
