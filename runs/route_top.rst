@@ -83,7 +83,8 @@ database ended in two minutes with no overflow::
     met3            327822        125452           38.27%             0 /  0 /  0
     Total          1219949        385803           31.62%             0 /  0 /  0
 
-so ``-allow_congestion`` was not needed in this run. Repair on the global routes fixed 1,549
+so ``-allow_congestion`` was not needed, and it was taken out of the flow again: global
+routing of the top fails on any overflow. Repair on the global routes fixed 1,549
 slew and 15 capacitance violations and took setup from -1.180 ns to -0.030 ns at ss on one
 endpoint (``u_track/u_weight_engine/sin_q_lower[15]``), with 124 hold buffers. Antenna repair
 found 1,344 violations, inserted 1,003 jumpers on 854 nets and then 2,865 diodes. Detailed

@@ -22,11 +22,6 @@ set hold_margin          0.05
 # Routing
 # ----------------------------------------------------------------------------
 set layer_adjustments    {met1 0.35 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
-
-# Global routing of the top ends with a few dozen tiles one track over in the
-# band centre (runs/route_top.rst); detailed routing is let through to clear
-# them, and the run record gives the figure.
-set global_route_args    {-allow_congestion}
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
 set antenna_margin       30

@@ -30,7 +30,7 @@ file mkdir $report
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report/congestion.rpt -verbose {*}$global_route_args
+global_route -congestion_report_file $report/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -44,7 +44,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt {*}$global_route_args
+global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
