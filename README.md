@@ -36,7 +36,7 @@ rest on their typical-only view, derated 10%, and are estimates.
 | Quadrant utilisation | 50% final | 42.2% routed | runs/signoff_quadrant.rst |
 | Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
 
-Figures from the design and flow at commit `d776c29`.
+Figures from the design and flow at commit `b017d9a`.
 
 ## Status
 
