@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test test-model test-bench test-flow test-early signoff cases model-test views clean
+.PHONY: all test test-model test-bench test-flow test-early signoff signoff-quadrant signoff-top \
+        check-scan-shift-final cases model-test views clean
 
 all: views
 
@@ -19,22 +20,48 @@ include flow/top_backend.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The test command of the README: lock, bench and mutants at both levels, the model's
-# own checks, the quadrant's flow through placement with its floorplan and
-# scan checks, and the early constraint checks of every level.
+# The test command of the README: lock, bench, mutants and coverage at both
+# levels, the model's own checks, the quadrant's flow through placement with
+# its floorplan and scan checks, and the early constraint checks of every level.
 test: test-model test-bench test-flow test-early
 
 test-model: model-test
 
 test-bench:
-	signoff run signoff/bf_quadrant.toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci/bf_quadrant_bench
-	signoff run signoff/cyclades_bf.toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci/cyclades_bf_bench
+	signoff run signoff/bf_quadrant.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_ci/bf_quadrant_bench
+	signoff run signoff/cyclades_bf.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_ci/cyclades_bf_bench
 
 test-flow: place-quadrant check-floorplan-quadrant check-floorplan-cases check-scan-shift-quadrant check-reset-x
 
 test-early: place-quadrant synth-top
 	signoff run signoff/bf_quadrant.toml --early build/bf_quadrant/4_place.odb --out build/signoff_ci/bf_quadrant_early
 	signoff run signoff/cyclades_bf.toml --early build/cyclades_bf/1_synth.v --out build/signoff_ci/cyclades_bf_early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the RTL to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts. Every step runs even after one
+# has failed, and the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-quadrant signoff-top check-flat-timing check-clock-skew \
+                 check-scan-shift-final check-reset-x check-floorplan-quadrant check-floorplan-top
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-quadrant: finish-quadrant views
+	signoff run signoff/bf_quadrant.toml -j $(THREADS) --out build/signoff/bf_quadrant
+
+signoff-top: finish-top gds-top
+	signoff run signoff/cyclades_bf.toml -j $(THREADS) --out build/signoff/cyclades_bf
+
+check-scan-shift-final: finish-quadrant finish-top
+	$(MAKE) --no-print-directory check-scan-shift SCAN_QUADRANT_DB=build/bf_quadrant/final.odb SCAN_TOP_DB=build/cyclades_bf/final.odb
 
 clean:
 	rm -rf build/*

@@ -3,9 +3,10 @@
 # Clock tree, routing and final views of the top
 # ============================================================================
 
-.PHONY: cts-top route-top finish-top gds-top picture-top
+.PHONY: cts-top groute-top route-top finish-top gds-top picture-top
 
 cts-top:     $(TOP)/5_cts.odb
+groute-top:  $(TOP)/6_1_groute.odb
 route-top:   $(TOP)/6_route.odb
 finish-top:  $(TOP)/final.odb $(TOP)/final.gds
 gds-top:     $(TOP)/final.gds
@@ -20,7 +21,10 @@ TOP_STAGE_SCRIPTS := flow/summary.tcl flow/cyclades_bf/settings.tcl flow/cyclade
 $(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/route.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/route.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/finish.stamp: $(TOP)/6_route.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
@@ -36,6 +40,10 @@ $(TOP)/gds.stamp: $(TOP)/final.def flow/cyclades_bf/gds.py $(QUAD)/final.gds $(T
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	rm -f $@
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/cts.tcl > $(TOP)/logs/cts.log 2>&1
+
+$(TOP)/6_1_groute.odb: $(TOP)/groute.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/groute.tcl > $(TOP)/logs/groute.log 2>&1
 
 $(TOP)/6_route.odb: $(TOP)/route.stamp
 	rm -f $@

@@ -18,6 +18,7 @@ module cyclades_bf_tb;
   localparam realtime RELOCK_TIME          = 5us;
   localparam realtime MUTE_WAIT            = 5us;
   localparam realtime RING_RESET_FOLLOW    = 80ns;
+  localparam realtime POWER_ON_STEP        = 1ns;
   localparam realtime SNAPSHOT_HOLD        = 1us;
   localparam realtime SNAPSHOT_STEP        = 37ns;
 
@@ -332,20 +333,25 @@ module cyclades_bf_tb;
   // ----------------------------------------------------------------------------
   // Start-up
   // ----------------------------------------------------------------------------
-  // Both resets fall a few ring cycles after time 0, once the ring-domain
-  // synchronisers have loaded a 1, so that every register with an
-  // asynchronous reset sees a reset edge whatever its starting value.
+  // A simulated flop with an asynchronous reset clears only on an edge, and
+  // the PLL lock term holds the core reset low from time 0, so the reset
+  // chains would keep their random start until the first clock edge. Both
+  // pins therefore fall just after time 0 in test mode, whose bypass takes
+  // that edge straight to every register with an asynchronous reset.
   task automatic start_up();
     ref_run    = 1'b1;
     scan_run   = 1'b0;
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
-    test_mode  = 1'b0;
+    test_mode  = 1'b1;
     scan_en    = 1'b0;
     scan_in    = '0;
-    #(RING_PERIOD * 5);
+    #(POWER_ON_STEP);
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
+    #(POWER_ON_STEP);
+    test_mode  = 1'b0;
+    align_clocks();
     shadow_defaults();
     tables_read = 1'b0;
     foreach (steer_loaded[beam, word])

@@ -17,6 +17,8 @@ set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set setup_margin         0.05
 set hold_margin          0.05
+set data_slew_limit      0.5
+set slew_margin          10
 
 # ----------------------------------------------------------------------------
 # Routing

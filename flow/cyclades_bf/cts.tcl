@@ -62,6 +62,38 @@ proc delay_in_front {driver master name} {
   $input connect $inner
 }
 
+# Takes out a buffer that delay_in_front put in front of driver.
+proc remove_in_front {driver name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  set outer [[$inst findITerm A] getNet]
+  set inner [[$inst findITerm X] getNet]
+  set input [[$block findInst $driver] findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $inner
+  $input connect $outer
+}
+
+# Delay elements go in front of driver, longest first, until the arrival
+# that measure returns is within the tolerance below target. An element
+# that overshoots is taken out again and the next shorter one is tried.
+proc pad_until {driver measure target} {
+  global delay_masters pad_tolerance pad
+  foreach master $delay_masters {
+    while {[uplevel #0 $measure] < $target - $pad_tolerance} {
+      set name clock_pad_[incr pad]
+      delay_in_front $driver $master $name
+      estimate_parasitics -placement
+      if {[uplevel #0 $measure] > $target + $pad_tolerance} {
+        remove_in_front $driver $name
+        estimate_parasitics -placement
+        break
+      }
+    }
+  }
+}
+
 # A buffer put between the driver of net and all its sinks
 proc delay_behind {net master name} {
   set block  [ord::get_db_block]
@@ -173,6 +205,13 @@ puts "cts: [llength [lsort -unique $buffers]] buffers removed, [llength $gates] 
 set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
 set core_root [[$core_mux findITerm X] getNet]
+
+# The placer sets the ring clock mux near the band's centre, 1.8 mm from the
+# port, where the port buffer cannot drive it. It moves beside that buffer.
+set ring_port_buffer [[lindex [[[$block findBTerm ring_clk] getNet] getITerms] 0] getInst]
+lassign [$ring_port_buffer getLocation] x y
+$ring_mux setLocation [expr {$x + 5000}] $y
+
 set ring_root [[$ring_mux findITerm X] getNet]
 
 set quad_pin_x {}
@@ -231,12 +270,14 @@ set splitter [clock_buffer clock_centre $trunk_buffer $centre_x $trunk_y $net]
 # ----------------------------------------------------------------------------
 # Spines
 # ----------------------------------------------------------------------------
+# Each node has a driver of its own beside the splitter, so that the outer
+# quadrants lie no more stages from the PLL than the inner ones.
 set node_nets {}
-foreach side {west east} nodes [list $west_nodes $east_nodes] {
-  set net $splitter
+foreach side {west east} nodes [list $west_nodes $east_nodes] direction {-1 1} {
   set i 0
   foreach x $nodes {
-    set net [clock_buffer clock_${side}_[incr i] $trunk_buffer $x $trunk_y $net]
+    incr i
+    set net [clock_buffer clock_${side}_$i $trunk_buffer [expr {$centre_x + $direction * 12.0 * $i}] $trunk_y $splitter]
     dict set node_nets $x $net
   }
 }
@@ -312,40 +353,29 @@ regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\
 set inside [expr {($late + $early) / 2.0}]
 puts "cts: quadrant clock tree $early to $late ns at the slow corner"
 
+set delay_masters {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+                   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4}
+set pad_tolerance 0.05
+set pad 0
+
 set quad_names [lmap iterm $quad_sinks {[$iterm getInst] getName}]
 set arrivals   [region_arrivals]
 set target     [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}[lmap name $quad_names {pin_arrival $name/clk}]] + $inside}] {*}$arrivals]
-set pad 0
+puts "cts: balance target [format %.3f $target] ns"
 foreach name $quad_names {
-  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
-    while {$target - $inside - [pin_arrival $name/clk] > $step} {
-      delay_in_front clock_tap_$name $master clock_pad_[incr pad]
-      estimate_parasitics -placement
-    }
-  }
+  pad_until clock_tap_$name "pin_arrival $name/clk" [expr {$target - $inside}]
   puts "cts: $name/clk at [format %.3f [pin_arrival $name/clk]] ns, its registers at [format %.3f [expr {[pin_arrival $name/clk] + $inside}]]"
 }
 
-set arrivals [region_arrivals]
 for {set region 0} {$region < [llength $tap_nets]} {incr region} {
-  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
-    while {$target - [lindex $arrivals $region] > $step} {
-      delay_in_front clock_tap_$region $master clock_pad_[incr pad]
-      estimate_parasitics -placement
-      set arrivals [region_arrivals]
-    }
-  }
-  puts "cts: region [format %.0f [lindex $region_nodes $region]] at [format %.3f [lindex $arrivals $region]] ns, target [format %.3f $target]"
+  pad_until clock_tap_$region "lindex \[region_arrivals\] $region" $target
+  puts "cts: region [format %.0f [lindex $region_nodes $region]] at [format %.3f [lindex [region_arrivals] $region]] ns, target [format %.3f $target]"
 }
 
+set arrivals [region_arrivals]
 foreach sram $sram_buffers {
   lassign $sram name pin region
-  foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
-    while {[lindex $arrivals $region] - [pin_arrival $pin] > $step} {
-      delay_in_front $name $master clock_pad_[incr pad]
-      estimate_parasitics -placement
-    }
-  }
+  pad_until $name "pin_arrival $pin" [lindex $arrivals $region]
   puts "cts: $pin at [format %.3f [pin_arrival $pin]] ns, its region at [format %.3f [lindex $arrivals $region]]"
 }
 global_connect
@@ -381,8 +411,14 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The resizer reads no clock's data-path slew limit, so the SDC's limit on
+# the core data nets is given to it as a design limit. The test mode pin is
+# freed for the repair, since a net under case analysis is skipped.
 estimate_parasitics -placement
-repair_design
+set_max_transition $data_slew_limit [current_design]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

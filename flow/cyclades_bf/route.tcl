@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Global routing, antennas and detailed routing of the top
+# Antennas and detailed routing of the top
 # ============================================================================
 
 set design cyclades_bf
@@ -12,7 +12,7 @@ source flow/$design/settings.tcl
 source flow/$design/views.tcl
 source flow/$design/backend.tcl
 
-read_db $out/5_cts.odb
+read_db $out/6_1_groute.odb
 source flow/platform.tcl
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -25,32 +25,24 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 file mkdir $report
 
 # ----------------------------------------------------------------------------
-# Global routing
+# Global routes
 # ----------------------------------------------------------------------------
+# The routes of the repaired design are built again, since the database
+# keeps only their guides.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report/congestion.rpt -verbose
-
-# ----------------------------------------------------------------------------
-# Repair on routed wires
-# ----------------------------------------------------------------------------
-# The slew margin leaves room for the antenna diodes that come next, which
-# otherwise push long top-level nets over the limit.
-estimate_parasitics -global_routing
-repair_design -slew_margin 50
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt
+global_route -congestion_report_file $report/congestion_route.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# The diodes and jumpers can leave a few tiles over capacity, which the
+# detailed router clears. One more incremental pass reports what remains.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_antennas.rpt
 check_antennas -report_file $report/antennas_global.txt
 
 # ----------------------------------------------------------------------------
