@@ -63,3 +63,62 @@ Insertion is the main risk. The late arrival at the latest SRAM pin read 6.77 ns
 latency report, against the specification's limit of 6.0 ns, and the regions' own trees take
 about 2.3 ns of it. The flat figures on extracted parasitics are in the routing record. The ring
 tree needed no delay at its root, and the trunk has no non-default rule.
+
+4. Spine drivers at the centre
+==============================
+
+The latency report of the second run showed where the time went. The outer quadrants' nodes
+hung behind the inner nodes, and each spine stage drove 0.32 pF, so the outer quadrant pins were
+reached 0.5 ns after the inner ones::
+
+    3    0.317    0.486    0.710    2.721 ^ clock_west_1/X (sky130_fd_sc_hd__clkbuf_16)
+    2    0.066    0.133    0.459    3.229 ^ clock_west_2/X (sky130_fd_sc_hd__clkbuf_16)
+
+The balance step then delayed everything else to the outer quadrants' registers. Its delay
+element, ``clkdlybuf4s50_2``, takes 1.0 to 1.15 ns at the slow corner where the step assumed
+0.4 ns, so a region that was 0.5 ns early came out 0.6 ns late (``clock_pad_7`` in front of the
+region tap at x 1,620 um, 1.145 ns), and each SRAM clock pin took two of them.
+
+Each spine node now has a ``clkbuf_16`` of its own beside the centre splitter, which drives the
+node's wire directly, so every quadrant pin lies the same four stages from the clock mux. The
+balance step tries ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2`` and
+``clkbuf_4`` in that order, measures the arrival after each insertion and takes an element out
+again when it overshoots the target by more than 50 ps.
+
+The same run showed the ring clock mux 1.7 mm from its port, with a 2.98 ns slew at its output.
+The tree builder moves the driver of every net that it is given to the centre of the net's
+sinks, and it had moved the mux. Two ``clkbuf_16`` now stand between the mux and the ring
+tree, one beside the mux and one near the band's centre, and the builder is given the second
+one's net.
+
+Figures from the stage's reports, with placement parasitics at ss_100C_1v60, are shown below.
+Arrivals at the quadrants' registers add the view's clock tree path (2.22 to 2.53 ns).
+
+======================================  ===================  ===================
+Figure                                  Second run           Spine drivers
+======================================  ===================  ===================
+Quadrant ``clk`` pins                   3.42 to 3.86 ns      2.76 to 2.80 ns
+Balance target (mean arrival)           5.80 ns              5.14 ns
+Region means of the top's registers     5.76 to 6.22 ns      5.10 to 5.16 ns
+SRAM clock pins                         6.11 to 6.52 ns      4.97 to 5.21 ns
+Latest register or SRAM pin, late       6.85 ns              5.66 ns
+Earliest register, early                5.40 ns              4.59 ns
+Ring clock latency                      7.04 to 9.95 ns      4.53 to 6.17 ns
+Setup WNS, ss                           +0.052 ns            +0.415 ns
+Hold WNS, ff                            +0.051 ns            +0.043 ns
+Utilisation                             69.7%                70.9%
+======================================  ===================  ===================
+
+The repair in this stage and in global routing now also holds the core data nets to the SDC's
+0.5 ns slew limit. The resizer does not read a limit that is set for one clock's data paths,
+and after the second run 19,714 pins were over it at global route, with a median of 0.61 ns.
+The limit is given to the resizer as a design limit while it repairs, and the test mode pin is
+freed from case analysis for that step, since its net (8.5 ns) was skipped. A trial on the
+second run's global routes took the count from 25,758 pins (every net against 0.5 ns) to 4,055
+in 354 s.
+
+The latest arrival is 0.34 ns inside the specification's 6.0 ns. The spread between the
+earliest and the latest register, 1.07 ns before common-path credit, is mostly the gated
+registers of the detector against the ungated SRAM read registers of the same region, which
+the tree builder balances only coarsely. Flat figures on extracted parasitics follow from the
+routed top.

@@ -26,3 +26,4 @@ route_top_1,cyclades_bf,global route (stopped),,,,445,,3166774
 place_top_6,cyclades_bf,placement (failed),,,,,,
 route_top_2,cyclades_bf,global route (stopped),,,,76,,3166774
 route_top_3,cyclades_bf,global route,-0.030,,,0,,3166774
+signoff_quadrant_4,bf_quadrant,sign-off (pass),1.027,0.000,0.026,0,0,122775

@@ -206,11 +206,6 @@ set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
 set core_root [[$core_mux findITerm X] getNet]
 
-# The placer sets the ring clock mux near the band's centre, 1.8 mm from the
-# port, where the port buffer cannot drive it. It moves beside that buffer.
-set ring_port_buffer [[lindex [[[$block findBTerm ring_clk] getNet] getITerms] 0] getInst]
-lassign [$ring_port_buffer getLocation] x y
-$ring_mux setLocation [expr {$x + 5000}] $y
 
 set ring_root [[$ring_mux findITerm X] getNet]
 
@@ -310,13 +305,35 @@ foreach node $region_nodes sinks $region_sinks {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Ring clock root
+# ----------------------------------------------------------------------------
+# The tree builder moves the driver of every net that it is given to the
+# centre of the net's sinks, which took the ring clock mux 1.7 mm from its
+# port. Two buffers keep the mux where it was placed and give the builder a
+# root of its own near the band's centre.
+set ring_sinks [lmap iterm [$ring_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+foreach iterm $ring_sinks {
+  $iterm disconnect
+}
+lassign [$ring_mux getLocation] x y
+set net       [clock_buffer ring_trunk_0 $trunk_buffer [expr {[microns $x] + 10.0}] [microns $y] $ring_root]
+set ring_tree [clock_buffer ring_trunk_1 $trunk_buffer $centre_x [expr {$trunk_y - 20.0}] $net]
+foreach iterm $ring_sinks {
+  $iterm connect $ring_tree
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
 # The builder runs on the region taps, the ring clock and every gate's
 # output, and leaves the trunk and spines as they are. No non-default rule:
 # repair_timing after the tree stops with ODB-0445 on them. No dummy loads,
 # because the builder finds no master for its dummy inverter (CTS-0118).
-set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_root getName]] \
+set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_tree getName]] \
                        [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
