@@ -91,7 +91,43 @@ found 1,344 violations, inserted 1,003 jumpers on 854 nets and then 2,865 diodes
 routing had not finished when these records were committed, so there is no routed database,
 DRC count or GDS of the top yet.
 
-6. Not checked
+6. Antenna repair on the third attempt
+=====================================
+
+The routing stage did not reach detailed routing. After 1,003 jumpers and 2,865 diodes, the
+router's own reroute inside the antenna repair stopped::
+
+    [INFO GRT-0015] Inserted 2865 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage was split in two, so that a change to antenna repair or detailed routing no longer
+repeats global routing and repair. With ``-allow_congestion`` on the repair, five rounds took
+the violations from 1,375 to 34 (5,613 diodes and 1,456 jumpers in all), and the incremental
+pass that follows still ended on overflow (GRT-0116). The figures of that run were taken on the
+clock tree database that section 4 of the clock tree record replaced.
+
+7. Global routes against the repair's view
+==========================================
+
+On the new clock tree, repair at global route ended at setup -0.014 ns and hold +0.050 ns, but
+the same routes, read again after the incremental pass, gave::
+
+    setup_wns_slow_ns -0.277
+    hold_wns_fast_ns  -0.562
+    hold_tns_fast_ns  -78.586
+
+and a fresh global route of the repaired database gave setup -1.35 ns on the crossbar's
+channel registers and the weight engine's cosine products, and hold misses on 251 endpoints,
+mostly removal checks of the ring clock's gated registers. The resizer times each net that it
+changes on an estimated wire, and the router takes many of these nets around the SRAM row, so
+the estimate is short. A ring tree net from x 2,157 um to sinks at x 1,801 and at the south
+edge read 0.53 pF of wire for 718 um of half-perimeter.
+
+The detailed router now follows the guides that the global routing stage saves, instead of a
+second global route, and the stage repairs setup and hold twice, the second time on the routes
+that the first repair produced, before antenna repair.
+
+8. Not checked
 ==============
 
 Detailed routing, antennas, fill, the final database, the GDS, the routed picture, the

@@ -55,6 +55,69 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_regs.u_setting_link.request", "u_top_regs.u_setting_link.g_replay.replay_acknowledge",
+          "u_top_regs.u_command_link.request", "u_top_regs.u_status_link.acknowledge"]
+reason = "setting, command and status transfers, ring to core: request, replay acknowledge and status acknowledge are levels of four-phase handshakes, each into a two-flop bf_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_regs.u_setting_link.acknowledge", "u_top_regs.u_setting_link.g_replay.replay_request",
+          "u_top_regs.u_setting_link.all_seen", "u_top_regs.u_command_link.acknowledge",
+          "u_top_regs.u_status_link.request", "u_core_regs.table_write_pending"]
+reason = "setting, command and status transfers, core to ring: acknowledges, replay request, status request and the all-seen and table-pending flags are levels held for many ring cycles, each into a two-flop bf_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pll.lock"]
+to     = ["u_top_regs.u_pll_lock_sync.stage"]
+reason = "the PLL's lock flag is asynchronous to the ring clock and is read on the ring through a two-flop bf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_regs.u_setting_link.payload_index", "u_top_regs.u_setting_link.payload_data",
+          "u_top_regs.u_command_link.payload_index", "u_top_regs.u_command_link.payload_data"]
+to     = ["u_top_regs.u_setting_link.core_index", "u_top_regs.u_setting_link.core_data",
+          "u_top_regs.u_command_link.core_index", "u_top_regs.u_command_link.core_data"]
+reason = "setting and command payloads, loaded only while request and synchronised acknowledge are low and held while the request is up; the core captures them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_regs.u_status_link.payload"]
+to     = ["u_top_regs.u_status_link.ring_value"]
+reason = "status snapshot, loaded by the core only while request and synchronised acknowledge are low and held while the request is up; the ring captures it only on the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage"]
+modes  = ["func"]
+reason = "the core reset pin asserts the core reset and the both-reset asynchronously, and two-flop bf_reset_sync chains on the core and ring clocks time their release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_clock_reset.u_ring_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage"]
+modes  = ["func"]
+reason = "the ring reset pin asserts the ring reset and the both-reset asynchronously, and two-flop bf_reset_sync chains on the ring clock time their release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pll.lock"]
+to     = ["u_clock_reset.u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "loss of lock asserts the core reset asynchronously through the lock term, and the core's two-flop bf_reset_sync times its release"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_reset.u_core_reset_sync.stage[1]"]
+to     = ["u_quad*.rst_n"]
+reason = "the synchronised core reset drives each quadrant's rst_n; inside the quadrant it asserts the ring-side both-reset asynchronously and a two-flop bf_reset_sync on the ring clock times its release, as the quadrant's own crossing entry states"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # Beyond the locked limits: scan chains in func, every port in shift

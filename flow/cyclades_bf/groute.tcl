@@ -1,6 +1,6 @@
 # ============================================================================
 # groute.tcl
-# Global routing and repair of the top
+# Global routing, repair and antennas of the top
 # ============================================================================
 
 set design cyclades_bf
@@ -42,12 +42,29 @@ set_max_transition $data_slew_limit [current_design]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
+# The resizer times its own changes on estimated wires, and nets that the
+# router takes around the SRAMs come out far longer. Timing is therefore
+# repaired a second time on the routes of the first repair.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The diodes and jumpers can leave a few tiles over capacity, which the
+# detailed router clears. One more incremental pass reports what remains.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+check_placement -verbose
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_antennas.rpt
+check_antennas -report_file $report/antennas_global.txt
 
 estimate_parasitics -global_routing
 source flow/summary.tcl

@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Antennas and detailed routing of the top
+# Detailed routing of the top
 # ============================================================================
 
 set design cyclades_bf
@@ -25,31 +25,12 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 file mkdir $report
 
 # ----------------------------------------------------------------------------
-# Global routes
-# ----------------------------------------------------------------------------
-# The routes of the repaired design are built again, since the database
-# keeps only their guides.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $report/congestion_route.rpt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-# The diodes and jumpers can leave a few tiles over capacity, which the
-# detailed router clears. One more incremental pass reports what remains.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_antennas.rpt
-check_antennas -report_file $report/antennas_global.txt
-
-# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# The router follows the guides that the global routing stage saved.
 detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
 
+# Wires that still break an antenna rule get diodes and are routed again.
 set rounds 0
 while {[check_antennas -report_file $report/antennas.txt] > 0 && $rounds < $antenna_iterations} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -57,7 +38,5 @@ while {[check_antennas -report_file $report/antennas.txt] > 0 && $rounds < $ante
   incr rounds
 }
 
-estimate_parasitics -global_routing
-source flow/summary.tcl
-
+# Timing on the routed wires is read after extraction, in the finish stage.
 write_db $out/6_route.odb
