@@ -864,16 +864,26 @@ top routes met1 to met5.
 
 The core clock leaves ``u_pll/clk_out`` on the PLL's east edge and passes the clock mux in
 ``u_clock_reset`` just east of the keep-out. From there it runs unbranched along the middle
-of the band (y 461.5 um) as a trunk of three ``clkbuf_16`` stages to a splitter at x 2,144.6
-um, midway between the clock pins of Q1 and Q2. An east and a west spine leave the
-splitter, each with a ``clkbuf_16`` node above the clock pin of its inner and of its outer
-quadrant. A node drives a ``clkbuf_8`` just above the quadrant's ``clk`` pin and a register
-tap beside it. The tap's region holds every top register and clock gate that is nearer to
-that node than to any other. The tree builder builds the local trees below the four taps,
-below the outputs of the 18 clock gates and for the ring clock. Each SRAM clock pin has a
-``clkbuf_8`` of its own beside it, fed from its region's tap, because the builder would
-otherwise put the SRAMs on a separate macro tree. The trunk and spines carry no non-default
-rule.
+of the band (y 461.5 um) as a trunk of two ``clkbuf_16`` stages to a splitter at x 2,144.6
+um, midway between the clock pins of Q1 and Q2. Beside the splitter, one ``clkbuf_16`` for
+each quadrant drives that quadrant's spine wire, so the outer quadrants lie no more stages
+from the PLL than the inner ones. The end of each spine wire feeds a ``clkbuf_8`` just above
+the quadrant's ``clk`` pin and a register tap. The tap's region holds every top register and
+clock gate that is nearer to that spine's end than to any other. The tree builder builds the
+local trees below the four taps, below the outputs of the 18 clock gates and for the ring
+clock. Each SRAM clock pin has a ``clkbuf_8`` of its own beside it, fed from its region's
+tap, because the builder would otherwise put the SRAMs on a separate macro tree. The trunk
+and spines carry no non-default rule.
+
+The taps are then balanced. The target is the latest mean arrival among the quadrants'
+registers and the regions, and delay elements (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
+``clkdlybuf4s15_2`` and ``clkbuf_4``, longest first) are put in front of each earlier tap and
+SRAM buffer. Each is measured after insertion and taken out again if it overshoots by more
+than 50 ps.
+
+The tree builder moves the driver of every net that it is given to the centre of the net's
+sinks. The ring clock mux therefore drives a ``clkbuf_16`` beside it, which drives a second
+one near the band's centre, and the builder is given only the second one's net.
 
 Synthesis leaves buffers on the clock nets at module ports, and the builder would balance
 each piece behind them on its own. They are removed at both levels before the tree is
@@ -923,28 +933,25 @@ latest arrival from 3.27 to 2.58 ns (Quadrant clock tree, section 2). The quadra
 tree has ``clkbuf_16`` stages at its root, which bring its mean arrival within 0.1 ns of the
 core tree's at the slow corner, because both trees carry ``scan_clk`` in mode shift.
 
-The top's tree exists only on the placed design. Its estimates with placement parasitics at
-ss_100C_1v60 are shown below, as means of the early and late arrival after the PLL output
-(Top clock tree, section 2). A quadrant's registers are taken to lie the clock tree path of
-its timing view (2.22 to 2.53 ns) behind its pin.
+The top's tree estimates with placement parasitics at ss_100C_1v60 are shown below, as means
+of the early and late arrival after the PLL output (Top clock tree, section 4). A quadrant's
+registers are taken to lie the clock tree path of its timing view (2.22 to 2.53 ns) behind
+its pin.
 
 ====================================  ===============
 Sinks                                 Arrival
 ====================================  ===============
-Quadrant ``clk`` pins                 3.43 to 3.87 ns
-Quadrant registers                    5.80 to 6.24 ns
-Top registers, mean of each region    5.94 to 6.20 ns
-SRAM clock pins                       6.27 to 6.46 ns
+Quadrant ``clk`` pins                 2.76 to 2.80 ns
+Quadrant registers                    5.13 to 5.17 ns
+Top registers, mean of each region    5.10 to 5.16 ns
+SRAM clock pins                       4.97 to 5.21 ns
 ====================================  ===============
 
-The estimate misses the insertion limit of 6.0 ns. The late arrival at the latest SRAM
-clock pin is 6.77 ns, and the regions' own trees take about 2.3 ns of it (Top clock tree,
-section 3). The balance step of the clock tree stage, which is to delay the earlier taps to
-the latest arrival, added no delay, because its first reading set the target below the
-later readings. Insertion and skew on extracted parasitics need a routed top, and the first
-global route of the top stopped on overflow (Top routing, first attempt, section 1). The
-PLL's views give ``clk_out`` no output slew, so the first stage of the tree is timed with an
-ideal edge.
+The latest late arrival at a register or SRAM clock pin is 5.66 ns, 0.34 ns inside the
+specification's limit of 6.0 ns. The earliest early arrival is 4.59 ns, and the 1.07 ns
+between them, before common-path credit, is more than the skew budget, mostly between the
+gated and the ungated registers of one region. The PLL's views give ``clk_out`` no output
+slew, so the first stage of the tree is timed with an ideal edge.
 
 12. Power grid and IR drop
 ==========================

@@ -3,11 +3,12 @@
 # Clock tree, routing and final views of the top
 # ============================================================================
 
-.PHONY: cts-top groute-top route-top finish-top gds-top picture-top
+.PHONY: cts-top groute-top route-top eco-top finish-top gds-top picture-top
 
 cts-top:     $(TOP)/5_cts.odb
 groute-top:  $(TOP)/6_1_groute.odb
 route-top:   $(TOP)/6_route.odb
+eco-top:     $(TOP)/6_2_eco.odb
 finish-top:  $(TOP)/final.odb $(TOP)/final.gds
 gds-top:     $(TOP)/final.gds
 picture-top: runs/cyclades_bf_route.png
@@ -27,7 +28,10 @@ $(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl $(TOP_STAGE_SC
 $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_route.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
@@ -48,6 +52,13 @@ $(TOP)/6_1_groute.odb: $(TOP)/groute.stamp
 $(TOP)/6_route.odb: $(TOP)/route.stamp
 	rm -f $@
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/route.tcl > $(TOP)/logs/route.log 2>&1
+
+# The last setup and hold misses are repaired on the routed database with
+# extracted parasitics.
+$(TOP)/6_2_eco.odb: $(TOP)/eco.stamp
+	rm -f $@
+	ODB=$(TOP)/6_route.odb PREFIX=$(TOP)/eco THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_extract.log 2>&1
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco.tcl > $(TOP)/logs/eco.log 2>&1
 
 # The final database comes with its DEF, netlist and parasitics at each corner.
 $(TOP)/final.odb: $(TOP)/finish.stamp

@@ -27,3 +27,6 @@ place_top_6,cyclades_bf,placement (failed),,,,,,
 route_top_2,cyclades_bf,global route (stopped),,,,76,,3166774
 route_top_3,cyclades_bf,global route,-0.030,,,0,,3166774
 signoff_quadrant_4,bf_quadrant,sign-off (pass),1.027,0.000,0.026,0,0,122775
+cts_top_3,cyclades_bf,clock tree,0.415,0.000,0.043,,,3223585
+route_top_4,cyclades_bf,antenna repair (stopped),,,,overflow,,
+route_top_5,cyclades_bf,global route and antennas,-1.093,-18.655,-0.111,0,,3248698

@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed top
+# ============================================================================
+
+set design cyclades_bf
+set out    $::env(OUT)
+set report $out/reports
+set stage  6_2_eco
+source flow/kit.tcl
+source flow/$design/settings.tcl
+source flow/$design/views.tcl
+source flow/$design/backend.tcl
+
+read_db $out/6_route.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Cells and connections are recorded before the repair, so that only the
+# nets of new, resized or moved cells and of swapped pins lose their wires.
+set block  [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that were there before stay where they are, and only new and
+# resized ones are legalised.
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+
+set rounds 0
+while {[check_antennas -report_file $report/antennas_eco.txt] > 0 && $rounds < $antenna_iterations} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+  incr rounds
+}
+
+write_db $out/6_2_eco.odb

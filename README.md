@@ -84,9 +84,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's own checks, `signoff run --only lock,design,bench` at both
-levels, the quadrant's flow through placement with the floorplan, scan-shift and
-four-state reset checks, and `signoff run --early` on every level.
+It runs the model's own checks, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the quadrant's flow through placement with the floorplan, scan-shift
+and four-state reset checks, and `signoff run --early` on every level.
+
+The full sign-off, which takes hours and runs outside CI, is
+
+    make signoff
+
+It builds both levels from the RTL to GDS, runs `signoff run` in full on the
+quadrant and then on the top, and runs the project's own checks on the final
+layouts: flat timing and clock insertion and skew across both levels, scan shift
+through every chain, the four-state reset simulation and the floorplan checks. It
+runs every step and fails at the end if any step failed.
 
 Other targets:
 
@@ -97,6 +107,8 @@ Other targets:
 | `make place-quadrant`, `make place-top` | placed databases |
 | `make views` | the SRAM run-time views and the quadrant's abstract and Liberty |
 | `make check-scan-shift`, `make check-reset-x` | the project's own scan and reset simulations |
+| `make check-flat-timing`, `make check-clock-skew` | flat setup and hold, clock insertion and skew across both levels |
+| `make finish-top`, `make gds-top` | the top's final database, views and GDS |
 
 ## Documents
 
