@@ -7,7 +7,7 @@
 # cannot read back, so it runs in a session of its own.
 source flow/kit.tcl
 read_db $::env(ODB)
-source flow/platform.tcl
+set_thread_count $::env(THREADS)
 
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define_process_corner -ext_model_index 0 X

@@ -31,7 +31,7 @@ $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl $(TOP_STAGE
 $(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/finish.stamp: $(TOP)/6_route.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
@@ -53,8 +53,9 @@ $(TOP)/6_route.odb: $(TOP)/route.stamp
 	rm -f $@
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/route.tcl > $(TOP)/logs/route.log 2>&1
 
-# The last setup and hold misses are repaired on the routed database with
-# extracted parasitics.
+# Setup, hold and antenna repair on the routed database with extracted
+# parasitics. The stage stops in the resizer (RSZ-0074) and its result is not
+# yet taken into the final database.
 $(TOP)/6_2_eco.odb: $(TOP)/eco.stamp
 	rm -f $@
 	ODB=$(TOP)/6_route.odb PREFIX=$(TOP)/eco THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_extract.log 2>&1

@@ -66,3 +66,43 @@ the 0.25 ns of one level. Of about 2.6 ns, 0.37 ns is the pin's own net behind t
 ``buf_2`` driver and 1.18 ns is one stage in which a ``clkbuf_16`` drives 19 leaf buffers over
 0.354 pF (0.536 ns slew) and the leaves that follow it. The top's flat insertion figure has to
 show whether the 6.0 ns limit of the specification still holds. Flat timing was not run here.
+
+4. Own trunk trial
+==================
+
+A trial of the stage, kept out of the flow, built the top of the quadrant's tree by hand
+before the tree builder ran. It read the latest register's clock path first::
+
+     2 0.052 0.407 0.449 0.478 ^ port_buffer_1/X (buf_2)
+     1 0.025 0.078 0.397 0.874 ^ delaybuf_3_core_clk/X (clkbuf_16)
+    19 0.354 0.536 0.686 2.148 ^ clkbuf_2_2_0_clk_regs/X
+     7 0.064 0.130 0.508 2.655 ^ clkbuf_leaf_43_clk_regs/X
+
+The port-buffer step had put a ``buf_2`` on ``clk`` because the pin's net fed two roots, the
+builder balanced the register tree against the 11 gates' tree with 0.62 ns of delay buffers,
+and one stage drove 19 leaves across the block's width. The trial put a ``clkbuf_16`` root
+under the pin, a west and an east spine beside it, and eight branch buffers that each take
+an eighth of the ungated registers in x order. The three large gates stay on the root with
+trees of their own. The eight shadow gates, 24 registers each, were upsized to
+``sdlclkp_4`` and drive their registers with no tree.
+
+The figures below are the stage's own, with placement parasitics.
+
+=========================  ============  ============
+Figure                     Stage         Trial
+=========================  ============  ============
+Latest arrival, ss         2.66 ns       1.80 ns
+Earliest arrival, ss       2.10 ns       1.36 ns
+Spread, ss                 0.56 ns       0.44 ns
+Latest arrival, ff         1.05 ns       0.73 ns
+Setup WNS, ss              +1.460 ns     +1.699 ns
+Hold WNS, ff               +0.037 ns     +0.050 ns
+Hold buffers               77            48
+=========================  ============  ============
+
+The trial was not taken into the flow in this pass. The shadow registers' clock slew rose
+to 0.63 ns at the slow corner behind the gates that drive them directly, which the sign-off's
+clock-pin slew check at the typical corner may not pass, and a new view would have sent the
+top back through placement with the top's routing already under way. Twelve and sixteen
+branches gave 1.82 and 1.86 ns, and ``sdlclkp_4`` on the large gates took 1.15 ns into their
+trees, so neither was kept.

@@ -127,7 +127,43 @@ The detailed router now follows the guides that the global routing stage saves, 
 second global route, and the stage repairs setup and hold twice, the second time on the routes
 that the first repair produced, before antenna repair.
 
-8. Not checked
+8. Detailed routing
+===================
+
+The second round of repair on the new clock tree ended at setup +0.001 ns and hold +0.051 ns
+(300 hold buffers), and antenna repair took the violations from 1,219 to 22 in five rounds
+(3,431 diodes and 1,091 jumpers). The reroutes of the antenna repair lengthened some critical
+nets, and the stage's reports then read::
+
+    setup_wns_slow_ns -1.093
+    setup_tns_slow_ns -18.655
+    hold_wns_fast_ns  -0.111
+
+The worst paths run from the calibration register ``cal_q[0]`` into the weight engine's sine
+products, through an ``inv_16`` that drives 1.12 pF. These are left to the ECO stage, which
+repairs on extracted parasitics.
+
+Detailed routing of that database, on eight threads, ended without a violation after ten
+iterations and 18 minutes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 41991.
+    ...
+    [INFO DRT-0195] Start 10th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna check that followed found 213 nets over the ratio, against 12 after global
+routing, and the diodes' reroute stopped on congestion (GRT-0232) before the database was
+written. With the reroute allowed to leave tiles over capacity, a second run inserted the same
+1,170 diodes and routed them in again. That pass started from 17,924 violations, was down to 2
+by its 51st iteration, and the process then ended with status 1 and no message in the middle
+of the 53rd, again before the antenna-repaired database was written.
+
+The routing stage now ends with detailed routing and writes the database. Antenna repair
+moved to the ECO stage, where one detailed routing pass after the timing repair and one
+after the diodes serve both (Top ECO).
+
+9. Not checked
 ==============
 
 Detailed routing, antennas, fill, the final database, the GDS, the routed picture, the

@@ -30,3 +30,4 @@ signoff_quadrant_4,bf_quadrant,sign-off (pass),1.027,0.000,0.026,0,0,122775
 cts_top_3,cyclades_bf,clock tree,0.415,0.000,0.043,,,3223585
 route_top_4,cyclades_bf,antenna repair (stopped),,,,overflow,,
 route_top_5,cyclades_bf,global route and antennas,-1.093,-18.655,-0.111,0,,3248698
+eco_top_1-4,cyclades_bf,eco (stopped),-2.432,-29.6,-0.015,,,

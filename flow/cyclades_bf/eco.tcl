@@ -55,6 +55,9 @@ foreach net [$block getNets] {
   }
 }
 
+# The router's incremental mode must be open while cells change, since it
+# follows every change to the nets.
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -70,7 +73,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
@@ -109,12 +111,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report/
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+write_db $out/6_2_eco_timing.odb
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Routed wires break the antenna rules on far more nets than the global
+# routes showed. They get diodes and are routed again, and the diodes'
+# reroute may leave tiles over capacity for the detailed router to clear.
 set rounds 0
-while {[check_antennas -report_file $report/antennas_eco.txt] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < $antenna_iterations} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
   detailed_route -output_drc $report/eco_drc.rpt -verbose 1
   incr rounds
 }
+check_antennas -report_file $report/antennas_eco.txt
 
 write_db $out/6_2_eco.odb

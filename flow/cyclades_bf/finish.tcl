@@ -12,7 +12,7 @@ source flow/$design/settings.tcl
 source flow/$design/views.tcl
 source flow/$design/backend.tcl
 
-read_db $out/6_2_eco.odb
+read_db $out/6_route.odb
 source flow/platform.tcl
 source $platform_dir/setRC.tcl
 file mkdir $report
@@ -31,7 +31,6 @@ global_connect
 write_db      $out/final.odb
 write_def     $out/final.def
 write_verilog $out/final.v
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report/final.png
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -30,13 +30,6 @@ file mkdir $report
 # The router follows the guides that the global routing stage saved.
 detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
 
-# Wires that still break an antenna rule get diodes and are routed again.
-set rounds 0
-while {[check_antennas -report_file $report/antennas.txt] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
-  incr rounds
-}
-
-# Timing on the routed wires is read after extraction, in the finish stage.
+# Antenna rules are repaired in the ECO stage, together with timing, so that
+# one more detailed routing pass serves both.
 write_db $out/6_route.odb
