@@ -5,7 +5,7 @@ Cyclades-BF design review
 The plan was reviewed against the specification before design work started, by reviewers
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
-plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W7 are weaknesses of
+plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W11 are weaknesses of
 the design as it stands, found since. Each row below gives the failing case, its severity,
 the fix now in the design or the reason for none, and the test or run that covers it.
 
@@ -112,10 +112,10 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Unbranched trunk to the band centre, then symmetric spines, about 1.5 ns shared, and
        OCV in the clock budget (Cyclades-BF specification, section 11). The trunk is built
-       as designed, three ``clkbuf_16`` stages along the band to the split at x 2,144.6 um
-       (Top clock tree, section 1).
-     - Flat insertion and skew at every corner on the routed top (planned, the top is not
-       yet routed, W7)
+       as designed, two ``clkbuf_16`` stages along the band to the split at x 2,144.6 um,
+       with one spine driver for each quadrant beside it (Top clock tree, section 4).
+     - ``make check-clock-skew`` on the routed top: skew 1.697 ns at ss, 0.948 ns at tt
+       and 0.572 ns at ff (missed at ss and tt, W4)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -139,10 +139,9 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Budgets count from the mean clock arrival at the port registers, as sign-off
        measures them, and the integration notes state the phase the neighbours must use.
-       The top's tree is built, and its placement estimate puts the mean arrival at the
-       top's registers at 5.94 to 6.20 ns (Top clock tree, section 2). The phase is fixed
-       only by a flat measurement on the routed top.
-     - Flat timing across both levels (planned, the top is not yet routed)
+       The routed top gives the mean arrival at 6.35 ns at ss, 3.54 ns at tt and 2.29 ns at
+       ff (Top sign-off), to be confirmed once the top meets timing.
+     - Sign-off clocks check and ``make check-flat-timing`` on the routed top
    * - S2
      - A short loss of PLL lock resets the core for less time than the ring handshake needs
        to clear, so the core leaves reset while the ring side still waits on the old
@@ -216,9 +215,12 @@ simulations. A run that does not exist yet is marked planned.
      - Open. Synthesis buffers on the clock nets are removed before the tree is built,
        which took the quadrant's tree from 3.27 to 2.58 ns (Quadrant clock tree, section
        2), and the top's tree follows the designed trunk and spines. Neither level has yet
-       given up the excess.
-     - Quadrant routing, Top clock tree, flat insertion and skew on the routed top
-       (planned)
+       given up the excess. The top's tree with a spine driver for each quadrant reached
+       5.66 ns on placement estimates, but the routed trunk reads twice the wire
+       capacitance, and flat insertion at ss is 7.508 ns (Top ECO, section 1). A trial of
+       the quadrant's own trunk took its tree to 1.80 ns and is not yet in the flow
+       (Quadrant clock tree, section 4).
+     - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
        payload while the ring side may still take a snapshot. That snapshot can hold each
@@ -248,5 +250,35 @@ simulations. A run that does not exist yet is marked planned.
        (Top placement, first cuts, section 3). With the scan change the second global
        route ended with 76 tiles one track over, and with met1's adjustment at 0.35 the
        third ended with none (Top routing, first attempt, sections 4 and 5). Detailed
-       routing of the top is not finished.
+       routing then ended with no marker in ten iterations (section 8).
      - Top routing, first attempt
+   * - W8
+     - The routed top was synthesised before the channel buffer's last RTL change, and
+       its later stages were run from that placed database, so the layout carries the
+       older channel buffer.
+     - high
+     - Open. The sign-off's rtl and gatesim checks fail on it, and a rebuild from
+       synthesis was started (Top sign-off, section 3).
+     - Sign-off rtl, gatesim (test=stalls)
+   * - W9
+     - Detailed routing leaves 213 nets over the antenna ratio where global routing
+       showed 12, many at SRAM address pins and quadrant inputs.
+     - high
+     - Open. Both repairs after detailed routing stopped before a repaired database
+       was written (Top routing, section 8; Top ECO).
+     - Sign-off antenna
+   * - W10
+     - Nets that cross the band are routed far beyond their half-perimeter (0.935 pF on
+       one detector net), so setup misses by 2.448 ns at ss after routing, and the
+       resizer's estimates do not see it.
+     - high
+     - Open. Repair at global route is done twice on the router's own routes, and the
+       ECO on extracted parasitics stops in the resizer (RSZ-0074).
+     - Sign-off slack, ``make check-flat-timing``
+   * - W11
+     - In mode shift the ring handshake synchronisers see hold misses up to 2.088 ns at
+       ss, and the scan_clk port registers spread 1.677 ns, because the ring tree's root
+       delay sets the ring registers apart from the core registers.
+     - medium
+     - Open.
+     - Sign-off slack and clocks in mode shift

@@ -128,10 +128,10 @@ out. Their budgets count from the mean arrival of ``core_clk`` at the block's re
 those ports, about 5.0 ns after the PLL output on the clock budget of Cyclades-BF
 specification, section 11. The converter interface must launch element sets, and the modem
 must capture ``sum_*`` and launch ``sum_ready``, on a 90 MHz clock from the same reference,
-whose edge at their own registers matches that arrival. The block's tree is built, and a
-placement estimate puts the mean arrival at the top's registers at 5.94 to 6.20 ns (Top
-clock tree, section 2). How the chip delivers that clock phase stays open until the arrival
-is measured on the routed block. The ring
+whose edge at their own registers matches that arrival. On the first routed top, the sign-off
+reads that mean arrival 6.35 ns after the PLL output at ss_100C_1v60, 3.54 ns at
+tt_025C_1v80 and 2.29 ns at ff_n40C_1v95 (Top sign-off). These figures come from a top
+that does not yet meet timing, and they are to be confirmed on the one that does. The ring
 ports are timed the same way against ``ring_clk`` at the ring registers, and the 40 ns
 period leaves ample room.
 
@@ -196,11 +196,13 @@ not done yet.
        0 gives 90 MHz from 10 MHz, because the behavioural model ignores the configuration
        bits.
    * - Neighbour clock phase
-     - Open until the arrival is measured on the routed block, as stated in section 5.
+     - Given in section 5 from the first routed top, to be confirmed on a top that meets
+       timing.
    * - Top layout
-     - The top is placed and has its clock tree, but its first global route stopped on
-       overflow (Top routing, first attempt). Its GDS, final netlist and SPEF are scripted
-       but not built, its LEF and Liberty are planned, and its drop is not analysed.
+     - The top is routed to GDS with fill, and its final netlist and SPEF are written by
+       ``make finish-top``. It does not yet meet timing, antenna or IR drop, and its
+       routed database was built from a netlist older than the RTL (Top sign-off). Its
+       LEF and Liberty are planned.
    * - Measured figures
      - Timing, insertion, skew, power and drop come from runs and are given in the README
        with the state of sign-off.

@@ -31,3 +31,5 @@ cts_top_3,cyclades_bf,clock tree,0.415,0.000,0.043,,,3223585
 route_top_4,cyclades_bf,antenna repair (stopped),,,,overflow,,
 route_top_5,cyclades_bf,global route and antennas,-1.093,-18.655,-0.111,0,,3248698
 eco_top_1-4,cyclades_bf,eco (stopped),-2.432,-29.6,-0.015,,,
+route_top_6,cyclades_bf,detailed route,-2.432,-29.621,-0.015,0,0,3248698
+signoff_top_1,cyclades_bf,sign-off (fail),-2.448,-30.78,-2.088,0,,3248698

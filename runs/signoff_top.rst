@@ -1,0 +1,79 @@
+===========================
+Top sign-off
+===========================
+
+1. Run
+======
+
+The first sign-off of the routed top ran ``signoff run signoff/cyclades_bf.toml`` in four
+groups side by side, each with its own output folder: layout and timing checks, drc and lvs,
+equiv and rtl, and the bench checks with power and IR drop. The layout is the routing
+stage's database without the ECO (Top ECO), finished with fill and streamed by KLayout. The
+quadrant is the one that passed its own sign-off (Quadrant sign-off, section 4).
+
+2. Results
+==========
+
+The checks ended as listed below.
+
+============  ==========  ====================================================================
+Check         Result      Figure or cause
+============  ==========  ====================================================================
+lock          pass
+design        pass
+size          pass        52,551 cells synthesised, 58,757 placed with fill aside
+placement     pass
+structure     pass
+crossings     pass        11 entries, 173 crossings
+grid          pass
+macros        pass
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+levels        pass        the quadrant's own run passed on the same GDS
+lvs           pass        the PLL, the quadrant and the SRAMs as black boxes
+equiv         pass        final netlist against the synthesised one
+bench         pass        triple interval 2 cycles, sum latency 9 cycles
+coverage      pass
+mutants       pass
+power         pass        147.6 mW in the workload (estimate: SRAMs and PLL from their figures)
+routing       fail        only on a stale pending row, which was removed
+antenna       fail        213 nets over the ratio (net9583 at an SRAM address pin, 14,533)
+slack         fail        setup -2.448 ns at ss; hold -0.117 ns at tt; shift hold -2.088 ns
+electrical    fail        1,730 pins over the 0.5 ns data slew at ss; 11 over capacitance
+clocks        fail        scan_clk port registers 1.677 ns from their mean in shift at ss
+ir            fail        2.02% on VPWR and 2.60% on VGND against 1.2%
+rtl           fail        5 registers of the channel buffer differ from the RTL
+gatesim       fail        test=stalls on both netlists; 20 of 22 runs pass
+goals         error       bench figures measured in another group
+record        error       no row for the top in runs/signoff.csv
+drc           running     not ended when these results were committed
+============  ==========  ====================================================================
+
+3. Causes
+=========
+
+The rtl and gatesim failures have one cause. The top's netlist was synthesised at 01:21,
+before the channel buffer's last change (a half that the writer reaches before its first
+read is dropped), so the whole routed top carries the older channel buffer. The RTL runs of
+the bench pass, and equiv passes, since it compares the final netlist with that older
+synthesised one. A rebuild of the top from synthesis was started; the quadrant's placement,
+rebuilt on the way, came out identical to the signed-off one.
+
+Setup fails on paths that the router took far from their half-perimeter across the band,
+and the ECO that was to repair them stopped in the resizer (Top ECO). The slew failures are
+mostly behind antenna diodes on such nets, since the repair that holds the 0.5 ns limit ran
+before antenna repair and detailed routing. The shift-mode hold misses lie on the ring
+handshake synchronisers, whose launch and capture trees differ by the ring tree's root
+delay, and the same spread fails the port-register window in shift.
+
+The drop is worst at the spine drivers beside the centre and over the west quadrant. The
+top feeds only at the met4 strap ends on the long edges, and the workload draws 147.6 mW.
+
+4. Not checked
+==============
+
+A full single run of the command, which alone can give the top a verdict and a record row,
+was not made. The DRC deck had not ended.

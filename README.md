@@ -9,68 +9,80 @@ next slot. The die is a 4,280 x 1,070 um strip between the converter interface
 partition `bf_quadrant`, the top level `cyclades_bf` with six SRAMs, and the
 integer PLL `bf_pll` as a black box whose views are written here.
 
-![Placed top level](runs/cyclades_bf_place.png)
+![Routed top level](runs/cyclades_bf_route.png)
 
 ## Targets and results
 
 The figures below name the run that gave them; `runs/` holds the records
-and `runs/runs.csv` the table of runs. They come from the commit named at the
-end of this section. Figures at the slow corner (ss, 1.60 V, 100 C) include 5%
-OCV derates and the 0.35 ns setup uncertainty; those that involve the SRAMs
-rest on their typical-only view, derated 10%, and are estimates.
+and `runs/runs.csv` the table of runs. Figures at the slow corner (ss, 1.60 V,
+100 C) include 5% OCV derates and the 0.35 ns setup uncertainty; those that
+involve the SRAMs rest on their typical-only view, derated 10%, and are estimates.
+Flat figures read both levels' final netlists with their extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2.000 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup, placed | within 5% of the period (-0.56 ns) | +1.781 ns | runs/place_quadrant.rst |
-| Top setup, placed | within 5% of the period (-0.56 ns) | -0.042 ns | runs/place_top.rst, runs/route_top.rst |
-| Top global route | no overflow | 0 overflows; setup -0.030 ns after repair, estimated wires | runs/route_top.rst |
-| Quadrant setup and hold, routed, extracted, modes func and shift | no violation | setup +1.027 ns, hold +0.026 ns (worst over modes and corners) | runs/signoff_quadrant.rst |
+| Quadrant setup and hold, modes func and shift | no violation | setup +1.027 ns, hold +0.026 ns | runs/signoff_quadrant.rst |
 | Quadrant DRC, LVS, antennas, routing | clean | clean | runs/signoff_quadrant.rst |
 | Quadrant static IR drop | 0.8% | 0.017% (11.76 mW) | runs/signoff_quadrant.rst |
-| Top setup and hold, routed, extracted | no violation | detailed routing not finished | |
-| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 6.77 ns, placement estimate at an SRAM clock pin (missed); quadrant's own tree 2.15 to 2.70 ns | runs/cts_top.rst, runs/cts_quadrant.rst |
-| Skew across the quadrants and the top | 0.7 ns or less | not measured on a routed top; mean arrivals of the top's register regions 5.94 to 6.20 ns (estimate) | runs/cts_top.rst |
-| Static IR drop at the top, VPWR/VGND 1.2%, VDDA/VSSA 2% | | not measured (top not routed) | |
+| Top setup, routed, ss | no violation | -2.448 ns, 65 endpoints (missed) | runs/signoff_top.rst |
+| Top hold, routed | no violation | -0.117 ns at tt in func, -2.088 ns at ss in shift (missed) | runs/signoff_top.rst |
+| Flat setup and hold across both levels | no violation | setup -4.721 ns at ss, hold -3.952 ns at ss (missed) | `make check-flat-timing` |
+| Reset release into every quadrant, flat | timed | recovery and removal met at ss and ff | `make check-flat-timing` |
+| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 7.508 ns at ss (missed), 4.194 ns at tt, 2.681 ns at ff | `make check-clock-skew` |
+| Skew across the quadrants and the top | 0.7 ns or less | 1.697 ns at ss, 0.948 ns at tt (missed), 0.572 ns at ff | `make check-clock-skew` |
+| Top static IR drop, VPWR/VGND | 1.2% (top's share of 2%) | 2.02% / 2.60% at 147.6 mW (missed, estimate) | runs/signoff_top.rst |
+| Top DRC markers after routing | 0 | 0 router markers; the deck had not ended | runs/route_top.rst |
+| Top LVS | clean | clean, macros as black boxes | runs/signoff_top.rst |
+| Top antennas | clean | 213 nets over (missed) | runs/signoff_top.rst |
 | Quadrant utilisation | 50% final | 42.2% routed | runs/signoff_quadrant.rst |
 | Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
 
-Figures from the design and flow at commit `b017d9a`.
-
 ## Status
 
-Neither level is signed off. The command `signoff` gives SIGNOFF PASS only when
-every check passes; each open item stands in `signoff/pending` with its figure.
+The quadrant `bf_quadrant` is signed off: its full `signoff run` gives SIGNOFF
+PASS. The top `cyclades_bf` is not signed off. Every open item stands in
+`signoff/pending` with its figure, and the command gives SIGNOFF PASS only when
+every check passes.
 
 Closed:
 - Specification, interface, review table, integration notes and PLL views in `doc/`.
 - Bit-exact reference model with its own checks (`make model-test`) and the
   bench's cases in `tests/cases/`.
-- RTL of both levels; the testbench passes all eleven runs at both levels and
-  catches 29 of 30 mutants (19 of 20 in control logic).
-- Synthesis of both levels (`NUM_CMUL` = 4; runs/synth_trial.rst), constraints
-  for modes func and shift, `signoff run --early` PARTIAL at both levels.
-- Both levels placed on the designed floorplan within 5% of the period.
-- The quadrant routed to GDS with its hand-off views; its sign-off run passes
-  every check except gatesim, which fails from one random start of three
-  (`signoff/pending` gives the cause; runs/signoff_quadrant.rst).
-- The project's own checks: floorplan and scan targets, four-state reset
-  simulation, scan shift through every chain of the placed quadrant, flat timing
-  and clock skew scripts, each seen to fail on a bad input.
+- RTL of both levels; the testbench passes all eleven runs at both levels;
+  mutants and coverage pass at both levels and run in CI.
+- RTL freeze: the RTL is frozen at commit `b61679a`. Later RTL changes need a
+  reason from a report, a review or a failing test.
+- The quadrant from RTL to GDS with its hand-off views, SIGNOFF PASS
+  (runs/signoff_quadrant.rst); its placement rebuilt from the current scripts
+  came out identical.
+- The top placed, clock tree built, globally and detail routed with no router
+  marker, filled and streamed to GDS; LVS clean, crossings listed and passing
+  (runs/route_top.rst, runs/signoff_top.rst).
+- Scan shift through every chain of both levels' final netlists, and the
+  four-state reset simulation, pass.
 
-Open:
-- The top is not routed to GDS: global routing passes with no overflow since the
-  north strip's scan flops form one segment (runs/route_top.rst), and detailed
-  routing had not finished at the figures' commit. The top's sign-off has not
-  run, so its timing, DRC, LVS, IR drop and power are not measured.
-- Clock insertion and skew across both levels: the placement estimate of the
-  designed tree reaches the SRAM clock pins at 6.77 ns against 6.0 ns
-  (runs/cts_top.rst). The quadrant's own tree takes 2.15 to 2.70 ns against the
-  plan's 1.5 ns share.
-- The neighbours' clock phase at the element and sum ports is open until the
-  top's tree is final (Cyclades-BF design review, row S1).
-- RTL freeze is not declared and coverage is not yet in CI.
+Open (each in `signoff/pending`):
+- The routed top was built from a netlist synthesised before the channel
+  buffer's last RTL change, so `rtl` and `gatesim` (test=stalls) fail on it. A
+  rebuild of the top from synthesis was started and had not finished.
+- Top timing: setup -2.448 ns on nets that the router takes far around the band,
+  hold in shift on the ring handshake synchronisers, and the data-path slew limit;
+  the ECO stage on the routed database stops in the resizer (runs/eco_top.rst).
+- Top antennas: 213 nets after detailed routing; both repairs after detailed
+  routing stopped before a database was written.
+- Clock insertion and skew flat at ss: the routed trunk is slower than its
+  placement estimate (runs/eco_top.rst, section 1), and the quadrant's own tree
+  takes 2.2 to 2.7 ns against the plan's 1.5 ns share (review row W4).
+- Top static IR drop over its 1.2% share; the top's DRC deck result.
+- The neighbours' clock phase at the element and sum ports is given in the
+  integration notes from the routed top, and stays to be confirmed on a routed top
+  that meets timing (review row S1).
+
+Figures from the layouts built by the scripts of commit `df23853`, with the
+final stage of the top and the sign-off configuration of the commit that adds
+this paragraph.
 
 ## Building and testing
 
