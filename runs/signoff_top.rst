@@ -49,7 +49,7 @@ rtl           fail        5 registers of the channel buffer differ from the RTL
 gatesim       fail        test=stalls on both netlists; 20 of 22 runs pass
 goals         error       bench figures measured in another group
 record        error       no row for the top in runs/signoff.csv
-drc           running     not ended when these results were committed
+drc           pass        823 s; macros inside by their own runs, density not checked
 ============  ==========  ====================================================================
 
 3. Causes
@@ -76,4 +76,4 @@ top feeds only at the met4 strap ends on the long edges, and the workload draws 
 ==============
 
 A full single run of the command, which alone can give the top a verdict and a record row,
-was not made. The DRC deck had not ended.
+was not made.

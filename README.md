@@ -33,7 +33,7 @@ Flat figures read both levels' final netlists with their extracted parasitics.
 | Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 7.508 ns at ss (missed), 4.194 ns at tt, 2.681 ns at ff | `make check-clock-skew` |
 | Skew across the quadrants and the top | 0.7 ns or less | 1.697 ns at ss, 0.948 ns at tt (missed), 0.572 ns at ff | `make check-clock-skew` |
 | Top static IR drop, VPWR/VGND | 1.2% (top's share of 2%) | 2.02% / 2.60% at 147.6 mW (missed, estimate) | runs/signoff_top.rst |
-| Top DRC markers after routing | 0 | 0 router markers; the deck had not ended | runs/route_top.rst |
+| Top DRC | clean | clean (macros inside by their own runs; density not checked) | runs/signoff_top.rst |
 | Top LVS | clean | clean, macros as black boxes | runs/signoff_top.rst |
 | Top antennas | clean | 213 nets over (missed) | runs/signoff_top.rst |
 | Quadrant utilisation | 50% final | 42.2% routed | runs/signoff_quadrant.rst |
@@ -58,7 +58,7 @@ Closed:
   (runs/signoff_quadrant.rst); its placement rebuilt from the current scripts
   came out identical.
 - The top placed, clock tree built, globally and detail routed with no router
-  marker, filled and streamed to GDS; LVS clean, crossings listed and passing
+  marker, filled and streamed to GDS; DRC and LVS clean, crossings listed and passing
   (runs/route_top.rst, runs/signoff_top.rst).
 - Scan shift through every chain of both levels' final netlists, and the
   four-state reset simulation, pass.
@@ -75,7 +75,7 @@ Open (each in `signoff/pending`):
 - Clock insertion and skew flat at ss: the routed trunk is slower than its
   placement estimate (runs/eco_top.rst, section 1), and the quadrant's own tree
   takes 2.2 to 2.7 ns against the plan's 1.5 ns share (review row W4).
-- Top static IR drop over its 1.2% share; the top's DRC deck result.
+- Top static IR drop over its 1.2% share.
 - The neighbours' clock phase at the element and sum ports is given in the
   integration notes from the routed top, and stays to be confirmed on a routed top
   that meets timing (review row S1).
