@@ -953,6 +953,21 @@ between them, before common-path credit, is more than the skew budget, mostly be
 gated and the ungated registers of one region. The PLL's views give ``clk_out`` no output
 slew, so the first stage of the tree is timed with an ideal edge.
 
+On the routed top, read flat across both levels with extracted parasitics, the arrivals
+are later than the estimate, as shown below (``make check-clock-skew``). The routed trunk
+carries about twice the wire capacitance that placement estimated, and its last stage
+before the splitter adds about 0.7 ns of wire delay (Top ECO, section 1).
+
+=============  ==============  ==============  ==============
+Corner         Insertion       Skew            Ring clock
+=============  ==============  ==============  ==============
+ss_100C_1v60   7.508 ns        1.697 ns        10.637 ns
+tt_025C_1v80   4.194 ns        0.948 ns        5.954 ns
+ff_n40C_1v95   2.681 ns        0.572 ns        3.795 ns
+=============  ==============  ==============  ==============
+
+Both limits are missed at the slow corner and the skew limit at the typical corner.
+
 12. Power grid and IR drop
 ==========================
 
