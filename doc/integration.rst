@@ -202,7 +202,8 @@ not done yet.
      - The top is routed to GDS with fill, and its final netlist and SPEF are written by
        ``make finish-top``. It does not yet meet timing, antenna or IR drop, and its
        routed database was built from a netlist older than the RTL (Top sign-off). Its
-       LEF and Liberty are planned.
+       LEF abstract and its Liberty at each corner are built by ``make top-views``, each corner in a
+       session of its own, as for the quadrant.
    * - Measured figures
      - Timing, insertion, skew, power and drop come from runs and are given in the README
        with the state of sign-off.

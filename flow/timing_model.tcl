@@ -18,6 +18,17 @@ set lib [dict get {
   ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib
 } $corner]
 read_liberty $kit_libs/sky130_fd_sc_hd/lib/$lib
+
+# A level with macros reads their views at the same corner. The SRAMs have
+# a typical view only.
+if {[file exists flow/$design/views.tcl]} {
+  source flow/$design/views.tcl
+  foreach view $macro_libs {
+    read_liberty $view
+  }
+  read_liberty $quad_views/bf_quadrant_$corner.lib
+  read_liberty views/bf_pll_[string range $corner 0 1].lib
+}
 read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
 

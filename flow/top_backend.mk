@@ -92,3 +92,24 @@ runs/cyclades_bf_route.png: $(TOP)/final.def scripts/layout_picture.py
 
 check-floorplan-top: $(TOP)/5_cts.odb
 	DESIGN=cyclades_bf ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+.PHONY: top-views
+
+top-views: $(TOP)/cyclades_bf.lef $(foreach corner,$(CORNERS),$(TOP)/cyclades_bf_$(corner).lib)
+
+$(TOP)/abstract.stamp: $(TOP)/final.odb flow/abstract.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(TOP)/cyclades_bf.lef: $(TOP)/abstract.stamp
+	DESIGN=cyclades_bf OUT=$(TOP) STAGE=final $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/abstract.log 2>&1
+
+# One corner a session, as for the quadrant.
+$(TOP)/timing_model.stamp: $(TOP)/final.odb $(foreach corner,$(CORNERS),$(TOP)/parasitics_$(corner).spef) \
+                           flow/timing_model.tcl $(TOP_STAGE_SCRIPTS) $(TOP_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/cyclades_bf_%.lib: $(TOP)/timing_model.stamp
+	DESIGN=cyclades_bf OUT=$(TOP) STAGE=final CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(TOP)/logs/timing_model_$*.log 2>&1

@@ -120,7 +120,8 @@ Other targets:
 | `make views` | the SRAM run-time views and the quadrant's abstract and Liberty |
 | `make check-scan-shift`, `make check-reset-x` | the project's own scan and reset simulations |
 | `make check-flat-timing`, `make check-clock-skew` | flat setup and hold, clock insertion and skew across both levels |
-| `make finish-top`, `make gds-top` | the top's final database, views and GDS |
+| `make finish-top`, `make gds-top` | the top's final database, netlist, SPEF and GDS |
+| `make top-views` | the top's LEF abstract and its Liberty at each corner |
 
 ## Documents
 
