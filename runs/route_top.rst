@@ -92,7 +92,7 @@ routing had not finished when these records were committed, so there is no route
 DRC count or GDS of the top yet.
 
 6. Antenna repair on the third attempt
-=====================================
+======================================
 
 The routing stage did not reach detailed routing. After 1,003 jumpers and 2,865 diodes, the
 router's own reroute inside the antenna repair stopped::

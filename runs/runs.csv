@@ -33,3 +33,5 @@ route_top_5,cyclades_bf,global route and antennas,-1.093,-18.655,-0.111,0,,32486
 eco_top_1-4,cyclades_bf,eco (stopped),-2.432,-29.6,-0.015,,,
 route_top_6,cyclades_bf,detailed route,-2.432,-29.621,-0.015,0,0,3248698
 signoff_top_1,cyclades_bf,sign-off (fail),-2.448,-30.78,-2.088,0,,3248698
+place_top_7,cyclades_bf,placement (current netlist),0.130,0.000,,,,
+cts_top_4,cyclades_bf,clock tree (current netlist),-0.022,-0.022,0.036,,,3227708

@@ -72,7 +72,30 @@ delay, and the same spread fails the port-register window in shift.
 The drop is worst at the spine drivers beside the centre and over the west quadrant. The
 top feeds only at the met4 strap ends on the long edges, and the workload draws 147.6 mW.
 
-4. Not checked
+4. Rebuild from the current RTL
+===============================
+
+``make gds-top`` was started on the current checkout. Synthesis gave a new netlist of the
+top, and the quadrant's placement, rebuilt because the placement script had changed since
+the quadrant was laid out, came out identical, so the quadrant's later stages and its
+sign-off stand. The top's stages reached global routing before these records were
+committed, with the figures below.
+
+============================  =====================  =====================
+Figure                        Stale netlist          Current netlist
+============================  =====================  =====================
+Placed setup, ss              -0.093 ns              +0.130 ns
+Clock tree setup, ss          +0.415 ns              -0.022 ns
+Clock tree hold, ff           +0.043 ns              +0.036 ns
+Balance target                5.140 ns               5.136 ns
+Global route repair, setup    +0.001 ns              -2.354 ns (38 endpoints)
+============================  =====================  =====================
+
+The current netlist's first repair at global route ended on the weight engine's sine
+products (``sin_i_lower[17]``), the same family of paths as the routed top's misses, and
+the second round had not ended.
+
+5. Not checked
 ==============
 
 A full single run of the command, which alone can give the top a verdict and a record row,

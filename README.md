@@ -80,9 +80,10 @@ Open (each in `signoff/pending`):
   integration notes from the routed top, and stays to be confirmed on a routed top
   that meets timing (review row S1).
 
-Figures from the layouts built by the scripts of commit `df23853`, with the
-final stage of the top and the sign-off configuration of the commit that adds
-this paragraph.
+Figures from the layouts and sign-off runs made with the scripts and
+configuration of commit `5d9ba00` (the top's DRC result is recorded at
+`d0a8d82`). The rebuild of the top from the current RTL had reached global
+routing when these figures were committed (runs/signoff_top.rst, section 4).
 
 ## Building and testing
 
