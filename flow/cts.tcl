@@ -67,14 +67,133 @@ if {[llength $buffers] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# Left to the whole net, the tree builder drives up to 19 leaf buffers from
+# one buffer across the width (0.35 pF), and the port then needs a buffer of
+# its own. The trunk is placed here instead: a root under the pin, a west
+# and an east spine beside it, and a branch for each equal share of the
+# ungated registers in x order.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc clock_share {name master input group} {
+  set x   [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+  set y   [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+  set net [clock_buffer $name $master $x $y $input]
+  foreach item $group {
+    [lindex $item 2] connect $net
+  }
+  return $net
+}
+
+set core_area [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set box       [[$block findBTerm clk] getBBox]
+set pin_x     [expr {([$box xMin] + [$box xMax]) / 2}]
+set height    [[[ord::get_db] findMaster $cts_root_buffer] getHeight]
+set sinks     [lmap iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set offset    [ord::microns_to_dbu 10.0]
+set trunk     [clock_buffer clock_root $cts_root_buffer $pin_x [expr {[$core_area yMax] - $height}] $clock_net]
+set spines    [list [clock_buffer clock_spine_0 $cts_root_buffer [expr {$pin_x - $offset}] [expr {[$core_area yMax] - 2 * $height}] $trunk] \
+                    [clock_buffer clock_spine_1 $cts_root_buffer [expr {$pin_x + $offset}] [expr {[$core_area yMax] - 2 * $height}] $trunk]]
+
+# Gates
+# Large gated groups hang on the root and get a tree. A small group hangs
+# on a spine, to arrive with the ungated registers: its gate, upsized,
+# stands in for a branch and drives a few leaf buffers, each on an equal
+# share of the group's registers in x order. Driven straight from the gate,
+# 24 registers across 200 um saw 0.63 ns of clock slew at the slow corner.
+set large_gates {}
+set small_gates {}
+set registers   {}
+foreach iterm $sinks {
+  $iterm disconnect
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {![regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+    lappend registers [list $x $y $iterm]
+  } elseif {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 > $cts_small_gate_sinks} {
+    $iterm connect $trunk
+    lappend large_gates $inst
+  } else {
+    lappend small_gates [list $x $inst]
+  }
+}
+set small_gates [lmap item [lsort -integer -index 0 $small_gates] {lindex $item 1}]
+set index 0
+foreach gate $small_gates {
+  [$gate findITerm CLK] connect [lindex $spines [expr {2 * $index / [llength $small_gates]}]]
+  replace_cell [$gate getName] $cts_small_gate_cell
+  set gated [[$gate findITerm GCLK] getNet]
+  set group {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend group [list $x $y $iterm]
+      $iterm disconnect
+    }
+  }
+  set group [lsort -integer -index 0 $group]
+  set count [llength $group]
+  for {set leaf 0} {$leaf < $cts_gate_leaves} {incr leaf} {
+    set share [lrange $group [expr {$leaf * $count / $cts_gate_leaves}] [expr {($leaf + 1) * $count / $cts_gate_leaves - 1}]]
+    clock_share clock_gate_${index}_leaf_$leaf $cts_leaf_buffer $gated $share
+  }
+  incr index
+}
+
+# Branches
+set registers [lsort -integer -index 0 $registers]
+set count     [llength $registers]
+set branches  {}
+for {set index 0} {$index < $cts_branches} {incr index} {
+  set group [lrange $registers [expr {$index * $count / $cts_branches}] [expr {($index + 1) * $count / $cts_branches - 1}]]
+  set spine [lindex $spines [expr {2 * $index / $cts_branches}]]
+  lappend branches [clock_share clock_branch_$index $cts_root_buffer $spine $group]
+}
+puts "cts: $cts_branches branches, [llength $large_gates] gates on the root, [llength $small_gates] on the spines with $cts_gate_leaves leaves each"
+global_connect
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # No non-default rule on the clock nets: repair_timing after the tree stops
 # with ODB-0445 on them. No dummy loads either, because the tree builder
 # finds no master for its dummy inverter here (CTS-0118).
+set clock_nets [concat [lmap net $branches {$net getName}] \
+                       [lmap gate $large_gates {[[$gate findITerm GCLK] getNet] getName}] \
+                       [list [[[$block findBTerm ring_clk] getNet] getName]]]
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# The builder puts a root buffer of its own right behind each branch
+# buffer. It is removed, so that the branch drives the leaves' level.
+set tops {}
+foreach net $branches {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getInst] getName
+  }]
+  if {[llength $loads] != 1} {
+    error "cts: [$net getName] drives [llength $loads] pins, not the builder's root buffer alone"
+  }
+  lappend tops [lindex $loads 0]
+}
+remove_buffers {*}$tops
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -85,7 +204,6 @@ detailed_placement
 # Scan stitching joins the scan ports straight to flops. Every port that
 # does not meet a single buffer gets one of its own, so that the level
 # above sees one known load or driver.
-set core_area [$block getCoreArea]
 set buffer    [[ord::get_db] findMaster $buffer_cell]
 set added     0
 foreach bterm [$block getBTerms] {

@@ -61,7 +61,7 @@ Utilisation              42.5%           41.5%            41.6%
 3. Open points
 ==============
 
-The core tree is still 1.16 ns over the plan's 1.5 ns inside the quadrant and its spread is over
+Section 5 replaces this tree. The core tree was 1.16 ns over the plan's 1.5 ns inside the quadrant and its spread is over
 the 0.25 ns of one level. Of about 2.6 ns, 0.37 ns is the pin's own net behind the SDC's
 ``buf_2`` driver and 1.18 ns is one stage in which a ``clkbuf_16`` drives 19 leaf buffers over
 0.354 pF (0.536 ns slew) and the leaves that follow it. The top's flat insertion figure has to
@@ -106,3 +106,38 @@ clock-pin slew check at the typical corner may not pass, and a new view would ha
 top back through placement with the top's routing already under way. Twelve and sixteen
 branches gave 1.82 and 1.86 ns, and ``sdlclkp_4`` on the large gates took 1.15 ns into their
 trees, so neither was kept.
+
+5. Own trunk in the flow
+========================
+
+The trial went into the stage with one change. Each shadow gate, upsized to ``sdlclkp_4``, drives
+two ``clkbuf_16`` leaf buffers, each placed at the centre of 12 of its group's registers in x
+order, in place of the 24 registers straight from the gate. The builder's own root buffer behind
+each branch buffer is taken out, so that the branch drives the level below it. The quadrant was
+rebuilt from synthesis with the stage (placement came out as before) and went through the full
+sign-off again::
+
+    SIGNOFF PASS bf_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The table gives the routed figures, read from the extracted layouts one corner and one mode a
+session, against the layout signed off in section 4.
+
+=============================================  ================  ================
+Figure                                         Section 4         Own trunk
+=============================================  ================  ================
+Latest / earliest arrival, ss                  2.70 / 2.15 ns    1.84 / 1.37 ns
+Spread, ss                                     0.55 ns           0.47 ns
+Latest / earliest arrival, ff                  0.99 / 0.78 ns    0.69 / 0.51 ns
+Worst register clock-pin slew, tt              102 ps            105 ps
+Shadow registers' clock-pin slew, ss           138 ps            137 ps
+Setup WNS, ss, func (sign-off)                 +1.027 ns         +1.224 ns
+Hold WNS, ff, func (sign-off)                  +0.026 ns         +0.041 ns
+Hold buffers at the tree stage                 77                42
+Power (sign-off)                               11.76 mW          11.73 mW
+=============================================  ================  ================
+
+The view's clock tree path at ss is now 1.34 to 1.65 ns, against 2.1 to 2.7 ns before. The tree
+is still 0.34 ns over the plan's 1.5 ns inside a quadrant at its latest register. A ``clkbuf_8``
+in place of the ``clkbuf_16`` stages was read off the Liberty tables at each stage's routed load
+and input slew and would be 0.04 to 0.14 ns slower a stage, so the trunk keeps ``clkbuf_16``.
+
