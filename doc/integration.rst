@@ -94,18 +94,21 @@ The block has two supply pairs, listed below. They share no metal.
 =========  =======  ====================================================  ==============
 Net        Voltage  Fed at                                                Current
 =========  =======  ====================================================  ==============
-``VPWR``   1.8 V    met4 strap ends on the north and south edges, at      see the README
-                    x = 52.76 + 100k um
-``VGND``   0 V      met4 strap ends on the north and south edges, at      see the README
-                    x = 102.76 + 100k um
+``VPWR``   1.8 V    met4 strap ends on the north and south edges          see the README
+``VGND``   0 V      met4 strap ends on the north and south edges          see the README
 ``VDDA``   1.8 V    West-edge pin on met4, y 411 to 431 um                3 mA
 ``VSSA``   0 V      West-edge pin on met4, y 491 to 511 um                3 mA
 =========  =======  ====================================================  ==============
 
-The met4 straps are 3 um wide, 43 for ``VPWR`` and 42 for ``VGND`` (k = 0 to 42 and 0 to
-41). They are cut over the quadrants, the SRAMs and the PLL zone, and the met5 straps along
-the block join the pieces. The chip grid must feed every strap end on both long edges,
-which are the block's intended sources for the drop analysis.
+The quadrants and the SRAMs block the top's met4, so the grid carries the supply across
+the macro rows only where they are open. Each quadrant channel, each SRAM gap and each end
+of the die holds one 10 um met4 strap a net from edge to edge (narrower where the opening
+is narrower), and 3 um straps at a 100 um pitch a net cover the band between them. A met5
+bus a net runs along each long edge and joins every strap end there, and 3 um met5 straps
+at a 60 um pitch a net run along the block over the band and the macros. The chip grid must
+feed every met4 strap end on both long edges. The points are listed under ``[power]`` in
+``signoff/cyclades_bf.toml``, written by ``flow/cyclades_bf/power_sources.tcl``, and are
+the block's sources for the drop analysis.
 ``VDDA`` and ``VSSA`` must reach the west pins on their own wires and never join the digital
 grid. The static drop inside the block is held to 1.2% at the top level and 0.8% inside a
 quadrant, and the drop of the chip grid comes on top.

@@ -190,8 +190,8 @@ workload = "test=workload"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
 sources.VPWR = [
-  ["met4", 52.760, 1.000],
-  ["met4", 52.760, 1069.000],
+  ["met4", 22.750, 1.000],
+  ["met4", 22.750, 1069.000],
   ["met4", 152.760, 1.000],
   ["met4", 152.760, 1069.000],
   ["met4", 252.760, 1.000],
@@ -208,10 +208,12 @@ sources.VPWR = [
   ["met4", 752.760, 1069.000],
   ["met4", 852.760, 1.000],
   ["met4", 852.760, 1069.000],
-  ["met4", 952.760, 1.000],
-  ["met4", 952.760, 1069.000],
+  ["met4", 957.470, 1.000],
+  ["met4", 957.470, 1069.000],
   ["met4", 1052.760, 1.000],
   ["met4", 1052.760, 1069.000],
+  ["met4", 1083.690, 1.000],
+  ["met4", 1083.690, 1069.000],
   ["met4", 1152.760, 1.000],
   ["met4", 1152.760, 1069.000],
   ["met4", 1252.760, 1.000],
@@ -220,6 +222,8 @@ sources.VPWR = [
   ["met4", 1352.760, 1069.000],
   ["met4", 1452.760, 1.000],
   ["met4", 1452.760, 1069.000],
+  ["met4", 1497.510, 1.000],
+  ["met4", 1497.510, 1069.000],
   ["met4", 1552.760, 1.000],
   ["met4", 1552.760, 1069.000],
   ["met4", 1652.760, 1.000],
@@ -232,10 +236,10 @@ sources.VPWR = [
   ["met4", 1952.760, 1069.000],
   ["met4", 2052.760, 1.000],
   ["met4", 2052.760, 1069.000],
-  ["met4", 2152.760, 1.000],
-  ["met4", 2152.760, 1069.000],
-  ["met4", 2252.760, 1.000],
-  ["met4", 2252.760, 1069.000],
+  ["met4", 2133.590, 1.000],
+  ["met4", 2133.590, 1069.000],
+  ["met4", 2240.870, 1.000],
+  ["met4", 2240.870, 1069.000],
   ["met4", 2352.760, 1.000],
   ["met4", 2352.760, 1069.000],
   ["met4", 2452.760, 1.000],
@@ -248,20 +252,22 @@ sources.VPWR = [
   ["met4", 2752.760, 1069.000],
   ["met4", 2852.760, 1.000],
   ["met4", 2852.760, 1069.000],
-  ["met4", 2952.760, 1.000],
-  ["met4", 2952.760, 1069.000],
+  ["met4", 2984.230, 1.000],
+  ["met4", 2984.230, 1069.000],
   ["met4", 3052.760, 1.000],
   ["met4", 3052.760, 1069.000],
   ["met4", 3152.760, 1.000],
   ["met4", 3152.760, 1069.000],
+  ["met4", 3183.490, 1.000],
+  ["met4", 3183.490, 1069.000],
   ["met4", 3252.760, 1.000],
   ["met4", 3252.760, 1069.000],
   ["met4", 3352.760, 1.000],
   ["met4", 3352.760, 1069.000],
   ["met4", 3452.760, 1.000],
   ["met4", 3452.760, 1069.000],
-  ["met4", 3552.760, 1.000],
-  ["met4", 3552.760, 1069.000],
+  ["met4", 3524.270, 1.000],
+  ["met4", 3524.270, 1069.000],
   ["met4", 3652.760, 1.000],
   ["met4", 3652.760, 1069.000],
   ["met4", 3752.760, 1.000],
@@ -274,10 +280,12 @@ sources.VPWR = [
   ["met4", 4052.760, 1069.000],
   ["met4", 4152.760, 1.000],
   ["met4", 4152.760, 1069.000],
-  ["met4", 4252.760, 1.000],
-  ["met4", 4252.760, 1069.000],
+  ["met4", 4254.290, 1.000],
+  ["met4", 4254.290, 1069.000],
 ]
 sources.VGND = [
+  ["met4", 34.750, 1.000],
+  ["met4", 34.750, 1069.000],
   ["met4", 102.760, 1.000],
   ["met4", 102.760, 1069.000],
   ["met4", 202.760, 1.000],
@@ -296,18 +304,18 @@ sources.VGND = [
   ["met4", 802.760, 1069.000],
   ["met4", 902.760, 1.000],
   ["met4", 902.760, 1069.000],
-  ["met4", 1002.760, 1.000],
-  ["met4", 1002.760, 1069.000],
-  ["met4", 1102.760, 1.000],
-  ["met4", 1102.760, 1069.000],
+  ["met4", 969.470, 1.000],
+  ["met4", 969.470, 1069.000],
+  ["met4", 1095.690, 1.000],
+  ["met4", 1095.690, 1069.000],
   ["met4", 1202.760, 1.000],
   ["met4", 1202.760, 1069.000],
   ["met4", 1302.760, 1.000],
   ["met4", 1302.760, 1069.000],
   ["met4", 1402.760, 1.000],
   ["met4", 1402.760, 1069.000],
-  ["met4", 1502.760, 1.000],
-  ["met4", 1502.760, 1069.000],
+  ["met4", 1509.510, 1.000],
+  ["met4", 1509.510, 1069.000],
   ["met4", 1602.760, 1.000],
   ["met4", 1602.760, 1069.000],
   ["met4", 1702.760, 1.000],
@@ -320,8 +328,12 @@ sources.VGND = [
   ["met4", 2002.760, 1069.000],
   ["met4", 2102.760, 1.000],
   ["met4", 2102.760, 1069.000],
+  ["met4", 2145.590, 1.000],
+  ["met4", 2145.590, 1069.000],
   ["met4", 2202.760, 1.000],
   ["met4", 2202.760, 1069.000],
+  ["met4", 2252.870, 1.000],
+  ["met4", 2252.870, 1069.000],
   ["met4", 2302.760, 1.000],
   ["met4", 2302.760, 1069.000],
   ["met4", 2402.760, 1.000],
@@ -336,18 +348,18 @@ sources.VGND = [
   ["met4", 2802.760, 1069.000],
   ["met4", 2902.760, 1.000],
   ["met4", 2902.760, 1069.000],
-  ["met4", 3002.760, 1.000],
-  ["met4", 3002.760, 1069.000],
+  ["met4", 2996.230, 1.000],
+  ["met4", 2996.230, 1069.000],
   ["met4", 3102.760, 1.000],
   ["met4", 3102.760, 1069.000],
-  ["met4", 3202.760, 1.000],
-  ["met4", 3202.760, 1069.000],
+  ["met4", 3195.490, 1.000],
+  ["met4", 3195.490, 1069.000],
   ["met4", 3302.760, 1.000],
   ["met4", 3302.760, 1069.000],
   ["met4", 3402.760, 1.000],
   ["met4", 3402.760, 1069.000],
-  ["met4", 3502.760, 1.000],
-  ["met4", 3502.760, 1069.000],
+  ["met4", 3536.270, 1.000],
+  ["met4", 3536.270, 1069.000],
   ["met4", 3602.760, 1.000],
   ["met4", 3602.760, 1069.000],
   ["met4", 3702.760, 1.000],
@@ -362,6 +374,8 @@ sources.VGND = [
   ["met4", 4102.760, 1069.000],
   ["met4", 4202.760, 1.000],
   ["met4", 4202.760, 1069.000],
+  ["met4", 4266.290, 1.000],
+  ["met4", 4266.290, 1069.000],
 ]
 sources.VDDA = [["met4", 1.000, 421.000]]
 sources.VSSA = [["met4", 1.000, 501.000]]

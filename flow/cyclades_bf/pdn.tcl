@@ -31,19 +31,127 @@ global_connect
 set_voltage_domain -power VPWR -ground VGND
 
 # ----------------------------------------------------------------------------
+# Macro rows
+# ----------------------------------------------------------------------------
+set core    [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+
+proc macro_boxes {pattern} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  return [lsort -real -index 0 $boxes]
+}
+set quadrants [macro_boxes bf_quadrant]
+set srams     [macro_boxes sky130_sram_*]
+set quad_y0   [lindex $quadrants 0 1]
+set sram_top  [lindex $srams 0 3]
+
+# Openings of both rows: the die ends, the quadrant channels and the SRAM
+# gaps. Where the two rows' openings overlap (the die ends), the pair of
+# wide straps goes where both are open.
+set openings {}
+foreach row [list $quadrants $srams] {
+  set x $core_x0
+  foreach box $row {
+    lappend openings [list $x [lindex $box 0]]
+    set x [lindex $box 2]
+  }
+  lappend openings [list $x $core_x1]
+}
+set merged {}
+foreach opening [lsort -real -index 0 $openings] {
+  lassign $opening x0 x1
+  if {[llength $merged] > 0 && $x0 < [lindex $merged end 1]} {
+    lassign [lindex $merged end] last_x0 last_x1
+    set merged [lreplace $merged end end [list [expr {max($x0, $last_x0)}] [expr {min($x1, $last_x1)}]]]
+  } else {
+    lappend merged $opening
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Strap plan
+# ----------------------------------------------------------------------------
+# The macros block the top's met4, so current from the chip's feed points on
+# the long edges reaches the band and the quadrants only through the
+# openings. Each opening therefore carries one wide strap per net from edge
+# to edge, while the band keeps the narrow straps of the rest of the grid.
+set lane_width     10.0
+set lane_spacing   2.0
+set lane_margin    3.0
+set band_width     3.0
+set band_pitch     100.0
+set row_width      3.0
+set row_pitch      60.0
+set bus_spacing    2.0
+set north_width    18.0
+
+set verticals {}
+foreach opening $merged {
+  lassign $opening x0 x1
+  set width  [expr {min($lane_width, ($x1 - $x0 - $lane_spacing) / 2.0 - $lane_margin)}]
+  set centre [expr {($x0 + $x1) / 2.0}]
+  set shift  [expr {($width + $lane_spacing) / 2.0}]
+  lappend verticals [list VPWR [expr {$centre - $shift}] $width] [list VGND [expr {$centre + $shift}] $width]
+}
+
+# Band straps where no opening is
+set net_index 0
+for {set x [expr {$core_x0 + $band_pitch / 2}]} {$x < $core_x1 - $band_width} {set x [expr {$x + $band_pitch / 2}]} {
+  set net [lindex {VPWR VGND} [expr {$net_index % 2}]]
+  incr net_index
+  set free 1
+  foreach opening $merged {
+    if {$x > [lindex $opening 0] - $lane_width && $x < [lindex $opening 1] + $lane_width} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend verticals [list $net $x $band_width]
+  }
+}
+
+# met5 rows keep the 60 um pitch from 30 um above the core origin, VPWR
+# first, since they set the quadrant's own feed points.
+set horizontals {}
+set net_index 0
+for {set y [expr {$core_y0 + $row_pitch / 2}]} {$y < $sram_top - $row_width} {set y [expr {$y + $row_pitch / 2}]} {
+  lappend horizontals [list [lindex {VPWR VGND} [expr {$net_index % 2}]] $y $row_width]
+  incr net_index
+}
+
+# Edge buses: the south strip and the north strip each hold one bus per net
+# that joins every strap end there.
+set south_width [expr {($quad_y0 - 3 * $bus_spacing) / 2.0}]
+set south_y     [expr {$bus_spacing + $south_width / 2}]
+lappend horizontals [list VPWR $south_y $south_width] \
+                    [list VGND [expr {$south_y + $south_width + $bus_spacing}] $south_width]
+set north_y [expr {$sram_top + $bus_spacing + $north_width / 2}]
+lappend horizontals [list VGND $north_y $north_width] \
+                    [list VPWR [expr {$north_y + $north_width + $bus_spacing}] $north_width]
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# met4 runs across the strip and met5 along it. The met5 pitch also sets the
-# feed points of each quadrant's own drop analysis, where these straps cross
-# its met4 straps. The chip feeds the met4 strap ends on both long edges.
-set met4_width  3.0
-set met4_pitch  100.0
-set met5_width  3.0
-set met5_pitch  60.0
 define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset [expr {$met4_pitch / 2}] -extend_to_boundary
-add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -offset [expr {$met5_pitch / 2}]
+foreach strap $verticals {
+  lassign $strap net x width
+  add_pdn_stripe -grid core -layer met4 -nets $net -width $width -offset [expr {$x - $core_x0}] -pitch $core_x1 \
+    -number_of_straps 1 -extend_to_boundary
+}
+foreach strap $horizontals {
+  lassign $strap net y width
+  add_pdn_stripe -grid core -layer met5 -nets $net -width $width -offset [expr {$y - $core_y0}] -pitch $core_x1 \
+    -number_of_straps 1 -allow_out_of_core
+}
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
