@@ -72,7 +72,40 @@ region and the band over the SRAMs, and detailed placement failed::
 The region was taken out again. The scan change stays, since it removes the
 chain's hops across the SRAM row without moving any cell.
 
-4. Not checked
+4. Cells outside the band
+=========================
+
+On the rebuild from the current RTL, global routing took setup from -0.02 ns after the clock
+tree to -3.79 ns at ss, with no overflow left but 48 extra rounds to remove it. The worst path
+ran from the weight engine's ``sine[2]`` through a ``buf_16`` that drove 1.16 pF::
+
+    18    1.159    1.097    1.049    8.358 ^ wire13166/X (sky130_fd_sc_hd__buf_16)
+     1    0.003    0.451    2.767   11.125 v _85446_/Y (sky130_fd_sc_hd__nand2_1)
+
+Its 18 loads sat at y 1,018 to 1,053 um, in the north strip above the SRAM row, and its
+driver in the band, so the route went around the macros through a gap (603 um of
+half-perimeter, 7,600 um of guides). The placer had spread 24,800 um2 of band logic into the
+north strip and 248 cells into the 25 um strip south of the quadrants, whose nets cross a
+quadrant. A global route of that placement without extra rounds read 9,203 tiles of overflow,
+most of it vertical over the macro rows.
+
+The floorplan now keeps only the three lowest rows of the north strip, over the two channel
+buffers, for their read registers and the sum port, and puts a soft blockage over the south
+strip, where only the buffers and hold delays of the element inputs may go. A first cut with
+hard blockages over the north strip failed the placement check on the tap cells under them,
+so the rows themselves are removed there. A cut without rows in the south strip put the
+element inputs' hold delays into the band, a quadrant's height away from their pins, and was
+not kept.
+
+On that floorplan the placement ended at setup -0.104 ns at ss and 69.3% of the band's rows,
+with 6 cells in the south strip and 5,600 um2 in the north strip. A global route of its clock
+tree without extra rounds read 9,352 tiles of overflow, about as many as before, but the
+vertical overflow over the quadrant row fell from 1,932 to 101 tiles. Most of what is left lies
+on about 95 nets that must cross the SRAM row (the sum port, the channel buffers' read data and
+the north strip's clock leaves) and in the band itself, which the router's extra rounds take
+out (Top routing, second rebuild).
+
+5. Not checked
 ==============
 
 Hold is not repaired before the clock tree, and the shift mode was not timed at

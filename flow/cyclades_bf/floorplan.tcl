@@ -157,6 +157,29 @@ foreach row [$block getRows] {
   }
 }
 
+# North strip: a net between the strip and the band runs around an SRAM,
+# so only the channel buffers' read registers and the sum port may sit
+# there. The strip keeps its three lowest rows over those two macros alone.
+set strip_x0 [lindex $sram_boxes 2 0]
+set strip_x1 [lindex $sram_boxes 3 2]
+set strip_y  [expr {$sram_top + 4 * $row_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] < $sram_top} {
+    continue
+  }
+  set name   [$row getName]
+  set site_m [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {[ord::dbu_to_microns [$box yMax]] <= $strip_y} {
+    set start [expr {int(ceil($strip_x0 / $site_width))}]
+    set sites [expr {int(floor($strip_x1 / $site_width)) - $start}]
+    odb::dbRow_create $block $name $site_m [expr {round($start * $site_width * $dbu)}] [$box yMin] \
+      $orient HORIZONTAL $sites [$site_m getWidth]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Blockages
 # ----------------------------------------------------------------------------
@@ -170,6 +193,10 @@ for {set i 0} {$i < [llength $sram_boxes] - 1} {incr i} {
   set east [lindex $sram_boxes [expr {$i + 1}]]
   create_blockage -soft -region [list [lindex $west 2] [lindex $west 1] [lindex $east 0] $sram_top]
 }
+
+# South strip: soft, for the element inputs' buffers and hold delays. Any
+# other cell there would reach the band only across a quadrant.
+create_blockage -soft -region [list 0 0 $die_width $quad_y]
 
 # Quadrant channels: soft, for the ring hops and their buffers only
 for {set q 0} {$q < 3} {incr q} {
