@@ -90,7 +90,22 @@ The fourth run, on the same layout, ended::
 
 Its figures equal the third run's (setup +1.027 ns, hold +0.026 ns, 11.76 mW).
 
-5. Not checked
+5. Fifth run, own clock tree
+===========================
+
+The quadrant was rebuilt from synthesis with its own clock tree (Quadrant clock tree, section
+5) on a new build folder, and ``signoff run signoff/bf_quadrant.toml -j 6 --record`` ended::
+
+    PASS  ir           2 of 2 items passed, 300 s
+    PASS  mutants      2 of 2 items passed, 463 s
+    SIGNOFF PASS bf_quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+with setup +1.224 ns and hold +0.041 ns in the worst mode and corner, 11.73 mW in the workload,
+and a static drop of 0.015% on VPWR (0.273 mV at ``clock_spine_0``) and 0.012% on VGND. The
+figures equal those of the run on the same scripts in an earlier build folder, and are in
+``runs/signoff.csv``.
+
+6. Not checked
 ==============
 
 Shift mode is not searched for crossings by the check. The quadrant's flat timing with the
