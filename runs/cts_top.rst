@@ -122,3 +122,36 @@ earliest and the latest register, 1.07 ns before common-path credit, is mostly t
 registers of the detector against the ungated SRAM read registers of the same region, which
 the tree builder balances only coarsely. Flat figures on extracted parasitics follow from the
 routed top.
+
+5. Rebuild with the quadrant's own tree
+=======================================
+
+The top was rebuilt from synthesis on the quadrant whose own tree reaches its registers 1.34
+to 1.65 ns after its ``clk`` pin at the slow corner (Quadrant clock tree, section 5), and on
+the floorplan that keeps band logic out of the strips (Top placement, section 4). The tree
+builder put a root buffer of its own (``clkbuf_regs_*``) behind two of the register taps, each
+driving only the next level; the stage now takes such buffers out, so that the tap drives that
+level itself (``cts: 2 root buffers behind the region taps removed``).
+
+Figures from the stage's log and reports, with placement parasitics at ss_100C_1v60:
+
+======================================  ===================
+Figure                                  Rebuild
+======================================  ===================
+Quadrant ``clk`` pins                   3.44 to 3.54 ns
+Quadrant registers (pin + own tree)     4.93 to 5.04 ns
+Balance target (mean arrival)           5.03 ns
+Region means of the top's registers     4.86 to 5.03 ns
+SRAM clock pins                         4.80 to 5.03 ns
+Top registers, earliest and latest      4.21 and 5.71 ns
+Ring clock latency                      4.59 to 6.20 ns
+Setup WNS, ss                           +0.097 ns
+Hold WNS, ff                            +0.048 ns (411 hold buffers)
+Utilisation                             71.0%
+======================================  ===================
+
+The mean arrivals of the quadrants, regions and SRAMs now lie within 0.18 ns of each other,
+where the previous tree spread them from 5.80 to 6.46 ns. The spread between single registers
+of the top is still 1.50 ns, between the weight engine's gated registers (earliest) and
+``u_core_regs`` (latest), which the tree builder balances only coarsely; it is the open part of
+the skew, and the flat figures on extracted parasitics are in the routing record.

@@ -133,6 +133,18 @@ proc region_arrivals {} {
   return [lmap sum $sums count $counts {expr {$count ? $sum / $count : 0.0}}]
 }
 
+# Takes a buffer out and joins its loads to its input net
+proc bypass {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 proc nearest_node {x} {
   global region_nodes
   set best 0
@@ -183,14 +195,7 @@ while {[llength $worklist] > 0} {
   }
 }
 foreach inst [lsort -unique $buffers] {
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  foreach iterm [$output getITerms] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
+  bypass $inst
 }
 set gates [lsort -unique $gates]
 puts "cts: [llength [lsort -unique $buffers]] buffers removed, [llength $gates] clock gates"
@@ -338,6 +343,23 @@ set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_tree get
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# The builder puts a root buffer of its own behind each region tap, which
+# drives nothing but the next level. It is taken out, so that the tap
+# drives that level and every register gains a stage.
+set roots {}
+foreach net $tap_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+}
+foreach inst $roots {
+  bypass $inst
+}
+puts "cts: [llength $roots] root buffers behind the region taps removed"
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
