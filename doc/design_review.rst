@@ -5,7 +5,7 @@ Cyclades-BF design review
 The plan was reviewed against the specification before design work started, by reviewers
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
-plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W11 are weaknesses of
+plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W13 are weaknesses of
 the design as it stands, found since. Each row below gives the failing case, its severity,
 the fix now in the design or the reason for none, and the test or run that covers it.
 
@@ -103,8 +103,9 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - A beam swaps only when armed by a complete write of its set (S5).
      - ``test=strobes`` (slots of 55, 300 and 88 sets, a missing strobe, and the case
-       ``arming`` with a slot of 84 sets that leaves a set half written), model checks of
-       the 55-, 84-, 88- and 96-set slots
+       ``arming`` with a slot of 84 sets that leaves a set half written and slots of 94
+       and 84 sets after which beam 1 swaps one strobe late), model checks of the 55-,
+       84-, 88- and 96-set slots
    * - R10
      - A clock trunk branched at the west end shares 0.4 ns between Q0 and the far end.
        OCV on the 4.6 ns left spreads arrivals by 0.46 ns, and with 0.25 ns inside a level
@@ -282,3 +283,30 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Open.
      - Sign-off slack and clocks in mode shift
+   * - W12
+     - Four mutants survive the benches. In the top, a ring reset stage's test mode
+       bypass stuck off (``bf_reset_stage``, line 25) holds Q3's ring side in reset for one
+       more ``scan_clk`` edge. In the quadrant, ``mute_staged`` loaded one cycle late
+       (``bf_quad_regs``, line 132), the arming bits never reset (``bf_weights``, line 84)
+       and an inverted first term of ``replay_done`` (``bf_setting_link``, line 173).
+     - low
+     - None in the design. The first three change nothing that the specification
+       constrains from the top's pins: Q3's ring node sees only reset values at that edge,
+       the late copy is ready before the first strobe that can apply it, and a stale armed
+       bit copies a zero shadow set over zero weights, since every sequence clears it with
+       element 0. The fourth is equivalent: both forms are false in the only branch that
+       sets ``replay_done``. The arming bits' reset can be reached only by a weight bus
+       driven straight into a quadrant, which the top never produces.
+     - Sign-off mutants at both levels (the other mutants of both draws are caught;
+       survivors 108 and 9 of the earlier draws are caught by ``test=resets`` with the case
+       ``reset_mute``, and 106 by ``test=strobes`` with the longer case ``arming``)
+   * - W13
+     - The specification's reset section says that the core applies no setting before the
+       first strobe after the replay is complete. When a ring reset follows a core reset, the
+       replay never completes, yet each quadrant applies the ``MUTE`` payload that it took
+       at the core's release.
+     - low
+     - None yet. The interface's rule (every group received since the core reset) is what
+       the design does and what ``test=resets`` expects. The specification's sentence is to
+       be brought in line with it.
+     - ``test=resets`` (case ``reset_mute``)

@@ -29,6 +29,9 @@ SHORT_STALL     = (1100, 100)
 LONG_STALL      = (2100, 600)
 LOCK_STALL      = (2100, 510)
 
+# Cases whose short slots leave the drain more than a slot behind
+OVERFLOW_CASES  = ("arming",)
+
 
 # ----------------------------------------------------------------------------
 # Pseudo-random source
@@ -283,6 +286,13 @@ def case_reset():
     return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 107, leading=8), [], []
 
 
+# Case reset with every quadrant muting a different mix of elements
+def case_reset_mute():
+    settings, sets, ring, stalls = case_reset()
+    settings.mute = [0x9, 0x2, 0x6, 0xC]
+    return settings, sets, ring, stalls
+
+
 def case_stall():
     settings = model.Settings()
     settings.gains = [0, TRACK_GAINS]
@@ -305,13 +315,15 @@ def case_stall_510():
     return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 109), ring, [LOCK_STALL]
 
 
-# The 84-set slot ends with 14 of beam 0's 16 weights written, so neither
-# beam is armed at its closing strobe.
+# The first 84-set slot ends with 14 of beam 0's 16 weights written, so
+# neither beam is armed at its closing strobe. The 94-set slot ends before
+# beam 1's element 15 lands, so beam 1 stays armed across the second 84-set
+# slot and swaps at its end, after beam 0's element 0 of the new sequence.
 def case_arming():
     settings = model.Settings()
     settings.gains = [TRACK_GAINS, TRACK_GAINS]
     ring = start_beam_1(settings)
-    lengths = [256, 256, 84, 256, 256]
+    lengths = [256, 256, 84, 256, 94, 84, 256, 256]
     return settings, traffic(lengths, [TARGET_A, TARGET_B], 3.0, 110), ring, []
 
 
@@ -323,6 +335,7 @@ CASES = [
     ("zero_power", case_zero_power),
     ("signs",      case_signs),
     ("reset",      case_reset),
+    ("reset_mute", case_reset_mute),
     ("stall",      case_stall),
     ("stall_510",  case_stall_510),
     ("arming",     case_arming),
@@ -359,6 +372,10 @@ def check_case(name, sets, ring, beamformer):
 
     # without stalls the drain must keep clear of the writer by a margin
     free = model.drain(beamformer.stream, beamformer.timing)
+    if name in OVERFLOW_CASES:
+        if not free.overflow:
+            raise ValueError("%s: channel buffer does not overflow" % name)
+        return free.lead
     if free.overflow:
         raise ValueError("%s: channel buffer overflows without a stall" % name)
     if free.words != beamformer.padded_words():

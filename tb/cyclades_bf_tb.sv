@@ -624,11 +624,12 @@ module cyclades_bf_tb;
     end
   endtask
 
-  // A case with stalls loses the words that its sum file leaves out
+  // A case that overflows, by a stall or by short slots, loses the words that
+  // its sum file leaves out
   task automatic play_case(input bit read_gradients = 1'b1);
     play_sets    = elem.set_count;
     play_strobes = strobe_count;
-    play_words   = (stall_count > 0) ? sum.expected_count : SLOT_WORDS * (strobe_count - 1);
+    play_words   = sum.expected_count;
 
     sum.start(play_words);
     elem.restart();
@@ -970,8 +971,10 @@ module cyclades_bf_tb;
   // Core reset under a ring reset
   // ----------------------------------------------------------------------------
   // MUTE writes wait across a core reset and the core takes them at its
-  // release. The ring reset follows before the ring side can send anything
-  // more, so the core runs case reset on the reset values of every setting
+  // release. They move every quadrant's MUTE away from 0, so a quadrant that
+  // applies an older payload, or none, differs from the second slot on. The
+  // ring reset follows before the ring side can send anything more, so the
+  // core runs case reset_mute on the reset values of every top setting
   // without a replay, although its gains were last applied from a case that
   // tracks beam 1. The two calls release the core 200 ns apart with the
   // clocks in the same phase, so the MUTE payloads wait for an odd number
@@ -984,11 +987,12 @@ module cyclades_bf_tb;
     what = $sformatf("core reset with MUTE writes waiting, released at %0.0f ns",
                      (MUTE_WAIT + release_delay) / 1ns);
     prepare_case("reset");
+    load_case("reset_mute");
     align_clocks();
     start = $realtime;
     rst_n = 1'b0;
     for (int quadrant = 0; quadrant < 4; quadrant++)
-      setting_write(quadrant, REG_MUTE, {28'h0, mute[quadrant]});
+      setting_write(quadrant, REG_MUTE, config_value(quadrant, REG_MUTE));
     check($realtime - start < MUTE_WAIT, {what, ": MUTE writes done in time"});
     #(MUTE_WAIT + release_delay - ($realtime - start));
     rst_n = 1'b1;
@@ -1328,7 +1332,11 @@ module cyclades_bf_tb;
   // Early, late and missing strobes
   // ----------------------------------------------------------------------------
   // Case arming closes a slot after 84 sets, when beam 0's weight set is only
-  // partly written, so both beams keep their weights for the next slot.
+  // partly written, so both beams keep their weights for the next slot. Later
+  // a slot of 94 sets leaves beam 1 armed, and the 84-set slot behind it
+  // swaps that set in after beam 0's element 0 of the next sequence is on
+  // the bus, which must reach beam 0's shadow set alone. The two short slots
+  // overflow the channel buffer, which the case expects.
   task automatic run_strobes();
     run_case("strobes");
     run_case("arming");
