@@ -54,8 +54,8 @@ $(TOP)/6_route.odb: $(TOP)/route.stamp
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/route.tcl > $(TOP)/logs/route.log 2>&1
 
 # Setup, hold and antenna repair on the routed database with extracted
-# parasitics. The stage stops in the resizer (RSZ-0074) and its result is not
-# yet taken into the final database.
+# parasitics. Setup is repaired by sizing alone, since new buffers stop the
+# resizer (RSZ-0074). Its result is not yet taken into the final database.
 $(TOP)/6_2_eco.odb: $(TOP)/eco.stamp
 	rm -f $@
 	ODB=$(TOP)/6_route.odb PREFIX=$(TOP)/eco THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_extract.log 2>&1

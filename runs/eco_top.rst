@@ -57,7 +57,22 @@ the routed database, the resizer stopped on the same net::
     'u_track\/u_detector\/el_product\[53\]$_DFF_PN0_/Q' and net 'net6169' at grid
     (3101550, 451950): found route to 1 pins, expected 2
 
-4. Not checked
+4. Fifth attempt, sizing only
+=============================
+
+The resizer builds trees from the global routes only when it adds buffers. With setup
+repaired by sizing and pin swaps alone (``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal``) and hold repaired as before, the stage ran on a copy of the same
+routed database without RSZ-0074. Setup went from -2.432 ns to -1.546 ns at ss on two
+endpoints, 36 hold buffers went in and 697 nets lost their wires. Detailed routing of those
+nets started from 2,986 violations and was down to 2 when the session that ran it ended, so
+no repaired database was written and the stage's antenna part did not run.
+
+The stage is kept in this form, but the final database of the second rebuild is still
+written from the routing stage's database, because the detailed routing of that rebuild
+took most of the time available (Top routing, section 11).
+
+5. Not checked
 ==============
 
 The ECO's result was never routed, so the final database carries the misses of section 1.

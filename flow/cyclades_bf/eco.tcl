@@ -56,9 +56,11 @@ foreach net [$block getNets] {
 }
 
 # The router's incremental mode must be open while cells change, since it
-# follows every change to the nets.
+# follows every change to the nets. Setup is repaired by sizing and pin
+# swaps only: new buffers make the resizer build trees from the saved
+# global routes, which stops with RSZ-0074 on a routed database.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that were there before stay where they are, and only new and
