@@ -163,9 +163,103 @@ The routing stage now ends with detailed routing and writes the database. Antenn
 moved to the ECO stage, where one detailed routing pass after the timing repair and one
 after the diodes serve both (Top ECO).
 
-9. Not checked
-==============
+9. Second rebuild
+=================
 
-Detailed routing, antennas, fill, the final database, the GDS, the routed picture, the
-sign-off run and the flat timing and clock skew scripts were not run. Clock insertion and skew
-are known only from the placement estimate in ``runs/cts_top.rst``.
+The top was rebuilt from synthesis on the quadrant with its own tree, the floorplan that
+keeps band logic out of the strips and the new grid (``make THREADS=8 gds-top``). Global
+routing needed all 50 extra rounds and ended with 248 tiles over, none by more than two
+tracks::
+
+    met1            355162        142138           40.02%             2 /  0 / 17
+    met2            280266        105728           37.72%             0 /  2 / 92
+    met3            327091        135301           41.36%             2 /  0 / 119
+    Total          1195539        423850           35.45%             5 /  3 / 248
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The stage now lets global routing end on such tiles (``-allow_congestion``) and leaves them
+to the detailed router, a departure from routing only with no overflow that this record
+states. Repair on the routes fixed 1,845 slew and 16 capacitance violations and took setup
+to -0.045 ns, but the incremental reroute of its changes read -2.257 ns on 163 endpoints,
+and the second round ended at -1.055 ns. After five rounds of antenna repair (636 jumpers
+and 2,422 diodes in the first) the stage's own reports read::
+
+    setup_wns_slow_ns -1.660
+    setup_tns_slow_ns -15.958
+    hold_wns_fast_ns  -0.167
+    utilisation       71.6
+
+with 7 nets over the antenna ratio.
+
+10. Detours through the south strip
+===================================
+
+The guides of the clock spines show why the reroutes lengthen nets. ``clock_west_2`` stands
+at the centre (x 2,117 um) and drives Q0's tap at x 668 um, but its guides run down a met4
+column to the die's south edge, 2,000 um west along met3 at y 7 to 14 um and up the die's
+west end, 4,000 um of guide for 1,450 um of distance. ``clock_east_2`` runs the same way
+east to the die's east end and back, and carries 18 antenna diodes. Its load reads 0.734 pF
+at global route against 0.372 pF at the clock tree stage. The south strip holds no cells
+since the floorplan change, so its met3 is free, and the router's extra rounds move nets out
+of the band's tiles into it. Twenty-four nets use it, 31 mm of met3 guides in all, among
+them both spines, the ring trunk and 20 long signal nets.
+
+A trial gave global routing no met3 or met5 capacity in the south strip
+(``set_global_routing_region_adjustment`` to 1.0 below y 25.16 um), on the same clock tree
+database. It ended with 794 tiles over, 662 of them on met3, where the band now takes the
+nets. Its repair rounds compare with the baseline's as follows.
+
+==============================  ===================  ===================
+Setup at ss                     Baseline             No met3 south
+==============================  ===================  ===================
+First round, start              -1.609 ns (110)      -1.917 ns (109)
+First round, end                -0.045 ns (1)        -0.899 ns (8)
+Second round, start             -2.257 ns (163)      -1.806 ns (57)
+Second round, end               -1.055 ns (12)       -1.009 ns (6)
+After antenna repair, setup     -1.660 ns            -2.347 ns
+After antenna repair, TNS       -15.958 ns           -7.073 ns
+After antenna repair, hold ff   -0.167 ns            +0.036 ns
+Global route overflow           248                  794
+==============================  ===================  ===================
+
+Both spines still ran along the south edge in the trial (``clock_west_2`` on met3 at y 0 to
+6.9 um from x 2,125 um to x 48 um), now through tiles with no capacity, which is where most
+of its met3 overflow lies, so capacity on met3 alone cannot keep the spines in the band. Their
+guides reach the strip on met4 straight through the quadrants (section 11), as if the router
+saw the quadrant row as free. The trial was not taken into the flow. A spine driven from the centre is a single net of 1,450 um, and the
+next step is to keep each spine's stages spread along the band, as in the first trial of the
+tree (Top clock tree, section 1), or to route the spines before the signal nets.
+
+11. Detailed routing of the second rebuild
+==========================================
+
+Detailed routing of that database on eight threads did not converge. A first run fell from
+49,417 markers to 421 by its 14th iteration and then by about ten an iteration at four
+minutes each (209 at the 23rd), and was stopped. The stage now stops the router after 16
+iterations, and runs its antenna rounds only on clean routes, since each round repeats the
+router's iterations on every marker left. The run of the committed stage ended::
+
+    Viol/Layer        met1   met2   met4   via4   met5
+    Cut Spacing          0      0      0      6      0
+    Metal Spacing        2      5     21      0     25
+    Short               15     87    162      0     22
+    route: 345 markers after detailed routing
+    [INFO ANT-0002] Found 167 net violations.
+
+Of the 345 markers, 180 are met4 shorts over the quadrants, against the quadrant's blockage
+(71 name ``u_quad2``) and its met4 straps (``VPWR`` and ``VGND`` in 217), and 43 more are on
+met5 and via4 over them. The nets are those of section 10 that drop through the quadrant row
+to the south strip (``clock_west_2_net`` in 19, ``net12303``, ``ring_trunk_1_net``). The
+guides cross a quadrant on met4, although its abstract blocks met4 over its whole area, and
+a global route of the clock tree database with explicit met1 to met4 obstructions over the
+quadrants printed the same resource table, so why the router plans through the quadrants is
+not yet found. Most of the other markers are met2 shorts in the band's centre (x 2,000 to
+2,500 um).
+
+The final database was filled and streamed to GDS. Its stage reports, on extracted
+parasitics, read setup -4.217 ns at ss (TNS -26.9 ns) and hold -0.007 ns at ff.
+
+12. Not checked
+===============
+
+The ECO stage was not run on this database (Top ECO, section 4).

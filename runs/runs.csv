@@ -35,3 +35,11 @@ route_top_6,cyclades_bf,detailed route,-2.432,-29.621,-0.015,0,0,3248698
 signoff_top_1,cyclades_bf,sign-off (fail),-2.448,-30.78,-2.088,0,,3248698
 place_top_7,cyclades_bf,placement (current netlist),0.130,0.000,,,,
 cts_top_4,cyclades_bf,clock tree (current netlist),-0.022,-0.022,0.036,,,3227708
+route_quadrant_5,bf_quadrant,final (own tree),1.225,0.000,0.048,0,0,122103
+signoff_quadrant_5,bf_quadrant,sign-off (pass),1.224,0.000,0.041,0,0,122103
+place_top_8,cyclades_bf,placement (strips kept clear),-0.104,-0.104,,,,3151936
+cts_top_5,cyclades_bf,clock tree (quadrant's own tree),0.097,0.000,0.048,,,3226538
+route_top_7,cyclades_bf,global route and antennas,-1.660,-15.958,-0.167,248,,3256652
+route_top_8,cyclades_bf,global route trial (no met3 south),-2.347,-7.073,0.036,794,,3254227
+route_top_9,cyclades_bf,detailed route (stopped at 23 iterations),,,,,209,
+route_top_10,cyclades_bf,final (16 iterations),-4.217,-26.903,-0.007,248,345,3256652

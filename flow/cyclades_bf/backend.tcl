@@ -28,6 +28,8 @@ set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
 set antenna_margin       30
 set antenna_gate_area    0.06
+set antenna_rounds       3
+set antenna_route_margin 10
 
 # ----------------------------------------------------------------------------
 # Finish

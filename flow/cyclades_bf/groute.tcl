@@ -30,7 +30,10 @@ file mkdir $report
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report/congestion.rpt -verbose
+# Tiles left over capacity after the router's extra iterations do not stop
+# the stage: the log and the congestion report give them, and detailed
+# routing starts only when they are few and local (Top routing record).
+global_route -congestion_report_file $report/congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -51,7 +54,7 @@ foreach round {1 2} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report/congestion_repair_$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
 }
 

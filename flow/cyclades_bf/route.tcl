@@ -27,9 +27,35 @@ file mkdir $report
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router follows the guides that the global routing stage saved.
-detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1
+# The router follows the guides that the global routing stage saved. It
+# stops after 16 iterations: on this floorplan the markers left by then fell
+# by about ten an iteration, at four minutes each.
+detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1 \
+  -droute_end_iter 16
+write_db $out/6_route_wires.odb
 
-# Antenna rules are repaired in the ECO stage, together with timing, so that
-# one more detailed routing pass serves both.
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The detailed routes differ from the global ones that the diodes were
+# planned on. Diodes go in where the routed wires break the rule, and the
+# router then repairs around them, for up to three rounds. The rounds run
+# only on clean routes, because each one repeats the router's iterations on
+# every marker left, which takes hours where markers do not clear.
+set handle  [open $report/route_drc.rpt]
+set markers [regexp -all -line {violation type} [read $handle]]
+close $handle
+puts "route: $markers markers after detailed routing"
+if {$markers > 0} {
+  set antenna_rounds 0
+}
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion]} {
+    break
+  }
+  check_placement -verbose
+  detailed_route -output_drc $report/route_drc_$round.rpt -verbose 1
+}
+check_antennas -report_file $report/antennas_route.txt
+
 write_db $out/6_route.odb
