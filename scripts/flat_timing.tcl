@@ -119,6 +119,29 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The top's SDC does not reach inside the quadrants, whose mute link crosses
+# between the core and ring clocks. Its synchroniser and payload bounds are
+# applied to every instance as the quadrant's own func SDC gives them, so
+# that the asynchronous crossings are not timed for hold.
+if {$mode eq "func"} {
+  foreach quadrant $quadrants {
+    set link $quadrant/u_regs/u_mute_link
+    set ring_to_core [get_pins -quiet [list $link/u_request_sync/stage*/D \
+      $link/g_replay.u_replay_acknowledge_sync/stage*/D $link/core_data*/D]]
+    set core_to_ring [get_pins -quiet [list $link/u_acknowledge_sync/stage*/D \
+      $link/g_replay.u_replay_request_sync/stage*/D]]
+    if {[llength $ring_to_core] != 6 || [llength $core_to_ring] != 2} {
+      puts "FAIL crossings $quadrant: [llength $ring_to_core] ring to core and [llength $core_to_ring] core to ring pins found, 6 and 2 expected"
+      incr failures
+      continue
+    }
+    set_max_delay 11.111 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+    set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+    set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+    set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
