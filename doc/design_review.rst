@@ -115,8 +115,8 @@ simulations. A run that does not exist yet is marked planned.
        OCV in the clock budget (Cyclades-BF specification, section 11). The trunk is built
        as designed, two ``clkbuf_16`` stages along the band to the split at x 2,144.6 um,
        with one spine driver for each quadrant beside it (Top clock tree, section 4).
-     - ``make check-clock-skew`` on the routed top: skew 1.697 ns at ss, 0.948 ns at tt
-       and 0.572 ns at ff (missed at ss and tt, W4)
+     - ``make check-clock-skew`` on the routed top of the second rebuild: skew 1.756 ns at
+       ss, 1.005 ns at tt and 0.656 ns at ff (missed at ss and tt, W4)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -140,8 +140,9 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Budgets count from the mean clock arrival at the port registers, as sign-off
        measures them, and the integration notes state the phase the neighbours must use.
-       The routed top gives the mean arrival at 6.35 ns at ss, 3.54 ns at tt and 2.29 ns at
-       ff (Top sign-off), to be confirmed once the top meets timing.
+       The routed top of the second rebuild gives the core clock's port registers a mean
+       arrival of 5.43 ns at ss, 3.04 ns at tt and 1.98 ns at ff (Top sign-off, section 5), to be confirmed once the top meets
+       timing.
      - Sign-off clocks check and ``make check-flat-timing`` on the routed top
    * - S2
      - A short loss of PLL lock resets the core for less time than the ring handshake needs
@@ -218,9 +219,12 @@ simulations. A run that does not exist yet is marked planned.
        2), and the top's tree follows the designed trunk and spines. Neither level has yet
        given up the excess. The top's tree with a spine driver for each quadrant reached
        5.66 ns on placement estimates, but the routed trunk reads twice the wire
-       capacitance, and flat insertion at ss is 7.508 ns (Top ECO, section 1). A trial of
-       the quadrant's own trunk took its tree to 1.80 ns and is not yet in the flow
-       (Quadrant clock tree, section 4).
+       capacitance, and flat insertion at ss was 7.508 ns (Top ECO, section 1). The
+       quadrant's own trunk is now in the flow and reaches its registers 1.34 to 1.65 ns
+       after its pin (Quadrant clock tree, section 5). On the second rebuild flat insertion
+       at ss is 6.530 ns and skew 1.756 ns, set by the spines' detour through the south strip
+       and by 1.50 ns between the top's own registers (Top clock tree, section 5; Top
+       routing, section 10).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
@@ -251,22 +255,27 @@ simulations. A run that does not exist yet is marked planned.
        (Top placement, first cuts, section 3). With the scan change the second global
        route ended with 76 tiles one track over, and with met1's adjustment at 0.35 the
        third ended with none (Top routing, first attempt, sections 4 and 5). Detailed
-       routing then ended with no marker in ten iterations (section 8).
+       routing then ended with no marker in ten iterations (section 8). On the second rebuild
+       global routing ends with 248 tiles over after 50 extra rounds, its guides take 24 nets
+       through the quadrant row to the empty south strip, and detailed routing leaves 345
+       markers after 16 iterations, most of them met4 shorts over the quadrants (sections 9
+       to 11).
      - Top routing, first attempt
    * - W8
      - The routed top was synthesised before the channel buffer's last RTL change, and
        its later stages were run from that placed database, so the layout carries the
        older channel buffer.
      - high
-     - Open. The sign-off's rtl and gatesim checks fail on it, and a rebuild from
-       synthesis was started (Top sign-off, section 3).
+     - Fixed. The top was rebuilt from synthesis of the current RTL, and rtl and gatesim
+       pass on it (Top sign-off, section 5).
      - Sign-off rtl, gatesim (test=stalls)
    * - W9
      - Detailed routing leaves 213 nets over the antenna ratio where global routing
        showed 12, many at SRAM address pins and quadrant inputs.
      - high
-     - Open. Both repairs after detailed routing stopped before a repaired database
-       was written (Top routing, section 8; Top ECO).
+     - Open. The routing stage repairs antennas after detailed routing only on clean
+       routes, and the second rebuild left 345 markers, so 167 nets stay over the ratio
+       (Top routing, section 11).
      - Sign-off antenna
    * - W10
      - Nets that cross the band are routed far beyond their half-perimeter (0.935 pF on
@@ -274,15 +283,19 @@ simulations. A run that does not exist yet is marked planned.
        resizer's estimates do not see it.
      - high
      - Open. Repair at global route is done twice on the router's own routes, and the
-       ECO on extracted parasitics stops in the resizer (RSZ-0074).
+       ECO now repairs setup by sizing alone (Top ECO, section 4). On the second rebuild
+       the detours through the south strip leave setup at -4.272 ns (Top routing, section
+       10).
      - Sign-off slack, ``make check-flat-timing``
    * - W11
      - In mode shift the ring handshake synchronisers see hold misses up to 2.088 ns at
        ss, and the scan_clk port registers spread 1.677 ns, because the ring tree's root
        delay sets the ring registers apart from the core registers.
      - medium
-     - Open.
-     - Sign-off slack and clocks in mode shift
+     - Open. On the second rebuild the ring tree's net to the quadrants detours through
+       the south strip (1,245 fF), and shift hold misses by 1.621 ns at ss in the top's
+       sign-off and by 6.141 ns flat.
+     - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode
        bypass stuck off (``bf_reset_stage``, line 25) holds Q3's ring side in reset for one

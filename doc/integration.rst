@@ -131,9 +131,9 @@ out. Their budgets count from the mean arrival of ``core_clk`` at the block's re
 those ports, about 5.0 ns after the PLL output on the clock budget of Cyclades-BF
 specification, section 11. The converter interface must launch element sets, and the modem
 must capture ``sum_*`` and launch ``sum_ready``, on a 90 MHz clock from the same reference,
-whose edge at their own registers matches that arrival. On the first routed top, the sign-off
-reads that mean arrival 6.35 ns after the PLL output at ss_100C_1v60, 3.54 ns at
-tt_025C_1v80 and 2.29 ns at ff_n40C_1v95 (Top sign-off). These figures come from a top
+whose edge at their own registers matches that arrival. On the second routed top, the
+sign-off reads that mean arrival 5.43 ns after the PLL output at ss_100C_1v60, 3.04 ns at
+tt_025C_1v80 and 1.98 ns at ff_n40C_1v95 (Top sign-off, section 5). These figures come from a top
 that does not yet meet timing, and they are to be confirmed on the one that does. The ring
 ports are timed the same way against ``ring_clk`` at the ring registers, and the 40 ns
 period leaves ample room.

@@ -256,6 +256,11 @@ quadrants printed the same resource table, so why the router plans through the q
 not yet found. Most of the other markers are met2 shorts in the band's centre (x 2,000 to
 2,500 um).
 
+The routed picture (``runs/cyclades_bf_route.png``) shows the band's cells packed from the
+west end to about x 3,450 um, with the band's east end nearly empty, while the markers and
+the overflow gather at the centre. Spreading the band's cells over its whole length was not
+tried.
+
 The final database was filled and streamed to GDS. Its stage reports, on extracted
 parasitics, read setup -4.217 ns at ss (TNS -26.9 ns) and hold -0.007 ns at ff.
 

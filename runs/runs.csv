@@ -43,3 +43,4 @@ route_top_7,cyclades_bf,global route and antennas,-1.660,-15.958,-0.167,248,,325
 route_top_8,cyclades_bf,global route trial (no met3 south),-2.347,-7.073,0.036,794,,3254227
 route_top_9,cyclades_bf,detailed route (stopped at 23 iterations),,,,,209,
 route_top_10,cyclades_bf,final (16 iterations),-4.217,-26.903,-0.007,248,345,3256652
+signoff_top_2,cyclades_bf,sign-off (fail),-4.272,-27.14,-1.621,248,82,3256652

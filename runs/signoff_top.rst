@@ -95,8 +95,67 @@ The current netlist's first repair at global route ended on the weight engine's 
 products (``sin_i_lower[17]``), the same family of paths as the routed top's misses, and
 the second round had not ended.
 
-5. Not checked
+5. Second rebuild
+=================
+
+The top rebuilt from synthesis of the current RTL (Top routing, sections 9 to 11) was signed
+off in one run, ``signoff run signoff/cyclades_bf.toml -j 10 --record``, on the final
+database of the routing stage without the ECO. It ended::
+
+    SIGNOFF FAIL cyclades_bf (not signed off): 19 passed; failed: gatesim, rtl, routing, ir,
+    drc, lvs, goals, record; open: antenna, slack, clocks, electrical
+
+Five of the failures were stale pending rows over checks that now pass, and the rows were
+removed. The checks ended as listed below.
+
+============  ==========  ====================================================================
+Check         Result      Figure or cause
+============  ==========  ====================================================================
+lock          pass
+design        pass
+size          pass
+structure     pass
+crossings     pass        11 entries
+placement     pass
+grid          pass
+macros        pass
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+equiv         pass
+rtl           pass        failed only on its stale pending row, now removed
+gatesim       pass        22 runs on both netlists; failed only on its stale pending row
+bench         pass        triple interval 2 cycles, sum latency 9 cycles
+coverage      pass
+mutants       pass        one survivor at the top (review row W12)
+power         pass        149.9 mW in the workload (estimate: SRAMs and PLL from their figures)
+ir            pass        0.570% on VPWR and 0.581% on VGND against 1.2%, at the east spine's
+                          tap; failed only on its stale pending row
+antenna       fail        167 nets over the ratio (worst ``_05753_`` on met3, 1,125.5)
+routing       fail        413 markers (345 in the router's report), 128 shorts, most on met4
+                          over the quadrants
+slack         fail        setup -4.272 ns at ss; hold -0.030 ns at ff; shift hold -1.621 ns
+electrical    fail        1,864 pins over the 0.5 ns data slew at ss; 16 over capacitance
+clocks        fail        core_clk port registers 0.610 ns from their mean of 5.433 ns
+drc           fail        82 markers (m1.2, m2.2, m4.2, m4.7, m5.2, via4.2), at the router's
+                          shorts; 1,707 s
+lvs           fail        one short, VPWR and VGND joined through net7278
+goals         pass        failed only on its stale pending row, now removed
+record        pass        figures written to ``runs/signoff.csv``; failed only on its stale
+                          pending row
+============  ==========  ====================================================================
+
+Setup fails on the detector's products behind the crossbar (``channel_az[19]`` to
+``az_product[83]``), and the slew and capacitance misses lie on the nets that global routing
+took through the quadrant row to the south strip, the ring tree's net to the quadrants'
+``ring_clk`` pins among them (1,245 fF). That net puts the ring side of each quadrant about
+11 ns behind the ring clock port, which is the cause of the hold misses in shift. The grid
+meets its share with the met4 straps in every channel and the met5 bus along the long edges.
+
+6. Not checked
 ==============
 
-A full single run of the command, which alone can give the top a verdict and a record row,
-was not made.
+The ECO stage and the antenna rounds of the routing stage did not run on the second rebuild.
+The flat scripts' figures are in the README and ``signoff/pending``.

@@ -23,20 +23,21 @@ Flat figures read both levels' final netlists with their extracted parasitics.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2.000 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, modes func and shift | no violation | setup +1.027 ns, hold +0.026 ns | runs/signoff_quadrant.rst |
-| Quadrant DRC, LVS, antennas, routing | clean | clean | runs/signoff_quadrant.rst |
-| Quadrant static IR drop | 0.8% | 0.017% (11.76 mW) | runs/signoff_quadrant.rst |
-| Top setup, routed, ss | no violation | -2.448 ns, 65 endpoints (missed) | runs/signoff_top.rst |
-| Top hold, routed | no violation | -0.117 ns at tt in func, -2.088 ns at ss in shift (missed) | runs/signoff_top.rst |
-| Flat setup and hold across both levels | no violation | setup -4.721 ns at ss, hold -3.952 ns at ss (missed) | `make check-flat-timing` |
+| Quadrant setup and hold, modes func and shift | no violation | setup +1.224 ns, hold +0.041 ns | runs/signoff_quadrant.rst, section 5 |
+| Quadrant DRC, LVS, antennas, routing | clean | clean | runs/signoff_quadrant.rst, section 5 |
+| Quadrant static IR drop | 0.8% | 0.015% (11.73 mW) | runs/signoff_quadrant.rst, section 5 |
+| Top setup, routed, ss | no violation | -4.272 ns, 57 endpoints (missed) | runs/signoff_top.rst, section 5 |
+| Top hold, routed | no violation | -0.030 ns at ff in func, -1.621 ns at ss in shift (missed) | runs/signoff_top.rst, section 5 |
+| Flat setup and hold across both levels | no violation | setup -4.272 ns at ss, hold -0.790 ns at ss in func and -6.141 ns at ss in shift (missed) | `make check-flat-timing` |
 | Reset release into every quadrant, flat | timed | recovery and removal met at ss and ff | `make check-flat-timing` |
-| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 7.508 ns at ss (missed), 4.194 ns at tt, 2.681 ns at ff | `make check-clock-skew` |
-| Skew across the quadrants and the top | 0.7 ns or less | 1.697 ns at ss, 0.948 ns at tt (missed), 0.572 ns at ff | `make check-clock-skew` |
-| Top static IR drop, VPWR/VGND | 1.2% (top's share of 2%) | 2.02% / 2.60% at 147.6 mW (missed, estimate) | runs/signoff_top.rst |
-| Top DRC | clean | clean (macros inside by their own runs; density not checked) | runs/signoff_top.rst |
-| Top LVS | clean | clean, macros as black boxes | runs/signoff_top.rst |
-| Top antennas | clean | 213 nets over (missed) | runs/signoff_top.rst |
-| Quadrant utilisation | 50% final | 42.2% routed | runs/signoff_quadrant.rst |
+| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 6.530 ns at ss (missed), 3.666 ns at tt, 2.395 ns at ff | `make check-clock-skew` |
+| Skew across the quadrants and the top | 0.7 ns or less | 1.756 ns at ss, 1.005 ns at tt (missed), 0.656 ns at ff | `make check-clock-skew` |
+| Top static IR drop, VPWR/VGND | 1.2% (top's share of 2%) | 0.570% / 0.581% at 149.9 mW (estimate) | runs/signoff_top.rst, section 5 |
+| Top DRC | clean | 82 markers on met1, met2, met4, met5 and via4 (missed; macros inside by their own runs, density not checked) | runs/signoff_top.rst, section 5 |
+| Top LVS | clean | one short, VPWR to VGND through net7278 (missed; macros as black boxes) | runs/signoff_top.rst, section 5 |
+| Top routing | no marker | 413 markers in the sign-off's check, 128 shorts (missed) | runs/route_top.rst, section 11 |
+| Top antennas | clean | 167 nets over (missed) | runs/signoff_top.rst, section 5 |
+| Quadrant utilisation | 50% final | 42.0% routed | runs/signoff_quadrant.rst |
 | Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
 
 ## Status
@@ -51,39 +52,44 @@ Closed:
 - Bit-exact reference model with its own checks (`make model-test`) and the
   bench's cases in `tests/cases/`.
 - RTL of both levels; the testbench passes all eleven runs at both levels;
-  mutants and coverage pass at both levels and run in CI.
+  mutants and coverage pass at both levels and run in CI. Four mutants survive
+  and are listed with their reasons (review row W12).
 - RTL freeze: the RTL is frozen at commit `b61679a`. Later RTL changes need a
   reason from a report, a review or a failing test.
-- The quadrant from RTL to GDS with its hand-off views, SIGNOFF PASS
-  (runs/signoff_quadrant.rst); its placement rebuilt from the current scripts
-  came out identical.
-- The top placed, clock tree built, globally and detail routed with no router
-  marker, filled and streamed to GDS; DRC and LVS clean, crossings listed and passing
-  (runs/route_top.rst, runs/signoff_top.rst).
+- The quadrant from RTL to GDS with its own clock tree and its hand-off views,
+  SIGNOFF PASS (runs/signoff_quadrant.rst, section 5).
+- The top rebuilt from synthesis of the current RTL, placed, clock tree built,
+  routed, filled and streamed to GDS; rtl, equiv, gatesim, bench, coverage,
+  mutants, crossings, grid, power and IR drop pass on it, and the sign-off's
+  figures are recorded in `runs/signoff.csv` (runs/signoff_top.rst,
+  section 5).
 - Scan shift through every chain of both levels' final netlists, and the
   four-state reset simulation, pass.
 
 Open (each in `signoff/pending`):
-- The routed top was built from a netlist synthesised before the channel
-  buffer's last RTL change, so `rtl` and `gatesim` (test=stalls) fail on it. A
-  rebuild of the top from synthesis was started and had not finished.
-- Top timing: setup -2.448 ns on nets that the router takes far around the band,
-  hold in shift on the ring handshake synchronisers, and the data-path slew limit;
-  the ECO stage on the routed database stops in the resizer (runs/eco_top.rst).
-- Top antennas: 213 nets after detailed routing; both repairs after detailed
-  routing stopped before a database was written.
-- Clock insertion and skew flat at ss: the routed trunk is slower than its
-  placement estimate (runs/eco_top.rst, section 1), and the quadrant's own tree
-  takes 2.2 to 2.7 ns against the plan's 1.5 ns share (review row W4).
-- Top static IR drop over its 1.2% share.
+- Top routing: global routing ends with 248 tiles over capacity, and detailed
+  routing, stopped after 16 iterations, leaves 345 markers. Most lie over the
+  quadrants on nets whose guides drop through the quadrant row to the empty
+  south strip, the clock spines and the ring trunk among them, although the
+  quadrant's abstract blocks met4 over its whole area. The cause is not yet found
+  (runs/route_top.rst, sections 9 to 11).
+- Top timing and slew: the same detours make setup -4.272 ns at ss and the
+  shift-mode hold misses of the ring side, and the antenna rounds did not run
+  on the unclean routes (167 nets). The ECO stage was not run on this database
+  (runs/eco_top.rst, section 4).
+- Clock insertion and skew flat at ss: the detoured spines and the spread of the
+  top's local trees (1.50 ns between registers) put insertion at 6.530 ns and
+  skew at 1.756 ns (review rows W4 and R10).
+- The core clock's port registers spread 0.610 ns from their mean at ss (limit 0.5 ns).
+- Top DRC (82 markers) and LVS (one short to the grid), both from the router's
+  markers.
 - The neighbours' clock phase at the element and sum ports is given in the
-  integration notes from the routed top, and stays to be confirmed on a routed top
-  that meets timing (review row S1).
+  integration notes, and stays to be confirmed on a routed top that meets timing
+  (review row S1).
 
-Figures from the layouts and sign-off runs made with the scripts and
-configuration of commit `5d9ba00` (the top's DRC result is recorded at
-`d0a8d82`). The rebuild of the top from the current RTL had reached global
-routing when these figures were committed (runs/signoff_top.rst, section 4).
+The quadrant's figures come from the scripts and configuration of commit
+`fb7184e`, the top's layout and sign-off from those of commit `745bcee`, and the
+flat timing figures from `scripts/flat_timing.tcl` of commit `31c5e1e`.
 
 ## Building and testing
 
