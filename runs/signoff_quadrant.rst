@@ -103,7 +103,9 @@ The quadrant was rebuilt from synthesis with its own clock tree (Quadrant clock 
 with setup +1.224 ns and hold +0.041 ns in the worst mode and corner, 11.73 mW in the workload,
 and a static drop of 0.015% on VPWR (0.273 mV at ``clock_spine_0``) and 0.012% on VGND. The
 figures equal those of the run on the same scripts in an earlier build folder, and are in
-``runs/signoff.csv``.
+``runs/signoff.csv``. The run was repeated after the bench gained the cases ``reset_mute`` and
+the longer ``arming`` (review row W12), with the same verdict and figures and three
+survivors in the mutants check.
 
 6. Not checked
 ==============
