@@ -106,7 +106,13 @@ database of the routing stage without the ECO. It ended::
     drc, lvs, goals, record; open: antenna, slack, clocks, electrical
 
 Five of the failures were stale pending rows over checks that now pass, and the rows were
-removed. The checks ended as listed below.
+removed. The run was repeated with the pending list brought up to date, on the same layout,
+and ended::
+
+    SIGNOFF OPEN cyclades_bf (not signed off): 23 passed; open: routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+so every miss stands in the pending list. The checks ended as listed below.
 
 ============  ==========  ====================================================================
 Check         Result      Figure or cause

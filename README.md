@@ -43,7 +43,8 @@ Flat figures read both levels' final netlists with their extracted parasitics.
 ## Status
 
 The quadrant `bf_quadrant` is signed off: its full `signoff run` gives SIGNOFF
-PASS. The top `cyclades_bf` is not signed off. Every open item stands in
+PASS. The top `cyclades_bf` is not signed off: its full run gives SIGNOFF OPEN,
+with routing, antennas, DRC, LVS, slack, clocks and electrical open. Every open item stands in
 `signoff/pending` with its figure, and the command gives SIGNOFF PASS only when
 every check passes.
 
