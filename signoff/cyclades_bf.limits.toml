@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 34000
+cells = 51000
 
 [limits]
 ir_drop_pct = 1.2
@@ -36,6 +36,34 @@ name = "scan_clk"
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
 modes = ["shift"]
+
+[[timing.clock]]
+name = "conv_clk"
+period_ns = 11.111
+uncertainty_ns = [0.05, 0.35]
+modes = ["func"]
+optional = true
+
+[[timing.clock]]
+name = "modem_clk"
+period_ns = 11.111
+uncertainty_ns = [0.05, 0.35]
+modes = ["func"]
+optional = true
+
+[[timing.clock]]
+name = "conv_clk"
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.35]
+modes = ["shift"]
+optional = true
+
+[[timing.clock]]
+name = "modem_clk"
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.35]
+modes = ["shift"]
+optional = true
 
 [[timing.port]]
 name = "elem_*"
@@ -87,3 +115,7 @@ max = 2.0
 [[goal]]
 figure = "bench_sum_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 4579600
