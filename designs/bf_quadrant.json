@@ -53,6 +53,7 @@
       "rtl/bf_chbuf.sv",
       "rtl/bf_top_regs.sv",
       "rtl/bf_top_core_regs.sv",
+      "rtl/bf_clock_buffer.sv",
       "rtl/bf_clock_reset.sv",
       "rtl/bf_sram_512x32.sv",
       "rtl/bf_sram_256x32.sv",

@@ -5,6 +5,7 @@
     "rtl/bf_sync.sv",
     "rtl/bf_clock_gate.sv",
     "rtl/bf_clock_mux.sv",
+    "rtl/bf_clock_buffer.sv",
     "rtl/bf_reset_sync.sv",
     "rtl/bf_reset_stage.sv",
     "rtl/bf_ring_node.sv",

@@ -234,80 +234,116 @@ module bf_chbuf (
   end
 
   // ----------------------------------------------------------------------------
-  // Output queue
+  // Port feedback
   // ----------------------------------------------------------------------------
-  // Every issued word has a place reserved until it leaves, so the free-running
-  // read capture is always emptied in time and sum_ready reaches no output
-  // through logic.
-  logic                         pop;
-  logic [QUEUE_DEPTH-1:0]       queue_valid;
-  logic [QUEUE_DEPTH-1:0]       queue_beam;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
-  logic [QUEUE_DEPTH-1:0]       shifted_valid;
-  logic [QUEUE_DEPTH-1:0]       shifted_beam;
-  logic [QUEUE_DEPTH-1:0][31:0] shifted_data;
-  logic [QUEUE_DEPTH-1:0]       load;
-
-  assign pop = queue_valid[0] && sum_ready;
-
-  // Words issued and not yet taken
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      occupancy <= 3'd0;
-    end else if (queued && !pop) begin
-      occupancy <= occupancy + 3'd1;
-    end else if (pop && !queued) begin
-      occupancy <= occupancy - 3'd1;
-    end
-  end
-
-  // Shift on a pop
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop && (i < QUEUE_DEPTH - 1)) begin
-        shifted_valid[i] = queue_valid[i + 1];
-        shifted_beam[i]  = queue_beam[i + 1];
-        shifted_data[i]  = queue_data[i + 1];
-      end else if (pop) begin
-        shifted_valid[i] = 1'b0;
-        shifted_beam[i]  = queue_beam[i];
-        shifted_data[i]  = queue_data[i];
-      end else begin
-        shifted_valid[i] = queue_valid[i];
-        shifted_beam[i]  = queue_beam[i];
-        shifted_data[i]  = queue_data[i];
-      end
-    end
-  end
-
-  // First free entry after the pop
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (i == 0) begin
-        load[i] = capture_valid && !shifted_valid[0];
-      end else begin
-        load[i] = capture_valid && !shifted_valid[i] && shifted_valid[i - 1];
-      end
-    end
-  end
+  // sum_ready reaches only the output register enables and this register, so
+  // the queue and the drain learn of a transfer one cycle after its edge.
+  logic ready_seen;
+  logic valid_seen;
+  logic taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue_beam  <= '0;
-      queue_data  <= '0;
+      ready_seen <= 1'b0;
+      valid_seen <= 1'b0;
     end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_valid[i] <= shifted_valid[i] || load[i];
-        queue_beam[i]  <= load[i] ? capture_beam : shifted_beam[i];
-        queue_data[i]  <= load[i] ? capture_data : shifted_data[i];
-      end
+      ready_seen <= sum_ready;
+      valid_seen <= sum_valid;
     end
   end
 
-  // Head of the queue
-  assign sum_data  = queue_data[0];
-  assign sum_beam  = queue_beam[0];
-  assign sum_valid = queue_valid[0];
+  assign taken = ready_seen && valid_seen;
+
+  // Words issued and not yet taken are the count less the transfer at the
+  // last edge, as if the count had seen sum_ready directly.
+  logic [2:0] issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 3'd0;
+    end else if (queued && !taken) begin
+      issued <= issued + 3'd1;
+    end else if (taken && !queued) begin
+      issued <= issued - 3'd1;
+    end
+  end
+
+  assign occupancy = issued - 3'(taken);
+
+  // ----------------------------------------------------------------------------
+  // Skid queue
+  // ----------------------------------------------------------------------------
+  // Every read word is written here and stays until the port has taken it,
+  // the head also while it is on the output registers. Every issued word has
+  // a place reserved until it leaves, so the free-running read capture is
+  // always emptied in time. The head entry is freed one cycle after its
+  // transfer at the port.
+  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]       queue_beam;
+  logic [1:0]                   queue_write;
+  logic [1:0]                   queue_read;
+  logic [2:0]                   queue_count;
+  logic [2:0]                   waiting;
+  logic [1:0]                   head;
+  logic [1:0]                   after_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_data  <= '0;
+      queue_beam  <= '0;
+      queue_write <= 2'd0;
+      queue_read  <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (capture_valid) begin
+        queue_data[queue_write] <= capture_data;
+        queue_beam[queue_write] <= capture_beam;
+        queue_write             <= queue_write + 2'd1;
+      end
+      queue_read  <= queue_read + 2'(taken);
+      queue_count <= queue_count + 3'(capture_valid) - 3'(taken);
+    end
+  end
+
+  // Entries not yet taken, the output registers' word included
+  assign waiting    = queue_count - 3'(taken);
+  assign head       = queue_read + 2'(taken);
+  assign after_head = head + 2'd1;
+
+  // ----------------------------------------------------------------------------
+  // Output registers
+  // ----------------------------------------------------------------------------
+  // An empty output takes the captured word. A full one, when its word is
+  // taken, takes the entry behind the head, or the captured word if there is
+  // none. Data and beam keep the last word while the output is empty.
+  logic        next_from_queue;
+  logic        next_valid;
+  logic        next_beam;
+  logic [31:0] next_data;
+  logic        output_load;
+
+  assign next_from_queue = sum_valid && (waiting >= 3'd2);
+  assign next_valid      = next_from_queue || capture_valid;
+  assign next_beam       = next_from_queue ? queue_beam[after_head] : capture_beam;
+  assign next_data       = next_from_queue ? queue_data[after_head] : capture_data;
+  assign output_load     = !sum_valid || sum_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (output_load) begin
+      sum_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_beam <= 1'b0;
+      sum_data <= '0;
+    end else if (output_load && next_valid) begin
+      sum_beam <= next_beam;
+      sum_data <= next_data;
+    end
+  end
 
 endmodule

@@ -11,7 +11,7 @@ module bf_crossbar (
   input  logic [3:0]       part_valid,
   input  logic [3:0]       part_beam,
   input  logic [3:0]       part_slot,
-  input  logic [23:0]      signs,
+  input  logic [23:0]      next_signs,
 
   output logic             slot_start,
   output logic             tag_error,
@@ -97,8 +97,14 @@ module bf_crossbar (
     pair_term   = first_term + second_term + (offset ? 23'sd64 : 23'sd0);
   endfunction
 
+  // The beam's signs are registered beside the pair terms, so that the beam
+  // select does not fan out into the sign stage. They are taken from the
+  // value that the applied signs hold in the next cycle, because new settings
+  // are applied at the end of the slot_start cycle and the strobe set, then in
+  // this register, must already use them.
   logic signed [22:0] pair_i [2][4];
   logic signed [22:0] pair_q [2][4];
+  logic [11:0]        pair_signs;
   logic               pair_valid;
   logic               pair_beam;
   logic               pair_slot;
@@ -111,6 +117,7 @@ module bf_crossbar (
           pair_q[p][k] <= '0;
         end
       end
+      pair_signs <= '0;
       pair_valid <= 1'b0;
       pair_beam  <= 1'b0;
       pair_slot  <= 1'b0;
@@ -121,6 +128,7 @@ module bf_crossbar (
           pair_q[p][k] <= pair_term(2'(k), (p == 0), in_q[2*p], in_q[2*p+1]);
         end
       end
+      pair_signs <= in_beam[0] ? next_signs[23:12] : next_signs[11:0];
       pair_valid <= in_valid[0];
       pair_beam  <= in_beam[0];
       pair_slot  <= in_slot[0];
@@ -130,9 +138,6 @@ module bf_crossbar (
   // ----------------------------------------------------------------------------
   // Signs, rotation and rounding
   // ----------------------------------------------------------------------------
-  // The signs come straight from the applied settings. These change at the end
-  // of the slot_start cycle and must act on the strobe set in the next cycle,
-  // so they cannot be registered in the stage before.
   function automatic logic [15:0] round_channel(
     input logic signed [22:0] low_term,
     input logic signed [22:0] high_term
@@ -148,15 +153,13 @@ module bf_crossbar (
     end
   endfunction
 
-  logic [11:0] beam_signs;
-  logic [3:0]  sum_signs;
-  logic [3:0]  az_signs;
-  logic [3:0]  el_signs;
+  logic [3:0] sum_signs;
+  logic [3:0] az_signs;
+  logic [3:0] el_signs;
 
-  assign beam_signs = pair_beam ? signs[23:12] : signs[11:0];
-  assign sum_signs  = beam_signs[3:0];
-  assign az_signs   = beam_signs[7:4];
-  assign el_signs   = beam_signs[11:8];
+  assign sum_signs = pair_signs[3:0];
+  assign az_signs  = pair_signs[7:4];
+  assign el_signs  = pair_signs[11:8];
 
   // Differences turn a quarter (I' = -Q, Q' = I), and -Q takes the inverted
   // sign pattern.

@@ -24,17 +24,55 @@ module bf_detector (
   localparam int SLOT_WORDS = 256;
 
   // ----------------------------------------------------------------------------
+  // Operand register
+  // ----------------------------------------------------------------------------
+  // The channels are registered again beside the detector, so that the wires
+  // from the crossbar get a cycle of their own and the products start here.
+  logic [31:0] operand_sum;
+  logic [31:0] operand_az;
+  logic [31:0] operand_el;
+  logic        operand_valid;
+  logic        operand_beam;
+  logic        operand_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sum   <= '0;
+      operand_az    <= '0;
+      operand_el    <= '0;
+      operand_valid <= 1'b0;
+      operand_beam  <= 1'b0;
+      operand_slot  <= 1'b0;
+    end else begin
+      operand_sum   <= channel_sum;
+      operand_az    <= channel_az;
+      operand_el    <= channel_el;
+      operand_valid <= channel_valid;
+      operand_beam  <= channel_beam;
+      operand_slot  <= channel_slot;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Byte products
   // ----------------------------------------------------------------------------
   // Each 16 x 16 product is cut into bytes, a signed upper and an unsigned
-  // lower one per operand, so that no stage carries a full multiplier.
+  // lower one per operand, and the four byte products are registered apart.
+  // A square's two cross products are equal, so it keeps one.
   typedef struct packed {
     logic signed [15:0] high;
-    logic signed [17:0] middle;
+    logic signed [16:0] high_low;
+    logic signed [16:0] low_high;
     logic        [15:0] low;
-  } product_t;
+  } bytes_t;
 
-  function automatic product_t byte_products(
+  typedef struct packed {
+    logic signed [15:0] high;
+    logic signed [16:0] high_low;
+    logic        [15:0] low;
+  } square_bytes_t;
+
+  function automatic bytes_t byte_products(
     input logic [15:0] a,
     input logic [15:0] b
   );
@@ -48,31 +86,77 @@ module bf_detector (
     b_high = 9'($signed(b[15:8]));
     b_low  = {1'b0, b[7:0]};
 
-    byte_products.high   = 16'(a_high) * 16'(b_high);
-    byte_products.middle = 18'(a_high) * 18'(b_low) + 18'(a_low) * 18'(b_high);
-    byte_products.low    = 16'(a_low * b_low);
+    byte_products.high     = 16'(a_high) * 16'(b_high);
+    byte_products.high_low = 17'(a_high) * 17'(b_low);
+    byte_products.low_high = 17'(a_low) * 17'(b_high);
+    byte_products.low      = 16'(a_low * b_low);
   endfunction
 
-  // Squares share their middle product
-  function automatic product_t byte_squares(input logic [15:0] a);
+  function automatic square_bytes_t byte_squares(input logic [15:0] a);
     logic signed [8:0] a_high;
     logic signed [8:0] a_low;
 
     a_high = 9'($signed(a[15:8]));
     a_low  = {1'b0, a[7:0]};
 
-    byte_squares.high   = 16'(a_high) * 16'(a_high);
-    byte_squares.middle = (18'(a_high) * 18'(a_low)) <<< 1;
-    byte_squares.low    = 16'(a_low * a_low);
+    byte_squares.high     = 16'(a_high) * 16'(a_high);
+    byte_squares.high_low = 17'(a_high) * 17'(a_low);
+    byte_squares.low      = 16'(a_low * a_low);
   endfunction
 
   // Index 0 multiplies the I parts, index 1 the Q parts
-  product_t az_product    [2];
-  product_t el_product    [2];
-  product_t power_product [2];
-  logic     product_valid;
-  logic     product_beam;
-  logic     product_slot;
+  bytes_t        az_bytes    [2];
+  bytes_t        el_bytes    [2];
+  square_bytes_t power_bytes [2];
+  logic          bytes_valid;
+  logic          bytes_beam;
+  logic          bytes_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        az_bytes[k]    <= '0;
+        el_bytes[k]    <= '0;
+        power_bytes[k] <= '0;
+      end
+      bytes_valid <= 1'b0;
+      bytes_beam  <= 1'b0;
+      bytes_slot  <= 1'b0;
+    end else begin
+      az_bytes[0]    <= byte_products(operand_az[31:16], operand_sum[31:16]);
+      az_bytes[1]    <= byte_products(operand_az[15:0], operand_sum[15:0]);
+      el_bytes[0]    <= byte_products(operand_el[31:16], operand_sum[31:16]);
+      el_bytes[1]    <= byte_products(operand_el[15:0], operand_sum[15:0]);
+      power_bytes[0] <= byte_squares(operand_sum[31:16]);
+      power_bytes[1] <= byte_squares(operand_sum[15:0]);
+      bytes_valid    <= operand_valid;
+      bytes_beam     <= operand_beam;
+      bytes_slot     <= operand_slot;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Products
+  // ----------------------------------------------------------------------------
+  function automatic logic signed [31:0] product(input bytes_t parts);
+    product = (32'(parts.high) <<< 16)
+            + (32'(parts.high_low) <<< 8)
+            + (32'(parts.low_high) <<< 8)
+            + 32'($signed({1'b0, parts.low}));
+  endfunction
+
+  function automatic logic signed [31:0] square(input square_bytes_t parts);
+    square = (32'(parts.high) <<< 16)
+           + (32'(parts.high_low) <<< 9)
+           + 32'($signed({1'b0, parts.low}));
+  endfunction
+
+  logic signed [31:0] az_product    [2];
+  logic signed [31:0] el_product    [2];
+  logic signed [31:0] power_product [2];
+  logic               product_valid;
+  logic               product_beam;
+  logic               product_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,29 +169,20 @@ module bf_detector (
       product_beam  <= 1'b0;
       product_slot  <= 1'b0;
     end else begin
-      az_product[0]    <= byte_products(channel_az[31:16], channel_sum[31:16]);
-      az_product[1]    <= byte_products(channel_az[15:0], channel_sum[15:0]);
-      el_product[0]    <= byte_products(channel_el[31:16], channel_sum[31:16]);
-      el_product[1]    <= byte_products(channel_el[15:0], channel_sum[15:0]);
-      power_product[0] <= byte_squares(channel_sum[31:16]);
-      power_product[1] <= byte_squares(channel_sum[15:0]);
-      product_valid    <= channel_valid;
-      product_beam     <= channel_beam;
-      product_slot     <= channel_slot;
+      for (int k = 0; k < 2; k++) begin
+        az_product[k]    <= product(az_bytes[k]);
+        el_product[k]    <= product(el_bytes[k]);
+        power_product[k] <= square(power_bytes[k]);
+      end
+      product_valid <= bytes_valid;
+      product_beam  <= bytes_beam;
+      product_slot  <= bytes_slot;
     end
   end
 
   // ----------------------------------------------------------------------------
   // Sample terms
   // ----------------------------------------------------------------------------
-  function automatic logic signed [32:0] term(
-    input product_t first,
-    input product_t second
-  );
-    term = (33'(first.high) <<< 16) + (33'(first.middle) <<< 8) + 33'($signed({1'b0, first.low}))
-         + (33'(second.high) <<< 16) + (33'(second.middle) <<< 8) + 33'($signed({1'b0, second.low}));
-  endfunction
-
   logic signed [32:0] az_term;
   logic signed [32:0] el_term;
   logic signed [32:0] power_term;
@@ -124,9 +199,9 @@ module bf_detector (
       term_beam  <= 1'b0;
       term_slot  <= 1'b0;
     end else begin
-      az_term    <= term(az_product[0], az_product[1]);
-      el_term    <= term(el_product[0], el_product[1]);
-      power_term <= term(power_product[0], power_product[1]);
+      az_term    <= 33'(az_product[0]) + 33'(az_product[1]);
+      el_term    <= 33'(el_product[0]) + 33'(el_product[1]);
+      power_term <= 33'(power_product[0]) + 33'(power_product[1]);
       term_valid <= product_valid;
       term_beam  <= product_beam;
       term_slot  <= product_slot;

@@ -19,7 +19,7 @@ module bf_top_core_regs (
   output logic        command_ready,
 
   input  logic        slot_apply,
-  output logic [23:0] signs,
+  output logic [23:0] next_signs,
   output logic [31:0] gain0,
   output logic [31:0] gain1,
   output logic [7:0]  loop_control,
@@ -178,7 +178,9 @@ module bf_top_core_regs (
     .gclk    (apply_clock)
   );
 
-  // Signs
+  // Signs, given out as they stand from the next cycle on
+  logic [23:0] signs;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       signs <= SIGNS_RESET;
@@ -186,6 +188,8 @@ module bf_top_core_regs (
       signs <= staged_signs;
     end
   end
+
+  assign next_signs = apply ? staged_signs : signs;
 
   // Gains, loop controls and channel
   always_ff @(posedge apply_clock or negedge rst_n) begin

@@ -65,12 +65,14 @@ module bf_track (
   // ----------------------------------------------------------------------------
   // Times count core cycles from the one in which the strobe set is on the
   // element pins. The strobe reaches slot_start through the quadrants and the
-  // crossbar input register, STROBE_DELAY cycles later.
+  // crossbar input register, STROBE_DELAY cycles later. The detector latches
+  // beam 1's sums for cycle 13 (15 at NUM_CMUL = 2), so the divider may not
+  // start before T_DIVIDE.
   localparam int STROBE_DELAY   = (bf_pkg::NUM_CMUL == 4) ? 5 : 6;
   localparam int T_DIVIDE       = 16;
   localparam int T_LOOP_DONE    = 120;
   localparam int T_WGT          = 160;
-  localparam int ENGINE_LATENCY = 7;
+  localparam int ENGINE_LATENCY = 8;
   localparam int T_READ         = T_WGT - ENGINE_LATENCY;
   localparam int T_READ_LAST    = T_READ + 31;
 

@@ -55,10 +55,10 @@ module bf_weight_engine (
   // Read tags
   // ----------------------------------------------------------------------------
   // The port register, the macro and the wrapper's capture register put the
-  // data three cycles after the request.
-  logic [2:0]      tag_valid;
-  logic [2:0]      tag_beam;
-  logic [2:0][3:0] tag_element;
+  // data three cycles after the request, and the table read register one more.
+  logic [3:0]      tag_valid;
+  logic [3:0]      tag_beam;
+  logic [3:0][3:0] tag_element;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,23 +66,42 @@ module bf_weight_engine (
       tag_beam    <= '0;
       tag_element <= '0;
     end else begin
-      tag_valid   <= cancel ? 3'b000 : {tag_valid[1:0], issue};
-      tag_beam    <= {tag_beam[1:0], issue_beam};
-      tag_element <= {tag_element[1:0], issue_element};
+      tag_valid   <= cancel ? 4'b0000 : {tag_valid[2:0], issue};
+      tag_beam    <= {tag_beam[2:0], issue_beam};
+      tag_element <= {tag_element[2:0], issue_element};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Table read registers
+  // ----------------------------------------------------------------------------
+  // Each beam's tables sit at one end of the die, well over 1,000 um from the
+  // engine. Their words are registered once more after the capture beside the
+  // macros, so that placement can put this stage midway along the band.
+  logic [1:0][31:0] steer_read;
+  logic [1:0][23:0] cal_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steer_read <= '0;
+      cal_read   <= '0;
+    end else begin
+      steer_read <= {steer1_read_data, steer0_read_data};
+      cal_read   <= {cal1_read_data, cal0_read_data};
     end
   end
 
   // ----------------------------------------------------------------------------
   // Table select
   // ----------------------------------------------------------------------------
-  // The two beams' tables sit at opposite ends of the die. The selected words
-  // are registered here so that the wires and the beam mux get a cycle of
-  // their own and the multipliers start from a register.
+  // The selected words are registered beside the multipliers, so that the
+  // beam mux gets a cycle of its own and the multipliers start from a
+  // register.
   logic [31:0] steer_word;
   logic [23:0] cal_word;
 
-  assign steer_word = tag_beam[2] ? steer1_read_data : steer0_read_data;
-  assign cal_word   = tag_beam[2] ? cal1_read_data : cal0_read_data;
+  assign steer_word = steer_read[tag_beam[3]];
+  assign cal_word   = cal_read[tag_beam[3]];
 
   logic [15:0] cosine;
   logic [15:0] sine;
@@ -106,9 +125,9 @@ module bf_weight_engine (
       sine           <= steer_word[15:0];
       cal_i          <= cal_word[23:12];
       cal_q          <= cal_word[11:0];
-      select_valid   <= tag_valid[2] && !cancel;
-      select_beam    <= tag_beam[2];
-      select_element <= tag_element[2];
+      select_valid   <= tag_valid[3] && !cancel;
+      select_beam    <= tag_beam[3];
+      select_element <= tag_element[3];
     end
   end
 

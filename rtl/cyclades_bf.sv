@@ -17,11 +17,13 @@ module cyclades_bf (
   input  logic [255:0] elem_data,
   input  logic         elem_valid,
   input  logic         elem_slot,
+  output logic         conv_clk,
 
   output logic [31:0]  sum_data,
   output logic         sum_beam,
   output logic         sum_valid,
   input  logic         sum_ready,
+  output logic         modem_clk,
 
   input  logic [7:0]   ring_in_data,
   input  logic         ring_in_frame,
@@ -76,6 +78,21 @@ module cyclades_bf (
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (top_rst_n)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Forwarded clocks
+  // ----------------------------------------------------------------------------
+  // Taps of the core clock after the mux, so both carry scan_clk in test mode.
+  // The layout balances each to the mean arrival of its interface registers.
+  bf_clock_buffer u_conv_clock_buffer (
+    .clk_in  (core_clk),
+    .clk_out (conv_clk)
+  );
+
+  bf_clock_buffer u_modem_clock_buffer (
+    .clk_in  (core_clk),
+    .clk_out (modem_clk)
   );
 
   // ----------------------------------------------------------------------------
@@ -262,7 +279,7 @@ module cyclades_bf (
   // Core settings and status
   // ----------------------------------------------------------------------------
   logic        slot_start;
-  logic [23:0] signs;
+  logic [23:0] next_signs;
   logic [31:0] gain0;
   logic [31:0] gain1;
   logic [7:0]  loop_control;
@@ -296,7 +313,7 @@ module cyclades_bf (
     .command_data        (command_data),
     .command_ready       (command_ready),
     .slot_apply          (slot_start),
-    .signs               (signs),
+    .next_signs          (next_signs),
     .gain0               (gain0),
     .gain1               (gain1),
     .loop_control        (loop_control),
@@ -337,7 +354,7 @@ module cyclades_bf (
     .part_valid    (part_valid),
     .part_beam     (part_beam),
     .part_slot     (part_slot),
-    .signs         (signs),
+    .next_signs    (next_signs),
     .slot_start    (slot_start),
     .tag_error     (tag_error),
     .channel_valid (channel_valid),

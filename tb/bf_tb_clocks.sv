@@ -7,6 +7,7 @@ module bf_tb_clocks
   import bf_tb_pkg::*;
 (
   input  logic    ref_run,
+  input  logic    ring_run,
   input  logic    scan_run,
   output logic    ref_clk,
   output logic    ring_clk,
@@ -18,6 +19,7 @@ module bf_tb_clocks
 
   realtime ref_period;
   realtime core_period;
+  logic    ring_phase;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", ref_period))
@@ -32,6 +34,7 @@ module bf_tb_clocks
     core_period = ref_period / 9.0;
     ref_clk     = 1'b0;
     ring_clk    = 1'b0;
+    ring_phase  = 1'b0;
     scan_clk    = 1'b0;
     core_clk    = 1'b0;
     sample_clk  = 1'b0;
@@ -48,11 +51,14 @@ module bf_tb_clocks
       ref_clk = ~ref_clk;
   end
 
-  // The shift clock, when it runs, has the ring clock's period and phase
+  // The shift clock, when it runs, has the ring clock's period and phase. The
+  // ring clock pin can be stopped alone, so that an output that follows it
+  // is told apart from one that follows scan_clk.
   always begin
     #(RING_PERIOD / 2.0);
-    ring_clk = ~ring_clk;
-    scan_clk = scan_run && ring_clk;
+    ring_phase = ~ring_phase;
+    ring_clk   = ring_run && ring_phase;
+    scan_clk   = scan_run && ring_phase;
   end
 
   // ----------------------------------------------------------------------------

@@ -21,6 +21,8 @@ module cyclades_bf_tb;
   localparam realtime POWER_ON_STEP        = 1ns;
   localparam realtime SNAPSHOT_HOLD        = 1us;
   localparam realtime SNAPSHOT_STEP        = 37ns;
+  localparam realtime FORWARD_WINDOW       = 2us;
+  localparam realtime FORWARD_SKEW         = 2ns;
 
   // The ring and reference clocks stand in the same phase every 200 ns
   localparam realtime CLOCK_ALIGNMENT      = 5 * RING_PERIOD;
@@ -37,6 +39,7 @@ module cyclades_bf_tb;
   localparam int      STEERING_STEP        = 128;
   localparam int      SNAPSHOT_TRIALS      = 8;
   localparam int      ZERO_POWER_SETS      = 40;
+  localparam int      FORWARD_MIN_EDGES    = 40;
 
   localparam logic [7:0] PLL_TEST_CONFIG   = 8'hA5;
 
@@ -76,8 +79,11 @@ module cyclades_bf_tb;
   logic         ring_in_frame;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
+  logic         conv_clk;
+  logic         modem_clk;
 
   logic         ref_run;
+  logic         ring_run;
   logic         scan_run;
   logic         core_clk;
   logic         sample_clk;
@@ -88,6 +94,7 @@ module cyclades_bf_tb;
   // ----------------------------------------------------------------------------
   bf_tb_clocks clocks (
     .ref_run    (ref_run),
+    .ring_run   (ring_run),
     .scan_run   (scan_run),
     .ref_clk    (ref_clk),
     .ring_clk   (ring_clk),
@@ -117,7 +124,9 @@ module cyclades_bf_tb;
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
-    .ring_out_frame (ring_out_frame)
+    .ring_out_frame (ring_out_frame),
+    .conv_clk       (conv_clk),
+    .modem_clk      (modem_clk)
   );
 
   bf_tb_ring ring (
@@ -331,6 +340,115 @@ module cyclades_bf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Forwarded clocks
+  // ----------------------------------------------------------------------------
+  // conv_clk and modem_clk must repeat every edge of the core clock in mode
+  // func and of scan_clk in mode shift. Each edge of the source and of a port
+  // must pair with exactly one edge of the same direction on the other side
+  // within FORWARD_SKEW, which leaves room for the buffer delay of a netlist
+  // and stays well under half a core period.
+  localparam int SOURCE_CLOCK = 0;
+
+  string   forward_names [3] = '{"source", "conv_clk", "modem_clk"};
+  bit      shift_source;
+  logic    forward_source;
+  bit      forward_recording;
+  realtime forward_edges [3][2][$];
+
+  assign forward_source = shift_source ? scan_clk : core_clk;
+
+  always @(forward_source)
+    if (forward_recording)
+      forward_edges[SOURCE_CLOCK][forward_source].push_back($realtime);
+
+  always @(conv_clk)
+    if (forward_recording)
+      forward_edges[1][conv_clk].push_back($realtime);
+
+  always @(modem_clk)
+    if (forward_recording)
+      forward_edges[2][modem_clk].push_back($realtime);
+
+  // Edges of one clock inside the window without exactly one partner
+  function automatic int unpaired(input int clock, input int other, input int level,
+                                  input realtime first, input realtime last);
+    int      misses;
+    int      partners;
+    realtime at;
+    misses = 0;
+    foreach (forward_edges[clock][level][index]) begin
+      at = forward_edges[clock][level][index];
+      if (at < first || at > last)
+        continue;
+      partners = 0;
+      foreach (forward_edges[other][level][partner])
+        if (forward_edges[other][level][partner] >= at - FORWARD_SKEW
+            && forward_edges[other][level][partner] <= at + FORWARD_SKEW)
+          partners++;
+      if (partners != 1)
+        misses++;
+    end
+    return misses;
+  endfunction
+
+  function automatic void lag_range(input int clock, input int level,
+                                    inout realtime earliest, inout realtime latest);
+    realtime lag;
+    foreach (forward_edges[clock][level][index])
+      foreach (forward_edges[SOURCE_CLOCK][level][partner]) begin
+        lag = forward_edges[clock][level][index] - forward_edges[SOURCE_CLOCK][level][partner];
+        if (lag >= -FORWARD_SKEW && lag <= FORWARD_SKEW) begin
+          earliest = (lag < earliest) ? lag : earliest;
+          latest   = (lag > latest) ? lag : latest;
+        end
+      end
+  endfunction
+
+  task automatic check_forwarded_clocks(input bit shift, input string what);
+    string   source_name;
+    realtime first;
+    realtime last;
+    realtime earliest;
+    realtime latest;
+    int      misses;
+
+    source_name  = shift ? "scan_clk" : "the core clock";
+    shift_source = shift;
+    for (int clock = 0; clock < 3; clock++)
+      for (int level = 0; level < 2; level++)
+        forward_edges[clock][level].delete();
+
+    first = $realtime + FORWARD_SKEW;
+    forward_recording = 1'b1;
+    #(FORWARD_WINDOW);
+    forward_recording = 1'b0;
+    last = $realtime - FORWARD_SKEW;
+
+    check(forward_edges[SOURCE_CLOCK][1].size() >= FORWARD_MIN_EDGES,
+          $sformatf("%s: %s runs, %0d rising edges in %0.1f us", what, source_name,
+                    forward_edges[SOURCE_CLOCK][1].size(), FORWARD_WINDOW / 1us));
+
+    for (int clock = 1; clock < 3; clock++) begin
+      earliest = FORWARD_SKEW;
+      latest   = -FORWARD_SKEW;
+      for (int level = 1; level >= 0; level--) begin
+        misses = unpaired(clock, SOURCE_CLOCK, level, first, last)
+               + unpaired(SOURCE_CLOCK, clock, level, first, last);
+        check(misses == 0,
+              $sformatf("%s: %s follows %s, %0d %s edges unpaired (%0d on the source, %0d on %s)",
+                        what, forward_names[clock], source_name, misses,
+                        level ? "rising" : "falling", forward_edges[SOURCE_CLOCK][level].size(),
+                        forward_edges[clock][level].size(), forward_names[clock]));
+        lag_range(clock, level, earliest, latest);
+      end
+      if (earliest <= latest)
+        note($sformatf("%s: %s against %s, %0d rising edges, lag %0.3f to %0.3f ns", what,
+                       forward_names[clock], source_name, forward_edges[clock][1].size(),
+                       earliest / 1ns, latest / 1ns));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Start-up
   // ----------------------------------------------------------------------------
   // A simulated flop with an asynchronous reset clears only on an edge, and
@@ -340,6 +458,7 @@ module cyclades_bf_tb;
   // that edge straight to every register with an asynchronous reset.
   task automatic start_up();
     ref_run    = 1'b1;
+    ring_run   = 1'b1;
     scan_run   = 1'b0;
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
@@ -374,6 +493,7 @@ module cyclades_bf_tb;
     check_settings("reset values");
 
     setting_write(NODE_TOP, REG_PLL_CFG, {24'h0, PLL_TEST_CONFIG});
+    check_forwarded_clocks(1'b0, "mode func");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1519,6 +1639,7 @@ module cyclades_bf_tb;
   // reset comes straight from its pin and lock is masked. The reference is
   // stopped, so the core runs only because of the mask. A frame whose first
   // byte waits on ring_in while ring_rst_n rises is taken at the next edge.
+  // The run ends with the forwarded clocks in mode shift and in mode func.
   task automatic run_test_mode();
     logic [31:0]  echo;
     logic [31:0]  value;
@@ -1558,6 +1679,30 @@ module cyclades_bf_tb;
           $sformatf("test mode: frame at the release of ring_rst_n returned %s", kind.name()));
     remember(NODE_TOP, REG_CAL_CHANNEL, value);
     check_settings("test mode after a ring reset");
+
+    // Mode shift with the PLL running behind the mux and the ring clock pin
+    // stopped, so that a port which follows either of them shows. Both
+    // resets are held, because a netlist's chains would otherwise shift
+    // random data to the sum and ring outputs.
+    ring.hold();
+    wait_ring_cycles(8);
+    assert_reset(RESET_BOTH);
+    ref_run  = 1'b1;
+    scan_en  = 1'b1;
+    ring_run = 1'b0;
+    #(REFERENCE_GAP);
+    check_forwarded_clocks(1'b1, "mode shift");
+
+    // Back to mode func
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_run  = 1'b0;
+    ring_run  = 1'b1;
+    #(CORE_RESET_MIN);
+    release_reset(RESET_BOTH);
+    check_forwarded_clocks(1'b0, "mode func after mode shift");
+    wait_ring_cycles(8);
+    ring.resume();
   endtask
 
   // ----------------------------------------------------------------------------
