@@ -12,6 +12,20 @@ set_clock_uncertainty -setup 0.35 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
+# Forwarded clocks
+# ----------------------------------------------------------------------------
+# Each port carries a tap of the core tree after the clock mux through a
+# clock buffer, and its pin is balanced to the mean arrival at its interface
+# registers. The element bus and the sum port are timed from these pins, as
+# the converter interface and the modem see them.
+create_generated_clock -name conv_clk -source [get_pins u_pll/clk_out] -master_clock core_clk \
+  -combinational [get_ports conv_clk]
+create_generated_clock -name modem_clk -source [get_pins u_pll/clk_out] -master_clock core_clk \
+  -combinational [get_ports modem_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks {conv_clk modem_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {conv_clk modem_clk}]
+
+# ----------------------------------------------------------------------------
 # Ring clock
 # ----------------------------------------------------------------------------
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -63,16 +77,16 @@ set ring [at_mean_arrival ring_clk]
 # ----------------------------------------------------------------------------
 # Element bus
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core -max 4.4 [get_ports {elem_data[*] elem_valid elem_slot}]
-set_input_delay {*}$core -min 0.0 [get_ports {elem_data[*] elem_valid elem_slot}]
+set_input_delay -clock conv_clk -max 4.4 [get_ports {elem_data[*] elem_valid elem_slot}]
+set_input_delay -clock conv_clk -min 0.0 [get_ports {elem_data[*] elem_valid elem_slot}]
 
 # ----------------------------------------------------------------------------
 # Sum output
 # ----------------------------------------------------------------------------
-set_output_delay {*}$core -max 5.0 [get_ports {sum_data[*] sum_beam sum_valid}]
-set_output_delay {*}$core -min 0.0 [get_ports {sum_data[*] sum_beam sum_valid}]
-set_input_delay  {*}$core -max 5.0 [get_ports sum_ready]
-set_input_delay  {*}$core -min 0.0 [get_ports sum_ready]
+set_output_delay -clock modem_clk -max 5.0 [get_ports {sum_data[*] sum_beam sum_valid}]
+set_output_delay -clock modem_clk -min 0.0 [get_ports {sum_data[*] sum_beam sum_valid}]
+set_input_delay  -clock modem_clk -max 5.0 [get_ports sum_ready]
+set_input_delay  -clock modem_clk -min 0.0 [get_ports sum_ready]
 
 # ----------------------------------------------------------------------------
 # Register ring

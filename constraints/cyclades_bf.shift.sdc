@@ -12,6 +12,18 @@ set_clock_uncertainty -setup 0.35 [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
 # ----------------------------------------------------------------------------
+# Forwarded clocks
+# ----------------------------------------------------------------------------
+# The clock mux after the PLL also feeds both forwarded clock ports, so in
+# shift they carry the scan clock.
+create_generated_clock -name conv_clk -source [get_ports scan_clk] -master_clock scan_clk \
+  -combinational [get_ports conv_clk]
+create_generated_clock -name modem_clk -source [get_ports scan_clk] -master_clock scan_clk \
+  -combinational [get_ports modem_clk]
+set_clock_uncertainty -setup 0.35 [get_clocks {conv_clk modem_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {conv_clk modem_clk}]
+
+# ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 # Shift: scan clock through both muxes, reset bypass, every clock gate open
@@ -58,13 +70,29 @@ set_input_delay {*}$scan -max 16.0 [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$scan -min 0.0  [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------
-# Functional ports
+# Element bus
+# ----------------------------------------------------------------------------
+# Driven and read by the tester during shift and budgeted like the chains,
+# from the forwarded clock pin as in the functional mode
+set_input_delay -clock conv_clk -max 16.0 [get_ports {elem_data[*] elem_valid elem_slot}]
+set_input_delay -clock conv_clk -min 0.0  [get_ports {elem_data[*] elem_valid elem_slot}]
+
+# ----------------------------------------------------------------------------
+# Sum port
+# ----------------------------------------------------------------------------
+set_output_delay -clock modem_clk -max 16.0 [get_ports {sum_data[*] sum_beam sum_valid}]
+set_output_delay -clock modem_clk -min 0.0  [get_ports {sum_data[*] sum_beam sum_valid}]
+set_input_delay  -clock modem_clk -max 16.0 [get_ports sum_ready]
+set_input_delay  -clock modem_clk -min 0.0  [get_ports sum_ready]
+
+# ----------------------------------------------------------------------------
+# Register ring ports
 # ----------------------------------------------------------------------------
 # Driven and read by the tester during shift, budgeted like the chains
-set_input_delay  {*}$scan -max 16.0 [get_ports {elem_data[*] elem_valid elem_slot sum_ready ring_in_data[*] ring_in_frame}]
-set_input_delay  {*}$scan -min 0.0  [get_ports {elem_data[*] elem_valid elem_slot sum_ready ring_in_data[*] ring_in_frame}]
-set_output_delay {*}$scan -max 16.0 [get_ports {sum_data[*] sum_beam sum_valid ring_out_data[*] ring_out_frame}]
-set_output_delay {*}$scan -min 0.0  [get_ports {sum_data[*] sum_beam sum_valid ring_out_data[*] ring_out_frame}]
+set_input_delay  {*}$scan -max 16.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay  {*}$scan -min 0.0  [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$scan -max 16.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$scan -min 0.0  [get_ports {ring_out_data[*] ring_out_frame}]
 
 # ----------------------------------------------------------------------------
 # PLL lock
