@@ -18,7 +18,7 @@ set macro_libs           {}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_size             {1020.0 300.0}
+set die_size             {1020.0 244.8}
 set core_margin          5.44
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2

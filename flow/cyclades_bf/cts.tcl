@@ -169,6 +169,13 @@ foreach port {ring_clk scan_clk} {
   set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
   lappend worklist [[$port_buffer findITerm X] getNet]
 }
+set forwarded [dict create]
+foreach {port name} {conv_clk u_conv_clock_buffer modem_clk u_modem_clock_buffer} {
+  dict set forwarded $port [$block findInst "$name\\/u_cell"]
+  if {[dict get $forwarded $port] eq "NULL"} {
+    error "cts: no clock buffer for $port"
+  }
+}
 set buffers {}
 set gates   {}
 set seen    {}
@@ -181,7 +188,7 @@ while {[llength $worklist] > 0} {
   foreach iterm [$net getITerms] {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || $inst in [dict values $forwarded]} {
       continue
     } elseif {[regexp {__(clk)?buf_\d+$} $master]} {
       lappend buffers $inst
@@ -200,13 +207,30 @@ foreach inst [lsort -unique $buffers] {
 set gates [lsort -unique $gates]
 puts "cts: [llength [lsort -unique $buffers]] buffers removed, [llength $gates] clock gates"
 
+# Buffers between each forwarded clock's own buffer and its port are taken
+# out too, so that the balance below measures the port's driver.
+dict for {port inst} $forwarded {
+  set bterm [$block findBTerm $port]
+  while {[set driver [[[$bterm getNet] getFirstOutput] getInst]] ne $inst} {
+    if {![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} {
+      error "cts: $port is driven by [$driver getName], not by its clock buffer"
+    }
+    set outer [$bterm getNet]
+    set inner [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    $bterm connect $inner
+    odb::dbNet_destroy $outer
+  }
+  [$bterm getNet] setSigType CLOCK
+}
+
 # ----------------------------------------------------------------------------
 # Trunk and spine plan
 # ----------------------------------------------------------------------------
 # The trunk runs along the middle of the band from the clock mux to the
 # centre between the two inner quadrants' clock pins. Each spine has a node
-# above its inner and its outer quadrant's pin. Stages are long, since at
-# the slow corner a clock buffer costs far more than the wire it drives.
+# above its inner and its outer quadrant's pin. A buffer about every trunk
+# step keeps each stage's wire short enough to route straight.
 set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
 set core_root [[$core_mux findITerm X] getNet]
@@ -229,6 +253,54 @@ set east_nodes [list [lindex $quad_pin_x 2] [lindex $quad_pin_x 3]]
 set region_nodes [concat [lreverse $west_nodes] $east_nodes]
 
 # ----------------------------------------------------------------------------
+# Forwarded clocks and sum port registers
+# ----------------------------------------------------------------------------
+proc is_buffer {inst} {
+  return [regexp {__(clk)?(buf|dlygate|dlymetal)\w*_\d+$} [[$inst getMaster] getName]]
+}
+
+# Registers behind an output port or in front of an input port, through
+# buffers only
+proc port_registers {port} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $port]
+  set found  {}
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set inst [[[$bterm getNet] getFirstOutput] getInst]
+    while {[is_buffer $inst]} {
+      set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    }
+    return $found
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set sum_ports [lmap port [get_ports {sum_data[*] sum_beam sum_valid sum_ready}] {get_name $port}]
+set sum_registers [lsort -unique [join [lmap port $sum_ports {port_registers $port}]]]
+if {[llength $sum_registers] < [llength $sum_ports]} {
+  error "cts: only [llength $sum_registers] registers found on the [llength $sum_ports] sum ports"
+}
+puts "cts: [llength $sum_registers] sum port registers"
+set skipped [concat [dict values $forwarded] $sum_registers]
+
+# ----------------------------------------------------------------------------
 # Sinks of the core clock
 # ----------------------------------------------------------------------------
 # Quadrant pins go to their own taps and the SRAM clock pins wait for the
@@ -242,7 +314,9 @@ foreach iterm [$core_root getITerms] {
     continue
   }
   set master [[$iterm getInst] getMaster]
-  if {[$master getName] eq "bf_quadrant"} {
+  if {[$iterm getInst] in $skipped} {
+    continue
+  } elseif {[$master getName] eq "bf_quadrant"} {
     lappend quad_sinks $iterm
   } elseif {[$master isBlock]} {
     lappend sram_sinks $iterm
@@ -253,6 +327,18 @@ foreach iterm [$core_root getITerms] {
 }
 foreach iterm [concat $quad_sinks $sram_sinks [join $region_sinks]] {
   $iterm disconnect
+}
+foreach inst [dict values $forwarded] {
+  [$inst findITerm A] disconnect
+}
+set sum_clock_pins {}
+foreach inst $sum_registers {
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $core_root} {
+    error "cts: sum port register [$inst getName] is not on the core clock root"
+  }
+  $iterm disconnect
+  lappend sum_clock_pins $iterm
 }
 
 # ----------------------------------------------------------------------------
@@ -270,15 +356,24 @@ set splitter [clock_buffer clock_centre $trunk_buffer $centre_x $trunk_y $net]
 # ----------------------------------------------------------------------------
 # Spines
 # ----------------------------------------------------------------------------
-# Each node has a driver of its own beside the splitter, so that the outer
-# quadrants lie no more stages from the PLL than the inner ones.
+# Each spine is a chain of buffers from the splitter out to the outer node,
+# one about every trunk step, and each node taps the chain where it passes.
+# The inner quadrants are then fewer stages from the PLL and are delayed to
+# the outer ones at their taps below.
 set node_nets {}
-foreach side {west east} nodes [list $west_nodes $east_nodes] direction {-1 1} {
-  set i 0
-  foreach x $nodes {
-    incr i
-    set net [clock_buffer clock_${side}_$i $trunk_buffer [expr {$centre_x + $direction * 12.0 * $i}] $trunk_y $splitter]
-    dict set node_nets $x $net
+set spine_nets {}
+foreach side {west east} nodes [list $west_nodes $east_nodes] {
+  set net $splitter
+  set x   $centre_x
+  set i   0
+  foreach node $nodes {
+    set stages [expr {max(1, round(abs($node - $x) / $trunk_step))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set net [clock_buffer clock_${side}_[incr i] $trunk_buffer [expr {$x + ($node - $x) * $stage / $stages}] $trunk_y $net]
+      lappend spine_nets $net
+    }
+    dict set node_nets $node $net
+    set x $node
   }
 }
 
@@ -310,6 +405,34 @@ foreach node $region_nodes sinks $region_sinks {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Forwarded clock taps
+# ----------------------------------------------------------------------------
+# conv_clk leaves through the channel between Q1 and Q2, so its buffer sits
+# at the channel's mouth and its tap at the splitter. modem_clk and the sum
+# port registers share one tap in the north strip, each behind a buffer of
+# its own, so that the port follows its registers.
+set channel_x [expr {([microns [[[$block findInst u_quad1] getBBox] xMax]] + [microns [[[$block findInst u_quad2] getBBox] xMin]]) / 2.0}]
+set conv_tap  [clock_buffer clock_tap_conv $quadrant_tap_buffer $channel_x [expr {$band_bottom + 14.0}] $splitter]
+set conv_cell [dict get $forwarded conv_clk]
+$conv_cell setLocation [ord::microns_to_dbu [expr {$channel_x - 2.0}]] [ord::microns_to_dbu [expr {$band_bottom + 4.0}]]
+$conv_cell setPlacementStatus PLACED
+[$conv_cell findITerm A] connect $conv_tap
+
+set modem_pin  [lindex [[[$block findBTerm modem_clk] getBPins] 0] getBBox]
+set modem_x    [microns [$modem_pin xMin]]
+set north_y    [expr {[microns [[[$block findInst {u_chbuf0\/u_macro}] getBBox] yMax]] + 5.0}]
+set modem_tap  [clock_buffer clock_tap_modem $cts_root_buffer $modem_x [expr {$north_y - 4.0}] $splitter]
+set port_net   [clock_buffer clock_port_modem $cts_root_buffer [expr {$modem_x + 8.0}] $north_y $modem_tap]
+foreach iterm $sum_clock_pins {
+  $iterm connect $port_net
+}
+set modem_cell [dict get $forwarded modem_clk]
+$modem_cell setLocation [ord::microns_to_dbu [expr {$modem_x - 8.0}]] [ord::microns_to_dbu $north_y]
+$modem_cell setPlacementStatus PLACED
+[$modem_cell findITerm A] connect $modem_tap
+global_connect
+
+# ----------------------------------------------------------------------------
 # Ring clock root
 # ----------------------------------------------------------------------------
 # The tree builder moves the driver of every net that it is given to the
@@ -324,8 +447,13 @@ foreach iterm $ring_sinks {
   $iterm disconnect
 }
 lassign [$ring_mux getLocation] x y
-set net       [clock_buffer ring_trunk_0 $trunk_buffer [expr {[microns $x] + 10.0}] [microns $y] $ring_root]
-set ring_tree [clock_buffer ring_trunk_1 $trunk_buffer $centre_x [expr {$trunk_y - 20.0}] $net]
+set ring_x    [expr {[microns $x] + 10.0}]
+set net       [clock_buffer ring_trunk_0 $trunk_buffer $ring_x [microns $y] $ring_root]
+set stages    [expr {max(1, round(($centre_x - $ring_x) / $trunk_step))}]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set net [clock_buffer ring_trunk_$stage $trunk_buffer [expr {$ring_x + ($centre_x - $ring_x) * $stage / $stages}] [expr {$trunk_y - 20.0}] $net]
+}
+set ring_tree $net
 foreach iterm $ring_sinks {
   $iterm connect $ring_tree
 }
@@ -417,6 +545,35 @@ foreach sram $sram_buffers {
   pad_until $name "pin_arrival $pin" [lindex $arrivals $region]
   puts "cts: $pin at [format %.3f [pin_arrival $pin]] ns, its region at [format %.3f [lindex $arrivals $region]]"
 }
+
+# The sum port registers come to the target first, and the modem clock's
+# buffer, or the registers' own, is then delayed to the later of the two.
+# The element capture registers lie the quadrant view's mean tree path
+# behind each quadrant pin.
+proc group_arrival {insts} {
+  set sum   0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[sta::sta_to_db_inst [$pin instance]] in $insts} {
+      set sum [expr {$sum + [dict get $corners slow] * 1e9}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+pad_until clock_tap_modem {group_arrival $sum_registers} $target
+set modem_pin [$modem_cell getName]/X
+if {[pin_arrival $modem_pin] < [group_arrival $sum_registers]} {
+  pad_until [$modem_cell getName] "pin_arrival $modem_pin" [group_arrival $sum_registers]
+} else {
+  pad_until clock_port_modem {group_arrival $sum_registers} [pin_arrival $modem_pin]
+}
+puts "cts: modem_clk buffer at [format %.3f [pin_arrival $modem_pin]] ns, sum port registers at [format %.3f [group_arrival $sum_registers]]"
+
+set capture [expr {[tcl::mathop::+ {*}[lmap name $quad_names {pin_arrival $name/clk}]] / 4.0 + $inside}]
+set conv_pin [$conv_cell getName]/X
+pad_until [$conv_cell getName] "pin_arrival $conv_pin" $capture
+puts "cts: conv_clk buffer at [format %.3f [pin_arrival $conv_pin]] ns, element capture registers at [format %.3f $capture]"
 global_connect
 detailed_placement
 
@@ -468,6 +625,22 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# ----------------------------------------------------------------------------
+# Trunk wiring rule
+# ----------------------------------------------------------------------------
+# The trunk, spines, ring trunk and forwarded clock taps route at double
+# width and spacing on met3 to met5. The rule goes on only now, since
+# repair_timing stops with ODB-0445 on nets that carry one.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2 met5 *2} -spacing {met3 *2 met4 *2 met5 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {$net eq $core_root || [regexp {^(clock_(trunk_\d+|centre|west_\d+|east_\d+|tap_conv|tap_modem)|ring_trunk_\d+)_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets trunk nets at double width and spacing"
 
 estimate_parasitics -placement
 source flow/summary.tcl

@@ -195,8 +195,12 @@ for {set i 0} {$i < [llength $sram_boxes] - 1} {incr i} {
 }
 
 # South strip: soft, for the element inputs' buffers and hold delays. Any
-# other cell there would reach the band only across a quadrant.
+# other cell there would reach the band only across a quadrant. Below the
+# Q1-Q2 channel the strip is kept free for the conv_clk pin.
 create_blockage -soft -region [list 0 0 $die_width $quad_y]
+set channel_x0 [expr {[lindex $quad_x 1] + $quad_width}]
+set channel_x1 [expr {$channel_x0 + $channel}]
+create_blockage -region [list $channel_x0 0 $channel_x1 $quad_y]
 
 # Quadrant channels: soft, for the ring hops and their buffers only
 for {set q 0} {$q < 3} {incr q} {
@@ -267,12 +271,16 @@ for {set q 0} {$q < 4} {incr q} {
   set_io_pin_constraint -group -order -pin_names $high \
     -region bottom:[expr {$x + 0.55 * $quad_width}]-[expr {$x + 0.95 * $quad_width}]
 }
-set centre [expr {$die_width / 2.0}]
+# conv_clk leaves below the channel between Q1 and Q2 on a met4 track of
+# its own, so the valid and strobe sit just east of it.
+set channel_x [expr {[lindex $quad_x 1] + $quad_width + $channel / 2.0}]
+place_pin -pin_name conv_clk -layer met4 -location [list $channel_x 0.0] -pin_size {0.8 1.6} -force_to_die_boundary
 set_io_pin_constraint -group -order -pin_names {elem_valid elem_slot} \
-  -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
+  -region bottom:[expr {$channel_x + 20}]-[expr {$channel_x + 40}]
 
 # North edge: the sum port above the channel buffers' read data
 set chbuf_gap_x [expr {([lindex $sram_boxes 2 2] + [lindex $sram_boxes 3 0]) / 2.0}]
+place_pin -pin_name modem_clk -layer met2 -location [list $chbuf_gap_x $die_height] -pin_size {0.28 1.0} -force_to_die_boundary
 set_io_pin_constraint -group -order -pin_names [concat [bus_bits sum_data] sum_beam sum_valid sum_ready] \
   -region top:[expr {$chbuf_gap_x - 200}]-[expr {$chbuf_gap_x + 200}]
 
@@ -296,7 +304,9 @@ set ref_y   [expr {([ord::dbu_to_microns [$ref_pin yMin]] + [ord::dbu_to_microns
 place_pin -pin_name ref_clk -layer met3 -location [list 0.0 $ref_y] -pin_size {0.8 0.4} -force_to_die_boundary
 
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 30 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:$zone_y0-$zone_y1
+  -exclude left:$zone_y0-$zone_y1 \
+  -exclude top:[expr {$chbuf_gap_x - 2}]-[expr {$chbuf_gap_x + 2}] \
+  -exclude bottom:[expr {$channel_x - 2}]-[expr {$channel_x + 2}]
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -25,15 +25,30 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 file mkdir $report
 
 # ----------------------------------------------------------------------------
+# South strip
+# ----------------------------------------------------------------------------
+# The element bus needs no met4 or met5 below the quadrants, and any other
+# net that ran along the strip would have to cross a quadrant to reach it.
+# met4 stays open below the Q1-Q2 channel for conv_clk. The obstructions go
+# in after the power grid, whose met4 straps reach the south edge.
+set block     [ord::get_db_block]
+set strip_top [[[$block findInst u_quad1] getBBox] yMin]
+set channel_x0 [[[$block findInst u_quad1] getBBox] xMax]
+set channel_x1 [[[$block findInst u_quad2] getBBox] xMin]
+set die_x1    [[$block getDieArea] xMax]
+foreach {layer_name x0 x1} [list met5 0 $die_x1 met4 0 $channel_x0 met4 $channel_x1 $die_x1] {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x0 0 $x1 $strip_top
+}
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Tiles left over capacity after the router's extra iterations do not stop
-# the stage: the log and the congestion report give them, and detailed
-# routing starts only when they are few and local (Top routing record).
-global_route -congestion_report_file $report/congestion.rpt -verbose -allow_congestion
+# The stage stops on any tile left over capacity, so that detailed routing
+# starts only from a global route without overflow.
+global_route -congestion_report_file $report/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -54,19 +69,18 @@ foreach round {1 2} {
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_repair_$round.rpt
+  global_route -end_incremental -congestion_report_file $report/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
 }
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# The diodes and jumpers can leave a few tiles over capacity, which the
-# detailed router clears. One more incremental pass reports what remains.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+# One more incremental pass routes the diodes and jumpers.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_antennas.rpt
+global_route -end_incremental -congestion_report_file $report/congestion_antennas.rpt
 check_antennas -report_file $report/antennas_global.txt
 
 estimate_parasitics -global_routing
