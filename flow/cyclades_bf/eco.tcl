@@ -107,7 +107,7 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [dict size $changed] nets rerouted"
-global_route -end_incremental -allow_congestion -congestion_report_file $report/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -119,11 +119,10 @@ write_db $out/6_2_eco_timing.odb
 # Antennas
 # ----------------------------------------------------------------------------
 # Routed wires break the antenna rules on far more nets than the global
-# routes showed. They get diodes and are routed again, and the diodes'
-# reroute may leave tiles over capacity for the detailed router to clear.
+# routes showed. They get diodes and are routed again.
 set rounds 0
 while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $report/eco_drc.rpt -verbose 1
   incr rounds
 }

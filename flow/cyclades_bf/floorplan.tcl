@@ -195,12 +195,10 @@ for {set i 0} {$i < [llength $sram_boxes] - 1} {incr i} {
 }
 
 # South strip: soft, for the element inputs' buffers and hold delays. Any
-# other cell there would reach the band only across a quadrant. Below the
-# Q1-Q2 channel the strip is kept free for the conv_clk pin.
+# other cell there would reach the band only across a quadrant. A hard
+# blockage below the Q1-Q2 channel would leave its tap cells off the legal
+# sites (DPL-0004), and conv_clk runs there on met4, above any cell.
 create_blockage -soft -region [list 0 0 $die_width $quad_y]
-set channel_x0 [expr {[lindex $quad_x 1] + $quad_width}]
-set channel_x1 [expr {$channel_x0 + $channel}]
-create_blockage -region [list $channel_x0 0 $channel_x1 $quad_y]
 
 # Quadrant channels: soft, for the ring hops and their buffers only
 for {set q 0} {$q < 3} {incr q} {

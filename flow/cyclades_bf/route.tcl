@@ -28,10 +28,10 @@ file mkdir $report
 # Detailed routing
 # ----------------------------------------------------------------------------
 # The router follows the guides that the global routing stage saved. It
-# stops after 16 iterations: on this floorplan the markers left by then fell
-# by about ten an iteration, at four minutes each.
+# stops after 24 iterations, so that a route that does not converge ends
+# with its markers reported rather than running for hours.
 detailed_route -output_drc $report/route_drc.rpt -output_maze $report/maze.log -verbose 1 \
-  -droute_end_iter 16
+  -droute_end_iter 24
 write_db $out/6_route_wires.odb
 
 # ----------------------------------------------------------------------------
@@ -50,7 +50,7 @@ if {$markers > 0} {
   set antenna_rounds 0
 }
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion]} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only]} {
     break
   }
   check_placement -verbose
