@@ -96,9 +96,29 @@ write_db $out/4_place_unchecked.odb
 # check_placement above has already failed on an illegal cell or macro.
 # The scan_en case goes back first, as the mode's SDC has it, since the
 # lifted case leaves every scan enable pin without a constraint.
+# A forwarded clock's output port is the source of its generated clock and
+# has no data constraint of its own, so it is taken off the endpoint list.
 set_case_analysis 0 [get_ports scan_en]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report/place_check_setup.txt
-if {[file size $report/place_check_setup.txt] > 0} {
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set handle   [open $report/place_check_setup.txt]
+set problems {}
+foreach line [split [string trimright [read $handle]] "\n"] {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name] && $name in $clock_ports} {
+    continue
+  }
+  lappend problems $line
+}
+close $handle
+if {[llength $problems] > 0} {
   error "place: check_setup reports problems in $report/place_check_setup.txt"
 }
 
