@@ -71,9 +71,9 @@ if {[llength $buffers] > 0} {
 # ----------------------------------------------------------------------------
 # Left to the whole net, the tree builder drives up to 19 leaf buffers from
 # one buffer across the width (0.35 pF), and the port then needs a buffer of
-# its own. The trunk is placed here instead: a root under the pin, a west
-# and an east spine beside it, and a branch for each equal share of the
-# ungated registers in x order.
+# its own. The trunk is placed here instead, so that every register, gated
+# or not, sits three cells below the pin: the root, a branch or a gate, and
+# a leaf.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -86,14 +86,10 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-proc clock_share {name master input group} {
-  set x   [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-  set y   [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-  set net [clock_buffer $name $master $x $y $input]
-  foreach item $group {
-    [lindex $item 2] connect $net
-  }
-  return $net
+proc centre {group} {
+  set count [llength $group]
+  list [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / $count}] \
+       [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}]
 }
 
 set core_area [$block getCoreArea]
@@ -101,58 +97,54 @@ set clock_net [[$block findBTerm clk] getNet]
 set box       [[$block findBTerm clk] getBBox]
 set pin_x     [expr {([$box xMin] + [$box xMax]) / 2}]
 set height    [[[ord::get_db] findMaster $cts_root_buffer] getHeight]
+set root_y    [expr {[$core_area yMax] - $height}]
 set sinks     [lmap iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
 }]
-set offset    [ord::microns_to_dbu 10.0]
-set trunk     [clock_buffer clock_root $cts_root_buffer $pin_x [expr {[$core_area yMax] - $height}] $clock_net]
-set spines    [list [clock_buffer clock_spine_0 $cts_root_buffer [expr {$pin_x - $offset}] [expr {[$core_area yMax] - 2 * $height}] $trunk] \
-                    [clock_buffer clock_spine_1 $cts_root_buffer [expr {$pin_x + $offset}] [expr {[$core_area yMax] - 2 * $height}] $trunk]]
+set root      [clock_buffer clock_root $cts_root_buffer $pin_x $root_y $clock_net]
 
 # Gates
-# Large gated groups hang on the root and get a tree. A small group hangs
-# on a spine, to arrive with the ungated registers: its gate, upsized,
-# stands in for a branch and drives a few leaf buffers, each on an equal
-# share of the group's registers in x order. Driven straight from the gate,
-# 24 registers across 200 um saw 0.63 ns of clock slew at the slow corner.
-set large_gates {}
-set small_gates {}
-set registers   {}
+# Each gate hangs on the root beside the branches. It moves to the centre of
+# its registers, is upsized, and drives leaf buffers that stand right beside
+# it, each on an equal share of the registers in x order. Left beside its
+# enable logic, a gate drew the clock up to 300 um away from its registers
+# and back, and with a tree of its own below it a gated register sat one
+# level deeper than the rest. The gate is the weakest cell in the tree, so
+# its leaves take the long wires.
+set gates     0
+set registers {}
 foreach iterm $sinks {
   $iterm disconnect
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   if {![regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
     lappend registers [list $x $y $iterm]
-  } elseif {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1 > $cts_small_gate_sinks} {
-    $iterm connect $trunk
-    lappend large_gates $inst
-  } else {
-    lappend small_gates [list $x $inst]
+    continue
   }
-}
-set small_gates [lmap item [lsort -integer -index 0 $small_gates] {lindex $item 1}]
-set index 0
-foreach gate $small_gates {
-  [$gate findITerm CLK] connect [lindex $spines [expr {2 * $index / [llength $small_gates]}]]
-  replace_cell [$gate getName] $cts_small_gate_cell
-  set gated [[$gate findITerm GCLK] getNet]
+  replace_cell [$inst getName] $cts_gate_cell
+  set gated [[$inst findITerm GCLK] getNet]
   set group {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend group [list $x $y $iterm]
-      $iterm disconnect
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend group [list $x $y $load]
+      $load disconnect
     }
   }
   set group [lsort -integer -index 0 $group]
   set count [llength $group]
-  for {set leaf 0} {$leaf < $cts_gate_leaves} {incr leaf} {
-    set share [lrange $group [expr {$leaf * $count / $cts_gate_leaves}] [expr {($leaf + 1) * $count / $cts_gate_leaves - 1}]]
-    clock_share clock_gate_${index}_leaf_$leaf $cts_leaf_buffer $gated $share
+  lassign [centre $group] x y
+  $inst setLocation $x $y
+  $iterm connect $root
+  incr gates
+  set leaves [expr {max(2, ($count + $cts_gate_leaf_sinks - 1) / $cts_gate_leaf_sinks)}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set net [clock_buffer clock_gate_${gates}_leaf_$leaf $cts_leaf_buffer $x $y $gated]
+    foreach item [lrange $group [expr {$leaf * $count / $leaves}] [expr {($leaf + 1) * $count / $leaves - 1}]] {
+      [lindex $item 2] connect $net
+    }
   }
-  incr index
 }
 
 # Branches
@@ -161,10 +153,14 @@ set count     [llength $registers]
 set branches  {}
 for {set index 0} {$index < $cts_branches} {incr index} {
   set group [lrange $registers [expr {$index * $count / $cts_branches}] [expr {($index + 1) * $count / $cts_branches - 1}]]
-  set spine [lindex $spines [expr {2 * $index / $cts_branches}]]
-  lappend branches [clock_share clock_branch_$index $cts_root_buffer $spine $group]
+  lassign [centre $group] x y
+  set net   [clock_buffer clock_branch_$index $cts_root_buffer $x $y $root]
+  foreach item $group {
+    [lindex $item 2] connect $net
+  }
+  lappend branches $net
 }
-puts "cts: $cts_branches branches, [llength $large_gates] gates on the root, [llength $small_gates] on the spines with $cts_gate_leaves leaves each"
+puts "cts: $cts_branches branches and $gates gates on the root"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -174,7 +170,6 @@ global_connect
 # with ODB-0445 on them. No dummy loads either, because the tree builder
 # finds no master for its dummy inverter here (CTS-0118).
 set clock_nets [concat [lmap net $branches {$net getName}] \
-                       [lmap gate $large_gates {[[$gate findITerm GCLK] getNet] getName}] \
                        [list [[[$block findBTerm ring_clk] getNet] getName]]]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -194,8 +189,80 @@ foreach net $branches {
   lappend tops [lindex $loads 0]
 }
 remove_buffers {*}$tops
+
+# The builder leaves each branch at the centre of its registers. Moved part
+# of the way back to the root, it takes over some of the root's wire, which
+# every register waits for, and the gates on the root gain most.
+for {set index 0} {$index < $cts_branches} {incr index} {
+  set inst [$block findInst clock_branch_$index]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {int($x + $cts_branch_pull * ($pin_x - $x))}] [expr {int($y + $cts_branch_pull * ($root_y - $y))}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree balance
+# ----------------------------------------------------------------------------
+# Gated and free registers are brought to one arrival at the slow corner.
+# A leaf whose registers arrive early is downsized one step at a time, as
+# long as its latest register stays within the latest of the tree.
+estimate_parasitics -placement
+set leaves {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "direction == input"] {
+  if {![get_property $pin is_clock]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "X"} {
+    dict lappend leaves [[$driver getInst] getName] $pin
+  }
+}
+
+proc latest {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+proc resize_leaves {leaves ladder target step grow} {
+  set block   [ord::get_db_block]
+  set changes {}
+  dict for {leaf pins} $leaves {
+    set index [lsearch -exact $ladder [[[$block findInst $leaf] getMaster] getName]]
+    set late  [latest $pins]
+    if {$index < 0} {
+      continue
+    } elseif {$late > $target && $index > 0} {
+      lappend changes $leaf [lindex $ladder $index-1]
+    } elseif {$grow && $late < $target - $step && $index < [llength $ladder] - 1} {
+      lappend changes $leaf [lindex $ladder $index+1]
+    }
+  }
+  foreach {leaf master} $changes {
+    replace_cell $leaf $master
+  }
+  estimate_parasitics -placement
+  return [expr {[llength $changes] / 2}]
+}
+
+# A resized leaf changes its branch's load, so every pass is judged on
+# fresh parasitics before any cell changes. The passes repeat, and the last
+# ones only restore leaves that went past the target.
+set target [tcl::mathfunc::max {*}[lmap {leaf pins} $leaves {latest $pins}]]
+set steps  0
+for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
+  set changed [resize_leaves $leaves $cts_balance_buffers $target $cts_balance_step 1]
+  incr steps $changed
+  if {$changed == 0} {
+    break
+  }
+}
+for {set pass 0} {$pass < [llength $cts_balance_buffers]} {incr pass} {
+  if {[resize_leaves $leaves $cts_balance_buffers $target $cts_balance_step 0] == 0} {
+    break
+  }
+}
+puts "cts: $steps leaf changes towards [format %.3f $target] ns"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -49,11 +49,14 @@ set clock_layers         met3-met4
 set clock_wire_layer     met3
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_branches         8
-set cts_small_gate_sinks 32
-set cts_small_gate_cell  sky130_fd_sc_hd__sdlclkp_4
-set cts_gate_leaves      2
+set cts_branches         5
+set cts_branch_pull      0.5
+set cts_gate_cell        sky130_fd_sc_hd__sdlclkp_4
+set cts_gate_leaf_sinks  24
 set cts_leaf_buffer      sky130_fd_sc_hd__clkbuf_16
+set cts_balance_buffers  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set cts_balance_step     0.02
+set cts_balance_passes   6
 set setup_margin         0.0
 set hold_margin          0.05
 
