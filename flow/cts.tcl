@@ -270,7 +270,9 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Scan stitching joins the scan ports straight to flops. Every port that
 # does not meet a single buffer gets one of its own, so that the level
-# above sees one known load or driver.
+# above sees one known load or driver. An output's name moves with the port
+# to the buffer's net: left on the inner net, which may keep functional
+# loads, it made the netlist join both nets (the scan_out[1] loop).
 set buffer    [[ord::get_db] findMaster $buffer_cell]
 set added     0
 foreach bterm [$block getBTerms] {
@@ -292,10 +294,13 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $inner
   } else {
+    set name [$net getName]
     $bterm disconnect
     $bterm connect $inner
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $inner
+    $net rename port_net_${added}_in
+    $inner rename $name
   }
   set box [$bterm getBBox]
   set x   [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin]), [$core_area xMax] - [$buffer getWidth])}]

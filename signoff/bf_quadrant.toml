@@ -201,248 +201,199 @@ sources.VPWR = [
   ["met4", 46.000, 68.240],
   ["met4", 46.000, 128.240],
   ["met4", 46.000, 188.240],
-  ["met4", 46.000, 248.240],
   ["met4", 86.480, 8.240],
   ["met4", 86.480, 68.240],
   ["met4", 86.480, 128.240],
   ["met4", 86.480, 188.240],
-  ["met4", 86.480, 248.240],
   ["met4", 126.960, 8.240],
   ["met4", 126.960, 68.240],
   ["met4", 126.960, 128.240],
   ["met4", 126.960, 188.240],
-  ["met4", 126.960, 248.240],
   ["met4", 167.440, 8.240],
   ["met4", 167.440, 68.240],
   ["met4", 167.440, 128.240],
   ["met4", 167.440, 188.240],
-  ["met4", 167.440, 248.240],
   ["met4", 207.920, 8.240],
   ["met4", 207.920, 68.240],
   ["met4", 207.920, 128.240],
   ["met4", 207.920, 188.240],
-  ["met4", 207.920, 248.240],
   ["met4", 248.400, 8.240],
   ["met4", 248.400, 68.240],
   ["met4", 248.400, 128.240],
   ["met4", 248.400, 188.240],
-  ["met4", 248.400, 248.240],
   ["met4", 288.880, 8.240],
   ["met4", 288.880, 68.240],
   ["met4", 288.880, 128.240],
   ["met4", 288.880, 188.240],
-  ["met4", 288.880, 248.240],
   ["met4", 329.360, 8.240],
   ["met4", 329.360, 68.240],
   ["met4", 329.360, 128.240],
   ["met4", 329.360, 188.240],
-  ["met4", 329.360, 248.240],
   ["met4", 369.840, 8.240],
   ["met4", 369.840, 68.240],
   ["met4", 369.840, 128.240],
   ["met4", 369.840, 188.240],
-  ["met4", 369.840, 248.240],
   ["met4", 410.320, 8.240],
   ["met4", 410.320, 68.240],
   ["met4", 410.320, 128.240],
   ["met4", 410.320, 188.240],
-  ["met4", 410.320, 248.240],
   ["met4", 450.800, 8.240],
   ["met4", 450.800, 68.240],
   ["met4", 450.800, 128.240],
   ["met4", 450.800, 188.240],
-  ["met4", 450.800, 248.240],
   ["met4", 491.280, 8.240],
   ["met4", 491.280, 68.240],
   ["met4", 491.280, 128.240],
   ["met4", 491.280, 188.240],
-  ["met4", 491.280, 248.240],
   ["met4", 531.760, 8.240],
   ["met4", 531.760, 68.240],
   ["met4", 531.760, 128.240],
   ["met4", 531.760, 188.240],
-  ["met4", 531.760, 248.240],
   ["met4", 572.240, 8.240],
   ["met4", 572.240, 68.240],
   ["met4", 572.240, 128.240],
   ["met4", 572.240, 188.240],
-  ["met4", 572.240, 248.240],
   ["met4", 612.720, 8.240],
   ["met4", 612.720, 68.240],
   ["met4", 612.720, 128.240],
   ["met4", 612.720, 188.240],
-  ["met4", 612.720, 248.240],
   ["met4", 653.200, 8.240],
   ["met4", 653.200, 68.240],
   ["met4", 653.200, 128.240],
   ["met4", 653.200, 188.240],
-  ["met4", 653.200, 248.240],
   ["met4", 693.680, 8.240],
   ["met4", 693.680, 68.240],
   ["met4", 693.680, 128.240],
   ["met4", 693.680, 188.240],
-  ["met4", 693.680, 248.240],
   ["met4", 734.160, 8.240],
   ["met4", 734.160, 68.240],
   ["met4", 734.160, 128.240],
   ["met4", 734.160, 188.240],
-  ["met4", 734.160, 248.240],
   ["met4", 774.640, 8.240],
   ["met4", 774.640, 68.240],
   ["met4", 774.640, 128.240],
   ["met4", 774.640, 188.240],
-  ["met4", 774.640, 248.240],
   ["met4", 815.120, 8.240],
   ["met4", 815.120, 68.240],
   ["met4", 815.120, 128.240],
   ["met4", 815.120, 188.240],
-  ["met4", 815.120, 248.240],
   ["met4", 855.600, 8.240],
   ["met4", 855.600, 68.240],
   ["met4", 855.600, 128.240],
   ["met4", 855.600, 188.240],
-  ["met4", 855.600, 248.240],
   ["met4", 896.080, 8.240],
   ["met4", 896.080, 68.240],
   ["met4", 896.080, 128.240],
   ["met4", 896.080, 188.240],
-  ["met4", 896.080, 248.240],
   ["met4", 936.560, 8.240],
   ["met4", 936.560, 68.240],
   ["met4", 936.560, 128.240],
   ["met4", 936.560, 188.240],
-  ["met4", 936.560, 248.240],
   ["met4", 977.040, 8.240],
   ["met4", 977.040, 68.240],
   ["met4", 977.040, 128.240],
   ["met4", 977.040, 188.240],
-  ["met4", 977.040, 248.240],
 ]
 sources.VGND = [
   ["met4", 25.760, 38.240],
   ["met4", 25.760, 98.240],
   ["met4", 25.760, 158.240],
   ["met4", 25.760, 218.240],
-  ["met4", 25.760, 278.240],
   ["met4", 66.240, 38.240],
   ["met4", 66.240, 98.240],
   ["met4", 66.240, 158.240],
   ["met4", 66.240, 218.240],
-  ["met4", 66.240, 278.240],
   ["met4", 106.720, 38.240],
   ["met4", 106.720, 98.240],
   ["met4", 106.720, 158.240],
   ["met4", 106.720, 218.240],
-  ["met4", 106.720, 278.240],
   ["met4", 147.200, 38.240],
   ["met4", 147.200, 98.240],
   ["met4", 147.200, 158.240],
   ["met4", 147.200, 218.240],
-  ["met4", 147.200, 278.240],
   ["met4", 187.680, 38.240],
   ["met4", 187.680, 98.240],
   ["met4", 187.680, 158.240],
   ["met4", 187.680, 218.240],
-  ["met4", 187.680, 278.240],
   ["met4", 228.160, 38.240],
   ["met4", 228.160, 98.240],
   ["met4", 228.160, 158.240],
   ["met4", 228.160, 218.240],
-  ["met4", 228.160, 278.240],
   ["met4", 268.640, 38.240],
   ["met4", 268.640, 98.240],
   ["met4", 268.640, 158.240],
   ["met4", 268.640, 218.240],
-  ["met4", 268.640, 278.240],
   ["met4", 309.120, 38.240],
   ["met4", 309.120, 98.240],
   ["met4", 309.120, 158.240],
   ["met4", 309.120, 218.240],
-  ["met4", 309.120, 278.240],
   ["met4", 349.600, 38.240],
   ["met4", 349.600, 98.240],
   ["met4", 349.600, 158.240],
   ["met4", 349.600, 218.240],
-  ["met4", 349.600, 278.240],
   ["met4", 390.080, 38.240],
   ["met4", 390.080, 98.240],
   ["met4", 390.080, 158.240],
   ["met4", 390.080, 218.240],
-  ["met4", 390.080, 278.240],
   ["met4", 430.560, 38.240],
   ["met4", 430.560, 98.240],
   ["met4", 430.560, 158.240],
   ["met4", 430.560, 218.240],
-  ["met4", 430.560, 278.240],
   ["met4", 471.040, 38.240],
   ["met4", 471.040, 98.240],
   ["met4", 471.040, 158.240],
   ["met4", 471.040, 218.240],
-  ["met4", 471.040, 278.240],
   ["met4", 511.520, 38.240],
   ["met4", 511.520, 98.240],
   ["met4", 511.520, 158.240],
   ["met4", 511.520, 218.240],
-  ["met4", 511.520, 278.240],
   ["met4", 552.000, 38.240],
   ["met4", 552.000, 98.240],
   ["met4", 552.000, 158.240],
   ["met4", 552.000, 218.240],
-  ["met4", 552.000, 278.240],
   ["met4", 592.480, 38.240],
   ["met4", 592.480, 98.240],
   ["met4", 592.480, 158.240],
   ["met4", 592.480, 218.240],
-  ["met4", 592.480, 278.240],
   ["met4", 632.960, 38.240],
   ["met4", 632.960, 98.240],
   ["met4", 632.960, 158.240],
   ["met4", 632.960, 218.240],
-  ["met4", 632.960, 278.240],
   ["met4", 673.440, 38.240],
   ["met4", 673.440, 98.240],
   ["met4", 673.440, 158.240],
   ["met4", 673.440, 218.240],
-  ["met4", 673.440, 278.240],
   ["met4", 713.920, 38.240],
   ["met4", 713.920, 98.240],
   ["met4", 713.920, 158.240],
   ["met4", 713.920, 218.240],
-  ["met4", 713.920, 278.240],
   ["met4", 754.400, 38.240],
   ["met4", 754.400, 98.240],
   ["met4", 754.400, 158.240],
   ["met4", 754.400, 218.240],
-  ["met4", 754.400, 278.240],
   ["met4", 794.880, 38.240],
   ["met4", 794.880, 98.240],
   ["met4", 794.880, 158.240],
   ["met4", 794.880, 218.240],
-  ["met4", 794.880, 278.240],
   ["met4", 835.360, 38.240],
   ["met4", 835.360, 98.240],
   ["met4", 835.360, 158.240],
   ["met4", 835.360, 218.240],
-  ["met4", 835.360, 278.240],
   ["met4", 875.840, 38.240],
   ["met4", 875.840, 98.240],
   ["met4", 875.840, 158.240],
   ["met4", 875.840, 218.240],
-  ["met4", 875.840, 278.240],
   ["met4", 916.320, 38.240],
   ["met4", 916.320, 98.240],
   ["met4", 916.320, 158.240],
   ["met4", 916.320, 218.240],
-  ["met4", 916.320, 278.240],
   ["met4", 956.800, 38.240],
   ["met4", 956.800, 98.240],
   ["met4", 956.800, 158.240],
   ["met4", 956.800, 218.240],
-  ["met4", 956.800, 278.240],
   ["met4", 997.280, 38.240],
   ["met4", 997.280, 98.240],
   ["met4", 997.280, 158.240],
   ["met4", 997.280, 218.240],
-  ["met4", 997.280, 278.240],
 ]
 
