@@ -16,6 +16,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include flow/top_backend.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
