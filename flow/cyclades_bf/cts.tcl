@@ -118,15 +118,23 @@ proc pin_arrival {name} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e9}]
 }
 
-# Mean arrival at the top's core-clock registers of each spine node's region.
-proc region_arrivals {} {
-  global region_nodes
+# Mean arrival at the top's core-clock registers of each region, all of
+# them or only those behind clock gates (gated 1)
+proc region_arrivals {{gated all}} {
+  global region_nodes gated_registers sum_registers
   set sums   [lrepeat [llength $region_nodes] 0.0]
   set counts [lrepeat [llength $region_nodes] 0]
   set all    [::clock_arrival::latencies [::clock_arrival::macros]]
   dict for {pin corners} [dict get $all core_clk] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set region [nearest_node [microns [lindex [$inst getLocation] 0]]]
+    if {($gated ne "all" && ![dict exists $gated_registers $inst]) || $inst in $sum_registers} {
+      continue
+    }
+    if {$gated ne "all"} {
+      set region [dict get $gated_registers $inst]
+    } else {
+      set region [nearest_node [microns [lindex [$inst getLocation] 0]]]
+    }
     lset sums   $region [expr {[lindex $sums $region] + [dict get $corners slow] * 1e9}]
     lset counts $region [expr {[lindex $counts $region] + 1}]
   }
@@ -229,8 +237,9 @@ dict for {port inst} $forwarded {
 # ----------------------------------------------------------------------------
 # The trunk runs along the middle of the band from the clock mux to the
 # centre between the two inner quadrants' clock pins. Each spine has a node
-# above its inner and its outer quadrant's pin. A buffer about every trunk
-# step keeps each stage's wire short enough to route straight.
+# above its inner and its outer quadrant's pin. There is a buffer about every
+# trunk step. At ss a clkbuf_16 stage costs about 0.36 ns and a millimetre of
+# trunk wire little, so the stages are kept few.
 set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
 set core_root [[$core_mux findITerm X] getNet]
@@ -250,7 +259,19 @@ set mux_x       [microns [lindex [$core_mux getLocation] 0]]
 
 set west_nodes [list [lindex $quad_pin_x 1] [lindex $quad_pin_x 0]]
 set east_nodes [list [lindex $quad_pin_x 2] [lindex $quad_pin_x 3]]
-set region_nodes [concat [lreverse $west_nodes] $east_nodes]
+set spine_nodes [concat [lreverse $west_nodes] $east_nodes]
+
+# Two register regions for each spine node, a quarter of the node pitch to
+# either side, so that each local tree spans about 500 um of band.
+set quarter [expr {([lindex $spine_nodes 1] - [lindex $spine_nodes 0]) / 4.0}]
+set region_nodes {}
+set region_feed  [dict create]
+foreach node $spine_nodes {
+  foreach x [list [expr {$node - $quarter}] [expr {$node + $quarter}]] {
+    lappend region_nodes $x
+    dict set region_feed $x $node
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Forwarded clocks and sum port registers
@@ -305,7 +326,7 @@ set skipped [concat [dict values $forwarded] $sum_registers]
 # ----------------------------------------------------------------------------
 # Quadrant pins go to their own taps and the SRAM clock pins wait for the
 # register trees, so that the builder puts no macro tree of its own beside
-# them. Everything else joins the region tap of its nearest spine node.
+# them. # Everything else joins the tap of its nearest region.
 set quad_sinks   {}
 set sram_sinks   {}
 set region_sinks [lrepeat [llength $region_nodes] {}]
@@ -392,15 +413,22 @@ foreach iterm $quad_sinks {
 # ----------------------------------------------------------------------------
 # Register taps
 # ----------------------------------------------------------------------------
-# One tap for each spine node's region, beside the node, so that the spine
-# carries only short stubs.
+# One tap for each region, fed from its spine node.
 set tap_nets {}
 foreach node $region_nodes sinks $region_sinks {
-  set tap [clock_buffer clock_tap_[llength $tap_nets] $cts_root_buffer $node [expr {$trunk_y + 20.0}] [dict get $node_nets $node]]
+  set tap [clock_buffer clock_tap_[llength $tap_nets] $cts_root_buffer $node [expr {$trunk_y + 20.0}] [dict get $node_nets [dict get $region_feed $node]]]
   foreach iterm $sinks {
     $iterm connect $tap
   }
   lappend tap_nets $tap
+}
+
+# The clock gates are leaves of their region's tree, a level above their
+# registers, and take their largest size: their registers were the latest
+# of every region.
+foreach gate $gates {
+  regsub {_\d+$} [[$gate getMaster] getName] {_4} master
+  $gate swapMaster [[ord::get_db] findMaster $master]
 }
 global_connect
 
@@ -418,7 +446,7 @@ $conv_cell setLocation [ord::microns_to_dbu [expr {$channel_x - 2.0}]] [ord::mic
 $conv_cell setPlacementStatus PLACED
 [$conv_cell findITerm A] connect $conv_tap
 
-set modem_pin  [lindex [[[$block findBTerm modem_clk] getBPins] 0] getBBox]
+set modem_pin  [[lindex [[$block findBTerm modem_clk] getBPins] 0] getBBox]
 set modem_x    [microns [$modem_pin xMin]]
 set north_y    [expr {[microns [[[$block findInst {u_chbuf0\/u_macro}] getBBox] yMax]] + 5.0}]
 set modem_tap  [clock_buffer clock_tap_modem $cts_root_buffer $modem_x [expr {$north_y - 4.0}] $splitter]
@@ -479,7 +507,7 @@ set roots {}
 foreach net $tap_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [$inst getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_(regs_|0_)} [$inst getName]]} {
       lappend roots $inst
     }
   }
@@ -526,9 +554,31 @@ set pad_tolerance 0.05
 set pad 0
 
 set quad_names [lmap iterm $quad_sinks {[$iterm getInst] getName}]
+# Registers behind each clock gate, through the builder's buffers
+set gated_registers [dict create]
+foreach gate $gates {
+  set region [nearest_node [microns [lindex [$gate getLocation] 0]]]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        dict set gated_registers $inst $region
+      }
+    }
+  }
+}
+puts "cts: [dict size $gated_registers] registers behind clock gates"
+
 set arrivals   [region_arrivals]
 set target     [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}[lmap name $quad_names {pin_arrival $name/clk}]] + $inside}] {*}$arrivals]
 puts "cts: balance target [format %.3f $target] ns"
+puts "cts: gated registers by region [lmap value [region_arrivals 1] {format %.3f $value}] ns"
 foreach name $quad_names {
   pad_until clock_tap_$name "pin_arrival $name/clk" [expr {$target - $inside}]
   puts "cts: $name/clk at [format %.3f [pin_arrival $name/clk]] ns, its registers at [format %.3f [expr {[pin_arrival $name/clk] + $inside}]]"
