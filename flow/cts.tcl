@@ -203,69 +203,6 @@ estimate_parasitics -placement
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Clock tree balance
-# ----------------------------------------------------------------------------
-# Gated and free registers are brought to one arrival at the slow corner.
-# A leaf whose registers arrive early is downsized one step at a time, as
-# long as its latest register stays within the latest of the tree.
-estimate_parasitics -placement
-set leaves {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "direction == input"] {
-  if {![get_property $pin is_clock]} {
-    continue
-  }
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "X"} {
-    dict lappend leaves [[$driver getInst] getName] $pin
-  }
-}
-
-proc latest {pins} {
-  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
-}
-
-proc resize_leaves {leaves ladder target step grow} {
-  set block   [ord::get_db_block]
-  set changes {}
-  dict for {leaf pins} $leaves {
-    set index [lsearch -exact $ladder [[[$block findInst $leaf] getMaster] getName]]
-    set late  [latest $pins]
-    if {$index < 0} {
-      continue
-    } elseif {$late > $target && $index > 0} {
-      lappend changes $leaf [lindex $ladder $index-1]
-    } elseif {$grow && $late < $target - $step && $index < [llength $ladder] - 1} {
-      lappend changes $leaf [lindex $ladder $index+1]
-    }
-  }
-  foreach {leaf master} $changes {
-    replace_cell $leaf $master
-  }
-  estimate_parasitics -placement
-  return [expr {[llength $changes] / 2}]
-}
-
-# A resized leaf changes its branch's load, so every pass is judged on
-# fresh parasitics before any cell changes. The passes repeat, and the last
-# ones only restore leaves that went past the target.
-set target [tcl::mathfunc::max {*}[lmap {leaf pins} $leaves {latest $pins}]]
-set steps  0
-for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
-  set changed [resize_leaves $leaves $cts_balance_buffers $target $cts_balance_step 1]
-  incr steps $changed
-  if {$changed == 0} {
-    break
-  }
-}
-for {set pass 0} {$pass < [llength $cts_balance_buffers]} {incr pass} {
-  if {[resize_leaves $leaves $cts_balance_buffers $target $cts_balance_step 0] == 0} {
-    break
-  }
-}
-puts "cts: $steps leaf changes towards [format %.3f $target] ns"
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Scan stitching joins the scan ports straight to flops. Every port that

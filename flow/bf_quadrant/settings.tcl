@@ -54,11 +54,6 @@ set cts_branch_pull      0.5
 set cts_gate_cell        sky130_fd_sc_hd__sdlclkp_4
 set cts_gate_leaf_sinks  24
 set cts_leaf_buffer      sky130_fd_sc_hd__clkbuf_16
-# Leaves are not downsized below clkbuf_8: clkbuf_4 and clkbuf_2 leaves on
-# 24 registers gave 361 ps of clock pin slew at tt, over the 150 ps limit.
-set cts_balance_buffers  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
-set cts_balance_step     0.02
-set cts_balance_passes   6
 set setup_margin         0.0
 set hold_margin          0.05
 
