@@ -44,8 +44,9 @@ test-early: place-quadrant synth-top
 # Both levels from the RTL to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs even after one
 # has failed, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-quadrant signoff-top check-flat-timing check-clock-skew \
-                 check-scan-shift-final check-reset-x check-floorplan-quadrant check-floorplan-top
+SIGNOFF_STEPS := signoff-quadrant signoff-top check-flat-timing check-clock-skew check-forwarded-clocks \
+                 check-scan-shift-final check-reset-x check-floorplan-quadrant check-floorplan-quadrant-final \
+                 check-floorplan-top check-floorplan-cases-final check-forwarded-cases check-analog-ir
 
 signoff:
 	@failed=""; \

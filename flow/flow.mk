@@ -195,24 +195,46 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan-quadrant check-floorplan-cases
+.PHONY: check-floorplan-quadrant check-floorplan-quadrant-final check-floorplan-cases check-floorplan-cases-final
 
-check-floorplan-quadrant: $(QUAD)/4_place.odb
-	DESIGN=bf_quadrant ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+# The quadrant is judged on its placement in CI and on its final layout at
+# sign-off, each against its own utilisation window.
+FLOORPLAN_STAGE      ?= placed
+FLOORPLAN_ODB_placed := $(QUAD)/4_place.odb
+FLOORPLAN_ODB_final  := $(QUAD)/final.odb
 
-# Each case damages a copy of the placed quadrant, and the check must fail
-# on it with the case's expected line.
-FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*)
+check-floorplan-quadrant: $(FLOORPLAN_ODB_$(FLOORPLAN_STAGE))
+	DESIGN=bf_quadrant ODB=$< STAGE=$(FLOORPLAN_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-cases: $(QUAD)/4_place.odb
-	@mkdir -p build/floorplan_cases
-	@for case in $(FLOORPLAN_CASES); do \
+check-floorplan-quadrant-final: $(FLOORPLAN_ODB_final)
+	DESIGN=bf_quadrant ODB=$< STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each case damages a copy of the quadrant's database, the placed one or,
+# for floorplan_final_* cases, the final one, and the check must fail on it
+# with the case's expected line.
+FLOORPLAN_CASES_OUT   ?= build/floorplan_cases
+FLOORPLAN_CASES_final := $(wildcard tests/cases/floorplan_final_*)
+FLOORPLAN_CASES       := $(filter-out $(FLOORPLAN_CASES_final),$(wildcard tests/cases/floorplan_*))
+
+# floorplan_cases(CASES,STAGE): runs the cases on the prerequisite database
+define floorplan_cases
+	@mkdir -p $(FLOORPLAN_CASES_OUT)
+	@[ -n "$(strip $(1))" ] || { echo "FAIL floorplan cases: none at stage $(2)"; exit 1; }
+	@for case in $(1); do \
 	  name=$$(basename $$case); \
-	  printf 'read_db %s\nsource %s/edit.tcl\nwrite_db build/floorplan_cases/%s.odb\n' $< $$case $$name > build/floorplan_cases/$$name.tcl; \
-	  $(OPENROAD) build/floorplan_cases/$$name.tcl > build/floorplan_cases/$$name.edit.log 2>&1 || { echo "FAIL $$name: edit did not run"; exit 1; }; \
-	  if DESIGN=bf_quadrant ODB=build/floorplan_cases/$$name.odb $(OPENROAD) scripts/check_floorplan.tcl > build/floorplan_cases/$$name.log 2>&1; then \
+	  out=$(FLOORPLAN_CASES_OUT)/$$name; \
+	  printf 'read_db %s\nsource %s/edit.tcl\nwrite_db %s.odb\n' $< $$case $$out > $$out.tcl; \
+	  $(OPENROAD) $$out.tcl > $$out.edit.log 2>&1 || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  if DESIGN=bf_quadrant ODB=$$out.odb STAGE=$(2) $(OPENROAD) scripts/check_floorplan.tcl > $$out.log 2>&1; then \
 	    echo "FAIL $$name: the check passed a damaged layout"; exit 1; \
 	  fi; \
-	  grep -qF "$$(cat $$case/expected.txt)" build/floorplan_cases/$$name.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
-	  echo "PASS $$name: $$(cat $$case/expected.txt)"; \
+	  grep -qF "$$(cat $$case/expected.txt)" $$out.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
+	  echo "PASS $$name: $$(grep -F "$$(cat $$case/expected.txt)" $$out.log | head -1)"; \
 	done
+endef
+
+check-floorplan-cases: $(FLOORPLAN_ODB_placed)
+	$(call floorplan_cases,$(FLOORPLAN_CASES),placed)
+
+check-floorplan-cases-final: $(FLOORPLAN_ODB_final)
+	$(call floorplan_cases,$(FLOORPLAN_CASES_final),final)

@@ -90,8 +90,10 @@ runs/cyclades_bf_route.png: $(TOP)/final.def scripts/layout_picture.py
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan-top
 
-check-floorplan-top: $(TOP)/5_cts.odb
-	DESIGN=cyclades_bf ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+# The south strip and clock layers are judged on routed wires, so the top
+# is checked on its final layout.
+check-floorplan-top: $(TOP)/final.odb
+	DESIGN=cyclades_bf ODB=$< STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the top

@@ -1,21 +1,7 @@
 # ============================================================================
 # check_floorplan.tcl
-# Placed design and flow settings against floorplan targets
+# Layout against the floorplan targets
 # ============================================================================
-
-set design $::env(DESIGN)
-set odb    $::env(ODB)
-set build  build/$design
-source flow/kit.tcl
-source flow/$design/settings.tcl
-
-if {![file exists $odb]} {
-  puts "FAIL database: $odb is missing"
-  exit 1
-}
-read_db $odb
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 set failures 0
 proc fail {item message} {
@@ -27,17 +13,45 @@ proc pass {item message} {
   puts "PASS $item: $message"
 }
 
+foreach name {DESIGN ODB} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail input "$name is not set"
+  }
+}
+if {$failures} {
+  exit 1
+}
+set design $::env(DESIGN)
+set odb    $::env(ODB)
+set build  build/$design
+if {![file exists flow/$design/settings.tcl]} {
+  fail design "flow/$design/settings.tcl is missing"
+  exit 1
+}
+source flow/kit.tcl
+source flow/$design/settings.tcl
+
+if {![file exists $odb]} {
+  fail database "$odb is missing"
+  exit 1
+}
+read_db $odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# Pin sides as {pattern edge}, first match wins, with an optional distance
-# in microns from the north end of a west or east edge; keep-outs as
-# {instance halo}
-# in microns; macros as {instance orientation}, and their top edges as
-# {pitch offset} in microns.
+# Utilisation windows in percent by stage; pin sides as {pattern edge},
+# first match wins, with an optional distance in microns from the north end
+# of a west or east edge; keep-outs as {instance halo} in microns; macros as
+# {instance orientation}, and their top edges as {pitch offset} in microns.
+# The south strip lies below the row of partitions and admits only the nets
+# of the ports named, their buffers and taps.
 set targets [dict create \
   bf_quadrant [dict create \
-    utilisation_max 50.0 \
+    stages          {placed final} \
+    utilisation     {placed {45.0 50.0} final {48.0 52.0}} \
     top_layer       met4 \
     supply_layer    met4 \
     chains          {0 clk 1 ring_clk} \
@@ -51,12 +65,15 @@ set targets [dict create \
     macros          {} \
     macro_grid      {}] \
   cyclades_bf [dict create \
+    stages          {cts routed final} \
     top_layer       met5 \
     supply_layer    met4 \
     chains          {0 u_pll/clk_out 1 ring_clk} \
     pins {
       {elem_*      south}
+      {conv_clk    south}
       {sum_*       north}
+      {modem_clk   north}
       {ring_out_*  east}
       {*           west}
     } \
@@ -69,20 +86,69 @@ set targets [dict create \
       {u_cal1   MY}
       {u_steer1 MY}
     } \
-    macro_grid      {6.9 0.8}]]
+    macro_grid      {6.9 0.8} \
+    partitions      {bf_quadrant 4} \
+    south_strip     {elem_* conv_clk} \
+    clock_roots     {u_pll/clk_out ring_clk scan_clk ref_clk} \
+    clock_layer     met5]]
 
 if {![dict exists $targets $design]} {
   fail targets "no targets for $design"
   exit 1
 }
 set target [dict get $targets $design]
+foreach rule [dict get $target pins] {
+  if {[lindex $rule 1] ni {north south east west}} {
+    fail targets "pin rule {$rule} names no edge"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------------
+# Read from the database: routed wires and fill make a final layout, wires
+# alone a routed one, nets that the tree builder marked as clock nets a
+# clock tree, and none of these a placement. STAGE, where given, must agree.
+set routed 0
+set clocks 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    set clocks 1
+  }
+}
+set filled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set filled 1
+    break
+  }
+}
+set stage [expr {$routed ? ($filled ? "final" : "routed") : ($clocks ? "cts" : "placed")}]
+puts "INFO stage: $odb is a $stage database"
+
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  if {$::env(STAGE) ni {placed cts routed final}} {
+    fail stage "no stage $::env(STAGE)"
+  } elseif {$::env(STAGE) ne $stage} {
+    fail stage "STAGE is $::env(STAGE), but $odb is a $stage database"
+  }
+}
+if {$stage ni [dict get $target stages]} {
+  fail stage "$design is judged at stage [join [dict get $target stages] { or }], not on a $stage database"
+}
 
 # ----------------------------------------------------------------------------
 # Utilisation
 # ----------------------------------------------------------------------------
+# Standard cells, tie cells, antenna diodes and taps over the core area; fill
+# and decap cells do not count, and macros only at a level without a window.
 set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used      0.0
+set macros    0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
@@ -92,15 +158,29 @@ foreach inst [$block getInsts] {
     fail placement "[$inst getName] is not placed"
     continue
   }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
 }
 set utilisation [expr {100.0 * $used / $core_area}]
-if {![dict exists $target utilisation_max]} {
-  pass utilisation [format "%.1f%% of the core, no bound at this level" $utilisation]
-} elseif {$utilisation > [dict get $target utilisation_max]} {
-  fail utilisation [format "%.1f%% of the core, over %.1f%%" $utilisation [dict get $target utilisation_max]]
+set text [format "%.1f%% of the core (%.0f um2 of cells and taps, fill excluded, in %.0f um2)" $utilisation $used $core_area]
+if {![dict exists $target utilisation]} {
+  pass utilisation [format "%s and %.1f%% with the macros, no bound at this level" \
+    $text [expr {100.0 * ($used + $macros) / $core_area}]]
+} elseif {![dict exists $target utilisation $stage]} {
+  fail utilisation "$text, no window at stage $stage"
 } else {
-  pass utilisation [format "%.1f%% of the core (%.0f of %.0f um2)" $utilisation $used $core_area]
+  lassign [dict get $target utilisation $stage] low high
+  if {$utilisation < $low} {
+    fail utilisation [format "%s, below the %s window of %.1f to %.1f%%" $text $stage $low $high]
+  } elseif {$utilisation > $high} {
+    fail utilisation [format "%s, above the %s window of %.1f to %.1f%%" $text $stage $low $high]
+  } else {
+    pass utilisation [format "%s, within the %s window of %.1f to %.1f%%" $text $stage $low $high]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -280,6 +360,277 @@ if {[llength [dict get $target macros]] && $failures == $before} {
 }
 
 # ----------------------------------------------------------------------------
+# South strip and clock layers
+# ----------------------------------------------------------------------------
+proc is_buffer {inst} {
+  regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
+}
+
+# Every shape of a net's wire as {layer via xMin yMin xMax yMax}
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      lappend shapes [list [[odb::dbWirePathShape_layer_get $item] getName] [$shape isVia] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Offending objects are gathered by name and place, {count xMin xMax} each,
+# and reported in at most 20 lines an item after a count of the names.
+proc note_shape {name object place x0 x1} {
+  upvar $name found
+  set key [list $object $place]
+  if {[dict exists $found $key]} {
+    lassign [dict get $found $key] count low high
+    dict set found $key [list [incr count] [expr {min($low, $x0)}] [expr {max($high, $x1)}]]
+  } else {
+    dict set found $key [list 1 $x0 $x1]
+  }
+}
+
+proc report_shapes {item found headline} {
+  global dbu
+  set names [lsort -unique [lmap key [dict keys $found] {lindex $key 0}]]
+  fail $item [format $headline [llength $names]]
+  set lines 0
+  foreach key [lsort [dict keys $found]] {
+    lassign $key object place
+    lassign [dict get $found $key] count low high
+    set span [format "x %.3f to %.3f um" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    if {[incr lines] <= 20} {
+      fail $item [expr {$count > 1 ? "$object $place ($count shapes from $span)" : "$object $place ($span)"}]
+    }
+  }
+  if {$lines > 20} {
+    fail $item "[expr {$lines - 20}] more lines not listed"
+  }
+}
+
+set not_judged {}
+if {[dict exists $target south_strip]} {
+  lassign [dict get $target partitions] partition expected
+  set partition_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+      dict set partition_boxes [$inst getName] [list $inst [$inst getBBox]]
+    }
+  }
+  if {[dict size $partition_boxes] != $expected} {
+    fail south_strip "[dict size $partition_boxes] instances of $partition are placed, $expected expected"
+  }
+}
+
+if {[dict exists $target south_strip] && [dict size $partition_boxes]} {
+  set die       [$block getDieArea]
+  set strip_top [tcl::mathfunc::min {*}[lmap {name entry} $partition_boxes {[lindex $entry 1] yMin}]]
+  puts [format "INFO south_strip: y %.3f to %.3f um, below the row of %s" \
+    [expr {double([$die yMin]) / $dbu}] [expr {double($strip_top) / $dbu}] $partition]
+
+  # Strip nets: the named ports' nets, forward through buffers from an
+  # input and back along single-load buffers from an output
+  set allowed [dict create]
+  foreach pattern [dict get $target south_strip] {
+    if {![llength [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]]} {
+      fail south_strip "no port matches $pattern"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern [dict get $target south_strip] {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set waiting [list [$bterm getNet]]
+    while {[llength $waiting]} {
+      set waiting [lassign $waiting net]
+      if {$net eq "NULL" || [dict exists $allowed [$net getName]]} {
+        continue
+      }
+      dict set allowed [$net getName] 1
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            lappend waiting [[[$iterm getInst] findITerm X] getNet]
+          }
+        }
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+          set input [[[$driver getInst] findITerm A] getNet]
+          if {$input ne "NULL" && [llength [$input getITerms]] == 2} {
+            lappend waiting $input
+          }
+        }
+      }
+    }
+  }
+
+  # Cells in the strip: taps, fill and cells on strip nets alone
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $strip_top || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $allowed [$net getName]]} {
+        note_shape found "[$inst getName] ([[$inst getMaster] getName])" "stands in the strip on [$net getName]" \
+          [$box xMin] [$box xMax]
+        break
+      }
+    }
+  }
+  if {[dict size $found]} {
+    report_shapes south_strip $found "%d cells in the strip are neither taps nor on the nets of [join [dict get $target south_strip] {, }]"
+  }
+
+  # Wires in the strip
+  set before $failures
+  if {$stage in {routed final}} {
+    set found [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [dict exists $allowed [$net getName]]} {
+        continue
+      }
+      foreach shape [wire_shapes $net] {
+        lassign $shape layer via x0 y0 x1 y1
+        if {$y0 < $strip_top} {
+          note_shape found [$net getName] "runs on $layer in the strip" $x0 $x1
+        }
+      }
+    }
+    if {[dict size $found]} {
+      report_shapes south_strip $found "%d nets other than those of [join [dict get $target south_strip] {, }] have wires in the strip"
+    }
+  } else {
+    lappend not_judged "south_strip wires"
+  }
+  if {$failures == $before} {
+    pass south_strip [format "only %s, their buffers and taps use the strip below y %.3f um (%d nets; %s)" \
+      [join [dict get $target south_strip] ", "] [expr {double($strip_top) / $dbu}] [dict size $allowed] \
+      [expr {$stage in {routed final} ? "cells and wires" : "cells only, no wires at stage $stage"}]]
+  }
+
+  # Clock nets: those that the tree builder marked, and all that the roots
+  # reach through buffers, inverters, clock muxes and clock gates
+  set clock_nets [dict create]
+  set waiting {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend waiting $net
+    }
+  }
+  foreach root [dict get $target clock_roots] {
+    set bterm [$block findBTerm $root]
+    if {$bterm ne "NULL"} {
+      lappend waiting [$bterm getNet]
+      continue
+    }
+    lassign [split $root /] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      fail clock_layers "clock root $root is missing"
+      continue
+    }
+    lappend waiting [[$inst findITerm $pin] getNet]
+  }
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[is_buffer $inst] && $pin eq "A"} {
+        lappend waiting [[$inst findITerm X] getNet]
+      } elseif {[regexp {__(inv|clkinv|clkinvlp)_\d+$} $master] && $pin eq "A"} {
+        lappend waiting [[$inst findITerm Y] getNet]
+      } elseif {[regexp {__mux2_\d+$} $master] && $pin in {A0 A1}} {
+        lappend waiting [[$inst findITerm X] getNet]
+      } elseif {[regexp {__(sdlclkp|dlclkp)_\d+$} $master] && $pin eq "CLK"} {
+        lappend waiting [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+
+  # A clock shape counts in the strip unless its net is a strip net, and
+  # over a partition below the clock layer unless it lies within that
+  # partition's own pin on the net.
+  set tech   [ord::get_db_tech]
+  set level  [[$tech findLayer [dict get $target clock_layer]] getRoutingLevel]
+  set found  [dict create]
+  set wired  0
+  dict for {name net} $clock_nets {
+    set shapes [wire_shapes $net]
+    if {[llength $shapes]} {
+      incr wired
+    }
+    foreach shape $shapes {
+      lassign $shape layer via x0 y0 x1 y1
+      if {$y0 < $strip_top && ![dict exists $allowed $name]} {
+        note_shape found $name "runs in the strip on $layer" $x0 $x1
+      }
+      if {!$via && [[$tech findLayer $layer] getRoutingLevel] >= $level} {
+        continue
+      }
+      dict for {instance entry} $partition_boxes {
+        lassign $entry inst box
+        set ox0 [expr {max($x0, [$box xMin])}]
+        set oy0 [expr {max($y0, [$box yMin])}]
+        set ox1 [expr {min($x1, [$box xMax])}]
+        set oy1 [expr {min($y1, [$box yMax])}]
+        if {$ox0 >= $ox1 || $oy0 >= $oy1} {
+          continue
+        }
+        set at_pin 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne $net} {
+            continue
+          }
+          set pin [$iterm getBBox]
+          if {$ox0 >= [$pin xMin] && $ox1 <= [$pin xMax] && $oy0 >= [$pin yMin] && $oy1 <= [$pin yMax]} {
+            set at_pin 1
+          }
+        }
+        if {!$at_pin} {
+          note_shape found $name [format "runs over %s on %s" $instance [expr {$via ? "a via to $layer" : $layer}]] $x0 $x1
+        }
+      }
+    }
+  }
+  if {$stage ni {routed final}} {
+    lappend not_judged clock_layers
+    puts "INFO clock_layers: [dict size $clock_nets] clock nets, not judged before routing"
+  } elseif {$wired == 0} {
+    fail clock_layers "none of [dict size $clock_nets] clock nets has wires on a $stage database"
+  } elseif {[dict size $found]} {
+    report_shapes clock_layers $found "%d clock nets run in the south strip or over a partition below [dict get $target clock_layer]"
+  } else {
+    pass clock_layers "$wired clock nets keep out of the strip and cross the partitions on [dict get $target clock_layer] only"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is walked from its scan input through SCD and Q to its scan
@@ -316,35 +667,50 @@ proc clock_root {iterm} {
   return ""
 }
 
-set handle   [open $build/scan_off.txt]
-set scan_off [split [string trim [read $handle]] \n]
-close $handle
+if {![file exists $build/scan_off.txt]} {
+  fail chains "$build/scan_off.txt is missing"
+  set scan_off {}
+} else {
+  set handle   [open $build/scan_off.txt]
+  set scan_off [split [string trim [read $handle]] \n]
+  close $handle
+}
 
-# Hold repair and port buffering put buffers and delay cells on the links:
-# the output net of the buffer run that reaches a scan input or the port.
+# Hold repair and port buffering put buffers and delay cells on the links,
+# and a buffer can also feed other loads: the output net of the first buffer
+# from which some branch of buffers reaches a scan input or the port.
+proc is_link_buffer {iterm} {
+  expr {[$iterm isInputSignal] && [regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+proc reaches_scan {net scan_out depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} {
+    return 1
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+  }
+  foreach load [$net getITerms] {
+    if {[is_link_buffer $load] && [reaches_scan [[[$load getInst] findITerm X] getNet] $scan_out [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_buffer {net scan_out} {
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[$inst getMaster] getName]]} {
+    if {![is_link_buffer $iterm]} {
       continue
     }
-    set out [[$inst findITerm X] getNet]
-    for {set depth 0} {$out ne "NULL" && $depth < 8} {incr depth} {
-      if {[lsearch -exact [$out getBTerms] $scan_out] >= 0} {
-        return [[$inst findITerm X] getNet]
-      }
-      foreach load [$out getITerms] {
-        if {[[$load getMTerm] getName] eq "SCD"} {
-          return [[$inst findITerm X] getNet]
-        }
-      }
-      set follow NULL
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[[$load getInst] getMaster] getName]]} {
-          set follow [[[$load getInst] findITerm X] getNet]
-        }
-      }
-      set out $follow
+    set out [[[$iterm getInst] findITerm X] getNet]
+    if {[reaches_scan $out $scan_out 1]} {
+      return $out
     }
   }
   return NULL
@@ -426,8 +792,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+set judged [expr {[llength $not_judged] ? " ([join $not_judged {, }] not judged at stage $stage)" : ""}]
 if {$failures} {
-  puts "check_floorplan: $design FAILED ($failures items)"
+  puts "check_floorplan: $design FAILED at stage $stage ($failures items)$judged"
   exit 1
 }
-puts "check_floorplan: $design passed"
+puts "check_floorplan: $design passed at stage $stage$judged"

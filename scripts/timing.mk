@@ -1,9 +1,9 @@
 # ============================================================================
 # timing.mk
-# Flat timing and clock skew across both levels
+# Flat timing, clock skew and forwarded clocks across both levels
 # ============================================================================
 
-.PHONY: check-flat-timing check-clock-skew check-flat-cases
+.PHONY: check-flat-timing check-clock-skew check-forwarded-clocks check-flat-cases check-forwarded-cases
 
 FLAT         := build/flat
 FLAT_STA     := sta -no_init -no_splash -threads 4 -exit
@@ -152,6 +152,27 @@ check-clock-skew: $(FLAT_INPUTS)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Forwarded clocks
+# ----------------------------------------------------------------------------
+# conv_clk and modem_clk against their interface registers, one session for
+# each mode and corner
+FORWARDED_INPUTS := $(FLAT_QUADRANT)/layout/final.v $(FLAT_TOP)/layout/final.v
+
+check-forwarded-clocks: $(FORWARDED_INPUTS)
+	@mkdir -p $(FLAT_REPORTS)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    log=$(FLAT_REPORTS)/forwarded_clocks_$${mode}_$$corner.log; \
+	    $(call flat_env,$$corner) MODE=$$mode REPORT_DIR=$(FLAT_REPORTS) \
+	      $(FLAT_STA) scripts/forwarded_clocks.tcl > $$log 2>&1 || status=1; \
+	    cat $$log; \
+	    grep -q '^FORWARDED CLOCKS PASS' $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each case edits a copy of the quadrant's netlist (LEVEL.v.sed) or SPEF
@@ -184,3 +205,32 @@ check-flat-cases: $(FLAT_QUADRANT)/layout/final.v
 	  echo "PASS $$name: $$(grep -F "$$(cat $$case/expected.txt)" $$out/run.log | head -1)"; \
 	done
 
+# Each forwarded_* case edits a copy of the top's netlist (cyclades_bf.v.sed)
+# or SPEF (cyclades_bf.spef.awk) at ss_100C_1v60, and the forwarded clock
+# check must fail on it in mode func with the line in expected.txt.
+FORWARDED_CASES := $(wildcard tests/cases/forwarded_*)
+
+check-forwarded-cases: $(FORWARDED_INPUTS)
+	@[ -n "$(FORWARDED_CASES)" ] || { echo "FAIL forwarded cases: none found"; exit 1; }
+	@for case in $(FORWARDED_CASES); do \
+	  name=$$(basename $$case); \
+	  out=$(FLAT)/cases/$$name; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  cp $(FLAT_TOP)/layout/final.v $$out/cyclades_bf.v; \
+	  cp $(FLAT_TOP)/parasitics/ss_100C_1v60.spef $$out/cyclades_bf.spef; \
+	  for edit in $$case/*.sed $$case/*.awk; do \
+	    [ -e "$$edit" ] || continue; \
+	    file=$$out/$$(basename $${edit%.*}); \
+	    case $$edit in *.sed) sed -f $$edit $$file > $$file.edited ;; *) awk -f $$edit $$file > $$file.edited ;; esac; \
+	    cmp -s $$file $$file.edited && { echo "FAIL $$name: $$edit changes nothing"; exit 1; }; \
+	    mv $$file.edited $$file; \
+	  done; \
+	  if CORNER=ss_100C_1v60 MODE=func REPORT_DIR=$$out \
+	     QUADRANT_NETLIST=$(FLAT_QUADRANT)/layout/final.v QUADRANT_SPEF=$(FLAT_QUADRANT)/parasitics/ss_100C_1v60.spef \
+	     TOP_NETLIST=$$out/cyclades_bf.v TOP_SPEF=$$out/cyclades_bf.spef \
+	     $(FLAT_STA) scripts/forwarded_clocks.tcl > $$out/run.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -qF "$$(cat $$case/expected.txt)" $$out/run.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
+	  echo "PASS $$name: $$(grep -F "$$(cat $$case/expected.txt)" $$out/run.log | head -1)"; \
+	done
