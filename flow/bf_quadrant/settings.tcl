@@ -52,7 +52,9 @@ set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sk
 set cts_branches         5
 set cts_branch_pull      0.5
 set cts_gate_cell        sky130_fd_sc_hd__sdlclkp_4
-set cts_gate_leaf_sinks  24
+# A gate leaf on 24 of the capture registers, which run along the element
+# pins, gave 161 ps of clock pin slew at tt (limit 150).
+set cts_gate_leaf_sinks  16
 set cts_leaf_buffer      sky130_fd_sc_hd__clkbuf_16
 set setup_margin         0.0
 set hold_margin          0.05
