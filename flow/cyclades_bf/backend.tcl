@@ -23,7 +23,9 @@ set slew_margin          10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set layer_adjustments    {met1 0.35 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+# met2 holds back a quarter: at 0.35 global routing left 24 tiles over on
+# met2 at macro edges and in the quadrant channels, with met2 38% used.
+set layer_adjustments    {met1 0.35 met2 0.25 met3 0.1 met4 0.1 met5 0.1}
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
 set antenna_margin       30

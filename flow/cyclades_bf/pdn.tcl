@@ -92,10 +92,22 @@ set row_width      3.0
 set row_pitch      60.0
 set bus_spacing    2.0
 set north_width    18.0
+set narrow_opening 70.0
+set narrow_width   5.0
 
+# In a narrow opening between macros (a quadrant channel or an SRAM gap),
+# two 10 um straps side by side took the middle's met4, and global routing
+# overflowed there on the ring hops, conv_clk and the cells in the gaps.
+# Such an opening gets narrower straps at its quarter points, which leaves
+# the middle free.
 set verticals {}
 foreach opening $merged {
   lassign $opening x0 x1
+  if {$x1 - $x0 <= $narrow_opening && $x0 > $core_x0 && $x1 < $core_x1} {
+    set quarter [expr {($x1 - $x0) / 4.0}]
+    lappend verticals [list VPWR [expr {$x0 + $quarter}] $narrow_width] [list VGND [expr {$x1 - $quarter}] $narrow_width]
+    continue
+  }
   set width  [expr {min($lane_width, ($x1 - $x0 - $lane_spacing) / 2.0 - $lane_margin)}]
   set centre [expr {($x0 + $x1) / 2.0}]
   set shift  [expr {($width + $lane_spacing) / 2.0}]
