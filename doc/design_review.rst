@@ -5,8 +5,9 @@ Cyclades-BF design review
 The plan was reviewed against the specification before design work started, by reviewers
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
-plan and rows S1 to S5 from the review of the revised plan. Rows W1 to W13 are weaknesses of
-the design as it stands, found since. Each row below gives the failing case, its severity,
+plan, rows S1 to S5 from the review of the revised plan, and rows R13 to R17 from the review
+at RTL freeze and the routed top's records. Rows W1 to W13 are weaknesses of the design as
+it stands, found since. Each row below gives the failing case, its severity,
 the fix now in the design or the reason for none, and the test or run that covers it.
 
 Bench runs are named by their ``test=`` plusarg. Model checks are those of Reference model,
@@ -133,6 +134,61 @@ simulations. A run that does not exist yet is marked planned.
        different heights.
      - Floorplan check on the top's clock-tree database (macro top edges and rows),
        global route of the top (no overflow at the third attempt, W7)
+   * - R13
+     - No port gives the neighbours the core clock, which is made inside the block. The
+       sum output register's clock arrives about 5 ns after the PLL pin, so a modem clocked
+       at the PLL's phase keeps 0.76 ns for clock-to-output, and element data that change
+       at 0 ns fail hold at a capture register clocked 5 ns later.
+     - high
+     - Forwarded clocks ``conv_clk`` (south edge) and ``modem_clk`` (north edge), each a
+       tap of the core tree after the clock mux through a ``bf_clock_buffer``, balanced by
+       the tree script to the mean arrival of its interface registers. ``elem_*`` is
+       constrained against ``conv_clk`` and ``sum_*`` against ``modem_clk`` in both modes.
+     - Every bench run at start-up (both clocks follow the core clock in func) and
+       ``test=test_mode`` (``scan_clk`` in shift, then func again), sign-off port budgets, ``make
+       check-forwarded-clocks`` (0.2 ns at every corner and mode, seen to fail with the
+       case ``forwarded_conv_clk_delay``)
+   * - R14
+     - ``conv_clk``'s pin lies in the south strip, which is reserved for the element bus,
+       and at x 2,140 um it falls in the 30 um channel between Q1 and Q2.
+     - medium
+     - ``conv_clk`` leaves on met4 through the middle of the Q1-Q2 channel, whose power
+       straps stand at its quarter points, and is the one net besides the element bus that
+       the floorplan check allows in the strip. met4 and met5 are obstructed over the rest
+       of the strip.
+     - Floorplan check, items south strip and clock layers, on the routed top (seen to
+       fail on the second rebuild's layout with 54 lines)
+   * - R15
+     - A 48 to 52% window cannot hold at both placement and the final layout if cells
+       grow more than 8.3% in between.
+     - medium
+     - The quadrant is 86 rows (1,020 x 244.8 um). The placed window is 45 to 50% and the
+       final window 48 to 52%.
+     - Floorplan check on the placed quadrant in CI and on the final quadrant in ``make
+       signoff`` (cases ``floorplan_utilisation_low`` and
+       ``floorplan_final_utilisation_high`` seen to fail)
+   * - R16
+     - The clock spines and the ring tree were left to the global router, which ran
+       ``clock_west_2`` 4,000 um through the south strip and put guides on met4 over the
+       quadrants. Insertion reached 6.53 ns and skew 1.756 ns at ss.
+     - high
+     - Trunk, spines, taps and ring trunk are placed buffer chains with a double width
+       and spacing rule on met3 to met5, the south strip is obstructed on met4 and met5,
+       and global routing must end without overflow. The quadrant's tree was rebuilt to
+       three cells below its pin.
+     - ``make check-clock-skew``, the sign-off clocks check in both modes and the
+       floorplan check's clock-layer item (Top clock trunk, stage-by-stage trials)
+   * - R17
+     - The top had +0.13 ns of placed slack with its band cells packed west of x 3,450
+       um. Routing detours then took setup to -4.27 ns on the crossbar-to-detector
+       products and the weight engine's table paths.
+     - high
+     - Placement density 0.35 spreads the band. Register stages on the detector's operands
+       and byte products, on the signs beside the crossbar's pair terms and on the weight
+       engine's table reads; ``sum_ready`` reaches only the output enables and a register.
+       Sum latency stays at 9 cycles.
+     - Placed and routed setup at ss in the top's records, ``make check-flat-timing``,
+       the sign-off electrical check (Top second rebuild, causes of misses)
    * - S1
      - The port budgets ignore about 5 ns of clock insertion, and no port gives the
        neighbours the core clock, so the budgets do not say against which edge the
