@@ -27,5 +27,9 @@ hierarchy -check -top cyclades_bf
 # ----------------------------------------------------------------------------
 # No optimisation, so that every register and its reset stay as written.
 yosys proc
+
+# Icarus has no model of the bit-wise mux that an indexed array write
+# becomes, so it is written out as plain logic.
+bwmuxmap
 opt_clean
 write_verilog -noattr $::env(RTL_VERILOG)
