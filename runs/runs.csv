@@ -44,3 +44,9 @@ route_top_8,cyclades_bf,global route trial (no met3 south),-2.347,-7.073,0.036,7
 route_top_9,cyclades_bf,detailed route (stopped at 23 iterations),,,,,209,
 route_top_10,cyclades_bf,final (16 iterations),-4.217,-26.903,-0.007,248,345,3256652
 signoff_top_2,cyclades_bf,sign-off (fail),-4.272,-27.14,-1.621,248,82,3256652
+route_quadrant_6,bf_quadrant,final (50% floorplan first tree),0.257,0.000,0.063,0,0,121094
+route_quadrant_7,bf_quadrant,final (one root gates at registers leaves to clkbuf_2),0.616,0.000,0.048,0,0,118694
+signoff_quadrant_6,bf_quadrant,sign-off (fail: clock slew at tt; leaves to clkbuf_8),0.694,0.000,0.037,0,0,115680
+route_quadrant_9,bf_quadrant,final (no downsizing 16 registers a gate leaf),0.769,0.000,0.038,0,0,119914
+signoff_quadrant_7,bf_quadrant,sign-off (pass),0.758,0.000,0.026,0,0,115890
+place_top_9,cyclades_bf,placement (forwarded clocks and register stages),0.206,0.000,,,,2949873
