@@ -22,7 +22,7 @@ Run    Tree                                     core_clk     Skew (ns)   Setup  
        leaves downsized to ``clkbuf_2``
 3      as 2, leaves downsized to ``clkbuf_8``     1.26-1.65     0.38      +0.694    +0.037  50.3%
        only, port names moved with the port
-4      as 3, no downsizing, 16 registers for     see sign-off record
+4      as 3, no downsizing, 16 registers for      1.26-1.68     0.42      +0.769    +0.038  50.8%
        each gate leaf
 =====  =======================================  ===========  ==========  ========  ======  ======
 
@@ -45,3 +45,12 @@ The same run had 361 ps of clock pin slew at tt on leaves downsized to ``clkbuf_
 element pins. Run 4 keeps every leaf at ``clkbuf_16`` and gives each gate leaf 16
 registers. The sign-off run of run 3 passed every other check, IR drop included, once its
 feed points were generated again for the lower die.
+
+3. Sign-off
+===========
+
+The sign-off run of run 4 (``signoff run signoff/bf_quadrant.toml``) gave SIGNOFF PASS with
+27 checks passed: setup +0.758 ns and hold +0.026 ns over both modes and every corner, IR
+drop within its share, DRC, LVS and antennas clean, clock pin slew within 150 ps at tt. Its
+figures are in ``runs/signoff.csv``. The floorplan check reads 49.0% on the placed quadrant
+and 50.8% on the final one (run 4's reports).
