@@ -75,7 +75,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-detailed_placement
+
+# As in global routing, a new buffer over an SRAM's top edge reaches the
+# band's rows only by moving past the macro.
+detailed_placement -max_displacement {300 600}
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }

@@ -64,11 +64,16 @@ set_case_analysis 0 [get_ports test_mode]
 # The resizer times its own changes on estimated wires, and nets that the
 # router takes around the SRAMs come out far longer. Timing is therefore
 # repaired a second time on the routes of the first repair.
+# Repair buffers go where the routes run, and a long net's route can pass
+# over an SRAM's top edge, where the north strip has no rows above the
+# steering and calibration tables. Legalisation may therefore move a cell
+# down past the macro (427 um), beyond its default reach of 100 rows.
+set legal_reach {300 600}
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $legal_reach
   global_route -end_incremental -congestion_report_file $report/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
 }
