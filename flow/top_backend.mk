@@ -22,13 +22,13 @@ TOP_STAGE_SCRIPTS := flow/summary.tcl flow/cyclades_bf/settings.tcl flow/cyclade
 $(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE

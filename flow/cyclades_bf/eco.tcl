@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+source flow/$design/ports.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
