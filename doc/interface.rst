@@ -92,52 +92,66 @@ sign-off measures it. The earliest outside delay is 0 ns on every port. ``VDDA``
    * - ``elem_data``
      - in
      - 256
-     - ``core_clk``
+     - ``conv_clk``
      - input 4.4 ns
      -
      - Element samples, section 3
    * - ``elem_valid``
      - in
      - 1
-     - ``core_clk``
+     - ``conv_clk``
      - input 4.4 ns
      -
      - Set on ``elem_data``
    * - ``elem_slot``
      - in
      - 1
-     - ``core_clk``
+     - ``conv_clk``
      - input 4.4 ns
      -
      - First set of a slot
+   * - ``conv_clk``
+     - out
+     - 1
+     - ``core_clk``
+     - forwarded clock
+     - follows the clock
+     - Core clock to the converter interface (``scan_clk`` in mode shift)
    * - ``sum_data``
      - out
      - 32
-     - ``core_clk``
+     - ``modem_clk``
      - output 5.0 ns
      - 0
      - Sum word, I ``[31:16]``, Q ``[15:0]``
    * - ``sum_beam``
      - out
      - 1
-     - ``core_clk``
+     - ``modem_clk``
      - output 5.0 ns
      - 0
      - Beam of the word
    * - ``sum_valid``
      - out
      - 1
-     - ``core_clk``
+     - ``modem_clk``
      - output 5.0 ns
      - 0
      - Word on ``sum_data``
    * - ``sum_ready``
      - in
      - 1
-     - ``core_clk``
+     - ``modem_clk``
      - input 5.0 ns
      -
      - Modem takes the word
+   * - ``modem_clk``
+     - out
+     - 1
+     - ``core_clk``
+     - forwarded clock
+     - follows the clock
+     - Core clock to the modem (``scan_clk`` in mode shift)
    * - ``ring_in_data``
      - in
      - 8
@@ -172,9 +186,13 @@ ring reset. In mode func the even chains are timed on ``core_clk`` with 3.0 ns o
 that a quadrant 4 mm away still meets its own budget, and the odd chains on ``ring_clk``
 with 16 ns. In mode shift every other port is budgeted at 16 ns of the 40 ns ``scan_clk``
 period, and the two reset pins, which are asynchronous in mode func, reach the flops through
-the test bypass. The core clock is made inside the block, so no port carries it out. The
-phase in which the neighbours must launch and capture is stated in Cyclades-BF integration
-notes, section 5.
+the test bypass. The core clock is made inside the block and leaves it on two forwarded
+clocks. ``conv_clk`` on the south edge times the element bus and ``modem_clk`` on the north
+edge times the sum port. Each is a tap of the core tree after the clock mux, and its edge at
+the pin lies within 0.2 ns of the mean clock arrival at its interface registers, so the
+budgets above count from that pin. The converter interface launches ``elem_*`` and the modem
+launches ``sum_ready`` and captures ``sum_*`` on the rising edge of the clock at its pin
+(Cyclades-BF integration notes).
 
 2. Quadrant ports
 =================
