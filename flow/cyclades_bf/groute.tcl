@@ -82,8 +82,10 @@ foreach round {1 2} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# One more incremental pass routes the diodes and jumpers.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Diodes only: with layer jumpers too (843 on 745 nets), the incremental
+# pass after them overflowed (GRT-0232). One more incremental pass routes
+# the diodes.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -diode_only
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report/congestion_antennas.rpt
