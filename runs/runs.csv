@@ -50,3 +50,5 @@ signoff_quadrant_6,bf_quadrant,sign-off (fail: clock slew at tt; leaves to clkbu
 route_quadrant_9,bf_quadrant,final (no downsizing 16 registers a gate leaf),0.769,0.000,0.038,0,0,119914
 signoff_quadrant_7,bf_quadrant,sign-off (pass),0.758,0.000,0.026,0,0,115890
 place_top_9,cyclades_bf,placement (forwarded clocks and register stages),0.206,0.000,,,,2949873
+cts_top_6,cyclades_bf,clock tree (trunk chains and region taps),-0.029,-0.029,-3.534,,,3031092
+route_top_11,cyclades_bf,global route (no overflow) repair and diodes,0.064,0.000,0.053,0,,3061586
