@@ -55,3 +55,14 @@ being the sum port registers on their own branch (balanced to ``modem_clk`` late
 latest the loop integrator behind its gate. The tap balance then brings every region's
 mean and every quadrant's registers to the latest mean. The sign-off figures of the built
 tree are in the top's sign-off record.
+
+4. Third rebuild
+================
+
+On the third rebuild's placement and the signed-off quadrant views (tree path 1.23 to 1.50
+ns at ss), the script balanced to 5.663 ns at ss. The quadrant pins came to 4.28 to 4.33 ns,
+``modem_clk``'s buffer to 5.650 ns against 5.619 ns at the sum port registers, and
+``conv_clk``'s buffer to 5.631 ns against 5.649 ns at the element capture registers. The
+stage's own latency report gives the top's registers 4.78 to 6.08 ns at ss with early and
+late derates (1.30 ns apart), the earliest in the detector and the latest the loop
+integrator behind its gate, so the regions are balanced on their means and not within.
