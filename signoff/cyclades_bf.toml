@@ -208,12 +208,12 @@ sources.VPWR = [
   ["met4", 752.760, 1069.000],
   ["met4", 852.760, 1.000],
   ["met4", 852.760, 1069.000],
-  ["met4", 957.470, 1.000],
-  ["met4", 957.470, 1069.000],
+  ["met4", 948.405, 1.000],
+  ["met4", 948.405, 1069.000],
   ["met4", 1052.760, 1.000],
   ["met4", 1052.760, 1069.000],
-  ["met4", 1083.690, 1.000],
-  ["met4", 1083.690, 1069.000],
+  ["met4", 1082.215, 1.000],
+  ["met4", 1082.215, 1069.000],
   ["met4", 1152.760, 1.000],
   ["met4", 1152.760, 1069.000],
   ["met4", 1252.760, 1.000],
@@ -222,8 +222,8 @@ sources.VPWR = [
   ["met4", 1352.760, 1069.000],
   ["met4", 1452.760, 1.000],
   ["met4", 1452.760, 1069.000],
-  ["met4", 1497.510, 1.000],
-  ["met4", 1497.510, 1069.000],
+  ["met4", 1488.445, 1.000],
+  ["met4", 1488.445, 1069.000],
   ["met4", 1552.760, 1.000],
   ["met4", 1552.760, 1069.000],
   ["met4", 1652.760, 1.000],
@@ -236,10 +236,10 @@ sources.VPWR = [
   ["met4", 1952.760, 1069.000],
   ["met4", 2052.760, 1.000],
   ["met4", 2052.760, 1069.000],
-  ["met4", 2133.590, 1.000],
-  ["met4", 2133.590, 1069.000],
-  ["met4", 2240.870, 1.000],
-  ["met4", 2240.870, 1069.000],
+  ["met4", 2132.115, 1.000],
+  ["met4", 2132.115, 1069.000],
+  ["met4", 2231.805, 1.000],
+  ["met4", 2231.805, 1069.000],
   ["met4", 2352.760, 1.000],
   ["met4", 2352.760, 1069.000],
   ["met4", 2452.760, 1.000],
@@ -252,22 +252,22 @@ sources.VPWR = [
   ["met4", 2752.760, 1069.000],
   ["met4", 2852.760, 1.000],
   ["met4", 2852.760, 1069.000],
-  ["met4", 2984.230, 1.000],
-  ["met4", 2984.230, 1069.000],
+  ["met4", 2975.165, 1.000],
+  ["met4", 2975.165, 1069.000],
   ["met4", 3052.760, 1.000],
   ["met4", 3052.760, 1069.000],
   ["met4", 3152.760, 1.000],
   ["met4", 3152.760, 1069.000],
-  ["met4", 3183.490, 1.000],
-  ["met4", 3183.490, 1069.000],
+  ["met4", 3182.015, 1.000],
+  ["met4", 3182.015, 1069.000],
   ["met4", 3252.760, 1.000],
   ["met4", 3252.760, 1069.000],
   ["met4", 3352.760, 1.000],
   ["met4", 3352.760, 1069.000],
   ["met4", 3452.760, 1.000],
   ["met4", 3452.760, 1069.000],
-  ["met4", 3524.270, 1.000],
-  ["met4", 3524.270, 1069.000],
+  ["met4", 3515.205, 1.000],
+  ["met4", 3515.205, 1069.000],
   ["met4", 3652.760, 1.000],
   ["met4", 3652.760, 1069.000],
   ["met4", 3752.760, 1.000],
@@ -304,18 +304,18 @@ sources.VGND = [
   ["met4", 802.760, 1069.000],
   ["met4", 902.760, 1.000],
   ["met4", 902.760, 1069.000],
-  ["met4", 969.470, 1.000],
-  ["met4", 969.470, 1069.000],
-  ["met4", 1095.690, 1.000],
-  ["met4", 1095.690, 1069.000],
+  ["met4", 978.535, 1.000],
+  ["met4", 978.535, 1069.000],
+  ["met4", 1097.165, 1.000],
+  ["met4", 1097.165, 1069.000],
   ["met4", 1202.760, 1.000],
   ["met4", 1202.760, 1069.000],
   ["met4", 1302.760, 1.000],
   ["met4", 1302.760, 1069.000],
   ["met4", 1402.760, 1.000],
   ["met4", 1402.760, 1069.000],
-  ["met4", 1509.510, 1.000],
-  ["met4", 1509.510, 1069.000],
+  ["met4", 1518.575, 1.000],
+  ["met4", 1518.575, 1069.000],
   ["met4", 1602.760, 1.000],
   ["met4", 1602.760, 1069.000],
   ["met4", 1702.760, 1.000],
@@ -328,12 +328,12 @@ sources.VGND = [
   ["met4", 2002.760, 1069.000],
   ["met4", 2102.760, 1.000],
   ["met4", 2102.760, 1069.000],
-  ["met4", 2145.590, 1.000],
-  ["met4", 2145.590, 1069.000],
+  ["met4", 2147.065, 1.000],
+  ["met4", 2147.065, 1069.000],
   ["met4", 2202.760, 1.000],
   ["met4", 2202.760, 1069.000],
-  ["met4", 2252.870, 1.000],
-  ["met4", 2252.870, 1069.000],
+  ["met4", 2261.935, 1.000],
+  ["met4", 2261.935, 1069.000],
   ["met4", 2302.760, 1.000],
   ["met4", 2302.760, 1069.000],
   ["met4", 2402.760, 1.000],
@@ -348,18 +348,18 @@ sources.VGND = [
   ["met4", 2802.760, 1069.000],
   ["met4", 2902.760, 1.000],
   ["met4", 2902.760, 1069.000],
-  ["met4", 2996.230, 1.000],
-  ["met4", 2996.230, 1069.000],
+  ["met4", 3005.295, 1.000],
+  ["met4", 3005.295, 1069.000],
   ["met4", 3102.760, 1.000],
   ["met4", 3102.760, 1069.000],
-  ["met4", 3195.490, 1.000],
-  ["met4", 3195.490, 1069.000],
+  ["met4", 3196.965, 1.000],
+  ["met4", 3196.965, 1069.000],
   ["met4", 3302.760, 1.000],
   ["met4", 3302.760, 1069.000],
   ["met4", 3402.760, 1.000],
   ["met4", 3402.760, 1069.000],
-  ["met4", 3536.270, 1.000],
-  ["met4", 3536.270, 1069.000],
+  ["met4", 3545.335, 1.000],
+  ["met4", 3545.335, 1069.000],
   ["met4", 3602.760, 1.000],
   ["met4", 3602.760, 1069.000],
   ["met4", 3702.760, 1.000],
@@ -377,5 +377,5 @@ sources.VGND = [
   ["met4", 4266.290, 1.000],
   ["met4", 4266.290, 1069.000],
 ]
-sources.VDDA = [["met4", 1.000, 421.000]]
-sources.VSSA = [["met4", 1.000, 501.000]]
+sources.VDDA = [["met4", 1.000, 393.800]]
+sources.VSSA = [["met4", 1.000, 473.800]]
