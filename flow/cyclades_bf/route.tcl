@@ -42,7 +42,10 @@ write_db $out/6_route_wires.odb
 # planned on. Diodes go in where the routed wires break the rule, and the
 # router then repairs around them, for up to three rounds. The rounds run
 # only on clean routes, because each one repeats the router's iterations on
-# every marker left, which takes hours where markers do not clear.
+# every marker left, which takes hours where markers do not clear. The
+# diodes' incremental route may end over capacity near the pins it serves
+# (GRT-0232 after 304 diodes on a clean route), and the detailed router
+# that follows clears it. Markers that remain show in the routing check.
 set handle  [open $report/route_drc.rpt]
 set markers [regexp -all -line {violation type} [read $handle]]
 close $handle
@@ -51,7 +54,7 @@ if {$markers > 0} {
   set antenna_rounds 0
 }
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only]} {
+  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion]} {
     break
   }
   check_placement -verbose
