@@ -7,116 +7,94 @@ beams from a 16-element planar array, measures each beam's pointing error once p
 next slot. The die is a 4,280 x 1,070 um strip between the converter interface
 (south) and the modem (north). It holds four copies of the hardened quadrant
 partition `bf_quadrant`, the top level `cyclades_bf` with six SRAMs, and the
-integer PLL `bf_pll` as a black box whose views are written here.
+integer PLL `bf_pll` as a black box whose views are written here. The core clock
+leaves the block on two forwarded clocks, `conv_clk` to the converter interface and
+`modem_clk` to the modem.
 
 ![Routed top level](runs/cyclades_bf_route.png)
 
+## Status
+
+`bf_quadrant` is signed off: its full `signoff run` gives SIGNOFF PASS on the 50%
+floorplan (runs/quadrant_50.rst, section 3). `cyclades_bf` is not signed off.
+The top's third rebuild (forwarded clocks, new register stages, the
+quadrant's 50% views) has been placed, clock tree built and globally routed
+without overflow; its detailed routing, ECO, GDS and sign-off run are recorded in
+`runs/` as they complete. The second rebuild's sign-off (SIGNOFF FAIL) is kept in
+runs/signoff_top.rst for reference. Every open item stands in `signoff/pending`.
+
+The quadrant's figures come from the scripts and configuration of commit
+`f75bc5b` (sign-off record at `dfdcde5`), and the top's third rebuild from those
+of commit `b759811` up to global routing. CI (`.ci/run`, `make test`) passes at
+commit `bb16c55`.
+
 ## Targets and results
 
-The figures below name the run that gave them; `runs/` holds the records
-and `runs/runs.csv` the table of runs. Figures at the slow corner (ss, 1.60 V,
-100 C) include 5% OCV derates and the 0.35 ns setup uncertainty; those that
-involve the SRAMs rest on their typical-only view, derated 10%, and are estimates.
-Flat figures read both levels' final netlists with their extracted parasitics.
+The figures below name the run that gave them; `runs/` holds the records and
+`runs/runs.csv` the table of runs. Figures at the slow corner (ss, 1.60 V, 100 C)
+include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
+SRAMs rest on their typical-only view, derated 10%, and are estimates. Flat figures
+read both levels' final netlists with their extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles between sum triples of one beam | 2 | 2.000 | bench `test=workload` |
+| Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, modes func and shift | no violation | setup +1.224 ns, hold +0.041 ns | runs/signoff_quadrant.rst, section 5 |
-| Quadrant DRC, LVS, antennas, routing | clean | clean | runs/signoff_quadrant.rst, section 5 |
-| Quadrant static IR drop | 0.8% | 0.015% (11.73 mW) | runs/signoff_quadrant.rst, section 5 |
-| Top setup, routed, ss | no violation | -4.272 ns, 57 endpoints (missed) | runs/signoff_top.rst, section 5 |
-| Top hold, routed | no violation | -0.030 ns at ff in func, -1.621 ns at ss in shift (missed) | runs/signoff_top.rst, section 5 |
-| Flat setup and hold across both levels | no violation | setup -4.272 ns at ss, hold -0.790 ns at ss in func and -6.141 ns at ss in shift (missed) | `make check-flat-timing` |
-| Reset release into every quadrant, flat | timed | recovery and removal met at ss and ff | `make check-flat-timing` |
-| Clock insertion, PLL pin to any flop or SRAM clock pin | 6.0 ns or less | 6.530 ns at ss (missed), 3.666 ns at tt, 2.395 ns at ff | `make check-clock-skew` |
-| Skew across the quadrants and the top | 0.7 ns or less | 1.756 ns at ss, 1.005 ns at tt (missed), 0.656 ns at ff | `make check-clock-skew` |
-| Top static IR drop, VPWR/VGND | 1.2% (top's share of 2%) | 0.570% / 0.581% at 149.9 mW (estimate) | runs/signoff_top.rst, section 5 |
-| Top DRC | clean | 82 markers on met1, met2, met4, met5 and via4 (missed; macros inside by their own runs, density not checked) | runs/signoff_top.rst, section 5 |
-| Top LVS | clean | one short, VPWR to VGND through net7278 (missed; macros as black boxes) | runs/signoff_top.rst, section 5 |
-| Top routing | no marker | 413 markers in the sign-off's check, 128 shorts (missed) | runs/route_top.rst, section 11 |
-| Top antennas | clean | 167 nets over (missed) | runs/signoff_top.rst, section 5 |
-| Quadrant utilisation | 50% final | 42.0% routed | runs/signoff_quadrant.rst |
-| Outline | 4:1 | 4,280 x 1,070 um | flow/cyclades_bf/floorplan.tcl |
+| Quadrant setup and hold, modes func and shift | no violation | setup +0.758 ns, hold +0.026 ns | runs/quadrant_50.rst, section 3 |
+| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean, SIGNOFF PASS | runs/quadrant_50.rst, section 3 |
+| Quadrant utilisation | 48 to 52% final (45 to 50% placed) | 50.8% final, 49.0% placed | floorplan check, runs/quadrant_50.rst |
+| Quadrant clock insertion (plan share 1.6 ns) | 1.6 ns | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst, run 4 |
+| Top global route | no overflow | 0 tiles over | runs/route_top_third.rst, section 2 |
+| Top placed setup, ss | +0.5 ns before detailed routing | +0.206 ns (missed) | runs/route_top_third.rst, section 1 |
+| Top setup and hold after global-route repair | no violation | setup +0.064 ns, hold +0.053 ns (estimate) | runs/route_top_third.rst, section 1 |
+| Outline | 4:1, at most 4,579,600 um2 | 4,280 x 1,070 um (4,579,600 um2) | flow/cyclades_bf/floorplan.tcl |
 
-## Status
+## Open items
 
-The quadrant `bf_quadrant` is signed off: its full `signoff run` gives SIGNOFF
-PASS. The top `cyclades_bf` is not signed off: its full run gives SIGNOFF OPEN,
-with routing, antennas, DRC, LVS, slack, clocks and electrical open. Every open item stands in
-`signoff/pending` with its figure, and the command gives SIGNOFF PASS only when
-every check passes.
+Every open item stands in `signoff/pending` with its figure.
 
-Closed:
-- Specification, interface, review table, integration notes and PLL views in `doc/`.
-- Bit-exact reference model with its own checks (`make model-test`) and the
-  bench's cases in `tests/cases/`.
-- RTL of both levels; the testbench passes all eleven runs at both levels;
-  mutants and coverage pass at both levels and run in CI. Four mutants survive
-  and are listed with their reasons (review row W12).
-- RTL freeze: the RTL is frozen at commit `b61679a`. Later RTL changes need a
-  reason from a report, a review or a failing test.
-- The quadrant from RTL to GDS with its own clock tree and its hand-off views,
-  SIGNOFF PASS (runs/signoff_quadrant.rst, section 5).
-- The top rebuilt from synthesis of the current RTL, placed, clock tree built,
-  routed, filled and streamed to GDS; rtl, equiv, gatesim, bench, coverage,
-  mutants, crossings, grid, power and IR drop pass on it, and the sign-off's
-  figures are recorded in `runs/signoff.csv` (runs/signoff_top.rst,
-  section 5).
-- Scan shift through every chain of both levels' final netlists, and the
-  four-state reset simulation, pass.
-
-Open (each in `signoff/pending`):
-- Top routing: global routing ends with 248 tiles over capacity, and detailed
-  routing, stopped after 16 iterations, leaves 345 markers. Most lie over the
-  quadrants on nets whose guides drop through the quadrant row to the empty
-  south strip, the clock spines and the ring trunk among them, although the
-  quadrant's abstract blocks met4 over its whole area. The cause is not yet found
-  (runs/route_top.rst, sections 9 to 11).
-- Top timing and slew: the same detours make setup -4.272 ns at ss and the
-  shift-mode hold misses of the ring side, and the antenna rounds did not run
-  on the unclean routes (167 nets). The ECO stage was not run on this database
-  (runs/eco_top.rst, section 4).
-- Clock insertion and skew flat at ss: the detoured spines and the spread of the
-  top's local trees (1.50 ns between registers) put insertion at 6.530 ns and
-  skew at 1.756 ns (review rows W4 and R10).
-- The core clock's port registers spread 0.610 ns from their mean at ss (limit 0.5 ns).
-- Top DRC (82 markers) and LVS (one short to the grid), both from the router's
-  markers.
-- The neighbours' clock phase at the element and sum ports is given in the
-  integration notes, and stays to be confirmed on a routed top that meets timing
-  (review row S1).
-
-The quadrant's figures come from the scripts and configuration of commit
-`fb7184e`, the top's layout and sign-off from those of commit `745bcee`, and the
-flat timing figures from `scripts/flat_timing.tcl` of commit `31c5e1e`.
+The top is not signed off. Its detailed routing and sign-off figures follow in
+`runs/` and `signoff/pending`. Known defects of its clock tree are listed in
+runs/route_top_third.rst, section 3.
 
 ## Building and testing
 
-The project needs the installed sign-off command `signoff` (version 1.6d), Yosys
-with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under
+The project needs the installed sign-off command `signoff` (version 1.6d), which is
+the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
+Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3 and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under
 `$PDK_ROOT`, and the sky130hd platform files of OpenROAD-flow-scripts under
-`$FLOW_HOME`. `build/` holds every generated file and is never committed.
+`$FLOW_HOME`. `build/` holds every generated file and is never committed. Each
+stage reruns when the content of its inputs changes.
 
 The test command, which CI runs through `.ci/run`, is
 
     make test
 
 It runs the model's own checks, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the quadrant's flow through placement with the floorplan, scan-shift
-and four-state reset checks, and `signoff run --early` on every level.
+at both levels, the quadrant's flow through placement with the floorplan check (45 to
+50% placed) and its bad-input cases, the scan-shift and four-state reset checks, and
+`signoff run --early` on every level.
 
 The full sign-off, which takes hours and runs outside CI, is
 
     make signoff
 
-It builds both levels from the RTL to GDS, runs `signoff run` in full on the
-quadrant and then on the top, and runs the project's own checks on the final
-layouts: flat timing and clock insertion and skew across both levels, scan shift
-through every chain, the four-state reset simulation and the floorplan checks. It
-runs every step and fails at the end if any step failed.
+It builds both levels from the RTL to GDS, with the ECO stage between routing and
+finish at the top, runs `signoff run` in full on the quadrant and then on the top,
+and runs the project's own checks on the final layouts: flat timing, clock insertion
+and skew, and the forwarded clocks' phase across both levels, scan shift through
+every chain, the four-state reset simulation, the floorplan checks (the quadrant's
+48 to 52% final window, the top's south strip and clock layers), the analog supply
+drop, and the bad-input cases of the layout checks. It runs every step and fails at
+the end if any step failed.
+
+The hand-off for chip integration is built by
+
+    make handoff
+
+into `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of
+both levels, the PLL views and a manifest (Cyclades-BF integration notes).
 
 Other targets:
 
@@ -128,10 +106,13 @@ Other targets:
 | `make views` | the SRAM run-time views and the quadrant's abstract and Liberty |
 | `make check-scan-shift`, `make check-reset-x` | the project's own scan and reset simulations |
 | `make check-flat-timing`, `make check-clock-skew` | flat setup and hold, clock insertion and skew across both levels |
+| `make check-forwarded-clocks` | each forwarded clock's pin against its interface registers, every corner and mode |
+| `make check-analog-ir` | static drop on VDDA and VSSA from the west-edge pins |
+| `make budget-slack` | the quadrant's flat slack next to its budgeted slack, by interface |
 | `make finish-top`, `make gds-top` | the top's final database, netlist, SPEF and GDS |
 | `make top-views` | the top's LEF abstract and its Liberty at each corner |
 
 ## Documents
 
-The specification, the interface, the design review table, the integration
-notes and the PLL views are in `doc/`.
+The specification, the interface, the design review table, the integration notes,
+the quadrant's port budgets and the PLL views are in `doc/`.
