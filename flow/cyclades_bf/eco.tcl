@@ -125,9 +125,10 @@ write_db $out/6_2_eco_timing.odb
 # Routed wires break the antenna rules on far more nets than the global
 # routes showed. They get diodes and are routed again; as in the routing
 # stage, the diodes' incremental route may end over capacity for the
-# detailed router to clear.
+# detailed router to clear. Two rounds at most, because the routing stage
+# has had three and each round repeats the detailed router (8 minutes).
 set rounds 0
-while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < $antenna_iterations} {
+while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < 2} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
   detailed_route -output_drc $report/eco_drc.rpt -verbose 1
   incr rounds
