@@ -119,6 +119,15 @@ global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 detailed_route -output_drc $report/eco_drc.rpt -verbose 1
 write_db $out/6_2_eco_timing.odb
 
+proc markers {file} {
+  set handle [open $file]
+  set count  [regexp -all -line {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+set base_markers [markers $report/eco_drc.rpt]
+puts "eco: $base_markers markers after detailed routing"
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
@@ -126,12 +135,21 @@ write_db $out/6_2_eco_timing.odb
 # routes showed. They get diodes and are routed again; as in the routing
 # stage, the diodes' incremental route may end over capacity for the
 # detailed router to clear. Two rounds at most, because the routing stage
-# has had three and each round repeats the detailed router (8 minutes).
+# has had three and each round repeats the detailed router (8 minutes). A
+# round that leaves more markers than it found is not kept: the diodes of
+# one round took the markers from 2 to 64, so the database before the
+# antenna rounds is then the stage's result.
 set rounds 0
 while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < 2} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
-  detailed_route -output_drc $report/eco_drc.rpt -verbose 1
   incr rounds
+  detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1
+  set found [markers $report/eco_drc_antennas_$rounds.rpt]
+  if {$found > $base_markers} {
+    puts "eco: antenna round $rounds left $found markers against $base_markers, the database before the rounds is kept"
+    file copy -force $out/6_2_eco_timing.odb $out/6_2_eco.odb
+    exit
+  }
 }
 check_antennas -report_file $report/antennas_eco.txt
 
