@@ -52,3 +52,6 @@ signoff_quadrant_7,bf_quadrant,sign-off (pass),0.758,0.000,0.026,0,0,115890
 place_top_9,cyclades_bf,placement (forwarded clocks and register stages),0.206,0.000,,,,2949873
 cts_top_6,cyclades_bf,clock tree (trunk chains and region taps),-0.029,-0.029,-3.534,,,3031092
 route_top_11,cyclades_bf,global route (no overflow) repair and diodes,0.064,0.000,0.053,0,,3061586
+route_top_12,cyclades_bf,detailed route (0 markers at 18 iterations),,,,0,0,
+route_top_13,cyclades_bf,antenna rounds (51 markers on ref_clk into the PLL zone),,,,,51,
+eco_top_2,cyclades_bf,ECO timing repair and reroute (antenna round not kept),0.093,0.000,0.053,,2,
