@@ -15,47 +15,71 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-`bf_quadrant` is signed off: its full `signoff run` gives SIGNOFF PASS on the 50%
-floorplan (runs/quadrant_50.rst, section 3). `cyclades_bf` is not signed off.
-The top's third rebuild (forwarded clocks, new register stages, the
-quadrant's 50% views) has been placed, clock tree built and globally routed
-without overflow; its detailed routing, ECO, GDS and sign-off run are recorded in
-`runs/` as they complete. The second rebuild's sign-off (SIGNOFF FAIL) is kept in
-runs/signoff_top.rst for reference. Every open item stands in `signoff/pending`.
+Release 1.0 (runs/release_1_0.rst) is built from the sign-off runs below.
 
-The quadrant's figures come from the scripts and configuration of commit
-`f75bc5b` (sign-off record at `dfdcde5`), and the top's third rebuild from those
-of commit `b759811` up to global routing. CI (`.ci/run`, `make test`) passes at
-commit `bb16c55`.
+| Level | Verdict | Record |
+|---|---|---|
+| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/quadrant_50.rst, section 3 |
+| `cyclades_bf` | SIGNOFF FAIL, 21 checks passed | runs/signoff_top_third.rst |
+
+The top is not signed off. Its routing, LVS, DRC, parasitics, antennas, slack,
+clocks and electrical checks are open, and so are three of the project's own
+checks (flat skew, flat timing, `conv_clk` phase). Every miss stands in
+`signoff/pending` with its figure and its cause where one is known.
+
+The quadrant's figures come from the flow of commit `f75bc5b` (sign-off
+configuration `dfdcde5`). The top's layout comes from the flow of commit
+`b759811` to global routing, `133f2b0` for detailed routing and `d10487d` for the
+ECO, and its sign-off from the configuration of `4d988a3`; these runs were made
+stage by stage and check by check, and `make signoff` as one command was not run.
+CI (`.ci/run`, `make test`) passes at commit `bb16c55`.
 
 ## Targets and results
 
-The figures below name the run that gave them; `runs/` holds the records and
-`runs/runs.csv` the table of runs. Figures at the slow corner (ss, 1.60 V, 100 C)
-include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
-SRAMs rest on their typical-only view, derated 10%, and are estimates. Flat figures
-read both levels' final netlists with their extracted parasitics.
+Figures at the slow corner (ss, 1.60 V, 100 C) include 5% OCV derates and the
+0.35 ns setup uncertainty; those that involve the SRAMs rest on their typical-only
+view, derated 10%. Flat figures read both levels' final netlists with their
+extracted parasitics. `runs/runs.csv` is the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, modes func and shift | no violation | setup +0.758 ns, hold +0.026 ns | runs/quadrant_50.rst, section 3 |
-| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean, SIGNOFF PASS | runs/quadrant_50.rst, section 3 |
-| Quadrant utilisation | 48 to 52% final (45 to 50% placed) | 50.8% final, 49.0% placed | floorplan check, runs/quadrant_50.rst |
-| Quadrant clock insertion (plan share 1.6 ns) | 1.6 ns | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst, run 4 |
-| Top global route | no overflow | 0 tiles over | runs/route_top_third.rst, section 2 |
-| Top placed setup, ss | +0.5 ns before detailed routing | +0.206 ns (missed) | runs/route_top_third.rst, section 1 |
-| Top setup and hold after global-route repair | no violation | setup +0.064 ns, hold +0.053 ns (estimate) | runs/route_top_third.rst, section 1 |
-| Outline | 4:1, at most 4,579,600 um2 | 4,280 x 1,070 um (4,579,600 um2) | flow/cyclades_bf/floorplan.tcl |
+| Quadrant setup and hold, both modes | no violation | setup +0.758 ns, hold +0.026 ns | runs/quadrant_50.rst |
+| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean | runs/quadrant_50.rst |
+| Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
+| Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
+| Top global route | no overflow | 0 | runs/route_top_third.rst |
+| Top placed setup, ss | +0.5 ns before detailed routing | +0.206 ns (missed) | runs/route_top_third.rst |
+| Top setup, routed, ss | no violation | -0.058 ns, 1 endpoint (missed) | runs/signoff_top_third.rst |
+| Top hold, routed | no violation | func -0.048 ns at ff; shift -1.205 ns removal and -0.728 ns hold at ss (missed) | runs/signoff_top_third.rst |
+| Top routing, LVS, DRC | clean | 8 open trunk nets, 19 min-area markers, 2 ref_clk shorts (missed) | runs/signoff_top_third.rst |
+| Top antennas | clean | 7 nets (missed) | runs/signoff_top_third.rst |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.762% at 149.9 mW | runs/signoff_top_third.rst |
+| VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
+| Clock insertion, flat | 6.0 ns or less | 5.501 ns ss, 3.073 tt, 2.043 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 1.769 ns ss, 1.008 tt (missed), 0.682 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `modem_clk` 0.111 ns; `conv_clk` +0.362 ns at ss (missed) | `make check-forwarded-clocks` |
+| Flat setup and hold | no violation | setup -0.441 ns at ss; shift hold -3.088 ns at ss (missed) | `make check-flat-timing` |
+| South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
+| Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
-
-The top is not signed off. Its detailed routing and sign-off figures follow in
-`runs/` and `signoff/pending`. Known defects of its clock tree are listed in
-runs/route_top_third.rst, section 3.
+* Eight double-width trunk nets are left in pieces by the router; the cause is not
+  found (routing, LVS, DRC, parasitics).
+* The sum port registers hang on one clock buffer without a tree (680 ps of clock
+  slew at tt, 0.87 ns after the core mean), and gated and free registers of a region
+  are balanced on their mean only (flat skew).
+* The quadrants' `ring_clk` pins are leaves of the ring tree with 1.6 ns of slew,
+  behind the shift-mode hold and removal misses.
+* Antenna diodes on `ref_clk` route it through the PLL zone's obstruction.
+* The clock tree stage writes its reports as `2_*.txt` (a loop variable reuses the
+  stage's name).
+* The placed setup (+0.206 ns) is under the +0.5 ns set before detailed routing.
+* The forwarded clock check's bad-input case fails at +0.319 ns, less than the
+  layout's own miss, so it no longer shows the check failing on a passing layout.
+* Four mutants survive and are listed with their reasons (review row W12).
 
 ## Building and testing
 
