@@ -19,7 +19,7 @@ TOP_STAGE_SCRIPTS := flow/summary.tcl flow/cyclades_bf/settings.tcl flow/cyclade
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-$(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl flow/cyclades_bf/pin_buffers.tcl $(QUAD)/capture_latency.txt $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
@@ -41,6 +41,15 @@ $(TOP)/gds.stamp: $(TOP)/final.def flow/cyclades_bf/gds.py $(QUAD)/final.gds $(T
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# Clock latency of the quadrant's element capture registers, which the
+# top's conv_clk is balanced to
+$(QUAD)/capture_latency.stamp: $(QUAD)/final.odb $(QUAD)/parasitics_ss_100C_1v60.spef flow/capture_latency.tcl \
+                               flow/bf_quadrant/settings.tcl constraints/bf_quadrant.func.sdc FORCE
+	$(stamp)
+
+$(QUAD)/capture_latency.txt: $(QUAD)/capture_latency.stamp
+	OUT=$(QUAD) $(OPENROAD) flow/capture_latency.tcl > $(QUAD)/logs/capture_latency.log 2>&1
+
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	rm -f $@
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/cts.tcl > $(TOP)/logs/cts.log 2>&1

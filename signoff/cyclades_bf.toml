@@ -175,8 +175,9 @@ modes = ["shift"]
 # SRAM pins
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
-name   = ["u_*u_macro/addr0*", "u_*u_macro/addr1*", "u_*u_macro/wmask0*"]
-reason = "the SRAM views limit address and mask slew to 0.04 ns, which no kit cell can drive; the SDC holds these data pins to 0.5 ns"
+name   = ["u_*u_macro/addr0*", "u_*u_macro/addr1*", "u_*u_macro/wmask0*", "u_*u_macro/din0*",
+          "u_*u_macro/csb0", "u_*u_macro/csb1", "u_*u_macro/web0"]
+reason = "the SRAM views limit the slew of every input but the clocks to 0.04 ns, the end of their characterised range, which no kit cell can drive; the SDCs hold the whole design, these pins with it, to 0.5 ns, and each pin has a buffer of its own beside it"
 
 # ----------------------------------------------------------------------------
 # Power

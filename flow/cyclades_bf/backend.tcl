@@ -37,3 +37,30 @@ set antenna_route_margin 10
 # Finish
 # ----------------------------------------------------------------------------
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------------
+# Antenna diodes off the PLL reference
+# ----------------------------------------------------------------------------
+# The reference runs from its west-edge pin to the PLL through a corridor in
+# the PLL zone's routing obstruction. Diodes that the antenna repair put on
+# it stand outside the zone, and their routes crossed the obstruction (two
+# met2 shorts in the third rebuild) and made the net long enough to break
+# the rule it was meant to meet. Each repair's diodes on it are taken out
+# again, with the net's wire, so that it routes straight in its corridor.
+proc drop_reference_diodes {} {
+  set block   [ord::get_db_block]
+  set net     [$block findNet ref_clk]
+  set dropped 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  if {$dropped > 0 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "antennas: $dropped diodes taken off ref_clk"
+  return $dropped
+}

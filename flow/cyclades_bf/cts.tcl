@@ -25,6 +25,9 @@ file mkdir $report
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Buffers at the bare ports and the SRAM signal pins, before the tree
+source flow/$design/pin_buffers.tcl
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -118,8 +121,8 @@ proc pin_arrival {name} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e9}]
 }
 
-# Mean arrival at the top's core-clock registers of each region, all of
-# them or only those behind clock gates (gated 1)
+# Mean arrival at the top's core-clock registers of each region: all of
+# them, only those behind clock gates (gated 1) or only the others (gated 0)
 proc region_arrivals {{gated all}} {
   global region_nodes gated_registers sum_registers
   set sums   [lrepeat [llength $region_nodes] 0.0]
@@ -127,10 +130,14 @@ proc region_arrivals {{gated all}} {
   set all    [::clock_arrival::latencies [::clock_arrival::macros]]
   dict for {pin corners} [dict get $all core_clk] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {($gated ne "all" && ![dict exists $gated_registers $inst]) || $inst in $sum_registers} {
+    if {$inst in $sum_registers} {
+      continue
+    } elseif {$gated eq "1" && ![dict exists $gated_registers $inst]} {
+      continue
+    } elseif {$gated eq "0" && [dict exists $gated_registers $inst]} {
       continue
     }
-    if {$gated ne "all"} {
+    if {$gated eq "1"} {
       set region [dict get $gated_registers $inst]
     } else {
       set region [nearest_node [microns [lindex [$inst getLocation] 0]]]
@@ -389,8 +396,8 @@ foreach side {west east} nodes [list $west_nodes $east_nodes] {
   set i   0
   foreach node $nodes {
     set stages [expr {max(1, round(abs($node - $x) / $trunk_step))}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set net [clock_buffer clock_${side}_[incr i] $trunk_buffer [expr {$x + ($node - $x) * $stage / $stages}] $trunk_y $net]
+    for {set step 1} {$step <= $stages} {incr step} {
+      set net [clock_buffer clock_${side}_[incr i] $trunk_buffer [expr {$x + ($node - $x) * $step / $stages}] $trunk_y $net]
       lappend spine_nets $net
     }
     dict set node_nets $node $net
@@ -413,19 +420,36 @@ foreach iterm $quad_sinks {
 # ----------------------------------------------------------------------------
 # Register taps
 # ----------------------------------------------------------------------------
-# One tap for each region, fed from its spine node.
-set tap_nets {}
+# One tap for each region, fed from its spine node. The region's clock
+# gates hang on a gate tap of their own beside it, off the builder's tree:
+# as leaves of the region's tree, a level above their registers, they left
+# the gated registers a gate's delay and a tree later than the others, and
+# the two kinds are balanced below, each at its own tap.
+set tap_nets  {}
+set gate_taps [dict create]
 foreach node $region_nodes sinks $region_sinks {
-  set tap [clock_buffer clock_tap_[llength $tap_nets] $cts_root_buffer $node [expr {$trunk_y + 20.0}] [dict get $node_nets [dict get $region_feed $node]]]
+  set region [llength $tap_nets]
+  set feed   [dict get $node_nets [dict get $region_feed $node]]
+  set tap    [clock_buffer clock_tap_$region $cts_root_buffer $node [expr {$trunk_y + 20.0}] $feed]
+  set gate_pins {}
   foreach iterm $sinks {
-    $iterm connect $tap
+    if {[$iterm getInst] in $gates} {
+      lappend gate_pins $iterm
+    } else {
+      $iterm connect $tap
+    }
+  }
+  if {[llength $gate_pins]} {
+    set gate_tap [clock_buffer clock_gate_tap_$region $cts_root_buffer $node [expr {$trunk_y + 30.0}] $feed]
+    foreach iterm $gate_pins {
+      $iterm connect $gate_tap
+    }
+    dict set gate_taps $region clock_gate_tap_$region
   }
   lappend tap_nets $tap
 }
 
-# The clock gates are leaves of their region's tree, a level above their
-# registers, and take their largest size: their registers were the latest
-# of every region.
+# The clock gates take their largest size.
 foreach gate $gates {
   regsub {_\d+$} [[$gate getMaster] getName] {_4} master
   $gate swapMaster [[ord::get_db] findMaster $master]
@@ -461,40 +485,76 @@ $modem_cell setPlacementStatus PLACED
 global_connect
 
 # ----------------------------------------------------------------------------
-# Ring clock root
+# Ring clock tree
 # ----------------------------------------------------------------------------
-# The tree builder moves the driver of every net that it is given to the
-# centre of the net's sinks, which took the ring clock mux 1.7 mm from its
-# port. Two buffers keep the mux where it was placed and give the builder a
-# root of its own near the band's centre.
+# The ring clock's registers (u_top_regs and the ring clock's reset
+# synchroniser) lie beside the ring clock mux at the west end, and each
+# quadrant has its ring_clk pin on its north edge. In the third rebuild one
+# builder tree from the band's centre served all of them: the registers'
+# clock ran 2 mm east and back (scan_clk port skew 1.254 ns at ss), and the
+# quadrant pins were its far leaves (1.6 ns of slew at ss in shift).
+# Now the registers get a root of their own beside them, and the quadrant
+# pins hang on a ring spine along the band, one trunk buffer above each
+# quadrant's pin, each on a tap of its own as on the core tree. The mux
+# stays where it was placed: the builder is given only the registers' root.
 set ring_sinks [lmap iterm [$ring_root getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
 }]
+set ring_quad_sinks {}
+set ring_reg_sinks  {}
 foreach iterm $ring_sinks {
   $iterm disconnect
+  if {[[[$iterm getInst] getMaster] getName] eq "bf_quadrant"} {
+    lappend ring_quad_sinks $iterm
+  } else {
+    lappend ring_reg_sinks $iterm
+  }
 }
+set reg_x 0.0
+set reg_y 0.0
+foreach iterm $ring_reg_sinks {
+  lassign [centre_of $iterm] x y
+  set reg_x [expr {$reg_x + $x / [llength $ring_reg_sinks]}]
+  set reg_y [expr {$reg_y + $y / [llength $ring_reg_sinks]}]
+}
+set ring_regs [clock_buffer ring_regs $cts_root_buffer $reg_x $reg_y $ring_root]
+foreach iterm $ring_reg_sinks {
+  $iterm connect $ring_regs
+}
+
 lassign [$ring_mux getLocation] x y
-set ring_x    [expr {[microns $x] + 10.0}]
-set net       [clock_buffer ring_trunk_0 $trunk_buffer $ring_x [microns $y] $ring_root]
-set stages    [expr {max(1, round(($centre_x - $ring_x) / $trunk_step))}]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set net [clock_buffer ring_trunk_$stage $trunk_buffer [expr {$ring_x + ($centre_x - $ring_x) * $stage / $stages}] [expr {$trunk_y - 20.0}] $net]
+set ring_x [expr {[microns $x] + 10.0}]
+set ring_y [expr {$trunk_y - 20.0}]
+set net    [clock_buffer ring_trunk_0 $trunk_buffer $ring_x [microns $y] $ring_root]
+set i      0
+set x      $ring_x
+foreach iterm [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of $a] 0] < [lindex [centre_of $b] 0] ? -1 : 1}
+  }}} $ring_quad_sinks] {
+  lassign [centre_of $iterm] node
+  set stages [expr {max(1, round(abs($node - $x) / $trunk_step))}]
+  for {set step 1} {$step <= $stages} {incr step} {
+    set net [clock_buffer ring_trunk_[incr i] $trunk_buffer [expr {$x + ($node - $x) * $step / $stages}] $ring_y $net]
+  }
+  set x $node
+  set name [[$iterm getInst] getName]
+  $iterm connect [clock_buffer ring_tap_$name $quadrant_tap_buffer $node [expr {$band_bottom + 14.0}] $net]
 }
-set ring_tree $net
-foreach iterm $ring_sinks {
-  $iterm connect $ring_tree
-}
+set ring_tree $ring_regs
 global_connect
 
 # ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
-# The builder runs on the region taps, the ring clock and every gate's
-# output, and leaves the trunk and spines as they are. No non-default rule:
+# The builder runs on the region taps, the ring registers' root, the sum
+# port registers' buffer and every gate's output, and leaves the trunk and spines as they are. No non-default rule:
 # repair_timing after the tree stops with ODB-0445 on them. No dummy loads,
 # because the builder finds no master for its dummy inverter (CTS-0118).
-set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_tree getName]] \
+# The sum port registers' buffer is given to the builder too: on its own
+# clkbuf_16 the 36 registers saw 680 ps of clock slew at tt in the third
+# rebuild.
+set clock_nets [concat [lmap net $tap_nets {$net getName}] [list [$ring_tree getName] [$port_net getName]] \
                        [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -547,6 +607,10 @@ regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\
 regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> early
 set inside [expr {($late + $early) / 2.0}]
 puts "cts: quadrant clock tree $early to $late ns at the slow corner"
+regexp {pin\("ring_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> late
+regexp {pin\("ring_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> early
+set inside_ring [expr {($late + $early) / 2.0}]
+puts "cts: quadrant ring clock tree $early to $late ns at the slow corner"
 
 set delay_masters {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
                    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4}
@@ -557,7 +621,10 @@ set quad_names [lmap iterm $quad_sinks {[$iterm getInst] getName}]
 # Registers behind each clock gate, through the builder's buffers
 set gated_registers [dict create]
 foreach gate $gates {
-  set region [nearest_node [microns [lindex [$gate getLocation] 0]]]
+  set feed [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  if {![regexp {^clock_gate_tap_(\d+)$} [$feed getName] -> region]} {
+    set region [nearest_node [microns [lindex [$gate getLocation] 0]]]
+  }
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -575,9 +642,10 @@ foreach gate $gates {
 }
 puts "cts: [dict size $gated_registers] registers behind clock gates"
 
-set arrivals   [region_arrivals]
+set arrivals   [concat [region_arrivals 0] [region_arrivals 1]]
 set target     [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}[lmap name $quad_names {pin_arrival $name/clk}]] + $inside}] {*}$arrivals]
 puts "cts: balance target [format %.3f $target] ns"
+puts "cts: free registers by region [lmap value [region_arrivals 0] {format %.3f $value}] ns"
 puts "cts: gated registers by region [lmap value [region_arrivals 1] {format %.3f $value}] ns"
 foreach name $quad_names {
   pad_until clock_tap_$name "pin_arrival $name/clk" [expr {$target - $inside}]
@@ -585,8 +653,11 @@ foreach name $quad_names {
 }
 
 for {set region 0} {$region < [llength $tap_nets]} {incr region} {
-  pad_until clock_tap_$region "lindex \[region_arrivals\] $region" $target
-  puts "cts: region [format %.0f [lindex $region_nodes $region]] at [format %.3f [lindex [region_arrivals] $region]] ns, target [format %.3f $target]"
+  pad_until clock_tap_$region "lindex \[region_arrivals 0\] $region" $target
+  if {[dict exists $gate_taps $region]} {
+    pad_until [dict get $gate_taps $region] "lindex \[region_arrivals 1\] $region" $target
+  }
+  puts "cts: region [format %.0f [lindex $region_nodes $region]] at [format %.3f [lindex [region_arrivals 0] $region]] ns, gated [format %.3f [lindex [region_arrivals 1] $region]], target [format %.3f $target]"
 }
 
 set arrivals [region_arrivals]
@@ -611,19 +682,33 @@ proc group_arrival {insts} {
   }
   return [expr {$sum / $count}]
 }
-pad_until clock_tap_modem {group_arrival $sum_registers} $target
-set modem_pin [$modem_cell getName]/X
-if {[pin_arrival $modem_pin] < [group_arrival $sum_registers]} {
-  pad_until [$modem_cell getName] "pin_arrival $modem_pin" [group_arrival $sum_registers]
-} else {
-  pad_until clock_port_modem {group_arrival $sum_registers} [pin_arrival $modem_pin]
+# Each forwarded clock is measured at its port, as the forwarded clock
+# check measures it, and not at its buffer's output.
+proc port_arrival {name} {
+  sta::worst_slack -max
+  set vertex [lindex [[sta::get_port_pin [lindex [get_ports $name] 0]] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e9}]
 }
-puts "cts: modem_clk buffer at [format %.3f [pin_arrival $modem_pin]] ns, sum port registers at [format %.3f [group_arrival $sum_registers]]"
 
-set capture [expr {[tcl::mathop::+ {*}[lmap name $quad_names {pin_arrival $name/clk}]] / 4.0 + $inside}]
-set conv_pin [$conv_cell getName]/X
-pad_until [$conv_cell getName] "pin_arrival $conv_pin" $capture
-puts "cts: conv_clk buffer at [format %.3f [pin_arrival $conv_pin]] ns, element capture registers at [format %.3f $capture]"
+pad_until clock_tap_modem {group_arrival $sum_registers} $target
+if {[port_arrival modem_clk] < [group_arrival $sum_registers]} {
+  pad_until [$modem_cell getName] "port_arrival modem_clk" [group_arrival $sum_registers]
+} else {
+  pad_until clock_port_modem {group_arrival $sum_registers} [port_arrival modem_clk]
+}
+puts "cts: modem_clk port at [format %.3f [port_arrival modem_clk]] ns, sum port registers at [format %.3f [group_arrival $sum_registers]]"
+
+# The element capture registers lie the quadrant's measured capture latency
+# behind each quadrant pin (flow/capture_latency.tcl, from the routed
+# quadrant at ss), not the view's mean tree path.
+set handle [open $quad_views/capture_latency.txt]
+if {![regexp -line {^capture_ns\s+([0-9.]+)$} [read $handle] -> capture_latency]} {
+  error "cts: no capture latency in $quad_views/capture_latency.txt"
+}
+close $handle
+set capture [expr {[tcl::mathop::+ {*}[lmap name $quad_names {pin_arrival $name/clk}]] / 4.0 + $capture_latency}]
+pad_until [$conv_cell getName] "port_arrival conv_clk" $capture
+puts "cts: conv_clk port at [format %.3f [port_arrival conv_clk]] ns, element capture registers at [format %.3f $capture] ($capture_latency ns behind the quadrant pins)"
 global_connect
 detailed_placement
 
@@ -639,18 +724,81 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Ring tree latency
 # ----------------------------------------------------------------------------
-# In scan shift both trees carry scan_clk, so the ring registers are timed
-# against the core registers. Delay at the ring root brings its mean arrival
-# to the core tree's at the slow corner.
+# In scan shift both trees carry scan_clk from its port through the two
+# clock muxes, so the ring registers are timed against the core registers,
+# and inside each quadrant the ring registers against the core ones. A
+# probe clock on the scan_clk port with test_mode at 1 gives the shift
+# arrivals in this session. The ring registers' root is delayed until
+# their mean arrival reaches the core registers' mean, and each quadrant's
+# ring tap until the quadrant's ring registers (its ring_clk pin and the
+# view's mean ring tree path) reach its core registers (its clk pin and the
+# view's mean core tree path), all at the slow corner.
 estimate_parasitics -placement
-set delays 0
-foreach master [list $delay_buffer $trim_buffer] step {0.4 0.06} {
-  while {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ring_clk slow] > $step} {
-    delay_behind $ring_root $master ring_delay_[incr delays]
-    estimate_parasitics -placement
+set register_pins [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$clock in {core_clk ring_clk}} {
+    dict set register_pins $clock [dict keys $pins]
   }
 }
-puts "cts: $delays delay buffers at the ring root"
+
+proc probe_on {} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+}
+
+proc probe_off {} {
+  delete_clock [get_clocks scan_probe]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Arrival of the probe's rising edge, or empty where it does not arrive
+# rising
+proc probe_vertex {vertex} {
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found scan_probe slow]} {
+    return {}
+  }
+  return [expr {[dict get $found scan_probe slow] * 1e9}]
+}
+
+proc probe_arrival {name} {
+  sta::worst_slack -max
+  return [probe_vertex [lindex [[get_pins $name] vertices] 0]]
+}
+
+proc probe_mean {clock} {
+  global register_pins
+  sta::worst_slack -max
+  set sum   0.0
+  set count 0
+  foreach pin [dict get $register_pins $clock] {
+    set time [probe_vertex [lindex [$pin vertices] 0]]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: the probe reaches no $clock register"
+  }
+  return [expr {$sum / $count}]
+}
+
+probe_on
+set core_mean [probe_mean core_clk]
+puts "cts: shift core registers at [format %.3f $core_mean] ns, ring registers at [format %.3f [probe_mean ring_clk]]"
+pad_until ring_regs {probe_mean ring_clk} $core_mean
+puts "cts: shift ring registers at [format %.3f [probe_mean ring_clk]] ns"
+foreach iterm $ring_quad_sinks {
+  set name [[$iterm getInst] getName]
+  set aim  [expr {[probe_arrival $name/clk] + $inside - $inside_ring}]
+  pad_until ring_tap_$name "probe_arrival $name/ring_clk" $aim
+  puts "cts: shift $name/ring_clk at [format %.3f [probe_arrival $name/ring_clk]] ns, aim [format %.3f $aim]"
+}
+probe_off
 global_connect
 detailed_placement
 

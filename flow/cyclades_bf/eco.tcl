@@ -105,12 +105,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The trunk nets with the double-width rule are routed again from the start
+# as well. Left in place, the incremental detailed route of the third
+# rebuild cut each of the eight into two to four pieces (clock_centre_net
+# went from 1,808 to 1,188 um of wire), without a marker, which left them
+# open in the sign-off's routing and LVS checks.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set changed [$net getName] $net
+  }
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [dict size $changed] nets rerouted"
+
+# Wire length of every net that keeps its wires, to show any that the
+# detailed router shortens.
+# Keyed by the net's handle, since net names may hold characters that a
+# Tcl list does not keep.
+proc wire_lengths {block skip} {
+  set lengths [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $skip [$net getName]] && [$net getWire] ne "NULL"} {
+      dict set lengths $net [[$net getWire] getLength]
+    }
+  }
+  return $lengths
+}
+set kept_lengths [wire_lengths $block $changed]
 global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
@@ -118,6 +143,15 @@ global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report/eco_drc.rpt -verbose 1
 write_db $out/6_2_eco_timing.odb
+
+set shortened 0
+dict for {net length} [wire_lengths $block $changed] {
+  if {[dict exists $kept_lengths $net] && $length < 0.99 * [dict get $kept_lengths $net]} {
+    puts "eco: net [$net getName] kept its wires, but they shrank from [dict get $kept_lengths $net] to $length"
+    incr shortened
+  }
+}
+puts "eco: $shortened nets that kept their wires shrank by more than 1%"
 
 proc markers {file} {
   set handle [open $file]
@@ -142,6 +176,7 @@ puts "eco: $base_markers markers after detailed routing"
 set rounds 0
 while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < 2} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
+  drop_reference_diodes
   incr rounds
   detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1
   set found [markers $report/eco_drc_antennas_$rounds.rpt]

@@ -88,6 +88,7 @@ foreach round {1 2} {
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -diode_only
 check_placement -verbose
 global_route -start_incremental
+drop_reference_diodes
 global_route -end_incremental -congestion_report_file $report/congestion_antennas.rpt
 check_antennas -report_file $report/antennas_global.txt
 

@@ -57,6 +57,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion]} {
     break
   }
+  drop_reference_diodes
   check_placement -verbose
   detailed_route -output_drc $report/route_drc_$round.rpt -verbose 1
 }
