@@ -56,3 +56,4 @@ route_top_12,cyclades_bf,detailed route (0 markers at 18 iterations),,,,0,0,
 route_top_13,cyclades_bf,antenna rounds (51 markers on ref_clk into the PLL zone),,,,,51,
 eco_top_2,cyclades_bf,ECO timing repair and reroute (antenna round not kept),0.093,0.000,0.053,,2,
 signoff_top_3,cyclades_bf,sign-off (fail: trunk opens),-0.058,-0.058,-1.205,0,21,489552
+eco_top_3,cyclades_bf,ECO on the third rebuild with the rule nets rerouted (partial sign-off: no opens),,,,,2,
