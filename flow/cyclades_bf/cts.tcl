@@ -682,12 +682,12 @@ proc group_arrival {insts} {
   }
   return [expr {$sum / $count}]
 }
-# Each forwarded clock is measured at its port, as the forwarded clock
-# check measures it, and not at its buffer's output.
+# Each forwarded clock is measured at its buffer's output. At the port the
+# session has only the generated clock's own latency, which mixes the two
+# corners (5.84 ns at both on the third rebuild's database).
 proc port_arrival {name} {
-  sta::worst_slack -max
-  set vertex [lindex [[sta::get_port_pin [lindex [get_ports $name] 0]] vertices] 0]
-  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk slow] * 1e9}]
+  global forwarded
+  return [pin_arrival [[dict get $forwarded $name] getName]/X]
 }
 
 pad_until clock_tap_modem {group_arrival $sum_registers} $target
