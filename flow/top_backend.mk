@@ -28,7 +28,7 @@ $(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_
 $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE

@@ -61,6 +61,7 @@ foreach net [$block getNets] {
 # swaps only: new buffers make the resizer build trees from the saved
 # global routes, which stops with RSZ-0074 on a routed database.
 global_route -start_incremental
+source flow/$design/eco_clock.tcl
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
