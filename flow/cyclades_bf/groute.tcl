@@ -42,6 +42,21 @@ foreach {layer_name x0 x1} [list met5 0 $die_x1 met4 0 $channel_x0 met4 $channel
 }
 
 # ----------------------------------------------------------------------------
+# Port and SRAM pin buffers
+# ----------------------------------------------------------------------------
+# The buffers of flow/cyclades_bf/pin_buffers.tcl are do-not-touch, so that
+# timing repair neither removes nor resizes them. Electrical repair must
+# still buffer the nets that feed them, which it refuses at a do-not-touch
+# load (RSZ-3006), so the mark is lifted around it.
+proc pin_buffers_touch {mark} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
+      $inst setDoNotTouch $mark
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 foreach {layer adjustment} $layer_adjustments {
@@ -59,7 +74,9 @@ global_route -congestion_report_file $report/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set_max_transition $data_slew_limit [current_design]
 unset_case_analysis [get_ports test_mode]
+pin_buffers_touch 0
 repair_design -slew_margin $slew_margin
+pin_buffers_touch 1
 set_case_analysis 0 [get_ports test_mode]
 
 # The resizer times its own changes on estimated wires, and nets that the
