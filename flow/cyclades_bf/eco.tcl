@@ -63,7 +63,19 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source flow/$design/eco_clock.tcl
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Hold repair may buffer the input nets of the pin buffers, which it
+# refuses at a do-not-touch load (RSZ-3006): the mark is lifted around it.
+foreach inst [$block getInsts] {
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Cells that were there before stay where they are, and only new and
 # resized ones are legalised.

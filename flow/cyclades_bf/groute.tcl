@@ -47,7 +47,7 @@ foreach {layer_name x0 x1} [list met5 0 $die_x1 met4 0 $channel_x0 met4 $channel
 # The buffers of flow/cyclades_bf/pin_buffers.tcl are do-not-touch, so that
 # timing repair neither removes nor resizes them. Electrical repair must
 # still buffer the nets that feed them, which it refuses at a do-not-touch
-# load (RSZ-3006), so the mark is lifted around it.
+# load (RSZ-3006), and so may hold repair; the mark is lifted around both.
 proc pin_buffers_touch {mark} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
@@ -89,7 +89,9 @@ set_case_analysis 0 [get_ports test_mode]
 set legal_reach {300 600}
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin
+  pin_buffers_touch 0
   repair_timing -hold -hold_margin $hold_margin
+  pin_buffers_touch 1
   global_route -start_incremental
   detailed_placement -max_displacement $legal_reach
   global_route -end_incremental -congestion_report_file $report/congestion_repair_$round.rpt
