@@ -56,11 +56,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures; the file is then committed.
+SIGNOFF_ARGS ?=
+
 signoff-quadrant: finish-quadrant views
-	signoff run signoff/bf_quadrant.toml -j $(THREADS) --out build/signoff/bf_quadrant
+	signoff run signoff/bf_quadrant.toml -j $(THREADS) --out build/signoff/bf_quadrant $(SIGNOFF_ARGS)
 
 signoff-top: finish-top gds-top
-	signoff run signoff/cyclades_bf.toml -j $(THREADS) --out build/signoff/cyclades_bf
+	signoff run signoff/cyclades_bf.toml -j $(THREADS) --out build/signoff/cyclades_bf $(SIGNOFF_ARGS)
 
 check-scan-shift-final: finish-quadrant finish-top
 	$(MAKE) --no-print-directory check-scan-shift SCAN_QUADRANT_DB=build/bf_quadrant/final.odb SCAN_TOP_DB=build/cyclades_bf/final.odb

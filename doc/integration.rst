@@ -162,7 +162,10 @@ and the handed-off LEF holds the exact shapes.
 The PLL's zone, the macro and its 20 um keep-out, spans x 0 to 220.24 and y 343.8 to
 523.8. The stretch of the west edge beside it carries only ``ref_clk``, ``VDDA`` and
 ``VSSA``. The abstract blocks met1 to met5 and li1 over the whole outline, so no chip-level
-wire crosses the block or the zone. Every signal pin is on its own net.
+wire crosses the block or the zone. Every signal pin is on its own net. The element bus and
+the ring pins, which run to and from the quadrants, each have a buffer of their own beside
+the pin (``buf_2`` on an input, ``buf_4`` on an output), so no pin but ``ref_clk`` meets a
+macro's pin directly; ``ref_clk`` runs straight to the PLL's pin inside its corridor.
 
 4. Forwarded clocks
 ===================

@@ -154,7 +154,9 @@ global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+# As in the routing stage, the router stops after 24 iterations: at two
+# markers left, each further iteration took a minute on the fourth rebuild.
+detailed_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 write_db $out/6_2_eco_timing.odb
 
 set shortened 0
@@ -191,7 +193,7 @@ while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $ro
   repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
   drop_reference_diodes
   incr rounds
-  detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1
+  detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1 -droute_end_iter 24
   set found [markers $report/eco_drc_antennas_$rounds.rpt]
   if {$found > $base_markers} {
     puts "eco: antenna round $rounds left $found markers against $base_markers, the database before the rounds is kept"
