@@ -33,6 +33,54 @@ foreach corner {slow fast} {
 }
 
 # ----------------------------------------------------------------------------
+# PLL reference
+# ----------------------------------------------------------------------------
+# The reference's pin lies level with the PLL's own, 20 um away across the
+# keep-out, in a corridor of the PLL zone's obstruction. Its global route
+# took it out of the zone (a met2 run along the west edge through the
+# obstruction in the third rebuild), and the antenna repair then hung 21
+# diodes on it. Even a straight met3 wire breaks the side-area rule at the
+# PLL's gate (ratio 541 against 400 for 20.8 um), so the ECO draws it on
+# met2, which joins the gate only through the via2 cuts at its ends, with
+# met3 only over the two pins. It is drawn before the router's incremental
+# mode opens, so that neither router takes it up.
+proc straight_reference {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set net   [$block findNet ref_clk]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set port [[lindex [[$block findBTerm ref_clk] getBPins] 0] getBBox]
+  set pll  [[[$block findInst u_pll] findITerm ref_clk] getBBox]
+  set dbu  [$block getDbUnitsPerMicron]
+  set y    [expr {([$pll yMin] + [$pll yMax]) / 2}]
+  set x0   [expr {([$port xMin] + [$port xMax]) / 2}]
+  set x1   [expr {[$port xMax] + round(0.2 * $dbu)}]
+  set x2   [expr {[$pll xMin] - round(0.8 * $dbu)}]
+  set x3   [expr {([$pll xMin] + [$pll xMax]) / 2}]
+  set via  [$tech findVia M2M3_PR]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer met3] ROUTED
+  $encoder addPoint $x0 $y
+  $encoder addPoint $x1 $y
+  $encoder addTechVia $via
+  $encoder addPoint $x2 $y
+  $encoder addTechVia $via
+  $encoder addPoint $x3 $y
+  $encoder end
+  puts "eco: ref_clk drawn on met2 at y [ord::dbu_to_microns $y] um, met3 over its two pins"
+}
+straight_reference
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Cells and connections are recorded before the repair, so that only the
@@ -191,7 +239,9 @@ puts "eco: $base_markers markers after detailed routing"
 set rounds 0
 while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < 2} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
-  drop_reference_diodes
+  if {[drop_reference_diodes] > 0} {
+    straight_reference
+  }
   incr rounds
   detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1 -droute_end_iter 24
   set found [markers $report/eco_drc_antennas_$rounds.rpt]
