@@ -229,28 +229,33 @@ puts "eco: $base_markers markers after detailed routing"
 # Antennas
 # ----------------------------------------------------------------------------
 # Routed wires break the antenna rules on far more nets than the global
-# routes showed. They get diodes and are routed again; as in the routing
-# stage, the diodes' incremental route may end over capacity for the
-# detailed router to clear. Two rounds at most, because the routing stage
-# has had three and each round repeats the detailed router (8 minutes). A
-# round that leaves more markers than it found is not kept: the diodes of
-# one round took the markers from 2 to 64, so the database before the
-# antenna rounds is then the stage's result.
-set rounds 0
-while {[check_antennas -report_file $report/antennas_eco_$rounds.txt] > 0 && $rounds < 2} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
+# routes showed, and the trunk nets routed again above bring their own.
+# They get diodes and are routed again, as in the routing stage, for up to
+# three rounds. A round is kept only while it lowers the sum of routing
+# markers and nets over the antenna ratio: in the third rebuild one round
+# took the markers from 2 to 64, and in the fourth the routing stage's
+# first round cleared 171 nets for one marker. The database of the best
+# round is the stage's result.
+set found_antennas [check_antennas -report_file $report/antennas_eco_0.txt]
+set best_score     [expr {$base_markers + $found_antennas}]
+set best_db        $out/6_2_eco_timing.odb
+puts "eco: $found_antennas nets over the antenna ratio before the rounds"
+for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion
   if {[drop_reference_diodes] > 0} {
     straight_reference
   }
-  incr rounds
-  detailed_route -output_drc $report/eco_drc_antennas_$rounds.rpt -verbose 1 -droute_end_iter 24
-  set found [markers $report/eco_drc_antennas_$rounds.rpt]
-  if {$found > $base_markers} {
-    puts "eco: antenna round $rounds left $found markers against $base_markers, the database before the rounds is kept"
-    file copy -force $out/6_2_eco_timing.odb $out/6_2_eco.odb
-    exit
+  detailed_route -output_drc $report/eco_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
+  set found_markers  [markers $report/eco_drc_antennas_$round.rpt]
+  set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
+  puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
+  if {$found_markers + $found_antennas >= $best_score} {
+    puts "eco: antenna round $round is not kept"
+    break
   }
+  set best_score [expr {$found_markers + $found_antennas}]
+  set best_db    $out/6_2_eco_round_$round.odb
+  write_db $best_db
 }
-check_antennas -report_file $report/antennas_eco.txt
-
-write_db $out/6_2_eco.odb
+puts "eco: result from [file tail $best_db]"
+file copy -force $best_db $out/6_2_eco.odb

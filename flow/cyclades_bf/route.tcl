@@ -39,28 +39,16 @@ write_db $out/6_route_wires.odb
 # Antennas
 # ----------------------------------------------------------------------------
 # The detailed routes differ from the global ones that the diodes were
-# planned on. Diodes go in where the routed wires break the rule, and the
-# router then repairs around them, for up to three rounds. The rounds run
-# only on clean routes, because each one repeats the router's iterations on
-# every marker left, which takes hours where markers do not clear. The
-# diodes' incremental route may end over capacity near the pins it serves
-# (GRT-0232 after 304 diodes on a clean route), and the detailed router
-# that follows clears it. Markers that remain show in the routing check.
+# planned on, but the diodes go in at the ECO stage, after its timing repair
+# and its reroute of the trunk nets, which bring violations of their own.
+# Rounds here as well cost a detailed route each: in the fourth rebuild the
+# first round (171 diodes) ended with one marker after 24 iterations, and
+# the third ran minutes an iteration on the PLL reference's detour, which
+# the ECO now draws by hand. The report below lists what the ECO takes on.
 set handle  [open $report/route_drc.rpt]
 set markers [regexp -all -line {violation type} [read $handle]]
 close $handle
 puts "route: $markers markers after detailed routing"
-if {$markers > 0} {
-  set antenna_rounds 0
-}
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {![repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion]} {
-    break
-  }
-  drop_reference_diodes
-  check_placement -verbose
-  detailed_route -output_drc $report/route_drc_$round.rpt -verbose 1
-}
 check_antennas -report_file $report/antennas_route.txt
 
 write_db $out/6_route.odb
