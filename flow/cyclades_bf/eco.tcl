@@ -110,6 +110,19 @@ foreach net [$block getNets] {
 # global routes, which stops with RSZ-0074 on a routed database.
 global_route -start_incremental
 source flow/$design/eco_clock.tcl
+
+# The core clock mux beside the trunk's first buffer. In the fourth rebuild
+# placement left the mux south of the PLL zone (y 340 um) and the tree stage
+# put the trunk's first buffer north of it (y 525 um), so that the mux drove
+# 141 fF around the zone with 1.13 ns of slew, and every core register came
+# about 1 ns later than the tree stage had estimated. The mux moves to the
+# row of that buffer, just west of it, and is legalised with the ECO's cells.
+set core_mux    [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
+set trunk_first [$block findInst clock_trunk_0]
+lassign [$trunk_first getLocation] first_x first_y
+$core_mux setLocation [expr {$first_x - [[$core_mux getMaster] getWidth]}] $first_y
+$core_mux setPlacementStatus PLACED
+puts "eco: core clock mux moved beside clock_trunk_0 at y [ord::dbu_to_microns $first_y] um"
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Hold repair may buffer the input nets of the pin buffers, which it
 # refuses at a do-not-touch load (RSZ-3006): the mark is lifted around it.
@@ -125,12 +138,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells that were there before stay where they are, and only new and
-# resized ones are legalised.
+# Cells that were there before stay where they are, and only new, resized
+# and moved ones are legalised.
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
