@@ -3,6 +3,9 @@
 # Clock balance of the routed top on extracted parasitics
 # ============================================================================
 # Sourced by the ECO stage with the slow corner's extracted parasitics read.
+# It runs at global level beside the ECO's own variables, so it names its
+# own apart (a variable 'before' here once took the ECO's snapshot of cells,
+# and the ECO then rerouted every net).
 # The tree stage balances its taps on placement estimates, which read 0.18
 # to 0.45 ns later than extraction, least for the regions near the band's
 # centre and most for those at its ends (third rebuild's routed database):
@@ -151,11 +154,11 @@ set resized 0
 foreach group $balance_groups {
   lassign $group name driver measure
   set pads [eco_pads $driver]
-  set before [uplevel #0 $measure]
-  if {$before eq ""} {
+  set group_start [uplevel #0 $measure]
+  if {$group_start eq ""} {
     continue
   }
-  set now $before
+  set now $group_start
   for {set step 0} {$step < $balance_steps && abs($now - $balance_target) > $balance_tolerance} {incr step} {
     set best {}
     foreach pad $pads {
@@ -185,6 +188,6 @@ foreach group $balance_groups {
     sta::worst_slack -max
     incr resized
   }
-  puts [format "eco_clock: %-22s %d pads, %.3f to %.3f ns" $name [llength $pads] $before $now]
+  puts [format "eco_clock: %-22s %d pads, %.3f to %.3f ns" $name [llength $pads] $group_start $now]
 }
 puts "eco_clock: $resized delay elements resized"
