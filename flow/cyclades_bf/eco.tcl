@@ -168,17 +168,42 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+# The nets of new, resized and moved cells, and of every cell that stands
+# within a site row of one of them: with only the first, the detailed router
+# of the fourth rebuild stopped on a neighbour's untouched pin
+# (DRT-1231, no access point for a register's RESET_B).
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
+    lappend touched [$inst getBBox]
+  }
+}
+set reach_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set reach_y [expr {round(2.8 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box  [$inst getBBox]
+  set near 0
+  foreach other $touched {
+    if {[$box xMax] >= [$other xMin] - $reach_x && [$box xMin] <= [$other xMax] + $reach_x &&
+        [$box yMax] >= [$other yMin] - $reach_y && [$box yMin] <= [$other yMax] + $reach_y} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
     }
   }
 }
+puts "eco: [llength $touched] cells new, resized or moved, [expr {$neighbours - [llength $touched]}] beside them"
 # The trunk nets with the double-width rule are routed again from the start
 # as well. Left in place, the incremental detailed route of the third
 # rebuild cut each of the eight into two to four pieces (clock_centre_net
