@@ -153,7 +153,12 @@ foreach inst [$block getInsts] {
 
 # As in global routing, a new buffer over an SRAM's top edge reaches the
 # band's rows only by moving past the macro.
+# New, resized and moved cells keep a site clear on either side: abutted,
+# one left a neighbour's RESET_B pin without an access point for the
+# detailed router (DRT-1231, fourth rebuild).
+set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {300 600}
+set_placement_padding -global -left 0 -right 0
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
@@ -177,6 +182,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend touched [$inst getBBox]
+    puts "eco: touched [$inst getName] ([[$inst getMaster] getName]) at [lmap v [$inst getLocation] {ord::dbu_to_microns $v}]"
   }
 }
 set reach_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
