@@ -248,7 +248,57 @@ global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 # ----------------------------------------------------------------------------
 # As in the routing stage, the router stops after 24 iterations: at two
 # markers left, each further iteration took a minute on the fourth rebuild.
-detailed_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
+# The router may stop on an untouched pin without an access point
+# (DRT-1231), as it did three times on one register's RESET_B in the fourth
+# rebuild, with no new or moved cell near it. Then, as the kit's notes
+# advise, the wires of every net within 10 um of that pin's cell are taken
+# up too and the router runs again, five times at most. The pin is read
+# from the stage's log, since the error carries only its number.
+proc eco_route {args} {
+  global out
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    set handle [open $out/logs/eco.log]
+    set log    [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    set pin  [lindex $pins end]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst [string map {{\[} {[} {\]} {]}} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $message on $pin, whose cell is not found"
+    }
+    set box   [$inst getBBox]
+    set reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+    set taken 0
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+        }
+      }
+    }
+    puts "eco: routing attempt $attempt stopped at $pin; $taken nets around it taken up"
+  }
+  error "eco: detailed routing stopped five times on pins without access"
+}
+eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 write_db $out/6_2_eco_timing.odb
 
 set shortened 0
@@ -289,7 +339,7 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   if {[drop_reference_diodes] > 0} {
     straight_reference
   }
-  detailed_route -output_drc $report/eco_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
+  eco_route -output_drc $report/eco_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
   set found_markers  [markers $report/eco_drc_antennas_$round.rpt]
   set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
