@@ -210,6 +210,70 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $touched] cells new, resized or moved, [expr {$neighbours - [llength $touched]}] beside them"
+
+# A net that loses its wires needs access to every one of its pins again,
+# and the router finds it only where the wires around a pin are free to
+# move: in the fourth rebuild a reset net split by a hold buffer stopped the
+# router on a far register's RESET_B (DRT-1231), and a second route in the
+# same session after that error did not converge (566 markers after 14
+# iterations). So the nets of every cell within 3 um of a pin of such a net
+# are taken up as well. The trunk nets, whose pins are their own buffers
+# and taps, are left out of this.
+set pin_cells {}
+dict for {name net} $changed {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pin_cells [$inst getBBox]
+    }
+  }
+}
+set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set grid  [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+set bins  [dict create]
+foreach box $pin_cells {
+  dict lappend bins [expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}] $box
+}
+set around 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set bx   [expr {[$box xMin] / $grid}]
+  set by   [expr {[$box yMin] / $grid}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+        continue
+      }
+      foreach other [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
+        if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach &&
+            [$box yMax] >= [$other yMin] - $reach && [$box yMin] <= [$other yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} break
+  }
+  if {!$near} {
+    continue
+  }
+  incr around
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "eco: [llength $pin_cells] pins on nets that lose their wires, $around cells around them"
 # The trunk nets with the double-width rule are routed again from the start
 # as well. Left in place, the incremental detailed route of the third
 # rebuild cut each of the eight into two to four pieces (clock_centre_net
