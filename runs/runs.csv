@@ -57,3 +57,14 @@ route_top_13,cyclades_bf,antenna rounds (51 markers on ref_clk into the PLL zone
 eco_top_2,cyclades_bf,ECO timing repair and reroute (antenna round not kept),0.093,0.000,0.053,,2,
 signoff_top_3,cyclades_bf,sign-off (fail: trunk opens),-0.058,-0.058,-1.205,0,21,489552
 eco_top_3,cyclades_bf,ECO on the third rebuild with the rule nets rerouted (partial sign-off: no opens),,,,,2,
+place_top_10,cyclades_bf,placement (0.5 ns design transition),0.080,0.000,-0.461,,,3019827
+cts_top_7,cyclades_bf,clock tree (stopped: port measure; rerun),,,,,,
+cts_top_8,cyclades_bf,clock tree (pin buffers gate taps ring spine sum tree),,,,,,3042705
+route_top_14,cyclades_bf,global route (stopped: RSZ-3006 at a pin buffer),,,,,,
+route_top_15,cyclades_bf,global route and repair,0.050,0.000,0.048,0,,3069308
+route_top_16,cyclades_bf,detailed route (0 markers at 16 iterations),,,,0,0,
+route_top_17,cyclades_bf,antenna rounds (stopped in the third: ref_clk worker),,,,,1,
+eco_top_4,cyclades_bf,ECO (stopped: balance variable took every net),,,,,,
+eco_top_5,cyclades_bf,ECO (stopped: DRT-1231 at a register pin),,,,,,
+eco_top_6,cyclades_bf,ECO (stopped: DRT-1231 again with neighbours rerouted),,,,,,
+eco_top_7,cyclades_bf,ECO (stopped: DRT-1231 again with padding),,,,,,

@@ -1,0 +1,107 @@
+===========================
+Top fourth rebuild, layout
+===========================
+
+The fourth rebuild of the top took the third rebuild's synthesis and floorplan, with the
+flow of commits ``4aba59c`` to ``dc1c4e0`` from placement on. Each change answers a miss
+of the third rebuild's sign-off (Top third rebuild, sign-off, section 4):
+
+=================================================  ============================================
+Change                                             Miss it answers
+=================================================  ============================================
+ECO reroutes the double-width trunk nets whole     8 open trunk nets (routing, LVS, DRC,
+                                                   parasitics); cause in Top ECO, trunk nets
+                                                   routed again
+Buffer beside each bare port and each SRAM         port_buffers (265 ports), SRAM input slew
+signal pin (``flow/cyclades_bf/pin_buffers.tcl``)  (0.81 ns), 65 diodes on one address net,
+                                                   dout0 load 29.3 fF
+0.5 ns max transition on the whole design, SRAM    SRAM pins against their 0.04 ns view limit
+inputs listed as macro pins
+Ring registers on a root beside them, quadrant     scan_clk port skew 1.254 ns, quadrant
+``ring_clk`` pins on a ring spine with taps,       ``ring_clk`` slew 1.618 ns, shift hold and
+balanced in shift by a ``scan_clk`` probe          removal, flat shift hold -3.088 ns
+Clock gates on gate taps; gated and free           flat skew 1.769 ns at ss
+registers balanced apart
+Sum port registers on a tree of their own          clock slew 680 ps at tt, port skew 0.867 ns
+``conv_clk`` aimed at the quadrant's measured      ``conv_clk`` +0.362 ns
+capture latency (1.521 ns, against the view's
+1.367 ns mean tree path)
+Diodes taken off ``ref_clk``                       2 met2 shorts with the PLL zone, antenna
+ECO balance of the delay elements on extracted     region spread of 0.33 ns after routing
+parasitics (``flow/cyclades_bf/eco_clock.tcl``)
+=================================================  ============================================
+
+1. Stages
+=========
+
+Figures are the stages' own, at ss and ff with the flow's parasitic estimates. The clock
+tree stage's setup and hold figures are those of the forwarded-clock ports, read with the
+two corners mixed (Top third rebuild, to routing, section 1); from global routing on the
+flow times those ports from the core clock's mean arrival.
+
+==========================  ==========  ==========  =========  =========  ==========
+Stage                       Setup ss    Hold ff     Overflow   Cells      Area (um2)
+                            (ns)        (ns)
+==========================  ==========  ==========  =========  =========  ==========
+Placement                     +0.080      -0.461                 84,425   3,019,827
+Clock tree                    (-0.058)    (-3.409)               85,932   3,042,705
+Global route and repair       +0.050      +0.048        0        94,886   3,069,308
+==========================  ==========  ==========  =========  =========  ==========
+
+Placement now meets the 0.5 ns design transition limit, so it buffers earlier what the
+clock tree stage buffered before (7,400 more cells at placement, 66.4% against 64.9%), and
+its slack fell from +0.206 to +0.080 ns, again below the +0.5 ns set as the condition for
+detailed routing. Detailed routing was started nonetheless, since global routing ended
+without overflow with its repair meeting setup and hold; this is recorded as a deviation.
+
+The pin buffer script put 274 buffers at bare ports (the 256 element bus inputs, the
+ring's 9 inputs and 9 outputs) and 472 at SRAM signal pins.
+
+2. Clock tree
+=============
+
+The tree stage's balance at ss on placement estimates (``build/cyclades_bf/logs/cts.log``):
+
+* Target 5.550 ns, set by the gated registers of the region at x 832 um. Free registers by
+  region before their taps were delayed: 4.608 to 5.223 ns; gated: 4.868 to 5.550 ns.
+* After the taps: regions 5.428 to 5.570 ns, gated groups 5.513 to 5.542 ns, quadrant
+  registers (pin and the view's mean tree path) 5.475 to 5.570 ns, SRAM clock pins 5.343 to
+  5.613 ns.
+* ``modem_clk`` at 5.412 ns against its sum port registers at 5.467 ns; ``conv_clk`` at
+  5.635 ns against the capture registers at 5.637 ns.
+* Shift (``scan_clk`` probe): core registers at 6.241 ns; the ring registers came from
+  3.016 ns to 6.217 ns behind the delay elements at their root; each quadrant's
+  ``ring_clk`` pin within 0.075 ns of its aim (its ``clk`` pin plus the difference of the
+  view's two mean tree paths).
+
+3. Routing
+==========
+
+Global routing ended without overflow after 14 extra rounds; its two repair rounds left
+setup at +0.050 ns and hold at +0.048 ns (section 1). Its electrical repair had first
+stopped on the pin buffers' do-not-touch mark (``RSZ-3006``, failed to insert a buffer
+before ``sram_buffer_252/A``); the mark is now lifted around electrical and hold repair.
+
+Detailed routing reached zero markers at its 16th iteration (32,834 markers at the first;
+2,927,903 um of wire). The stage's antenna rounds then ran as follows:
+
+=======  ======  ==========================================================================
+Round    Diodes  Detailed route after it
+=======  ======  ==========================================================================
+1        171     3,063 markers at the first iteration, 1 left after 24
+2        5       2 left after 24
+3        1       stopped at its 6th iteration, each taking two to three minutes, with a
+                 worker stuck on ``ref_clk``, whose diode the round had taken off again
+=======  ======  ==========================================================================
+
+The run was stopped in the third round. The routing stage now leaves the antenna rounds to
+the ECO (commit ``5cd052b``), and its database is the detailed route before the rounds,
+written again by the revised stage's last lines from ``6_route_wires.odb``: zero markers,
+100 nets over the antenna ratio (111 pins).
+
+The antenna repair kept asking for a diode on ``ref_clk``. With the PLL's declared gate
+area of 0.06 um2, even a straight met3 wire across the 20 um keep-out breaks the side-area
+rule (ratio 541 against 400), and the nearest row for a diode lies outside the zone, which
+is what drew the detours of the third rebuild. The ECO now draws the net on met2 from pin
+to pin, with met3 only over the two pins, before either router opens; OpenROAD's antenna
+check reads it at 68 against 400.

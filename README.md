@@ -27,6 +27,14 @@ clocks and electrical checks are open, and so are three of the project's own
 checks (flat skew, flat timing, `conv_clk` phase). Every miss stands in
 `signoff/pending` with its figure and its cause where one is known.
 
+Since release 1.0 the cause of the open trunk nets has been found (the ECO's
+incremental detailed route cut the double-width nets) and the fix tested on the
+release's routed database: the opens, the minimum-area markers and the parasitics
+miss are gone (runs/eco_trunk_reroute.rst). A fourth rebuild of the top from
+placement, with a fix for each class of the release's misses, is under way
+(runs/route_top_fourth.rst); it is not yet through its ECO, and no figure in the
+tables below comes from it.
+
 The quadrant's figures come from the flow of commit `f75bc5b` (sign-off
 configuration `dfdcde5`). The top's layout comes from the flow of commit
 `b759811` to global routing, `133f2b0` for detailed routing and `d10487d` for the
@@ -66,16 +74,15 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 
 ## Open items
 
-* Eight double-width trunk nets are left in pieces by the router; the cause is not
-  found (routing, LVS, DRC, parasitics).
+* Eight double-width trunk nets are left in pieces by the ECO's incremental
+  detailed route (routing, LVS, DRC, parasitics); the ECO now routes them again
+  whole, tested on the release's database but not yet signed off.
 * The sum port registers hang on one clock buffer without a tree (680 ps of clock
   slew at tt, 0.87 ns after the core mean), and gated and free registers of a region
   are balanced on their mean only (flat skew).
 * The quadrants' `ring_clk` pins are leaves of the ring tree with 1.6 ns of slew,
   behind the shift-mode hold and removal misses.
 * Antenna diodes on `ref_clk` route it through the PLL zone's obstruction.
-* The clock tree stage writes its reports as `2_*.txt` (a loop variable reuses the
-  stage's name).
 * The placed setup (+0.206 ns) is under the +0.5 ns set before detailed routing.
 * The forwarded clock check's bad-input case fails at +0.319 ns, less than the
   layout's own miss, so it no longer shows the check failing on a passing layout.
