@@ -362,6 +362,10 @@ proc eco_route {args} {
   }
   error "eco: detailed routing stopped five times on pins without access"
 }
+# Access points for every pin first: in its incremental mode the router
+# computes them only for the pins of the nets it is given, and stopped with
+# DRT-1231 when its first iteration ripped up another net.
+pin_access
 eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 write_db $out/6_2_eco_timing.odb
 
