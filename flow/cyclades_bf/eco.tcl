@@ -215,9 +215,14 @@ puts "eco: [llength $touched] cells new, resized or moved, [expr {$neighbours - 
 # rebuild cut each of the eight into two to four pieces (clock_centre_net
 # went from 1,808 to 1,188 um of wire), without a marker, which left them
 # open in the sign-off's routing and LVS checks.
+# They are routed again at the default width and spacing: with their rule,
+# the router's first iteration in the fourth rebuild ripped up a reset net
+# beside the ring spine's new route and found no access point on one of its
+# registers (DRT-1231), in four attempts.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     dict set changed [$net getName] $net
+    $net setNonDefaultRule NULL
   }
 }
 dict for {name net} $changed {
