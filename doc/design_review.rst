@@ -280,7 +280,11 @@ simulations. A run that does not exist yet is marked planned.
        after its pin (Quadrant clock tree, section 5). On the second rebuild flat insertion
        at ss is 6.530 ns and skew 1.756 ns, set by the spines' detour through the south strip
        and by 1.50 ns between the top's own registers (Top clock tree, section 5; Top
-       routing, section 10).
+       routing, section 10). The fourth rebuild balances gated and free registers at taps
+       of their own, gives the sum port registers a tree and resizes the delay elements on
+       extracted parasitics in the ECO; its routing stage's layout passes the sign-off
+       clocks check in both modes, and flat skew was not measured on it (Top fourth
+       rebuild, layout, sections 2, 4 and 5).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
@@ -331,7 +335,11 @@ simulations. A run that does not exist yet is marked planned.
      - high
      - Open. The routing stage repairs antennas after detailed routing only on clean
        routes, and the second rebuild left 345 markers, so 167 nets stay over the ratio
-       (Top routing, section 11).
+       (Top routing, section 11). The SRAM inputs drew the most diodes (65 on one address
+       net in the third rebuild); the fourth rebuild puts a buffer beside each SRAM signal
+       pin and draws ``ref_clk`` on met2, and leaves the diode rounds to the ECO, which
+       does not yet complete on it, so its routing stage's layout has 100 nets over the
+       ratio (Top fourth rebuild, layout, sections 3 to 5).
      - Sign-off antenna
    * - W10
      - Nets that cross the band are routed far beyond their half-perimeter (0.935 pF on
@@ -350,7 +358,12 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Open. On the second rebuild the ring tree's net to the quadrants detours through
        the south strip (1,245 fF), and shift hold misses by 1.621 ns at ss in the top's
-       sign-off and by 6.141 ns flat.
+       sign-off and by 6.141 ns flat. The fourth rebuild gives the ring registers a root
+       beside them and the quadrants' ``ring_clk`` pins a spine with taps, balanced in mode
+       shift with a ``scan_clk`` probe; its routing stage's layout passes the clocks check
+       in shift and misses shift hold by 0.709 ns and removal by 0.396 ns at ss, on paths
+       that the flow, which repairs hold in mode func only, does not see (Top fourth
+       rebuild, layout, section 5).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode

@@ -3,8 +3,11 @@ Top fourth rebuild, layout
 ===========================
 
 The fourth rebuild of the top took the third rebuild's synthesis and floorplan, with the
-flow of commits ``4aba59c`` to ``dc1c4e0`` from placement on. Each change answers a miss
-of the third rebuild's sign-off (Top third rebuild, sign-off, section 4):
+flow of commits ``4aba59c`` to ``d11efa4`` from placement on (placement with the SDC of
+``4aba59c``, the clock tree with ``278fca2``, global and detailed routing with
+``18f71d4``, the routing stage's database written again by the last lines of ``5cd052b``
+(section 3), and the ECO attempts with ``5cd052b`` to ``d11efa4``). Each change answers a
+miss of the third rebuild's sign-off (Top third rebuild, sign-off, section 4):
 
 =================================================  ============================================
 Change                                             Miss it answers
@@ -105,3 +108,89 @@ rule (ratio 541 against 400), and the nearest row for a diode lies outside the z
 is what drew the detours of the third rebuild. The ECO now draws the net on met2 from pin
 to pin, with met3 only over the two pins, before either router opens; OpenROAD's antenna
 check reads it at 68 against 400.
+
+4. ECO
+======
+
+The ECO stage reads the routed database with its extracted parasitics, balances the
+tree's delay elements (``flow/cyclades_bf/eco_clock.tcl``), repairs setup by sizing and
+hold by buffers, reroutes what changed and repairs antennas. Its clock balance at ss,
+with the target at the mean of the regions' free registers (6.110 ns), took the groups'
+arrivals from 6.010 to 6.354 ns to 6.010 to 6.227 ns with 10 delay elements resized.
+
+Every core register arrived about 1 ns later than the tree stage had estimated. Placement
+had left the core clock mux south of the PLL zone (y 340 um) and the tree stage put the
+trunk's first buffer north of it (y 525 um), so the mux drove 141 fF around the zone with
+1.13 ns of slew, and the first trunk stage took 1.25 ns. The ECO now moves the mux beside
+that buffer. The tree stage should place the two together; that change waits for the
+next tree run.
+
+Attempts, each stopped:
+
+1. The balance script's own variable ``before`` overwrote the ECO's snapshot of cells, so
+   every net looked changed (``eco: 63171 nets rerouted``). Renamed.
+2. The detailed router stopped at its first iteration with ``DRT-1231``: pin
+   ``u_track/u_weight_engine/weight_i_full[16]/RESET_B`` has no access point. None of the
+   16 new, resized or moved cells lies near that register. Taking up the nets of cells
+   beside those 16 changed nothing, nor did a site of padding around them.
+3. With the nets within 10 um of that register taken up and the router run again in the
+   same session, it did not converge (1,604 markers, then 566 after 14 iterations).
+
+In its incremental mode the router computes access points only for the pins of nets that
+it has to route (3,484 pins of 180,544 in the third rebuild's ECO). When its first
+iteration rips up a net that it was not given, a pin of that net has none, and the run
+stops. The fourth attempt takes up, besides the changed nets, the nets of every cell
+within 3 um of any pin of a changed net (4,115 nets).
+4. ``DRT-1231`` again with access points computed for every pin (``pin_access``) first, and
+   again with the trunk nets routed at default width and spacing. The error therefore does
+   not come from the neighbours' wires, from missing access points of untouched nets or
+   from the trunk rule; its cause is not found. The ECO stage does not complete on this
+   database, and the fourth rebuild has no ECO result.
+
+5. Sign-off of the routing stage's layout
+=========================================
+
+To see what the fourth rebuild's layout gives without its ECO, the routing stage's
+database (``6_route.odb``) was put in place of the ECO's result in a worktree of commit
+``eba1419``, taken through that commit's finish stage, streamed to GDS and signed off in
+full with ``signoff run signoff/cyclades_bf.toml`` (quadrant views and sign-off from
+release 1.0, unchanged). This
+layout has no antenna repair, no ECO clock balance and its core clock mux still south of
+the PLL zone. It is not the release's layout.
+
+============  ========================================================================
+Check         Result
+============  ========================================================================
+routing       pass (no open, no short; the pending row for it is stale)
+lvs           pass (12 of 13; the pending row is stale)
+parasitics    pass (the pending row is stale)
+clocks        pass in both modes: clock slew, port skew of core_clk, ring_clk and
+              scan_clk (the pending row is stale)
+antenna       100 nets over the ratio (no diode round: the ECO's job)
+electrical    1,530 pins over 0.5 ns of slew at ss (worst ``place28404/A``, 1.291 ns,
+              the output of a long repair chain); 6 at tt and 3 at ff
+slack         func: every item passes, setup and hold at every corner. Shift: removal
+              -0.396 ns at ss on ``ring_rst_n`` into the ring reset synchroniser (6
+              endpoints), hold -0.709 ns at ss from the setting link's
+              ``replay_acknowledge`` into its synchroniser (65 endpoints)
+passed        design, size, structure, equivalence, corners, crossings, placement, bench,
+              coverage, constraints, exceptions, SDC, grid, RTL, power, IR drop,
+              macros, gate-level simulation, mutants
+============  ========================================================================
+
+Against the third rebuild's sign-off, routing, LVS, parasitics and clocks now pass, func
+setup and hold pass, and the shift misses fell from -1.205 ns (removal) and -0.728 ns
+(hold) to -0.396 and -0.709 ns. The shift-mode misses are paths that only mode shift
+times, between the ring registers and the core registers; the flow repairs hold in
+mode func only.
+
+6. Next steps
+=============
+
+* ECO: find why the detailed router finds no access point on
+  ``weight_i_full[16]/RESET_B`` in the ECO's session when it routed it in the routing
+  stage's; until then the antenna repair and the clock balance have no stage to run in.
+* Tree stage: place the trunk's first buffer beside the core clock mux.
+* Hold repair in mode shift (a second SDC in the ECO's session), for the ring-to-core
+  paths and the ring reset synchroniser's removal.
+* Electrical repair on extracted parasitics for the 1,530 pins over 0.5 ns at ss.

@@ -27,13 +27,22 @@ clocks and electrical checks are open, and so are three of the project's own
 checks (flat skew, flat timing, `conv_clk` phase). Every miss stands in
 `signoff/pending` with its figure and its cause where one is known.
 
-Since release 1.0 the cause of the open trunk nets has been found (the ECO's
-incremental detailed route cut the double-width nets) and the fix tested on the
-release's routed database: the opens, the minimum-area markers and the parasitics
-miss are gone (runs/eco_trunk_reroute.rst). A fourth rebuild of the top from
-placement, with a fix for each class of the release's misses, is under way
-(runs/route_top_fourth.rst); it is not yet through its ECO, and no figure in the
-tables below comes from it.
+Since release 1.0 the top was rebuilt a fourth time from placement, with a fix
+for each class of the release's misses (runs/route_top_fourth.rst): the ECO
+routes the double-width trunk nets again whole (the release's opens came from its
+incremental route, runs/eco_trunk_reroute.rst), buffers stand at the bare ports
+and at every SRAM signal pin, the ring registers and the quadrants' `ring_clk`
+pins have a tree of their own balanced in mode shift, clock gates have taps of
+their own, the sum port registers a tree, and `conv_clk` aims at the quadrant's
+measured capture latency. The fourth rebuild's ECO stops in its detailed route
+(`DRT-1231`, a register pin without access point, cause not found after five
+attempts), so it has no final layout of its own. Its routing stage's database,
+put through the finish stage and signed off in full in a worktree, passes
+routing, LVS, parasitics, clocks and func setup and hold, and misses antennas
+(100 nets, no diode round), electrical (1,530 pins over 0.5 ns of slew at ss)
+and shift-mode hold and removal (-0.709 and -0.396 ns at ss); its DRC result is
+in runs/route_top_fourth.rst. Release 1.0 stays the release, and the figures in
+the tables below are its own.
 
 The quadrant's figures come from the flow of commit `f75bc5b` (sign-off
 configuration `dfdcde5`). The top's layout comes from the flow of commit
@@ -76,14 +85,32 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 
 * Eight double-width trunk nets are left in pieces by the ECO's incremental
   detailed route (routing, LVS, DRC, parasitics); the ECO now routes them again
-  whole, tested on the release's database but not yet signed off.
-* The sum port registers hang on one clock buffer without a tree (680 ps of clock
-  slew at tt, 0.87 ns after the core mean), and gated and free registers of a region
-  are balanced on their mean only (flat skew).
-* The quadrants' `ring_clk` pins are leaves of the ring tree with 1.6 ns of slew,
-  behind the shift-mode hold and removal misses.
-* Antenna diodes on `ref_clk` route it through the PLL zone's obstruction.
-* The placed setup (+0.206 ns) is under the +0.5 ns set before detailed routing.
+  whole (tested on the release's database), and the fourth rebuild's routing
+  stage has them whole, but neither is a signed-off release.
+* The fourth rebuild's ECO stops in detailed routing with `DRT-1231` on
+  `u_track/u_weight_engine/weight_i_full[16]/RESET_B` (five attempts: neighbours
+  rerouted, padding, an in-session retry, `pin_access` first, trunk at default
+  width). Without an ECO there is no antenna repair and no clock balance on
+  extracted parasitics.
+* The fourth rebuild's placement left the core clock mux south of the PLL zone
+  and the tree stage put the trunk's first buffer north of it (1.13 ns of slew on
+  the mux output); the ECO moves the mux, the tree stage does not yet.
+* The flow repairs hold in mode func only; mode shift misses on ring-to-core
+  paths and at the ring reset synchroniser.
+* In the release the sum port registers hang on one clock buffer without a tree
+  (680 ps of clock slew at tt, 0.87 ns after the core mean), and gated and free
+  registers of a region are balanced on their mean only (flat skew). The fourth
+  rebuild gives the sum port registers a tree and the clock gates taps of their
+  own (its clocks check passes); flat skew has not been measured on it.
+* The quadrants' `ring_clk` pins were leaves of the ring tree with 1.6 ns of slew
+  in the release; the fourth rebuild gives them taps of their own on a ring spine
+  (its clocks check passes).
+* Antenna diodes on `ref_clk` route it through the PLL zone's obstruction in the
+  release. With the PLL's declared gate area even a straight met3 wire breaks the
+  side-area rule; the ECO draws the net on met2 (ratio 68 against 400), not yet in
+  a signed-off layout.
+* The placed setup (+0.206 ns in the release, +0.080 ns in the fourth rebuild) is
+  under the +0.5 ns set before detailed routing.
 * The forwarded clock check's bad-input case fails at +0.319 ns, less than the
   layout's own miss, so it no longer shows the check failing on a passing layout.
 * Four mutants survive and are listed with their reasons (review row W12).
