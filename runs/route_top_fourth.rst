@@ -162,10 +162,13 @@ the PLL zone. It is not the release's layout.
 Check         Result
 ============  ========================================================================
 routing       pass (no open, no short; the pending row for it is stale)
+drc           pass (the pending row is stale)
 lvs           pass (12 of 13; the pending row is stale)
 parasitics    pass (the pending row is stale)
-clocks        pass in both modes: clock slew, port skew of core_clk, ring_clk and
-              scan_clk (the pending row is stale)
+clocks        pass in both modes: clock slew 126 ps at tt, port skew 0.166 ns for
+              core_clk and 0.032 ns for ring_clk at ss, 0.713 ns for scan_clk in shift
+              (the pending row is stale). Mean core arrival 6.12 ns at ss, about 1 ns
+              of it from the core clock mux's detour (section 4)
 antenna       100 nets over the ratio (no diode round: the ECO's job)
 electrical    1,530 pins over 0.5 ns of slew at ss (worst ``place28404/A``, 1.291 ns,
               the output of a long repair chain); 6 at tt and 3 at ff
@@ -173,12 +176,16 @@ slack         func: every item passes, setup and hold at every corner. Shift: re
               -0.396 ns at ss on ``ring_rst_n`` into the ring reset synchroniser (6
               endpoints), hold -0.709 ns at ss from the setting link's
               ``replay_acknowledge`` into its synchroniser (65 endpoints)
-passed        design, size, structure, equivalence, corners, crossings, placement, bench,
-              coverage, constraints, exceptions, SDC, grid, RTL, power, IR drop,
-              macros, gate-level simulation, mutants
+passed        IR drop 0.771% (VGND) and 0.750% (VPWR) at 150.4 mW, func setup +0.203 ns
+              and hold +0.024 ns (ff) at worst, and design, size, structure,
+              equivalence, corners, crossings, placement, bench,
+              coverage, constraints, exceptions, SDC, grid, RTL, power, macros,
+              gate-level simulation, mutants, levels, goals, record
 ============  ========================================================================
 
-Against the third rebuild's sign-off, routing, LVS, parasitics and clocks now pass, func
+The verdict is SIGNOFF FAIL with 22 checks passed; routing, DRC, LVS, parasitics and
+clocks fail only on their stale pending rows. Against the third rebuild's sign-off,
+routing, DRC, LVS, parasitics and clocks now pass, func
 setup and hold pass, and the shift misses fell from -1.205 ns (removal) and -0.728 ns
 (hold) to -0.396 and -0.709 ns. The shift-mode misses are paths that only mode shift
 times, between the ring registers and the core registers; the flow repairs hold in

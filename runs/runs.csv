@@ -70,4 +70,4 @@ eco_top_6,cyclades_bf,ECO (stopped: DRT-1231 again with neighbours rerouted),,,,
 eco_top_7,cyclades_bf,ECO (stopped: DRT-1231 again with padding),,,,,,
 eco_top_8,cyclades_bf,ECO (stopped: DRT-1231 after pin_access),,,,,,
 eco_top_9,cyclades_bf,ECO (stopped: DRT-1231 with trunk at default width),,,,,,
-signoff_top_4,cyclades_bf,sign-off of the routing stage database (no ECO; open: antenna electrical shift slack),,,-0.709,0,,
+signoff_top_4,cyclades_bf,sign-off of the routing stage database (no ECO; fail: antenna electrical shift slack),0.203,,-0.709,0,0,495900
