@@ -50,7 +50,8 @@ configuration `dfdcde5`). The top's layout comes from the flow of commit
 `b759811` to global routing, `133f2b0` for detailed routing and `d10487d` for the
 ECO, and its sign-off from the configuration of `4d988a3`; these runs were made
 stage by stage and check by check, and `make signoff` as one command was not run.
-CI (`.ci/run`, `make test`) passes at commit `bb16c55`.
+CI (`.ci/run`, `make test`) passes at commit `6ea70c2`, run from an empty build
+folder with an empty HOME.
 
 ## Targets and results
 
