@@ -191,12 +191,24 @@ setup and hold pass, and the shift misses fell from -1.205 ns (removal) and -0.7
 times, between the ring registers and the core registers; the flow repairs hold in
 mode func only.
 
+A test after these attempts narrowed the cause. In a fresh session on the routing
+stage's database, with only the register's 10-pin reset net taken up and routed again,
+the detailed router routed that net without error but reported 149 met3 spacing
+markers, every one on the double-width ring spine's own wires (``ring_trunk_2`` at y
+414.6 um, from x 1,650 to 2,236 um), which the routing stage's own session had ended
+without; two iterations did not clear them. In the ECO those markers make the router
+rip up the nets around the spine, among them the reset net of a register that the ECO
+never gave it. The attempt with the trunk nets at default width still stopped, so the
+markers may not be the only cause; this is not settled.
+
 6. Next steps
 =============
 
-* ECO: find why the detailed router finds no access point on
-  ``weight_i_full[16]/RESET_B`` in the ECO's session when it routed it in the routing
-  stage's; until then the antenna repair and the clock balance have no stage to run in.
+* ECO: clear the double-width rule's self-spacing markers that a fresh router session
+  reads on the ring spine (route the trunk nets without the rule from the routing stage
+  on, or find the rule's fault), then find what else leaves
+  ``weight_i_full[16]/RESET_B`` without an access point; until then the antenna repair
+  and the clock balance have no stage to run in.
 * Tree stage: place the trunk's first buffer beside the core clock mux.
 * Hold repair in mode shift (a second SDC in the ECO's session), for the ring-to-core
   paths and the ring reset synchroniser's removal.

@@ -92,8 +92,11 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 * The fourth rebuild's ECO stops in detailed routing with `DRT-1231` on
   `u_track/u_weight_engine/weight_i_full[16]/RESET_B` (five attempts: neighbours
   rerouted, padding, an in-session retry, `pin_access` first, trunk at default
-  width). Without an ECO there is no antenna repair and no clock balance on
-  extracted parasitics.
+  width). A fresh router session on the routing stage's database reads 149 met3
+  spacing markers on the double-width ring spine's own wires, which the routing
+  stage did not, and rips up nets around them; whether that is the whole cause
+  is not settled. Without an ECO there is no antenna repair and no clock balance
+  on extracted parasitics.
 * The fourth rebuild's placement left the core clock mux south of the PLL zone
   and the tree stage put the trunk's first buffer north of it (1.13 ns of slew on
   the mux output); the ECO moves the mux, the tree stage does not yet.
