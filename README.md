@@ -35,15 +35,15 @@ and at every SRAM signal pin, the ring registers and the quadrants' `ring_clk`
 pins have a tree of their own balanced in mode shift, clock gates have taps of
 their own, the sum port registers a tree, and `conv_clk` aims at the quadrant's
 measured capture latency. The fourth rebuild's ECO stops in its detailed route
-(`DRT-1231`, a register pin without access point, cause not found after five
-attempts), so it has no final layout of its own. Its routing stage's database,
+(`DRT-1231`, a register pin without access point, in five attempts; a likely
+trigger is found but not settled), so it has no final layout of its own. Its routing stage's database,
 put through the finish stage and signed off in full in a worktree (SIGNOFF
 FAIL, 22 checks passed), passes routing, DRC, LVS, parasitics, clocks and func
 setup (+0.203 ns) and hold, and misses antennas (100 nets, no diode round),
 electrical (1,530 pins over 0.5 ns of slew at ss) and shift-mode hold and
 removal (-0.709 and -0.396 ns at ss) (runs/route_top_fourth.rst, section 5;
-picture runs/cyclades_bf_route_fourth.png). Release 1.0 stays the release, and the figures in
-the tables below are its own.
+picture runs/cyclades_bf_route_fourth.png). Release 1.0 stays the release, and
+the figures in the tables below are its own.
 
 The quadrant's figures come from the flow of commit `f75bc5b` (sign-off
 configuration `dfdcde5`). The top's layout comes from the flow of commit
