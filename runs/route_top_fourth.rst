@@ -100,7 +100,9 @@ Round    Diodes  Detailed route after it
 The run was stopped in the third round. The routing stage now leaves the antenna rounds to
 the ECO (commit ``5cd052b``), and its database is the detailed route before the rounds,
 written again by the revised stage's last lines from ``6_route_wires.odb``: zero markers,
-100 nets over the antenna ratio (111 pins).
+100 nets over the antenna ratio (111 pins). The stage's content stamp was renewed for the
+revised script by ``make build/cyclades_bf/route.stamp`` before that database was written,
+so that make takes it as the stage's result; the detailed route itself was not run again.
 
 The antenna repair kept asking for a diode on ``ref_clk``. With the PLL's declared gate
 area of 0.06 um2, even a straight met3 wire across the 20 um keep-out breaks the side-area
