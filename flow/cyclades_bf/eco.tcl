@@ -83,25 +83,12 @@ straight_reference
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Cells and connections are recorded before the repair, so that only the
-# nets of new, resized or moved cells and of swapped pins lose their wires.
+# Cells are recorded before the repair, so that the cells that stay where
+# they were can be held in place while the changed ones are legalised.
 set block  [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-}
-
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set connections [$net getName] [net_pins $net]
-  }
 }
 
 # The router's incremental mode must be open while cells change, since it
@@ -109,28 +96,176 @@ foreach net [$block getNets] {
 # swaps only: new buffers make the resizer build trees from the saved
 # global routes, which stops with RSZ-0074 on a routed database.
 global_route -start_incremental
-source flow/$design/eco_clock.tcl
-
 # The core clock mux beside the trunk's first buffer. In the fourth rebuild
 # placement left the mux south of the PLL zone (y 340 um) and the tree stage
 # put the trunk's first buffer north of it (y 525 um), so that the mux drove
 # 141 fF around the zone with 1.13 ns of slew, and every core register came
 # about 1 ns later than the tree stage had estimated. The mux moves to the
 # row of that buffer, just west of it, and is legalised with the ECO's cells.
+# It moves ahead of the clock balance, which then measures the shorter tree.
 set core_mux    [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set trunk_first [$block findInst clock_trunk_0]
 lassign [$trunk_first getLocation] first_x first_y
 $core_mux setLocation [expr {$first_x - [[$core_mux getMaster] getWidth]}] $first_y
 $core_mux setPlacementStatus PLACED
 puts "eco: core clock mux moved beside clock_trunk_0 at y [ord::dbu_to_microns $first_y] um"
+
+# The extracted parasitics still hold the mux's old nets, so that the clock
+# balance below would measure the old detour. The mux's nets get a
+# placement estimate instead: a star from the driver to each load, over the
+# Manhattan distance between their pins, at the mean of met2's and met3's
+# wire values in the kit's RC settings (0.525 ohm and 0.175 fF a micron).
+# Their extracted nets are taken out of each corner's parasitics, the
+# estimates put in, and the result read again in place of the extraction
+# (a second file read alone would replace the whole set). The detailed
+# route below draws the real wires, which the sign-off extracts.
+proc mux_estimates {inst} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set r_um  0.525
+  set c_um  0.000175
+  set nets  {}
+  set body  ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver {}
+    set loads  {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      set pin [list "[[$other getInst] getName]:[[$other getMTerm] getName]" \
+                 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] *I]
+      if {[$other isOutputSignal]} {
+        set driver $pin
+      } else {
+        lappend loads $pin
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set pin [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] *P]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $pin
+      } else {
+        lappend loads $pin
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      error "eco: mux net [$net getName] has no driver or no load"
+    }
+    lassign $driver driver_name dx dy driver_kind
+    set conn  "$driver_kind $driver_name [expr {$driver_kind eq {*P} ? {I} : {O}}]\n"
+    set caps  ""
+    set ress  ""
+    set total 0.0
+    set index 0
+    foreach load $loads {
+      lassign $load load_name lx ly load_kind
+      set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+      set cap    [expr {$length * $c_um}]
+      set total  [expr {$total + $cap}]
+      incr index
+      append conn "$load_kind $load_name [expr {$load_kind eq {*P} ? {O} : {I}}]\n"
+      append caps "$index $load_name [format %.6g $cap]\n"
+      append ress "$index $driver_name $load_name [format %.6g [expr {max($length * $r_um, 0.01)}]]\n"
+    }
+    append body "*D_NET [$net getName] [format %.6g $total]\n*CONN\n$conn*CAP\n$caps*RES\n$ress*END\n\n"
+    lappend nets [$net getName]
+    puts "eco: [$net getName] estimated at [format %.2f [expr {$total * 1000}]] fF after the move"
+  }
+  return [list $nets $body]
+}
+
+# The extraction without the given nets, with the body appended
+proc spef_with {in out nets body} {
+  set handle [open $in]
+  set text   [read $handle]
+  close $handle
+  set map_end [string first "\n*D_NET " $text]
+  foreach name $nets {
+    set at [string first " $name\n" $text]
+    if {$at < 0 || $at > $map_end} {
+      error "eco: net $name is not in $in"
+    }
+    set index [string range $text [expr {[string last "\n" $text $at] + 1}] [expr {$at - 1}]]
+    set start [string first "\n*D_NET $index " $text]
+    set end   [string first "\n*END" $text $start]
+    if {$start < 0 || $end < 0} {
+      error "eco: no parasitics of net $name ($index) in $in"
+    }
+    set text [string replace $text $start [expr {$end + 4}] ""]
+  }
+  set handle [open $out w]
+  puts -nonewline $handle $text
+  puts $handle "\n$body"
+  close $handle
+}
+
+lassign [mux_estimates $core_mux] mux_nets mux_body
+foreach corner {slow fast} {
+  spef_with $out/eco_$corner.spef $report/eco_mux_$corner.spef $mux_nets $mux_body
+  read_spef -corner $corner $report/eco_mux_$corner.spef
+}
+sta::worst_slack -max
+puts "eco: clock_trunk_0/A at [::clock_arrival::at_vertex [lindex [[get_pins clock_trunk_0/A] vertices] 0] rise 1] after the move"
+source flow/$design/eco_clock.tcl
+
+# Reset synchroniser removal in mode shift. There the reset ports count
+# from the mean scan_clk arrival with no delay (the shift constraints'
+# minimum), and a synchroniser's first stage, on the mean itself, wants the
+# release 0.68 ns after its clock edge at ss (library removal time): the
+# fourth rebuild's routed database missed by 0.396 ns (ring_rst_n into the
+# ring synchroniser), 0.289 ns (rst_n into the core one) and 0.030 ns (rst_n
+# into the one of both trees) at ss, and by 0.178 and 0.089 ns at ff. Mode
+# func times these paths only against a maximum delay of one core period,
+# with no hold check, so the repair there never sees them. A delay cell of
+# about 0.8 ns at ss and 0.35 ns at ff goes in front of each synchroniser's
+# reset pins.
+set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+foreach sync {ring core both} {
+  set by_net   [dict create]
+  set net_of   [dict create]
+  foreach pin [get_pins u_clock_reset/u_${sync}_reset_sync/stage*/RESET_B] {
+    set pin_net [get_nets -of_objects $pin]
+    dict lappend by_net [get_full_name $pin_net] $pin
+    dict set net_of [get_full_name $pin_net] $pin_net
+  }
+  if {![dict size $by_net]} {
+    error "eco: no reset pins found for the $sync reset synchroniser"
+  }
+  set index 0
+  dict for {net pins} $by_net {
+    insert_buffer -buffer_cell $reset_delay_cell -net [dict get $net_of $net] -load_pins $pins \
+      -buffer_name reset_delay_${sync}_$index -net_name reset_delay_${sync}_${index}_net
+    puts "eco: $reset_delay_cell in front of [llength $pins] reset pins of the $sync synchroniser, from net $net"
+    incr index
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
-# Hold repair may buffer the input nets of the pin buffers, which it
-# refuses at a do-not-touch load (RSZ-3006): the mark is lifted around it.
+
+# Electrical and hold repair may buffer the input nets of the pin buffers,
+# which they refuse at a do-not-touch load (RSZ-3006, which stopped the
+# electrical repair in a trial on the fourth rebuild's database): the mark
+# is lifted around both.
 foreach inst [$block getInsts] {
   if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
+
+# Electrical repair on the extracted parasitics. The routing stage's layout
+# of the fourth rebuild had 1,530 pins over the 0.5 ns transition limit at
+# ss, most at the ends of long repair chains that placement's estimates had
+# read as short. A failure here (the resizer may refuse a net of the saved
+# global routes) is reported and the stage goes on with what was repaired.
+set transition_before [sta::max_slew_violation_count]
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
+  puts "eco: electrical repair stopped: $message"
+}
+puts "eco: pins over their transition limit at ss: $transition_before before the electrical repair, [sta::max_slew_violation_count] after"
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
@@ -163,102 +298,68 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-# The nets of new, resized and moved cells, and of every cell that stands
-# within a site row of one of them: with only the first, the detailed router
-# of the fourth rebuild stopped on a neighbour's untouched pin
-# (DRT-1231, no access point for a register's RESET_B).
-set touched {}
+# The cells that the repairs added, resized or moved, for the record.
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend touched [$inst getBBox]
+    incr touched
     puts "eco: touched [$inst getName] ([[$inst getMaster] getName]) at [lmap v [$inst getLocation] {ord::dbu_to_microns $v}]"
   }
 }
-set reach_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set reach_y [expr {round(2.8 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box  [$inst getBBox]
-  set near 0
-  foreach other $touched {
-    if {[$box xMax] >= [$other xMin] - $reach_x && [$box xMin] <= [$other xMax] + $reach_x &&
-        [$box yMax] >= [$other yMin] - $reach_y && [$box yMin] <= [$other yMax] + $reach_y} {
-      set near 1
-      break
-    }
-  }
-  if {!$near || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-puts "eco: [llength $touched] cells new, resized or moved, [expr {$neighbours - [llength $touched]}] beside them"
-# The trunk nets with the double-width rule are routed again from the start
-# as well. Left in place, the incremental detailed route of the third
-# rebuild cut each of the eight into two to four pieces (clock_centre_net
-# went from 1,808 to 1,188 um of wire), without a marker, which left them
-# open in the sign-off's routing and LVS checks.
-# They are routed again at the default width and spacing: with their rule,
-# the router's first iteration in the fourth rebuild ripped up a reset net
-# beside the ring spine's new route and found no access point on one of its
-# registers (DRT-1231), in four attempts.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set changed [$net getName] $net
-    $net setNonDefaultRule NULL
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $changed] nets rerouted"
+puts "eco: $touched cells new, resized or moved"
 
-# Wire length of every net that keeps its wires, to show any that the
-# detailed router shortens.
+# Wire length of every routed net, taken after the first detailed route, to
+# show any that a later incremental route of the antenna rounds shortens.
 # Keyed by the net's handle, since net names may hold characters that a
 # Tcl list does not keep.
-proc wire_lengths {block skip} {
+proc wire_lengths {block} {
   set lengths [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $skip [$net getName]] && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       dict set lengths $net [[$net getWire] getLength]
     }
   }
   return $lengths
 }
-set kept_lengths [wire_lengths $block $changed]
 global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
+
+# Every signal net is routed again from its guide, the PLL reference's
+# drawn wire excepted. The fourth rebuild's ECO took up only the nets of the
+# changed cells (and in later attempts their neighbours' nets), and the
+# detailed router, in its incremental mode in a fresh session, stopped five
+# times with DRT-1231 on a register's RESET_B that no change came near
+# (u_track/u_weight_engine/weight_i_full[16], 200 um from the nearest
+# change), where a session of its own on the same database found an access
+# point for that pin. A fresh session also read 149 spacing markers on the
+# double-width ring spine's own wires that the routing stage had ended
+# without, and ripped up the nets around them. Routed again in full, the
+# router meets the same work as in the routing stage, which ended with no
+# marker on the same guides, and the trunk nets keep their double-width rule.
+# The nets whose pins changed have new guides from the incremental global
+# route above; every other net keeps the guide of the global routing stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getName] eq "ref_clk"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets rerouted from their guides"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 # As in the routing stage, the router stops after 24 iterations: at two
 # markers left, each further iteration took a minute on the fourth rebuild.
-# The router may stop on an untouched pin without an access point
-# (DRT-1231), as it did three times on one register's RESET_B in the fourth
-# rebuild, with no new or moved cell near it. Then, as the kit's notes
-# advise, the wires of every net within 10 um of that pin's cell are taken
-# up too and the router runs again, five times at most. The pin is read
-# from the stage's log, since the error carries only its number.
+# Should the router still stop on a pin without an access point (DRT-1231)
+# in an antenna round's incremental route, the wires of every net within
+# 10 um of that pin's cell are taken up too and the router runs again, five
+# times at most, as the sign-off tool's notes on ECOs advise. The pin is
+# read from the stage's log, since the error carries only its number.
 proc eco_route {args} {
   global out
   set block [ord::get_db_block]
@@ -303,21 +404,9 @@ proc eco_route {args} {
   }
   error "eco: detailed routing stopped five times on pins without access"
 }
-# Access points for every pin first: in its incremental mode the router
-# computes them only for the pins of the nets it is given, and stopped with
-# DRT-1231 when its first iteration ripped up another net.
-pin_access
 eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 write_db $out/6_2_eco_timing.odb
-
-set shortened 0
-dict for {net length} [wire_lengths $block $changed] {
-  if {[dict exists $kept_lengths $net] && $length < 0.99 * [dict get $kept_lengths $net]} {
-    puts "eco: net [$net getName] kept its wires, but they shrank from [dict get $kept_lengths $net] to $length"
-    incr shortened
-  }
-}
-puts "eco: $shortened nets that kept their wires shrank by more than 1%"
+set routed_lengths [wire_lengths $block]
 
 proc markers {file} {
   set handle [open $file]
@@ -352,8 +441,20 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   set found_markers  [markers $report/eco_drc_antennas_$round.rpt]
   set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
-  if {$found_markers + $found_antennas >= $best_score} {
-    puts "eco: antenna round $round is not kept"
+  # An incremental route cut the double-width trunk nets of the third
+  # rebuild without a marker: a round that shortens one of them by more
+  # than 1% is not kept. Other nets that shrink are listed.
+  set cut 0
+  dict for {net length} [wire_lengths $block] {
+    if {[dict exists $routed_lengths $net] && $length < 0.99 * [dict get $routed_lengths $net]} {
+      puts "eco: round $round shortened [$net getName] from [dict get $routed_lengths $net] to $length"
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr cut
+      }
+    }
+  }
+  if {$found_markers + $found_antennas >= $best_score || $cut > 0} {
+    puts "eco: antenna round $round is not kept ($cut double-width nets shortened)"
     break
   }
   set best_score [expr {$found_markers + $found_antennas}]

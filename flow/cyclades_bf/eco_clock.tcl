@@ -150,16 +150,19 @@ foreach group $balance_groups mean $means {
 set balance_target [expr {[tcl::mathop::+ {*}$region_means] / [llength $region_means]}]
 puts "eco_clock: target [format %.3f $balance_target] ns, the mean of the regions' free registers at ss"
 
-set resized 0
-foreach group $balance_groups {
-  lassign $group name driver measure
-  set pads [eco_pads $driver]
-  set group_start [uplevel #0 $measure]
-  if {$group_start eq ""} {
-    continue
+# Resizes the pads in front of a driver, one step at a time, until the
+# measure lies within the tolerance of the target; returns the number of
+# resized pads.
+proc eco_balance {name driver measure target} {
+  global balance_masters balance_steps balance_tolerance
+  set pads  [eco_pads $driver]
+  set start [uplevel #0 $measure]
+  if {$start eq ""} {
+    return 0
   }
-  set now $group_start
-  for {set step 0} {$step < $balance_steps && abs($now - $balance_target) > $balance_tolerance} {incr step} {
+  set now     $start
+  set resized 0
+  for {set step 0} {$step < $balance_steps && abs($now - $target) > $balance_tolerance} {incr step} {
     set best {}
     foreach pad $pads {
       set old [[$pad getMaster] getName]
@@ -173,8 +176,8 @@ foreach group $balance_groups {
         $pad swapMaster [[ord::get_db] findMaster $master]
         sta::worst_slack -max
         set after [uplevel #0 $measure]
-        if {abs($after - $balance_target) < abs($now - $balance_target) &&
-            ($best eq "" || abs($after - $balance_target) < abs([lindex $best 2] - $balance_target))} {
+        if {abs($after - $target) < abs($now - $target) &&
+            ($best eq "" || abs($after - $target) < abs([lindex $best 2] - $target))} {
           set best [list $pad $master $after]
         }
       }
@@ -188,6 +191,107 @@ foreach group $balance_groups {
     sta::worst_slack -max
     incr resized
   }
-  puts [format "eco_clock: %-22s %d pads, %.3f to %.3f ns" $name [llength $pads] $group_start $now]
+  puts [format "eco_clock: %-22s %d pads, %.3f to %.3f ns (target %.3f)" $name [llength $pads] $start $now $target]
+  return $resized
+}
+
+set resized 0
+foreach group $balance_groups {
+  lassign $group name driver measure
+  incr resized [eco_balance $name $driver $measure $balance_target]
 }
 puts "eco_clock: $resized delay elements resized"
+
+# ----------------------------------------------------------------------------
+# Shift balance
+# ----------------------------------------------------------------------------
+# In scan shift both trees carry scan_clk from its port through the two
+# clock muxes, so the ring registers are timed against the core registers.
+# The tree stage balanced them on placement estimates, which missed the
+# core clock mux's detour around the PLL zone: on the fourth rebuild's
+# routed database the setting link's ring registers launched at 5.88 ns and
+# its core synchronisers captured at 7.27 ns at ss in mode shift, 65 hold
+# misses down to -0.709 ns. As in the tree stage, a probe clock on the
+# scan_clk port with test_mode at 1 gives the shift arrivals here, now on
+# extracted parasitics and after the mux's move: the ring registers' root
+# pads are resized until their mean arrival meets the core registers' mean,
+# and each quadrant's ring tap until its ring registers (its ring_clk pin
+# and the view's mean ring tree path) meet its core registers.
+set eco_register_pins [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$clock in {core_clk ring_clk}} {
+    dict set eco_register_pins $clock [dict keys $pins]
+  }
+}
+
+proc eco_probe_on {} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+}
+
+proc eco_probe_off {} {
+  delete_clock [get_clocks scan_probe]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+proc eco_probe_vertex {vertex} {
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found scan_probe slow]} {
+    return {}
+  }
+  return [expr {[dict get $found scan_probe slow] * 1e9}]
+}
+
+proc eco_probe_arrival {name} {
+  sta::worst_slack -max
+  return [eco_probe_vertex [lindex [[get_pins $name] vertices] 0]]
+}
+
+proc eco_probe_mean {clock} {
+  sta::worst_slack -max
+  set sum   0.0
+  set count 0
+  foreach pin [dict get $::eco_register_pins $clock] {
+    set time [eco_probe_vertex [lindex [$pin vertices] 0]]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "eco_clock: the probe reaches no $clock register"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The quadrant view's mean tree paths behind its clk and ring_clk pins
+proc eco_view_path {pin} {
+  set handle [open [lindex $::block_libs_slow 0]]
+  set view   [read $handle]
+  close $handle
+  set late_pattern  [string map [list PIN $pin] {pin\("PIN"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}]
+  set early_pattern [string map [list PIN $pin] {pin\("PIN"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}]
+  if {![regexp $late_pattern $view -> late] || ![regexp $early_pattern $view -> early]} {
+    error "eco_clock: no clock tree path for $pin in the quadrant's slow view"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+set eco_inside      [eco_view_path clk]
+set eco_inside_ring [eco_view_path ring_clk]
+
+eco_probe_on
+set shift_core [eco_probe_mean core_clk]
+puts [format "eco_clock: shift core registers at %.3f ns, ring registers at %.3f ns" $shift_core [eco_probe_mean ring_clk]]
+incr resized [eco_balance ring_regs ring_regs {eco_probe_mean ring_clk} $shift_core]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^ring_tap_(u_quad\d)$} [$inst getName] -> quadrant]} {
+    set aim [expr {[eco_probe_arrival $quadrant/clk] + $eco_inside - $eco_inside_ring}]
+    incr resized [eco_balance [$inst getName] [$inst getName] "eco_probe_arrival $quadrant/ring_clk" $aim]
+  }
+}
+eco_probe_off
+sta::worst_slack -max
+puts "eco_clock: $resized delay elements resized in all"
