@@ -432,8 +432,27 @@ set found_antennas [check_antennas -report_file $report/antennas_eco_0.txt]
 set best_score     [expr {$base_markers + $found_antennas}]
 set best_db        $out/6_2_eco_timing.odb
 puts "eco: $found_antennas nets over the antenna ratio before the rounds"
+# The trunk nets lose their double-width rule before the rounds, with their
+# wires kept: in the first run of this stage the diode round's global route
+# dropped the rule on clock_trunk_0_net for congestion and then stopped with
+# GRT-0183 (heap underflow in its maze route, on a tree net beside it), as
+# the sign-off tool's notes report for nets with such rules. Their names
+# are kept for the shrink check below.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [llength $trunk_nets] trunk nets without their rule for the antenna rounds"
 for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion
+  # A round whose repair stops is not kept, and the stage ends with the best
+  # database so far.
+  if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion} message]} {
+    puts "eco: antenna round $round stopped in its repair ($message) and is not kept"
+    break
+  }
   if {[drop_reference_diodes] > 0} {
     straight_reference
   }
@@ -448,7 +467,7 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   dict for {net length} [wire_lengths $block] {
     if {[dict exists $routed_lengths $net] && $length < 0.99 * [dict get $routed_lengths $net]} {
       puts "eco: round $round shortened [$net getName] from [dict get $routed_lengths $net] to $length"
-      if {[$net getNonDefaultRule] ne "NULL"} {
+      if {[lsearch -exact $trunk_nets $net] >= 0} {
         incr cut
       }
     }
