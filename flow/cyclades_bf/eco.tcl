@@ -309,18 +309,32 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched cells new, resized or moved"
 
-# Wire length of every routed net, taken after the first detailed route, to
-# show any that a later incremental route of the antenna rounds shortens.
-# Keyed by the net's handle, since net names may hold characters that a
-# Tcl list does not keep.
-proc wire_lengths {block} {
-  set lengths [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      dict set lengths $net [[$net getWire] getLength]
+# Wire length of a net in microns, summed over its routed segments. The
+# trunk nets' lengths are taken after the first detailed route, to show any
+# that a later incremental route of the antenna rounds shortens. (The
+# database's own wire length reaches Tcl only as a handle, which stopped
+# the first run of this stage with a non-numeric length.)
+proc wire_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last  {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {[llength $last]} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
     }
   }
-  return $lengths
+  return [expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 
@@ -406,7 +420,6 @@ proc eco_route {args} {
 }
 eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 write_db $out/6_2_eco_timing.odb
-set routed_lengths [wire_lengths $block]
 
 proc markers {file} {
   set handle [open $file]
@@ -423,13 +436,13 @@ puts "eco: $base_markers markers after detailed routing"
 # Routed wires break the antenna rules on far more nets than the global
 # routes showed, and the trunk nets routed again above bring their own.
 # They get diodes and are routed again, as in the routing stage, for up to
-# three rounds. A round is kept only while it lowers the sum of routing
-# markers and nets over the antenna ratio: in the third rebuild one round
-# took the markers from 2 to 64, and in the fourth the routing stage's
-# first round cleared 171 nets for one marker. The database of the best
-# round is the stage's result.
+# three rounds. A round is kept only while it ends with no routing marker
+# and fewer nets over the antenna ratio: in the third rebuild one round took
+# the markers from 2 to 64, and in the fourth the routing stage's first
+# round cleared 171 nets for one marker. The database of the best round is
+# the stage's result.
 set found_antennas [check_antennas -report_file $report/antennas_eco_0.txt]
-set best_score     [expr {$base_markers + $found_antennas}]
+set best_antennas  $found_antennas
 set best_db        $out/6_2_eco_timing.odb
 puts "eco: $found_antennas nets over the antenna ratio before the rounds"
 # The trunk nets lose their double-width rule before the rounds, with their
@@ -438,14 +451,14 @@ puts "eco: $found_antennas nets over the antenna ratio before the rounds"
 # GRT-0183 (heap underflow in its maze route, on a tree net beside it), as
 # the sign-off tool's notes report for nets with such rules. Their names
 # are kept for the shrink check below.
-set trunk_nets {}
+set trunk_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets $net
+    dict set trunk_nets [$net getName] [list $net [wire_um $net]]
     $net setNonDefaultRule NULL
   }
 }
-puts "eco: [llength $trunk_nets] trunk nets without their rule for the antenna rounds"
+puts "eco: [dict size $trunk_nets] trunk nets without their rule for the antenna rounds"
 for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   # A round whose repair stops is not kept, and the stage ends with the best
   # database so far.
@@ -462,21 +475,24 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
   # An incremental route cut the double-width trunk nets of the third
   # rebuild without a marker: a round that shortens one of them by more
-  # than 1% is not kept. Other nets that shrink are listed.
+  # than 1% is not kept.
   set cut 0
-  dict for {net length} [wire_lengths $block] {
-    if {[dict exists $routed_lengths $net] && $length < 0.99 * [dict get $routed_lengths $net]} {
-      puts "eco: round $round shortened [$net getName] from [dict get $routed_lengths $net] to $length"
-      if {[lsearch -exact $trunk_nets $net] >= 0} {
-        incr cut
-      }
+  dict for {name entry} $trunk_nets {
+    lassign $entry net routed
+    set now [wire_um $net]
+    if {$now < 0.99 * $routed} {
+      puts [format "eco: round %d shortened %s from %.1f to %.1f um" $round $name $routed $now]
+      incr cut
     }
   }
-  if {$found_markers + $found_antennas >= $best_score || $cut > 0} {
-    puts "eco: antenna round $round is not kept ($cut double-width nets shortened)"
+  # A round is kept only with no routing marker and fewer nets over the
+  # ratio than the best so far: the routing, DRC and LVS checks pass on the
+  # first detailed route, and a round must not trade them for antennas.
+  if {$found_markers > 0 || $found_antennas >= $best_antennas || $cut > 0} {
+    puts "eco: antenna round $round is not kept ($found_markers markers, $found_antennas nets over the ratio, $cut double-width nets shortened)"
     break
   }
-  set best_score [expr {$found_markers + $found_antennas}]
+  set best_antennas $found_antennas
   set best_db    $out/6_2_eco_round_$round.odb
   write_db $best_db
 }
