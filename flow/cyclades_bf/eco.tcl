@@ -42,7 +42,7 @@ foreach corner {slow fast} {
 # diodes on it. Even a straight met3 wire breaks the side-area rule at the
 # PLL's gate (ratio 541 against 400 for 20.8 um), so the ECO draws it on
 # met2, which joins the gate only through the via2 cuts at its ends, with
-# met3 only over the two pins. It is drawn before the router's incremental
+# met3 only at the port's via and over the PLL's pin. It is drawn before the router's incremental
 # mode opens, so that neither router takes it up.
 proc straight_reference {} {
   set block [ord::get_db_block]
@@ -62,15 +62,16 @@ proc straight_reference {} {
   set dbu  [$block getDbUnitsPerMicron]
   set y    [expr {([$pll yMin] + [$pll yMax]) / 2}]
   set x0   [expr {([$port xMin] + [$port xMax]) / 2}]
-  set x1   [expr {[$port xMax] + round(0.2 * $dbu)}]
   set x2   [expr {[$pll xMin] - round(0.8 * $dbu)}]
   set x3   [expr {([$pll xMin] + [$pll xMax]) / 2}]
   set via  [$tech findVia M2M3_PR]
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath [$tech findLayer met3] ROUTED
+  # The via at the port stands at its centre, inside its shape: 0.2 um
+  # beyond it (the first drawing), its met3 pad left a 0.01 um notch against
+  # the port's corners (m3.2 in the sign-off's DRC).
   $encoder addPoint $x0 $y
-  $encoder addPoint $x1 $y
   $encoder addTechVia $via
   $encoder addPoint $x2 $y
   $encoder addTechVia $via
@@ -212,21 +213,31 @@ sta::worst_slack -max
 puts "eco: clock_trunk_0/A at [::clock_arrival::at_vertex [lindex [[get_pins clock_trunk_0/A] vertices] 0] rise 1] after the move"
 source flow/$design/eco_clock.tcl
 
-# Reset synchroniser removal in mode shift. There the reset ports count
-# from the mean scan_clk arrival with no delay (the shift constraints'
-# minimum), and a synchroniser's first stage, on the mean itself, wants the
-# release 0.68 ns after its clock edge at ss (library removal time): the
-# fourth rebuild's routed database missed by 0.396 ns (ring_rst_n into the
-# ring synchroniser), 0.289 ns (rst_n into the core one) and 0.030 ns (rst_n
+# Reset removal in mode shift. There the reset ports count from the mean
+# scan_clk arrival with no delay (the shift constraints' minimum), and a
+# synchroniser's first stage, on the mean itself, wants the release 0.68 ns
+# after its clock edge at ss (library removal time): the fourth rebuild's
+# routed database missed by 0.396 ns (ring_rst_n into the ring
+# synchroniser), 0.289 ns (rst_n into the core one) and 0.030 ns (rst_n
 # into the one of both trees) at ss, and by 0.178 and 0.089 ns at ff. Mode
 # func times these paths only against a maximum delay of one core period,
 # with no hold check, so the repair there never sees them. A delay cell of
 # about 0.8 ns at ss and 0.35 ns at ff goes in front of each synchroniser's
-# reset pins.
-set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-foreach sync {ring core both} {
-  set by_net   [dict create]
-  set net_of   [dict create]
+# reset pins. For ring_rst_n it goes on the whole net behind the port's
+# buffer, since in shift the reset stage's test bypass takes that net
+# straight to the ring registers, which a first trial of this stage left
+# 0.017 ns short of their removal time at ss (7 endpoints).
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set ring_reset_net [lsort -unique [lmap pin [get_pins u_clock_reset/u_ring_reset_sync/stage*/RESET_B] {get_full_name [get_nets -of_objects $pin]}]]
+if {[llength $ring_reset_net] != 1} {
+  error "eco: the ring synchroniser's reset pins are on [llength $ring_reset_net] nets"
+}
+insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex [get_pins u_clock_reset/u_ring_reset_sync/stage*/RESET_B] 0]] \
+  -buffer_name reset_delay_ring -net_name reset_delay_ring_net
+puts "eco: $delay_cell on the whole of net $ring_reset_net"
+foreach sync {core both} {
+  set by_net [dict create]
+  set net_of [dict create]
   foreach pin [get_pins u_clock_reset/u_${sync}_reset_sync/stage*/RESET_B] {
     set pin_net [get_nets -of_objects $pin]
     dict lappend by_net [get_full_name $pin_net] $pin
@@ -237,14 +248,53 @@ foreach sync {ring core both} {
   }
   set index 0
   dict for {net pins} $by_net {
-    insert_buffer -buffer_cell $reset_delay_cell -net [dict get $net_of $net] -load_pins $pins \
+    insert_buffer -buffer_cell $delay_cell -net [dict get $net_of $net] -load_pins $pins \
       -buffer_name reset_delay_${sync}_$index -net_name reset_delay_${sync}_${index}_net
-    puts "eco: $reset_delay_cell in front of [llength $pins] reset pins of the $sync synchroniser, from net $net"
+    puts "eco: $delay_cell in front of [llength $pins] reset pins of the $sync synchroniser, from net $net"
     incr index
   }
 }
 
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Ring-to-core synchronisers in mode shift. Their first stages take a ring
+# register's output with no logic between, and mode func has no hold check
+# on them (the crossing's false path), but in shift both sides run on
+# scan_clk. After the shift balance a first trial of this stage left the
+# setting link's replay acknowledge and request synchronisers 0.106 and
+# 0.030 ns short of hold at tt, and 0.088 and 0.042 ns at ff. A delay cell
+# goes in front of each first stage that the func constraints list as a
+# ring-to-core synchroniser; the synchroniser keeps its one source.
+set index 0
+foreach pattern {
+  u_top_regs/u_setting_link/u_request_sync/stage*/D
+  u_top_regs/u_setting_link/g_replay.u_replay_acknowledge_sync/stage*/D
+  u_top_regs/u_command_link/u_request_sync/stage*/D
+  u_top_regs/u_status_link/u_acknowledge_sync/stage*/D
+} {
+  set pins [get_pins $pattern]
+  if {![llength $pins]} {
+    error "eco: no synchroniser input matches $pattern"
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name sync_delay_$index -net_name sync_delay_${index}_net
+    puts "eco: $delay_cell in front of [get_full_name $pin]"
+    incr index
+  }
+}
+
+# Nets that the repairs below add or change are estimated from placement;
+# every other net keeps its extracted parasitics (with the mux's estimates),
+# which are read again over the estimates. With neither, the resizer fell
+# back to wire load models (EST-0027), and the electrical repair of this
+# stage's first runs hung 159 fF on a clkbuf_1 at the elem_slot input
+# (2.9 ns of slew, setup -2.07 ns at ss in the sign-off). Estimates from
+# the saved global routes stop the repair (RSZ-0074: routes missing to
+# some pins). The delay cells above go in first, since insert_buffer stops
+# on the mixed state (EST-0104); their nets are estimated here.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $report/eco_mux_$corner.spef
+}
 
 # Electrical and hold repair may buffer the input nets of the pin buffers,
 # which they refuse at a do-not-touch load (RSZ-3006, which stopped the
@@ -266,6 +316,11 @@ if {[catch {repair_design -slew_margin $slew_margin} message]} {
   puts "eco: electrical repair stopped: $message"
 }
 puts "eco: pins over their transition limit at ss: $transition_before before the electrical repair, [sta::max_slew_violation_count] after"
+
+# Setup after the electrical repair, which may slow a path by its new
+# buffers (-0.091 ns at elem_slot in a trial on the fourth rebuild's
+# database), by sizing and pin swaps only.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
@@ -419,6 +474,12 @@ proc eco_route {args} {
   error "eco: detailed routing stopped five times on pins without access"
 }
 eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
+# The detailed router takes up the drawn reference as well: in the first
+# runs of this stage it moved the last stretch over the PLL's pin from met3
+# to met2, into the PLL's met2 obstruction and off its met3 pin (an open
+# and a short in the sign-off's routing check), and reported no marker.
+# The reference is drawn again on every database that the stage writes.
+straight_reference
 write_db $out/6_2_eco_timing.odb
 
 proc markers {file} {
@@ -494,6 +555,7 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   }
   set best_antennas $found_antennas
   set best_db    $out/6_2_eco_round_$round.odb
+  straight_reference
   write_db $best_db
 }
 puts "eco: result from [file tail $best_db]"
