@@ -331,7 +331,11 @@ shift      1              1            ``scan_clk`` at up to 25 MHz, ``ref_clk``
 
 In mode shift the clock muxes select ``scan_clk`` for both trees and both forwarded clocks,
 every clock gate is open, and every reset comes straight from its pin through the test
-bypass after its synchroniser. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not
+bypass after its synchroniser. The shift constraints count the reset pins from the mean
+``scan_clk`` arrival with no delay, so the top's ECO puts a delay cell (about 0.8 ns at ss)
+behind the ``ring_rst_n`` pin's buffer and in front of the core reset synchronisers, and in
+front of each ring-to-core synchroniser's first stage; a tester that releases a reset at a
+``scan_clk`` edge meets the registers' removal time with it. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not
 timed, and the chains are ordered by location, so the tester must take the order from the
 final netlist.
 

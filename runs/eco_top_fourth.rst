@@ -42,17 +42,51 @@ shortens by more than 1% reject it                     antennas
 2. Runs
 =======
 
-Three runs of the stage from the same inputs; the first two stopped in their first antenna
-round, after the detailed route that the third repeats exactly (eight threads):
+Four runs of the stage from the same routed database, eight threads each. Each
+detailed route of all signal nets ended with zero markers at its 17th iteration.
 
-1. Stopped in ``repair_antennas``: its global route dropped the rule on
-   ``clock_trunk_0_net`` for congestion and then stopped with ``GRT-0183`` on
-   ``clknet_3_7_0_clock_tap_4_net``. The trunk nets now lose their rule before the rounds.
-2. Round 1 routed to zero markers with 5 nets left over the ratio; the stage then stopped
-   in the shrink check, since the database's wire length reaches Tcl only as a handle
-   (``_p_uint64_t``). The check now sums the trunk nets' segments, and a round is kept
-   only with no routing marker.
-3. FILLED IN BELOW.
+=============  ===========================================================================
+Run            Outcome
+=============  ===========================================================================
+eco_top_10     Stopped in the first antenna round: ``repair_antennas``'s global route
+               dropped the rule on ``clock_trunk_0_net`` for congestion and then stopped
+               with ``GRT-0183`` (heap underflow) on ``clknet_3_7_0_clock_tap_4_net``. The
+               trunk nets now lose their rule before the rounds, and a round whose repair
+               stops is not kept.
+eco_top_11     Round 1 (134 diodes) routed to zero markers with 5 nets left over the
+               ratio; the stage then stopped in its shrink check, since the database's
+               wire length reaches Tcl only as a handle (``_p_uint64_t``). The check now
+               sums the trunk nets' segments, and a round is kept only with no routing
+               marker.
+eco_top_12     Stopped by hand once the trial sign-off below had read the first two
+               runs' detailed route.
+eco_top_13     The run inside ``make signoff`` (section 4).
+=============  ===========================================================================
+
+The trial sign-off (``signoff_top_5``): the detailed route of ``eco_top_11``, written before
+its antenna rounds, was put through the finish stage and signed off in full in a worktree
+of commit ``2a8cee4``. Its findings, each fixed in commit ``ccf21eb`` before ``eco_top_13``:
+
+* ``ref_clk`` open and shorted: the detailed router had moved the drawn reference's last
+  stretch over the PLL's pin from met3 to met2, into the PLL's met2 obstruction and off its
+  met3 pin, and reported no marker (routing, LVS, parasitics and DRC's m3.6); the via
+  beside the port left a 0.01 um notch against the port's corners (m3.2). The reference is
+  now drawn again on every database that the stage writes, its port via inside the port.
+* Setup -2.066 ns at ss from ``elem_slot`` into ``u_quad0`` (3 endpoints), and the worst
+  slews (2.9 ns): the electrical repair had sized its new buffers on wire load models
+  (``EST-0027``), since the session had extracted parasitics but no estimate, and hung
+  159 fF on a ``clkbuf_1``. Changed nets are now estimated from placement, with the
+  extraction read over the estimates, and setup is repaired after the electrical repair.
+  In a trial of the repairs the worst slack at ``elem_slot`` then went from -0.091 to
+  +0.010 ns and the pins over their slew limit from 1,528 to 125.
+* Shift removal -0.017 ns at ss on ``ring_rst_n`` into ring registers (7 endpoints), through
+  the reset stage's test bypass, and shift hold -0.106 ns at tt and -0.088 ns at ff into the
+  setting link's replay acknowledge and request synchronisers. The ring reset's delay
+  cell now sits on the whole net behind the port's buffer, and each ring-to-core
+  synchroniser's first stage gets a delay cell.
+* Passed there: clocks (both modes), crossings, IR drop, power (150.4 mW), macros,
+  gate-level simulation, equivalence, mutants, coverage and the bench; func hold at every
+  corner. The antenna check read the 76 nets of the route before the rounds.
 
 3. Figures of the stage
 =======================

@@ -71,3 +71,7 @@ eco_top_7,cyclades_bf,ECO (stopped: DRT-1231 again with padding),,,,,,
 eco_top_8,cyclades_bf,ECO (stopped: DRT-1231 after pin_access),,,,,,
 eco_top_9,cyclades_bf,ECO (stopped: DRT-1231 with trunk at default width),,,,,,
 signoff_top_4,cyclades_bf,sign-off of the routing stage database (no ECO; fail: antenna electrical shift slack),0.203,,-0.709,0,0,495900
+eco_top_10,cyclades_bf,ECO with every net rerouted (stopped in the first antenna round: GRT-0183),,,,,0,
+eco_top_11,cyclades_bf,ECO (stopped after the first antenna round: shrink check read a handle),,,,,0,
+signoff_top_5,cyclades_bf,sign-off of eco_top_11's first detailed route (trial in a worktree; fail: ref_clk open and short; setup at elem_slot),-2.066,,-0.106,0,3,497550
+eco_top_12,cyclades_bf,ECO (stopped by hand after signoff_top_5's findings),,,,,,

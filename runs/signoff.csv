@@ -3,19 +3,19 @@ bf_quadrant,bench_sum_latency_cycles,9
 bf_quadrant,bench_traffic_end_ns,198840
 bf_quadrant,bench_traffic_start_ns,149400
 bf_quadrant,bench_triple_interval_cycles,2
-bf_quadrant,cell_area_um2,115890
-bf_quadrant,core_area_um2,235970
-bf_quadrant,die_area_um2,249700
+bf_quadrant,cell_area_um2,115895
+bf_quadrant,core_area_um2,235974
+bf_quadrant,die_area_um2,249696
 bf_quadrant,excepted_endpoints,152
 bf_quadrant,exceptions,16
 bf_quadrant,hold_slack_ns,0.025802
 bf_quadrant,max_delays_ns,51.111
 bf_quadrant,period_ns,11.111
-bf_quadrant,power_mw,10.999
-bf_quadrant,setup_slack_ns,0.75763
+bf_quadrant,power_mw,10.9988
+bf_quadrant,setup_slack_ns,0.757634
 bf_quadrant,synth_cells,18470
 bf_quadrant,timed_endpoints,6612
-bf_quadrant,wire_length_um,438370
+bf_quadrant,wire_length_um,438373
 cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
