@@ -283,8 +283,11 @@ simulations. A run that does not exist yet is marked planned.
        routing, section 10). The fourth rebuild balances gated and free registers at taps
        of their own, gives the sum port registers a tree and resizes the delay elements on
        extracted parasitics in the ECO; its routing stage's layout passes the sign-off
-       clocks check in both modes, and flat skew was not measured on it (Top fourth
-       rebuild, layout, sections 2, 4 and 5).
+       clocks check in both modes (Top fourth rebuild, layout, sections 2, 4 and 5).
+       With its ECO, which also moves the core clock mux beside the trunk, flat
+       insertion is 5.676 ns at ss and skew 1.139 ns at ss (0.625 ns at tt, 0.397 ns at
+       ff), and the sign-off clocks check passes in both modes (Top fourth rebuild, ECO
+       stage, section 4).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
@@ -337,9 +340,10 @@ simulations. A run that does not exist yet is marked planned.
        routes, and the second rebuild left 345 markers, so 167 nets stay over the ratio
        (Top routing, section 11). The SRAM inputs drew the most diodes (65 on one address
        net in the third rebuild); the fourth rebuild puts a buffer beside each SRAM signal
-       pin and draws ``ref_clk`` on met2, and leaves the diode rounds to the ECO, which
-       does not yet complete on it, so its routing stage's layout has 100 nets over the
-       ratio (Top fourth rebuild, layout, sections 3 to 5).
+       pin and draws ``ref_clk`` on met2, and leaves the diode rounds to the ECO. Its ECO
+       now completes; its one diode round left 3 nets and one marker but shortened a
+       trunk net, which the stage's rule rejects, so the final layout has 74 nets over
+       the ratio (Top fourth rebuild, ECO stage, sections 3 and 4).
      - Sign-off antenna
    * - W10
      - Nets that cross the band are routed far beyond their half-perimeter (0.935 pF on
@@ -363,7 +367,12 @@ simulations. A run that does not exist yet is marked planned.
        shift with a ``scan_clk`` probe; its routing stage's layout passes the clocks check
        in shift and misses shift hold by 0.709 ns and removal by 0.396 ns at ss, on paths
        that the flow, which repairs hold in mode func only, does not see (Top fourth
-       rebuild, layout, section 5).
+       rebuild, layout, section 5). Its ECO balances the ring registers to the core
+       registers with a ``scan_clk`` probe on extracted parasitics and puts delay cells on
+       the reset synchronisers, the ring reset's test bypass and the ring-to-core
+       synchronisers' inputs: the top's sign-off then passes hold and removal in mode
+       shift at every corner, and flat shift hold misses by 0.060 ns at ff inside the
+       quadrants only (Top fourth rebuild, ECO stage, section 4).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode

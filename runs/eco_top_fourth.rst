@@ -91,8 +91,9 @@ of commit ``2a8cee4``. Its findings, each fixed in commit ``ccf21eb`` before ``e
 3. Figures of the stage
 =======================
 
-From ``build/cyclades_bf/logs/eco.log``, at ss with the extracted parasitics and, for the
-mux's nets, the estimate above:
+From ``build/cyclades_bf/logs/eco.log`` of ``eco_top_13`` (commit ``ccf21eb``, inside
+``make signoff``), at ss with the extracted parasitics and, for the mux's nets, the
+estimate above:
 
 * Mux move: core_clk at ``clock_trunk_0/A`` from 1.028 to 0.293 ns; mean of the regions'
   free registers from 6.110 ns to 5.028 ns.
@@ -100,10 +101,71 @@ mux's nets, the estimate above:
   (10 delay elements resized).
 * Shift: core registers at 5.698 ns; ring registers from 6.232 to 5.694 ns; each
   quadrant's ``ring_clk`` pin within 0.18 ns of its aim.
-* Electrical repair: pins over their transition limit at ss from 1,528 to 138 (338 cells
-  resized, 58 buffers).
-* Hold repair: 7 buffers, worst hold from +0.024 to +0.050 ns; worst setup +0.31 ns.
-* 422 cells new, resized or moved, legalised with at most 165 um of displacement.
-* Detailed route of all 62,026 signal nets: 33,778 markers at the first iteration, zero at
-  the 17th (2,915,620 um of wire).
-* Antennas: 76 nets over the ratio (97 pins) before the rounds.
+* Delay cells: one on the ring reset net behind its port buffer, one in front of each of
+  the core and both-trees reset synchronisers, one in front of each of the four
+  ring-to-core synchronisers' first stages.
+* Electrical repair: pins over their transition limit at ss from 1,528 to 125 (332 cells
+  resized, 54 buffers).
+* Setup repair: one cell resized, worst setup from -0.021 to +0.010 ns at ``elem_slot``
+  (``RSZ-0062``: the 0.05 ns margin was not reached). Hold repair: 7 buffers, worst hold
+  from +0.020 to +0.050 ns.
+* 416 cells new, resized or moved, legalised with at most 168 um of displacement.
+* Detailed route of all 62,024 signal nets: it did not converge to zero within its 24
+  iterations and left one met2 spacing marker between the mux's select net and the
+  corner of the PLL zone's routing obstruction at (220.24, 523.80) um, next to the mux's
+  new place. The first two runs, before the delay cells and the placement estimates,
+  had routed to zero markers at the 17th iteration.
+* Antennas: 74 nets over the ratio before the rounds. Round 1 (144 diodes) left one
+  marker and 3 nets over the ratio, and its incremental route took ``clock_trunk_0_net``
+  from 3,199.6 to 2,268.4 um of wire. The stage's shrink rule rejected the round, so the
+  result is the database before the rounds (``6_2_eco_timing.odb``). Whether that
+  shorter route was whole was not checked; the shrink rule cannot tell a cut net from a
+  shorter route.
+
+4. Sign-off
+===========
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``ccf21eb`` ran the quadrant's sign-off
+(layout unchanged since release 1.0), the ECO above, the finish stage and GDS, the top's
+sign-off and the project's own checks, one after the other
+(``build/signoff/*/report.json``, ``build/flat/reports/``).
+
+========================  ===================================================================
+Step                      Result
+========================  ===================================================================
+``bf_quadrant``           SIGNOFF PASS, 27 checks
+``cyclades_bf``           SIGNOFF FAIL, 22 passed. DRC, LVS, parasitics and clocks failed
+                          only on pending rows with no miss left under them. Open: routing
+                          (1 marker, section 3), antenna (74 nets), slack (setup -0.201 ns
+                          at ss, ``elem_slot`` into ``u_quad0``, 1 endpoint), electrical
+                          (slew over 0.5 ns on 143 pins at ss, 6 at tt, 3 at ff; worst
+                          ``place28404/A`` 1.282 ns). Hold and removal pass in both modes at
+                          every corner (worst +0.005 ns); IR drop 0.770% at 150.5 mW
+flat timing               func setup -0.497 ns at ss (``elem_slot`` into the quadrants' clock
+                          gate enables, 6 endpoints); shift hold -0.060 ns at ff (the
+                          quadrants' mute-link synchronisers, 5 endpoints); func hold, shift
+                          setup and every reset item pass
+clock skew                insertion 5.676 ns at ss, 3.140 at tt, 2.042 at ff (pass); skew
+                          1.139 ns at ss (fail), 0.625 at tt, 0.397 at ff
+forwarded clocks          ``conv_clk`` +0.242 ns at ss in both modes (fail), +0.139 at tt,
+                          +0.109 at ff; ``modem_clk`` within 0.078 ns
+forwarded cases           failed: the bad-input case passed (below)
+scan shift, reset,        pass: every chain of both levels, the four-state reset, the
+floorplans, analog IR     quadrant's windows, the top's south strip and clock layers, VDDA
+                          and VSSA at 0.0088%
+========================  ===================================================================
+
+The forwarded clock case put its delay cell ahead of ``conv_clk`` by renaming the port's
+driver connection, but this netlist drives the port through an ``assign``, so the cell
+became a second driver and the check passed (+0.200 ns). The case now edits the assign as
+well; run alone afterwards it fails at +1.132 ns, as it should.
+
+Against the routing stage's layout signed off without an ECO (Top fourth rebuild,
+layout, section 5): routing, DRC and LVS stay clean but for the one marker; shift hold
+and removal go from -0.709 and -0.396 ns to passing; slew from 1,530 pins to 143; the
+mean core arrival from 6.12 ns at ss to 5.09 and 5.21 ns at the two forwarded clocks' registers; antennas from 100 nets to 74; and
+func setup from +0.203 ns to -0.201 ns on the one ``elem_slot`` path.
+
+The pending list was then brought up to date (rows for DRC, LVS, parasitics and clocks
+taken out, the open rows given this run's figures), and the top's sign-off was run again
+on the same layout into a separate folder: SIGNOFF RERUN FOLLOWS.

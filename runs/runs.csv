@@ -75,3 +75,5 @@ eco_top_10,cyclades_bf,ECO with every net rerouted (stopped in the first antenna
 eco_top_11,cyclades_bf,ECO (stopped after the first antenna round: shrink check read a handle),,,,,0,
 signoff_top_5,cyclades_bf,sign-off of eco_top_11's first detailed route (trial in a worktree; fail: ref_clk open and short; setup at elem_slot),-2.066,,-0.106,0,3,497550
 eco_top_12,cyclades_bf,ECO (stopped by hand after signoff_top_5's findings),,,,,,
+eco_top_13,cyclades_bf,ECO inside make signoff (1 marker; antenna round not kept),0.010,,0.050,,1,
+signoff_top_6,cyclades_bf,make signoff at ccf21eb (fail: routing antenna slack electrical open; stale pending rows),-0.201,-0.201,0.005,0,0,498130

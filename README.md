@@ -15,49 +15,46 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-Release 1.0 (runs/release_1_0.rst) is built from the sign-off runs below.
+The latest full run is one `make signoff` at commit `ccf21eb` (runs/eco_top_fourth.rst,
+section 4): both levels from their stamped stages, the sign-off command on each, and the
+project's own checks on the final layouts.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/quadrant_50.rst, section 3 |
-| `cyclades_bf` | SIGNOFF FAIL, 21 checks passed | runs/signoff_top_third.rst |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_top_fourth.rst, section 4 |
+| `cyclades_bf` | SIGNOFF FAIL, 22 checks passed | runs/eco_top_fourth.rst, section 4 |
 
-The top is not signed off. Its routing, LVS, DRC, parasitics, antennas, slack,
-clocks and electrical checks are open, and so are three of the project's own
-checks (flat skew, flat timing, `conv_clk` phase). Every miss stands in
-`signoff/pending` with its figure and its cause where one is known.
+The top is not signed off. In that run its DRC, LVS, parasitics and clocks checks
+failed only on pending rows that no longer had a miss under them (the rows were then
+taken out), and four checks stay open: routing (one met2 spacing marker between the
+core clock mux's select net and the corner of the PLL zone's routing obstruction),
+antennas (74 nets), slack (setup -0.201 ns at ss on `elem_slot`, one endpoint) and
+electrical (143 pins over 0.5 ns of slew at ss). Hold and removal pass in both modes at
+every corner. Three of the project's own checks miss: flat skew at ss (1.139 ns), the
+`conv_clk` phase at ss (+0.242 ns) and flat timing (func setup -0.497 ns at ss on
+`elem_slot`, shift hold -0.060 ns at ff inside the quadrants). Every miss stands in
+`signoff/pending` with its figure and cause.
 
-Since release 1.0 the top was rebuilt a fourth time from placement, with a fix
-for each class of the release's misses (runs/route_top_fourth.rst): the ECO
-routes the double-width trunk nets again whole (the release's opens came from its
-incremental route, runs/eco_trunk_reroute.rst), buffers stand at the bare ports
-and at every SRAM signal pin, the ring registers and the quadrants' `ring_clk`
-pins have a tree of their own balanced in mode shift, clock gates have taps of
-their own, the sum port registers a tree, and `conv_clk` aims at the quadrant's
-measured capture latency. The fourth rebuild's ECO stops in its detailed route
-(`DRT-1231`, a register pin without access point, in five attempts; a likely
-trigger is found but not settled), so it has no final layout of its own. Its routing stage's database,
-put through the finish stage and signed off in full in a worktree (SIGNOFF
-FAIL, 22 checks passed), passes routing, DRC, LVS, parasitics, clocks and func
-setup (+0.203 ns) and hold, and misses antennas (100 nets, no diode round),
-electrical (1,530 pins over 0.5 ns of slew at ss) and shift-mode hold and
-removal (-0.709 and -0.396 ns at ss) (runs/route_top_fourth.rst, section 5;
-picture runs/cyclades_bf_route_fourth.png). Release 1.0 stays the release, and
-the figures in the tables below are its own.
+This layout is the fourth rebuild of the top (runs/route_top_fourth.rst) with its ECO
+(runs/eco_top_fourth.rst): the ECO routes every signal net again from its guide, moves
+the core clock mux beside the trunk, balances the tree on extracted parasitics in both
+modes, repairs slew, setup and hold, and draws `ref_clk` on met2. Its placed setup
+(+0.080 ns) was below the +0.5 ns gate set for detailed routing, recorded as a
+deviation. Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with
+8 open trunk nets) stays the last tagged release; no hand-off was built from this run.
 
-The quadrant's figures come from the flow of commit `f75bc5b` (sign-off
-configuration `dfdcde5`). The top's layout comes from the flow of commit
-`b759811` to global routing, `133f2b0` for detailed routing and `d10487d` for the
-ECO, and its sign-off from the configuration of `4d988a3`; these runs were made
-stage by stage and check by check, and `make signoff` as one command was not run.
-CI (`.ci/run`, `make test`) passes at commit `6ea70c2`, run from an empty build
-folder with an empty HOME.
+The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
+flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
+and `ccf21eb` for the ECO, finish and GDS; the sign-off configuration and pending list
+are those of this commit. CI (`.ci/run`, `make test`) passes at commit `ccf21eb`, run from
+an empty build folder with an empty HOME (13 min 43 s).
 
 ## Targets and results
 
-Figures at the slow corner (ss, 1.60 V, 100 C) include 5% OCV derates and the
-0.35 ns setup uncertainty; those that involve the SRAMs rest on their typical-only
-view, derated 10%. Flat figures read both levels' final netlists with their
+The top's figures are those of the `make signoff` run at commit `ccf21eb`, the
+quadrant's those of its own records. Figures at the slow corner (ss, 1.60 V, 100 C)
+include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
+SRAMs rest on their typical-only view, derated 10%. Flat figures read both levels' final netlists with their
 extracted parasitics. `runs/runs.csv` is the table of runs.
 
 | Target | Specification | Measured | Run |
@@ -68,56 +65,51 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 | Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean | runs/quadrant_50.rst |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
-| Top global route | no overflow | 0 | runs/route_top_third.rst |
-| Top placed setup, ss | +0.5 ns before detailed routing | +0.206 ns (missed) | runs/route_top_third.rst |
-| Top setup, routed, ss | no violation | -0.058 ns, 1 endpoint (missed) | runs/signoff_top_third.rst |
-| Top hold, routed | no violation | func -0.048 ns at ff; shift -1.205 ns removal and -0.728 ns hold at ss (missed) | runs/signoff_top_third.rst |
-| Top routing, LVS, DRC | clean | 8 open trunk nets, 19 min-area markers, 2 ref_clk shorts (missed) | runs/signoff_top_third.rst |
-| Top antennas | clean | 7 nets (missed) | runs/signoff_top_third.rst |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.762% at 149.9 mW | runs/signoff_top_third.rst |
+| Top global route | no overflow | 0 | runs/route_top_fourth.rst |
+| Top placed setup, ss | +0.5 ns before detailed routing | +0.080 ns (missed) | runs/route_top_fourth.rst |
+| Top setup, routed, ss | no violation | -0.201 ns, 1 endpoint, `elem_slot` (missed) | runs/eco_top_fourth.rst |
+| Top hold and removal, routed | no violation | +0.005 ns at worst, both modes, every corner | runs/eco_top_fourth.rst |
+| Top routing, LVS, DRC | clean | LVS and DRC clean; 1 router spacing marker against the PLL zone's obstruction (missed) | runs/eco_top_fourth.rst |
+| Top antennas | clean | 74 nets (missed) | runs/eco_top_fourth.rst |
+| Top slew, 0.5 ns design limit | no violation | 143 pins at ss, 6 at tt, 3 at ff (missed) | runs/eco_top_fourth.rst |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.770% at 150.5 mW | runs/eco_top_fourth.rst |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.501 ns ss, 3.073 tt, 2.043 ff | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 1.769 ns ss, 1.008 tt (missed), 0.682 ff | `make check-clock-skew` |
-| Forwarded clock phase | within 0.2 ns | `modem_clk` 0.111 ns; `conv_clk` +0.362 ns at ss (missed) | `make check-forwarded-clocks` |
-| Flat setup and hold | no violation | setup -0.441 ns at ss; shift hold -3.088 ns at ss (missed) | `make check-flat-timing` |
+| Clock insertion, flat | 6.0 ns or less | 5.676 ns ss, 3.140 tt, 2.042 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 1.139 ns ss (missed), 0.625 tt, 0.397 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `modem_clk` 0.078 ns; `conv_clk` +0.242 ns at ss (missed), +0.139 tt, +0.109 ff | `make check-forwarded-clocks` |
+| Flat setup and hold | no violation | func setup -0.497 ns at ss; shift hold -0.060 ns at ff (missed) | `make check-flat-timing` |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-* Eight double-width trunk nets are left in pieces by the ECO's incremental
-  detailed route (routing, LVS, DRC, parasitics); the ECO now routes them again
-  whole (tested on the release's database), and the fourth rebuild's routing
-  stage has them whole, but neither is a signed-off release.
-* The fourth rebuild's ECO stops in detailed routing with `DRT-1231` on
-  `u_track/u_weight_engine/weight_i_full[16]/RESET_B` (five attempts: neighbours
-  rerouted, padding, an in-session retry, `pin_access` first, trunk at default
-  width). A fresh router session on the routing stage's database reads 149 met3
-  spacing markers on the double-width ring spine's own wires, which the routing
-  stage did not, and rips up nets around them; whether that is the whole cause
-  is not settled. Without an ECO there is no antenna repair and no clock balance
-  on extracted parasitics.
-* The fourth rebuild's placement left the core clock mux south of the PLL zone
-  and the tree stage put the trunk's first buffer north of it (1.13 ns of slew on
-  the mux output); the ECO moves the mux, the tree stage does not yet.
-* The flow repairs hold in mode func only; mode shift misses on ring-to-core
-  paths and at the ring reset synchroniser.
-* In the release the sum port registers hang on one clock buffer without a tree
-  (680 ps of clock slew at tt, 0.87 ns after the core mean), and gated and free
-  registers of a region are balanced on their mean only (flat skew). The fourth
-  rebuild gives the sum port registers a tree and the clock gates taps of their
-  own (its clocks check passes); flat skew has not been measured on it.
-* The quadrants' `ring_clk` pins were leaves of the ring tree with 1.6 ns of slew
-  in the release; the fourth rebuild gives them taps of their own on a ring spine
-  (its clocks check passes).
-* Antenna diodes on `ref_clk` route it through the PLL zone's obstruction in the
-  release. With the PLL's declared gate area even a straight met3 wire breaks the
-  side-area rule; the ECO draws the net on met2 (ratio 68 against 400), not yet in
-  a signed-off layout.
-* The placed setup (+0.206 ns in the release, +0.080 ns in the fourth rebuild) is
-  under the +0.5 ns set before detailed routing.
-* The forwarded clock check's bad-input case fails at +0.319 ns, less than the
-  layout's own miss, so it no longer shows the check failing on a passing layout.
+* Antennas: 74 nets over the ratio. The ECO's diode round left 3 nets and one marker,
+  but its incremental route shortened `clock_trunk_0_net` from 3,200 to 2,268 um, and
+  the stage's shrink rule, written after release 1.0's trunk nets were cut, rejects any
+  such round; it cannot tell a cut net from a shorter route. A connectivity test in
+  place of the length rule is the next step.
+* One router spacing marker (met2) between the core clock mux's select net and the
+  corner of the PLL zone's routing obstruction, beside the mux's new place. The tree
+  stage still leaves the mux south of the PLL zone; the ECO moves it. Placing it in the
+  tree stage needs a new tree run.
+* Setup at `elem_slot`: -0.201 ns at ss into `u_quad0` (the sign-off's port budget) and
+  -0.497 ns flat into the quadrants' clock gate enables. The input fans out to all four
+  quadrants across the band.
+* Slew: 143 pins over 0.5 ns at ss, worst at the end of a long repair chain
+  (`place28404/A`, 1.282 ns).
+* Flat skew at ss (1.139 ns) between the channel buffer's read registers and the
+  detector's, both below the clock centre; `conv_clk` +0.242 ns from its capture
+  registers at ss; flat shift hold -0.060 ns at ff at the quadrants' mute-link
+  synchronisers (their ring taps are balanced at ss only).
+* The placed setup (+0.080 ns) is under the +0.5 ns set before detailed routing.
+* In the ECO's first two runs the detailed route ended with zero markers at its 17th
+  iteration; with the delay cells and placement estimates of `ccf21eb` it did not
+  converge within 24 iterations (one marker).
+* In the `make signoff` run the forwarded clock check's bad-input case passed: this
+  layout's netlist drives `conv_clk` through an assign, which the case's edit did not
+  take, so the delay cell became a second driver. The case now also edits the assign
+  and fails as it should (+1.132 ns against the layout's +0.242 ns, `make
+  check-forwarded-cases` run on its own after the fix).
 * Four mutants survive and are listed with their reasons (review row W12).
 
 ## Building and testing
