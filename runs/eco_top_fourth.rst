@@ -168,4 +168,6 @@ func setup from +0.203 ns to -0.201 ns on the one ``elem_slot`` path.
 
 The pending list was then brought up to date (rows for DRC, LVS, parasitics and clocks
 taken out, the open rows given this run's figures), and the top's sign-off was run again
-on the same layout into a separate folder: SIGNOFF RERUN FOLLOWS.
+on the same layout into a separate folder: SIGNOFF OPEN, 27 checks passed, open on
+routing, antenna, slack and electrical with the figures above, record passing against
+``runs/signoff.csv``.

@@ -77,3 +77,4 @@ signoff_top_5,cyclades_bf,sign-off of eco_top_11's first detailed route (trial i
 eco_top_12,cyclades_bf,ECO (stopped by hand after signoff_top_5's findings),,,,,,
 eco_top_13,cyclades_bf,ECO inside make signoff (1 marker; antenna round not kept),0.010,,0.050,,1,
 signoff_top_6,cyclades_bf,make signoff at ccf21eb (fail: routing antenna slack electrical open; stale pending rows),-0.201,-0.201,0.005,0,0,498130
+signoff_top_7,cyclades_bf,sign-off of signoff_top_6's layout again with the pending list up to date (open: routing antenna slack electrical),-0.201,-0.201,0.005,0,0,498130

@@ -22,18 +22,20 @@ project's own checks on the final layouts.
 | Level | Verdict | Record |
 |---|---|---|
 | `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_top_fourth.rst, section 4 |
-| `cyclades_bf` | SIGNOFF FAIL, 22 checks passed | runs/eco_top_fourth.rst, section 4 |
+| `cyclades_bf` | SIGNOFF FAIL, 22 checks passed; SIGNOFF OPEN, 27 passed, when signed off again with the pending list up to date | runs/eco_top_fourth.rst, section 4 |
 
 The top is not signed off. In that run its DRC, LVS, parasitics and clocks checks
-failed only on pending rows that no longer had a miss under them (the rows were then
-taken out), and four checks stay open: routing (one met2 spacing marker between the
+failed only on pending rows that no longer had a miss under them; with those rows
+taken out, the same layout signed off again gives SIGNOFF OPEN with 27 checks passed
+and four open: routing (one met2 spacing marker between the
 core clock mux's select net and the corner of the PLL zone's routing obstruction),
 antennas (74 nets), slack (setup -0.201 ns at ss on `elem_slot`, one endpoint) and
 electrical (143 pins over 0.5 ns of slew at ss). Hold and removal pass in both modes at
 every corner. Three of the project's own checks miss: flat skew at ss (1.139 ns), the
 `conv_clk` phase at ss (+0.242 ns) and flat timing (func setup -0.497 ns at ss on
-`elem_slot`, shift hold -0.060 ns at ff inside the quadrants). Every miss stands in
-`signoff/pending` with its figure and cause.
+`elem_slot`, shift hold -0.060 ns at ff inside the quadrants), and in that run the
+forwarded clock check's bad-input case passed, which is fixed since (Open items).
+Every miss stands in `signoff/pending` with its figure and cause.
 
 This layout is the fourth rebuild of the top (runs/route_top_fourth.rst) with its ECO
 (runs/eco_top_fourth.rst): the ECO routes every signal net again from its guide, moves
@@ -45,8 +47,9 @@ deviation. Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAI
 
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
-and `ccf21eb` for the ECO, finish and GDS; the sign-off configuration and pending list
-are those of this commit. CI (`.ci/run`, `make test`) passes at commit `ccf21eb`, run from
+and `ccf21eb` for the ECO, finish and GDS. `make signoff` ran with the sign-off
+configuration of `ccf21eb`; the pending list and the forwarded clock case were brought
+up to date afterwards, and the second sign-off of the top ran with that pending list. CI (`.ci/run`, `make test`) passes at commit `ccf21eb`, run from
 an empty build folder with an empty HOME (13 min 43 s).
 
 ## Targets and results
