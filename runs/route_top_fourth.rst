@@ -206,6 +206,9 @@ markers may not be the only cause; this is not settled.
 6. Next steps
 =============
 
+The ECO items below were taken up afterwards; their runs and the layout's sign-off are in
+Top fourth rebuild, ECO stage. The list stands as it was written.
+
 * ECO: clear the double-width rule's self-spacing markers that a fresh router session
   reads on the ring spine (route the trunk nets without the rule from the routing stage
   on, or find the rule's fault), then find what else leaves
