@@ -3,7 +3,7 @@
 # Clock tree, routing and final views of the top
 # ============================================================================
 
-.PHONY: cts-top groute-top route-top eco-top finish-top gds-top picture-top
+.PHONY: cts-top groute-top route-top eco-top finish-top gds-top picture-top check-net-pieces-cases
 
 cts-top:     $(TOP)/5_cts.odb
 groute-top:  $(TOP)/6_1_groute.odb
@@ -28,7 +28,7 @@ $(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_
 $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl flow/net_pieces.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
@@ -124,3 +124,22 @@ $(TOP)/timing_model.stamp: $(TOP)/final.odb $(foreach corner,$(CORNERS),$(TOP)/p
 
 $(TOP)/cyclades_bf_%.lib: $(TOP)/timing_model.stamp
 	DESIGN=cyclades_bf OUT=$(TOP) STAGE=final CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(TOP)/logs/timing_model_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Bad inputs for the ECO stage's connectivity test
+# ----------------------------------------------------------------------------
+# Each net_pieces_* case runs its case.tcl on the ECO's database: the test
+# (flow/net_pieces.tcl) must read every trunk net as one piece as routed,
+# and find the open that the case makes; the case then prints the line in
+# its expected.txt.
+NET_PIECES_CASES := $(wildcard tests/cases/net_pieces_*)
+
+check-net-pieces-cases: $(TOP)/6_2_eco.odb
+	@[ -n "$(NET_PIECES_CASES)" ] || { echo "FAIL net pieces cases: none found"; exit 1; }
+	@for case in $(NET_PIECES_CASES); do \
+	  name=$$(basename $$case); \
+	  mkdir -p $(TOP)/cases; \
+	  ODB=$(TOP)/6_2_eco.odb $(OPENROAD) $$case/case.tcl > $(TOP)/cases/$$name.log 2>&1 || { echo "FAIL $$name: see $(TOP)/cases/$$name.log"; exit 1; }; \
+	  grep -qF "$$(cat $$case/expected.txt)" $(TOP)/cases/$$name.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
+	  echo "PASS $$name: $$(grep -F 'pieces' $(TOP)/cases/$$name.log | head -2 | tr '\n' ';')"; \
+	done

@@ -11,6 +11,7 @@ source flow/kit.tcl
 source flow/$design/settings.tcl
 source flow/$design/views.tcl
 source flow/$design/backend.tcl
+source flow/net_pieces.tcl
 
 read_db $out/6_route.odb
 source flow/platform.tcl
@@ -104,34 +105,104 @@ global_route -start_incremental
 # about 1 ns later than the tree stage had estimated. The mux moves to the
 # row of that buffer, just west of it, and is legalised with the ECO's cells.
 # It moves ahead of the clock balance, which then measures the shorter tree.
+# The mux stands two rows above the trunk buffer's row, which is the first
+# row above the zone: on that row the mux's select and PLL clock nets, both
+# coming round the zone's east side, turned west along the zone's top edge,
+# and the ECO's detailed route of the fourth rebuild ended with a met2
+# spacing marker between the select net and the zone's obstruction corner.
 set core_mux    [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set trunk_first [$block findInst clock_trunk_0]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign [$trunk_first getLocation] first_x first_y
-$core_mux setLocation [expr {$first_x - [[$core_mux getMaster] getWidth]}] $first_y
+set mux_y [expr {$first_y + 2 * $row_height}]
+$core_mux setLocation [expr {$first_x - [[$core_mux getMaster] getWidth]}] $mux_y
 $core_mux setPlacementStatus PLACED
-puts "eco: core clock mux moved beside clock_trunk_0 at y [ord::dbu_to_microns $first_y] um"
+puts "eco: core clock mux moved beside clock_trunk_0, two rows above it at y [ord::dbu_to_microns $mux_y] um"
+
+# The mux's select is test_mode. Its port lies on the west edge north of
+# the zone, its buffer chain runs round the zone to the clock and reset
+# unit's cells south of it, and the select's buffer there sent it back
+# round the zone to the mux (118 fF, 0.93 ns of slew at the mux's select at
+# ss in the fourth rebuild's sign-off). The select's buffer moves beside the
+# mux and takes test_mode from the net behind the port's first buffer,
+# north of the zone: the same signal through fewer buffers.
+set select_iterm  [$core_mux findITerm S]
+set select_driver [[$select_iterm getNet] getFirstOutput]
+if {$select_driver eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$select_driver getInst] getMaster] getName]]} {
+  error "eco: the core clock mux's select is not driven by a buffer"
+}
+set select_buffer [$select_driver getInst]
+set port_net      [[$block findBTerm test_mode] getNet]
+set port_buffer   {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {__(clk)?buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "eco: no buffer behind the test_mode port"
+}
+set north_net [[$port_buffer findITerm X] getNet]
+set select_in [$select_buffer findITerm A]
+puts "eco: [$select_buffer getName] takes test_mode from [$north_net getName] (behind [$port_buffer getName]) in place of [[$select_in getNet] getName]"
+set select_old_net [$select_in getNet]
+$select_in disconnect
+$select_in connect $north_net
+$select_buffer setLocation [expr {$first_x - [[$core_mux getMaster] getWidth] - [[$select_buffer getMaster] getWidth]}] $mux_y
+$select_buffer setPlacementStatus PLACED
+
+# Detoured nets. In the fourth rebuild's routing stage a few nets of two or
+# three pins took routes several times their pins' half perimeter, mostly
+# on met1 and met2, round the steering SRAM of beam 0 from the west end of
+# the band (net2653: 550 um between its pins, 2,538 um routed, 300 fF and
+# 4.3 kohm; a slew of 1.28 ns at ss at its load). The electrical repair
+# sizes on a straight estimate and cannot see such a detour, and the
+# reroute below would follow the same guides. Each net of at most three
+# pins whose routed length is over 500 um and over two and a half times its
+# half perimeter has a pin taken off and put back, which marks it for the
+# incremental global route to route again on the present congestion.
+set detoured 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" ||
+      [$net getName] eq "ref_clk" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
+    continue
+  }
+  set span [half_perimeter_um $net]
+  if {$span < 100.0} {
+    continue
+  }
+  set routed [wire_um $net]
+  if {$routed > 500.0 && $routed > 2.5 * $span} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    puts [format "eco: %s routed %.0f um for a half perimeter of %.0f um, routed again" [$net getName] $routed $span]
+    incr detoured
+  }
+}
+puts "eco: $detoured detoured nets routed again"
 
 # The extracted parasitics still hold the mux's old nets, so that the clock
-# balance below would measure the old detour. The mux's nets get a
-# placement estimate instead: a star from the driver to each load, over the
+# balance below would measure the old detour. The nets of the mux and of
+# the select's buffer get a placement estimate instead: a star from the driver to each load, over the
 # Manhattan distance between their pins, at the mean of met2's and met3's
 # wire values in the kit's RC settings (0.525 ohm and 0.175 fF a micron).
 # Their extracted nets are taken out of each corner's parasitics, the
 # estimates put in, and the result read again in place of the extraction
 # (a second file read alone would replace the whole set). The detailed
 # route below draws the real wires, which the sign-off extracts.
-proc mux_estimates {inst} {
+proc mux_estimates {net_list} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set r_um  0.525
   set c_um  0.000175
   set nets  {}
   set body  ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
+  foreach net $net_list {
     set driver {}
     set loads  {}
     foreach other [$net getITerms] {
@@ -204,7 +275,19 @@ proc spef_with {in out nets body} {
   close $handle
 }
 
-lassign [mux_estimates $core_mux] mux_nets mux_body
+# The nets of the mux and of the select's buffer, and the net that the
+# buffer left, which keeps its other loads where they were
+set estimated {}
+foreach inst [list $core_mux $select_buffer] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $estimated} {
+      lappend estimated $net
+    }
+  }
+}
+lappend estimated $select_old_net
+lassign [mux_estimates $estimated] mux_nets mux_body
 foreach corner {slow fast} {
   spef_with $out/eco_$corner.spef $report/eco_mux_$corner.spef $mux_nets $mux_body
   read_spef -corner $corner $report/eco_mux_$corner.spef
@@ -280,6 +363,41 @@ foreach pattern {
     puts "eco: $delay_cell in front of [get_full_name $pin]"
     incr index
   }
+}
+
+# Element slot repeaters. elem_slot reaches each quadrant's pin on the
+# quadrant's south edge along the south strip, where met4 and met5 are
+# closed, and the fourth rebuild's sign-off missed setup by 0.201 ns at ss
+# into u_quad0 (flat timing -0.497 ns into the quadrants' clock gate
+# enables): its last buffer drove 861 um of strip wire (161 fF) to the pin,
+# 0.66 ns with the wire. The setup repair below cannot see this path, since
+# with both corners loaded its launch clock, the forwarded conv_clk, takes
+# a latency that mixes them (the sign-off tool's notes on forwarded
+# clocks). Each quadrant pin whose driver lies over 600 um away gets a
+# buf_16 halfway along, which halves the wire that each buffer drives.
+set index 0
+foreach quadrant {u_quad0 u_quad1 u_quad2 u_quad3} {
+  set iterm  [[$block findInst $quadrant] findITerm elem_slot]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: $quadrant/elem_slot has no driving cell"
+  }
+  set pin_box    [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+  set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+  set reach [expr {(abs($px - $dx) + abs($py - $dy)) / [$block getDbUnitsPerMicron]}]
+  if {$reach <= 600.0} {
+    continue
+  }
+  set pin [get_pins $quadrant/elem_slot]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns [expr {round(($px + $dx) / 2)}]] [ord::dbu_to_microns [expr {round(min($py, $dy))}]]] \
+    -buffer_name elem_slot_repeater_$index -net_name elem_slot_repeater_${index}_net
+  puts [format "eco: buf_16 halfway between %s and %s/elem_slot (%.0f um apart)" [[$driver getInst] getName] $quadrant $reach]
+  incr index
 }
 
 # Nets that the repairs below add or change are estimated from placement;
@@ -364,33 +482,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched cells new, resized or moved"
 
-# Wire length of a net in microns, summed over its routed segments. The
-# trunk nets' lengths are taken after the first detailed route, to show any
-# that a later incremental route of the antenna rounds shortens. (The
-# database's own wire length reaches Tcl only as a handle, which stopped
-# the first run of this stage with a non-numeric length.)
-proc wire_um {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0.0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set total 0
-  set last  {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      if {[llength $last]} {
-        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-      }
-      set last $point
-    }
-  }
-  return [expr {double($total) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
 global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
 
 # Every signal net is routed again from its guide, the PLL reference's
@@ -490,6 +581,14 @@ proc markers {file} {
 }
 set base_markers [markers $report/eco_drc.rpt]
 puts "eco: $base_markers markers after detailed routing"
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getName] eq "ref_clk"} {
+    set pieces [net_pieces $net]
+    if {$pieces != 1} {
+      puts "eco: [$net getName] in $pieces pieces after detailed routing"
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -511,15 +610,15 @@ puts "eco: $found_antennas nets over the antenna ratio before the rounds"
 # dropped the rule on clock_trunk_0_net for congestion and then stopped with
 # GRT-0183 (heap underflow in its maze route, on a tree net beside it), as
 # the sign-off tool's notes report for nets with such rules. Their names
-# are kept for the shrink check below.
-set trunk_nets [dict create]
+# are kept for the connectivity test below.
+set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set trunk_nets [$net getName] [list $net [wire_um $net]]
+    lappend trunk_nets $net
     $net setNonDefaultRule NULL
   }
 }
-puts "eco: [dict size $trunk_nets] trunk nets without their rule for the antenna rounds"
+puts "eco: [llength $trunk_nets] trunk nets without their rule for the antenna rounds"
 for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   # A round whose repair stops is not kept, and the stage ends with the best
   # database so far.
@@ -535,22 +634,28 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
   # An incremental route cut the double-width trunk nets of the third
-  # rebuild without a marker: a round that shortens one of them by more
-  # than 1% is not kept.
-  set cut 0
-  dict for {name entry} $trunk_nets {
-    lassign $entry net routed
-    set now [wire_um $net]
-    if {$now < 0.99 * $routed} {
-      puts [format "eco: round %d shortened %s from %.1f to %.1f um" $round $name $routed $now]
-      incr cut
+  # rebuild without a marker, so each trunk net and the drawn reference
+  # must still join all their pins (flow/net_pieces.tcl). The fourth
+  # rebuild's stage tested their lengths instead, and refused a round that
+  # cleared 71 of 74 nets because clock_trunk_0_net, routed again without
+  # its rule, came out 30% shorter: a length cannot tell a straighter route
+  # from a cut.
+  set open_nets {}
+  foreach net [concat $trunk_nets [list [$block findNet ref_clk]]] {
+    set pieces [net_pieces $net]
+    if {$pieces != 1} {
+      lappend open_nets "[$net getName] ($pieces pieces)"
     }
   }
-  # A round is kept only with no routing marker and fewer nets over the
-  # ratio than the best so far: the routing, DRC and LVS checks pass on the
-  # first detailed route, and a round must not trade them for antennas.
-  if {$found_markers > 0 || $found_antennas >= $best_antennas || $cut > 0} {
-    puts "eco: antenna round $round is not kept ($found_markers markers, $found_antennas nets over the ratio, $cut double-width nets shortened)"
+  if {[llength $open_nets]} {
+    puts "eco: round $round left open: [join $open_nets {, }]"
+  }
+  # A round is kept only with no more routing markers than the first
+  # detailed route and fewer nets over the ratio than the best so far: the
+  # routing, DRC and LVS checks rest on the routed wires, and a round must
+  # not trade them for antennas.
+  if {$found_markers > $base_markers || $found_antennas >= $best_antennas || [llength $open_nets]} {
+    puts "eco: antenna round $round is not kept ($found_markers markers against $base_markers, $found_antennas nets over the ratio against $best_antennas, [llength $open_nets] open nets)"
     break
   }
   set best_antennas $found_antennas

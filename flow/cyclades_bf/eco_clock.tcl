@@ -153,8 +153,11 @@ puts "eco_clock: target [format %.3f $balance_target] ns, the mean of the region
 # Resizes the pads in front of a driver, one step at a time, until the
 # measure lies within the tolerance of the target; returns the number of
 # resized pads.
-proc eco_balance {name driver measure target} {
-  global balance_masters balance_steps balance_tolerance
+proc eco_balance {name driver measure target {masters {}}} {
+  global balance_steps balance_tolerance
+  if {![llength $masters]} {
+    set masters $::balance_masters
+  }
   set pads  [eco_pads $driver]
   set start [uplevel #0 $measure]
   if {$start eq ""} {
@@ -166,10 +169,10 @@ proc eco_balance {name driver measure target} {
     set best {}
     foreach pad $pads {
       set old [[$pad getMaster] getName]
-      if {[lsearch -exact $balance_masters $old] < 0} {
+      if {[lsearch -exact $masters $old] < 0} {
         continue
       }
-      foreach master $balance_masters {
+      foreach master $masters {
         if {$master eq $old} {
           continue
         }
@@ -183,6 +186,7 @@ proc eco_balance {name driver measure target} {
       }
       $pad swapMaster [[ord::get_db] findMaster $old]
     }
+    sta::worst_slack -max
     if {$best eq ""} {
       break
     }
@@ -201,6 +205,51 @@ foreach group $balance_groups {
   incr resized [eco_balance $name $driver $measure $balance_target]
 }
 puts "eco_clock: $resized delay elements resized"
+
+# The element bus's forwarded clock. The tree stage padded conv_clk's
+# buffer to the element capture registers' mean on placement estimates,
+# which the fourth rebuild's routed layout missed: the port came 0.242 ns
+# after the registers at ss (0.139 at tt, 0.109 at ff; at most 0.2 in the
+# forwarded clock check). Its pads are resized here to the capture
+# registers, which lie the routed quadrant's capture latency behind the
+# mean of the quadrant pins, as in the tree stage. The port is read at its
+# buffer's output, since a generated clock's latency at the port mixes the
+# two corners loaded here.
+set handle [open $quad_views/capture_latency.txt]
+if {![regexp -line {^capture_ns\s+([0-9.]+)$} [read $handle] -> conv_capture_ns]} {
+  error "eco_clock: no capture latency in $quad_views/capture_latency.txt"
+}
+close $handle
+proc eco_conv_capture {} {
+  set pins [lmap quadrant {u_quad0 u_quad1 u_quad2 u_quad3} {eco_arrival [get_pins $quadrant/clk]}]
+  return [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::conv_capture_ns}]
+}
+set conv_net  [[[ord::get_db_block] findBTerm conv_clk] getNet]
+set conv_inst [[$conv_net getFirstOutput] getInst]
+set conv_pin  [get_pins -of_objects [get_nets [$conv_net getName]] -filter "direction == output"]
+if {[llength $conv_pin] != 1} {
+  error "eco_clock: conv_clk has [llength $conv_pin] drivers"
+}
+sta::worst_slack -max
+puts [format "eco_clock: conv_clk buffer at %.3f ns, element capture registers at %.3f ns, before the balance" [eco_arrival $conv_pin] [eco_conv_capture]]
+# Its pads are three clkdlybuf4s50_2 and a clkbuf_4, each of whose steps in
+# the list above moves the port by 0.35 ns or more at ss; a trial of this
+# balance found no single step that came nearer a target 0.17 ns earlier.
+# The single-drive twins of the delay cells and the clkbuf_1 and _8 give
+# the finer steps.
+set conv_masters [concat $balance_masters {
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}]
+set balance_steps 8
+incr resized [eco_balance conv_clk [$conv_inst getName] {eco_arrival $::conv_pin} [eco_conv_capture] $conv_masters]
+set balance_steps 6
+sta::worst_slack -max
+puts [format "eco_clock: conv_clk buffer at %.3f ns, element capture registers at %.3f ns" [eco_arrival $conv_pin] [eco_conv_capture]]
 
 # ----------------------------------------------------------------------------
 # Shift balance
