@@ -147,7 +147,10 @@ simulations. A run that does not exist yet is marked planned.
      - Every bench run at start-up (both clocks follow the core clock in func) and
        ``test=test_mode`` (``scan_clk`` in shift, then func again), sign-off port budgets, ``make
        check-forwarded-clocks`` (0.2 ns at every corner and mode, seen to fail with the
-       case ``forwarded_conv_clk_delay``)
+       case ``forwarded_conv_clk_delay``). On the fourth rebuild's second ECO pass, which
+       balances ``conv_clk`` to its capture registers on extracted parasitics, both
+       clocks pass at every corner in both modes (``conv_clk`` +0.075 ns at ss, Top fourth
+       rebuild, ECO stage, section 5)
    * - R14
      - ``conv_clk``'s pin lies in the south strip, which is reserved for the element bus,
        and at x 2,140 um it falls in the 30 um channel between Q1 and Q2.
@@ -287,7 +290,9 @@ simulations. A run that does not exist yet is marked planned.
        With its ECO, which also moves the core clock mux beside the trunk, flat
        insertion is 5.676 ns at ss and skew 1.139 ns at ss (0.625 ns at tt, 0.397 ns at
        ff), and the sign-off clocks check passes in both modes (Top fourth rebuild, ECO
-       stage, section 4).
+       stage, section 4). Its second pass leaves flat insertion at 5.707 ns and skew at
+       1.143 ns at ss (0.623 ns at tt, 0.394 ns at ff), between the channel buffer's read
+       registers and the detector's (section 5).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
@@ -343,7 +348,10 @@ simulations. A run that does not exist yet is marked planned.
        pin and draws ``ref_clk`` on met2, and leaves the diode rounds to the ECO. Its ECO
        now completes; its one diode round left 3 nets and one marker but shortened a
        trunk net, which the stage's rule rejects, so the final layout has 74 nets over
-       the ratio (Top fourth rebuild, ECO stage, sections 3 and 4).
+       the ratio (Top fourth rebuild, ECO stage, sections 3 and 4). A connectivity test
+       of the trunk nets and ``ref_clk`` now replaces the length rule; in the second pass
+       the round left 3 nets but one short, and ``ref_clk`` in two pieces before the stage
+       draws it again, so it was not kept and 64 nets stay over the ratio (section 5).
      - Sign-off antenna
    * - W10
      - Nets that cross the band are routed far beyond their half-perimeter (0.935 pF on
@@ -353,7 +361,10 @@ simulations. A run that does not exist yet is marked planned.
      - Open. Repair at global route is done twice on the router's own routes, and the
        ECO now repairs setup by sizing alone (Top ECO, section 4). On the second rebuild
        the detours through the south strip leave setup at -4.272 ns (Top routing, section
-       10).
+       10). On the fourth rebuild's second ECO pass three data nets still detour round the
+       steering SRAM of beam 0 from the band's west end (2,350 to 2,550 um routed for 550
+       to 675 um between their pins; slew up to 1.288 ns at ss), and the global route,
+       asked again, routes them the same way (Top fourth rebuild, ECO stage, section 5).
      - Sign-off slack, ``make check-flat-timing``
    * - W11
      - In mode shift the ring handshake synchronisers see hold misses up to 2.088 ns at
@@ -372,7 +383,8 @@ simulations. A run that does not exist yet is marked planned.
        the reset synchronisers, the ring reset's test bypass and the ring-to-core
        synchronisers' inputs: the top's sign-off then passes hold and removal in mode
        shift at every corner, and flat shift hold misses by 0.060 ns at ff inside the
-       quadrants only (Top fourth rebuild, ECO stage, section 4).
+       quadrants only (Top fourth rebuild, ECO stage, section 4); 0.082 ns after its
+       second pass (section 5).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode

@@ -171,3 +171,138 @@ taken out, the open rows given this run's figures), and the top's sign-off was r
 on the same layout into a separate folder: SIGNOFF OPEN, 27 checks passed, open on
 routing, antenna, slack and electrical with the figures above, record passing against
 ``runs/signoff.csv``.
+
+5. Second pass of the stage
+===========================
+
+Commit ``7e5d118`` changed the stage after the findings of section 4; the routing stage's
+database is the same.
+
+=====================================================  ========================================
+Change                                                 Reason
+=====================================================  ========================================
+The core clock mux stands two rows above the trunk     the one routing marker of section 3:
+buffer's row; the select's buffer moves beside it      the select net came back round the PLL
+and takes ``test_mode`` from the net behind the        zone from the clock and reset unit's
+port's first buffer, north of the zone                 cells south of it (118 fF, 0.93 ns of
+                                                       slew at the mux's select) and turned
+                                                       west at the zone's corner
+Each net of at most three pins routed over 500 um      the worst slews of section 4 are on
+and over 2.5 times its half perimeter is marked for    nets that detour round the steering
+the incremental global route (a pin taken off and      SRAM of beam 0 (2,543 um routed for
+put back)                                              553 um between the pins)
+``conv_clk``'s pads resized to the element capture     forwarded clock check +0.242 ns at ss;
+registers (quadrant pins plus the routed quadrant's    finer steps (the single-drive delay
+capture latency), with the single-drive delay cells    cells) since no step of the common list
+as extra steps                                         came nearer a target 0.17 ns earlier
+A ``buf_16`` halfway between the last buffer and       setup -0.201 ns at ``elem_slot``; the
+each quadrant's ``elem_slot`` pin that lies over       stage's setup repair cannot time the
+600 um from it                                         path (its launch clock mixes corners)
+Antenna rounds judged by a connectivity test of the    the length rule refused a round that
+trunk nets and ``ref_clk`` (``flow/net_pieces.tcl``)   cleared 71 of 74 nets for a trunk net
+in place of the length rule, and against the first     that came out shorter; a shorter route
+route's marker count rather than zero                  is no sign of a cut
+=====================================================  ========================================
+
+The connectivity test joins the wire's segments, vias and pin shapes of a net on each
+layer and counts the pieces that its pins fall into. Its case
+(``tests/cases/net_pieces_moved_load``, ``make check-net-pieces-cases``) reads every trunk
+net of the ECO's database as one piece, then finds two pieces after one load of
+``clock_west_1_net`` moves 40 um and after ``clock_trunk_0_net`` loses its wire.
+
+Runs, eight threads each, from the same routed database:
+
+=============  ===========================================================================
+Run            Outcome
+=============  ===========================================================================
+eco_top_14     Stopped by hand during its detailed route, to add the ``elem_slot``
+               repeater before the route.
+eco_top_15     The run of ``make eco-top`` at ``7e5d118``, signed off below.
+=============  ===========================================================================
+
+Figures of ``eco_top_15`` (``build/cyclades_bf/logs/eco.log``), at ss with the extracted
+parasitics:
+
+* Mux and select: the select net estimated at 0.75 fF after the move (it had 118 fF
+  extracted); ``clock_trunk_0/A`` at 0.300 ns.
+* The five nets marked as detoured were routed again by the incremental global route
+  along the same path: ``net2653`` has 2,545 um of wire in the result (2,543 before).
+* Clock balance as in section 3 (10 delay elements); ``conv_clk``'s buffer output from
+  5.330 to 5.160 ns, on the capture registers' 5.160 ns; shift balance as before (17
+  delay elements in all).
+* Repeaters: one ``buf_16`` between ``wire3352`` and ``u_quad0/elem_slot`` (1,634 um apart)
+  and one between ``wire3359`` and ``u_quad3/elem_slot`` (1,442 um).
+* Electrical repair: 1,527 to 125 pins over their limit (332 cells resized, 53 buffers).
+  Setup repair: no violation on the stage's estimates. Hold repair: 7 buffers, worst
+  hold from +0.020 to +0.050 ns. 419 cells new, resized or moved.
+* Detailed route of all 62,015 signal nets: no marker, within the 24-iteration cap.
+* Antennas: 64 nets over the ratio before the rounds. Round 1 (130 diodes) left 3 nets
+  over the ratio and one met1 short at (228.69, 527.10) um beside the PLL zone's north-east
+  corner, between ``net12869`` and a clock net of ``u_top_regs``; its route had also taken
+  up the drawn ``ref_clk``, which the connectivity test then read in two pieces. The round
+  was not kept and the stage ended, so the result is the detailed route before the rounds
+  (``6_2_eco_timing.odb``). The stage draws the reference again before it writes a
+  database, but judged the round before that drawing.
+
+``make signoff SIGNOFF_ARGS=--record`` at ``7e5d118`` (``signoff_top_8``):
+
+========================  ===================================================================
+Step                      Result
+========================  ===================================================================
+``bf_quadrant``           SIGNOFF PASS, 27 checks
+``cyclades_bf``           SIGNOFF FAIL, 26 passed. Routing passes (no marker, no open, no
+                          short) and failed only on its pending row, which no longer had a
+                          miss under it. Open: antenna (64 nets), slack (setup -0.067 ns at
+                          ss, ``elem_slot`` into ``u_quad0``, 1 endpoint), electrical (slew
+                          over 0.5 ns on 150 pins at ss, 4 at tt, 3 at ff). Hold and removal
+                          pass in both modes at every corner (worst +0.012 ns); DRC, LVS,
+                          clocks, IR drop and power (150.47 mW) pass
+flat timing               func setup -0.376 ns at ss (``elem_slot`` into the clock gate
+                          enables of ``u_quad0`` and ``u_quad3``, 4 endpoints); shift hold
+                          -0.082 ns at ff (the quadrants' mute-link synchronisers, 5
+                          endpoints); func hold, shift setup and every reset item pass
+clock skew                insertion 5.707 ns at ss, 3.152 at tt, 2.046 at ff (pass); skew
+                          1.143 ns at ss (fail), 0.623 at tt, 0.394 at ff
+forwarded clocks          pass at every corner in both modes: ``conv_clk`` +0.075 ns at ss,
+                          +0.125 at tt, +0.101 at ff; ``modem_clk`` -0.075, -0.067, -0.055
+scan shift, reset,        pass, as in section 4; the forwarded clock case fails at
+floorplans, cases,        +0.965 ns, the floorplan case at 54.8%, and the connectivity case
+analog IR                 finds both opens, as they should
+========================  ===================================================================
+
+Against section 4: routing from one marker to none, forwarded clocks from a miss at ss
+to passing everywhere, setup at ``elem_slot`` from -0.201 to -0.067 ns and flat from -0.497
+to -0.376 ns, antennas from 74 to 64 nets; slew from 143 to 150 pins at ss (from 6 to 4 at
+tt), and flat shift hold at ff from -0.060 to -0.082 ns.
+
+Causes of what stays open, from the reports of this run:
+
+* Antennas: the one round was refused for a short and for a ``ref_clk`` that the stage
+  would have drawn again before writing. The next change judges a round after that
+  drawing, and goes on to the next round after one that is not kept.
+* ``elem_slot``: the quadrant's own path from its ``elem_slot`` pin to the weight
+  stage's clock gate enables takes 3.34 ns of the period at ss (the quadrant view's setup
+  time), and the top's path to ``u_quad0`` crosses 1,634 um of the south strip on met1 to
+  met3. The halfway repeater and the earlier ``conv_clk`` took 0.134 ns off the miss; the
+  fix is in the quadrant (a shorter path behind its pin) or a register stage at the top.
+* Slew: 122 of the 150 pins at ss are clock buffer pins and antenna diodes on tree nets
+  that the tree stage loaded with 330 to 400 fF per ``clkbuf_16`` on placement estimates;
+  the ECO changes no clock net's loads. The worst three data pins are the detoured nets
+  above, which the global route, asked again, routed the same way round the steering
+  SRAM rather than along the rows between the PLL zone and the SRAM row; why it avoids
+  those rows (their congestion was not read) is not yet known.
+* Flat skew at ss: the detector's registers (earliest, 4.376 ns early arrival) against
+  the channel buffer's read registers (latest, 5.707 ns late arrival), with 0.188 ns of
+  common path credited at ``clock_centre``.
+* Flat shift hold at ff: the ECO aims each quadrant's ``ring_clk`` pin so that the mean
+  ring register meets the mean core register, which puts it 0.09 ns at ss ahead of the
+  ``clk`` pin (from the quadrant view's tree paths), while the quadrant's own shift
+  constraints time both pins on one edge. This is reasoned from the aim, not measured
+  path by path.
+
+With the pending list brought up to date (the routing and forwarded clock rows taken out,
+the other rows given this run's figures), the top's routing, antenna, slack and electrical
+checks were run again on the same layout into a separate folder (``signoff_top_9``,
+``signoff run --only routing,antenna,slack,electrical``): routing passes, and antenna,
+slack and electrical stay open with the figures above (SIGNOFF PARTIAL, since the other
+checks were not run there).

@@ -78,3 +78,7 @@ eco_top_12,cyclades_bf,ECO (stopped by hand after signoff_top_5's findings),,,,,
 eco_top_13,cyclades_bf,ECO inside make signoff (1 marker; antenna round not kept),0.010,,0.050,,1,
 signoff_top_6,cyclades_bf,make signoff at ccf21eb (fail: routing antenna slack electrical open; stale pending rows),-0.201,-0.201,0.005,0,0,498130
 signoff_top_7,cyclades_bf,sign-off of signoff_top_6's layout again with the pending list up to date (open: routing antenna slack electrical),-0.201,-0.201,0.005,0,0,498130
+eco_top_14,cyclades_bf,ECO second pass (stopped by hand during detailed routing to add the elem_slot repeater),,,,,,
+eco_top_15,cyclades_bf,ECO second pass at 7e5d118 (no marker; antenna round not kept),,,0.050,,0,
+signoff_top_8,cyclades_bf,make signoff at 7e5d118 (fail: routing on a stale pending row; open: antenna slack electrical),-0.067,-0.067,0.012,0,0,498150
+signoff_top_9,cyclades_bf,routing antenna slack electrical of signoff_top_8's layout with the pending list up to date (routing pass; open: antenna slack electrical),-0.067,,0.012,,0,

@@ -15,46 +15,47 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-The latest full run is one `make signoff` at commit `ccf21eb` (runs/eco_top_fourth.rst,
-section 4): both levels from their stamped stages, the sign-off command on each, and the
+The latest full run is one `make signoff` at commit `7e5d118` (runs/eco_top_fourth.rst,
+section 5): both levels from their stamped stages, the sign-off command on each, and the
 project's own checks on the final layouts.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_top_fourth.rst, section 4 |
-| `cyclades_bf` | SIGNOFF FAIL, 22 checks passed; SIGNOFF OPEN, 27 passed, when signed off again with the pending list up to date | runs/eco_top_fourth.rst, section 4 |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_top_fourth.rst, section 5 |
+| `cyclades_bf` | SIGNOFF FAIL, 26 checks passed; routing failed only on a stale pending row, and passes when run again with the pending list up to date | runs/eco_top_fourth.rst, section 5 |
 
-The top is not signed off. In that run its DRC, LVS, parasitics and clocks checks
-failed only on pending rows that no longer had a miss under them; with those rows
-taken out, the same layout signed off again gives SIGNOFF OPEN with 27 checks passed
-and four open: routing (one met2 spacing marker between the
-core clock mux's select net and the corner of the PLL zone's routing obstruction),
-antennas (74 nets), slack (setup -0.201 ns at ss on `elem_slot`, one endpoint) and
-electrical (143 pins over 0.5 ns of slew at ss). Hold and removal pass in both modes at
-every corner. Three of the project's own checks miss: flat skew at ss (1.139 ns), the
-`conv_clk` phase at ss (+0.242 ns) and flat timing (func setup -0.497 ns at ss on
-`elem_slot`, shift hold -0.060 ns at ff inside the quadrants), and in that run the
-forwarded clock check's bad-input case passed, which is fixed since (Open items).
-Every miss stands in `signoff/pending` with its figure and cause.
+The top is not signed off. Its routing check passes (no marker, open or short) and
+failed in that run only on its pending row, which no longer had a miss under it; run
+again with the row taken out (`signoff run --only routing,antenna,slack,electrical`),
+routing passes. Three checks stay open: antennas (64 nets),
+slack (setup -0.067 ns at ss on `elem_slot` into `u_quad0`, one endpoint) and electrical
+(150 pins over 0.5 ns of slew at ss, 4 at tt, 3 at ff). DRC, LVS, clocks, IR drop and
+power pass; hold and removal pass in both modes at every corner. Two of the project's
+own checks miss: flat skew at ss (1.143 ns) and flat timing (func setup -0.376 ns at ss on
+`elem_slot`, shift hold -0.082 ns at ff inside the quadrants). The forwarded clock check
+now passes at every corner. Every miss stands in `signoff/pending` with its figure and
+cause.
 
-This layout is the fourth rebuild of the top (runs/route_top_fourth.rst) with its ECO
-(runs/eco_top_fourth.rst): the ECO routes every signal net again from its guide, moves
-the core clock mux beside the trunk, balances the tree on extracted parasitics in both
-modes, repairs slew, setup and hold, and draws `ref_clk` on met2. Its placed setup
-(+0.080 ns) was below the +0.5 ns gate set for detailed routing, recorded as a
-deviation. Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with
-8 open trunk nets) stays the last tagged release; no hand-off was built from this run.
+This layout is the fourth rebuild of the top (runs/route_top_fourth.rst) with the second
+pass of its ECO (runs/eco_top_fourth.rst, section 5): the ECO routes every signal net
+again from its guide, moves the core clock mux two rows above the trunk's first buffer
+and feeds its select from north of the PLL zone, balances the tree and `conv_clk` on
+extracted parasitics in both modes, repairs slew, setup and hold, adds a repeater on
+`elem_slot`'s two long runs and draws `ref_clk` on met2. Its placed setup (+0.080 ns)
+was below the +0.5 ns gate set for detailed routing, recorded as a deviation. Release
+1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with 8 open trunk nets)
+stays the last tagged release; no hand-off was built from this run.
 
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
-and `ccf21eb` for the ECO, finish and GDS. `make signoff` ran with the sign-off
-configuration of `ccf21eb`; the pending list and the forwarded clock case were brought
-up to date afterwards, and the second sign-off of the top ran with that pending list. CI (`.ci/run`, `make test`) passes at commit `ccf21eb`, run from
-an empty build folder with an empty HOME (13 min 43 s).
+and `7e5d118` for the ECO, finish and GDS. `make signoff` ran with the sign-off
+configuration of `7e5d118`; the pending list was brought up to date afterwards.
+CI (`.ci/run`, `make test`) passes at commit `ccf21eb`, run from an empty build folder
+with an empty HOME (13 min 43 s).
 
 ## Targets and results
 
-The top's figures are those of the `make signoff` run at commit `ccf21eb`, the
+The top's figures are those of the `make signoff` run at commit `7e5d118`, the
 quadrant's those of its own records. Figures at the slow corner (ss, 1.60 V, 100 C)
 include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
 SRAMs rest on their typical-only view, derated 10%. Flat figures read both levels' final netlists with their
@@ -70,49 +71,42 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
 | Top global route | no overflow | 0 | runs/route_top_fourth.rst |
 | Top placed setup, ss | +0.5 ns before detailed routing | +0.080 ns (missed) | runs/route_top_fourth.rst |
-| Top setup, routed, ss | no violation | -0.201 ns, 1 endpoint, `elem_slot` (missed) | runs/eco_top_fourth.rst |
-| Top hold and removal, routed | no violation | +0.005 ns at worst, both modes, every corner | runs/eco_top_fourth.rst |
-| Top routing, LVS, DRC | clean | LVS and DRC clean; 1 router spacing marker against the PLL zone's obstruction (missed) | runs/eco_top_fourth.rst |
-| Top antennas | clean | 74 nets (missed) | runs/eco_top_fourth.rst |
-| Top slew, 0.5 ns design limit | no violation | 143 pins at ss, 6 at tt, 3 at ff (missed) | runs/eco_top_fourth.rst |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.770% at 150.5 mW | runs/eco_top_fourth.rst |
+| Top setup, routed, ss | no violation | -0.067 ns, 1 endpoint, `elem_slot` (missed) | runs/eco_top_fourth.rst, section 5 |
+| Top hold and removal, routed | no violation | +0.012 ns at worst, both modes, every corner | runs/eco_top_fourth.rst, section 5 |
+| Top routing, LVS, DRC | clean | clean | runs/eco_top_fourth.rst, section 5 |
+| Top antennas | clean | 64 nets (missed) | runs/eco_top_fourth.rst, section 5 |
+| Top slew, 0.5 ns design limit | no violation | 150 pins at ss, 4 at tt, 3 at ff (missed) | runs/eco_top_fourth.rst, section 5 |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.749% VPWR, 0.771% VGND at 150.5 mW | sign-off ir, runs/eco_top_fourth.rst, section 5 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.676 ns ss, 3.140 tt, 2.042 ff | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 1.139 ns ss (missed), 0.625 tt, 0.397 ff | `make check-clock-skew` |
-| Forwarded clock phase | within 0.2 ns | `modem_clk` 0.078 ns; `conv_clk` +0.242 ns at ss (missed), +0.139 tt, +0.109 ff | `make check-forwarded-clocks` |
-| Flat setup and hold | no violation | func setup -0.497 ns at ss; shift hold -0.060 ns at ff (missed) | `make check-flat-timing` |
+| Clock insertion, flat | 6.0 ns or less | 5.707 ns ss, 3.152 tt, 2.046 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 1.143 ns ss (missed), 0.623 tt, 0.394 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` +0.075 ns ss, +0.125 tt, +0.101 ff; `modem_clk` within 0.075 ns | `make check-forwarded-clocks` |
+| Flat setup and hold | no violation | func setup -0.376 ns at ss; shift hold -0.082 ns at ff (missed) | `make check-flat-timing` |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-* Antennas: 74 nets over the ratio. The ECO's diode round left 3 nets and one marker,
-  but its incremental route shortened `clock_trunk_0_net` from 3,200 to 2,268 um, and
-  the stage's shrink rule, written after release 1.0's trunk nets were cut, rejects any
-  such round; it cannot tell a cut net from a shorter route. A connectivity test in
-  place of the length rule is the next step.
-* One router spacing marker (met2) between the core clock mux's select net and the
-  corner of the PLL zone's routing obstruction, beside the mux's new place. The tree
-  stage still leaves the mux south of the PLL zone; the ECO moves it. Placing it in the
-  tree stage needs a new tree run.
-* Setup at `elem_slot`: -0.201 ns at ss into `u_quad0` (the sign-off's port budget) and
-  -0.497 ns flat into the quadrants' clock gate enables. The input fans out to all four
-  quadrants across the band.
-* Slew: 143 pins over 0.5 ns at ss, worst at the end of a long repair chain
-  (`place28404/A`, 1.282 ns).
-* Flat skew at ss (1.139 ns) between the channel buffer's read registers and the
-  detector's, both below the clock centre; `conv_clk` +0.242 ns from its capture
-  registers at ss; flat shift hold -0.060 ns at ff at the quadrants' mute-link
-  synchronisers (their ring taps are balanced at ss only).
+* Antennas: 64 nets over the ratio. The ECO's diode round left 3 nets, but its
+  incremental route made one met1 short beside the PLL zone's north-east corner and took
+  up the drawn `ref_clk`, which the stage's connectivity test read in two pieces before
+  the stage drew the reference again; the round was not kept and the stage ended. The
+  next change judges a round after the reference is drawn again and goes on to the next
+  round after one that is not kept.
+* Setup at `elem_slot`: -0.067 ns at ss into `u_quad0` (the sign-off's port budget) and
+  -0.376 ns flat into the clock gate enables of `u_quad0` and `u_quad3`. The quadrant's
+  own path from the pin to those enables takes 3.34 ns at ss, and the top's run to
+  `u_quad0` crosses 1,634 um of the south strip; the fix belongs in the quadrant or a
+  register stage at the top.
+* Slew: 150 pins over 0.5 ns at ss. 122 are clock buffer pins and antenna diodes on tree
+  nets that the tree stage loaded with 330 to 400 fF per `clkbuf_16`; the worst are
+  three data nets that detour round the steering SRAM of beam 0 (`place28404/A`,
+  1.288 ns), which the ECO's global route, asked again, routed the same way.
+* Flat skew at ss (1.143 ns) between the channel buffer's read registers and the
+  detector's, both below the clock centre; flat shift hold -0.082 ns at ff at the
+  quadrants' mute-link synchronisers, whose ring taps the ECO aims at the mean ring
+  register rather than at the `clk` pin that the quadrant's shift constraints assume.
 * The placed setup (+0.080 ns) is under the +0.5 ns set before detailed routing.
-* In the ECO's first two runs the detailed route ended with zero markers at its 17th
-  iteration; with the delay cells and placement estimates of `ccf21eb` it did not
-  converge within 24 iterations (one marker).
-* In the `make signoff` run the forwarded clock check's bad-input case passed: this
-  layout's netlist drives `conv_clk` through an assign, which the case's edit did not
-  take, so the delay cell became a second driver. The case now also edits the assign
-  and fails as it should (+1.132 ns against the layout's +0.242 ns, `make
-  check-forwarded-cases` run on its own after the fix).
 * Four mutants survive and are listed with their reasons (review row W12).
 
 ## Building and testing
@@ -144,7 +138,8 @@ and runs the project's own checks on the final layouts: flat timing, clock inser
 and skew, and the forwarded clocks' phase across both levels, scan shift through
 every chain, the four-state reset simulation, the floorplan checks (the quadrant's
 48 to 52% final window, the top's south strip and clock layers), the analog supply
-drop, and the bad-input cases of the layout checks. It runs every step and fails at
+drop, and the bad-input cases of the layout checks and of the ECO stage's connectivity
+test (`make check-net-pieces-cases`). It runs every step and fails at
 the end if any step failed.
 
 The hand-off for chip integration is built by
