@@ -113,6 +113,13 @@ The element pins of the die lie straight below the quadrant's south pins, across
      - 5.0 ns
      - 4.4 + 0.45 x 0.03 + 0.15 + 0.2 = 4.76 ns
 
+This derivation holds for ``elem_data``, whose die pins lie below their quadrant's pins.
+``elem_slot`` and ``elem_valid`` are single die pins at x 2,174 um shared by all four
+quadrants, up to 1,634 um from a quadrant's pin (``u_quad0``), so the 5.0 ns budget
+understates their arrival at the far quadrants; the routed top misses setup on
+``elem_slot`` because of it. Their own budgets are not yet derived (Cyclades-BF design
+review, row W14).
+
 3.2 Partial bus
 ---------------
 

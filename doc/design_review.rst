@@ -6,7 +6,7 @@ The plan was reviewed against the specification before design work started, by r
 who had no part in it. They worked concrete cases through the plan, recomputed its budgets
 and reported the faults they could show. Rows R1 to R12 come from the review of the first
 plan, rows S1 to S5 from the review of the revised plan, and rows R13 to R17 from the review
-at RTL freeze and the routed top's records. Rows W1 to W13 are weaknesses of the design as
+at RTL freeze and the routed top's records. Rows W1 to W14 are weaknesses of the design as
 it stands, found since. Each row below gives the failing case, its severity,
 the fix now in the design or the reason for none, and the test or run that covers it.
 
@@ -413,3 +413,17 @@ simulations. A run that does not exist yet is marked planned.
        the design does and what ``test=resets`` expects. The specification's sentence is to
        be brought in line with it.
      - ``test=resets`` (case ``reset_mute``)
+   * - W14
+     - The quadrant's element bus budget (5.0 ns after the core clock's mean arrival, Quadrant
+       port budgets, section 3.1) takes each element pin of the die to lie straight below
+       its quadrant pin. ``elem_slot`` and ``elem_valid`` are single die pins at x 2,174 um
+       that reach all four quadrants: ``u_quad0``'s pin lies 1,634 um away along the south
+       strip. The quadrant was closed against 5.0 ns, and its hold repair put a
+       ``dlygate4sd3_1`` of 1.446 ns at ss behind its ``elem_slot`` pin, ahead of the weight
+       stage's clock gate enables.
+     - high
+     - Open. The fourth rebuild's second ECO pass misses setup by 0.067 ns at ss at the top
+       and by 0.376 ns flat into those enables (Top fourth rebuild, ECO stage, section 5).
+       The budgets of the two shared pins, maximum and minimum, are to be derived from
+       their real runs and the quadrant closed again.
+     - Sign-off slack, ``make check-flat-timing``

@@ -282,9 +282,14 @@ Causes of what stays open, from the reports of this run:
   drawing, and goes on to the next round after one that is not kept.
 * ``elem_slot``: the quadrant's own path from its ``elem_slot`` pin to the weight
   stage's clock gate enables takes 3.34 ns of the period at ss (the quadrant view's setup
-  time), and the top's path to ``u_quad0`` crosses 1,634 um of the south strip on met1 to
-  met3. The halfway repeater and the earlier ``conv_clk`` took 0.134 ns off the miss; the
-  fix is in the quadrant (a shorter path behind its pin) or a register stage at the top.
+  time), 1.446 ns of it in a ``dlygate4sd3_1`` that the quadrant's hold repair put behind
+  the pin (``u_quad0/hold738`` in the flat path), and the top's path to ``u_quad0``
+  crosses 1,634 um of the south strip on met1 to met3. The quadrant's element budget
+  (5.0 ns) takes each element pin to lie straight below its quadrant pin, which holds
+  for ``elem_data`` but not for the shared ``elem_slot`` and ``elem_valid`` pins (review
+  row W14). The halfway repeater and the earlier ``conv_clk`` took 0.134 ns off the
+  miss; the fix is a budget for the two shared pins from their real runs, and the
+  quadrant closed again against it.
 * Slew: 122 of the 150 pins at ss are clock buffer pins and antenna diodes on tree nets
   that the tree stage loaded with 330 to 400 fF per ``clkbuf_16`` on placement estimates;
   the ECO changes no clock net's loads. The worst three data pins are the detoured nets

@@ -94,10 +94,12 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
   next change judges a round after the reference is drawn again and goes on to the next
   round after one that is not kept.
 * Setup at `elem_slot`: -0.067 ns at ss into `u_quad0` (the sign-off's port budget) and
-  -0.376 ns flat into the clock gate enables of `u_quad0` and `u_quad3`. The quadrant's
-  own path from the pin to those enables takes 3.34 ns at ss, and the top's run to
-  `u_quad0` crosses 1,634 um of the south strip; the fix belongs in the quadrant or a
-  register stage at the top.
+  -0.376 ns flat into the clock gate enables of `u_quad0` and `u_quad3`. The quadrant was
+  closed against an element budget that takes each element pin to lie straight below its
+  quadrant pin, but `elem_slot` and `elem_valid` are single die pins shared by all four
+  quadrants (1,634 um from `u_quad0`'s pin), and the quadrant's hold repair put a
+  1.446 ns delay cell behind its `elem_slot` pin (review row W14). Their budgets are to
+  be derived from their real runs and the quadrant closed again.
 * Slew: 150 pins over 0.5 ns at ss. 122 are clock buffer pins and antenna diodes on tree
   nets that the tree stage loaded with 330 to 400 fF per `clkbuf_16`; the worst are
   three data nets that detour round the steering SRAM of beam 0 (`place28404/A`,
