@@ -626,10 +626,13 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
     puts "eco: antenna round $round stopped in its repair ($message) and is not kept"
     break
   }
-  if {[drop_reference_diodes] > 0} {
-    straight_reference
-  }
+  drop_reference_diodes
   eco_route -output_drc $report/eco_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
+  # The router takes up the drawn reference in each round too (in the second
+  # pass on the fourth rebuild it left ref_clk in two pieces), and the
+  # reference is drawn again on every database that the stage writes: it is
+  # drawn before the round is judged.
+  straight_reference
   set found_markers  [markers $report/eco_drc_antennas_$round.rpt]
   set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
@@ -654,9 +657,13 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   # detailed route and fewer nets over the ratio than the best so far: the
   # routing, DRC and LVS checks rest on the routed wires, and a round must
   # not trade them for antennas.
+  # A round that is not kept does not end the rounds: the next one repairs
+  # and routes again from it, and may clear its markers (the second pass on
+  # the fourth rebuild stopped after a round that left 3 nets over the ratio
+  # and one met1 short).
   if {$found_markers > $base_markers || $found_antennas >= $best_antennas || [llength $open_nets]} {
     puts "eco: antenna round $round is not kept ($found_markers markers against $base_markers, $found_antennas nets over the ratio against $best_antennas, [llength $open_nets] open nets)"
-    break
+    continue
   }
   set best_antennas $found_antennas
   set best_db    $out/6_2_eco_round_$round.odb
