@@ -311,3 +311,59 @@ checks were run again on the same layout into a separate folder (``signoff_top_9
 ``signoff run --only routing,antenna,slack,electrical``): routing passes, and antenna,
 slack and electrical stay open with the figures above (SIGNOFF PARTIAL, since the other
 checks were not run there).
+
+6. Trial of the next round logic
+================================
+
+After ``make signoff`` at ``7e5d118``, the stage was run once more by ``make eco-top`` in a
+separate worktree with its own copy of the build folder (``eco_top_16``, commit
+``86fdc4f`` there, eight threads, the same routed database). It differs from ``7e5d118``
+in two points: each antenna round is judged after ``ref_clk`` is drawn again and a round
+that is not kept no longer ends the rounds (taken into the flow by commit ``653ed81``),
+and ``elem_slot`` gets one ``buf_16`` for every 600 um instead of one halfway (not taken
+into the flow). Its layout was not finished or signed off.
+
+* With two repeaters on each of the two long ``elem_slot`` runs, the stage's own setup
+  estimate at ``u_quad0/elem_slot`` read -0.245 ns, where one repeater had read no
+  violation; the estimate mixes corners on this path, but the chain was not kept.
+* Detailed route: no marker; 73 nets over the antenna ratio before the rounds.
+* Round 1 (144 diodes): no marker, 3 nets over the ratio, every trunk net and
+  ``ref_clk`` in one piece: kept.
+* Round 2 (25 diodes): no marker, 1 net over the ratio: kept.
+* Round 3 (11 diodes): no marker, no net over the ratio: kept; the stage's result is
+  ``6_2_eco_round_3.odb``. The whole stage took 1 h 46 min (``make eco-top`` started at
+  16:42, ended at 18:28).
+
+Its layout was then finished, streamed and signed off in the worktree
+(``signoff_trial_16``, ``signoff run`` without a record, with this section's pending
+list), to see what the rounds cost:
+
+* Antenna: no net over the ratio (the check failed only on its pending row).
+* Routing: one met3 spacing marker on ``ring_trunk_2_net`` at (2353.82, 414.89) um. The
+  rounds route the trunk nets again without their double-width rule, and the router's
+  own checker reported no marker there.
+* Slack: setup -0.261 ns at ``elem_slot`` into ``u_quad0`` (2 endpoints), worse than the
+  one repeater's -0.067 ns, as the stage's estimate had shown; shift hold -0.099 ns at tt
+  (33 endpoints) and -0.088 ns at ff (58 endpoints) from the command link's ring
+  registers into its core registers, which passed (+0.012 ns at worst) before the
+  rounds. The rounds route the clock trunks again after the clock balance, without
+  their rule, which moves the arrivals that the balance set; the hold paths were not
+  read one by one.
+* Electrical: slew over 0.5 ns on 171 pins at ss, 11 at tt, 10 at ff, among them new
+  antenna diodes (``ANTENNA_8893/DIODE`` 1.126 ns at ss).
+* DRC: two m3.2 spacing markers at the same spot of ``ring_trunk_2_net``. LVS passed
+  12 of its 13 items; the thirteenth, and the levels and record checks (power 106.52 mW
+  against 150.47 recorded), failed because the worktree's build folder held no sign-off
+  of the quadrant, whose power and clean LVS the top's run reads from it, not on the
+  layout.
+
+So the round logic clears the antennas, but, as the rounds stand, at the price of a
+routing marker and shift hold misses. The next step keeps the trunk nets' wires
+through the rounds, or balances the clock and repairs hold again after them.
+
+A first attempt at this trial, a script that read the stage's written database in a
+fresh session and ran only the rounds, was stopped by hand: its copy of the stage also
+ran the first detailed route again, which stopped twice on ``DRT-1231`` (pins without
+access points on registers that no change came near) and took up 127 nets around them.
+A stage of its own for the rounds would meet the same error, so the rounds stay in the
+ECO's session.

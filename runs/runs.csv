@@ -82,3 +82,5 @@ eco_top_14,cyclades_bf,ECO second pass (stopped by hand during detailed routing 
 eco_top_15,cyclades_bf,ECO second pass at 7e5d118 (no marker; antenna round not kept),,,0.050,,0,
 signoff_top_8,cyclades_bf,make signoff at 7e5d118 (fail: routing on a stale pending row; open: antenna slack electrical),-0.067,-0.067,0.012,0,0,498150
 signoff_top_9,cyclades_bf,routing antenna slack electrical of signoff_top_8's layout with the pending list up to date (routing pass; open: antenna slack electrical),-0.067,,0.012,,0,
+eco_top_16,cyclades_bf,ECO trial in a worktree at 86fdc4f (rounds judged after ref_clk drawn and continued; 2 elem_slot repeaters per run): 0 markers and 0 antenna nets after 3 rounds,-0.245,,0.050,,0,
+signoff_trial_16,cyclades_bf,sign-off of eco_top_16's layout in the worktree (antenna clean; 1 met3 marker on ring_trunk_2_net; shift hold -0.099 tt; setup -0.261),-0.261,,-0.099,0,1,

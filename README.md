@@ -92,8 +92,14 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
   incremental route made one met1 short beside the PLL zone's north-east corner and took
   up the drawn `ref_clk`, which the stage's connectivity test read in two pieces before
   the stage drew the reference again; the round was not kept and the stage ended. The
-  next change judges a round after the reference is drawn again and goes on to the next
-  round after one that is not kept.
+  flow now (commit `653ed81`) judges a round after the reference is drawn again and goes
+  on after a round that is not kept. A trial of that logic in a separate worktree, on
+  the same routed database, ended its three rounds with no marker and no net over the
+  ratio, but its sign-off there found a met3 spacing marker on a ring trunk net that
+  the rounds had routed again without its double-width rule, and shift hold misses of
+  up to 0.099 ns at tt (runs/eco_top_fourth.rst, section 6). The logic has not yet run
+  through `make signoff`; the trunk nets' wires must be kept through the rounds, or the
+  clock balanced and hold repaired after them.
 * Setup at `elem_slot`: -0.067 ns at ss into `u_quad0` (the sign-off's port budget) and
   -0.376 ns flat into the clock gate enables of `u_quad0` and `u_quad3`. The quadrant was
   closed against an element budget that takes each element pin to lie straight below its
