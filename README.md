@@ -49,7 +49,9 @@ stays the last tagged release; no hand-off was built from this run.
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
 and `7e5d118` for the ECO, finish and GDS. `make signoff` ran with the sign-off
-configuration of `7e5d118`; the pending list was brought up to date afterwards.
+configuration of `7e5d118`; the pending list was brought up to date afterwards. The ECO
+stage at commit `653ed81` changes only its antenna rounds, which have run in a trial
+(Open items) but not yet in `make signoff`.
 CI (`.ci/run`, `make test`) passes at commit `ef56553`, run from an empty build folder
 with an empty HOME (13 min 8 s); the commits after it change records and the ECO stage,
 which CI does not run.
