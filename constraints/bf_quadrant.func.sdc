@@ -48,7 +48,9 @@ set ring [at_mean_arrival ring_clk]
 # ----------------------------------------------------------------------------
 # Each budget is the top's budget at its own pins plus the top's wiring to
 # this pin, at the slow corner and about 0.45 ns/mm of buffered wire:
-#   elem_*      input    5.0   4.4 at the top's pins, 50 um and a port buffer
+#   elem_data   input    5.0   4.4 at the top's pins, 50 um and a port buffer
+#   elem_slot,  input    5.5   4.4 at the top's pin at x 2,174 um, up to
+#   elem_valid                 1,643 um and a port buffer
 #   wgt_*       input    5.5   engine register, up to 3.6 mm along the band
 #   rst_n       input    5.5   top synchroniser at the west end, up to 4 mm
 #   ring_rst_n  input   17.0   as ring_in_*
@@ -64,7 +66,14 @@ set ring [at_mean_arrival ring_clk]
 # ----------------------------------------------------------------------------
 # Element bus
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core -max 5.0 [get_ports {elem_data[*] elem_valid elem_slot}]
+# The data pins of the die lie straight below their quadrant pins. The slot
+# and valid pins are single die pins at x 2,174 um shared by all four
+# quadrants, up to 1,643 um of wire from a quadrant's pin (elem_valid to
+# u_quad0): 4.4 + 0.45 x 1.643 + 0.15 + 0.2 = 5.49 ns. Their earliest
+# arrival stays at 0 ns: the nearest copy (u_quad2, 505 um) gains about
+# 0.1 ns of wire at the fast corner, less than conv_clk's 0.2 ns tolerance.
+set_input_delay {*}$core -max 5.0 [get_ports {elem_data[*]}]
+set_input_delay {*}$core -max 5.5 [get_ports {elem_valid elem_slot}]
 set_input_delay {*}$core -min 0.0 [get_ports {elem_data[*] elem_valid elem_slot}]
 
 # ----------------------------------------------------------------------------

@@ -288,6 +288,34 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Crossing delay cells
+# ----------------------------------------------------------------------------
+# In mode shift the two clock ports carry one clock, but the level above
+# feeds them from two trees, so a synchroniser between the domains sees
+# their difference in its hold check, which mode func does not make (the
+# crossings' false paths). A level that lists its synchronisers' first
+# stages gives each a delay cell on its input; the synchroniser keeps its
+# one source.
+if {[info exists crossing_inputs]} {
+  set index 0
+  foreach pattern $crossing_inputs {
+    set pins [get_pins $pattern]
+    if {![llength $pins]} {
+      error "cts: no synchroniser input matches $pattern"
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $crossing_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name crossing_delay_$index -net_name crossing_delay_${index}_net
+      set_dont_touch [get_cells crossing_delay_$index]
+      puts "cts: $crossing_delay_cell in front of [get_full_name $pin]"
+      incr index
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -60,6 +60,24 @@ set setup_margin         0.0
 set hold_margin          0.05
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# In mode shift the top's ring tap and core tap reach a quadrant's two clock
+# ports from separate trees. In the flat timing of the fourth rebuild's
+# second ECO pass (make check-flat-timing) they set the quadrants' ring and
+# core registers up to 0.27 ns apart at ff, either way round, and the mute
+# link's synchronisers missed shift hold by up to 0.082 ns in both
+# directions. A delay cell (about 0.35 ns at ff) in front of each first stage
+# covers that difference.
+set crossing_inputs {
+  u_regs/u_mute_link/u_request_sync/stage*/D
+  u_regs/u_mute_link/g_replay.u_replay_acknowledge_sync/stage*/D
+  u_regs/u_mute_link/u_acknowledge_sync/stage*/D
+  u_regs/u_mute_link/g_replay.u_replay_request_sync/stage*/D
+}
+set crossing_delay_cell  sky130_fd_sc_hd__dlygate4sd3_1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set layer_adjustments    {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
