@@ -297,6 +297,7 @@ detailed_placement
 # stages gives each a delay cell on its input; the synchroniser keeps its
 # one source.
 if {[info exists crossing_inputs]} {
+  estimate_parasitics -placement
   set index 0
   foreach pattern $crossing_inputs {
     set pins [get_pins $pattern]
@@ -304,7 +305,7 @@ if {[info exists crossing_inputs]} {
       error "cts: no synchroniser input matches $pattern"
     }
     foreach pin $pins {
-      insert_buffer -buffer_cell $crossing_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      insert_buffer -buffer_cell $crossing_delay_cell -load_pins $pin \
         -buffer_name crossing_delay_$index -net_name crossing_delay_${index}_net
       set_dont_touch [get_cells crossing_delay_$index]
       puts "cts: $crossing_delay_cell in front of [get_full_name $pin]"
