@@ -307,7 +307,7 @@ if {[info exists crossing_inputs]} {
     foreach pin $pins {
       insert_buffer -buffer_cell $crossing_delay_cell -load_pins $pin \
         -buffer_name crossing_delay_$index -net_name crossing_delay_${index}_net
-      set_dont_touch [get_cells crossing_delay_$index]
+      set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       puts "cts: $crossing_delay_cell in front of [get_full_name $pin]"
       incr index
     }
