@@ -299,6 +299,7 @@ detailed_placement
 if {[info exists crossing_inputs]} {
   estimate_parasitics -placement
   set index 0
+  set delay_cells {}
   foreach pattern $crossing_inputs {
     set pins [get_pins $pattern]
     if {![llength $pins]} {
@@ -307,12 +308,15 @@ if {[info exists crossing_inputs]} {
     foreach pin $pins {
       insert_buffer -buffer_cell $crossing_delay_cell -load_pins $pin \
         -buffer_name crossing_delay_$index -net_name crossing_delay_${index}_net
-      set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      lappend delay_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
       puts "cts: $crossing_delay_cell in front of [get_full_name $pin]"
       incr index
     }
   }
+
+  # Supplies first, since global_connect passes over dont_touch cells
   global_connect
+  set_dont_touch $delay_cells
   detailed_placement
 }
 
