@@ -86,10 +86,10 @@ two budgets that meet there must leave room for the hop H:
 
 The floorplan distances used below are those of the floorplan script with the quadrant at
 1,020 x 244.8 um: quadrants at x 54.74, 1,104.64, 2,154.54 and 3,204.44 um and y 24.48 um,
-the element pins of the die straight below their quadrant pins, the ring pins of the die level
-with the quadrants' ring pins, the scan and reset pins of the die at the west edge above the
-PLL zone, the weight engines beside their tables in the band and the crossbar at the band
-centre.
+the element data pins of the die straight below their quadrant pins and the shared slot and
+valid pins at x 2,174 um, the ring pins of the die level with the quadrants' ring pins, the
+scan and reset pins of the die at the west edge above the PLL zone, the weight engines beside
+their tables in the band and the crossbar at the band centre.
 
 3. Budgets in mode func
 =======================
@@ -97,8 +97,11 @@ centre.
 3.1 Element bus
 ---------------
 
-The element pins of the die lie straight below the quadrant's south pins, across the
-24.48 um south strip, with one port buffer each.
+The data pins of the die lie straight below the quadrant's south pins, across the
+24.48 um south strip, with one port buffer each. ``elem_slot`` and ``elem_valid`` are single
+die pins at x 2,174 um that reach all four quadrants along the south strip. Their wire runs
+from 505 um (``elem_valid`` to ``u_quad2``) to 1,643 um (``elem_valid`` to ``u_quad0``), and
+the budget takes the longest.
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +111,18 @@ The element pins of the die lie straight below the quadrant's south pins, across
      - Direction
      - Budget
      - Derivation
-   * - ``elem_data[63:0]``, ``elem_valid``, ``elem_slot``
+   * - ``elem_data[63:0]``
      - input
      - 5.0 ns
      - 4.4 + 0.45 x 0.03 + 0.15 + 0.2 = 4.76 ns
+   * - ``elem_valid``, ``elem_slot``
+     - input
+     - 5.5 ns
+     - 4.4 + 0.45 x 1.643 + 0.15 + 0.2 = 5.49 ns
 
-This derivation holds for ``elem_data``, whose die pins lie below their quadrant's pins.
-``elem_slot`` and ``elem_valid`` are single die pins at x 2,174 um shared by all four
-quadrants, up to 1,634 um from a quadrant's pin (``u_quad0``), so the 5.0 ns budget
-understates their arrival at the far quadrants; the routed top misses setup on
-``elem_slot`` because of it. Their own budgets are not yet derived (Cyclades-BF design
-review, row W14).
+The earliest arrival stays at 0 ns on every element pin. At the fast corner the nearest
+quadrant's 505 um of wire adds about 0.1 ns, less than the 0.2 ns by which ``conv_clk`` may
+lead its capture registers.
 
 3.2 Partial bus
 ---------------
