@@ -22,16 +22,16 @@ TOP_STAGE_SCRIPTS := flow/summary.tcl flow/cyclades_bf/settings.tcl flow/cyclade
 $(TOP)/cts.stamp: $(TOP)/4_place.odb flow/cyclades_bf/cts.tcl flow/cyclades_bf/pin_buffers.tcl $(QUAD)/capture_latency.txt $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb flow/cyclades_bf/groute.tcl flow/cyclades_bf/ports.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclades_bf/ports.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclades_bf/ports.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl flow/net_pieces.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl flow/net_pieces.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
