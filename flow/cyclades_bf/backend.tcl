@@ -9,7 +9,7 @@
 set clock_layers         met3-met5
 set clock_wire_layer     met3
 set trunk_buffer         sky130_fd_sc_hd__clkbuf_16
-set trunk_step           2100.0
+set trunk_step           1100.0
 set quadrant_tap_buffer  sky130_fd_sc_hd__clkbuf_8
 set delay_buffer         sky130_fd_sc_hd__clkdlybuf4s50_2
 set trim_buffer          sky130_fd_sc_hd__clkbuf_4

@@ -53,29 +53,52 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-# A buffer put in series in front of the clock buffer named driver.
+# Inputs of a clock buffer and of the twins that share its loads
+set twins [dict create]
+proc driver_inputs {driver} {
+  global twins
+  set block  [ord::get_db_block]
+  set inputs [list [[$block findInst $driver] findITerm A]]
+  if {[dict exists $twins $driver]} {
+    foreach twin [dict get $twins $driver] {
+      lappend inputs [[$block findInst $twin] findITerm A]
+    }
+  }
+  return $inputs
+}
+
+# A buffer put in series in front of the clock buffer named driver and its
+# twins.
 proc delay_in_front {driver master name} {
-  set block [ord::get_db_block]
-  set inst  [$block findInst $driver]
-  set input [$inst findITerm A]
-  set net   [$input getNet]
+  set block  [ord::get_db_block]
+  set inst   [$block findInst $driver]
+  set inputs [driver_inputs $driver]
+  set net    [[lindex $inputs 0] getNet]
   set origin [$inst getLocation]
-  $input disconnect
+  foreach input $inputs {
+    $input disconnect
+  }
   set inner [clock_buffer $name $master [microns [lindex $origin 0]] [microns [lindex $origin 1]] $net]
-  $input connect $inner
+  foreach input $inputs {
+    $input connect $inner
+  }
 }
 
 # Takes out a buffer that delay_in_front put in front of driver.
 proc remove_in_front {driver name} {
-  set block [ord::get_db_block]
-  set inst  [$block findInst $name]
-  set outer [[$inst findITerm A] getNet]
-  set inner [[$inst findITerm X] getNet]
-  set input [[$block findInst $driver] findITerm A]
-  $input disconnect
+  set block  [ord::get_db_block]
+  set inst   [$block findInst $name]
+  set outer  [[$inst findITerm A] getNet]
+  set inner  [[$inst findITerm X] getNet]
+  set inputs [driver_inputs $driver]
+  foreach input $inputs {
+    $input disconnect
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $inner
-  $input connect $outer
+  foreach input $inputs {
+    $input connect $outer
+  }
 }
 
 # Delay elements go in front of driver, longest first, until the arrival
@@ -246,7 +269,8 @@ dict for {port inst} $forwarded {
 # centre between the two inner quadrants' clock pins. Each spine has a node
 # above its inner and its outer quadrant's pin. There is a buffer about every
 # trunk step. At ss a clkbuf_16 stage costs about 0.36 ns and a millimetre of
-# trunk wire little, so the stages are kept few.
+# trunk wire little, but a clkbuf_16 driving 2.2 mm of trunk gave 0.69 ns of
+# slew at ss in the fourth rebuild, so the step is about 1.1 mm.
 set core_mux  [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set ring_mux  [$block findInst {u_clock_reset\/u_ring_clock_mux\/u_cell}]
 set core_root [[$core_mux findITerm X] getNet]
@@ -380,6 +404,7 @@ for {set i 1} {$i < $stages} {incr i} {
   set net [clock_buffer clock_trunk_$i $trunk_buffer $x $trunk_y $net]
 }
 set splitter [clock_buffer clock_centre $trunk_buffer $centre_x $trunk_y $net]
+set forward  [clock_buffer clock_forward $trunk_buffer $centre_x [expr {$trunk_y - 10.0}] $net]
 
 # ----------------------------------------------------------------------------
 # Spines
@@ -388,6 +413,9 @@ set splitter [clock_buffer clock_centre $trunk_buffer $centre_x $trunk_y $net]
 # one about every trunk step, and each node taps the chain where it passes.
 # The inner quadrants are then fewer stages from the PLL and are delayed to
 # the outer ones at their taps below.
+# The spine buffer at an inner node drives the wire on to the outer node, so
+# the inner node's own loads hang on a node buffer beside it. That stage
+# stands in for the delay that the inner taps would otherwise take.
 set node_nets {}
 set spine_nets {}
 foreach side {west east} nodes [list $west_nodes $east_nodes] {
@@ -400,7 +428,11 @@ foreach side {west east} nodes [list $west_nodes $east_nodes] {
       set net [clock_buffer clock_${side}_[incr i] $trunk_buffer [expr {$x + ($node - $x) * $step / $stages}] $trunk_y $net]
       lappend spine_nets $net
     }
-    dict set node_nets $node $net
+    if {$node ne [lindex $nodes end]} {
+      dict set node_nets $node [clock_buffer clock_${side}_node $trunk_buffer $node [expr {$trunk_y + 10.0}] $net]
+    } else {
+      dict set node_nets $node $net
+    }
     set x $node
   }
 }
@@ -460,11 +492,12 @@ global_connect
 # Forwarded clock taps
 # ----------------------------------------------------------------------------
 # conv_clk leaves through the channel between Q1 and Q2, so its buffer sits
-# at the channel's mouth and its tap at the splitter. modem_clk and the sum
-# port registers share one tap in the north strip, each behind a buffer of
-# its own, so that the port follows its registers.
+# at the channel's mouth and its tap hangs on the forwarding buffer beside
+# the splitter, which keeps the splitter's load to the two spines. modem_clk
+# and the sum port registers share one tap in the north strip, each behind a
+# buffer of its own, so that the port follows its registers.
 set channel_x [expr {([microns [[[$block findInst u_quad1] getBBox] xMax]] + [microns [[[$block findInst u_quad2] getBBox] xMin]]) / 2.0}]
-set conv_tap  [clock_buffer clock_tap_conv $quadrant_tap_buffer $channel_x [expr {$band_bottom + 14.0}] $splitter]
+set conv_tap  [clock_buffer clock_tap_conv $quadrant_tap_buffer $channel_x [expr {$band_bottom + 14.0}] $forward]
 set conv_cell [dict get $forwarded conv_clk]
 $conv_cell setLocation [ord::microns_to_dbu [expr {$channel_x - 2.0}]] [ord::microns_to_dbu [expr {$band_bottom + 4.0}]]
 $conv_cell setPlacementStatus PLACED
@@ -473,7 +506,7 @@ $conv_cell setPlacementStatus PLACED
 set modem_pin  [[lindex [[$block findBTerm modem_clk] getBPins] 0] getBBox]
 set modem_x    [microns [$modem_pin xMin]]
 set north_y    [expr {[microns [[[$block findInst {u_chbuf0\/u_macro}] getBBox] yMax]] + 5.0}]
-set modem_tap  [clock_buffer clock_tap_modem $cts_root_buffer $modem_x [expr {$north_y - 4.0}] $splitter]
+set modem_tap  [clock_buffer clock_tap_modem $cts_root_buffer $modem_x [expr {$north_y - 4.0}] $forward]
 set port_net   [clock_buffer clock_port_modem $cts_root_buffer [expr {$modem_x + 8.0}] $north_y $modem_tap]
 foreach iterm $sum_clock_pins {
   $iterm connect $port_net
@@ -594,8 +627,76 @@ global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Tap balance
+# Clock slew
 # ----------------------------------------------------------------------------
+# A clock buffer whose loads see more slew than the aim at the slow corner
+# gets a twin on the same input, which takes the loads east of their median
+# and stands halfway towards them. The fourth rebuild's sign-off found 122
+# clock pins at 0.50 to 0.69 ns at ss (limit 0.5), most behind clkbuf_16
+# drivers loaded with 330 to 400 fF. The aim leaves room for the routed
+# wires and the antenna diodes.
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set clock_slew_aim 0.42
+set split 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set crowded {}
+  foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $output eq "NULL" ||
+        ![regexp {__clkbuf_\d+$} [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] >= 2 && [load_slew $net] > $clock_slew_aim} {
+      lappend crowded [list $net $loads]
+    }
+  }
+  if {![llength $crowded]} {
+    break
+  }
+  foreach entry $crowded {
+    lassign $entry net loads
+    set driver [[$net getFirstOutput] getInst]
+    set loads  [lsort -command {apply {{a b} {
+      expr {[lindex [centre_of $a] 0] < [lindex [centre_of $b] 0] ? -1 : 1}
+    }}} $loads]
+    set far    [lrange $loads [expr {[llength $loads] / 2}] end]
+    set far_x  [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [centre_of $iterm] 0}]] / [llength $far]}]
+    set far_y  [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [centre_of $iterm] 1}]] / [llength $far]}]
+    lassign [$driver getLocation] x y
+    set twin   clock_twin_[incr split]
+    set inner  [clock_buffer $twin [[$driver getMaster] getName] \
+                  [expr {([microns $x] + $far_x) / 2.0}] [expr {([microns $y] + $far_y) / 2.0}] \
+                  [[$driver findITerm A] getNet]]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set original [$driver getName]
+    if {[regexp {^clock_twin_} $original]} {
+      foreach {name list} $twins {
+        if {$original in $list} {
+          set original $name
+        }
+      }
+    }
+    dict lappend twins $original $twin
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "cts: slew pass $pass split [llength $crowded] clock nets"
+}
+puts "cts: $split clock buffers twinned for slew"
 # A quadrant's registers lie the view's clock tree path behind its pin. The
 # quadrant taps and the register taps are delayed until the quadrants'
 # registers and each region's registers arrive together, on average, with
@@ -833,7 +934,7 @@ global_connect
 create_ndr -name clock_trunk -width {met3 *2 met4 *2 met5 *2} -spacing {met3 *2 met4 *2 met5 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {$net eq $core_root || [regexp {^(clock_(trunk_\d+|centre|west_\d+|east_\d+|tap_conv|tap_modem)|ring_trunk_\d+)_net$} [$net getName]]} {
+  if {$net eq $core_root || [regexp {^(clock_(trunk_\d+|centre|forward|west_\d+|east_\d+|west_node|east_node|tap_conv|tap_modem)|ring_trunk_\d+)_net$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
