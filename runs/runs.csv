@@ -84,3 +84,5 @@ signoff_top_8,cyclades_bf,make signoff at 7e5d118 (fail: routing on a stale pend
 signoff_top_9,cyclades_bf,routing antenna slack electrical of signoff_top_8's layout with the pending list up to date (routing pass; open: antenna slack electrical),-0.067,,0.012,,0,
 eco_top_16,cyclades_bf,ECO trial in a worktree at 86fdc4f (rounds judged after ref_clk drawn and continued; 2 elem_slot repeaters per run): 0 markers and 0 antenna nets after 3 rounds,-0.245,,0.050,,0,
 signoff_trial_16,cyclades_bf,sign-off of eco_top_16's layout in the worktree (antenna clean; 1 met3 marker on ring_trunk_2_net; shift hold -0.099 tt; setup -0.261),-0.261,,-0.099,0,1,
+signoff_quadrant_8,bf_quadrant,sign-off of the fifth rebuild at 6c082b4 (elem_slot and elem_valid at 5.5 ns; mute-link crossing delay cells): every check passes but record,0.022,0.000,0.045,0,0,115895
+cts_top_trial_5,cyclades_bf,tree stage at 9de718d up to its repair on the fourth rebuild's placement (balance target 5.172 ns; 0 clock pins over 0.45 ns at ss estimated),,,,,,
