@@ -38,11 +38,18 @@ proc eco_arrival {pin} {
   return [expr {[dict get $found core_clk slow] * 1e9}]
 }
 
-# Register clock pins (STA pins) behind a clock buffer, through buffers and,
-# where gates is 1, through clock gates
+# Register clock pins (STA pins) behind a clock buffer and the twins that
+# the tree stage put beside it on the same input, through buffers and, where
+# gates is 1, through clock gates
 proc eco_registers {driver gates} {
   set block [ord::get_db_block]
-  set nets  [list [[[$block findInst $driver] findITerm X] getNet]]
+  set inst  [$block findInst $driver]
+  set nets  [list [[$inst findITerm X] getNet]]
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_twin_* [[$iterm getInst] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
   set found {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
