@@ -384,7 +384,10 @@ simulations. A run that does not exist yet is marked planned.
        synchronisers' inputs: the top's sign-off then passes hold and removal in mode
        shift at every corner, and flat shift hold misses by 0.060 ns at ff inside the
        quadrants only (Top fourth rebuild, ECO stage, section 4); 0.082 ns after its
-       second pass (section 5).
+       second pass (section 5). The quadrant's tree stage now puts a delay cell in front
+       of each mute-link synchroniser's first stage, for the top's two taps that differ by
+       up to 0.27 ns at ff (Fifth rebuild, both levels, section 1); flat timing on the
+       fifth rebuild is yet to run.
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode
@@ -424,6 +427,9 @@ simulations. A run that does not exist yet is marked planned.
      - high
      - Open. The fourth rebuild's second ECO pass misses setup by 0.067 ns at ss at the top
        and by 0.376 ns flat into those enables (Top fourth rebuild, ECO stage, section 5).
-       The budgets of the two shared pins, maximum and minimum, are to be derived from
-       their real runs and the quadrant closed again.
+       The two shared pins now have a budget of their own, 5.5 ns from their longest run
+       (Quadrant port budgets, section 3.1), and the quadrant closed against it with 0.022
+       ns of setup slack at ss; the earliest arrival stays at 0 ns, so the hold cell
+       stays (Fifth rebuild, both levels, section 2). The top is being built again on the
+       new views.
      - Sign-off slack, ``make check-flat-timing``
