@@ -292,7 +292,11 @@ simulations. A run that does not exist yet is marked planned.
        ff), and the sign-off clocks check passes in both modes (Top fourth rebuild, ECO
        stage, section 4). Its second pass leaves flat insertion at 5.707 ns and skew at
        1.143 ns at ss (0.623 ns at tt, 0.394 ns at ff), between the channel buffer's read
-       registers and the detector's (section 5).
+       registers and the detector's (section 5), and 122 clock pins over 0.5 ns of slew at
+       ss. The fifth rebuild's tree stage halves the trunk step, puts node buffers at the
+       inner spine nodes and twins every crowded clock buffer: on the fourth rebuild's
+       placement its balance target fell from 5.550 to 5.172 ns and no clock pin stayed
+       over 0.45 ns (Fifth rebuild, both levels, section 3).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
