@@ -89,3 +89,56 @@ the new stage before it. The inner node buffers take the place of the padding th
 inner quadrants' taps needed, and the shorter trunk stages drive less wire, so the target
 fell by 0.378 ns. ``conv_clk`` is left 0.09 ns early by the pad search's smallest step and
 is balanced again by the ECO stage.
+
+4. Antenna rounds with the trunk nets held
+==========================================
+
+The fourth rebuild's ECO trial cleared all 73 antenna nets in three rounds, but its rounds
+routed every trunk net again at single width, since the stage takes their rule off before
+the rounds: the sign-off then found a met3 spacing marker on ``ring_trunk_2_net`` and shift
+hold -0.099 ns at tt (Top fourth rebuild, ECO stage, section 6). Ways to keep the trunk
+nets' wires through the rounds were tried on copies of that trial's database before its
+rounds (0 markers, 73 nets over the ratio, 14 trunk nets), with two or four threads.
+
+Four of the trunk nets are over the ratio themselves, so no method can leave every trunk
+wire untouched and end with no net over the ratio.
+
+===================  ===================  ==============  ==========================
+Net                  Gate pin             Layer           Ratio (limit 400)
+===================  ===================  ==============  ==========================
+clock_centre_net     clock_west_1/A       met3            989
+clock_trunk_0_net    clock_centre/A       met3            1,184
+ring_trunk_1_net     ring_trunk_2/A       met3            1,988
+clock_east_1_net     clock_pad_47/A       met2            704
+===================  ===================  ==============  ==========================
+
+The tries and their outcomes are listed below.
+
+=====================================================  ==========================================
+Try                                                    Outcome
+=====================================================  ==========================================
+Rule kept through the rounds                           No ``GRT-0183`` in two repairs, but round 1
+                                                       took 90 minutes on two threads, ended with
+                                                       2 markers and 4 nets over the ratio, and
+                                                       left 5 trunk nets cut in two or three
+                                                       pieces; stopped in round 2
+Trunk nets held as special wiring through the repair   The global router crashed inside
+                                                       ``repair_antennas``
+Held around the detailed route only, guides kept       ``DRT-0218`` on a held net's guides
+Held, guides lifted                                    Routed to 1 marker (met1 spacing between a
+                                                       signal net and the held
+                                                       ``clock_east_1_net``), then the router
+                                                       crashed while writing its access points;
+                                                       no database
+Held, guides lifted and stored access points           Round 1 in 41 minutes: 1 marker (the same),
+removed; one diode joined under each of the four       3 nets over the ratio, every trunk wire
+trunk nets by a via stack                              identical to the held one; the try also
+                                                       removed 22 diodes of the routing stage on
+                                                       ``clock_west_1_net``, which then read in 3
+                                                       pieces
+=====================================================  ==========================================
+
+None of these is in the stage. A held trunk cannot give way to a neighbour, so a round can
+end on a marker that a free trunk would have cleared, and the last method rests on one
+round. The diodes under the trunk nets point to the simpler cure: a diode at each trunk
+buffer's input from the tree stage on, so that the trunks need no repair of their own.
