@@ -915,6 +915,15 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
+
+# With both corners loaded, the forwarded clocks' latency mixes them, so hold
+# on the element and sum ports reads up to 3.4 ns short here and not in the
+# sign-off, which loads one corner at a time. These ports are left out of
+# this hold repair only (the routed stages repair them): on the fifth
+# rebuild the resizer stopped with RSZ-3009 trying to put a hold buffer
+# between an element pin and its fixed port buffer.
+set_false_path -hold -from [get_ports {elem_data[*] elem_valid elem_slot sum_ready}]
+set_false_path -hold -to [get_ports {sum_data[*] sum_beam sum_valid}]
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
