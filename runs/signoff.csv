@@ -6,16 +6,16 @@ bf_quadrant,bench_triple_interval_cycles,2
 bf_quadrant,cell_area_um2,115895
 bf_quadrant,core_area_um2,235974
 bf_quadrant,die_area_um2,249696
-bf_quadrant,excepted_endpoints,152
+bf_quadrant,excepted_endpoints,168
 bf_quadrant,exceptions,16
-bf_quadrant,hold_slack_ns,0.025802
+bf_quadrant,hold_slack_ns,0.044682
 bf_quadrant,max_delays_ns,51.111
 bf_quadrant,period_ns,11.111
-bf_quadrant,power_mw,10.9988
-bf_quadrant,setup_slack_ns,0.757634
+bf_quadrant,power_mw,11.0026
+bf_quadrant,setup_slack_ns,0.021639
 bf_quadrant,synth_cells,18470
-bf_quadrant,timed_endpoints,6612
-bf_quadrant,wire_length_um,438373
+bf_quadrant,timed_endpoints,6620
+bf_quadrant,wire_length_um,438949
 cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
