@@ -252,8 +252,14 @@ set conv_masters [concat $balance_masters {
   sky130_fd_sc_hd__clkdlybuf4s25_1
   sky130_fd_sc_hd__clkdlybuf4s50_1
 }]
+# The aim leads the registers by 0.1 ns at ss. The fourth rebuild's second
+# pass read the port 0.075, 0.125 and 0.101 ns after its registers at ss,
+# tt and ff, so the lead centres the three corners, and it goes to the
+# element pins' setup, the tight side (0.02 ns in the quadrant's budget),
+# while their hold carries the quadrant's delay cells.
+set conv_lead 0.1
 set balance_steps 8
-incr resized [eco_balance conv_clk [$conv_inst getName] {eco_arrival $::conv_pin} [eco_conv_capture] $conv_masters]
+incr resized [eco_balance conv_clk [$conv_inst getName] {eco_arrival $::conv_pin} [expr {[eco_conv_capture] - $conv_lead}] $conv_masters]
 set balance_steps 6
 sta::worst_slack -max
 puts [format "eco_clock: conv_clk buffer at %.3f ns, element capture registers at %.3f ns" [eco_arrival $conv_pin] [eco_conv_capture]]
