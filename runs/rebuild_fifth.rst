@@ -142,3 +142,40 @@ None of these is in the stage. A held trunk cannot give way to a neighbour, so a
 end on a marker that a free trunk would have cleared, and the last method rests on one
 round. The diodes under the trunk nets point to the simpler cure: a diode at each trunk
 buffer's input from the tree stage on, so that the trunks need no repair of their own.
+
+5. Top layout up to global routing
+==================================
+
+The top was built from placement on the new quadrant views, eight threads. The tree
+stage's first run stopped in its hold repair with ``RSZ-3009``: the resizer tried to put a
+hold buffer between an element pin and its fixed port buffer, on a hold figure that mixes
+the two corners through the forwarded clock. The stage now leaves the element and sum ports
+out of its own hold repair (the routed stages repair them), and its second run went
+through. The figures below are from the stages' own reports at ss on their estimates,
+next to the fourth rebuild's at the same stages.
+
+==================================  ================  ================
+Figure                              Fourth rebuild    Fifth rebuild
+==================================  ================  ================
+Placement, setup repair at          -0.716 ns before  -0.716 ns before
+``u_quad0/elem_slot``               (not recorded)    repair, +0.083
+                                                      after
+Tree stage balance target           5.550 ns          5.172 ns
+Clock buffers twinned               0                 12
+Global route overflow               0                 0
+Setup after global route            +0.050 ns         -0.200 ns
+                                                      (``elem_slot``
+                                                      into ``u_quad3``
+                                                      and ``u_quad0``
+                                                      only)
+Hold after global route (ss, ff)    +0.398, +0.048    +0.358, +0.057
+Top register latency, global route  5.91 to 7.14 ns   5.75 to 6.91 ns
+Cells after global route            94,886            94,381
+==================================  ================  ================
+
+The only paths short of setup after global routing are ``elem_slot``'s to the two outer
+quadrants, which this session times against a forwarded clock whose latency mixes the
+corners; the sign-off, with one corner loaded, will give their figure. Detailed routing
+was started with setup short of the +0.5 ns set for it, on those two paths alone. The
+latency above still holds the core clock mux where placement left it, with 1.16 ns of slew
+at its output, which the ECO stage moves beside the trunk's first buffer.
