@@ -157,9 +157,9 @@ next to the fourth rebuild's at the same stages.
 ==================================  ================  ================
 Figure                              Fourth rebuild    Fifth rebuild
 ==================================  ================  ================
-Placement, setup repair at          -0.716 ns before  -0.716 ns before
-``u_quad0/elem_slot``               (not recorded)    repair, +0.083
-                                                      after
+Placement, setup repair at          -0.535 ns before  -0.716 ns before
+``u_quad0/elem_slot``               repair, +0.061    repair, +0.083
+                                    after             after
 Tree stage balance target           5.550 ns          5.172 ns
 Clock buffers twinned               0                 12
 Global route overflow               0                 0
