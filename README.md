@@ -46,14 +46,24 @@ was below the +0.5 ns gate set for detailed routing, recorded as a deviation. Re
 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with 8 open trunk nets)
 stays the last tagged release; no hand-off was built from this run.
 
+A fifth rebuild of both levels is under way from commit `53d4259` on
+(runs/rebuild_fifth.rst). The flow at the head of the repository differs from the
+signed-off run above in the quadrant's `elem_slot` and `elem_valid` budget (5.5 ns,
+derived from their shared die pin), a delay cell in front of each of the quadrant's
+mute-link synchronisers, and the top's tree stage (a 1.1 mm trunk step, node buffers at
+the inner spine nodes and twins for crowded clock buffers). Its quadrant is signed off
+(SIGNOFF PASS, 26 checks, setup +0.022 ns and hold +0.045 ns; `runs/signoff.csv` holds
+its figures). Its top has reached global routing with no overflow; its routing, ECO and
+sign-off have not yet run, so the top's figures below are still those of `7e5d118`.
+
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
 and `7e5d118` for the ECO, finish and GDS. `make signoff` ran with the sign-off
 configuration of `7e5d118`; the pending list was brought up to date afterwards. The ECO
 stage at commit `653ed81` changes only its antenna rounds, which have run in a trial
 (Open items) but not yet in `make signoff`.
-CI (`.ci/run`, `make test`) passes at commit `ef56553`, run from an empty build folder
-with an empty HOME (13 min 8 s); the commits after it change records and the ECO stage,
+CI (`.ci/run`, `make test`) passes at commit `3486e2e`, run from an empty build folder
+with an empty HOME (14 min 18 s); the commits after it change records and the ECO stage,
 which CI does not run.
 
 ## Targets and results
@@ -107,16 +117,25 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
   closed against an element budget that takes each element pin to lie straight below its
   quadrant pin, but `elem_slot` and `elem_valid` are single die pins shared by all four
   quadrants (1,634 um from `u_quad0`'s pin), and the quadrant's hold repair put a
-  1.446 ns delay cell behind its `elem_slot` pin (review row W14). Their budgets are to
-  be derived from their real runs and the quadrant closed again.
+  1.446 ns delay cell behind its `elem_slot` pin (review row W14). The fifth rebuild
+  budgets both pins at 5.5 ns from their longest run (1,643 um) and closes the quadrant
+  against it (setup +0.022 ns); the hold cell stays, since their earliest arrival is
+  still 0 ns. The top's figure on the new views waits for its sign-off; its global route
+  reads -0.200 ns on estimates that mix the corners.
 * Slew: 150 pins over 0.5 ns at ss. 122 are clock buffer pins and antenna diodes on tree
   nets that the tree stage loaded with 330 to 400 fF per `clkbuf_16`; the worst are
   three data nets that detour round the steering SRAM of beam 0 (`place28404/A`,
-  1.288 ns), which the ECO's global route, asked again, routed the same way.
+  1.288 ns), which the ECO's global route, asked again, routed the same way. Their
+  global-route guides already run north over the SRAM row and back down the channel
+  east of it, although their pins lie in the 75 um strip between the PLL zone and that
+  SRAM; the congestion that turns them has not been found. The fifth rebuild's tree
+  stage answers the clock part (on the fourth rebuild's placement no clock pin stayed
+  over 0.45 ns, against 129 before).
 * Flat skew at ss (1.143 ns) between the channel buffer's read registers and the
   detector's, both below the clock centre; flat shift hold -0.082 ns at ff at the
-  quadrants' mute-link synchronisers, whose ring taps the ECO aims at the mean ring
-  register rather than at the `clk` pin that the quadrant's shift constraints assume.
+  quadrants' mute-link synchronisers in both directions, since the top's ring and core
+  taps, balanced at ss, set a quadrant's two trees up to 0.27 ns apart at ff. The fifth
+  rebuild's quadrant puts a delay cell in front of each of those synchronisers.
 * The placed setup (+0.080 ns) is under the +0.5 ns set before detailed routing.
 * Four mutants survive and are listed with their reasons (review row W12).
 
