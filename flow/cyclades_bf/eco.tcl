@@ -98,26 +98,32 @@ foreach inst [$block getInsts] {
 # swaps only: new buffers make the resizer build trees from the saved
 # global routes, which stops with RSZ-0074 on a routed database.
 global_route -start_incremental
-# The core clock mux beside the trunk's first buffer. In the fourth rebuild
-# placement left the mux south of the PLL zone (y 340 um) and the tree stage
-# put the trunk's first buffer north of it (y 525 um), so that the mux drove
-# 141 fF around the zone with 1.13 ns of slew, and every core register came
-# about 1 ns later than the tree stage had estimated. The mux moves to the
-# row of that buffer, just west of it, and is legalised with the ECO's cells.
-# It moves ahead of the clock balance, which then measures the shorter tree.
-# The mux stands two rows above the trunk buffer's row, which is the first
-# row above the zone: on that row the mux's select and PLL clock nets, both
-# coming round the zone's east side, turned west along the zone's top edge,
-# and the ECO's detailed route of the fourth rebuild ended with a met2
-# spacing marker between the select net and the zone's obstruction corner.
+# The core clock mux and the trunk's first buffer at the PLL zone's east
+# edge, level with the PLL's clock pin, whose corridor through the zone's
+# obstruction ends there. The tree stage puts the trunk's first buffer
+# beside the mux on the trunk's line, which runs through the zone where
+# placement leaves the mux west of its edge: in the fourth rebuild the mux
+# lay south of the zone (y 340 um) and the buffer was legalised north of it
+# (y 525 um), so that the mux drove 141 fF round the zone with 1.13 ns of
+# slew; in the fifth the buffer's global route to the next trunk stage went
+# north over the steering SRAM of beam 0 and back (0.39 pF). The two cells
+# move ahead of the clock balance, which then measures the shorter tree,
+# and are legalised with the ECO's cells.
 set core_mux    [$block findInst {u_clock_reset\/u_core_clock_mux\/u_cell}]
 set trunk_first [$block findInst clock_trunk_0]
+set pll_box     [[$block findInst u_pll] getBBox]
+set pll_clock   [[[$block findInst u_pll] findITerm clk_out] getBBox]
+set zone_east   [expr {[$pll_box xMax] + round(20.0 * [$block getDbUnitsPerMicron])}]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
-lassign [$trunk_first getLocation] first_x first_y
-set mux_y [expr {$first_y + 2 * $row_height}]
-$core_mux setLocation [expr {$first_x - [[$core_mux getMaster] getWidth]}] $mux_y
+set mux_y       [expr {(([$pll_clock yMin] + [$pll_clock yMax]) / 2 / $row_height) * $row_height}]
+set mux_x       [expr {$zone_east + round(2.0 * [$block getDbUnitsPerMicron])}]
+set first_x     [expr {$mux_x + [[$core_mux getMaster] getWidth] + round(2.0 * [$block getDbUnitsPerMicron])}]
+set first_y     $mux_y
+$core_mux setLocation $mux_x $mux_y
 $core_mux setPlacementStatus PLACED
-puts "eco: core clock mux moved beside clock_trunk_0, two rows above it at y [ord::dbu_to_microns $mux_y] um"
+$trunk_first setLocation $first_x $first_y
+$trunk_first setPlacementStatus PLACED
+puts "eco: core clock mux and clock_trunk_0 moved to the zone's east edge at x [ord::dbu_to_microns $mux_x] um, y [ord::dbu_to_microns $mux_y] um"
 
 # The mux's select is test_mode. Its port lies on the west edge north of
 # the zone, its buffer chain runs round the zone to the clock and reset
@@ -148,7 +154,7 @@ puts "eco: [$select_buffer getName] takes test_mode from [$north_net getName] (b
 set select_old_net [$select_in getNet]
 $select_in disconnect
 $select_in connect $north_net
-$select_buffer setLocation [expr {$first_x - [[$core_mux getMaster] getWidth] - [[$select_buffer getMaster] getWidth]}] $mux_y
+$select_buffer setLocation $mux_x [expr {$mux_y + $row_height}]
 $select_buffer setPlacementStatus PLACED
 
 # Detoured nets. In the fourth rebuild's routing stage a few nets of two or
@@ -275,10 +281,11 @@ proc spef_with {in out nets body} {
   close $handle
 }
 
-# The nets of the mux and of the select's buffer, and the net that the
-# buffer left, which keeps its other loads where they were
+# The nets of the mux, of the trunk's first buffer and of the select's
+# buffer, and the net that the buffer left, which keeps its other loads
+# where they were
 set estimated {}
-foreach inst [list $core_mux $select_buffer] {
+foreach inst [list $core_mux $trunk_first $select_buffer] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $estimated} {
