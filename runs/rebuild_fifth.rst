@@ -179,3 +179,14 @@ corners; the sign-off, with one corner loaded, will give their figure. Detailed 
 was started with setup short of the +0.5 ns set for it, on those two paths alone. The
 latency above still holds the core clock mux where placement left it, with 1.16 ns of slew
 at its output, which the ECO stage moves beside the trunk's first buffer.
+
+The global route's guides were searched for nets that start in the band's west end below
+the SRAM row and reach the north strip. None of the data nets that detoured in the fourth
+rebuild does so now; one net does, ``clock_trunk_0_net``. The tree stage puts the trunk's
+first buffer beside the mux on the trunk's line, which crosses the PLL zone where placement
+left the mux (x 53 um), so the buffer was legalised at the zone's top edge (63, 525 um) and
+its net to the next trunk stage (1,095, 436 um) went north over the steering SRAM of beam 0
+and back (0.39 pF on global-route estimates). The ECO stage now moves the mux and that
+buffer to the zone's east edge, level with the PLL's clock pin at the end of its corridor
+(222, 432 um), ahead of its clock balance. The tree stage keeps its placement of the two
+cells in this rebuild, since changing it would rebuild everything from the tree stage on.
