@@ -86,3 +86,8 @@ eco_top_16,cyclades_bf,ECO trial in a worktree at 86fdc4f (rounds judged after r
 signoff_trial_16,cyclades_bf,sign-off of eco_top_16's layout in the worktree (antenna clean; 1 met3 marker on ring_trunk_2_net; shift hold -0.099 tt; setup -0.261),-0.261,,-0.099,0,1,
 signoff_quadrant_8,bf_quadrant,sign-off of the fifth rebuild at 6c082b4 (elem_slot and elem_valid at 5.5 ns; mute-link crossing delay cells): every check passes but record,0.022,0.000,0.045,0,0,115895
 cts_top_trial_5,cyclades_bf,tree stage at 9de718d up to its repair on the fourth rebuild's placement (balance target 5.172 ns; 0 clock pins over 0.45 ns at ss estimated),,,,,,
+place_top_9,cyclades_bf,placement on the fifth rebuild's quadrant views (elem_slot -0.716 ns before repair; +0.083 after),0.083,,,,,3019736
+cts_top_9,cyclades_bf,clock tree at 9de718d (stopped: RSZ-3009 in hold repair at an element port buffer),,,,,,
+cts_top_10,cyclades_bf,clock tree at 3486e2e (balance target 5.172 ns; 12 twins; element and sum ports out of its hold repair),-0.669,,0.050,,,3042244
+route_top_18,cyclades_bf,global route and repair of the fifth rebuild (setup short only on elem_slot to u_quad3 and u_quad0),-0.200,-0.345,0.057,0,,3067967
+route_top_19,cyclades_bf,detailed route of the fifth rebuild (0 markers; 71 nets over the antenna ratio),,,,0,0,
