@@ -53,8 +53,10 @@ derived from their shared die pin), a delay cell in front of each of the quadran
 mute-link synchronisers, and the top's tree stage (a 1.1 mm trunk step, node buffers at
 the inner spine nodes and twins for crowded clock buffers). Its quadrant is signed off
 (SIGNOFF PASS, 26 checks, setup +0.022 ns and hold +0.045 ns; `runs/signoff.csv` holds
-its figures). Its top has reached global routing with no overflow; its routing, ECO and
-sign-off have not yet run, so the top's figures below are still those of `7e5d118`.
+its figures). Its top is routed (global route with no overflow, detailed route with no
+marker and 71 nets over the antenna ratio) and its ECO stage was running when these
+figures were written; its sign-off has not run, so the top's figures below are still
+those of `7e5d118`.
 
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
