@@ -190,3 +190,33 @@ and back (0.39 pF on global-route estimates). The ECO stage now moves the mux an
 buffer to the zone's east edge, level with the PLL's clock pin at the end of its corridor
 (222, 432 um), ahead of its clock balance. The tree stage keeps its placement of the two
 cells in this rebuild, since changing it would rebuild everything from the tree stage on.
+
+6. ECO stage, first figures
+===========================
+
+The ECO stage of commit ``663ad07`` ran on the routed top, eight threads. The figures below
+are from its log, on the routing stage's extraction with the moved cells' nets estimated,
+next to the fourth rebuild's second pass.
+
+=================================================  ================  ================
+Figure                                             Fourth rebuild    Fifth rebuild
+=================================================  ================  ================
+Clock balance target at ss (mean of the regions'   5.037 ns          4.687 ns
+free registers)
+``conv_clk`` buffer against its capture registers  0.000 ns          -0.131 ns (aim
+after the balance, ss                                                -0.1 ns)
+Shift balance, core and ring registers at ss       5.706, 6.232 ns   5.750, 5.772 ns
+Pins over their slew limit at ss, before and       1,528 and 125     1,424 and 22
+after the electrical repair
+Setup after the sizing repair (this session's      0.000 ns          -0.201 ns
+mixed-corner estimate)                                               (``elem_slot``
+                                                                     into ``u_quad0``)
+Hold buffers added                                 7                 14
+Markers after the detailed route of every          0                 0
+signal net
+Nets over the antenna ratio before the rounds      73                57
+=================================================  ================  ================
+
+The setup figure of ``elem_slot`` in this session rests on a forwarded clock whose latency
+mixes the corners; its sign-off figure is the one that counts. The antenna rounds, the
+finish and the sign-off of this layout had not ended when this record was written.
