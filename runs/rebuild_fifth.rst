@@ -205,10 +205,11 @@ Clock balance target at ss (mean of the regions'   5.037 ns          4.687 ns
 free registers)
 ``conv_clk`` buffer against its capture registers  0.000 ns          -0.131 ns (aim
 after the balance, ss                                                -0.1 ns)
-Shift balance, core and ring registers at ss       5.706, 6.232 ns   5.750, 5.772 ns
+Core and ring registers in shift at ss, before     5.706, 6.232 ns   5.750, 5.772 ns
+the shift balance
 Pins over their slew limit at ss, before and       1,528 and 125     1,424 and 22
 after the electrical repair
-Setup after the sizing repair (this session's      0.000 ns          -0.201 ns
+Setup after the sizing repair (this session's      no violation      -0.201 ns
 mixed-corner estimate)                                               (``elem_slot``
                                                                      into ``u_quad0``)
 Hold buffers added                                 7                 14
