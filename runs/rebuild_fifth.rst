@@ -221,3 +221,48 @@ Nets over the antenna ratio before the rounds      73                57
 The setup figure of ``elem_slot`` in this session rests on a forwarded clock whose latency
 mixes the corners; its sign-off figure is the one that counts. The antenna rounds, the
 finish and the sign-off of this layout had not ended when this record was written.
+
+7. Top layout, first sign-off checks
+====================================
+
+The ECO stage kept its first antenna round (0 markers, 1 net over the ratio; rounds 2 and
+3 left the same net and were not kept), and the finish and GDS followed. The sign-off
+command was run on that layout for five checks only (``signoff run --only
+routing,antenna,slack,electrical,clocks``, eight threads); the rest of ``make signoff`` has
+not run on it. Its figures, next to the fourth rebuild's ``make signoff``:
+
+==============================  ==========================  ==========================
+Check                           Fourth rebuild (7e5d118)    Fifth rebuild (663ad07)
+==============================  ==========================  ==========================
+Antennas                        64 nets                     1 net (``net18303`` on met3
+                                                            at a detector register)
+Slew over 0.5 ns at ss          150 pins, worst 1.288 ns    27 pins, worst 0.586 ns
+                                (122 on clock nets)         (``scan_out[0]``; 6 on the
+                                                            ``clock_tap_4`` tree at up
+                                                            to 0.550 ns)
+Clock slew at tt (limit 150     pass                        1 pin at 164 ps
+ps)                                                         (``u_top_regs/u_node``)
+Setup at ss, func               -0.067 ns (``elem_slot``    -0.066 ns (``elem_slot``
+                                into ``u_quad0``)           into ``u_quad0``)
+Hold, shift                     pass                        -0.086 ns ss, -0.064 tt,
+                                                            -0.077 ff (status link's
+                                                            request synchroniser; 31
+                                                            endpoints at ff)
+Removal, shift                  pass                        -0.444 ns ss, -0.184 tt,
+                                                            -0.130 ff (``rst_n`` into
+                                                            ``u_top_regs``; 36
+                                                            endpoints at ss)
+Routing                         pass                        13 met3 spacing markers on
+                                                            ``clock_east_node_net`` (12)
+                                                            and ``clock_east_1_net``
+==============================  ==========================  ==========================
+
+The tree stage's changes and the ECO's move of the trunk's first buffer took the slew
+misses from 150 to 27 pins and the detoured data nets out of the list. ``elem_slot`` is
+where it was: the quadrant now takes 5.5 ns for the outside and keeps the rest to itself,
+so the top's path into ``u_quad0`` still has to fit in 5.5 ns after ``conv_clk``, and
+does to within 0.066 ns. The new misses come from the antenna rounds and the shift
+balance. The rounds route the trunk nets again without their rule, and the 13 spacing
+markers lie on two of those nets, along one met3 run at y 529 um beside the east node
+buffer. The shift misses sit at the top's own ring-to-core synchroniser and reset pins,
+whose delay cells and shift balance were sized on the fourth rebuild's tree.
