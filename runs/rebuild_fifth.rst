@@ -266,3 +266,32 @@ balance. The rounds route the trunk nets again without their rule, and the 13 sp
 markers lie on two of those nets, along one met3 run at y 529 um beside the east node
 buffer. The shift misses sit at the top's own ring-to-core synchroniser and reset pins,
 whose delay cells and shift balance were sized on the fourth rebuild's tree.
+
+8. Flat checks on the fifth rebuild
+===================================
+
+The project's flat checks were run on the same layout (``make check-clock-skew
+check-forwarded-clocks check-flat-timing``), with the quadrant's and the top's sign-off
+extractions, the top's from a run of the command's parasitics check alone.
+
+===================================  ==========================  ==========================
+Figure                               Fourth rebuild (7e5d118)    Fifth rebuild (663ad07)
+===================================  ==========================  ==========================
+Flat insertion, ss / tt / ff         5.707 / 3.152 / 2.046 ns    5.205 / 2.925 / 1.925 ns
+Flat skew, ss / tt / ff (limit 0.7)  1.143 / 0.623 / 0.394 ns    0.799 / 0.466 / 0.314 ns
+``conv_clk`` against its registers,  +0.075 / +0.125 / +0.101    -0.107 / -0.090 / -0.046
+ss / tt / ff (limit 0.2)             ns                          ns
+``modem_clk`` against its           within 0.075 ns             -0.086 / -0.073 / -0.059
+registers                                                        ns
+Flat setup, func, ss                 -0.376 ns (4 endpoints)     -0.291 ns (3 endpoints)
+Flat hold, func, ss / ff             pass                        pass (+0.055 / +0.036 ns)
+Flat hold, shift, ss / ff            pass / -0.082 ns (mute-     -0.457 / -0.133 ns (removal
+                                     link synchronisers)         at ``u_top_regs`` from
+                                                                 ``rst_n``)
+===================================  ==========================  ==========================
+
+The tree stage's changes took 0.5 ns off the insertion at ss and 0.34 ns off the skew,
+which now misses at ss only, between the channel buffer's read registers and the
+crossbar's. The quadrants' mute-link synchronisers no longer appear among the shift hold
+misses. The flat setup miss is ``elem_slot`` into the weight stage clock gates of the two
+outer quadrants, the same path as the top's sign-off figure.

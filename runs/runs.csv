@@ -91,3 +91,6 @@ cts_top_9,cyclades_bf,clock tree at 9de718d (stopped: RSZ-3009 in hold repair at
 cts_top_10,cyclades_bf,clock tree at 3486e2e (balance target 5.172 ns; 12 twins; element and sum ports out of its hold repair),-0.669,,0.050,,,3042244
 route_top_18,cyclades_bf,global route and repair of the fifth rebuild (setup short only on elem_slot to u_quad3 and u_quad0),-0.200,-0.345,0.057,0,,3067967
 route_top_19,cyclades_bf,detailed route of the fifth rebuild (0 markers; 71 nets over the antenna ratio),,,,0,0,
+eco_top_17,cyclades_bf,ECO of the fifth rebuild at 663ad07 (balance target 4.687 ns; round 1 kept: 0 markers and 1 antenna net),-0.201,,0.055,,0,
+signoff_top_10,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_17's layout (13 met3 markers on two trunk nets; 1 antenna net; 27 slew pins; setup -0.066; shift hold and removal misses),-0.066,,-0.444,,13,
+flat_top_10,cyclades_bf,flat checks on eco_top_17's layout (insertion 5.205 ns and skew 0.799 ns at ss; forwarded clocks pass; flat setup -0.291 ns),-0.291,-0.477,-0.457,,,
