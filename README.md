@@ -46,17 +46,32 @@ was below the +0.5 ns gate set for detailed routing, recorded as a deviation. Re
 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with 8 open trunk nets)
 stays the last tagged release; no hand-off was built from this run.
 
-A fifth rebuild of both levels is under way from commit `53d4259` on
-(runs/rebuild_fifth.rst). The flow at the head of the repository differs from the
-signed-off run above in the quadrant's `elem_slot` and `elem_valid` budget (5.5 ns,
-derived from their shared die pin), a delay cell in front of each of the quadrant's
-mute-link synchronisers, and the top's tree stage (a 1.1 mm trunk step, node buffers at
-the inner spine nodes and twins for crowded clock buffers). Its quadrant is signed off
-(SIGNOFF PASS, 26 checks, setup +0.022 ns and hold +0.045 ns; `runs/signoff.csv` holds
-its figures). Its top is routed (global route with no overflow, detailed route with no
-marker and 71 nets over the antenna ratio) and its ECO stage was running when these
-figures were written; its sign-off has not run, so the top's figures below are still
-those of `7e5d118`.
+A fifth rebuild of both levels followed, with the flow of commits `53d4259` to `663ad07`
+(runs/rebuild_fifth.rst). It changes the quadrant's `elem_slot` and `elem_valid` budget
+(5.5 ns, derived from their shared die pin), puts a delay cell in front of each of the
+quadrant's mute-link synchronisers, rebuilds the top's tree stage (a 1.1 mm trunk step,
+node buffers at the inner spine nodes, twins for crowded clock buffers) and moves the
+trunk's first buffer to the PLL zone's east edge in the ECO. Its quadrant is signed off
+(SIGNOFF PASS, 26 checks, setup +0.022 ns, hold +0.045 ns; `runs/signoff.csv` holds its
+figures). Its top was routed and put through the ECO, and then checked by five of the
+sign-off command's checks (`signoff run --only routing,antenna,slack,electrical,clocks`)
+and by the project's flat checks; the full `make signoff` has not run on it.
+
+| Figure | `7e5d118`, `make signoff` | Fifth rebuild, partial checks |
+|---|---|---|
+| Antennas | 64 nets | 1 net |
+| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 27 pins, worst 0.586 ns |
+| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.066 ns (`elem_slot`) |
+| Hold and removal, shift | pass | hold -0.086 ns, removal -0.444 ns at ss (missed) |
+| Routing markers | none | 13 met3 spacing markers on two trunk nets (missed) |
+| Clock slew at tt (150 ps) | pass | 164 ps on one pin (missed) |
+| Flat insertion, ss | 5.707 ns | 5.205 ns |
+| Flat skew, ss | 1.143 ns | 0.799 ns (missed) |
+| Forwarded clocks | pass, up to +0.125 ns | pass, -0.046 to -0.107 ns |
+| Flat setup, func, ss | -0.376 ns | -0.291 ns |
+
+`signoff/pending` lists the fifth rebuild's misses, each with its figure and cause. The
+targets table below keeps the figures of the last full run, `7e5d118`.
 
 The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
 flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
@@ -102,43 +117,38 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 
 ## Open items
 
-* Antennas: 64 nets over the ratio. The ECO's diode round left 3 nets, but its
-  incremental route made one met1 short beside the PLL zone's north-east corner and took
-  up the drawn `ref_clk`, which the stage's connectivity test read in two pieces before
-  the stage drew the reference again; the round was not kept and the stage ended. The
-  flow now (commit `653ed81`) judges a round after the reference is drawn again and goes
-  on after a round that is not kept. A trial of that logic in a separate worktree, on
-  the same routed database, ended its three rounds with no marker and no net over the
-  ratio, but its sign-off there found a met3 spacing marker on a ring trunk net that
-  the rounds had routed again without its double-width rule, and shift hold misses of
-  up to 0.099 ns at tt (runs/eco_top_fourth.rst, section 6). The logic has not yet run
-  through `make signoff`; the trunk nets' wires must be kept through the rounds, or the
-  clock balanced and hold repaired after them.
-* Setup at `elem_slot`: -0.067 ns at ss into `u_quad0` (the sign-off's port budget) and
-  -0.376 ns flat into the clock gate enables of `u_quad0` and `u_quad3`. The quadrant was
-  closed against an element budget that takes each element pin to lie straight below its
-  quadrant pin, but `elem_slot` and `elem_valid` are single die pins shared by all four
-  quadrants (1,634 um from `u_quad0`'s pin), and the quadrant's hold repair put a
-  1.446 ns delay cell behind its `elem_slot` pin (review row W14). The fifth rebuild
-  budgets both pins at 5.5 ns from their longest run (1,643 um) and closes the quadrant
-  against it (setup +0.022 ns); the hold cell stays, since their earliest arrival is
-  still 0 ns. The top's figure on the new views waits for its sign-off; its global route
-  reads -0.200 ns on estimates that mix the corners.
-* Slew: 150 pins over 0.5 ns at ss. 122 are clock buffer pins and antenna diodes on tree
-  nets that the tree stage loaded with 330 to 400 fF per `clkbuf_16`; the worst are
-  three data nets that detour round the steering SRAM of beam 0 (`place28404/A`,
-  1.288 ns), which the ECO's global route, asked again, routed the same way. Their
-  global-route guides already run north over the SRAM row and back down the channel
-  east of it, although their pins lie in the 75 um strip between the PLL zone and that
-  SRAM; the congestion that turns them has not been found. The fifth rebuild's tree
-  stage answers the clock part (on the fourth rebuild's placement no clock pin stayed
-  over 0.45 ns, against 129 before).
-* Flat skew at ss (1.143 ns) between the channel buffer's read registers and the
-  detector's, both below the clock centre; flat shift hold -0.082 ns at ff at the
-  quadrants' mute-link synchronisers in both directions, since the top's ring and core
-  taps, balanced at ss, set a quadrant's two trees up to 0.27 ns apart at ff. The fifth
-  rebuild's quadrant puts a delay cell in front of each of those synchronisers.
-* The placed setup (+0.080 ns) is under the +0.5 ns set before detailed routing.
+The items below are those of the fifth rebuild's layout (runs/rebuild_fifth.rst,
+sections 7 and 8).
+
+* Trunk nets in the antenna rounds: the ECO takes the trunk nets' double-width rule off
+  before its antenna rounds (with it on, the rounds' global route stopped with
+  `GRT-0183` once, and in a trial the detailed route cut five trunk nets), so the rounds
+  route them again at single width. On the fifth rebuild that left 13 met3 spacing
+  markers on `clock_east_node_net` and `clock_east_1_net`, which the router did not
+  report, and it moves the clock arrivals after the ECO's clock balance. Holding the
+  trunk nets as special wiring through the rounds kept their wires but crashed the router
+  or left a marker that a held net cannot clear (section 4). A diode at each trunk
+  buffer's input from the tree stage on would leave the trunks nothing to repair.
+* Antennas: 1 net over the ratio (`net18303`, met3), which all three rounds left.
+* Setup at `elem_slot`: -0.066 ns at ss into `u_quad0` and -0.291 ns flat into the weight
+  stage clock gate enables of `u_quad0` and `u_quad3`. The quadrant now takes its derived
+  5.5 ns for the outside of the pin (review row W14) and the top's run from the shared die
+  pin needs 0.066 ns more. The quadrant's hold repair still puts a delay cell of 1.161 ns
+  at ss behind the pin, since the earliest arrival there is 0 ns; a smaller cell would
+  give the path the time it lacks.
+* Shift mode at the top: hold -0.086 ns at ss at the status link's request synchroniser
+  and removal -0.444 ns at ss from `rst_n` into `u_top_regs` through the reset stage's
+  bypass (also -0.457 ns flat). The ECO's shift balance and delay cells were sized on the
+  fourth rebuild's tree.
+* Slew: 27 pins over 0.5 ns at ss (`scan_out[0]` at 0.586 ns, six pins of the
+  `clock_tap_4` tree at up to 0.550 ns), and one clock pin at 164 ps at tt against the
+  clocks check's 150 ps.
+* Flat skew at ss: 0.799 ns between the channel buffer's read registers and the
+  crossbar's (limit 0.7 ns); tt and ff pass.
+* The tree stage places the trunk's first buffer beside the mux on the trunk's line,
+  which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
+  itself is not yet changed, since that would rebuild everything from it on.
+* The placed setup is under the +0.5 ns set before detailed routing, on `elem_slot`.
 * Four mutants survive and are listed with their reasons (review row W12).
 
 ## Building and testing
