@@ -73,12 +73,13 @@ and by the project's flat checks; the full `make signoff` has not run on it.
 `signoff/pending` lists the fifth rebuild's misses, each with its figure and cause. The
 targets table below keeps the figures of the last full run, `7e5d118`.
 
-The quadrant's layout comes from the flow of commit `f75bc5b`. The top's comes from the
-flow of commits `4aba59c` to `18f71d4` up to detailed routing (runs/route_top_fourth.rst)
-and `7e5d118` for the ECO, finish and GDS. `make signoff` ran with the sign-off
-configuration of `7e5d118`; the pending list was brought up to date afterwards. The ECO
-stage at commit `653ed81` changes only its antenna rounds, which have run in a trial
-(Open items) but not yet in `make signoff`.
+In the `7e5d118` run the quadrant's layout came from the flow of commit `f75bc5b` and the
+top's from commits `4aba59c` to `18f71d4` up to detailed routing
+(runs/route_top_fourth.rst) and `7e5d118` for the ECO, finish and GDS. The fifth
+rebuild's layouts come from the flow of `6c082b4` (quadrant), `9de718d` and `3486e2e`
+(top up to detailed routing) and `663ad07` (ECO, finish and GDS), which is the flow at
+the head of the repository; its partial checks ran with the sign-off configuration of
+that commit, and the pending list describes its misses.
 CI (`.ci/run`, `make test`) passes at commit `3486e2e`, run from an empty build folder
 with an empty HOME (14 min 18 s); the commits after it change records and the ECO stage,
 which CI does not run.
