@@ -76,7 +76,7 @@ targets table below keeps the figures of the last full run, `7e5d118`.
 In the `7e5d118` run the quadrant's layout came from the flow of commit `f75bc5b` and the
 top's from commits `4aba59c` to `18f71d4` up to detailed routing
 (runs/route_top_fourth.rst) and `7e5d118` for the ECO, finish and GDS. The fifth
-rebuild's layouts come from the flow of `6c082b4` (quadrant), `9de718d` and `3486e2e`
+rebuild's layouts come from the flow of `6c082b4` (quadrant), `6b62764` to `3486e2e`
 (top up to detailed routing) and `663ad07` (ECO, finish and GDS), which is the flow at
 the head of the repository; its partial checks ran with the sign-off configuration of
 that commit, and the pending list describes its misses.
