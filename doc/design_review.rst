@@ -296,7 +296,9 @@ simulations. A run that does not exist yet is marked planned.
        ss. The fifth rebuild's tree stage halves the trunk step, puts node buffers at the
        inner spine nodes and twins every crowded clock buffer: on the fourth rebuild's
        placement its balance target fell from 5.550 to 5.172 ns and no clock pin stayed
-       over 0.45 ns (Fifth rebuild, both levels, section 3).
+       over 0.45 ns (Fifth rebuild, both levels, section 3). The fifth rebuild's routed
+       top reads flat insertion 5.205 ns and skew 0.799 ns at ss (0.466 ns at tt, 0.314 ns
+       at ff), and 6 clock pins over 0.5 ns of slew at ss (section 8).
      - Quadrant routing, Top clock tree, ``make check-clock-skew`` (missed at ss)
    * - W5
      - A core reset drops the status link's request at once, and the core reloads its
@@ -390,8 +392,10 @@ simulations. A run that does not exist yet is marked planned.
        quadrants only (Top fourth rebuild, ECO stage, section 4); 0.082 ns after its
        second pass (section 5). The quadrant's tree stage now puts a delay cell in front
        of each mute-link synchroniser's first stage, for the top's two taps that differ by
-       up to 0.27 ns at ff (Fifth rebuild, both levels, section 1); flat timing on the
-       fifth rebuild is yet to run.
+       up to 0.27 ns at ff (Fifth rebuild, both levels, section 1). On the fifth rebuild
+       the mute-link synchronisers pass flat shift hold, and the top's own shift checks
+       miss instead: hold -0.086 ns at its status link's synchroniser and removal -0.444
+       ns at ss from ``rst_n`` into ``u_top_regs`` (sections 7 and 8).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode
@@ -434,6 +438,7 @@ simulations. A run that does not exist yet is marked planned.
        The two shared pins now have a budget of their own, 5.5 ns from their longest run
        (Quadrant port budgets, section 3.1), and the quadrant closed against it with 0.022
        ns of setup slack at ss; the earliest arrival stays at 0 ns, so the hold cell
-       stays (Fifth rebuild, both levels, section 2). The top is being built again on the
-       new views.
+       stays (Fifth rebuild, both levels, section 2). The top built on the new views misses
+       by 0.066 ns at ss in the sign-off's slack check and by 0.291 ns flat (sections 7
+       and 8).
      - Sign-off slack, ``make check-flat-timing``
