@@ -295,3 +295,6 @@ which now misses at ss only, between the channel buffer's read registers and the
 crossbar's. The quadrants' mute-link synchronisers no longer appear among the shift hold
 misses. The flat setup miss is ``elem_slot`` into the weight stage clock gates of the two
 outer quadrants, the same path as the top's sign-off figure.
+
+The routed top's picture (``runs/cyclades_bf_route.png``) is now drawn from this layout's
+final database by ``make picture-top``.
