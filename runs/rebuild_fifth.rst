@@ -267,6 +267,12 @@ markers lie on two of those nets, along one met3 run at y 529 um beside the east
 buffer. The shift misses sit at the top's own ring-to-core synchroniser and reset pins,
 whose delay cells and shift balance were sized on the fourth rebuild's tree.
 
+The final database was read at the markers. ``clock_east_node_net`` has no rule left, and
+its met3 run along y 529 um steps between y 528.70, 528.87, 529.21 and 529.38 um in jogs
+of 0.17 to 0.51 um, off the met3 track pitch of 0.68 um: the round routed the net again
+around pieces of its double-width wire, and the sign-off's spacing check reads the
+notches of those jogs.
+
 8. Flat checks on the fifth rebuild
 ===================================
 
