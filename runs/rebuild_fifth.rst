@@ -267,6 +267,13 @@ markers lie on two of those nets, along one met3 run at y 529 um beside the east
 buffer. The shift misses sit at the top's own ring-to-core synchroniser and reset pins,
 whose delay cells and shift balance were sized on the fourth rebuild's tree.
 
+The worst shift removal path was read in the sign-off's report. ``rst_n`` counts from
+the mean ``scan_clk`` arrival (5.190 ns at ss) and reaches ``u_top_regs/gain1[1]``
+through the reset stage's bypass at 6.443 ns; that register sits behind the ring tree's
+clock gate ``u_top_regs/u_gate_gain1`` and is clocked at 6.151 ns, 0.96 ns after the mean,
+and wants the release 0.687 ns after its edge. The ring tree's gated registers are not
+balanced against its free ones, as the core tree's are at their own taps.
+
 The final database was read at the markers. ``clock_east_node_net`` has no rule left, and
 its met3 run along y 529 um steps between y 528.70, 528.87, 529.21 and 529.38 um in jogs
 of 0.17 to 0.51 um, off the met3 track pitch of 0.68 um: the round routed the net again
