@@ -309,5 +309,16 @@ crossbar's. The quadrants' mute-link synchronisers no longer appear among the sh
 misses. The flat setup miss is ``elem_slot`` into the weight stage clock gates of the two
 outer quadrants, the same path as the top's sign-off figure.
 
+9. DRC, LVS, power and IR drop on the fifth rebuild
+===================================================
+
+Four more of the sign-off command's checks were run on the same layout (``signoff run
+--only lvs,drc,ir,power``, eight threads). LVS passes (12 items), power is 150.7 mW on the
+workload at tt, and static IR drop is 0.741% on VPWR, 0.764% on VGND and 0.005% on VDDA and
+VSSA (limit 1.2%). DRC fails on 14 ``m3.2`` spacing markers at the places of the routing
+check's 13, on the two trunk nets that the antenna rounds routed again. Every other check
+of ``make signoff`` on this layout (bench, equivalence, crossings, scan, and the rest) has
+not run.
+
 The routed top's picture (``runs/cyclades_bf_route.png``) is now drawn from this layout's
 final database by ``make picture-top``.

@@ -94,3 +94,4 @@ route_top_19,cyclades_bf,detailed route of the fifth rebuild (0 markers; 71 nets
 eco_top_17,cyclades_bf,ECO of the fifth rebuild at 663ad07 (balance target 4.687 ns; round 1 kept: 0 markers and 1 antenna net),-0.201,,0.055,,0,
 signoff_top_10,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_17's layout (13 met3 markers on two trunk nets; 1 antenna net; 27 slew pins; setup -0.066; shift hold and removal misses),-0.066,,-0.444,,13,
 flat_top_10,cyclades_bf,flat checks on eco_top_17's layout (insertion 5.205 ns and skew 0.799 ns at ss; forwarded clocks pass; flat setup -0.291 ns),-0.291,-0.477,-0.457,,,
+signoff_top_11,cyclades_bf,signoff run --only lvs drc ir power on eco_top_17's layout (LVS pass; 150.7 mW; IR 0.741/0.764%; DRC 14 m3.2 markers on two trunk nets),,,,,14,

@@ -53,9 +53,10 @@ quadrant's mute-link synchronisers, rebuilds the top's tree stage (a 1.1 mm trun
 node buffers at the inner spine nodes, twins for crowded clock buffers) and moves the
 trunk's first buffer to the PLL zone's east edge in the ECO. Its quadrant is signed off
 (SIGNOFF PASS, 26 checks, setup +0.022 ns, hold +0.045 ns; `runs/signoff.csv` holds its
-figures). Its top was routed and put through the ECO, and then checked by five of the
-sign-off command's checks (`signoff run --only routing,antenna,slack,electrical,clocks`)
-and by the project's flat checks; the full `make signoff` has not run on it.
+figures). Its top was routed and put through the ECO, and then checked by nine of the
+sign-off command's checks (`signoff run --only routing,antenna,slack,electrical,clocks`
+and `--only lvs,drc,ir,power`) and by the project's flat checks; the full `make signoff`
+has not run on it.
 
 | Figure | `7e5d118`, `make signoff` | Fifth rebuild, partial checks |
 |---|---|---|
@@ -64,6 +65,8 @@ and by the project's flat checks; the full `make signoff` has not run on it.
 | Setup at ss, func | -0.067 ns (`elem_slot`) | -0.066 ns (`elem_slot`) |
 | Hold and removal, shift | pass | hold -0.086 ns, removal -0.444 ns at ss (missed) |
 | Routing markers | none | 13 met3 spacing markers on two trunk nets (missed) |
+| DRC | clean | 14 `m3.2` markers at the same places (missed) |
+| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.741/0.764%, 150.7 mW |
 | Clock slew at tt (150 ps) | pass | 164 ps on one pin (missed) |
 | Flat insertion, ss | 5.707 ns | 5.205 ns |
 | Flat skew, ss | 1.143 ns | 0.799 ns (missed) |
@@ -80,9 +83,8 @@ rebuild's layouts come from the flow of `6c082b4` (quadrant), `6b62764` to `3486
 (top up to detailed routing) and `663ad07` (ECO, finish and GDS), which is the flow at
 the head of the repository; its partial checks ran with the sign-off configuration of
 that commit, and the pending list describes its misses.
-CI (`.ci/run`, `make test`) passes at commit `3486e2e`, run from an empty build folder
-with an empty HOME (14 min 18 s); the commits after it change records and the ECO stage,
-which CI does not run.
+CI (`.ci/run`, `make test`) passes at commit `d1996aa`, run from an empty build folder
+with an empty HOME (16 min 36 s); the commits after it change records only.
 
 ## Targets and results
 
