@@ -127,8 +127,8 @@ sections 7 and 8).
   before its antenna rounds (with it on, the rounds' global route stopped with
   `GRT-0183` once, and in a trial the detailed route cut five trunk nets), so the rounds
   route them again at single width. On the fifth rebuild that left 13 met3 spacing
-  markers on `clock_east_node_net` and `clock_east_1_net`, which the router did not
-  report, and it moves the clock arrivals after the ECO's clock balance. Holding the
+  markers (14 `m3.2` in DRC) on `clock_east_node_net` and `clock_east_1_net`, in jogs
+  off the met3 track pitch that the router did not report, and it moves the clock arrivals after the ECO's clock balance. Holding the
   trunk nets as special wiring through the rounds kept their wires but crashed the router
   or left a marker that a held net cannot clear (section 4). A diode at each trunk
   buffer's input from the tree stage on would leave the trunks nothing to repair.
