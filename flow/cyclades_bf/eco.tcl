@@ -256,13 +256,17 @@ proc mux_estimates {net_list} {
   return [list $nets $body]
 }
 
-# The extraction without the given nets, with the body appended
-proc spef_with {in out nets body} {
+# The extraction without the given nets, with the body appended. Nets that
+# the stage made (new_nets) are not in the extraction.
+proc spef_with {in out nets body {new_nets {}}} {
   set handle [open $in]
   set text   [read $handle]
   close $handle
   set map_end [string first "\n*D_NET " $text]
   foreach name $nets {
+    if {$name in $new_nets} {
+      continue
+    }
     set at [string first " $name\n" $text]
     if {$at < 0 || $at > $map_end} {
       error "eco: net $name is not in $in"
@@ -281,10 +285,88 @@ proc spef_with {in out nets body} {
   close $handle
 }
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# The tree stage twins a clock buffer whose loads see over 0.42 ns at ss on
+# placement estimates. On the fifth rebuild's routed layout six pins of the
+# clock_tap_4 tree still read 0.53 to 0.55 ns at ss in the sign-off (limit
+# 0.5): clknet_3_7__leaf_clock_tap_4_net, a clkbuf_16 to five leaf buffers,
+# routed 1,550 um for a half perimeter of 656 um. The electrical repair
+# leaves clock nets alone. Here, on the routing stage's extraction, each
+# clock buffer whose loads see over the aim at the slow corner gets a twin
+# in the same way: on the same input, taking the loads east of their
+# median, halfway towards them. Its nets are estimated below with the
+# mux's, so that the clock balance measures the split tree.
+proc eco_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc eco_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set eco_clock_slew_aim 0.45
+set eco_twin_nets {}
+sta::worst_slack -max
+set crowded {}
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || $output eq "NULL" ||
+      ![regexp {__clkbuf_\d+$} [[[$output getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] >= 2} {
+    set worst [eco_load_slew $net]
+    if {$worst > $eco_clock_slew_aim} {
+      lappend crowded [list $net $loads $worst]
+    }
+  }
+}
+set eco_split 0
+foreach entry $crowded {
+  lassign $entry net loads worst
+  set driver [[$net getFirstOutput] getInst]
+  set loads  [lsort -command {apply {{a b} {
+    expr {[lindex [eco_centre $a] 0] < [lindex [eco_centre $b] 0] ? -1 : 1}
+  }}} $loads]
+  set far    [lrange $loads [expr {[llength $loads] / 2}] end]
+  set far_x  [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [eco_centre $iterm] 0}]] / [llength $far]}]
+  set far_y  [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [eco_centre $iterm] 1}]] / [llength $far]}]
+  lassign [$driver getLocation] x y
+  set name   clock_twin_eco_[incr eco_split]
+  set twin   [odb::dbInst_create $block [$driver getMaster] $name]
+  set inner  [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  set input  [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $inner
+  $twin setLocation [expr {round(($x + $far_x) / 2.0)}] [expr {round(($y + $far_y) / 2.0)}]
+  $twin setPlacementStatus PLACED
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  foreach other [list $input $net $inner] {
+    if {$other ni $eco_twin_nets} {
+      lappend eco_twin_nets $other
+    }
+  }
+  puts [format "eco: %s twinned by %s (%d of %d loads, %.3f ns at ss)" [$driver getName] $name [llength $far] [llength $loads] $worst]
+}
+puts "eco: $eco_split clock buffers twinned for slew"
+
 # The nets of the mux, of the trunk's first buffer and of the select's
-# buffer, and the net that the buffer left, which keeps its other loads
-# where they were
-set estimated {}
+# buffer, the net that the buffer left, which keeps its other loads where
+# they were, and the nets of the twins above
+set estimated $eco_twin_nets
 foreach inst [list $core_mux $trunk_first $select_buffer] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -295,8 +377,12 @@ foreach inst [list $core_mux $trunk_first $select_buffer] {
 }
 lappend estimated $select_old_net
 lassign [mux_estimates $estimated] mux_nets mux_body
+set eco_new_nets [lmap net $eco_twin_nets {
+  if {![string match clock_twin_eco_* [$net getName]]} continue
+  $net getName
+}]
 foreach corner {slow fast} {
-  spef_with $out/eco_$corner.spef $report/eco_mux_$corner.spef $mux_nets $mux_body
+  spef_with $out/eco_$corner.spef $report/eco_mux_$corner.spef $mux_nets $mux_body $eco_new_nets
   read_spef -corner $corner $report/eco_mux_$corner.spef
 }
 sta::worst_slack -max
@@ -322,9 +408,16 @@ set ring_reset_net [lsort -unique [lmap pin [get_pins u_clock_reset/u_ring_reset
 if {[llength $ring_reset_net] != 1} {
   error "eco: the ring synchroniser's reset pins are on [llength $ring_reset_net] nets"
 }
-insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex [get_pins u_clock_reset/u_ring_reset_sync/stage*/RESET_B] 0]] \
-  -buffer_name reset_delay_ring -net_name reset_delay_ring_net
-puts "eco: $delay_cell on the whole of net $ring_reset_net"
+# The fifth rebuild's sign-off still read that synchroniser 0.339, 0.172
+# and 0.105 ns short at ss, tt and ff with one delay cell: the ring tree's
+# delay pads (clkdlybuf4s50) hold the ring registers later against the
+# core ones at tt and ff than at ss, where the shift balance sets them. A
+# second cell follows the first on the same net.
+foreach index {1 2} {
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex [get_pins u_clock_reset/u_ring_reset_sync/stage*/RESET_B] 0]] \
+    -buffer_name reset_delay_ring_$index -net_name reset_delay_ring_${index}_net
+}
+puts "eco: two $delay_cell in series on the whole of net $ring_reset_net"
 foreach sync {core both} {
   set by_net [dict create]
   set net_of [dict create]
@@ -345,19 +438,76 @@ foreach sync {core both} {
   }
 }
 
-# Ring-to-core synchronisers in mode shift. Their first stages take a ring
-# register's output with no logic between, and mode func has no hold check
-# on them (the crossing's false path), but in shift both sides run on
-# scan_clk. After the shift balance a first trial of this stage left the
-# setting link's replay acknowledge and request synchronisers 0.106 and
-# 0.030 ns short of hold at tt, and 0.088 and 0.042 ns at ff. A delay cell
-# goes in front of each first stage that the func constraints list as a
-# ring-to-core synchroniser; the synchroniser keeps its one source.
+# Register reset pins of u_top_regs in mode shift. There the reset stage's
+# test bypass takes rst_n to them, counted from the mean scan_clk arrival,
+# and the fifth rebuild's sign-off read their removal 0.444, 0.184 and
+# 0.130 ns short at ss, tt and ff (36 endpoints at ss): most of them sit
+# behind the ring tree's clock gates (u_gate_gain0, u_gate_gain1 and the
+# like), whose registers the tree does not balance against its free ones,
+# clocked up to 0.96 ns after the mean. Mode func reaches these pins from
+# the reset stage with over 4 ns of recovery slack at ss. A delay cell goes
+# in front of each buffer that drives such a pin (so that all its loads
+# keep one arrival), or in front of the pins themselves where a gate drives
+# them.
+set reset_drivers [dict create]
+set reset_loads   [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_top_regs/* [$inst getName]]} {
+    continue
+  }
+  foreach pin_name {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      dict set reset_drivers [[$driver getInst] getName] 1
+    } else {
+      dict lappend reset_loads [[$iterm getNet] getName] "[$inst getName]/$pin_name"
+    }
+  }
+}
+if {![dict size $reset_drivers] && ![dict size $reset_loads]} {
+  error "eco: no reset pins found in u_top_regs"
+}
+set index 0
+foreach driver [dict keys $reset_drivers] {
+  set pin [get_pins $driver/A]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name reset_delay_regs_$index -net_name reset_delay_regs_${index}_net
+  puts "eco: $delay_cell in front of $driver, which drives reset pins of u_top_regs"
+  incr index
+}
+dict for {net_name pins} $reset_loads {
+  set sta_pins [lmap name $pins {get_pins $name}]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $sta_pins 0]] -load_pins $sta_pins \
+    -buffer_name reset_delay_regs_$index -net_name reset_delay_regs_${index}_net
+  puts "eco: $delay_cell in front of [llength $pins] reset pins of u_top_regs on net $net_name"
+  incr index
+}
+
+# Synchronisers between the core and ring trees in mode shift. Their first
+# stages take the other tree's register output with no logic between, and
+# mode func has no hold check on them (the crossing's false path), but in
+# shift both sides run on scan_clk. After the shift balance a first trial
+# of this stage left the setting link's replay acknowledge and request
+# synchronisers 0.106 and 0.030 ns short of hold at tt, and 0.088 and 0.042
+# ns at ff, and the fifth rebuild's sign-off, with delay cells on the four
+# ring-to-core ones, read the status link's request synchroniser 0.086 ns
+# short at ss and the command link's acknowledge synchroniser 0.048 ns at
+# ff. A delay cell goes in front of the first stage of every synchroniser
+# of the three links, both ways; each keeps its one source. Their func
+# setup (maximum delay) slack is 8.5 ns or more at ss.
 set index 0
 foreach pattern {
   u_top_regs/u_setting_link/u_request_sync/stage*/D
+  u_top_regs/u_setting_link/u_acknowledge_sync/stage*/D
+  u_top_regs/u_setting_link/g_replay.u_replay_request_sync/stage*/D
   u_top_regs/u_setting_link/g_replay.u_replay_acknowledge_sync/stage*/D
   u_top_regs/u_command_link/u_request_sync/stage*/D
+  u_top_regs/u_command_link/u_acknowledge_sync/stage*/D
+  u_top_regs/u_status_link/u_request_sync/stage*/D
   u_top_regs/u_status_link/u_acknowledge_sync/stage*/D
 } {
   set pins [get_pins $pattern]
@@ -370,6 +520,28 @@ foreach pattern {
     puts "eco: $delay_cell in front of [get_full_name $pin]"
     incr index
   }
+}
+
+# Other shift hold misses between the trees in the fifth rebuild's sign-off:
+# the status link's crossing data (payload into ring_value, 43 endpoints,
+# -0.072 ns at ff; their func maximum delay slack is 9.0 ns at ss) and the
+# ring input ports into u_quad0's ring pins (-0.038 ns at ff; func setup
+# slack 18.9 ns at ss). Each pin gets a delay cell of its own.
+set index 0
+foreach pattern {
+  u_top_regs/u_status_link/ring_value*/D
+  u_quad0/ring_in_*
+} {
+  set pins [get_pins $pattern]
+  if {![llength $pins]} {
+    error "eco: no pin matches $pattern"
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name shift_delay_$index -net_name shift_delay_${index}_net
+    incr index
+  }
+  puts "eco: $delay_cell in front of each of [llength $pins] pins $pattern"
 }
 
 # Element slot repeaters. elem_slot reaches each quadrant's pin on the
@@ -431,13 +603,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Electrical repair on the extracted parasitics, with a wider margin than
+# the placement and tree stages' 10%: at that margin the fifth rebuild's
+# sign-off, on the wires that the stage's detailed route drew, found 21 data
+# pins between 0.50 and 0.59 ns at ss.
+set eco_slew_margin 25
 # Electrical repair on the extracted parasitics. The routing stage's layout
 # of the fourth rebuild had 1,530 pins over the 0.5 ns transition limit at
 # ss, most at the ends of long repair chains that placement's estimates had
 # read as short. A failure here (the resizer may refuse a net of the saved
 # global routes) is reported and the stage goes on with what was repaired.
 set transition_before [sta::max_slew_violation_count]
-if {[catch {repair_design -slew_margin $slew_margin} message]} {
+if {[catch {repair_design -slew_margin $eco_slew_margin} message]} {
   puts "eco: electrical repair stopped: $message"
 }
 puts "eco: pins over their transition limit at ss: $transition_before before the electrical repair, [sta::max_slew_violation_count] after"
@@ -452,6 +629,54 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# Diodes at the trunk nets' loads. The antenna rounds below take the
+# trunk nets' double-width rule off (see there), and a round that routes a
+# trunk net again draws it at single width around the pieces of its old
+# wire: in the fifth rebuild the first round put a diode on
+# clock_centre_net (989 against 400 at clock_west_1/A on met3), routed it
+# and its neighbours clock_east_node_net and clock_east_1_net again, and the
+# sign-off's DRC found 14 m3.2 markers at the jogs between single- and
+# double-width pieces. A diode beside every load of a trunk net, placed
+# here ahead of the detailed route that draws the trunks with their rule,
+# keeps the trunk nets out of the rounds' repair. A load that already has a
+# diode of the net within 10 um keeps that one.
+set trunk_diodes 0
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set existing {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      lappend existing [eco_centre $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      continue
+    }
+    lassign [eco_centre $iterm] x y
+    set covered 0
+    foreach point $existing {
+      lassign $point dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= 10.0 * $dbu} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_[incr trunk_diodes]]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation $x [expr {($y / $row_height) * $row_height}]
+    $diode setPlacementStatus PLACED
+    lappend existing [list $x $y]
+  }
+}
+puts "eco: $trunk_diodes diodes at the trunk nets' loads"
 
 # Cells that were there before stay where they are, and only new, resized
 # and moved ones are legalised.
@@ -580,6 +805,32 @@ eco_route -output_drc $report/eco_drc.rpt -verbose 1 -droute_end_iter 24
 straight_reference
 write_db $out/6_2_eco_timing.odb
 
+# A net's routed wire as text: every opcode of its wire with its layer,
+# point or via, to tell whether a round drew it again.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      lappend text $op [[$decoder getLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend text $op [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend text $op [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend text $op [[$decoder getVia] getName]
+    } else {
+      lappend text $op
+    }
+  }
+  return $text
+}
+
 proc markers {file} {
   set handle [open $file]
   set count  [regexp -all -line {violation type} [read $handle]]
@@ -634,13 +885,37 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
     break
   }
   drop_reference_diodes
+  set signatures [dict create]
+  foreach net $trunk_nets {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
   eco_route -output_drc $report/eco_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
+  set drc_file $report/eco_drc_antennas_$round.rpt
+  # A trunk net that the round routed again, in part or whole, is routed
+  # again in whole at single width, so that no jog joins a single-width
+  # piece to a double-width one (the fifth rebuild's 14 m3.2 markers).
+  set redrawn {}
+  foreach net $trunk_nets {
+    if {[wire_signature $net] ne [dict get $signatures [$net getName]]} {
+      lappend redrawn $net
+    }
+  }
+  if {[llength $redrawn]} {
+    puts "eco: antenna round $round changed trunk nets [join [lmap net $redrawn {$net getName}] {, }]; routed again in whole"
+    foreach net $redrawn {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco_route -output_drc $report/eco_drc_antennas_${round}_trunk.rpt -verbose 1 -droute_end_iter 24
+    set drc_file $report/eco_drc_antennas_${round}_trunk.rpt
+  }
   # The router takes up the drawn reference in each round too (in the second
   # pass on the fourth rebuild it left ref_clk in two pieces), and the
   # reference is drawn again on every database that the stage writes: it is
   # drawn before the round is judged.
   straight_reference
-  set found_markers  [markers $report/eco_drc_antennas_$round.rpt]
+  set found_markers  [markers $drc_file]
   set found_antennas [check_antennas -report_file $report/antennas_eco_$round.txt]
   puts "eco: antenna round $round left $found_markers markers and $found_antennas nets over the ratio"
   # An incremental route cut the double-width trunk nets of the third

@@ -206,10 +206,22 @@ proc eco_balance {name driver measure target {masters {}}} {
   return $resized
 }
 
+# The two outer quadrants are clocked later than the target by an offset.
+# Their elem_slot pins lie up to 1,643 um along the south strip from the
+# shared die pin, and the fifth rebuild's sign-off missed setup there by
+# 0.066 ns at ss into u_quad0 (u_quad3 +0.074 ns), while every other path
+# into or out of the outer quadrants had 0.3 ns or more to spare at its
+# corner (paths out of them, 2.45 ns at ss; hold into them, 0.34 ns at ff
+# on the element bus, whose conv_clk moves with the quadrants' mean).
+set quad_offsets {clock_tap_u_quad0 0.12 clock_tap_u_quad3 0.12}
 set resized 0
 foreach group $balance_groups {
   lassign $group name driver measure
-  incr resized [eco_balance $name $driver $measure $balance_target]
+  set aim $balance_target
+  if {[dict exists $quad_offsets $name]} {
+    set aim [expr {$aim + [dict get $quad_offsets $name]}]
+  }
+  incr resized [eco_balance $name $driver $measure $aim]
 }
 puts "eco_clock: $resized delay elements resized"
 
@@ -252,12 +264,16 @@ set conv_masters [concat $balance_masters {
   sky130_fd_sc_hd__clkdlybuf4s25_1
   sky130_fd_sc_hd__clkdlybuf4s50_1
 }]
-# The aim leads the registers by 0.1 ns at ss. The fourth rebuild's second
+# The aim leads the registers by 0.15 ns at ss. The fourth rebuild's second
 # pass read the port 0.075, 0.125 and 0.101 ns after its registers at ss,
-# tt and ff, so the lead centres the three corners, and it goes to the
+# tt and ff, so a lead centres the three corners, and it goes to the
 # element pins' setup, the tight side (0.02 ns in the quadrant's budget),
-# while their hold carries the quadrant's delay cells.
-set conv_lead 0.1
+# while their hold carries the quadrant's delay cells. The fifth rebuild,
+# at a lead of 0.1 ns, read the port 0.107, 0.090 and 0.046 ns ahead of its
+# registers at ss, tt and ff in the flat check (limit 0.2) and elem_slot
+# 0.066 ns short of setup at ss; the lead grows by 0.05 ns towards that
+# setup, which leaves the forwarded clock check about 0.04 ns at ss.
+set conv_lead 0.15
 set balance_steps 8
 incr resized [eco_balance conv_clk [$conv_inst getName] {eco_arrival $::conv_pin} [expr {[eco_conv_capture] - $conv_lead}] $conv_masters]
 set balance_steps 6
