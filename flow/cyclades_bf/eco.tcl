@@ -363,6 +363,26 @@ foreach entry $crowded {
 }
 puts "eco: $eco_split clock buffers twinned for slew"
 
+# A pad in front of each outer quadrant's tap that has none, for the clock
+# balance's offset (flow/cyclades_bf/eco_clock.tcl): the balance resizes
+# pads only, and in the fifth rebuild clock_tap_u_quad0 had none.
+foreach quadrant {u_quad0 u_quad3} {
+  set tap    [$block findInst clock_tap_$quadrant]
+  set source [[[$tap findITerm A] getNet] getFirstOutput]
+  if {$source ne "NULL" && [string match clock_pad_* [[$source getInst] getName]]} {
+    continue
+  }
+  set pin [get_pins clock_tap_$quadrant/A]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name clock_pad_eco_$quadrant -net_name clock_pad_eco_${quadrant}_net
+  # The pad's own net is estimated; the spine net in front of it keeps its
+  # extraction, since a star estimate of a whole spine would move every
+  # region behind it in the balance.
+  set pad [[[$tap findITerm A] getNet] getFirstOutput]
+  lappend eco_twin_nets [$pad getNet]
+  puts "eco: [[$pad getInst] getName] put in front of clock_tap_$quadrant"
+}
+
 # The nets of the mux, of the trunk's first buffer and of the select's
 # buffer, the net that the buffer left, which keeps its other loads where
 # they were, and the nets of the twins above
@@ -378,7 +398,7 @@ foreach inst [list $core_mux $trunk_first $select_buffer] {
 lappend estimated $select_old_net
 lassign [mux_estimates $estimated] mux_nets mux_body
 set eco_new_nets [lmap net $eco_twin_nets {
-  if {![string match clock_twin_eco_* [$net getName]]} continue
+  if {![string match clock_twin_eco_* [$net getName]] && ![string match clock_pad_eco_* [$net getName]]} continue
   $net getName
 }]
 foreach corner {slow fast} {
@@ -452,7 +472,7 @@ foreach sync {core both} {
 set reset_drivers [dict create]
 set reset_loads   [dict create]
 foreach inst [$block getInsts] {
-  if {![string match u_top_regs/* [$inst getName]]} {
+  if {![string match {u_top_regs\\/*} [$inst getName]]} {
     continue
   }
   foreach pin_name {RESET_B SET_B} {
