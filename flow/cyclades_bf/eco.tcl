@@ -309,7 +309,8 @@ proc eco_load_slew {net} {
   }
   return $worst
 }
-set eco_clock_slew_aim 0.45
+set eco_clock_slew_aim    0.45
+set eco_register_slew_aim 0.24
 set eco_twin_nets {}
 sta::worst_slack -max
 set crowded {}
@@ -323,9 +324,19 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
+  # A net that clocks registers is held to the clock check's 150 ps at tt,
+  # about 0.24 ns at ss: in the fifth rebuild's sign-off one such net,
+  # clknet_leaf_39_ring_regs_net_regs (six loads, routed 638 um for a half
+  # perimeter of 306 um), read 164 ps at tt and 0.263 ns at ss.
+  set aim $eco_clock_slew_aim
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+      set aim $eco_register_slew_aim
+    }
+  }
   if {[llength $loads] >= 2} {
     set worst [eco_load_slew $net]
-    if {$worst > $eco_clock_slew_aim} {
+    if {$worst > $aim} {
       lappend crowded [list $net $loads $worst]
     }
   }
