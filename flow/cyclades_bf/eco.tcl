@@ -213,7 +213,9 @@ proc mux_estimates {net_list} {
     set loads  {}
     foreach other [$net getITerms] {
       set box [$other getBBox]
-      set pin [list "[[$other getInst] getName]:[[$other getMTerm] getName]" \
+      # The extraction escapes a '$' in a cell's name (a register of the
+      # netlist); the database's names carry the other escapes already.
+      set pin [list "[string map {$ \\$} [[$other getInst] getName]]:[[$other getMTerm] getName]" \
                  [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] *I]
       if {[$other isOutputSignal]} {
         set driver $pin
