@@ -663,54 +663,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Diodes at the trunk nets' loads. The antenna rounds below take the
-# trunk nets' double-width rule off (see there), and a round that routes a
-# trunk net again draws it at single width around the pieces of its old
-# wire: in the fifth rebuild the first round put a diode on
-# clock_centre_net (989 against 400 at clock_west_1/A on met3), routed it
-# and its neighbours clock_east_node_net and clock_east_1_net again, and the
-# sign-off's DRC found 14 m3.2 markers at the jogs between single- and
-# double-width pieces. A diode beside every load of a trunk net, placed
-# here ahead of the detailed route that draws the trunks with their rule,
-# keeps the trunk nets out of the rounds' repair. A load that already has a
-# diode of the net within 10 um keeps that one.
-set trunk_diodes 0
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  set existing {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-      lappend existing [eco_centre $iterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-      continue
-    }
-    lassign [eco_centre $iterm] x y
-    set covered 0
-    foreach point $existing {
-      lassign $point dx dy
-      if {abs($dx - $x) + abs($dy - $y) <= 10.0 * $dbu} {
-        set covered 1
-      }
-    }
-    if {$covered} {
-      continue
-    }
-    set diode [odb::dbInst_create $block $diode_master trunk_diode_[incr trunk_diodes]]
-    [$diode findITerm DIODE] connect $net
-    $diode setLocation $x [expr {($y / $row_height) * $row_height}]
-    $diode setPlacementStatus PLACED
-    lappend existing [list $x $y]
-  }
-}
-puts "eco: $trunk_diodes diodes at the trunk nets' loads"
-
 # Cells that were there before stay where they are, and only new, resized
 # and moved ones are legalised.
 set fixed {}
