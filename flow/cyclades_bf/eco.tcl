@@ -503,12 +503,11 @@ foreach inst [$block getInsts] {
 if {![dict size $reset_drivers] && ![dict size $reset_loads]} {
   error "eco: no reset pins found in u_top_regs"
 }
-# The buffers form trees from a few gates (the reset stage's bypass), and
-# a first run of this stage that put a cell in front of each of the 52
-# buffers, with the status link's 69 cells below, ended its detailed route
-# stalled at 139 markers: the cells' legalisation moved 1,961 cells around
-# u_top_regs, against 444 in the fifth rebuild's ECO. The cell goes in
-# front of each tree's root instead, on the whole of the root's net.
+# The buffers form trees from a few gates (the reset stages), and a cell
+# goes in front of each tree's root, on the whole of the root's net: a
+# first run of this stage put one in front of each of the 52 buffers, and
+# 69 on the status link's data pins below, among the cells that stalled
+# its detailed route (see the electrical repair).
 set reset_roots [dict create]
 foreach driver [dict keys $reset_drivers] {
   set inst [$block findInst $driver]
@@ -577,8 +576,9 @@ foreach pattern {
 # -0.072 ns at ff; their func maximum delay slack is 9.0 ns at ss) and the
 # ring input ports into u_quad0's ring pins (-0.038 ns at ff; func setup
 # slack 18.9 ns at ss). Each ring input pin gets a delay cell of its own.
-# The status link's 69 data pins are left out: with a cell each, the first
-# run of this stage stalled in its detailed route (see the reset cells).
+# The status link's 69 data pins are left out: with a cell each, they were
+# among the cells that stalled a first run's detailed route (see the
+# electrical repair).
 set index 0
 foreach pattern {
   u_quad0/ring_in_*
@@ -654,11 +654,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Electrical repair on the extracted parasitics, with a wider margin than
-# the placement and tree stages' 10%: at that margin the fifth rebuild's
-# sign-off, on the wires that the stage's detailed route drew, found 21 data
-# pins between 0.50 and 0.59 ns at ss.
-set eco_slew_margin 25
+# The electrical repair keeps the placement and tree stages' margin. At
+# 10% the fifth rebuild's sign-off, on the wires that this stage's detailed
+# route drew, found 21 data pins between 0.50 and 0.59 ns at ss; a run at
+# 25% resized 1,555 cells and added 228 buffers (333 and 70 at 10%), the
+# legalisation behind it moved about 1,850 cells (444 at 10%), and the
+# detailed route stalled at 139 markers.
+set eco_slew_margin $slew_margin
 # Electrical repair on the extracted parasitics. The routing stage's layout
 # of the fourth rebuild had 1,530 pins over the 0.5 ns transition limit at
 # ss, most at the ends of long repair chains that placement's estimates had
