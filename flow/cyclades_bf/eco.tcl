@@ -478,9 +478,10 @@ foreach sync {core both} {
 # behind the ring tree's clock gates (u_gate_gain0, u_gate_gain1 and the
 # like), whose registers the tree does not balance against its free ones,
 # clocked up to 0.96 ns after the mean. Mode func reaches these pins from
-# the reset stage with over 4 ns of recovery slack at ss. The buffers that
-# drive such pins are found below, or the pins themselves where a gate
-# drives them.
+# the reset stage with over 4 ns of recovery slack at ss. A delay cell goes
+# in front of each buffer that drives such a pin (so that all its loads
+# keep one arrival), or in front of the pins themselves where a gate drives
+# them.
 set reset_drivers [dict create]
 set reset_loads   [dict create]
 foreach inst [$block getInsts] {
@@ -503,29 +504,12 @@ foreach inst [$block getInsts] {
 if {![dict size $reset_drivers] && ![dict size $reset_loads]} {
   error "eco: no reset pins found in u_top_regs"
 }
-# The buffers form trees from a few gates (the reset stages), and a cell
-# goes in front of each tree's root, on the whole of the root's net: a
-# first run of this stage put one in front of each of the 52 buffers, and
-# 69 on the status link's data pins below, among the cells that stalled
-# its detailed route (see the electrical repair).
-set reset_roots [dict create]
-foreach driver [dict keys $reset_drivers] {
-  set inst [$block findInst $driver]
-  while {1} {
-    set up [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$up eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$up getInst] getMaster] getName]] ||
-        [regexp {^(port|sram)_buffer_\d+$} [[$up getInst] getName]]} {
-      break
-    }
-    set inst [$up getInst]
-  }
-  dict set reset_roots [[[$inst findITerm A] getNet] getName] [$inst getName]
-}
 set index 0
-dict for {root last} $reset_roots {
-  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_pins $last/A]] \
+foreach driver [dict keys $reset_drivers] {
+  set pin [get_pins $driver/A]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
     -buffer_name reset_delay_regs_$index -net_name reset_delay_regs_${index}_net
-  puts "eco: $delay_cell on the whole of net $root, the root of a buffer tree that drives reset pins of u_top_regs"
+  puts "eco: $delay_cell in front of $driver, which drives reset pins of u_top_regs"
   incr index
 }
 dict for {net_name pins} $reset_loads {
@@ -575,12 +559,10 @@ foreach pattern {
 # the status link's crossing data (payload into ring_value, 43 endpoints,
 # -0.072 ns at ff; their func maximum delay slack is 9.0 ns at ss) and the
 # ring input ports into u_quad0's ring pins (-0.038 ns at ff; func setup
-# slack 18.9 ns at ss). Each ring input pin gets a delay cell of its own.
-# The status link's 69 data pins are left out: with a cell each, they were
-# among the cells that stalled a first run's detailed route (see the
-# electrical repair).
+# slack 18.9 ns at ss). Each pin gets a delay cell of its own.
 set index 0
 foreach pattern {
+  u_top_regs/u_status_link/ring_value*/D
   u_quad0/ring_in_*
 } {
   set pins [get_pins $pattern]
@@ -654,13 +636,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The electrical repair keeps the placement and tree stages' margin. At
-# 10% the fifth rebuild's sign-off, on the wires that this stage's detailed
-# route drew, found 21 data pins between 0.50 and 0.59 ns at ss; a run at
-# 25% resized 1,555 cells and added 228 buffers (333 and 70 at 10%), the
-# legalisation behind it moved about 1,850 cells (444 at 10%), and the
-# detailed route stalled at 139 markers.
-set eco_slew_margin $slew_margin
+# Electrical repair on the extracted parasitics, with a wider margin than
+# the placement and tree stages' 10%: at that margin the fifth rebuild's
+# sign-off, on the wires that the stage's detailed route drew, found 21 data
+# pins between 0.50 and 0.59 ns at ss.
+set eco_slew_margin 25
 # Electrical repair on the extracted parasitics. The routing stage's layout
 # of the fourth rebuild had 1,530 pins over the 0.5 ns transition limit at
 # ss, most at the ends of long repair chains that placement's estimates had
