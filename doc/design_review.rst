@@ -117,7 +117,11 @@ simulations. A run that does not exist yet is marked planned.
        as designed, two ``clkbuf_16`` stages along the band to the split at x 2,144.6 um,
        with one spine driver for each quadrant beside it (Top clock tree, section 4).
      - ``make check-clock-skew`` on the routed top of the second rebuild: skew 1.756 ns at
-       ss, 1.005 ns at tt and 0.656 ns at ff (missed at ss and tt, W4)
+       ss, 1.005 ns at tt and 0.656 ns at ff (missed at ss and tt, W4); on the fifth
+       rebuild with the ECO's second pass 0.809 ns at ss and 0.453 ns at tt. That pass
+       routes every trunk net that an antenna round touches again in whole at single
+       width (18 of 19), so the final trunk carries no double-width wire (Second ECO pass
+       on the fifth rebuild, section 5)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -395,7 +399,13 @@ simulations. A run that does not exist yet is marked planned.
        up to 0.27 ns at ff (Fifth rebuild, both levels, section 1). On the fifth rebuild
        the mute-link synchronisers pass flat shift hold, and the top's own shift checks
        miss instead: hold -0.086 ns at its status link's synchroniser and removal -0.444
-       ns at ss from ``rst_n`` into ``u_top_regs`` (sections 7 and 8).
+       ns at ss from ``rst_n`` into ``u_top_regs`` (sections 7 and 8). The ECO's second
+       pass adds delay cells on every synchroniser of the three links, the ring reset,
+       the reset trees of ``u_top_regs`` and the status link's crossing data: the top's
+       sign-off then passes shift hold at every corner and misses shift removal by
+       0.0135 ns at ss at the both-trees synchroniser, and the reset tree's cell costs
+       func recovery on the setting link (-0.086 ns at ss) (Second ECO pass on the fifth
+       rebuild, section 6).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode
@@ -440,5 +450,7 @@ simulations. A run that does not exist yet is marked planned.
        ns of setup slack at ss; the earliest arrival stays at 0 ns, so the hold cell
        stays (Fifth rebuild, both levels, section 2). The top built on the new views misses
        by 0.066 ns at ss in the sign-off's slack check and by 0.291 ns flat (sections 7
-       and 8).
+       and 8). The ECO's second pass clocks the outer quadrants 0.12 ns late and leads
+       ``conv_clk`` by 0.15 ns: ``u_quad0`` passes, ``u_quad3`` misses by 0.029 ns at ss
+       and the flat check by 0.232 ns (Second ECO pass on the fifth rebuild, section 6).
      - Sign-off slack, ``make check-flat-timing``

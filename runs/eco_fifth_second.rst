@@ -5,7 +5,7 @@ Second ECO pass on the fifth rebuild
 The fifth rebuild's top left routing, DRC, antennas, setup, shift hold and removal,
 slew and clock slew open (Fifth rebuild, both levels, sections 7 to 9). Each of those
 misses has its cause in the ECO stage or can be mended there, so the ECO stage was
-changed (commits ``2897b09`` to ``9d1ddb6``) and run again on the fifth rebuild's
+changed (commits ``2897b09`` to ``6acac18``) and run again on the fifth rebuild's
 routed database, eight threads; the routing stage and everything before it are those of
 the fifth rebuild. Figures below are from the named logs and runs.
 
@@ -52,8 +52,9 @@ before)                                                to spare
 2. Runs of the changed stage
 ============================
 
-Three runs of the stage were started on the same routed database. The first two were
-stopped in their detailed route; the table gives what each changed and why it stopped.
+Three runs of the stage were started on the same routed database; the table gives what
+each changed and how it ended. The stage at the head of the repository is that of the
+second run (commit ``6acac18`` restores it).
 Three earlier starts (commits ``2897b09``, ``4ad65c1`` and ``b66253c``) ended within
 minutes on errors of the new script lines (a pattern that missed the database's escaped
 names, and a '$' that the estimated parasitics did not escape) and are not counted.
@@ -68,11 +69,14 @@ Commit       Content beyond the changes above              Outcome
              pins and each of the status link's 69
              ``ring_value`` data pins; electrical repair
              margin 25%
-``48f4828``  As ``e79128d`` without the trunk diodes       Detailed route at 139 markers from its
-                                                           14th iteration on, 8 to 10 minutes an
-                                                           iteration (section 4)
-``9d1ddb6``  Reset cells at the three tree roots, none on  See section 5
-             ``ring_value``, electrical repair margin 10%
+``48f4828``  As ``e79128d`` without the trunk diodes       No marker at the detailed route's 20th
+                                                           iteration, after four at 139; 1 net over
+                                                           the antenna ratio after three rounds; the
+                                                           stage's result (section 5)
+``9d1ddb6``  Reset cells at the three tree roots, none on  Started while the second run stood at 139
+             ``ring_value``, electrical repair margin 10%  markers (section 4); stopped in its
+                                                           detailed route once the second run had
+                                                           ended
 ===========  ============================================  ==========================================
 
 3. Diodes at the trunk nets' loads
@@ -93,12 +97,103 @@ antenna round touches are routed again in whole.
 4. Electrical repair margin
 ===========================
 
-The second run, without the trunk diodes, stalled too: 139 markers from its 14th
-iteration on. Its log shows where its changes differ from the fifth rebuild's ECO. The
-electrical repair at a 25% margin resized 1,555 cells and added 228 buffers (333 and 70
-at 10%), and the legalisation of all new, resized and moved cells then moved 1,961 cells
-(444 in the fifth rebuild's ECO), among them 795 placement buffers and 228 long-wire
-buffers; the delay cells added here were 149. The third run keeps the 10% margin and
-puts the reset delay cells at the three tree roots (3 cells in place of 49 in that run)
-with none on the status link's data pins, which leaves that miss (-0.072 ns at ff in
-shift) open.
+The second run's detailed route stood at 139 markers from its 14th to its 17th
+iteration, 8 to 10 minutes each, and its log shows where its changes differ from the
+fifth rebuild's ECO: the electrical repair at a 25% margin resized 1,555 cells and added
+228 buffers (333 and 70 at 10%), and the legalisation of all new, resized and moved cells
+moved 1,961 cells (444 in the fifth rebuild's ECO); the delay cells added here were 149.
+A third run was started with a 10% margin, the reset delay cells at the three tree roots
+(``top_rst_n``, ``both_rst_n`` and ``ring_sync_rst_n``; 3 cells in place of 49) and none on
+the status link's data pins; its legalisation moved 465 cells. The second run then
+cleared its markers (205, 15 and 0 at iterations 18 to 20) and went through its antenna
+rounds, and the third was stopped.
+
+5. Result of the second run
+===========================
+
+The figures below are from the stage's log (commit ``48f4828``), next to the fifth
+rebuild's ECO (commit ``663ad07``). Setup and hold are the stage's own figures on the
+routing stage's extraction with its changed nets estimated, whose forwarded clock
+mixes the two corners loaded; the sign-off's figures are those that count.
+
+=================================================  ================  ================
+Figure                                             Fifth rebuild     Second run
+=================================================  ================  ================
+Clock buffers twinned for slew                     none              4
+``clock_tap_u_quad0`` against the balance target   +0.039 ns         +0.208 ns (aim
+at ss                                                                +0.12 ns)
+``conv_clk`` buffer against its capture            -0.131 ns         -0.183 ns (aim
+registers, ss                                                        -0.15 ns)
+Pins over their slew limit at ss, before and       1,424 and 22      1,418 and 14
+after the electrical repair
+Setup after the sizing repair (mixed corners)      -0.201 ns         -0.216 ns
+                                                   (``u_quad0``)     (``u_quad3``)
+Hold buffers added                                 14                15
+Cells new, resized or moved                        444               1,961
+Markers after the detailed route                   0                 0 (20 iterations)
+Nets over the antenna ratio before the rounds      57                78
+Trunk nets routed again in whole by a round        not done          18 of 19 (round 1)
+Rounds kept; nets over the ratio after them        round 1; 1        rounds 1 to 3; 8,
+                                                                     4, 1
+Markers after each round                           0                 0, 0, 0
+=================================================  ================  ================
+
+The first antenna round's global route, with the trunk nets' double-width rule taken
+off, routed 18 of the 19 trunk nets again, and the stage routed each of them again in
+whole: the trunk nets now carry single-width wires from end to end, with no jog between
+widths, and none of them has the double-width rule left in the final layout. That meets
+the routing and DRC rules but not the plan's non-default rule for the trunk (review row
+R10), which stays open.
+
+6. Sign-off
+===========
+
+One ``make signoff SIGNOFF_ARGS=--record`` ran on the second run's layout in the build
+folder of the fifth rebuild, from a checkout of commit ``48f4828`` (whose stages are
+those of ``6acac18``), eight threads: the quadrant's layout of the fifth rebuild, the
+top's through this ECO, finish and GDS. The quadrant's sign-off gives SIGNOFF PASS (26
+checks). The top's gives SIGNOFF FAIL: 23 checks pass; routing, antenna, DRC, slack and
+electrical are open, and clocks failed only on its pending row, which no longer had a
+miss under it (the clock slew at tt is now 114 ps). Its figures, next to the fifth
+rebuild's partial checks:
+
+==============================  ==========================  ==========================
+Check                           Fifth rebuild (663ad07)     Second ECO pass (48f4828)
+==============================  ==========================  ==========================
+Routing                         13 met3 spacing markers on  2 markers: met3 on
+                                two trunk nets              ``clock_trunk_1_net``, met4
+                                                            on ``clock_centre_net``
+DRC                             14 ``m3.2``                 2 ``m3.2`` and 2 ``m4.2`` at
+                                                            the same two places
+Antennas                        1 net                       1 net (``net25956`` on met5
+                                                            at ``sram_buffer_425/A``)
+Slew over 0.5 ns at ss          27 pins (6 on the clock     21 data pins, worst
+                                tree), worst 0.586 ns       ``scan_out[0]`` 0.586 ns
+Clock slew at tt (150 ps)       164 ps                      114 ps (pass)
+Setup at ss, func               -0.066 ns (``elem_slot``    -0.029 ns (``elem_slot``
+                                into ``u_quad0``)           into ``u_quad3``)
+Recovery at ss, func            pass                        -0.086 ns (7 endpoints,
+                                                            ``u_top_regs``'s setting
+                                                            link)
+Hold, shift                     -0.086 ns ss, -0.064 tt,    pass (+0.0003 ns at tt,
+                                -0.077 ff                   +0.006 at ff)
+Removal, shift                  -0.444 ns ss, -0.184 tt,    -0.0135 ns at ss (2
+                                -0.130 ff                   endpoints, the both-trees
+                                                            synchroniser); tt and ff
+                                                            pass
+LVS                             pass                        pass
+IR drop, power                  0.741/0.764%, 150.7 mW      0.77%, 151.2 mW
+==============================  ==========================  ==========================
+
+The two routing markers and four DRC markers lie on two trunk nets that the first
+antenna round's global route had routed again and the stage then drew again in whole at
+single width: the jogs between widths are gone, and the markers that remain are
+spacing at a single place on each net, which the detailed router did not report. The
+shift misses are down to one synchroniser's removal by 0.0135 ns. The delay cell that
+the stage put at the root of ``top_rst_n``'s buffer tree for shift removal costs the
+setting link's registers in ``u_top_regs`` their func recovery (-0.086 ns): the stage's
+note that func recovery had 4.2 ns or more at ss held for the detector's registers, the
+worst in the fifth rebuild's report, and not for these, which the cell now reaches
+later. ``u_quad0``'s ``elem_slot`` now passes, and ``u_quad3``'s, whose tap stayed
+within the balance's tolerance of its aim while ``conv_clk`` followed the later
+``u_quad0``, misses by 0.029 ns.

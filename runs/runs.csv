@@ -95,3 +95,8 @@ eco_top_17,cyclades_bf,ECO of the fifth rebuild at 663ad07 (balance target 4.687
 signoff_top_10,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_17's layout (13 met3 markers on two trunk nets; 1 antenna net; 27 slew pins; setup -0.066; shift hold and removal misses),-0.066,,-0.444,,13,
 flat_top_10,cyclades_bf,flat checks on eco_top_17's layout (insertion 5.205 ns and skew 0.799 ns at ss; forwarded clocks pass; flat setup -0.291 ns),-0.291,-0.477,-0.457,,,
 signoff_top_11,cyclades_bf,signoff run --only lvs drc ir power on eco_top_17's layout (LVS pass; 150.7 mW; IR 0.741/0.764%; DRC 14 m3.2 markers on two trunk nets),,,,,14,
+eco_top_18,cyclades_bf,second ECO pass on the fifth rebuild at e79128d with diodes at the trunk nets' loads (stopped: GRT-0273 on five trunk nets; detailed route at 227 markers after 14 iterations),,,,,227,
+eco_top_19,cyclades_bf,second ECO pass on the fifth rebuild at 48f4828 (detailed route 0 markers at iteration 20; rounds 1 to 3 kept: 8/4/1 antenna nets; 18 of 19 trunk nets routed again in whole),-0.216,,0.052,,0,
+eco_top_20,cyclades_bf,second ECO pass variant at 9d1ddb6 (reset cells at tree roots; repair margin 10%; stopped in its detailed route once eco_top_19 ended),,,,,,
+signoff_top_12,cyclades_bf,make signoff on eco_top_19's layout (SIGNOFF FAIL; routing 2 and DRC 4 markers on two trunk nets; 1 antenna net; 21 slew pins; setup -0.029 elem_slot; recovery -0.086; shift removal -0.0135; quadrant SIGNOFF PASS),-0.086,,-0.014,,4,505635
+flat_top_11,cyclades_bf,flat checks in make signoff on eco_top_19's layout (insertion 5.187 ns and skew 0.809 ns at ss; flat setup -0.232 ns; shift hold -0.003 ns),-0.232,-0.744,-0.003,,,

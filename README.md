@@ -15,81 +15,63 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-The latest full run is one `make signoff` at commit `7e5d118` (runs/eco_top_fourth.rst,
-section 5): both levels from their stamped stages, the sign-off command on each, and the
+The latest full run is one `make signoff` on the fifth rebuild's layouts, with the top
+through the second pass of its ECO, from the flow of commit `6acac18` (runs/eco_fifth_second.rst,
+section 6): both levels from their stamped stages, the sign-off command on each, and the
 project's own checks on the final layouts.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_top_fourth.rst, section 5 |
-| `cyclades_bf` | SIGNOFF FAIL, 26 checks passed; routing failed only on a stale pending row, and passes when run again with the pending list up to date | runs/eco_top_fourth.rst, section 5 |
+| `bf_quadrant` | SIGNOFF PASS, 26 checks | runs/eco_fifth_second.rst, section 6 |
+| `cyclades_bf` | SIGNOFF FAIL, 23 checks passed; open: routing, antenna, DRC, slack, electrical; clocks failed only on a stale pending row | runs/eco_fifth_second.rst, section 6 |
 
-The top is not signed off. Its routing check passes (no marker, open or short) and
-failed in that run only on its pending row, which no longer had a miss under it; run
-again with the row taken out (`signoff run --only routing,antenna,slack,electrical`),
-routing passes. Three checks stay open: antennas (64 nets),
-slack (setup -0.067 ns at ss on `elem_slot` into `u_quad0`, one endpoint) and electrical
-(150 pins over 0.5 ns of slew at ss, 4 at tt, 3 at ff). DRC, LVS, clocks, IR drop and
-power pass; hold and removal pass in both modes at every corner. Two of the project's
-own checks miss: flat skew at ss (1.143 ns) and flat timing (func setup -0.376 ns at ss on
-`elem_slot`, shift hold -0.082 ns at ff inside the quadrants). The forwarded clock check
-now passes at every corner. Every miss stands in `signoff/pending` with its figure and
-cause.
+The top is not signed off. Its open checks: routing (2 spacing markers) and DRC (4
+markers) at two places on two trunk nets, antennas (1 net), slack (func recovery -0.086
+ns at ss on 7 registers of `u_top_regs`'s setting link, setup -0.029 ns at ss on
+`elem_slot` into `u_quad3`, shift removal -0.0135 ns at ss at the both-trees reset
+synchroniser) and electrical (21 data pins over 0.5 ns of slew at ss, worst
+`scan_out[0]` at 0.586 ns). Clocks passes on its own figures (clock slew 114 ps at tt)
+and failed in that run on its pending row, which has since been taken out; LVS, IR
+drop, power, crossings, equivalence, the bench, gate-level simulation, mutants and the
+rest pass; hold passes in both modes at every corner. Of the project's own checks, flat
+skew at ss (0.809 ns) and flat timing (func setup -0.232 ns at ss on `elem_slot` into
+the outer quadrants' weight stage clock gates) miss. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-This layout is the fourth rebuild of the top (runs/route_top_fourth.rst) with the second
-pass of its ECO (runs/eco_top_fourth.rst, section 5): the ECO routes every signal net
-again from its guide, moves the core clock mux two rows above the trunk's first buffer
-and feeds its select from north of the PLL zone, balances the tree and `conv_clk` on
-extracted parasitics in both modes, repairs slew, setup and hold, adds a repeater on
-`elem_slot`'s two long runs and draws `ref_clk` on met2. Its placed setup (+0.080 ns)
-was below the +0.5 ns gate set for detailed routing, recorded as a deviation. Release
-1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL with 8 open trunk nets)
-stays the last tagged release; no hand-off was built from this run.
+The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
+quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
+`3486e2e`. The top's ECO stage, finish and GDS are those of `6acac18` (the same stage
+as `48f4828`, whose checkout ran them). Against the fifth rebuild's first ECO pass, the
+second pass routes every trunk net that an antenna round touches again in whole, twins
+crowded clock buffers on the routed extraction, adds delay cells for the shift-mode
+misses between the core and ring trees, clocks the outer quadrants 0.12 ns late for
+`elem_slot` and leads `conv_clk` by 0.15 ns.
 
-A fifth rebuild of both levels followed, with the flow of commits `53d4259` to `663ad07`
-(runs/rebuild_fifth.rst). It changes the quadrant's `elem_slot` and `elem_valid` budget
-(5.5 ns, derived from their shared die pin), puts a delay cell in front of each of the
-quadrant's mute-link synchronisers, rebuilds the top's tree stage (a 1.1 mm trunk step,
-node buffers at the inner spine nodes, twins for crowded clock buffers) and moves the
-trunk's first buffer to the PLL zone's east edge in the ECO. Its quadrant is signed off
-(SIGNOFF PASS, 26 checks, setup +0.022 ns, hold +0.045 ns; `runs/signoff.csv` holds its
-figures). Its top was routed and put through the ECO, and then checked by nine of the
-sign-off command's checks (`signoff run --only routing,antenna,slack,electrical,clocks`
-and `--only lvs,drc,ir,power`) and by the project's flat checks; the full `make signoff`
-has not run on it.
+| Figure | `7e5d118`, `make signoff` | Fifth rebuild, first ECO pass, partial checks | Fifth rebuild, second ECO pass, `make signoff` |
+|---|---|---|---|
+| Routing markers | none | 13 | 2 |
+| DRC | clean | 14 `m3.2` | 2 `m3.2`, 2 `m4.2` |
+| Antennas | 64 nets | 1 net | 1 net |
+| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 27 pins, worst 0.586 ns | 21 pins, worst 0.586 ns |
+| Clock slew at tt (150 ps) | pass | 164 ps | 114 ps |
+| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.066 ns (`elem_slot`) | -0.029 ns (`elem_slot`); recovery -0.086 ns |
+| Hold and removal, shift | pass | hold -0.086 ns, removal -0.444 ns at ss | hold pass; removal -0.0135 ns at ss |
+| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.741/0.764%, 150.7 mW | pass, 0.77%, 151.2 mW |
+| Flat insertion, ss | 5.707 ns | 5.205 ns | 5.187 ns |
+| Flat skew, ss | 1.143 ns | 0.799 ns | 0.809 ns |
+| Flat setup, func, ss | -0.376 ns | -0.291 ns | -0.232 ns |
 
-| Figure | `7e5d118`, `make signoff` | Fifth rebuild, partial checks |
-|---|---|---|
-| Antennas | 64 nets | 1 net |
-| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 27 pins, worst 0.586 ns |
-| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.066 ns (`elem_slot`) |
-| Hold and removal, shift | pass | hold -0.086 ns, removal -0.444 ns at ss (missed) |
-| Routing markers | none | 13 met3 spacing markers on two trunk nets (missed) |
-| DRC | clean | 14 `m3.2` markers at the same places (missed) |
-| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.741/0.764%, 150.7 mW |
-| Clock slew at tt (150 ps) | pass | 164 ps on one pin (missed) |
-| Flat insertion, ss | 5.707 ns | 5.205 ns |
-| Flat skew, ss | 1.143 ns | 0.799 ns (missed) |
-| Forwarded clocks | pass, up to +0.125 ns | pass, -0.046 to -0.107 ns |
-| Flat setup, func, ss | -0.376 ns | -0.291 ns |
-
-`signoff/pending` lists the fifth rebuild's misses, each with its figure and cause. The
-targets table below keeps the figures of the last full run, `7e5d118`.
-
-In the `7e5d118` run the quadrant's layout came from the flow of commit `f75bc5b` and the
-top's from commits `4aba59c` to `18f71d4` up to detailed routing
-(runs/route_top_fourth.rst) and `7e5d118` for the ECO, finish and GDS. The fifth
-rebuild's layouts come from the flow of `6c082b4` (quadrant), `6b62764` to `3486e2e`
-(top up to detailed routing) and `663ad07` (ECO, finish and GDS), which is the flow at
-the head of the repository; its partial checks ran with the sign-off configuration of
-that commit, and the pending list describes its misses.
-CI (`.ci/run`, `make test`) passes at commit `d1996aa`, run from an empty build folder
-with an empty HOME (16 min 36 s); the commits after it change records only.
+Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
+tagged release; no hand-off was built from the later runs.
+CI (`.ci/run`, `make test`) passes at commit `e79128d`, run from an empty build folder
+with an empty HOME (about 16 min); the commits after it change the ECO stage and records
+only, and the ECO stage is not part of `make test`.
 
 ## Targets and results
 
-The top's figures are those of the `make signoff` run at commit `7e5d118`, the
-quadrant's those of its own records. Figures at the slow corner (ss, 1.60 V, 100 C)
+The top's figures are those of the `make signoff` run on the second ECO pass of the fifth
+rebuild (runs/eco_fifth_second.rst, section 6), the quadrant's those of its records of
+the fifth rebuild. Figures at the slow corner (ss, 1.60 V, 100 C)
 include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
 SRAMs rest on their typical-only view, derated 10%. Flat figures read both levels' final netlists with their
 extracted parasitics. `runs/runs.csv` is the table of runs.
@@ -98,56 +80,62 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +0.758 ns, hold +0.026 ns | runs/quadrant_50.rst |
+| Quadrant setup and hold, both modes | no violation | setup +0.022 ns, hold +0.045 ns | runs/rebuild_fifth.rst, section 2 |
 | Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean | runs/quadrant_50.rst |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
-| Top global route | no overflow | 0 | runs/route_top_fourth.rst |
-| Top placed setup, ss | +0.5 ns before detailed routing | +0.080 ns (missed) | runs/route_top_fourth.rst |
-| Top setup, routed, ss | no violation | -0.067 ns, 1 endpoint, `elem_slot` (missed) | runs/eco_top_fourth.rst, section 5 |
-| Top hold and removal, routed | no violation | +0.012 ns at worst, both modes, every corner | runs/eco_top_fourth.rst, section 5 |
-| Top routing, LVS, DRC | clean | clean | runs/eco_top_fourth.rst, section 5 |
-| Top antennas | clean | 64 nets (missed) | runs/eco_top_fourth.rst, section 5 |
-| Top slew, 0.5 ns design limit | no violation | 150 pins at ss, 4 at tt, 3 at ff (missed) | runs/eco_top_fourth.rst, section 5 |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.749% VPWR, 0.771% VGND at 150.5 mW | sign-off ir, runs/eco_top_fourth.rst, section 5 |
+| Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
+| Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
+| Top setup, routed, ss | no violation | -0.029 ns, 1 endpoint, `elem_slot`; recovery -0.086 ns, 7 endpoints (missed) | runs/eco_fifth_second.rst, section 6 |
+| Top hold and removal, routed | no violation | hold passes; shift removal -0.0135 ns at ss, 2 endpoints (missed) | runs/eco_fifth_second.rst, section 6 |
+| Top routing, LVS, DRC | clean | LVS clean; 2 routing markers, 4 DRC markers on two trunk nets (missed) | runs/eco_fifth_second.rst, section 6 |
+| Top antennas | clean | 1 net (missed) | runs/eco_fifth_second.rst, section 6 |
+| Top slew, 0.5 ns design limit | no violation | 21 pins at ss; tt and ff pass (missed) | runs/eco_fifth_second.rst, section 6 |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.2 mW | sign-off ir, runs/eco_fifth_second.rst, section 6 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.707 ns ss, 3.152 tt, 2.046 ff | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 1.143 ns ss (missed), 0.623 tt, 0.394 ff | `make check-clock-skew` |
+| Clock insertion, flat | 6.0 ns or less | 5.187 ns ss, 2.899 tt | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 0.809 ns ss (missed), 0.453 tt | `make check-clock-skew` |
 | Forwarded clock phase | within 0.2 ns | `conv_clk` +0.075 ns ss, +0.125 tt, +0.101 ff; `modem_clk` within 0.075 ns | `make check-forwarded-clocks` |
-| Flat setup and hold | no violation | func setup -0.376 ns at ss; shift hold -0.082 ns at ff (missed) | `make check-flat-timing` |
+| Flat setup and hold | no violation | func setup -0.232 ns at ss; shift hold -0.003 ns at ss (missed) | `make check-flat-timing` |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-The items below are those of the fifth rebuild's layout (runs/rebuild_fifth.rst,
-sections 7 and 8).
+The items below are those of the fifth rebuild's layouts with the top's second ECO pass
+(runs/eco_fifth_second.rst, sections 5 to 7).
 
-* Trunk nets in the antenna rounds: the ECO takes the trunk nets' double-width rule off
-  before its antenna rounds (with it on, the rounds' global route stopped with
-  `GRT-0183` once, and in a trial the detailed route cut five trunk nets), so the rounds
-  route them again at single width. On the fifth rebuild that left 13 met3 spacing
-  markers (14 `m3.2` in DRC) on `clock_east_node_net` and `clock_east_1_net`, in jogs
-  off the met3 track pitch that the router did not report, and it moves the clock arrivals after the ECO's clock balance. Holding the
-  trunk nets as special wiring through the rounds kept their wires but crashed the router
-  or left a marker that a held net cannot clear (section 4). A diode at each trunk
-  buffer's input from the tree stage on would leave the trunks nothing to repair.
-* Antennas: 1 net over the ratio (`net18303`, met3), which all three rounds left.
-* Setup at `elem_slot`: -0.066 ns at ss into `u_quad0` and -0.291 ns flat into the weight
-  stage clock gate enables of `u_quad0` and `u_quad3`. The quadrant now takes its derived
-  5.5 ns for the outside of the pin (review row W14) and the top's run from the shared die
-  pin needs 0.066 ns more. The quadrant's hold repair still puts a delay cell of 1.161 ns
-  at ss behind the pin, since the earliest arrival there is 0 ns; a smaller cell would
-  give the path the time it lacks.
-* Shift mode at the top: hold -0.086 ns at ss at the status link's request synchroniser
-  and removal -0.444 ns at ss from `rst_n` into `u_top_regs` through the reset stage's
-  bypass (also -0.457 ns flat). The ECO's shift balance and delay cells were sized on the
-  fourth rebuild's tree.
-* Slew: 27 pins over 0.5 ns at ss (`scan_out[0]` at 0.586 ns, six pins of the
-  `clock_tap_4` tree at up to 0.550 ns), and one clock pin at 164 ps at tt against the
-  clocks check's 150 ps.
-* Flat skew at ss: 0.799 ns between the channel buffer's read registers and the
-  crossbar's (limit 0.7 ns); tt and ff pass.
+* Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
+  rounds (with it on, the rounds' global route stopped with `GRT-0183` once, and in a
+  trial the detailed route cut five trunk nets), and now routes every trunk net that a
+  round touches again in whole, at single width. The first round touched 18 of the 19,
+  so the final trunk has no double-width wire left, against the plan's non-default rule
+  (review row R10). The jogs between widths that gave the fifth rebuild's 13 routing and
+  14 DRC markers are gone; 2 routing markers and 4 DRC markers remain at one place on
+  each of `clock_trunk_1_net` (met3) and `clock_centre_net` (met4). A diode at each trunk
+  buffer's input from the tree stage on would leave the trunks nothing to repair; put in
+  by the ECO ahead of its detailed route, such diodes made the global route drop the rule
+  on five trunk nets and the detailed route stall (section 3).
+* Antennas: 1 net over the ratio (`net25956` on met5 at an SRAM pin buffer) after three
+  rounds.
+* Func recovery -0.086 ns at ss on 7 registers of `u_top_regs`'s setting link: the ECO's
+  delay cell at the root of `top_rst_n`'s buffer tree, put there for shift removal,
+  reaches them later than their recovery allows. The ECO's note that func recovery had
+  4.2 ns or more at ss does not hold for these registers.
+* Setup at `elem_slot`: -0.029 ns at ss into `u_quad3` and -0.232 ns flat into the weight
+  stage clock gate enables of `u_quad3` and `u_quad0`. The ECO clocks the outer
+  quadrants 0.12 ns late and leads `conv_clk` by 0.15 ns; `u_quad3`'s tap stayed within
+  the balance's tolerance of its aim while `conv_clk` followed the later `u_quad0`. The
+  quadrant's hold repair still puts a delay cell of 1.161 ns at ss behind the pin, since
+  the earliest arrival there is 0 ns; a smaller cell would give the path the time it
+  lacks (review row W14).
+* Shift removal -0.0135 ns at ss (flat -0.003 ns) from `rst_n` into the both-trees
+  reset synchroniser.
+* Slew: 21 data pins over 0.5 ns at ss, worst `scan_out[0]` at 0.586 ns (a buf_16 driving
+  1,919 um to its port), which the ECO's electrical repair did not change at a 10% or a
+  25% margin.
+* Flat skew at ss: 0.809 ns between `u_quad0`'s registers (latest, with the ECO's offset)
+  and the crossbar's (limit 0.7 ns); tt passes.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
