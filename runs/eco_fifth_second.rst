@@ -154,8 +154,9 @@ those of ``6acac18``), eight threads: the quadrant's layout of the fifth rebuild
 top's through this ECO, finish and GDS. The quadrant's sign-off gives SIGNOFF PASS (26
 checks). The top's gives SIGNOFF FAIL: 23 checks pass; routing, antenna, DRC, slack and
 electrical are open, and clocks failed only on its pending row, which no longer had a
-miss under it (the clock slew at tt is now 114 ps). Its figures, next to the fifth
-rebuild's partial checks:
+miss under it (the clock slew at tt is now 114 ps); run again with the row taken out
+(``signoff run --only clocks``, four threads), clocks passes (13 of 13 items). Its
+figures, next to the fifth rebuild's partial checks:
 
 ==============================  ==========================  ==========================
 Check                           Fifth rebuild (663ad07)     Second ECO pass (48f4828)
@@ -197,3 +198,40 @@ worst in the fifth rebuild's report, and not for these, which the cell now reach
 later. ``u_quad0``'s ``elem_slot`` now passes, and ``u_quad3``'s, whose tap stayed
 within the balance's tolerance of its aim while ``conv_clk`` followed the later
 ``u_quad0``, misses by 0.029 ns.
+
+7. The project's own checks in the same run
+===========================================
+
+The same ``make signoff`` ran the project's own checks on the final layouts. Its
+figures:
+
+====================================  ==========================================
+Check                                 Result
+====================================  ==========================================
+Flat timing, func, ss                 setup -0.232 ns (``elem_slot`` into the
+                                      weight stage clock gate enables of
+                                      ``u_quad3`` and ``u_quad0``) and -0.086 ns
+                                      (the top's recovery miss), 10 endpoints;
+                                      hold passes
+Flat timing, shift, ss and ff         hold -0.003 ns at ss (``rst_n`` into the
+                                      both-trees reset synchroniser, 2
+                                      endpoints); ff passes; the quadrants'
+                                      resets pass
+Flat insertion and skew               5.187 / 2.899 / 1.908 ns; skew 0.809 ns at
+                                      ss (missed), 0.453 at tt, 0.313 at ff
+Forwarded clocks, both modes          ``conv_clk`` -0.130 / -0.103 / -0.056 ns,
+                                      ``modem_clk`` -0.087 / -0.075 / -0.060 ns
+                                      against their registers (limit 0.2 ns)
+Scan shift, reset X, floorplans,      pass; the floorplan and forwarded-clock
+analog IR drop (0.0088%)              checks' bad cases fail as they should
+Connectivity cases of the ECO's       failed: the case looked for trunk nets by
+trunk test                            their non-default rule, which the ECO takes
+                                      off before its antenna rounds and which no
+                                      kept round had left in a database that this
+                                      case read before
+====================================  ==========================================
+
+The connectivity case now takes the trunk nets by the tree stage's names where no net
+has the rule, and passes on this layout (17 trunk nets one piece each; a load moved 40
+um away and a wire taken off each read as two pieces). The other checks were not run
+again.

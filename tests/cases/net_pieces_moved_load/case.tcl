@@ -10,8 +10,18 @@ source flow/net_pieces.tcl
 set block  [ord::get_db_block]
 set failed 0
 set trunks 0
+# The trunk nets are those with a non-default rule or, where the ECO kept an
+# antenna round (it takes the rule off before the rounds), those named as
+# the tree stage names the trunk, spine and forwarded-clock nets.
+set ruled 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+set trunk_pattern {^(clock_(trunk_\d+|centre|west_\w+|east_\w+|forward|tap_conv|tap_modem)|ring_trunk_\d+)_net$}
+foreach net [$block getNets] {
+  if {$ruled ? [$net getNonDefaultRule] eq "NULL" : ![regexp $trunk_pattern [$net getName]]} {
     continue
   }
   incr trunks
@@ -22,7 +32,7 @@ foreach net [$block getNets] {
   }
 }
 if {!$trunks} {
-  puts "FAIL no net with a non-default rule in $::env(ODB)"
+  puts "FAIL no trunk net in $::env(ODB)"
   exit 1
 }
 set net  [$block findNet clock_west_1_net]

@@ -31,11 +31,15 @@ ns at ss on 7 registers of `u_top_regs`'s setting link, setup -0.029 ns at ss on
 `elem_slot` into `u_quad3`, shift removal -0.0135 ns at ss at the both-trees reset
 synchroniser) and electrical (21 data pins over 0.5 ns of slew at ss, worst
 `scan_out[0]` at 0.586 ns). Clocks passes on its own figures (clock slew 114 ps at tt)
-and failed in that run on its pending row, which has since been taken out; LVS, IR
+and failed in that run on its pending row, which has since been taken out (run again
+with the present pending list, `signoff run --only clocks` passes, 13 of 13); LVS, IR
 drop, power, crossings, equivalence, the bench, gate-level simulation, mutants and the
 rest pass; hold passes in both modes at every corner. Of the project's own checks, flat
 skew at ss (0.809 ns) and flat timing (func setup -0.232 ns at ss on `elem_slot` into
-the outer quadrants' weight stage clock gates) miss. Every miss stands in
+the outer quadrants' weight stage clock gates) miss, and the connectivity case of the
+ECO's trunk test failed on its own premise (it looked for trunk nets by a rule that the
+ECO takes off before its antenna rounds); the case was corrected after the run and
+passes on this layout (runs/eco_fifth_second.rst, section 7). Every miss stands in
 `signoff/pending` with its figure and cause.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
@@ -93,9 +97,9 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 | Top slew, 0.5 ns design limit | no violation | 21 pins at ss; tt and ff pass (missed) | runs/eco_fifth_second.rst, section 6 |
 | Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.2 mW | sign-off ir, runs/eco_fifth_second.rst, section 6 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.187 ns ss, 2.899 tt | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 0.809 ns ss (missed), 0.453 tt | `make check-clock-skew` |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` +0.075 ns ss, +0.125 tt, +0.101 ff; `modem_clk` within 0.075 ns | `make check-forwarded-clocks` |
+| Clock insertion, flat | 6.0 ns or less | 5.187 ns ss, 2.899 tt, 1.908 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 0.809 ns ss (missed), 0.453 tt, 0.313 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.130 ns ss, -0.103 tt, -0.056 ff; `modem_clk` within 0.087 ns | `make check-forwarded-clocks` |
 | Flat setup and hold | no violation | func setup -0.232 ns at ss; shift hold -0.003 ns at ss (missed) | `make check-flat-timing` |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
