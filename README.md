@@ -68,8 +68,8 @@ misses between the core and ring trees, clocks the outer quadrants 0.12 ns late 
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
 CI (`.ci/run`, `make test`) passes at commit `e79128d`, run from an empty build folder
-with an empty HOME (about 16 min); the commits after it change the ECO stage and records
-only, and the ECO stage is not part of `make test`.
+with an empty HOME (17 min 7 s); the commits after it change the ECO stage, the ECO's
+connectivity case, the pending list and records, none of which `make test` runs.
 
 ## Targets and results
 
