@@ -403,8 +403,9 @@ simulations. A run that does not exist yet is marked planned.
        pass adds delay cells on every synchroniser of the three links, the ring reset,
        the reset trees of ``u_top_regs`` and the status link's crossing data: the top's
        sign-off then passes shift hold at every corner and misses shift removal by
-       0.0135 ns at ss at the both-trees synchroniser, and the reset tree's cell costs
-       func recovery on the setting link (-0.086 ns at ss) (Second ECO pass on the fifth
+       0.0135 ns at ss at the both-trees synchroniser, and the reset cells, five in series
+       along a chain of reset buffers, cost func recovery on the setting link (-0.086 ns
+       at ss) (Second ECO pass on the fifth
        rebuild, section 6).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12

@@ -30,11 +30,15 @@ Two delay cells in series on the ring reset net        Removal into the ring syn
                                                        tree's delay pads hold the ring registers
                                                        later at tt and ff than at ss, where the
                                                        shift balance sets them
-A delay cell at the root of each buffer tree that      Shift removal -0.444 ns at ss (36
-drives a reset pin of ``u_top_regs`` (the nets         endpoints): registers behind the ring
-``top_rst_n``, ``both_rst_n`` and                      tree's clock gates, clocked up to 0.96 ns
-``ring_sync_rst_n``)                                   after the mean ``scan_clk`` arrival; func
-                                                       recovery has 4.2 ns or more at ss
+A delay cell in front of each buffer that drives a     Shift removal -0.444 ns at ss (36
+reset pin of ``u_top_regs`` (49 cells)                 endpoints): registers behind the ring
+                                                       tree's clock gates, clocked up to 0.96 ns
+                                                       after the mean ``scan_clk`` arrival; func
+                                                       recovery had 4.2 ns or more at ss
+A delay cell in front of each ``ring_value`` data      Shift hold -0.072 ns at ff (43 endpoints)
+pin of the status link (69 cells)
+Electrical repair margin 25% (10% before)              21 data pins at 0.50 to 0.59 ns at ss
+                                                       after the stage's own route
 A delay cell in front of the first stage of all        Shift hold -0.086 ns at ss (status link
 eight synchronisers of the three links (four           request) and -0.048 ns at ff (command link
 before)                                                acknowledge)
@@ -60,23 +64,19 @@ minutes on errors of the new script lines (a pattern that missed the database's 
 names, and a '$' that the estimated parasitics did not escape) and are not counted.
 
 ===========  ============================================  ==========================================
-Commit       Content beyond the changes above              Outcome
+Commit       Content                                       Outcome
 ===========  ============================================  ==========================================
-``e79128d``  A diode beside each load of a trunk net       Stopped after 14 iterations of the
-             ahead of the detailed route (30 diodes); a    detailed route at 227 markers (section 3)
-             delay cell in front of each of the 52
-             buffers that drive ``u_top_regs``'s reset
-             pins and each of the status link's 69
-             ``ring_value`` data pins; electrical repair
-             margin 25%
-``48f4828``  As ``e79128d`` without the trunk diodes       No marker at the detailed route's 20th
+``e79128d``  The changes of section 1, and a diode beside  Stopped after 14 iterations of the
+             each load of a trunk net ahead of the         detailed route at 227 markers (section 3)
+             detailed route (30 diodes)
+``48f4828``  The changes of section 1                      No marker at the detailed route's 20th
                                                            iteration, after four at 139; 1 net over
                                                            the antenna ratio after three rounds; the
                                                            stage's result (section 5)
-``9d1ddb6``  Reset cells at the three tree roots, none on  Started while the second run stood at 139
-             ``ring_value``, electrical repair margin 10%  markers (section 4); stopped in its
-                                                           detailed route once the second run had
-                                                           ended
+``9d1ddb6``  As ``48f4828``, with the reset cells at the   Started while the second run stood at 139
+             three tree roots (3 in place of 49), none on  markers (section 4); stopped in its
+             ``ring_value`` and an electrical repair       detailed route once the second run had
+             margin of 10%                                 ended
 ===========  ============================================  ==========================================
 
 3. Diodes at the trunk nets' loads
@@ -190,12 +190,14 @@ The two routing markers and four DRC markers lie on two trunk nets that the firs
 antenna round's global route had routed again and the stage then drew again in whole at
 single width: the jogs between widths are gone, and the markers that remain are
 spacing at a single place on each net, which the detailed router did not report. The
-shift misses are down to one synchroniser's removal by 0.0135 ns. The delay cell that
-the stage put at the root of ``top_rst_n``'s buffer tree for shift removal costs the
-setting link's registers in ``u_top_regs`` their func recovery (-0.086 ns): the stage's
-note that func recovery had 4.2 ns or more at ss held for the detector's registers, the
-worst in the fifth rebuild's report, and not for these, which the cell now reaches
-later. ``u_quad0``'s ``elem_slot`` now passes, and ``u_quad3``'s, whose tap stayed
+shift misses are down to one synchroniser's removal by 0.0135 ns. The stage puts a delay cell
+in front of each buffer that drives a reset pin of ``u_top_regs``, for shift removal.
+The sign-off's worst recovery path shows those buffers in a chain from the core reset
+stage (``place21742`` to ``place21737``), each driving registers and the next buffer, so
+that the cells add up: five in series, 1.15 to 1.19 ns each at ss, take the setting
+link's registers 0.086 ns past their recovery. The third run's cell at each tree's root
+(section 4) gives every pin one cell; the stage's note that func recovery had 4.2 ns or
+more at ss held for paths through one cell. ``u_quad0``'s ``elem_slot`` now passes, and ``u_quad3``'s, whose tap stayed
 within the balance's tolerance of its aim while ``conv_clk`` followed the later
 ``u_quad0``, misses by 0.029 ns.
 

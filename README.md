@@ -122,10 +122,13 @@ The items below are those of the fifth rebuild's layouts with the top's second E
   on five trunk nets and the detailed route stall (section 3).
 * Antennas: 1 net over the ratio (`net25956` on met5 at an SRAM pin buffer) after three
   rounds.
-* Func recovery -0.086 ns at ss on 7 registers of `u_top_regs`'s setting link: the ECO's
-  delay cell at the root of `top_rst_n`'s buffer tree, put there for shift removal,
-  reaches them later than their recovery allows. The ECO's note that func recovery had
-  4.2 ns or more at ss does not hold for these registers.
+* Func recovery -0.086 ns at ss on 7 registers of `u_top_regs`'s setting link: the ECO
+  puts a delay cell in front of each buffer that drives a reset pin of `u_top_regs`, for
+  shift removal, and where those buffers form a chain the cells add up (five in series
+  on the worst path, 1.15 to 1.19 ns each at ss). A cell at each tree's root instead
+  (tried in a run that was stopped, runs/eco_fifth_second.rst, section 4) gives every
+  pin one cell. The ECO's note that func recovery had 4.2 ns or more at ss held for the
+  paths with one cell.
 * Setup at `elem_slot`: -0.029 ns at ss into `u_quad3` and -0.232 ns flat into the weight
   stage clock gate enables of `u_quad3` and `u_quad0`. The ECO clocks the outer
   quadrants 0.12 ns late and leads `conv_clk` by 0.15 ns; `u_quad3`'s tap stayed within
