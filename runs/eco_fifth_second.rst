@@ -101,7 +101,7 @@ The second run's detailed route stood at 139 markers from its 14th to its 17th
 iteration, 8 to 10 minutes each, and its log shows where its changes differ from the
 fifth rebuild's ECO: the electrical repair at a 25% margin resized 1,555 cells and added
 228 buffers (333 and 70 at 10%), and the legalisation of all new, resized and moved cells
-moved 1,961 cells (444 in the fifth rebuild's ECO); the delay cells added here were 149.
+moved 1,961 cells (444 in the fifth rebuild's ECO); the delay cells added here were 139.
 A third run was started with a 10% margin, the reset delay cells at the three tree roots
 (``top_rst_n``, ``both_rst_n`` and ``ring_sync_rst_n``; 3 cells in place of 49) and none on
 the status link's data pins; its legalisation moved 465 cells. The second run then
@@ -138,12 +138,12 @@ Rounds kept; nets over the ratio after them        round 1; 1        rounds 1 to
 Markers after each round                           0                 0, 0, 0
 =================================================  ================  ================
 
-The first antenna round's global route, with the trunk nets' double-width rule taken
-off, routed 18 of the 19 trunk nets again, and the stage routed each of them again in
-whole: the trunk nets now carry single-width wires from end to end, with no jog between
-widths, and none of them has the double-width rule left in the final layout. That meets
-the routing and DRC rules but not the plan's non-default rule for the trunk (review row
-R10), which stays open.
+The first antenna round, with the trunk nets' double-width rule taken off, changed the
+wires of 18 of the 19 trunk nets, and the stage routed each of them again in whole: the
+trunk nets now carry single-width wires from end to end, with no jog between widths,
+and none of them has the double-width rule left in the final layout. That took away the
+jogs that the fifth rebuild's markers sat on (two spacing markers remain, section 6),
+but not the plan's non-default rule for the trunk (review row R10), which stays open.
 
 6. Sign-off
 ===========
