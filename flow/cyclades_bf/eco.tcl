@@ -470,6 +470,12 @@ foreach sync {core both} {
     incr index
   }
 }
+# The second ECO pass's sign-off read the both-trees synchroniser 0.0135 ns
+# short of removal at ss in shift: a second cell follows its first.
+set both_pins [get_pins u_clock_reset/u_both_reset_sync/stage*/RESET_B]
+insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $both_pins 0]] -load_pins $both_pins \
+  -buffer_name reset_delay_both_second -net_name reset_delay_both_second_net
+puts "eco: a second $delay_cell in front of the both-trees synchroniser's reset pins"
 
 # Register reset pins of u_top_regs in mode shift. There the reset stage's
 # test bypass takes rst_n to them, counted from the mean scan_clk arrival,
@@ -478,10 +484,9 @@ foreach sync {core both} {
 # behind the ring tree's clock gates (u_gate_gain0, u_gate_gain1 and the
 # like), whose registers the tree does not balance against its free ones,
 # clocked up to 0.96 ns after the mean. Mode func reaches these pins from
-# the reset stage with over 4 ns of recovery slack at ss. A delay cell goes
-# in front of each buffer that drives such a pin (so that all its loads
-# keep one arrival), or in front of the pins themselves where a gate drives
-# them.
+# the reset stage with over 4 ns of recovery slack at ss through one delay
+# cell. The buffers that drive such pins are found below, or the pins
+# themselves where a gate drives them.
 set reset_drivers [dict create]
 set reset_loads   [dict create]
 foreach inst [$block getInsts] {
@@ -504,12 +509,29 @@ foreach inst [$block getInsts] {
 if {![dict size $reset_drivers] && ![dict size $reset_loads]} {
   error "eco: no reset pins found in u_top_regs"
 }
-set index 0
+# The buffers form chains and trees from a few gates (the reset stages). A
+# cell in front of each of them (49 cells) added up along a chain: five in
+# series on the worst path took func recovery to -0.086 ns at ss in the
+# second ECO pass's sign-off. A cell goes in front of each tree's root
+# instead, on the whole of the root's net, so that every pin sees one.
+set reset_roots [dict create]
 foreach driver [dict keys $reset_drivers] {
-  set pin [get_pins $driver/A]
-  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+  set inst [$block findInst $driver]
+  while {1} {
+    set up [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$up eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$up getInst] getMaster] getName]] ||
+        [regexp {^(port|sram)_buffer_\d+$} [[$up getInst] getName]]} {
+      break
+    }
+    set inst [$up getInst]
+  }
+  dict set reset_roots [[[$inst findITerm A] getNet] getName] [$inst getName]
+}
+set index 0
+dict for {root last} $reset_roots {
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_pins $last/A]] \
     -buffer_name reset_delay_regs_$index -net_name reset_delay_regs_${index}_net
-  puts "eco: $delay_cell in front of $driver, which drives reset pins of u_top_regs"
+  puts "eco: $delay_cell on the whole of net $root, the root of a buffer tree that drives reset pins of u_top_regs"
   incr index
 }
 dict for {net_name pins} $reset_loads {
@@ -636,11 +658,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Electrical repair on the extracted parasitics, with a wider margin than
-# the placement and tree stages' 10%: at that margin the fifth rebuild's
-# sign-off, on the wires that the stage's detailed route drew, found 21 data
-# pins between 0.50 and 0.59 ns at ss.
-set eco_slew_margin 25
+# The electrical repair keeps the placement and tree stages' margin of 10%.
+# A run at 25% resized 1,555 cells and added 228 buffers (333 and 70 at
+# 10%), the legalisation behind it moved 1,961 cells (444 at 10%), its
+# detailed route took 20 iterations, and the sign-off still found 21 data
+# pins over 0.5 ns at ss, as at 10%.
+set eco_slew_margin $slew_margin
 # Electrical repair on the extracted parasitics. The routing stage's layout
 # of the fourth rebuild had 1,530 pins over the 0.5 ns transition limit at
 # ss, most at the ends of long repair chains that placement's estimates had

@@ -213,7 +213,9 @@ proc eco_balance {name driver measure target {masters {}}} {
 # into or out of the outer quadrants had 0.3 ns or more to spare at its
 # corner (paths out of them, 2.45 ns at ss; hold into them, 0.34 ns at ff
 # on the element bus, whose conv_clk moves with the quadrants' mean).
-set quad_offsets {clock_tap_u_quad0 0.12 clock_tap_u_quad3 0.12}
+# The second ECO pass left clock_tap_u_quad3 within the tolerance of its
+# aim and elem_slot into u_quad3 0.029 ns short at ss; its offset grows.
+set quad_offsets {clock_tap_u_quad0 0.12 clock_tap_u_quad3 0.2}
 set resized 0
 foreach group $balance_groups {
   lassign $group name driver measure
