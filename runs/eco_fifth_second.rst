@@ -237,3 +237,45 @@ The connectivity case now takes the trunk nets by the tree stage's names where n
 has the rule, and passes on this layout (17 trunk nets one piece each; a load moved 40
 um away and a wire taken off each read as two pieces). The other checks were not run
 again.
+
+8. Third pass of the ECO stage
+==============================
+
+The stage was changed once more (commit ``44dd0ec``) and run on the same routed
+database in a copy of the build folder, eight threads: the reset delay cells of
+``u_top_regs`` go at the roots of the reset buffer trees (3 cells in place of 49, see
+section 6), the electrical repair keeps the 10% margin (section 4), a second delay cell
+follows the first at the both-trees synchroniser, and ``u_quad3``'s tap aims 0.2 ns after
+the balance target; the status link's 69 cells and everything else of the second pass
+stay. Its legalisation moved 536 cells, the detailed route ended with no marker after 19
+iterations, the first antenna round took 59 nets to 3 and routed 19 trunk nets again in
+whole, and the second took them to none (2 more trunk nets routed again in whole) and
+ended the rounds. The finish and GDS followed, and five of the sign-off command's checks
+ran on that layout (``signoff run --only routing,antenna,slack,electrical,clocks``);
+every other check, ``make signoff`` and the project's flat checks have not run on it.
+
+==============================  ==========================  ==========================
+Check                           Second pass, ``make         Third pass, five checks
+                                signoff``
+==============================  ==========================  ==========================
+Slack, both modes, every        setup -0.029 ns,            pass: setup +0.028 ns at
+corner                          recovery -0.086 ns, shift   ss, hold and removal
+                                removal -0.0135 ns at ss    +0.035 ns at worst (ff,
+                                                            shift)
+Antennas                        1 net                       none
+Clocks (clock slew at tt)       pass on its figures, 114    pass, 119 ps
+                                ps
+Routing                         2 markers                   8 met3 spacing markers: 6
+                                                            on ``clock_east_node_net``
+                                                            at y 529 um and one each on
+                                                            ``clock_east_1_net`` and
+                                                            ``clock_trunk_1_net``
+Slew over 0.5 ns at ss          21 pins                     36 pins, worst
+                                                            ``scan_out[0]`` 0.586 ns
+==============================  ==========================  ==========================
+
+The slack and antenna checks fail in that run only on their pending rows, which then
+described the second pass's misses. The routing markers sit where the fifth rebuild's
+did, on trunk nets that the stage routed again in whole at single width, so they do not
+come from jogs between widths alone. The repository's flow is that of the third pass
+from commit ``44dd0ec`` on, and the build folder that ``make`` reuses holds its layout.

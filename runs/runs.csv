@@ -100,3 +100,5 @@ eco_top_19,cyclades_bf,second ECO pass on the fifth rebuild at 48f4828 (detailed
 eco_top_20,cyclades_bf,second ECO pass variant at 9d1ddb6 (reset cells at tree roots; repair margin 10%; stopped in its detailed route once eco_top_19 ended),,,,,,
 signoff_top_12,cyclades_bf,make signoff on eco_top_19's layout (SIGNOFF FAIL; routing 2 and DRC 4 markers on two trunk nets; 1 antenna net; 21 slew pins; setup -0.029 elem_slot; recovery -0.086; shift removal -0.0135; quadrant SIGNOFF PASS),-0.086,,-0.014,,4,505635
 flat_top_11,cyclades_bf,flat checks in make signoff on eco_top_19's layout (insertion 5.187 ns and skew 0.809 ns at ss; flat setup -0.232 ns; shift hold -0.003 ns),-0.232,-0.744,-0.003,,,
+eco_top_21,cyclades_bf,third ECO pass on the fifth rebuild at 44dd0ec (reset cells at tree roots; margin 10%; detailed route 0 markers after 19 iterations; rounds 1 and 2: 3 and 0 antenna nets),,,,,0,
+signoff_top_13,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_21's layout (slack pass: setup +0.028 and hold +0.035; antennas none; clocks pass; 8 met3 markers on trunk nets; 36 slew pins),0.028,,0.035,,8,

@@ -65,6 +65,18 @@ misses between the core and ring trees, clocks the outer quadrants 0.12 ns late 
 | Flat skew, ss | 1.143 ns | 0.799 ns | 0.809 ns |
 | Flat setup, func, ss | -0.376 ns | -0.291 ns | -0.232 ns |
 
+A third pass of the ECO stage followed (commit `44dd0ec`, runs/eco_fifth_second.rst,
+section 8): reset delay cells at the roots of the reset buffer trees, the electrical
+repair's 10% margin, a second cell at the both-trees synchroniser and a later aim for
+`u_quad3`'s tap. Its layout is the one that the repository's flow and build folder now
+hold. Five of the sign-off command's checks ran on it (`signoff run --only
+routing,antenna,slack,electrical,clocks`): slack passes in both modes at every corner
+(setup +0.028 ns at ss, hold and removal +0.035 ns at worst), antennas pass (none),
+clocks pass (119 ps at tt); routing has 8 met3 spacing markers on three trunk nets and
+36 data pins are over 0.5 ns of slew at ss. DRC, LVS, the rest of `make signoff` and the
+project's flat checks have not run on it, so the table above and the targets below keep
+the second pass's full run.
+
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
 CI (`.ci/run`, `make test`) passes at commit `e79128d`, run from an empty build folder
@@ -106,43 +118,37 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 
 ## Open items
 
-The items below are those of the fifth rebuild's layouts with the top's second ECO pass
-(runs/eco_fifth_second.rst, sections 5 to 7).
+The items below are those of the fifth rebuild's layouts with the top's second ECO pass,
+which had the full `make signoff` (runs/eco_fifth_second.rst, sections 5 to 7), and of
+the third pass where its five checks say otherwise (section 8).
 
+* Full sign-off of the third pass's layout: `make signoff` (the sign-off command at both
+  levels and the project's own checks) has not run on it.
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once, and in a
-  trial the detailed route cut five trunk nets), and now routes every trunk net that a
-  round touches again in whole, at single width. The first round touched 18 of the 19,
+  trial the detailed route cut five trunk nets), and routes every trunk net that a round
+  touches again in whole, at single width. The first round touches nearly all of them,
   so the final trunk has no double-width wire left, against the plan's non-default rule
-  (review row R10). The jogs between widths that gave the fifth rebuild's 13 routing and
-  14 DRC markers are gone; 2 routing markers and 4 DRC markers remain at one place on
-  each of `clock_trunk_1_net` (met3) and `clock_centre_net` (met4). A diode at each trunk
-  buffer's input from the tree stage on would leave the trunks nothing to repair; put in
-  by the ECO ahead of its detailed route, such diodes made the global route drop the rule
-  on five trunk nets and the detailed route stall (section 3).
-* Antennas: 1 net over the ratio (`net25956` on met5 at an SRAM pin buffer) after three
-  rounds.
-* Func recovery -0.086 ns at ss on 7 registers of `u_top_regs`'s setting link: the ECO
-  puts a delay cell in front of each buffer that drives a reset pin of `u_top_regs`, for
-  shift removal, and where those buffers form a chain the cells add up (five in series
-  on the worst path, 1.15 to 1.19 ns each at ss). A cell at each tree's root instead
-  (tried in a run that was stopped, runs/eco_fifth_second.rst, section 4) gives every
-  pin one cell. The ECO's note that func recovery had 4.2 ns or more at ss held for the
-  paths with one cell.
-* Setup at `elem_slot`: -0.029 ns at ss into `u_quad3` and -0.232 ns flat into the weight
-  stage clock gate enables of `u_quad3` and `u_quad0`. The ECO clocks the outer
-  quadrants 0.12 ns late and leads `conv_clk` by 0.15 ns; `u_quad3`'s tap stayed within
-  the balance's tolerance of its aim while `conv_clk` followed the later `u_quad0`. The
-  quadrant's hold repair still puts a delay cell of 1.161 ns at ss behind the pin, since
-  the earliest arrival there is 0 ns; a smaller cell would give the path the time it
-  lacks (review row W14).
-* Shift removal -0.0135 ns at ss (flat -0.003 ns) from `rst_n` into the both-trees
-  reset synchroniser.
-* Slew: 21 data pins over 0.5 ns at ss, worst `scan_out[0]` at 0.586 ns (a buf_16 driving
-  1,919 um to its port), which the ECO's electrical repair did not change at a 10% or a
-  25% margin.
-* Flat skew at ss: 0.809 ns between `u_quad0`'s registers (latest, with the ECO's offset)
-  and the crossbar's (limit 0.7 ns); tt passes.
+  (review row R10). Spacing markers remain on trunk nets that the detailed router does
+  not report: 2 routing and 4 DRC markers on the second pass's layout, 8 routing markers
+  on the third pass's (6 on `clock_east_node_net` along y 529 um, where the fifth
+  rebuild's also were), so they do not come from jogs between widths alone. A diode at
+  each trunk buffer's input from the tree stage on would leave the trunks nothing to
+  repair; put in by the ECO ahead of its detailed route, such diodes made the global
+  route drop the rule on five trunk nets and the detailed route stall (section 3).
+* Slew: 36 data pins over 0.5 ns at ss on the third pass's layout (21 on the second
+  pass's, whose repair used a 25% margin), worst `scan_out[0]` at 0.586 ns (a buf_16
+  driving 1,919 um to its port), which the ECO's electrical repair did not change at
+  either margin.
+* Setup at `elem_slot`: the third pass's top passes (setup +0.028 ns at ss); on the
+  second pass's layout the flat check missed by 0.232 ns into the weight stage clock gate
+  enables of `u_quad3` and `u_quad0`, and the flat check has not run on the third pass's.
+  The quadrant's hold repair still puts a delay cell of 1.161 ns at ss behind the pin,
+  since the earliest arrival there is 0 ns; a smaller cell would give the path the time
+  it lacks (review row W14).
+* Flat skew at ss: 0.809 ns on the second pass's layout between `u_quad0`'s registers
+  (latest, with the ECO's offset for `elem_slot`) and the crossbar's (limit 0.7 ns); tt
+  and ff pass. The third pass clocks `u_quad3` later still.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
