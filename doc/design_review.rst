@@ -405,8 +405,10 @@ simulations. A run that does not exist yet is marked planned.
        sign-off then passes shift hold at every corner and misses shift removal by
        0.0135 ns at ss at the both-trees synchroniser, and the reset cells, five in series
        along a chain of reset buffers, cost func recovery on the setting link (-0.086 ns
-       at ss) (Second ECO pass on the fifth
-       rebuild, section 6).
+       at ss) (Second ECO pass on the fifth rebuild, section 6). The third pass puts
+       those cells at the trees' roots and a second cell at the both-trees
+       synchroniser: the top's slack check then passes in both modes at every corner
+       (section 8; the flat check has not run on that layout).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode
@@ -454,4 +456,6 @@ simulations. A run that does not exist yet is marked planned.
        and 8). The ECO's second pass clocks the outer quadrants 0.12 ns late and leads
        ``conv_clk`` by 0.15 ns: ``u_quad0`` passes, ``u_quad3`` misses by 0.029 ns at ss
        and the flat check by 0.232 ns (Second ECO pass on the fifth rebuild, section 6).
+       With ``u_quad3`` aimed 0.2 ns late, the third pass's top passes setup at ss by
+       0.028 ns; the flat check has not run on that layout (section 8).
      - Sign-off slack, ``make check-flat-timing``
