@@ -275,7 +275,15 @@ Slew over 0.5 ns at ss          21 pins                     36 pins, worst
 ==============================  ==========================  ==========================
 
 The slack and antenna checks fail in that run only on their pending rows, which then
-described the second pass's misses. The routing markers sit where the fifth rebuild's
+described the second pass's misses. LVS was run on the layout too (``signoff run --only
+drc,lvs``) and passes (12 items). The project's flat checks ran on it as well (``make
+check-flat-timing check-clock-skew check-forwarded-clocks``, with the five checks'
+extraction): flat func setup misses by 0.198 ns at ss at one endpoint (``elem_slot``
+into ``u_quad0``'s weight stage clock gate enable; -0.232 ns and 10 endpoints on the
+second pass's layout), flat hold passes in both modes at ss and ff, flat skew is 0.814 ns
+at ss (missed), 0.457 at tt and 0.308 at ff, insertion 5.242, 2.939 and 1.937 ns, and the
+forwarded clocks pass (``conv_clk`` -0.112, -0.099 and -0.055 ns against its registers,
+``modem_clk`` within 0.085 ns). The routing markers sit where the fifth rebuild's
 did, on trunk nets that the stage routed again in whole at single width, so they do not
 come from jogs between widths alone. The repository's flow is that of the third pass
 from commit ``44dd0ec`` on, and the build folder that ``make`` reuses holds its layout.

@@ -73,9 +73,11 @@ hold. Five of the sign-off command's checks ran on it (`signoff run --only
 routing,antenna,slack,electrical,clocks`): slack passes in both modes at every corner
 (setup +0.028 ns at ss, hold and removal +0.035 ns at worst), antennas pass (none),
 clocks pass (119 ps at tt); routing has 8 met3 spacing markers on three trunk nets and
-36 data pins are over 0.5 ns of slew at ss. DRC, LVS, the rest of `make signoff` and the
-project's flat checks have not run on it, so the table above and the targets below keep
-the second pass's full run.
+36 data pins are over 0.5 ns of slew at ss. LVS passes on it. Of the project's flat
+checks, flat func setup misses by 0.198 ns at ss at one endpoint (`elem_slot` into
+`u_quad0`), flat hold passes in both modes, flat skew is 0.814 ns at ss (missed) and the
+forwarded clocks pass. The rest of `make signoff` has not run on it, so the table above
+and the targets below keep the second pass's full run.
 
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
@@ -140,15 +142,15 @@ the third pass where its five checks say otherwise (section 8).
   pass's, whose repair used a 25% margin), worst `scan_out[0]` at 0.586 ns (a buf_16
   driving 1,919 um to its port), which the ECO's electrical repair did not change at
   either margin.
-* Setup at `elem_slot`: the third pass's top passes (setup +0.028 ns at ss); on the
-  second pass's layout the flat check missed by 0.232 ns into the weight stage clock gate
-  enables of `u_quad3` and `u_quad0`, and the flat check has not run on the third pass's.
+* Setup at `elem_slot`: the third pass's top passes (setup +0.028 ns at ss), and the
+  flat check misses by 0.198 ns at one endpoint, `u_quad0`'s weight stage clock gate
+  enable (-0.232 ns at three such endpoints on the second pass's layout).
   The quadrant's hold repair still puts a delay cell of 1.161 ns at ss behind the pin,
   since the earliest arrival there is 0 ns; a smaller cell would give the path the time
   it lacks (review row W14).
-* Flat skew at ss: 0.809 ns on the second pass's layout between `u_quad0`'s registers
-  (latest, with the ECO's offset for `elem_slot`) and the crossbar's (limit 0.7 ns); tt
-  and ff pass. The third pass clocks `u_quad3` later still.
+* Flat skew at ss: 0.814 ns on the third pass's layout (0.809 on the second's) between
+  `u_quad0`'s registers (latest, with the ECO's offset for `elem_slot`) and the
+  crossbar's (limit 0.7 ns); tt and ff pass.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
