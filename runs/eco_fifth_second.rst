@@ -275,8 +275,10 @@ Slew over 0.5 ns at ss          21 pins                     36 pins, worst
 ==============================  ==========================  ==========================
 
 The slack and antenna checks fail in that run only on their pending rows, which then
-described the second pass's misses. LVS was run on the layout too (``signoff run --only
-drc,lvs``) and passes (12 items). The project's flat checks ran on it as well (``make
+described the second pass's misses. LVS and DRC were run on the layout too (``signoff run --only
+drc,lvs``): LVS passes (12 items), and DRC finds 11 ``m3.2`` spacing markers at the
+routing check's places (``clock_east_node_net`` along y 529 um between x 2,703 and 2,802
+um, and the others). The project's flat checks ran on it as well (``make
 check-flat-timing check-clock-skew check-forwarded-clocks``, with the five checks'
 extraction): flat func setup misses by 0.198 ns at ss at one endpoint (``elem_slot``
 into ``u_quad0``'s weight stage clock gate enable; -0.232 ns and 10 endpoints on the

@@ -102,3 +102,5 @@ signoff_top_12,cyclades_bf,make signoff on eco_top_19's layout (SIGNOFF FAIL; ro
 flat_top_11,cyclades_bf,flat checks in make signoff on eco_top_19's layout (insertion 5.187 ns and skew 0.809 ns at ss; flat setup -0.232 ns; shift hold -0.003 ns),-0.232,-0.744,-0.003,,,
 eco_top_21,cyclades_bf,third ECO pass on the fifth rebuild at 44dd0ec (reset cells at tree roots; margin 10%; detailed route 0 markers after 19 iterations; rounds 1 and 2: 3 and 0 antenna nets),,,,,0,
 signoff_top_13,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_21's layout (slack pass: setup +0.028 and hold +0.035; antennas none; clocks pass; 8 met3 markers on trunk nets; 36 slew pins),0.028,,0.035,,8,
+signoff_top_14,cyclades_bf,signoff run --only drc lvs on eco_top_21's layout (LVS pass; DRC 11 m3.2 markers on trunk nets),,,,,11,
+flat_top_12,cyclades_bf,flat checks on eco_top_21's layout (insertion 5.242 ns and skew 0.814 ns at ss; flat setup -0.198 ns at one endpoint; flat hold passes; forwarded clocks pass),-0.198,-0.198,0.035,,,

@@ -73,7 +73,8 @@ hold. Five of the sign-off command's checks ran on it (`signoff run --only
 routing,antenna,slack,electrical,clocks`): slack passes in both modes at every corner
 (setup +0.028 ns at ss, hold and removal +0.035 ns at worst), antennas pass (none),
 clocks pass (119 ps at tt); routing has 8 met3 spacing markers on three trunk nets and
-36 data pins are over 0.5 ns of slew at ss. LVS passes on it. Of the project's flat
+36 data pins are over 0.5 ns of slew at ss. LVS passes on it, and DRC finds 11 `m3.2`
+markers at the routing markers' places. Of the project's flat
 checks, flat func setup misses by 0.198 ns at ss at one endpoint (`elem_slot` into
 `u_quad0`), flat hold passes in both modes, flat skew is 0.814 ns at ss (missed) and the
 forwarded clocks pass. The rest of `make signoff` has not run on it, so the table above
@@ -132,8 +133,8 @@ the third pass where its five checks say otherwise (section 8).
   touches again in whole, at single width. The first round touches nearly all of them,
   so the final trunk has no double-width wire left, against the plan's non-default rule
   (review row R10). Spacing markers remain on trunk nets that the detailed router does
-  not report: 2 routing and 4 DRC markers on the second pass's layout, 8 routing markers
-  on the third pass's (6 on `clock_east_node_net` along y 529 um, where the fifth
+  not report: 2 routing and 4 DRC markers on the second pass's layout, 8 routing and 11
+  DRC markers on the third pass's (most on `clock_east_node_net` along y 529 um, where the fifth
   rebuild's also were), so they do not come from jogs between widths alone. A diode at
   each trunk buffer's input from the tree stage on would leave the trunks nothing to
   repair; put in by the ECO ahead of its detailed route, such diodes made the global
