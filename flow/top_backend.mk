@@ -8,7 +8,7 @@
 cts-top:     $(TOP)/5_cts.odb
 groute-top:  $(TOP)/6_1_groute.odb
 route-top:   $(TOP)/6_route.odb
-eco-top:     $(TOP)/6_2_eco.odb
+eco-top:     $(TOP)/6_3_eco_final.odb
 finish-top:  $(TOP)/final.odb $(TOP)/final.gds
 gds-top:     $(TOP)/final.gds
 picture-top: runs/cyclades_bf_route.png
@@ -31,7 +31,10 @@ $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclad
 $(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl flow/net_pieces.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/net_pieces.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/finish.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
@@ -69,6 +72,13 @@ $(TOP)/6_2_eco.odb: $(TOP)/eco.stamp
 	rm -f $@
 	ODB=$(TOP)/6_route.odb PREFIX=$(TOP)/eco THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_extract.log 2>&1
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco.tcl > $(TOP)/logs/eco.log 2>&1
+
+# Electrical touch-up and a detailed route in a session of its own, on the
+# ECO result's own extraction (flow/cyclades_bf/eco_final.tcl gives why).
+$(TOP)/6_3_eco_final.odb: $(TOP)/eco_final.stamp
+	rm -f $@
+	ODB=$(TOP)/6_2_eco.odb PREFIX=$(TOP)/eco_final THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_final_extract.log 2>&1
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco_final.tcl > $(TOP)/logs/eco_final.log 2>&1
 
 # The final database comes with its DEF, netlist and parasitics at each corner.
 $(TOP)/final.odb: $(TOP)/finish.stamp

@@ -1,0 +1,393 @@
+# ============================================================================
+# eco_final.tcl
+# Electrical touch-up and routing check of the top on its own extraction
+# ============================================================================
+#
+# The ECO stage (flow/cyclades_bf/eco.tcl) repairs on the routing stage's
+# extraction, where every net that it changes reads a placement estimate,
+# and then routes every signal net again from its guide. On the third ECO
+# pass's layout the sign-off found 36 data pins over the 0.5 ns transition
+# limit at ss on 8 nets that the stage had judged on such estimates or left
+# alone: two nets that the stage had routed again for a detour came back
+# with the same detour (net1748, 620 um for a half perimeter of 217 um, from
+# a flop), and scan_out[0] ran 1,919 um from a buf_16. The same layout had
+# 8 met3 spacing markers on trunk nets that the stage's antenna rounds had
+# routed again at single width, which the router in the stage's session did
+# not report, and which a detailed route in a session of its own found at
+# its first iteration. This stage reads the ECO's result in a session of its
+# own, with its own extraction: electrical repair on routed parasitics, a
+# repeater on any net still over the aim, timing repair by sizing, and a
+# detailed route that checks and mends every wire, followed by antenna
+# rounds as in the ECO.
+
+set design cyclades_bf
+set out    $::env(OUT)
+set report $out/reports
+source flow/kit.tcl
+source flow/$design/settings.tcl
+source flow/$design/views.tcl
+source flow/$design/backend.tcl
+source flow/net_pieces.tcl
+
+read_db $out/6_2_eco.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source flow/$design/ports.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+file mkdir $report
+set block [ord::get_db_block]
+set log   $out/logs/eco_final.log
+
+# ----------------------------------------------------------------------------
+# Procedures shared with the ECO stage
+# ----------------------------------------------------------------------------
+# The PLL reference, drawn on met2 with met3 only over its two pins (the
+# ECO stage gives the reason); the router takes it up in every detailed
+# route, so it is drawn again on every database that this stage writes.
+proc straight_reference {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set net   [$block findNet ref_clk]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__diode_\d+$} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set port [[lindex [[$block findBTerm ref_clk] getBPins] 0] getBBox]
+  set pll  [[[$block findInst u_pll] findITerm ref_clk] getBBox]
+  set dbu  [$block getDbUnitsPerMicron]
+  set y    [expr {([$pll yMin] + [$pll yMax]) / 2}]
+  set x0   [expr {([$port xMin] + [$port xMax]) / 2}]
+  set x2   [expr {[$pll xMin] - round(0.8 * $dbu)}]
+  set x3   [expr {([$pll xMin] + [$pll xMax]) / 2}]
+  set via  [$tech findVia M2M3_PR]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer met3] ROUTED
+  $encoder addPoint $x0 $y
+  $encoder addTechVia $via
+  $encoder addPoint $x2 $y
+  $encoder addTechVia $via
+  $encoder addPoint $x3 $y
+  $encoder end
+  puts "eco_final: ref_clk drawn on met2 at y [ord::dbu_to_microns $y] um, met3 over its two pins"
+}
+
+# A detailed route that, on a pin without an access point (DRT-1231),
+# takes up the wires of every net within 10 um of each such pin's cell and
+# runs again, five times at most. A session of its own stopped so on two
+# register reset pins of the third ECO pass's layout at its first
+# iteration. The pins are read from this stage's log.
+proc eco_route {args} {
+  global log
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    set handle [open $log]
+    set text   [read $handle]
+    close $handle
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $pins]} {
+      error $message
+    }
+    set taken 0
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {{\[} {[} {\]} {]}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco_final: $message on $pin, whose cell is not found"
+      }
+      set box   [$inst getBBox]
+      set reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ne "ref_clk" &&
+              [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+          }
+        }
+      }
+    }
+    puts "eco_final: routing attempt $attempt stopped at [llength $pins] pins without access; $taken nets around them taken up"
+  }
+  error "eco_final: detailed routing stopped five times on pins without access"
+}
+
+proc markers {file} {
+  set handle [open $file]
+  set count  [regexp -all -line {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Every clock net and the drawn reference must join all their pins.
+proc open_clock_nets {} {
+  set block [ord::get_db_block]
+  set open  {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ne "ref_clk"} {
+      continue
+    }
+    set pieces [net_pieces $net]
+    if {$pieces != 1} {
+      lappend open "[$net getName] ($pieces pieces)"
+    }
+  }
+  return $open
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    # The SRAMs' address pins are held to their own limit, listed with its
+    # reason in the sign-off configuration.
+    if {[string match */u_macro/* [get_full_name $pin]]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set port  [get_ports [$bterm getName]]
+      set worst [expr {max($worst, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+proc slow_nets {aim} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "ref_clk"} {
+      continue
+    }
+    set worst [load_slew $net]
+    if {$worst > $aim} {
+      lappend found [list $net $worst]
+    }
+  }
+  return $found
+}
+
+# A buf_16 halfway between a net's driver and the centre of its loads, on
+# the whole net
+proc halfway_repeater {net worst index} {
+  set driver [$net getFirstOutput]
+  set dbox [$driver getBBox]
+  set dx   [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
+  set dy   [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set lx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set ly [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set at [list [ord::dbu_to_microns [expr {round(($dx + $lx) / 2)}]] [ord::dbu_to_microns [expr {round(($dy + $ly) / 2)}]]]
+  set name [$net getName]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets $name] -location $at \
+    -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
+  puts [format "eco_final: buf_16 slew_repeater_%d on %s (%.3f ns at ss, driven by %s) at %s um" \
+    $index $name $worst [[$driver getInst] getName] $at]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+sta::worst_slack -max
+set slew_aim [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set over_aim [slow_nets $slew_aim]
+puts "eco_final: [llength $over_aim] signal nets over [format %.3f $slew_aim] ns at ss on the extraction, [sta::max_slew_violation_count] pins over their limit"
+
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# A net over the aim whose driver is a buffer of drive 8 or more is a long
+# wire, which sizing cannot mend and the electrical repair left alone in
+# the ECO stage (scan_out[0], 1,919 um from a buf_16, 0.586 ns at ss): it
+# gets a repeater halfway. Repeaters go in before the placement estimates,
+# since insert_buffer stops on stale estimates (EST-0104).
+set repeaters 0
+foreach entry [lsort -real -decreasing -index 1 $over_aim] {
+  lassign $entry net worst
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {__buf_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
+    halfway_repeater $net $worst $repeaters
+    incr repeaters
+  }
+}
+puts "eco_final: $repeaters repeaters on long wires"
+
+# Placement estimates stand for the nets that the repairs add or change;
+# every other net reads the extraction again.
+proc eco_estimates {} {
+  global out
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco_final_$corner.spef
+  }
+}
+eco_estimates
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
+  puts "eco_final: electrical repair stopped: $message"
+}
+puts "eco_final: [sta::max_slew_violation_count] pins over their limit after the electrical repair"
+
+# A net that is still over the aim gets a repeater halfway too.
+eco_estimates
+set left [slow_nets $slew_aim]
+foreach entry [lsort -real -decreasing -index 1 $left] {
+  lassign $entry net worst
+  if {[$net getFirstOutput] eq "NULL"} {
+    puts "eco_final: [$net getName] at [format %.3f $worst] ns has no driving cell and is left"
+    continue
+  }
+  halfway_repeater $net $worst $repeaters
+  incr repeaters
+}
+eco_estimates
+puts "eco_final: [llength $left] nets over the aim after the electrical repair; $repeaters repeaters in all; [sta::max_slew_violation_count] pins over their limit"
+
+# Timing by sizing and pin swaps only, as in the ECO stage, then hold.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Cells that were there before stay where they are; new, resized and
+# moved ones are legalised with a site clear on either side.
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {300 600}
+set_placement_padding -global -left 0 -right 0
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of every cell that is new, resized or moved lose their wires and
+# are routed again from the incremental global route's guides.
+set touched 0
+set taken   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr touched
+  puts "eco_final: touched $name ([[$inst getMaster] getName]) at [lmap v [$inst getLocation] {ord::dbu_to_microns $v}]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ne "ref_clk" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+}
+puts "eco_final: $touched cells new, resized or moved; $taken nets taken up"
+global_route -end_incremental -congestion_report_file $report/congestion_eco_final.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The router reads every wire of the database, reports and mends what
+# breaks its rules, and routes the nets taken up above.
+eco_route -output_drc $report/eco_final_drc.rpt -verbose 1 -droute_end_iter 24
+straight_reference
+write_db $out/6_3_eco_final_timing.odb
+set base_markers [markers $report/eco_final_drc.rpt]
+puts "eco_final: $base_markers markers after detailed routing"
+set open_nets [open_clock_nets]
+if {[llength $open_nets]} {
+  puts "eco_final: open after detailed routing: [join $open_nets {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# As in the ECO stage: up to three rounds of diodes and routing, each kept
+# only with no more markers than the detailed route, fewer nets over the
+# ratio than the best so far and no open clock net.
+set found_antennas [check_antennas -report_file $report/antennas_eco_final_0.txt]
+set best_antennas  $found_antennas
+set best_db        $out/6_3_eco_final_timing.odb
+puts "eco_final: $found_antennas nets over the antenna ratio before the rounds"
+for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
+  if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion} message]} {
+    puts "eco_final: antenna round $round stopped in its repair ($message) and is not kept"
+    break
+  }
+  drop_reference_diodes
+  eco_route -output_drc $report/eco_final_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 24
+  straight_reference
+  set found_markers  [markers $report/eco_final_drc_antennas_$round.rpt]
+  set found_antennas [check_antennas -report_file $report/antennas_eco_final_$round.txt]
+  set open_nets      [open_clock_nets]
+  puts "eco_final: antenna round $round left $found_markers markers, $found_antennas nets over the ratio and [llength $open_nets] open clock nets"
+  if {$found_markers > $base_markers || $found_antennas >= $best_antennas || [llength $open_nets]} {
+    puts "eco_final: antenna round $round is not kept"
+    continue
+  }
+  set best_antennas $found_antennas
+  set best_db       $out/6_3_eco_final_round_$round.odb
+  write_db $best_db
+}
+puts "eco_final: result from [file tail $best_db]"
+file copy -force $best_db $out/6_3_eco_final.odb
