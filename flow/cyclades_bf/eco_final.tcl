@@ -15,10 +15,9 @@
 # routed again at single width, which the router in the stage's session did
 # not report, and which a detailed route in a session of its own found at
 # its first iteration. This stage reads the ECO's result in a session of its
-# own, with its own extraction: electrical repair on routed parasitics, a
-# repeater on any net still over the aim, timing repair by sizing, and a
-# detailed route that checks and mends every wire, followed by antenna
-# rounds as in the ECO.
+# own, with its own extraction: a touch-up of the nets near the transition
+# limit, and a detailed route that reads and mends every wire, followed by
+# antenna rounds as in the ECO.
 
 set design cyclades_bf
 set out    $::env(OUT)
@@ -166,8 +165,17 @@ foreach corner {slow fast} {
 }
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Electrical touch-up
 # ----------------------------------------------------------------------------
+# A first form of this stage ran the electrical repair at the 10% margin
+# (90 nets, 68 cells resized) and put a repeater halfway along each of 32
+# nets; the detailed route of the 219 nets behind them, in the crowded band
+# at y 480 to 600 um, stalled at 1,226 markers and cut 7 clock nets. The
+# touch-up is therefore held to the nets that the extraction reads near the
+# limit, each mended at its cause with as few cells as will do: a weak
+# buffer or gate is sized up in place, a long wire from a strong buffer gets
+# a repeater halfway, and a register or a gate with no stronger size gets a
+# buf_8 beside it for its wire.
 proc load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -198,38 +206,10 @@ proc slow_nets {aim} {
       lappend found [list $net $worst]
     }
   }
-  return $found
+  return [lsort -real -decreasing -index 1 $found]
 }
-
-# A buf_16 halfway between a net's driver and the centre of its loads, on
-# the whole net
-proc halfway_repeater {net worst index} {
-  set driver [$net getFirstOutput]
-  set dbox [$driver getBBox]
-  set dx   [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
-  set dy   [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set lx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set ly [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set at [list [ord::dbu_to_microns [expr {round(($dx + $lx) / 2)}]] [ord::dbu_to_microns [expr {round(($dy + $ly) / 2)}]]]
-  set name [$net getName]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets $name] -location $at \
-    -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
-  puts [format "eco_final: buf_16 slew_repeater_%d on %s (%.3f ns at ss, driven by %s) at %s um" \
-    $index $name $worst [[$driver getInst] getName] $at]
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 set before [dict create]
@@ -237,71 +217,82 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 sta::worst_slack -max
-set slew_aim [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+# The aim: 0.49 ns, 2% under the limit. The third ECO pass's eight nets over
+# the limit read 0.500 to 0.586 ns here and in the sign-off alike, and the
+# nets between 0.45 and 0.5 ns, whose wires this stage keeps, stayed under
+# the limit there.
+set slew_aim [expr {$data_slew_limit * 0.98}]
 set over_aim [slow_nets $slew_aim]
 puts "eco_final: [llength $over_aim] signal nets over [format %.3f $slew_aim] ns at ss on the extraction, [sta::max_slew_violation_count] pins over their limit"
 
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
-
-# A net over the aim whose driver is a buffer of drive 8 or more is a long
-# wire, which sizing cannot mend and the electrical repair left alone in
-# the ECO stage (scan_out[0], 1,919 um from a buf_16, 0.586 ns at ss): it
-# gets a repeater halfway. Repeaters go in before the placement estimates,
-# since insert_buffer stops on stale estimates (EST-0104).
-set repeaters 0
-foreach entry [lsort -real -decreasing -index 1 $over_aim] {
+set index 0
+foreach entry $over_aim {
   lassign $entry net worst
+  set name   [$net getName]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {__buf_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
-    halfway_repeater $net $worst $repeaters
-    incr repeaters
-  }
-}
-puts "eco_final: $repeaters repeaters on long wires"
-
-# Placement estimates stand for the nets that the repairs add or change;
-# every other net reads the extraction again.
-proc eco_estimates {} {
-  global out
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_final_$corner.spef
-  }
-}
-eco_estimates
-if {[catch {repair_design -slew_margin $slew_margin} message]} {
-  puts "eco_final: electrical repair stopped: $message"
-}
-puts "eco_final: [sta::max_slew_violation_count] pins over their limit after the electrical repair"
-
-# A net that is still over the aim gets a repeater halfway too.
-eco_estimates
-set left [slow_nets $slew_aim]
-foreach entry [lsort -real -decreasing -index 1 $left] {
-  lassign $entry net worst
-  if {[$net getFirstOutput] eq "NULL"} {
-    puts "eco_final: [$net getName] at [format %.3f $worst] ns has no driving cell and is left"
+  if {$driver eq "NULL"} {
+    puts [format "eco_final: %s at %.3f ns is driven by a port and is left" $name $worst]
     continue
   }
-  halfway_repeater $net $worst $repeaters
-  incr repeaters
-}
-eco_estimates
-puts "eco_final: [llength $left] nets over the aim after the electrical repair; $repeaters repeaters in all; [sta::max_slew_violation_count] pins over their limit"
-
-# Timing by sizing and pin swaps only, as in the ECO stage, then hold.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-foreach inst [$block getInsts] {
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
   if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]]} {
-    $inst setDoNotTouch 1
+    puts [format "eco_final: %s at %.3f ns is driven by the pin buffer %s and is left" $name $worst [$inst getName]]
+    continue
   }
+  # A buffer under drive 8, or a gate with a size 4: sized up in place.
+  if {[regexp {^(sky130_fd_sc_hd__(buf|clkbuf))_(1|2|4|6)$} $master -> family]} {
+    set bigger sky130_fd_sc_hd__buf_8
+  } elseif {![regexp {__(s?df|s?dl|buf_|clkbuf_)} $master] && [regexp {^(.*)_(0|1|2)$} $master -> family]} {
+    set bigger ${family}_4
+  } else {
+    set bigger ""
+  }
+  if {$bigger ne "" && [[ord::get_db] findMaster $bigger] ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts [format "eco_final: %s (%s) sized to %s for %s at %.3f ns" [$inst getName] $master $bigger $name $worst]
+    continue
+  }
+  lassign [centre [$driver getBBox]] dx dy
+  if {[regexp {__buf_(8|12|16)$} $master]} {
+    # A long wire: a buf_16 halfway to the centre of the loads.
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre [$iterm getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {($dx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {($dy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    set cell sky130_fd_sc_hd__buf_16
+    set what "halfway"
+  } else {
+    set x    $dx
+    set y    $dy
+    set cell sky130_fd_sc_hd__buf_8
+    set what "beside its driver"
+  }
+  set at [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  insert_buffer -buffer_cell $cell -net [get_nets $name] -location $at \
+    -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
+  puts [format "eco_final: %s slew_repeater_%d %s on %s (%.3f ns, driven by %s %s) at %s um" \
+    [string range $cell 16 end] $index $what $name $worst [$inst getName] $master $at]
+  incr index
 }
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_final_$corner.spef
+}
+puts "eco_final: $index repeaters; [sta::max_slew_violation_count] pins over their limit on the estimates"
 
 # Cells that were there before stay where they are; new, resized and
 # moved ones are legalised with a site clear on either side.
