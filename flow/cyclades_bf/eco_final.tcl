@@ -16,8 +16,8 @@
 # not report, and which a detailed route in a session of its own found at
 # its first iteration. This stage reads the ECO's result in a session of its
 # own, with its own extraction: a touch-up of the nets near the transition
-# limit, and a detailed route that reads and mends every wire, followed by
-# antenna rounds as in the ECO.
+# limit, and a detailed route of every net, followed by antenna rounds as
+# in the ECO.
 
 set design cyclades_bf
 set out    $::env(OUT)
@@ -285,7 +285,7 @@ foreach entry $over_aim {
   insert_buffer -buffer_cell $cell -net [get_nets $name] -location $at \
     -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
   puts [format "eco_final: %s slew_repeater_%d %s on %s (%.3f ns, driven by %s %s) at %s um" \
-    [string range $cell 16 end] $index $what $name $worst [$inst getName] $master $at]
+    [string range $cell 17 end] $index $what $name $worst [$inst getName] $master $at]
   incr index
 }
 estimate_parasitics -placement
@@ -313,10 +313,8 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# The nets of every cell that is new, resized or moved lose their wires and
-# are routed again from the incremental global route's guides.
+# The cells that the touch-up added, resized or moved, for the record.
 set touched 0
-set taken   0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -324,22 +322,35 @@ foreach inst [$block getInsts] {
   }
   incr touched
   puts "eco_final: touched $name ([[$inst getMaster] getName]) at [lmap v [$inst getLocation] {ord::dbu_to_microns $v}]"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ne "ref_clk" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
+}
+puts "eco_final: $touched cells new, resized or moved"
+global_route -end_incremental -congestion_report_file $report/congestion_eco_final.rpt
+
+# Every signal and clock net is routed again from its guide, the drawn PLL
+# reference excepted, as in the ECO stage. Routed again alone, the 20 nets
+# of the 13 touched cells (and 91 nets taken up around two reset pins
+# without an access point) stalled at 190 markers, shorts with the power
+# straps and the PLL zone's obstruction among them: an incremental global
+# route in a session that has not routed globally sees none of the other
+# nets' use, so that its guides send the new nets through full tiles. With
+# every net routed again, the router can move the others out of their way,
+# as it did in the ECO stage (536 cells, no marker).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getName] eq "ref_clk"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco_final: $touched cells new, resized or moved; $taken nets taken up"
-global_route -end_incremental -congestion_report_file $report/congestion_eco_final.rpt
+puts "eco_final: $rerouted nets rerouted from their guides"
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router reads every wire of the database, reports and mends what
-# breaks its rules, and routes the nets taken up above.
+# As in the ECO stage, the router stops after 24 iterations.
 eco_route -output_drc $report/eco_final_drc.rpt -verbose 1 -droute_end_iter 24
 straight_reference
 write_db $out/6_3_eco_final_timing.odb
