@@ -457,5 +457,15 @@ simulations. A run that does not exist yet is marked planned.
        ``conv_clk`` by 0.15 ns: ``u_quad0`` passes, ``u_quad3`` misses by 0.029 ns at ss
        and the flat check by 0.232 ns (Second ECO pass on the fifth rebuild, section 6).
        With ``u_quad3`` aimed 0.2 ns late, the third pass's top passes setup at ss by
-       0.028 ns; the flat check has not run on that layout (section 8).
+       0.028 ns, and the flat check misses by 0.198 ns at one endpoint, ``u_quad0``'s
+       weight stage clock gate enable (section 8). The two figures come from one layout:
+       the quadrant's Liberty view gives the pin a setup arc of 3.574 ns at ss, where the
+       flat path needs 3.80 ns (3.578 ns of data path inside the quadrant with its 5% late
+       derate, 0.694 ns of gate setup behind a ``nand2_1`` with 1.03 ns of slew, less 0.472
+       ns of internal clock with its early derate). The view's arcs carry no OCV on the
+       paths inside the block, so the top's sign-off reads a long path into a quadrant
+       about 5% of its inside length optimistic; the flat check is the one that judges
+       such paths. The cause lies inside the quadrant (the 1.255 ns hold cell behind the
+       pin and the weak gate in front of the clock gate), which only a new quadrant
+       layout, and with it a new top, can mend.
      - Sign-off slack, ``make check-flat-timing``
