@@ -289,3 +289,46 @@ forwarded clocks pass (``conv_clk`` -0.112, -0.099 and -0.055 ns against its reg
 did, on trunk nets that the stage routed again in whole at single width, so they do not
 come from jogs between widths alone. The repository's flow is that of the third pass
 from commit ``44dd0ec`` on, and the build folder that ``make`` reuses holds its layout.
+
+9. Sign-off of the third pass
+=============================
+
+One ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` ran on the third pass's layout in
+its build folder, from a checkout of commit ``55124ae`` (whose stages are those of
+``44dd0ec``): nothing was rebuilt, the sign-off command ran at both levels and every
+project check after it. The quadrant gives SIGNOFF PASS (27 checks, ``record``
+included). The top gives SIGNOFF OPEN, not signed off: 27 checks pass, and routing, DRC
+and electrical fail on exactly the misses that their pending rows name. The make target
+failed on two project checks, flat timing and clock skew; every other step passed.
+
+==============================  ==========================================================
+Check                           Third pass, ``make signoff``
+==============================  ==========================================================
+Quadrant                        SIGNOFF PASS, 27 checks
+Top, sign-off command           SIGNOFF OPEN: 27 pass; open routing, DRC, electrical
+Slack, both modes               setup +0.028 ns at ss (``elem_slot`` into ``u_quad0``),
+                                hold and removal +0.035 ns at ff in shift
+Routing                         8 met3 spacing markers on ``clock_east_node_net`` (6),
+                                ``clock_east_1_net`` and ``clock_trunk_1_net``
+DRC                             11 ``m3.2`` at the routing markers' places
+Electrical                      36 data pins over 0.5 ns at ss on 8 nets, worst
+                                ``scan_out[0]`` 0.586 ns
+Antennas, LVS, clocks, IR, and  pass; IR drop 0.77% (13.8 mV), power 150.9 mW, clock slew
+the rest                        119 ps at tt
+Flat timing                     func setup -0.198 ns at ss (one endpoint, ``elem_slot``
+                                into ``u_quad0``'s weight stage clock gate); func hold
+                                +0.055 ns at ss and +0.045 ns at ff; shift setup +10.5 ns,
+                                hold +0.147 ns at ss and +0.035 ns at ff
+Clock insertion and skew        insertion 5.242, 2.939, 1.937 ns; skew 0.814 ns at ss
+                                (missed), 0.457 at tt, 0.308 at ff
+Forwarded clocks                ``conv_clk`` -0.112, -0.099, -0.055 ns; ``modem_clk``
+                                -0.085, -0.073, -0.059 ns (both modes alike)
+Scan shift, four-state reset,   pass (chains of 3,878 and 449 flops at the top, 1,004 and
+floorplans, analog drop, cases  66 in the quadrant; quadrant 49.0% placed, 50.8% final;
+                                VDDA and VSSA 0.0088%)
+==============================  ==========================================================
+
+The flat skew at ss is the late edge of ``u_quad0``'s weight registers (5.242 ns, with
+the ECO's offset for ``elem_slot``) against the early edge of the crossbar's (4.241 ns,
+with the 5% early derate), less 0.187 ns of common path to ``clock_centre``: the derates
+alone set the two edges of one register 0.5 ns apart at this insertion.

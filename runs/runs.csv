@@ -104,3 +104,9 @@ eco_top_21,cyclades_bf,third ECO pass on the fifth rebuild at 44dd0ec (reset cel
 signoff_top_13,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_top_21's layout (slack pass: setup +0.028 and hold +0.035; antennas none; clocks pass; 8 met3 markers on trunk nets; 36 slew pins),0.028,,0.035,,8,
 signoff_top_14,cyclades_bf,signoff run --only drc lvs on eco_top_21's layout (LVS pass; DRC 11 m3.2 markers on trunk nets),,,,,11,
 flat_top_12,cyclades_bf,flat checks on eco_top_21's layout (insertion 5.242 ns and skew 0.814 ns at ss; flat setup -0.198 ns at one endpoint; flat hold passes; forwarded clocks pass),-0.198,-0.198,0.035,,,
+signoff_quadrant_9,bf_quadrant,sign-off in make signoff at 55124ae on the fifth rebuild's quadrant (SIGNOFF PASS; 27 checks with record),0.022,0.000,0.045,0,0,115895
+signoff_top_15,cyclades_bf,make signoff on eco_top_21's layout at 55124ae (SIGNOFF OPEN; open routing 8 and DRC 11 markers on trunk nets and 36 slew pins; slack passes),0.028,,0.035,,11,498498
+flat_top_13,cyclades_bf,flat checks in make signoff on eco_top_21's layout (flat setup -0.198 ns at one endpoint; skew 0.814 ns at ss; forwarded clocks pass),-0.198,-0.198,0.035,,,
+eco_final_1,cyclades_bf,final ECO stage trial at 8616e62 on eco_top_21 (electrical repair at 10% on routed parasitics and 32 halfway repeaters; 219 nets routed alone; detailed route stalled at 1226 markers),,,,,1226,
+eco_final_2,cyclades_bf,final ECO stage trial at ee214f3 (13 nets over 0.49 ns mended by 6 resizes and 7 repeaters; 20 nets routed alone; detailed route stalled at 190 markers),,,,,190,
+eco_final_3,cyclades_bf,final ECO stage trial at 4b0820c (same touch-up; every net routed again: 2 markers after 24 iterations; stopped before its antenna rounds since its open-net test misread clock-gate nets),,,,,2,
