@@ -1,0 +1,75 @@
+======================================
+Final ECO stage on the third ECO pass
+======================================
+
+The third ECO pass's layout left three of the top's sign-off checks open: routing (8
+met3 spacing markers) and DRC (11 ``m3.2`` markers) on three trunk nets, and electrical
+(36 data pins over 0.5 ns of slew at ss on 8 nets) (Second ECO pass on the fifth
+rebuild, sections 8 and 9). A final ECO stage (``flow/cyclades_bf/eco_final.tcl``)
+reads the ECO's result in a session of its own, with an extraction of that result, and
+was run on the third pass's database in a copy of its build folder, eight threads.
+Figures are from the stage's logs and detailed-route reports.
+
+1. Causes
+=========
+
+==============================  ==========================================================
+Miss                            Cause, from the third pass's layout
+==============================  ==========================================================
+Slew, 8 nets over 0.5 ns        The ECO's electrical repair judges every net that it
+                                changes on a placement estimate. ``net1748`` and
+                                ``net17288``, which the ECO had routed again for a detour,
+                                came back with it (620 um for a half perimeter of 217 um,
+                                and 509 for 184), both driven by registers; ``scan_out[0]``
+                                runs 1,919 um from a ``buf_16``, and ``net26300`` 1,152 um
+                                from a ``buf_12``, long wires that sizing cannot mend; the
+                                rest are weak buffers and one ``nand2_1`` just over the
+                                limit. The stage's extraction reads the same 8 nets and
+                                figures (``scan_out[0]`` 0.586 ns) as the sign-off's.
+Trunk spacing markers           ``clock_east_node_net`` jogs from its track at y 528.70 um
+                                to the one at 529.38 um through an off-track segment at
+                                529.21 um, 0.21 um from its own wire; the router in the
+                                ECO's session reported no marker. A detailed route in a
+                                session of its own, on the same database, counted 7 to 9
+                                violations in its first iteration before it stopped on two
+                                register reset pins without an access point (DRT-1231).
+==============================  ==========================================================
+
+2. Trials
+=========
+
+==========  ==============================================  ===============================
+Commit      Form of the stage                               Result
+==========  ==============================================  ===============================
+8616e62     Electrical repair at the 10% margin on the      Repair: 90 nets, 68 cells
+            extraction, a ``buf_16`` halfway along each     resized, 5 buffers; 32
+            net still over 0.45 ns, sizing-only setup       repeaters; 219 nets routed
+            repair; only the touched nets routed again      again stalled at 1,226 markers
+                                                            (shorts in the band at y 480
+                                                            to 600 um); two trunk nets
+                                                            open
+ee214f3     Only the 13 nets over 0.49 ns, each at its      20 nets (and 91 around the two
+            cause: 6 weak buffers and a ``nand2_1`` sized   reset pins) stalled at 190
+            up, a ``buf_16`` halfway on 3 long wires, a     markers, shorts with the power
+            ``buf_8`` beside 4 registers; the touched       straps and the PLL zone's
+            nets routed again                               obstruction among them
+4b0820c     The same touch-up; every signal and clock net   2 markers after 24 iterations
+            routed again from its guide, as in the ECO      (two shorts at the PLL zone's
+                                                            east edge, x 221 to 225 um);
+                                                            stopped before its antenna
+                                                            rounds, whose open-net test
+                                                            misread five clock-gate nets
+==========  ==============================================  ===============================
+
+The first two trials show that the nets which this stage changes cannot be routed again
+alone: the global route's incremental mode, opened in a session that has not routed
+globally, gives new guides with no knowledge of the other nets' use, and the detailed
+router, which keeps the other wires, could not fit the new nets into those guides. With
+every net routed again, as in the ECO stage, the router converged as the ECO's did
+(33,325 violations at its first iteration, 37 at its fourteenth, 2 from its
+seventeenth). The third trial's open-net test took every clock net; the project's
+connectivity test (``flow/net_pieces.tcl``) reads the nets to the clock gates' CLK
+pins in as many pieces as pins (``clock_gate_tap_1_net``: 10) on the third pass's
+layout, whose every net the sign-off's routing check found joined, so the test is held
+to the trunk nets and the reference, as in the ECO stage (commit ``18a674d``). The
+fourth run, of that form, had not ended when this record was written.

@@ -16,81 +16,67 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 ## Status
 
 The latest full run is one `make signoff` on the fifth rebuild's layouts, with the top
-through the second pass of its ECO, from the flow of commit `6acac18` (runs/eco_fifth_second.rst,
-section 6): both levels from their stamped stages, the sign-off command on each, and the
-project's own checks on the final layouts.
+through the third pass of its ECO stage, from a checkout of commit `55124ae` whose
+stages are those of `44dd0ec` (runs/eco_fifth_second.rst, section 9): both levels from
+their stamped stages, the sign-off command on each, and the project's own checks on the
+final layouts.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 26 checks | runs/eco_fifth_second.rst, section 6 |
-| `cyclades_bf` | SIGNOFF FAIL, 23 checks passed; open: routing, antenna, DRC, slack, electrical; clocks failed only on a stale pending row | runs/eco_fifth_second.rst, section 6 |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_fifth_second.rst, section 9 |
+| `cyclades_bf` | SIGNOFF OPEN, not signed off: 27 checks pass; open: routing, DRC, electrical | runs/eco_fifth_second.rst, section 9 |
 
-The top is not signed off. Its open checks: routing (2 spacing markers) and DRC (4
-markers) at two places on two trunk nets, antennas (1 net), slack (func recovery -0.086
-ns at ss on 7 registers of `u_top_regs`'s setting link, setup -0.029 ns at ss on
-`elem_slot` into `u_quad3`, shift removal -0.0135 ns at ss at the both-trees reset
-synchroniser) and electrical (21 data pins over 0.5 ns of slew at ss, worst
-`scan_out[0]` at 0.586 ns). Clocks passes on its own figures (clock slew 114 ps at tt)
-and failed in that run on its pending row, which has since been taken out (run again
-with the present pending list, `signoff run --only clocks` passes, 13 of 13); LVS, IR
-drop, power, crossings, equivalence, the bench, gate-level simulation, mutants and the
-rest pass; hold passes in both modes at every corner. Of the project's own checks, flat
-skew at ss (0.809 ns) and flat timing (func setup -0.232 ns at ss on `elem_slot` into
-the outer quadrants' weight stage clock gates) miss, and the connectivity case of the
-ECO's trunk test failed on its own premise (it looked for trunk nets by a rule that the
-ECO takes off before its antenna rounds); the case was corrected after the run and
-passes on this layout (runs/eco_fifth_second.rst, section 7). Every miss stands in
-`signoff/pending` with its figure and cause.
+The top is not signed off. Slack passes in both modes at every corner (setup +0.028 ns
+at ss, hold and removal +0.035 ns at worst), and so do antennas, LVS, clocks (clock slew
+119 ps at tt), IR drop (0.77%), power, crossings, equivalence, the bench, gate-level
+simulation, mutants and the rest. Open are routing (8 met3 spacing markers) and DRC (11
+`m3.2` markers), all on three trunk nets that the ECO's antenna rounds route again at
+single width (most on `clock_east_node_net` along y 529 um), and electrical (36 data
+pins over 0.5 ns of slew at ss on 8 nets, worst `scan_out[0]` at 0.586 ns). Of the
+project's own checks, flat timing misses func setup by 0.198 ns at ss at one endpoint
+(`elem_slot` into `u_quad0`'s weight stage clock gate) and flat skew is 0.814 ns at ss
+(limit 0.7 ns); flat hold, insertion, the forwarded clocks, scan shift, the four-state
+reset, the floorplan checks, the analog drop and the bad-input cases pass. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
 quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
-`3486e2e`. The top's ECO stage, finish and GDS are those of `6acac18` (the same stage
-as `48f4828`, whose checkout ran them). Against the fifth rebuild's first ECO pass, the
-second pass routes every trunk net that an antenna round touches again in whole, twins
-crowded clock buffers on the routed extraction, adds delay cells for the shift-mode
-misses between the core and ring trees, clocks the outer quadrants 0.12 ns late for
-`elem_slot` and leads `conv_clk` by 0.15 ns.
+`3486e2e`. The top's ECO stage, finish and GDS are those of `44dd0ec`. Against the
+fifth rebuild's first ECO pass, the third pass routes every trunk net that an antenna
+round touches again in whole, twins crowded clock buffers on the routed extraction,
+adds delay cells for the shift-mode misses between the core and ring trees (the reset
+cells at the roots of the reset trees), clocks `u_quad0` 0.12 ns and `u_quad3` 0.2 ns
+late for `elem_slot` and leads `conv_clk` by 0.15 ns.
 
-| Figure | `7e5d118`, `make signoff` | Fifth rebuild, first ECO pass, partial checks | Fifth rebuild, second ECO pass, `make signoff` |
+| Figure | `7e5d118`, `make signoff` | Second ECO pass, `make signoff` | Third ECO pass, `make signoff` |
 |---|---|---|---|
-| Routing markers | none | 13 | 2 |
-| DRC | clean | 14 `m3.2` | 2 `m3.2`, 2 `m4.2` |
-| Antennas | 64 nets | 1 net | 1 net |
-| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 27 pins, worst 0.586 ns | 21 pins, worst 0.586 ns |
-| Clock slew at tt (150 ps) | pass | 164 ps | 114 ps |
-| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.066 ns (`elem_slot`) | -0.029 ns (`elem_slot`); recovery -0.086 ns |
-| Hold and removal, shift | pass | hold -0.086 ns, removal -0.444 ns at ss | hold pass; removal -0.0135 ns at ss |
-| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.741/0.764%, 150.7 mW | pass, 0.77%, 151.2 mW |
-| Flat insertion, ss | 5.707 ns | 5.205 ns | 5.187 ns |
-| Flat skew, ss | 1.143 ns | 0.799 ns | 0.809 ns |
-| Flat setup, func, ss | -0.376 ns | -0.291 ns | -0.232 ns |
+| Routing markers | none | 2 | 8 |
+| DRC | clean | 2 `m3.2`, 2 `m4.2` | 11 `m3.2` |
+| Antennas | 64 nets | 1 net | none |
+| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 21 pins, worst 0.586 ns | 36 pins, worst 0.586 ns |
+| Clock slew at tt (150 ps) | pass | 114 ps | 119 ps |
+| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.029 ns (`elem_slot`); recovery -0.086 ns | +0.028 ns |
+| Hold and removal, shift | pass | hold pass; removal -0.0135 ns at ss | pass (+0.035 ns) |
+| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.77%, 151.2 mW | pass, 0.77%, 150.9 mW |
+| Flat insertion, ss | 5.707 ns | 5.187 ns | 5.242 ns |
+| Flat skew, ss | 1.143 ns | 0.809 ns | 0.814 ns |
+| Flat setup, func, ss | -0.376 ns | -0.232 ns | -0.198 ns |
 
-A third pass of the ECO stage followed (commit `44dd0ec`, runs/eco_fifth_second.rst,
-section 8): reset delay cells at the roots of the reset buffer trees, the electrical
-repair's 10% margin, a second cell at the both-trees synchroniser and a later aim for
-`u_quad3`'s tap. Its layout is the one that the repository's flow and build folder now
-hold. Five of the sign-off command's checks ran on it (`signoff run --only
-routing,antenna,slack,electrical,clocks`): slack passes in both modes at every corner
-(setup +0.028 ns at ss, hold and removal +0.035 ns at worst), antennas pass (none),
-clocks pass (119 ps at tt); routing has 8 met3 spacing markers on three trunk nets and
-36 data pins are over 0.5 ns of slew at ss. LVS passes on it, and DRC finds 11 `m3.2`
-markers at the routing markers' places. Of the project's flat
-checks, flat func setup misses by 0.198 ns at ss at one endpoint (`elem_slot` into
-`u_quad0`), flat hold passes in both modes, flat skew is 0.814 ns at ss (missed) and the
-forwarded clocks pass. The rest of `make signoff` has not run on it, so the table above
-and the targets below keep the second pass's full run.
+A final ECO stage in a session of its own (`flow/cyclades_bf/eco_final.tcl`, after the
+ECO stage in the flow from commit `8616e62` on) is on trial for the slew and trunk
+misses (runs/eco_final_stage.rst); no sign-off has run on a layout that it made.
 
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
 CI (`.ci/run`, `make test`) passes at commit `e79128d`, run from an empty build folder
-with an empty HOME (17 min 7 s); the commits after it change the ECO stage, the ECO's
+with an empty HOME (17 min 7 s); the commits after it change the ECO stages, the ECO's
 connectivity case, the pending list and records, none of which `make test` runs.
 
 ## Targets and results
 
-The top's figures are those of the `make signoff` run on the second ECO pass of the fifth
-rebuild (runs/eco_fifth_second.rst, section 6), the quadrant's those of its records of
-the fifth rebuild. Figures at the slow corner (ss, 1.60 V, 100 C)
+The top's figures are those of the `make signoff` run on the third ECO pass of the fifth
+rebuild (runs/eco_fifth_second.rst, section 9), the quadrant's those of its records of
+the fifth rebuild and of the same run. Figures at the slow corner (ss, 1.60 V, 100 C)
 include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
 SRAMs rest on their typical-only view, derated 10%. Flat figures read both levels' final netlists with their
 extracted parasitics. `runs/runs.csv` is the table of runs.
@@ -99,59 +85,62 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +0.022 ns, hold +0.045 ns | runs/rebuild_fifth.rst, section 2 |
+| Quadrant setup and hold, both modes | no violation | setup +0.022 ns, hold +0.045 ns | runs/rebuild_fifth.rst, section 2; runs/eco_fifth_second.rst, section 9 |
 | Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean | runs/quadrant_50.rst |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
 | Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
 | Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
-| Top setup, routed, ss | no violation | -0.029 ns, 1 endpoint, `elem_slot`; recovery -0.086 ns, 7 endpoints (missed) | runs/eco_fifth_second.rst, section 6 |
-| Top hold and removal, routed | no violation | hold passes; shift removal -0.0135 ns at ss, 2 endpoints (missed) | runs/eco_fifth_second.rst, section 6 |
-| Top routing, LVS, DRC | clean | LVS clean; 2 routing markers, 4 DRC markers on two trunk nets (missed) | runs/eco_fifth_second.rst, section 6 |
-| Top antennas | clean | 1 net (missed) | runs/eco_fifth_second.rst, section 6 |
-| Top slew, 0.5 ns design limit | no violation | 21 pins at ss; tt and ff pass (missed) | runs/eco_fifth_second.rst, section 6 |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.2 mW | sign-off ir, runs/eco_fifth_second.rst, section 6 |
+| Top setup, routed, ss | no violation | +0.028 ns (`elem_slot` into `u_quad0`) | runs/eco_fifth_second.rst, section 9 |
+| Top hold and removal, routed | no violation | +0.035 ns (shift, ff) | runs/eco_fifth_second.rst, section 9 |
+| Top routing, LVS, DRC | clean | LVS clean; 8 routing markers, 11 DRC markers on three trunk nets (missed) | runs/eco_fifth_second.rst, section 9 |
+| Top antennas | clean | clean | runs/eco_fifth_second.rst, section 9 |
+| Top slew, 0.5 ns design limit | no violation | 36 pins at ss on 8 nets, worst 0.586 ns; tt and ff pass (missed) | runs/eco_fifth_second.rst, section 9 |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 150.9 mW | sign-off ir, runs/eco_fifth_second.rst, section 9 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.187 ns ss, 2.899 tt, 1.908 ff | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 0.809 ns ss (missed), 0.453 tt, 0.313 ff | `make check-clock-skew` |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.130 ns ss, -0.103 tt, -0.056 ff; `modem_clk` within 0.087 ns | `make check-forwarded-clocks` |
-| Flat setup and hold | no violation | func setup -0.232 ns at ss; shift hold -0.003 ns at ss (missed) | `make check-flat-timing` |
+| Clock insertion, flat | 6.0 ns or less | 5.242 ns ss, 2.939 tt, 1.937 ff | `make check-clock-skew`, runs/eco_fifth_second.rst, section 9 |
+| Clock skew, flat | 0.7 ns or less | 0.814 ns ss (missed), 0.457 tt, 0.308 ff | `make check-clock-skew`, runs/eco_fifth_second.rst, section 9 |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.112 ns ss, -0.099 tt, -0.055 ff; `modem_clk` within 0.085 ns | `make check-forwarded-clocks`, runs/eco_fifth_second.rst, section 9 |
+| Flat setup and hold | no violation | func setup -0.198 ns at ss, one endpoint (missed); hold passes in both modes | `make check-flat-timing`, runs/eco_fifth_second.rst, section 9 |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-The items below are those of the fifth rebuild's layouts with the top's second ECO pass,
-which had the full `make signoff` (runs/eco_fifth_second.rst, sections 5 to 7), and of
-the third pass where its five checks say otherwise (section 8).
+The items below are those of the `make signoff` run on the third ECO pass's layout
+(runs/eco_fifth_second.rst, section 9).
 
-* Full sign-off of the third pass's layout: `make signoff` (the sign-off command at both
-  levels and the project's own checks) has not run on it.
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once, and in a
   trial the detailed route cut five trunk nets), and routes every trunk net that a round
   touches again in whole, at single width. The first round touches nearly all of them,
   so the final trunk has no double-width wire left, against the plan's non-default rule
-  (review row R10). Spacing markers remain on trunk nets that the detailed router does
-  not report: 2 routing and 4 DRC markers on the second pass's layout, 8 routing and 11
-  DRC markers on the third pass's (most on `clock_east_node_net` along y 529 um, where the fifth
-  rebuild's also were), so they do not come from jogs between widths alone. A diode at
-  each trunk buffer's input from the tree stage on would leave the trunks nothing to
-  repair; put in by the ECO ahead of its detailed route, such diodes made the global
-  route drop the rule on five trunk nets and the detailed route stall (section 3).
-* Slew: 36 data pins over 0.5 ns at ss on the third pass's layout (21 on the second
-  pass's, whose repair used a 25% margin), worst `scan_out[0]` at 0.586 ns (a buf_16
-  driving 1,919 um to its port), which the ECO's electrical repair did not change at
-  either margin.
-* Setup at `elem_slot`: the third pass's top passes (setup +0.028 ns at ss), and the
-  flat check misses by 0.198 ns at one endpoint, `u_quad0`'s weight stage clock gate
-  enable (-0.232 ns at three such endpoints on the second pass's layout).
-  The quadrant's hold repair still puts a delay cell of 1.161 ns at ss behind the pin,
-  since the earliest arrival there is 0 ns; a smaller cell would give the path the time
-  it lacks (review row W14).
-* Flat skew at ss: 0.814 ns on the third pass's layout (0.809 on the second's) between
-  `u_quad0`'s registers (latest, with the ECO's offset for `elem_slot`) and the
-  crossbar's (limit 0.7 ns); tt and ff pass.
+  (review row R10). Spacing markers remain on trunk nets that the detailed router in the
+  ECO's session does not report: 8 routing and 11 DRC markers (most on
+  `clock_east_node_net` along y 529 um, at a jog through an off-track y of 529.21 um
+  between its tracks at 528.70 and 529.38 um). A detailed route in a session of its own
+  read the same database with 7 to 9 markers at its first iteration, so the router's
+  checker sees them once the wires are read back.
+* Slew: 36 data pins over 0.5 ns at ss on 8 nets, worst `scan_out[0]` at 0.586 ns (a
+  buf_16 driving 1,919 um to its port). The ECO's electrical repair judges the nets that
+  it changes on placement estimates: two of the 8 nets had been routed again for a
+  detour and came back with the same detour (`net1748`, 620 um for a half perimeter of
+  217 um, from a register), and the repair split no long wire from a strong buffer.
+* Setup at `elem_slot`: the top's sign-off passes (+0.028 ns at ss) and the flat check
+  misses by 0.198 ns at one endpoint, `u_quad0`'s weight stage clock gate enable. The
+  quadrant's Liberty view gives the pin a setup arc of 3.574 ns at ss where the flat
+  path needs 3.80 ns: the view carries no OCV on the paths inside the block, so the
+  top's sign-off reads a long path into a quadrant about 5% of its inside length
+  optimistic, and the flat check is the one that judges it. Inside the quadrant the
+  hold repair puts a delay cell (1.255 ns at ss in the flat path) behind the pin, since
+  the earliest arrival there is 0 ns, and a `nand2_1` with 1.03 ns of slew drives the
+  clock gate enable (0.694 ns of setup); mending either needs a new quadrant layout and
+  with it a new top (review row W14).
+* Flat skew at ss: 0.814 ns (limit 0.7) between the late edge of `u_quad0`'s registers
+  (with the ECO's offset for `elem_slot`) and the early edge of the crossbar's; the 5%
+  derates alone set the two edges of one register 0.5 ns apart at 5 ns of insertion.
+  tt (0.457 ns) and ff (0.308 ns) pass. The offset that helps `elem_slot` costs skew:
+  the two misses pull against each other at the top, and both point to the quadrant.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
@@ -181,7 +170,7 @@ The full sign-off, which takes hours and runs outside CI, is
 
     make signoff
 
-It builds both levels from the RTL to GDS, with the ECO stage between routing and
+It builds both levels from the RTL to GDS, with the ECO stages between routing and
 finish at the top, runs `signoff run` in full on the quadrant and then on the top,
 and runs the project's own checks on the final layouts: flat timing, clock insertion
 and skew, and the forwarded clocks' phase across both levels, scan shift through
