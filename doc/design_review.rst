@@ -121,7 +121,9 @@ simulations. A run that does not exist yet is marked planned.
        rebuild with the ECO's second pass 0.809 ns at ss and 0.453 ns at tt. That pass
        routes every trunk net that an antenna round touches again in whole at single
        width (18 of 19), so the final trunk carries no double-width wire (Second ECO pass
-       on the fifth rebuild, section 5)
+       on the fifth rebuild, section 5); on the third pass 0.814 ns at ss and 0.457 ns at
+       tt, where the 5% derates alone set the two edges of one register 0.5 ns apart
+       (section 9)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -407,8 +409,8 @@ simulations. A run that does not exist yet is marked planned.
        along a chain of reset buffers, cost func recovery on the setting link (-0.086 ns
        at ss) (Second ECO pass on the fifth rebuild, section 6). The third pass puts
        those cells at the trees' roots and a second cell at the both-trees
-       synchroniser: the top's slack check then passes in both modes at every corner
-       (section 8; the flat check has not run on that layout).
+       synchroniser: the top's slack check then passes in both modes at every corner,
+       and flat hold passes in both modes at ss and ff (sections 8 and 9).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode

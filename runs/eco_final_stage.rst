@@ -67,7 +67,7 @@ globally, gives new guides with no knowledge of the other nets' use, and the det
 router, which keeps the other wires, could not fit the new nets into those guides. With
 every net routed again, as in the ECO stage, the router converged as the ECO's did
 (33,325 violations at its first iteration, 37 at its fourteenth, 2 from its
-seventeenth). The third trial's open-net test took every clock net; the project's
+eighteenth). The third trial's open-net test took every clock net; the project's
 connectivity test (``flow/net_pieces.tcl``) reads the nets to the clock gates' CLK
 pins in as many pieces as pins (``clock_gate_tap_1_net``: 10) on the third pass's
 layout, whose every net the sign-off's routing check found joined, so the test is held
