@@ -72,4 +72,50 @@ connectivity test (``flow/net_pieces.tcl``) reads the nets to the clock gates' C
 pins in as many pieces as pins (``clock_gate_tap_1_net``: 10) on the third pass's
 layout, whose every net the sign-off's routing check found joined, so the test is held
 to the trunk nets and the reference, as in the ECO stage (commit ``18a674d``). The
-fourth run, of that form, had not ended when this record was written.
+fourth run, of that form, is the subject of section 3.
+
+
+3. Fourth run
+=============
+
+The stage as committed at ``18a674d`` ran in the same way. Its touch-up and detailed
+route repeat the third trial's (13 nets: 6 cells sized up, 7 repeaters; 2 markers after
+24 iterations, two shorts at the PLL zone's east edge, met1 at x 221.0 um and met2 at
+x 224.7 um, y 529 um). 27 nets were over the antenna ratio after the route; the rounds
+left 2, 1 and 1, with the 2 markers each time, and the second round's database is the
+stage's result. The finish and GDS followed, and five of the sign-off command's checks
+ran on that layout (``signoff run --only routing,antenna,slack,electrical,clocks``, six
+threads), next to the third pass's ``make signoff``:
+
+==============================  ==========================  ==========================
+Check                           Third ECO pass              Final ECO stage
+==============================  ==========================  ==========================
+Routing                         8 met3 spacing markers on   no marker (the two shorts
+                                trunk nets                  that the router reported
+                                                            are not among the sign-off's
+                                                            markers)
+Slew over 0.5 ns at ss          36 pins on 8 nets, worst    1 pin, ``scan_out[0]`` at
+                                ``scan_out[0]`` 0.586 ns    0.508 ns
+Antennas                        none                        1 net: ``net25956`` on met5
+                                                            at ``sram_buffer_425/A``
+                                                            (ratio 9,435.8, limit
+                                                            5,755.8)
+Setup at ss, func               +0.028 ns                   +0.113 ns
+Hold, worst                     +0.035 ns (shift, ff)       +0.032 ns (shift, ff)
+Clock slew at tt (150 ps)       119 ps                      117 ps
+==============================  ==========================  ==========================
+
+The routing and slack checks failed in that run only on the pending rows of the third
+pass, which the pending list then still held. The trunk nets, routed again at single
+width from their guides with every other net in this session, carry none of the
+spacing markers that the ECO's rounds had left. ``scan_out[0]``'s repeater halves a
+run that also turns round the PLL zone to the port on the west edge, and one repeater
+is 8 ps short: a second one, or a repeater at each third, is the next change.
+``net25956`` is the net that the second ECO pass's sign-off also found over the ratio;
+the stage's antenna repair left it in each round.
+
+A further stage that took up the wires of every net within 10 um of the router's two
+shorts and routed them again in a session of its own (commit ``c8b3765``) took up 62
+nets, counted 373 markers at its first iteration and 69 at its eleventh, and was
+stopped once the sign-off's routing check had found no marker there; it was taken out
+of the flow again (commit ``1551258``).
