@@ -119,3 +119,52 @@ shorts and routed them again in a session of its own (commit ``c8b3765``) took u
 nets, counted 373 markers at its first iteration and 69 at its eleventh, and was
 stopped once the sign-off's routing check had found no marker there; it was taken out
 of the flow again (commit ``1551258``).
+
+4. Sign-off
+===========
+
+One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on the fourth run's layout in
+its build folder, from a checkout of commit ``85e61e1`` (whose stages are those of
+``18a674d``, with the pending list of this layout): nothing was rebuilt, the sign-off
+command ran at both levels and every project check after it. The quadrant gives SIGNOFF
+PASS (27 checks). The top gives SIGNOFF OPEN, not signed off: 28 checks pass, routing,
+DRC and LVS among them, and antenna and electrical fail on exactly the misses that their
+pending rows name. The make target failed on three project checks: flat timing, clock
+skew and the forwarded clocks.
+
+==============================  ==========================  ==========================
+Check                           Third ECO pass              Final ECO stage
+==============================  ==========================  ==========================
+Top, sign-off command           SIGNOFF OPEN, 27 pass;      SIGNOFF OPEN, 28 pass;
+                                open routing, DRC,          open antenna, electrical
+                                electrical
+Routing, DRC, LVS               8 markers, 11 ``m3.2``,     clean, clean, pass
+                                pass
+Antennas                        none                        1 net (``net25956``)
+Slew over 0.5 ns at ss          36 pins                     1 pin (``scan_out[0]``
+                                                            0.508 ns)
+Setup at ss, hold               +0.028 ns, +0.035 ns        +0.113 ns, +0.032 ns
+IR drop, power, clock slew      0.77%, 150.9 mW, 119 ps     0.77%, 150.9 mW, 117 ps
+Flat setup, func, ss            -0.198 ns (one endpoint)    -0.113 ns (one endpoint,
+                                                            ``elem_slot`` into
+                                                            ``u_quad0``)
+Flat hold                       pass                        pass (+0.055 ss, +0.045 ff
+                                                            func; +0.117 ss, +0.043 ff
+                                                            shift)
+Flat insertion, ss, tt, ff      5.242, 2.939, 1.937 ns      5.417, 3.032, 1.980 ns
+Flat skew, ss, tt, ff           0.814, 0.457, 0.308 ns      0.801 (missed), 0.456,
+                                                            0.301 ns
+``conv_clk`` against its        -0.112, -0.099, -0.055 ns   -0.214 (missed), -0.157,
+registers, ss, tt, ff                                       -0.083 ns, both modes
+``modem_clk``                   within 0.085 ns             within 0.092 ns
+Scan shift, four-state reset,   pass                        pass
+floorplans, analog drop, cases
+==============================  ==========================  ==========================
+
+The clock tree, routed again in whole at single width, lands later than in the ECO's
+route: the mean arrival at ``conv_clk``'s 292 capture registers moved from 4.814 to
+4.988 ns at ss and the pin from 4.702 to 4.774 ns, so that the 0.15 ns lead which the
+ECO sets on its own estimate now reads 0.214 ns, 14 ps past the 0.2 ns window at ss;
+tt and ff pass. The forwarded clock's pad is to be balanced again in this stage, on its
+own extraction. The flat setup miss is the ``elem_slot`` path of review row W14, 0.085
+ns better than on the third pass.

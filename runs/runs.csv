@@ -110,3 +110,8 @@ flat_top_13,cyclades_bf,flat checks in make signoff on eco_top_21's layout (flat
 eco_final_1,cyclades_bf,final ECO stage trial at 8616e62 on eco_top_21 (electrical repair at 10% on routed parasitics and 32 halfway repeaters; 219 nets routed alone; detailed route stalled at 1226 markers),,,,,1226,
 eco_final_2,cyclades_bf,final ECO stage trial at ee214f3 (13 nets over 0.49 ns mended by 6 resizes and 7 repeaters; 20 nets routed alone; detailed route stalled at 190 markers),,,,,190,
 eco_final_3,cyclades_bf,final ECO stage trial at 4b0820c (same touch-up; every net routed again: 2 markers after 24 iterations; stopped before its antenna rounds since its open-net test misread clock-gate nets),,,,,2,
+eco_final_4,cyclades_bf,final ECO stage at 18a674d on eco_top_21 (13 nets touched; every net routed again: 2 router markers; antenna rounds 27 to 2/1/1 nets; round 2 kept),,,,,2,
+signoff_top_16,cyclades_bf,signoff run --only routing antenna slack electrical clocks on eco_final_4's layout (routing clean; slack pass: setup +0.113 and hold +0.032; 1 antenna net; 1 slew pin at 0.508 ns),0.113,,0.032,,0,
+signoff_quadrant_10,bf_quadrant,sign-off in make signoff at 85e61e1 (SIGNOFF PASS; 27 checks),0.022,0.000,0.045,0,0,115895
+signoff_top_17,cyclades_bf,make signoff on eco_final_4's layout at 85e61e1 (SIGNOFF OPEN; 28 pass with routing DRC and LVS clean; open antenna net25956 and slew scan_out[0] 0.508 ns),0.113,,0.032,,0,498883
+flat_top_14,cyclades_bf,flat checks in make signoff on eco_final_4's layout (flat setup -0.113 ns at one endpoint; skew 0.801 ns at ss; conv_clk -0.214 ns at ss),-0.113,-0.113,0.043,,,

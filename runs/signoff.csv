@@ -20,16 +20,16 @@ cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
 cyclades_bf,bench_triple_interval_cycles,2
-cyclades_bf,cell_area_um2,498498
+cyclades_bf,cell_area_um2,498883
 cyclades_bf,core_area_um2,4.54582e+06
 cyclades_bf,die_area_um2,4.5796e+06
 cyclades_bf,excepted_endpoints,342
 cyclades_bf,exceptions,20
-cyclades_bf,hold_slack_ns,0.035096
+cyclades_bf,hold_slack_ns,0.032356
 cyclades_bf,max_delays_ns,11.111
 cyclades_bf,period_ns,100
-cyclades_bf,power_mw,150.881
-cyclades_bf,setup_slack_ns,0.028426
+cyclades_bf,power_mw,150.948
+cyclades_bf,setup_slack_ns,0.113412
 cyclades_bf,synth_cells,54503
 cyclades_bf,timed_endpoints,26935
-cyclades_bf,wire_length_um,2.91164e+06
+cyclades_bf,wire_length_um,2.90803e+06
