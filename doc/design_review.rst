@@ -123,7 +123,8 @@ simulations. A run that does not exist yet is marked planned.
        width (18 of 19), so the final trunk carries no double-width wire (Second ECO pass
        on the fifth rebuild, section 5); on the third pass 0.814 ns at ss and 0.457 ns at
        tt, where the 5% derates alone set the two edges of one register 0.5 ns apart
-       (section 9)
+       (section 9); on the final ECO stage's layout, whose trunk is routed again in whole,
+       0.801 ns at ss (Final ECO stage on the third ECO pass, section 4)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -156,7 +157,9 @@ simulations. A run that does not exist yet is marked planned.
        case ``forwarded_conv_clk_delay``). On the fourth rebuild's second ECO pass, which
        balances ``conv_clk`` to its capture registers on extracted parasitics, both
        clocks pass at every corner in both modes (``conv_clk`` +0.075 ns at ss, Top fourth
-       rebuild, ECO stage, section 5)
+       rebuild, ECO stage, section 5). On the final ECO stage's layout ``conv_clk`` leads
+       its registers by 0.214 ns at ss, 14 ps past the window, after that stage routed
+       the whole tree again (Final ECO stage on the third ECO pass, section 4)
    * - R14
      - ``conv_clk``'s pin lies in the south strip, which is reserved for the element bus,
        and at x 2,140 um it falls in the 30 um channel between Q1 and Q2.
@@ -469,5 +472,7 @@ simulations. A run that does not exist yet is marked planned.
        about 5% of its inside length optimistic; the flat check is the one that judges
        such paths. The cause lies inside the quadrant (the 1.255 ns hold cell behind the
        pin and the weak gate in front of the clock gate), which only a new quadrant
-       layout, and with it a new top, can mend.
+       layout, and with it a new top, can mend. On the final ECO stage's layout the top
+       passes by 0.113 ns and the flat check misses by 0.113 ns (Final ECO stage on the
+       third ECO pass, section 4).
      - Sign-off slack, ``make check-flat-timing``

@@ -16,55 +16,56 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 ## Status
 
 The latest full run is one `make signoff` on the fifth rebuild's layouts, with the top
-through the third pass of its ECO stage, from a checkout of commit `55124ae` whose
-stages are those of `44dd0ec` (runs/eco_fifth_second.rst, section 9): both levels from
-their stamped stages, the sign-off command on each, and the project's own checks on the
-final layouts.
+through the third pass of its ECO stage and the final ECO stage, from a checkout of
+commit `85e61e1` whose stages are those of `18a674d` (runs/eco_final_stage.rst, section
+4): both levels from their stamped stages, the sign-off command on each, and the
+project's own checks on the final layouts.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_fifth_second.rst, section 9 |
-| `cyclades_bf` | SIGNOFF OPEN, not signed off: 27 checks pass; open: routing, DRC, electrical | runs/eco_fifth_second.rst, section 9 |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/eco_final_stage.rst, section 4 |
+| `cyclades_bf` | SIGNOFF OPEN, not signed off: 28 checks pass; open: antenna, electrical | runs/eco_final_stage.rst, section 4 |
 
-The top is not signed off. Slack passes in both modes at every corner (setup +0.028 ns
-at ss, hold and removal +0.035 ns at worst), and so do antennas, LVS, clocks (clock slew
-119 ps at tt), IR drop (0.77%), power, crossings, equivalence, the bench, gate-level
-simulation, mutants and the rest. Open are routing (8 met3 spacing markers) and DRC (11
-`m3.2` markers), all on three trunk nets that the ECO's antenna rounds route again at
-single width (most on `clock_east_node_net` along y 529 um), and electrical (36 data
-pins over 0.5 ns of slew at ss on 8 nets, worst `scan_out[0]` at 0.586 ns). Of the
-project's own checks, flat timing misses func setup by 0.198 ns at ss at one endpoint
-(`elem_slot` into `u_quad0`'s weight stage clock gate) and flat skew is 0.814 ns at ss
-(limit 0.7 ns); flat hold, insertion, the forwarded clocks, scan shift, the four-state
-reset, the floorplan checks, the analog drop and the bad-input cases pass. Every miss
-stands in `signoff/pending` with its figure and cause.
+The top is not signed off. Routing, DRC and LVS are clean, slack passes in both modes at
+every corner (setup +0.113 ns at ss, hold and removal +0.032 ns at worst), and so do
+clocks (clock slew 117 ps at tt), IR drop (0.77%), power (150.9 mW), crossings,
+equivalence, the bench, gate-level simulation, mutants and the rest. Open are one
+antenna net (`net25956` on met5 at an SRAM pin buffer, ratio 9,435.8 against 5,755.8)
+and one slew pin (`scan_out[0]` at 0.508 ns at ss, limit 0.5 ns). Of the project's own
+checks, flat timing misses func setup by 0.113 ns at ss at one endpoint (`elem_slot`
+into `u_quad0`'s weight stage clock gate), flat skew is 0.801 ns at ss (limit 0.7 ns),
+and `conv_clk` leads its capture registers by 0.214 ns at ss (limit 0.2 ns); flat hold,
+insertion, `modem_clk`, scan shift, the four-state reset, the floorplan checks, the
+analog drop and the bad-input cases pass. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
 quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
-`3486e2e`. The top's ECO stage, finish and GDS are those of `44dd0ec`. Against the
-fifth rebuild's first ECO pass, the third pass routes every trunk net that an antenna
-round touches again in whole, twins crowded clock buffers on the routed extraction,
-adds delay cells for the shift-mode misses between the core and ring trees (the reset
-cells at the roots of the reset trees), clocks `u_quad0` 0.12 ns and `u_quad3` 0.2 ns
-late for `elem_slot` and leads `conv_clk` by 0.15 ns.
+`3486e2e`. The top's ECO stage is that of `44dd0ec` (third pass, runs/eco_fifth_second.rst,
+section 8): it twins crowded clock buffers on the routed extraction, adds delay cells for
+the shift-mode misses between the core and ring trees, clocks `u_quad0` 0.12 ns and
+`u_quad3` 0.2 ns late for `elem_slot`, leads `conv_clk` by 0.15 ns and repairs on the
+routing stage's extraction. The final ECO stage (`flow/cyclades_bf/eco_final.tcl`) and
+the finish and GDS are those of `18a674d`: in a session of its own, on an extraction of
+the ECO's result, it mends the 13 nets within 2% of the slew limit (6 cells sized up, 7
+repeaters) and routes every net again from its guide, which leaves the trunk nets none
+of the spacing markers that the ECO's antenna rounds had left, then runs the antenna
+rounds again (runs/eco_final_stage.rst).
 
-| Figure | `7e5d118`, `make signoff` | Second ECO pass, `make signoff` | Third ECO pass, `make signoff` |
-|---|---|---|---|
-| Routing markers | none | 2 | 8 |
-| DRC | clean | 2 `m3.2`, 2 `m4.2` | 11 `m3.2` |
-| Antennas | 64 nets | 1 net | none |
-| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 21 pins, worst 0.586 ns | 36 pins, worst 0.586 ns |
-| Clock slew at tt (150 ps) | pass | 114 ps | 119 ps |
-| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.029 ns (`elem_slot`); recovery -0.086 ns | +0.028 ns |
-| Hold and removal, shift | pass | hold pass; removal -0.0135 ns at ss | pass (+0.035 ns) |
-| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.77%, 151.2 mW | pass, 0.77%, 150.9 mW |
-| Flat insertion, ss | 5.707 ns | 5.187 ns | 5.242 ns |
-| Flat skew, ss | 1.143 ns | 0.809 ns | 0.814 ns |
-| Flat setup, func, ss | -0.376 ns | -0.232 ns | -0.198 ns |
-
-A final ECO stage in a session of its own (`flow/cyclades_bf/eco_final.tcl`, after the
-ECO stage in the flow from commit `8616e62` on) is on trial for the slew and trunk
-misses (runs/eco_final_stage.rst); no sign-off has run on a layout that it made.
+| Figure | `7e5d118`, `make signoff` | Second ECO pass, `make signoff` | Third ECO pass, `make signoff` | Final ECO stage, `make signoff` |
+|---|---|---|---|---|
+| Routing markers | none | 2 | 8 | none |
+| DRC | clean | 2 `m3.2`, 2 `m4.2` | 11 `m3.2` | clean |
+| Antennas | 64 nets | 1 net | none | 1 net |
+| Slew over 0.5 ns at ss | 150 pins, worst 1.288 ns | 21 pins, worst 0.586 ns | 36 pins, worst 0.586 ns | 1 pin, 0.508 ns |
+| Clock slew at tt (150 ps) | pass | 114 ps | 119 ps | 117 ps |
+| Setup at ss, func | -0.067 ns (`elem_slot`) | -0.029 ns (`elem_slot`); recovery -0.086 ns | +0.028 ns | +0.113 ns |
+| Hold and removal, shift | pass | hold pass; removal -0.0135 ns at ss | pass (+0.035 ns) | pass (+0.032 ns) |
+| LVS, IR drop, power | pass, 0.749/0.771%, 150.5 mW | pass, 0.77%, 151.2 mW | pass, 0.77%, 150.9 mW | pass, 0.77%, 150.9 mW |
+| Flat insertion, ss | 5.707 ns | 5.187 ns | 5.242 ns | 5.417 ns |
+| Flat skew, ss | 1.143 ns | 0.809 ns | 0.814 ns | 0.801 ns |
+| Flat setup, func, ss | -0.376 ns | -0.232 ns | -0.198 ns | -0.113 ns |
+| `conv_clk` against its registers, ss | +0.075 ns | -0.130 ns | -0.112 ns | -0.214 ns |
 
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
@@ -74,9 +75,9 @@ connectivity case, the pending list and records, none of which `make test` runs.
 
 ## Targets and results
 
-The top's figures are those of the `make signoff` run on the third ECO pass of the fifth
-rebuild (runs/eco_fifth_second.rst, section 9), the quadrant's those of its records of
-the fifth rebuild and of the same run. Figures at the slow corner (ss, 1.60 V, 100 C)
+The top's figures are those of the `make signoff` run on the final ECO stage's layout
+(runs/eco_final_stage.rst, section 4), the quadrant's those of its records of the fifth
+rebuild and of the same run. Figures at the slow corner (ss, 1.60 V, 100 C)
 include 5% OCV derates and the 0.35 ns setup uncertainty; those that involve the
 SRAMs rest on their typical-only view, derated 10%. Flat figures read both levels' final netlists with their
 extracted parasitics. `runs/runs.csv` is the table of runs.
@@ -85,62 +86,68 @@ extracted parasitics. `runs/runs.csv` is the table of runs.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +0.022 ns, hold +0.045 ns | runs/rebuild_fifth.rst, section 2; runs/eco_fifth_second.rst, section 9 |
+| Quadrant setup and hold, both modes | no violation | setup +0.022 ns, hold +0.045 ns | runs/rebuild_fifth.rst, section 2; runs/eco_final_stage.rst, section 4 |
 | Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean | runs/quadrant_50.rst |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
 | Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
 | Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
-| Top setup, routed, ss | no violation | +0.028 ns (`elem_slot` into `u_quad0`) | runs/eco_fifth_second.rst, section 9 |
-| Top hold and removal, routed | no violation | +0.035 ns (shift, ff) | runs/eco_fifth_second.rst, section 9 |
-| Top routing, LVS, DRC | clean | LVS clean; 8 routing markers, 11 DRC markers on three trunk nets (missed) | runs/eco_fifth_second.rst, section 9 |
-| Top antennas | clean | clean | runs/eco_fifth_second.rst, section 9 |
-| Top slew, 0.5 ns design limit | no violation | 36 pins at ss on 8 nets, worst 0.586 ns; tt and ff pass (missed) | runs/eco_fifth_second.rst, section 9 |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 150.9 mW | sign-off ir, runs/eco_fifth_second.rst, section 9 |
+| Top setup, routed, ss | no violation | +0.113 ns | runs/eco_final_stage.rst, section 4 |
+| Top hold and removal, routed | no violation | +0.032 ns (shift, ff) | runs/eco_final_stage.rst, section 4 |
+| Top routing, LVS, DRC | clean | clean | runs/eco_final_stage.rst, section 4 |
+| Top antennas | clean | 1 net, `net25956` on met5 (missed) | runs/eco_final_stage.rst, section 4 |
+| Top slew, 0.5 ns design limit | no violation | 1 pin at ss, `scan_out[0]` 0.508 ns; tt and ff pass (missed) | runs/eco_final_stage.rst, section 4 |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 150.9 mW | sign-off ir, runs/eco_final_stage.rst, section 4 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.242 ns ss, 2.939 tt, 1.937 ff | `make check-clock-skew`, runs/eco_fifth_second.rst, section 9 |
-| Clock skew, flat | 0.7 ns or less | 0.814 ns ss (missed), 0.457 tt, 0.308 ff | `make check-clock-skew`, runs/eco_fifth_second.rst, section 9 |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.112 ns ss, -0.099 tt, -0.055 ff; `modem_clk` within 0.085 ns | `make check-forwarded-clocks`, runs/eco_fifth_second.rst, section 9 |
-| Flat setup and hold | no violation | func setup -0.198 ns at ss, one endpoint (missed); hold passes in both modes | `make check-flat-timing`, runs/eco_fifth_second.rst, section 9 |
+| Clock insertion, flat | 6.0 ns or less | 5.417 ns ss, 3.032 tt, 1.980 ff | `make check-clock-skew`, runs/eco_final_stage.rst, section 4 |
+| Clock skew, flat | 0.7 ns or less | 0.801 ns ss (missed), 0.456 tt, 0.301 ff | `make check-clock-skew`, runs/eco_final_stage.rst, section 4 |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.214 ns ss (missed), -0.157 tt, -0.083 ff; `modem_clk` within 0.092 ns | `make check-forwarded-clocks`, runs/eco_final_stage.rst, section 4 |
+| Flat setup and hold | no violation | func setup -0.113 ns at ss, one endpoint (missed); hold passes in both modes | `make check-flat-timing`, runs/eco_final_stage.rst, section 4 |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-The items below are those of the `make signoff` run on the third ECO pass's layout
-(runs/eco_fifth_second.rst, section 9).
+The items below are those of the `make signoff` run on the final ECO stage's layout
+(runs/eco_final_stage.rst, section 4).
 
-* Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
-  rounds (with it on, the rounds' global route stopped with `GRT-0183` once, and in a
-  trial the detailed route cut five trunk nets), and routes every trunk net that a round
-  touches again in whole, at single width. The first round touches nearly all of them,
-  so the final trunk has no double-width wire left, against the plan's non-default rule
-  (review row R10). Spacing markers remain on trunk nets that the detailed router in the
-  ECO's session does not report: 8 routing and 11 DRC markers (most on
-  `clock_east_node_net` along y 529 um, at a jog through an off-track y of 529.21 um
-  between its tracks at 528.70 and 529.38 um). A detailed route in a session of its own
-  read the same database with 7 to 9 markers at its first iteration, so the router's
-  checker sees them once the wires are read back.
-* Slew: 36 data pins over 0.5 ns at ss on 8 nets, worst `scan_out[0]` at 0.586 ns (a
-  buf_16 driving 1,919 um to its port). The ECO's electrical repair judges the nets that
-  it changes on placement estimates: two of the 8 nets had been routed again for a
-  detour and came back with the same detour (`net1748`, 620 um for a half perimeter of
-  217 um, from a register), and the repair split no long wire from a strong buffer.
-* Setup at `elem_slot`: the top's sign-off passes (+0.028 ns at ss) and the flat check
-  misses by 0.198 ns at one endpoint, `u_quad0`'s weight stage clock gate enable. The
-  quadrant's Liberty view gives the pin a setup arc of 3.574 ns at ss where the flat
-  path needs 3.80 ns: the view carries no OCV on the paths inside the block, so the
-  top's sign-off reads a long path into a quadrant about 5% of its inside length
-  optimistic, and the flat check is the one that judges it. Inside the quadrant the
-  hold repair puts a delay cell (1.255 ns at ss in the flat path) behind the pin, since
-  the earliest arrival there is 0 ns, and a `nand2_1` with 1.03 ns of slew drives the
-  clock gate enable (0.694 ns of setup); mending either needs a new quadrant layout and
-  with it a new top (review row W14).
-* Flat skew at ss: 0.814 ns (limit 0.7) between the late edge of `u_quad0`'s registers
-  (with the ECO's offset for `elem_slot`) and the early edge of the crossbar's; the 5%
+* Slew: `scan_out[0]` reads 0.508 ns at ss (limit 0.5 ns). Its run from a buf_16 to
+  the port on the west edge is 1,919 um and turns round the PLL zone; the final ECO
+  stage's one repeater halfway leaves it 8 ps over, and a second repeater, or one at
+  each third, is the next change.
+* Antennas: `net25956` on met5 at `sram_buffer_425/A` (ratio 9,435.8 against 5,755.8),
+  the net that the second ECO pass also left over the ratio; the final stage's antenna
+  rounds left it in each round.
+* `conv_clk`: the final stage routes the whole clock tree again, which moved the mean
+  arrival at `conv_clk`'s 292 capture registers 0.174 ns later at ss and the pin 0.072
+  ns, so the ECO's 0.15 ns lead now reads 0.214 ns at ss (limit 0.2 ns); tt and ff
+  pass. The pad that sets the lead is to be balanced again in the final stage, on its
+  own extraction.
+* Setup at `elem_slot`: the top's sign-off passes and the flat check misses by 0.113 ns
+  at one endpoint, `u_quad0`'s weight stage clock gate enable. The quadrant's Liberty
+  view gives the pin a setup arc 0.226 ns shorter than the flat path needs: the view
+  carries no OCV on the paths inside the block, so the top's sign-off reads a long path
+  into a quadrant about 5% of its inside length optimistic, and the flat check is the
+  one that judges it. Inside the quadrant the hold repair puts a delay cell (1.255 ns at
+  ss) behind the pin, since the earliest arrival there is 0 ns, and a `nand2_1` with
+  1.03 ns of slew drives the clock gate enable (0.694 ns of setup); mending either needs
+  a new quadrant layout and with it a new top (review row W14).
+* Flat skew at ss: 0.801 ns (limit 0.7) between the late edge of `u_quad3`'s registers
+  (with the ECO's offset for `elem_slot`) and the early edge of `u_core_regs`'s; the 5%
   derates alone set the two edges of one register 0.5 ns apart at 5 ns of insertion.
-  tt (0.457 ns) and ff (0.308 ns) pass. The offset that helps `elem_slot` costs skew:
+  tt (0.456 ns) and ff (0.301 ns) pass. The offset that helps `elem_slot` costs skew:
   the two misses pull against each other at the top, and both point to the quadrant.
+* Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
+  rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
+  final stage routes them again at single width, so the final trunk has no
+  double-width wire, against the plan's non-default rule (review row R10). The spacing
+  markers that the ECO's rounds had left on them (8 on the third pass's layout, which
+  the router in the ECO's session did not report) are gone.
+* Final ECO stage: its touch-up changes only 13 nets, and yet every net is routed again
+  (about 70 minutes at eight threads), since those nets routed alone stalled at 190
+  markers on guides from a session with no global route. Its detailed route reported
+  two shorts at the PLL zone's east edge that the sign-off's routing check, DRC and LVS
+  do not find.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
