@@ -377,6 +377,12 @@ The items below are not closed in this hand-off. Measured figures are those of t
    * - Top Liberty
      - Arcs for the ring ports only, section 2. No check covers the top's abstract and
        Liberty.
+   * - OCV inside the Liberty views
+     - The views' arcs carry no OCV on the paths inside the block. On the final layouts
+       the quadrant's view gives ``elem_slot`` a setup arc 0.226 ns shorter at ss than the
+       flat path needs, so the top's sign-off passes that path by 0.113 ns where the flat
+       check misses it by 0.113 ns (review row W14). Timing at the chip level should add
+       the 5% late derate to a view's inside delay, or read the block flat.
    * - Constraints
      - The SDC files call ``/opt/signoff/sdc.tcl``, section 2.
    * - Quadrant shift budgets
