@@ -69,9 +69,9 @@ rounds again (runs/eco_final_stage.rst).
 
 Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
 tagged release; no hand-off was built from the later runs.
-CI (`.ci/run`, `make test`) passes at commit `e79128d`, run from an empty build folder
-with an empty HOME (17 min 7 s); the commits after it change the ECO stages, the ECO's
-connectivity case, the pending list and records, none of which `make test` runs.
+CI (`.ci/run`, `make test`) passes at commit `f9a66ab`, run from an empty build folder
+with an empty HOME (12 min 24 s); the commits after it change the pending list, records
+and documents, none of which `make test` runs.
 
 ## Targets and results
 
