@@ -67,8 +67,10 @@ rounds again (runs/eco_final_stage.rst).
 | Flat setup, func, ss | -0.376 ns | -0.232 ns | -0.198 ns | -0.113 ns |
 | `conv_clk` against its registers, ss | +0.075 ns | -0.130 ns | -0.112 ns | -0.214 ns |
 
-Release 1.0 (runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) stays the last
-tagged release; no hand-off was built from the later runs.
+Release 1.1 (runs/release_1_1.rst) is the hand-off built by `make handoff` from the
+databases of that `make signoff` run at `85e61e1`: `bf_quadrant` SIGNOFF PASS,
+`cyclades_bf` SIGNOFF OPEN and not signed off, with the misses above. Release 1.0
+(runs/release_1_0.rst, the third rebuild, top SIGNOFF FAIL) came before it.
 CI (`.ci/run`, `make test`) passes at commit `f9a66ab`, run from an empty build folder
 with an empty HOME (12 min 24 s); the commits after it change the pending list, records
 and documents, none of which `make test` runs.
