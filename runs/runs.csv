@@ -115,4 +115,4 @@ signoff_top_16,cyclades_bf,signoff run --only routing antenna slack electrical c
 signoff_quadrant_10,bf_quadrant,sign-off in make signoff at 85e61e1 (SIGNOFF PASS; 27 checks),0.022,0.000,0.045,0,0,115895
 signoff_top_17,cyclades_bf,make signoff on eco_final_4's layout at 85e61e1 (SIGNOFF OPEN; 28 pass with routing DRC and LVS clean; open antenna net25956 and slew scan_out[0] 0.508 ns),0.113,,0.032,,0,498883
 flat_top_14,cyclades_bf,flat checks in make signoff on eco_final_4's layout (flat setup -0.113 ns at one endpoint; skew 0.801 ns at ss; conv_clk -0.214 ns at ss),-0.113,-0.113,0.043,,,
-release_1_1,both,make handoff at be9e5b0 from the databases of signoff_top_17 and signoff_quadrant_10 (29 files; quadrant SIGNOFF PASS; top SIGNOFF OPEN),,,,,,
+release_1_1,cyclades_bf,make handoff at be9e5b0 (both levels) from the databases of signoff_top_17 and signoff_quadrant_10 (29 files; quadrant SIGNOFF PASS; top SIGNOFF OPEN),,,,,,
