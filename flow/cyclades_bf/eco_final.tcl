@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_final.tcl
-# Electrical touch-up and routing check of the top on its own extraction
+# Electrical touch-up and full detailed route of the top on its own extraction
 # ============================================================================
 #
 # The ECO stage (flow/cyclades_bf/eco.tcl) repairs on the routing stage's
@@ -308,6 +308,48 @@ foreach entry $over_aim {
   puts [format "eco_final: %s slew_repeater_%d %s on %s (%.3f ns, driven by %s %s) at %s um" \
     [string range $cell 17 end] $index $what $name $worst [$inst getName] $master $at]
   incr index
+  # A long wire to an output port gets a second buf_16, two thirds of the
+  # way from the first repeater to the port. The first run of this stage
+  # put one repeater halfway on scan_out[0] (1,919 um from a buf_16 to the
+  # west edge); the legaliser moved it from x 748 um, over an SRAM, to the
+  # channel at x 936 um, and the 1,100 um left to the port read 0.508 ns at
+  # ss (Final ECO stage on the third ECO pass, section 4).
+  if {$what eq "halfway" && [llength [$net getBTerms]]} {
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] px py
+    set x2 [expr {$x + ($px - $x) * 2.0 / 3.0}]
+    set y2 [expr {$y + ($py - $y) * 2.0 / 3.0}]
+    set at [list [ord::dbu_to_microns [expr {round($x2)}]] [ord::dbu_to_microns [expr {round($y2)}]]]
+    insert_buffer -buffer_cell $cell -net [get_nets [$bterm getName]] -location $at \
+      -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
+    puts [format "eco_final: %s slew_repeater_%d towards the port %s at %s um" \
+      [string range $cell 17 end] $index [$bterm getName] $at]
+    incr index
+  }
+}
+
+# The first run of this stage left one net over the antenna ratio after its
+# three rounds (Final ECO stage on the third ECO pass, section 4): net25956,
+# which runs about 800 um, partly on met5, from place25956 (a buf_12 at x
+# 3,616 um) to sram_buffer_425 at the east end, the pin buffer of an SRAM
+# input, whose gate (buf_2, 0.159 um2) took the whole wire: a met5 side
+# area ratio of 9,435.8 against 5,755.8 with twelve diodes beside it. A
+# buf_8 beside the pin buffer (gate 0.7425 um2) now ends the long wire, a
+# ratio 4.7 times smaller for the same wire, and the pin buffer, which the
+# flow keeps at its pin, gets a short wire of its own. The diodes stay on
+# the long wire.
+set antenna_splits {sram_buffer_425/A}
+set split 0
+foreach pin_name $antenna_splits {
+  lassign [split $pin_name /] inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  lassign [centre [$iterm getBBox]] x y
+  set at [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  set net_name [[$iterm getNet] getName]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
+    -location $at -buffer_name antenna_split_$split -net_name antenna_split_${split}_net
+  puts "eco_final: buf_8 antenna_split_$split on $net_name before $pin_name at $at um"
+  incr split
 }
 estimate_parasitics -placement
 foreach corner {slow fast} {
