@@ -44,7 +44,7 @@ test-early: place-quadrant synth-top
 # Both levels from the RTL to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every step runs even after one
 # has failed, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-quadrant signoff-top check-flat-timing check-clock-skew check-forwarded-clocks \
+SIGNOFF_STEPS := signoff-quadrant check-quadrant-eco-abstract signoff-top check-flat-timing check-clock-skew check-forwarded-clocks \
                  check-scan-shift-final check-reset-x check-floorplan-quadrant check-floorplan-quadrant-final \
                  check-floorplan-top check-floorplan-cases-final check-forwarded-cases check-analog-ir \
                  check-net-pieces-cases
@@ -61,14 +61,14 @@ signoff:
 # figures; the file is then committed.
 SIGNOFF_ARGS ?=
 
-signoff-quadrant: finish-quadrant views
+signoff-quadrant: finish-quadrant-eco quadrant-eco-views kit-views
 	signoff run signoff/bf_quadrant.toml -j $(THREADS) --out build/signoff/bf_quadrant $(SIGNOFF_ARGS)
 
-signoff-top: finish-top gds-top
+signoff-top: finish-top gds-top quadrant-eco-views
 	signoff run signoff/cyclades_bf.toml -j $(THREADS) --out build/signoff/cyclades_bf $(SIGNOFF_ARGS)
 
-check-scan-shift-final: finish-quadrant finish-top
-	$(MAKE) --no-print-directory check-scan-shift SCAN_QUADRANT_DB=build/bf_quadrant/final.odb SCAN_TOP_DB=build/cyclades_bf/final.odb
+check-scan-shift-final: finish-quadrant-eco finish-top
+	$(MAKE) --no-print-directory check-scan-shift SCAN_QUADRANT_DB=build/bf_quadrant_eco/final.odb SCAN_TOP_DB=build/cyclades_bf/final.odb
 
 clean:
 	rm -rf build/*

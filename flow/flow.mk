@@ -159,6 +159,74 @@ $(QUAD)/bf_quadrant_%.lib: $(QUAD)/timing_model.stamp
 	DESIGN=bf_quadrant OUT=$(QUAD) STAGE=$(QUAD_VIEW_STAGE) CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(QUAD)/logs/timing_model_$*.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Quadrant sizing stage
+# ----------------------------------------------------------------------------
+# flow/bf_quadrant/eco.tcl sizes the cells on the element slot's paths into
+# the weight stage's clock gates on the quadrant's tree database, and the
+# routing, finish and views of the quadrant follow in a folder of their own.
+# The top's layout stages keep the views above, from the quadrant before
+# this stage, whose abstract is the same; the sign-off of both levels, the
+# top's GDS, the flat checks and the hand-off take the folder below.
+QUAD_ECO := build/bf_quadrant_eco
+
+.PHONY: eco-quadrant finish-quadrant-eco quadrant-eco-views
+
+eco-quadrant:        $(QUAD_ECO)/5_cts.odb
+finish-quadrant-eco: $(QUAD_ECO)/final.odb $(QUAD_ECO)/final.gds
+quadrant-eco-views:  $(QUAD_ECO)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD_ECO)/bf_quadrant_$(corner).lib)
+
+$(QUAD_ECO)/eco.stamp: $(QUAD)/5_cts.odb flow/bf_quadrant/eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD_ECO)/route.stamp: $(QUAD_ECO)/5_cts.odb flow/route.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD_ECO)/finish.stamp: $(QUAD_ECO)/6_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(QUAD_ECO)/gds.stamp: $(QUAD_ECO)/final.def flow/gds.py FORCE
+	$(stamp)
+
+$(QUAD_ECO)/5_cts.odb: $(QUAD_ECO)/eco.stamp
+	rm -f $@
+	FROZEN=$(QUAD) OUT=$(QUAD_ECO) THREADS=$(THREADS) $(OPENROAD) flow/bf_quadrant/eco.tcl > $(QUAD_ECO)/logs/eco.log 2>&1
+
+$(QUAD_ECO)/6_route.odb: $(QUAD_ECO)/route.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD_ECO) THREADS=$(THREADS) $(OPENROAD) flow/route.tcl > $(QUAD_ECO)/logs/route.log 2>&1
+
+$(QUAD_ECO)/final.odb: $(QUAD_ECO)/finish.stamp
+	rm -f $@
+	DESIGN=bf_quadrant OUT=$(QUAD_ECO) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl > $(QUAD_ECO)/logs/finish.log 2>&1
+
+$(QUAD_ECO)/final.def $(QUAD_ECO)/final.v $(foreach corner,$(CORNERS),$(QUAD_ECO)/parasitics_$(corner).spef): $(QUAD_ECO)/final.odb
+
+$(QUAD_ECO)/final.gds: $(QUAD_ECO)/gds.stamp
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py bf_quadrant $(QUAD_ECO)/final.def $@ > $(QUAD_ECO)/logs/gds.log 2>&1
+
+$(QUAD_ECO)/abstract.stamp: $(QUAD_ECO)/final.odb flow/abstract.tcl flow/kit.tcl FORCE
+	$(stamp)
+
+$(QUAD_ECO)/bf_quadrant.lef: $(QUAD_ECO)/abstract.stamp
+	DESIGN=bf_quadrant OUT=$(QUAD_ECO) STAGE=final $(OPENROAD) flow/abstract.tcl > $(QUAD_ECO)/logs/abstract.log 2>&1
+
+$(QUAD_ECO)/timing_model.stamp: $(QUAD_ECO)/final.odb $(foreach corner,$(CORNERS),$(QUAD_ECO)/parasitics_$(corner).spef) \
+                                flow/timing_model.tcl flow/kit.tcl flow/bf_quadrant/settings.tcl \
+                                constraints/bf_quadrant.func.sdc FORCE
+	$(stamp)
+
+$(QUAD_ECO)/bf_quadrant_%.lib: $(QUAD_ECO)/timing_model.stamp
+	DESIGN=bf_quadrant OUT=$(QUAD_ECO) STAGE=final CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(QUAD_ECO)/logs/timing_model_$*.log 2>&1
+
+# The sized quadrant's abstract must equal the one that the top was laid
+# out with, pins, blockages and grid alike.
+.PHONY: check-quadrant-eco-abstract
+check-quadrant-eco-abstract: $(QUAD)/bf_quadrant.lef $(QUAD_ECO)/bf_quadrant.lef
+	@cmp -s $^ && echo "PASS quadrant abstract: the sized quadrant's equals the one that the top was laid out with" || \
+	  { echo "FAIL quadrant abstract: $(QUAD_ECO)/bf_quadrant.lef differs from $(QUAD)/bf_quadrant.lef"; diff $^ | head -20; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Top layout
 # ----------------------------------------------------------------------------
 TOP_VIEWS := build/kit/views.stamp $(QUAD)/bf_quadrant.lef \
@@ -203,7 +271,7 @@ FORCE:
 # sign-off, each against its own utilisation window.
 FLOORPLAN_STAGE      ?= placed
 FLOORPLAN_ODB_placed := $(QUAD)/4_place.odb
-FLOORPLAN_ODB_final  := $(QUAD)/final.odb
+FLOORPLAN_ODB_final  := $(QUAD_ECO)/final.odb
 
 check-floorplan-quadrant: $(FLOORPLAN_ODB_$(FLOORPLAN_STAGE))
 	DESIGN=bf_quadrant ODB=$< STAGE=$(FLOORPLAN_STAGE) $(OPENROAD) scripts/check_floorplan.tcl

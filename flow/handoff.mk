@@ -12,7 +12,7 @@
 # parasitics_CORNER.spef, as the finish stage leaves them. Another folder
 # (a kept copy of an earlier layout, say) can be named for either level.
 HANDOFF_TOP         ?= build/cyclades_bf
-HANDOFF_QUAD        ?= build/bf_quadrant
+HANDOFF_QUAD        ?= build/bf_quadrant_eco
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_OUT         ?= build/handoff
 

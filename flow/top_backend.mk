@@ -37,8 +37,9 @@ $(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/n
 $(TOP)/finish.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-# The GDS takes in the quadrant's layout and abstract and the SRAM abstracts.
-$(TOP)/gds.stamp: $(TOP)/final.def flow/cyclades_bf/gds.py $(QUAD)/final.gds $(TOP_VIEWS) FORCE
+# The GDS takes in the sized quadrant's layout and abstract and the SRAM
+# abstracts.
+$(TOP)/gds.stamp: $(TOP)/final.def flow/cyclades_bf/gds.py $(QUAD_ECO)/final.gds $(QUAD_ECO)/bf_quadrant.lef $(TOP_VIEWS) FORCE
 	$(stamp)
 
 # ----------------------------------------------------------------------------
@@ -89,7 +90,7 @@ $(TOP)/final.def $(TOP)/final.v $(foreach corner,$(CORNERS),$(TOP)/parasitics_$(
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	rm -f $@
-	$(PYTHON_EXE) flow/cyclades_bf/gds.py $(TOP)/final.def $@ > $(TOP)/logs/gds.log 2>&1
+	$(PYTHON_EXE) flow/cyclades_bf/gds.py $(TOP)/final.def $@ $(QUAD_ECO) > $(TOP)/logs/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -14,15 +14,17 @@ FLAT_REPORTS := $(FLAT)/reports/$(FLAT_DESIGN)
 # Level inputs
 # ----------------------------------------------------------------------------
 # Each level brings layout/final.v and parasitics/CORNER.spef. A sign-off run
-# leaves both in build/signoff/LEVEL*/, and the newest such run is taken.
+# leaves both in build/signoff/LEVEL*/, and the newest such run is taken for
+# a level's final layout (the quadrant's is the one after its sizing stage,
+# in build/bf_quadrant_eco/).
 # Until then, or when another database is named (a placed top, say), they
 # are written from the database into build/flat/LEVEL/STAGE/.
-FLAT_QUADRANT_ODB ?= build/bf_quadrant/final.odb
+FLAT_QUADRANT_ODB ?= build/bf_quadrant_eco/final.odb
 FLAT_TOP_ODB      ?= build/cyclades_bf/final.odb
 
 # flat_level(LEVEL,ODB): the folder of one level's netlist and parasitics
 flat_signoff = $(patsubst %/parasitics/ss_100C_1v60.spef,%,$(firstword $(shell ls -1t build/signoff/$(1)*/parasitics/ss_100C_1v60.spef 2>/dev/null)))
-flat_level   = $(or $(if $(filter build/$(1)/final.odb,$(2)),$(call flat_signoff,$(1))),$(FLAT)/$(1)/$(basename $(notdir $(2))))
+flat_level   = $(or $(if $(filter build/$(1)%/final.odb,$(2)),$(call flat_signoff,$(1))),$(FLAT)/$(1)/$(basename $(notdir $(2))))
 
 FLAT_QUADRANT := $(call flat_level,bf_quadrant,$(FLAT_QUADRANT_ODB))
 FLAT_TOP      := $(call flat_level,cyclades_bf,$(FLAT_TOP_ODB))

@@ -5,10 +5,12 @@
 include = "signoff/bf_quadrant.limits.toml"
 design  = "designs/bf_quadrant.json"
 
+# The layout signed off is the quadrant after its sizing stage
+# (flow/bf_quadrant/eco.tcl), which the top's GDS takes in.
 [files]
 synth = "build/bf_quadrant/1_synth.v"
-odb   = "build/bf_quadrant/final.odb"
-gds   = "build/bf_quadrant/final.gds"
+odb   = "build/bf_quadrant_eco/final.odb"
+gds   = "build/bf_quadrant_eco/final.gds"
 
 
 # ----------------------------------------------------------------------------

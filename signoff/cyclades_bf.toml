@@ -35,9 +35,9 @@ lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "bf_quadrant"
-lef  = "build/bf_quadrant/bf_quadrant.lef"
-gds  = "build/bf_quadrant/final.gds"
-lib  = { slow = "build/bf_quadrant/bf_quadrant_ss_100C_1v60.lib", typical = "build/bf_quadrant/bf_quadrant_tt_025C_1v80.lib", fast = "build/bf_quadrant/bf_quadrant_ff_n40C_1v95.lib" }
+lef  = "build/bf_quadrant_eco/bf_quadrant.lef"
+gds  = "build/bf_quadrant_eco/final.gds"
+lib  = { slow = "build/bf_quadrant_eco/bf_quadrant_ss_100C_1v60.lib", typical = "build/bf_quadrant_eco/bf_quadrant_tt_025C_1v80.lib", fast = "build/bf_quadrant_eco/bf_quadrant_ff_n40C_1v95.lib" }
 
 [[macro]]
 name  = "bf_pll"

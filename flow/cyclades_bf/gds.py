@@ -2,14 +2,21 @@
 # gds.py
 # GDS of the routed top with its macros merged
 # ============================================================================
-# Usage: python gds.py DEF GDS
+# Usage: python gds.py DEF GDS QUADRANT
+# QUADRANT is the folder of the quadrant's final layout and abstract (the
+# quadrant after its sizing stage).
 
 import os
 import sys
 
 import klayout.db as db
 
-def_path, gds_path = sys.argv[1:3]
+if len(sys.argv) != 4:
+    sys.exit("usage: gds.py DEF GDS QUADRANT")
+def_path, gds_path, quadrant = sys.argv[1:4]
+for needed in (os.path.join(quadrant, "final.gds"), os.path.join(quadrant, "bf_quadrant.lef")):
+    if not os.path.isfile(needed):
+        sys.exit(f"gds.py: {needed} is missing")
 design = "cyclades_bf"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 sram_kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "gds")
@@ -30,7 +37,7 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
     os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
 ] + [os.path.abspath(os.path.join("build", "kit", f"{name}.lef")) for name in srams] + [
-    os.path.abspath(os.path.join("build", "bf_quadrant", "bf_quadrant.lef")),
+    os.path.abspath(os.path.join(quadrant, "bf_quadrant.lef")),
     os.path.abspath(os.path.join("views", "bf_pll.lef")),
 ]
 
@@ -53,7 +60,7 @@ for cell in layout.each_cell():
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 layout.read(os.path.join(platform, "gds", "sky130_fd_sc_hd.gds"))
-layout.read(os.path.join("build", "bf_quadrant", "final.gds"), merge)
+layout.read(os.path.join(quadrant, "final.gds"), merge)
 for name in srams:
     layout.read(os.path.join(sram_kit, f"{name}.gds"), merge)
 

@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.tcl
+# Sizing on the element slot's paths into the weight stage's clock gates
+# ============================================================================
+#
+# The weight stage's two clock gates (u_weights/g_active_beam[*].
+# u_active_gate) take their enable from elem_slot through the pin's hold
+# delay and five gates. On the final ECO stage's layout, flat timing across
+# both levels read elem_slot into u_quad0's gate 0.113 ns short of setup at
+# ss, where the quadrant's Liberty view, which carries no on-chip variation
+# inside the block, gave the top +0.113 ns (Final ECO stage on the third
+# ECO pass, section 4; review row W14). On that path a nand2_1 drives the
+# gate's enable and its twin's (0.064 pF) in 0.86 ns with a 1.03 ns slew,
+# for which the gate asks 0.69 ns of setup, and a buf_2 drives eight loads
+# in 0.58 ns. A probe on the quadrant's final layout and extraction at ss,
+# with 5% derates, read the path's slack 0.022 ns before and 1.043 ns after
+# sizing those two cells (nand2_4, buf_8), with the hold slack at the
+# element capture register unchanged (1.129 ns).
+#
+# This stage takes the quadrant's clock tree database, sizes up each cell
+# on the worst path into each of the gates' enables whose output slew on
+# the placement estimate exceeds 0.4 ns at ss (a buffer under drive 8 to
+# buf_8, a gate of size 0 to 2 to its size 4), legalises the resized cells
+# with the rest held, and writes the result into a folder of its own, whose
+# routing, finish and views follow as for the quadrant. The top's layout
+# stages keep the views of the quadrant before this stage; the sign-off of
+# both levels, the top's GDS, the flat checks and the hand-off take the
+# quadrant after it. Its abstract is the same: no pin, blockage or grid
+# shape moves.
+
+set design bf_quadrant
+set out    $::env(OUT)
+set frozen $::env(FROZEN)
+set report $out/reports
+source flow/kit.tcl
+source flow/$design/settings.tcl
+
+read_db $frozen/5_cts.odb
+source flow/platform.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+file mkdir $out/logs $report
+estimate_parasitics -placement
+
+set block      [ord::get_db_block]
+set slew_limit 0.4
+set gate_pins  [get_pins u_weights/g_active_beam*.u_active_gate/u_cell/GATE]
+if {[llength $gate_pins] != 2} {
+  error "eco: [llength $gate_pins] weight stage gate enables found, 2 expected"
+}
+
+# The worst path into each enable, and the cells on it to size.
+set to_size [dict create]
+foreach pin $gate_pins {
+  set path [find_timing_paths -to $pin -path_delay max]
+  puts [format "eco: %s slack %.3f ns at ss on the estimate" [get_full_name $pin] [get_property $path slack]]
+  foreach point [get_property $path points] {
+    set sta_pin [get_property $point pin]
+    if {[get_property $sta_pin direction] ne "output" || [catch {get_property $sta_pin full_name} name]} {
+      continue
+    }
+    set slew [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set inst_name [file dirname $name]
+    set inst      [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name on the path to [get_full_name $pin]"
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(1|2|4|6)$} $master]} {
+      set bigger sky130_fd_sc_hd__buf_8
+    } elseif {![regexp {__(s?df|s?dl|buf_|clkbuf_|dlygate|dlymetal)} $master] && [regexp {^(.*)_(0|1|2)$} $master -> family]} {
+      set bigger ${family}_4
+    } else {
+      puts [format "eco: %s (%s) at %.3f ns has no larger size here and is left" $inst_name $master $slew]
+      continue
+    }
+    if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+      error "eco: no cell $bigger for $inst_name"
+    }
+    dict set to_size $inst_name [list $master $bigger $slew]
+  }
+}
+if {![dict size $to_size]} {
+  error "eco: no cell over [format %.2f $slew_limit] ns on the paths into the gate enables"
+}
+
+# Cells that stay are held; the resized ones are legalised around them.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $to_size [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+dict for {inst_name entry} $to_size {
+  lassign $entry master bigger slew
+  [$block findInst $inst_name] swapMaster [[ord::get_db] findMaster $bigger]
+  puts [format "eco: %s sized from %s to %s (output slew %.3f ns)" $inst_name $master $bigger $slew]
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach pin $gate_pins {
+  set path [find_timing_paths -to $pin -path_delay max]
+  puts [format "eco: %s slack %.3f ns at ss on the estimate after sizing" [get_full_name $pin] [get_property $path slack]]
+}
+puts "eco: [dict size $to_size] cells sized"
+write_db $out/5_cts.odb
