@@ -345,10 +345,23 @@ foreach pin_name $antenna_splits {
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]
   lassign [centre [$iterm getBBox]] x y
   set at [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-  set net_name [[$iterm getNet] getName]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
-    -location $at -buffer_name antenna_split_$split -net_name antenna_split_${split}_net
-  puts "eco_final: buf_8 antenna_split_$split on $net_name before $pin_name at $at um"
+  set net [$iterm getNet]
+  # The pin buffer is marked do-not-touch, so that the resizer refuses a
+  # buffer ahead of it (RSZ-3017); the buffer is made in the database, with
+  # the mark lifted for the pin's reconnection and set again.
+  set pin_buffer [$iterm getInst]
+  set buffer     [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] antenna_split_$split]
+  set split_net  [odb::dbNet_create $block antenna_split_${split}_net]
+  $split_net setSigType SIGNAL
+  $pin_buffer setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $split_net
+  $pin_buffer setDoNotTouch 1
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_final: buf_8 antenna_split_$split on [$net getName] before $pin_name at $at um"
   incr split
 }
 estimate_parasitics -placement
