@@ -17,7 +17,11 @@
 # its first iteration. This stage reads the ECO's result in a session of its
 # own, with its own extraction: a touch-up of the nets near the transition
 # limit, and a detailed route of every net, followed by antenna rounds as
-# in the ECO.
+# in the ECO. Its first run left one slew pin (scan_out[0]) and one net over
+# the antenna ratio, and the forwarded conv_clk 14 ps outside its window;
+# the touch-up now also puts a second repeater on long wires to output
+# ports, ends that net's met5 run on a larger gate, and takes out the outer
+# quadrants' clock offsets, which the quadrant's sizing stage made needless.
 
 set design cyclades_bf
 set out    $::env(OUT)
@@ -369,6 +373,125 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_final_$corner.spef
 }
 puts "eco_final: $index repeaters; [sta::max_slew_violation_count] pins over their limit on the estimates"
+
+# ----------------------------------------------------------------------------
+# Outer quadrants' clock offsets
+# ----------------------------------------------------------------------------
+# The ECO's clock balance clocks u_quad0 and u_quad3 0.12 and 0.2 ns later
+# than its target (flow/cyclades_bf/eco_clock.tcl), for elem_slot's paths
+# into the weight stage's clock gates, which the quadrant's view gave no
+# more than 0.07 ns at ss in the fifth rebuild. Those offsets lift the mean
+# of conv_clk's 292 capture registers by about 0.08 ns, and the first run
+# of this stage read the port 0.214 ns ahead of them at ss, 14 ps past the
+# forwarded clock window (Final ECO stage on the third ECO pass, section
+# 4). The quadrant's sizing stage (flow/bf_quadrant/eco.tcl) gives those
+# paths about 1 ns more, so the offsets go: the pads in front of the two
+# taps are resized, one step at a time, until each outer quadrant's clock
+# pin lies within 0.04 ns of the mean of the inner quadrants' pins at ss.
+# Only masters change, and every net is routed again below.
+proc final_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found core_clk slow]} {
+    error "eco_final: no core_clk arrival at ss at [get_full_name $pin]"
+  }
+  return [expr {[dict get $found core_clk slow] * 1e9}]
+}
+proc final_pads {driver} {
+  set block [ord::get_db_block]
+  set pads  {}
+  set inst  [$block findInst $driver]
+  while {1} {
+    set source [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    set inst [$source getInst]
+    if {![string match clock_pad_* [$inst getName]]} {
+      break
+    }
+    lappend pads $inst
+  }
+  return $pads
+}
+set pad_masters {
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+sta::worst_slack -max
+set inner_pins [lmap quadrant {u_quad1 u_quad2} {final_arrival [get_pins $quadrant/clk]}]
+set quad_aim   [expr {[tcl::mathop::+ {*}$inner_pins] / 2.0}]
+puts [format "eco_final: inner quadrants' clock pins at %s ns at ss, aim %.3f ns" [lmap t $inner_pins {format %.3f $t}] $quad_aim]
+foreach quadrant {u_quad0 u_quad3} {
+  set pin   [get_pins $quadrant/clk]
+  set pads  [final_pads clock_tap_$quadrant]
+  if {![llength $pads]} {
+    error "eco_final: no pad in front of clock_tap_$quadrant"
+  }
+  set start [final_arrival $pin]
+  set now   $start
+  for {set step 0} {$step < 4 && abs($now - $quad_aim) > 0.04} {incr step} {
+    set best {}
+    foreach pad $pads {
+      set old [[$pad getMaster] getName]
+      foreach master $pad_masters {
+        if {$master eq $old} {
+          continue
+        }
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        sta::worst_slack -max
+        set after [final_arrival $pin]
+        if {abs($after - $quad_aim) < abs($now - $quad_aim) &&
+            ($best eq "" || abs($after - $quad_aim) < abs([lindex $best 2] - $quad_aim))} {
+          set best [list $pad $master $after]
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster $old]
+    }
+    sta::worst_slack -max
+    if {$best eq ""} {
+      break
+    }
+    lassign $best pad master now
+    puts "eco_final: [$pad getName] of $quadrant to [string range $master 17 end]"
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    sta::worst_slack -max
+  }
+  # A clkbuf_2 that the ECO put in front of a tap for its offset is already
+  # the quickest pad on that spine (a trial of this stage found none of the
+  # masters above nearer the aim for u_quad0): such a pad is taken out where
+  # the tap is then nearer the aim.
+  if {abs($now - $quad_aim) > 0.04 && [llength $pads] == 1 && [string match clock_pad_eco_* [[lindex $pads 0] getName]]} {
+    set pad      [lindex $pads 0]
+    set tap_pin  [[$block findInst clock_tap_$quadrant] findITerm A]
+    set pad_net  [[$pad findITerm X] getNet]
+    set feed_net [[$pad findITerm A] getNet]
+    $tap_pin disconnect
+    $tap_pin connect $feed_net
+    sta::worst_slack -max
+    set after [final_arrival $pin]
+    if {abs($after - $quad_aim) < abs($now - $quad_aim)} {
+      puts "eco_final: [$pad getName] in front of clock_tap_$quadrant taken out"
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      set now $after
+    } else {
+      $tap_pin disconnect
+      $tap_pin connect $pad_net
+    }
+    sta::worst_slack -max
+  }
+  puts [format "eco_final: %s clock pin from %.3f to %.3f ns at ss (%d pads, aim %.3f)" $quadrant $start $now [llength $pads] $quad_aim]
+}
+# The trunk nets again, since a pad's net may have gone.
+set trunk [trunk_nets]
+puts "eco_final: [llength $trunk] trunk nets after the balance"
+puts [format "eco_final: after the touch-up, worst setup %.3f ns at ss and worst hold %.3f ns at ff on the extraction and estimates" \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 
 # Cells that were there before stay where they are; new, resized and
 # moved ones are legalised with a site clear on either side.
