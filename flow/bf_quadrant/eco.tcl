@@ -15,10 +15,16 @@
 # in 0.58 ns. A probe on the quadrant's final layout and extraction at ss,
 # with 5% derates, read the path's slack 0.022 ns before and 1.043 ns after
 # sizing those two cells (nand2_4, buf_8), with the hold slack at the
-# element capture register unchanged (1.129 ns).
+# element capture register unchanged (1.129 ns). A first form of this stage
+# sized only the paths into the two active gates; the quadrant's routing
+# stage then added antenna diodes on the nets into two shadow gates, whose
+# nand2_1 drivers (or the buffer that repair put after one) then read 1.52
+# to 1.54 ns of slew at ss against the library's 1.5 ns, and 202 fF on a
+# buffer whose limit is 198.7 fF, in the sign-off of that layout.
 #
 # This stage takes the quadrant's clock tree database, sizes up each cell
-# on the worst path into each of the gates' enables whose output slew on
+# on the worst path into each of the weight stage's clock gate enables (the
+# two active gates and the eight shadow gates) whose output slew on
 # the placement estimate exceeds 0.4 ns at ss (a buffer under drive 8 to
 # buf_8, a gate of size 0 to 2 to its size 4), legalises the resized cells
 # with the rest held, and writes the result into a folder of its own, whose
@@ -49,10 +55,13 @@ estimate_parasitics -placement
 
 set block      [ord::get_db_block]
 set slew_limit 0.4
-set gate_pins  [get_pins u_weights/g_active_beam*.u_active_gate/u_cell/GATE]
-if {[llength $gate_pins] != 2} {
-  error "eco: [llength $gate_pins] weight stage gate enables found, 2 expected"
+set active_pins [get_pins u_weights/g_active_beam*.u_active_gate/u_cell/GATE]
+set shadow_pins [get_pins u_weights/g_shadow_beam*.g_shadow_element*.u_shadow_gate/u_cell/GATE]
+if {[llength $active_pins] != 2 || [llength $shadow_pins] == 0} {
+  error "eco: [llength $active_pins] active and [llength $shadow_pins] shadow gate enables found in the weight stage"
 }
+set gate_pins [concat $active_pins $shadow_pins]
+puts "eco: [llength $gate_pins] weight stage gate enables"
 
 # The worst path into each enable, and the cells on it to size.
 set to_size [dict create]
