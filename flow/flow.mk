@@ -161,9 +161,10 @@ $(QUAD)/bf_quadrant_%.lib: $(QUAD)/timing_model.stamp
 # ----------------------------------------------------------------------------
 # Quadrant sizing stage
 # ----------------------------------------------------------------------------
-# flow/bf_quadrant/eco.tcl sizes the cells on the element slot's paths into
-# the weight stage's clock gates on the quadrant's tree database, and the
-# routing, finish and views of the quadrant follow in a folder of their own.
+# flow/bf_quadrant/eco.tcl sizes the cells on the paths into the weight
+# stage's clock gate enables on the quadrant's routed database and routes
+# their nets again, and the finish and views of the quadrant follow in a
+# folder of their own.
 # The top's layout stages keep the views above, from the quadrant before
 # this stage, whose abstract is the same; the sign-off of both levels, the
 # top's GDS, the flat checks and the hand-off take the folder below.
@@ -171,14 +172,11 @@ QUAD_ECO := build/bf_quadrant_eco
 
 .PHONY: eco-quadrant finish-quadrant-eco quadrant-eco-views
 
-eco-quadrant:        $(QUAD_ECO)/5_cts.odb
+eco-quadrant:        $(QUAD_ECO)/6_route.odb
 finish-quadrant-eco: $(QUAD_ECO)/final.odb $(QUAD_ECO)/final.gds
 quadrant-eco-views:  $(QUAD_ECO)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD_ECO)/bf_quadrant_$(corner).lib)
 
-$(QUAD_ECO)/eco.stamp: $(QUAD)/5_cts.odb flow/bf_quadrant/eco.tcl $(STAGE_SCRIPTS) FORCE
-	$(stamp)
-
-$(QUAD_ECO)/route.stamp: $(QUAD_ECO)/5_cts.odb flow/route.tcl $(STAGE_SCRIPTS) FORCE
+$(QUAD_ECO)/eco.stamp: $(QUAD)/6_route.odb flow/bf_quadrant/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(QUAD_ECO)/finish.stamp: $(QUAD_ECO)/6_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
@@ -187,13 +185,9 @@ $(QUAD_ECO)/finish.stamp: $(QUAD_ECO)/6_route.odb flow/finish.tcl $(STAGE_SCRIPT
 $(QUAD_ECO)/gds.stamp: $(QUAD_ECO)/final.def flow/gds.py FORCE
 	$(stamp)
 
-$(QUAD_ECO)/5_cts.odb: $(QUAD_ECO)/eco.stamp
+$(QUAD_ECO)/6_route.odb: $(QUAD_ECO)/eco.stamp
 	rm -f $@
 	FROZEN=$(QUAD) OUT=$(QUAD_ECO) THREADS=$(THREADS) $(OPENROAD) flow/bf_quadrant/eco.tcl > $(QUAD_ECO)/logs/eco.log 2>&1
-
-$(QUAD_ECO)/6_route.odb: $(QUAD_ECO)/route.stamp
-	rm -f $@
-	DESIGN=bf_quadrant OUT=$(QUAD_ECO) THREADS=$(THREADS) $(OPENROAD) flow/route.tcl > $(QUAD_ECO)/logs/route.log 2>&1
 
 $(QUAD_ECO)/final.odb: $(QUAD_ECO)/finish.stamp
 	rm -f $@

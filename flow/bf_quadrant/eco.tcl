@@ -22,13 +22,18 @@
 # to 1.54 ns of slew at ss against the library's 1.5 ns, and 202 fF on a
 # buffer whose limit is 198.7 fF, in the sign-off of that layout.
 #
-# This stage takes the quadrant's clock tree database, sizes up each cell
-# on the worst path into each of the weight stage's clock gate enables (the
-# two active gates and the eight shadow gates) whose output slew on
-# the placement estimate exceeds 0.4 ns at ss (a buffer under drive 8 to
-# buf_8, a gate of size 0 to 2 to its size 4), legalises the resized cells
-# with the rest held, and writes the result into a folder of its own, whose
-# routing, finish and views follow as for the quadrant. The top's layout
+# This stage takes the quadrant's routed database, sizes up each cell on
+# the worst path into each of the weight stage's clock gate enables (the
+# two active gates and the eight shadow gates) whose output slew on the
+# placement estimate exceeds 0.4 ns at ss (a buffer under drive 8 to buf_8,
+# a gate of size 0 to 2 to its size 4), legalises the resized cells with
+# the rest held, routes again only the nets of the resized cells, and
+# writes the result into a folder of its own, whose finish and views
+# follow as for the quadrant. A second form of this stage sized the cells
+# on the tree database and ran the routing stage again: its layout passed
+# setup (+0.757 ns at ss) and electrical, but the new routes took one clock
+# gate leaf's net from under to 150.94 ps of clock slew at tt (limit 150);
+# every other wire now stays as signed off. The top's layout
 # stages keep the views of the quadrant before this stage; the sign-off of
 # both levels, the top's GDS, the flat checks and the hand-off take the
 # quadrant after it. Its abstract is the same: no pin, blockage or grid
@@ -41,7 +46,7 @@ set report $out/reports
 source flow/kit.tcl
 source flow/$design/settings.tcl
 
-read_db $frozen/5_cts.odb
+read_db $frozen/6_route.odb
 source flow/platform.tcl
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -49,6 +54,7 @@ read_sdc constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 file mkdir $out/logs $report
 estimate_parasitics -placement
@@ -102,6 +108,7 @@ if {![dict size $to_size]} {
 }
 
 # Cells that stay are held; the resized ones are legalised around them.
+global_route -start_incremental
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $to_size [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -120,10 +127,43 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# The nets of the resized cells lose their wires and are routed again; the
+# layer adjustments are those of the routing stage.
+set touched_nets {}
+dict for {inst_name entry} $to_size {
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched_nets} {
+      lappend touched_nets $net
+    }
+  }
+}
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched_nets] nets routed again: [join [lmap net $touched_nets {$net getName}] {, }]"
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -end_incremental -congestion_report_file $report/congestion_eco.rpt
+detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas -report_file $report/antennas_eco.txt] > 0 && $rounds < $antenna_iterations} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $report/eco_drc.rpt -verbose 1
+  incr rounds
+}
+set handle [open $report/eco_drc.rpt]
+set markers [regexp -all -line {violation type} [read $handle]]
+close $handle
+puts "eco: $markers routing markers, [check_antennas] nets over the antenna ratio after $rounds antenna rounds"
+
 estimate_parasitics -placement
 foreach pin $gate_pins {
   set path [find_timing_paths -to $pin -path_delay max]
   puts [format "eco: %s slack %.3f ns at ss on the estimate after sizing" [get_full_name $pin] [get_property $path slack]]
 }
 puts "eco: [dict size $to_size] cells sized"
-write_db $out/5_cts.odb
+write_db $out/6_route.odb
