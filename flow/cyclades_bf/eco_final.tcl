@@ -242,11 +242,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 sta::worst_slack -max
-# The aim: 0.49 ns, 2% under the limit. The third ECO pass's eight nets over
-# the limit read 0.500 to 0.586 ns here and in the sign-off alike, and the
-# nets between 0.45 and 0.5 ns, whose wires this stage keeps, stayed under
-# the limit there.
-set slew_aim [expr {$data_slew_limit * 0.98}]
+# The aim: 0.45 ns, 10% under the limit. The third ECO pass's eight nets
+# over the limit read 0.500 to 0.586 ns here and in the sign-off alike. This
+# stage routes every net again, and its antenna rounds then put diodes on
+# some: with an aim of 0.49 ns (2% under the limit), its second run's
+# layout read net27035, at 0.477 ns here, at 0.517 ns in the sign-off, with
+# a diode of the rounds on it. At 0.45 ns the touch-up takes 107 nets.
+set slew_aim [expr {$data_slew_limit * 0.90}]
 set over_aim [slow_nets $slew_aim]
 puts "eco_final: [llength $over_aim] signal nets over [format %.3f $slew_aim] ns at ss on the extraction, [sta::max_slew_violation_count] pins over their limit"
 
