@@ -124,7 +124,10 @@ simulations. A run that does not exist yet is marked planned.
        on the fifth rebuild, section 5); on the third pass 0.814 ns at ss and 0.457 ns at
        tt, where the 5% derates alone set the two edges of one register 0.5 ns apart
        (section 9); on the final ECO stage's layout, whose trunk is routed again in whole,
-       0.801 ns at ss (Final ECO stage on the third ECO pass, section 4)
+       0.801 ns at ss (Final ECO stage on the third ECO pass, section 4); with the outer
+       quadrants' offsets taken out on the sized quadrant, 0.737 ns at ss, 0.436 ns at
+       tt and 0.292 ns at ff, late ``u_chbuf0``'s read data registers against early
+       ``u_crossbar`` registers (Sized quadrant and final ECO stage runs, section 5)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -159,7 +162,9 @@ simulations. A run that does not exist yet is marked planned.
        clocks pass at every corner in both modes (``conv_clk`` +0.075 ns at ss, Top fourth
        rebuild, ECO stage, section 5). On the final ECO stage's layout ``conv_clk`` leads
        its registers by 0.214 ns at ss, 14 ps past the window, after that stage routed
-       the whole tree again (Final ECO stage on the third ECO pass, section 4)
+       the whole tree again (Final ECO stage on the third ECO pass, section 4). With the
+       outer quadrants' clock offsets taken out on the sized quadrant, it passes at every
+       corner in both modes (Sized quadrant and final ECO stage runs, section 5)
    * - R14
      - ``conv_clk``'s pin lies in the south strip, which is reserved for the element bus,
        and at x 2,140 um it falls in the 30 um channel between Q1 and Q2.
@@ -451,7 +456,8 @@ simulations. A run that does not exist yet is marked planned.
        ``dlygate4sd3_1`` of 1.446 ns at ss behind its ``elem_slot`` pin, ahead of the weight
        stage's clock gate enables.
      - high
-     - Open. The fourth rebuild's second ECO pass misses setup by 0.067 ns at ss at the top
+     - Closed by the quadrant's sizing stage, below. The fourth rebuild's second ECO pass
+       missed setup by 0.067 ns at ss at the top
        and by 0.376 ns flat into those enables (Top fourth rebuild, ECO stage, section 5).
        The two shared pins now have a budget of their own, 5.5 ns from their longest run
        (Quadrant port budgets, section 3.1), and the quadrant closed against it with 0.022
@@ -471,8 +477,17 @@ simulations. A run that does not exist yet is marked planned.
        paths inside the block, so the top's sign-off reads a long path into a quadrant
        about 5% of its inside length optimistic; the flat check is the one that judges
        such paths. The cause lies inside the quadrant (the 1.255 ns hold cell behind the
-       pin and the weak gate in front of the clock gate), which only a new quadrant
-       layout, and with it a new top, can mend. On the final ECO stage's layout the top
-       passes by 0.113 ns and the flat check misses by 0.113 ns (Final ECO stage on the
-       third ECO pass, section 4).
+       pin and the weak gate in front of the clock gate). On the final ECO stage's layout
+       the top passes by 0.113 ns and the flat check misses by 0.113 ns (Final ECO stage
+       on the third ECO pass, section 4). The quadrant's sizing stage
+       (``flow/bf_quadrant/eco.tcl``) sizes the cells over 0.4 ns of output slew on the
+       paths into the weight stage's ten clock gate enables on the quadrant's routed
+       database (nine cells, a ``buf_2`` to ``buf_8`` and eight ``nand2`` to ``nand2_4``)
+       and routes their 20 nets again; its abstract is the same, so the top keeps its
+       layout and takes the sized quadrant's views, GDS and parasitics. The sized
+       quadrant signs off with setup +0.765 ns at ss (was +0.022 ns), and flat timing
+       with the released top then passes with +0.509 ns at ss, ``elem_slot`` no longer
+       among the worst paths (Sized quadrant and final ECO stage runs, sections 1 and 2).
+       The final ECO stage then takes the outer quadrants' clock offsets out, and flat
+       timing on its layout passes in both modes (section 5).
      - Sign-off slack, ``make check-flat-timing``

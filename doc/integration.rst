@@ -16,8 +16,10 @@ quadrant's budgets in Quadrant port budgets.
 =================
 
 ``make handoff`` writes the views below into ``build/handoff/``, one folder for each level,
-from the final databases ``build/cyclades_bf/final.odb`` and ``build/bf_quadrant/final.odb``
-and the files that the finish stage writes next to them. The abstracts and the Liberty
+from the final databases ``build/cyclades_bf/final.odb`` and
+``build/bf_quadrant_eco/final.odb`` (the quadrant after its sizing stage, whose abstract
+equals the one that the top was laid out with) and the files that the finish stage writes
+next to them. The abstracts and the Liberty
 files are written afresh from each database by ``flow/abstract.tcl`` and
 ``flow/timing_model.tcl``, one corner a session, in a working folder where the top's view
 reads the quadrant's view handed off beside it. ``MANIFEST`` lists every file with its size
@@ -378,11 +380,13 @@ The items below are not closed in this hand-off. Measured figures are those of t
      - Arcs for the ring ports only, section 2. No check covers the top's abstract and
        Liberty.
    * - OCV inside the Liberty views
-     - The views' arcs carry no OCV on the paths inside the block. On the final layouts
-       the quadrant's view gives ``elem_slot`` a setup arc 0.226 ns shorter at ss than the
-       flat path needs, so the top's sign-off passes that path by 0.113 ns where the flat
-       check misses it by 0.113 ns (review row W14). Timing at the chip level should add
-       the 5% late derate to a view's inside delay, or read the block flat.
+     - The views' arcs carry no OCV on the paths inside the block. On release 1.1's
+       layouts the quadrant's view gave ``elem_slot`` a setup arc 0.226 ns shorter at ss
+       than the flat path needed, so the top's sign-off passed that path by 0.113 ns where
+       the flat check missed it by 0.113 ns (review row W14); the quadrant's sizing stage
+       has since given that path about 0.75 ns, and the flat check passes. Timing at the
+       chip level should still add the 5% late derate to a view's inside delay, or read
+       the block flat.
    * - Constraints
      - The SDC files call ``/opt/signoff/sdc.tcl``, section 2.
    * - Quadrant shift budgets

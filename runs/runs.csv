@@ -116,3 +116,16 @@ signoff_quadrant_10,bf_quadrant,sign-off in make signoff at 85e61e1 (SIGNOFF PAS
 signoff_top_17,cyclades_bf,make signoff on eco_final_4's layout at 85e61e1 (SIGNOFF OPEN; 28 pass with routing DRC and LVS clean; open antenna net25956 and slew scan_out[0] 0.508 ns),0.113,,0.032,,0,498883
 flat_top_14,cyclades_bf,flat checks in make signoff on eco_final_4's layout (flat setup -0.113 ns at one endpoint; skew 0.801 ns at ss; conv_clk -0.214 ns at ss),-0.113,-0.113,0.043,,,
 release_1_1,cyclades_bf,make handoff at be9e5b0 (both levels) from the databases of signoff_top_17 and signoff_quadrant_10 (29 files; quadrant SIGNOFF PASS; top SIGNOFF OPEN),,,,,,
+quadrant_sizing_1,bf_quadrant,sizing stage trial at 8cfb0f0 (3 cells on the tree database; routing stage again; sign-off run: electrical failed with 48 pins over 1.5 ns on two shadow gate enables' nets),0.898,0.000,0.036,,0,115940
+quadrant_sizing_2,bf_quadrant,sizing stage trial at cd3914f (9 cells on the tree database; routing stage again; sign-off run: clocks failed with one gate leaf at 150.94 ps at tt),0.757,0.000,,,0,
+quadrant_sizing_3,bf_quadrant,sizing stage at c491790 (9 cells on the routed database; 20 nets routed again; sign-off run: every check passes but the figure record),0.765,0.000,0.045,,0,115960
+flat_top_15,cyclades_bf,flat checks with the sized quadrant and release 1.1's top (flat setup and hold pass in both modes),0.509,0.000,0.043,,,
+eco_final_5,cyclades_bf,final ECO stage second run at ce6e684 (second scan_out repeater; buf_8 ahead of sram_buffer_425; 0 markers; antennas clean; 6 slew pins on net27035 and the second repeater's net),0.499,,0.029,,0,
+eco_final_6,cyclades_bf,final ECO stage third run at 26eed09 (as the second with the outer quadrants' offsets out; 0 markers; antennas clean; 6 slew pins on the same two nets),0.494,,0.033,,0,
+eco_final_7,cyclades_bf,final ECO stage fourth run at 52e961c (107 nets over 0.45 ns mended with 42 repeaters; 0 markers; 22 slew pins up to 0.627 ns),0.558,,0.030,,0,
+eco_final_8,cyclades_bf,final ECO stage fifth run at e483e83 (66 drivers sized in place; stopped in detailed routing at 181 violations in its 15th iteration),,,,,181,
+mend_1,cyclades_bf,mend stage trial at 0e8f8af on eco_final_6 (5 nets; touched nets routed alone after a full global route; stalled at 78 markers),,,,,78,
+signoff_quadrant_11,bf_quadrant,sign-off in make signoff at 03410ff on quadrant_sizing_3 (SIGNOFF PASS; 27 checks),0.765,0.000,0.045,0,0,115960
+signoff_top_18,cyclades_bf,make signoff at 03410ff on eco_final_6's layout with the sized quadrant (SIGNOFF OPEN; 29 pass with routing DRC LVS and antennas clean; open slew on net27035 0.547 ns and the second scan_out repeater's net 0.508 ns),0.494,,0.033,,0,498910
+flat_top_16,cyclades_bf,flat checks in make signoff at 03410ff (flat setup +0.494 and hold pass; conv_clk -0.116 ns at ss passes; skew 0.737 ns at ss missed),0.494,0.000,0.030,,,
+release_1_2,cyclades_bf,make handoff at 03410ff (both levels) from the databases of signoff_top_18 and signoff_quadrant_11 (29 files; quadrant SIGNOFF PASS; top SIGNOFF OPEN),,,,,,

@@ -3,33 +3,33 @@ bf_quadrant,bench_sum_latency_cycles,9
 bf_quadrant,bench_traffic_end_ns,198840
 bf_quadrant,bench_traffic_start_ns,149400
 bf_quadrant,bench_triple_interval_cycles,2
-bf_quadrant,cell_area_um2,115895
+bf_quadrant,cell_area_um2,115960
 bf_quadrant,core_area_um2,235974
 bf_quadrant,die_area_um2,249696
 bf_quadrant,excepted_endpoints,168
 bf_quadrant,exceptions,16
-bf_quadrant,hold_slack_ns,0.044682
+bf_quadrant,hold_slack_ns,0.044626
 bf_quadrant,max_delays_ns,51.111
 bf_quadrant,period_ns,11.111
-bf_quadrant,power_mw,11.0026
-bf_quadrant,setup_slack_ns,0.021639
+bf_quadrant,power_mw,11.003
+bf_quadrant,setup_slack_ns,0.764678
 bf_quadrant,synth_cells,18470
 bf_quadrant,timed_endpoints,6620
-bf_quadrant,wire_length_um,438949
+bf_quadrant,wire_length_um,439007
 cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
 cyclades_bf,bench_triple_interval_cycles,2
-cyclades_bf,cell_area_um2,498883
+cyclades_bf,cell_area_um2,498906
 cyclades_bf,core_area_um2,4.54582e+06
 cyclades_bf,die_area_um2,4.5796e+06
 cyclades_bf,excepted_endpoints,342
 cyclades_bf,exceptions,20
-cyclades_bf,hold_slack_ns,0.032356
+cyclades_bf,hold_slack_ns,0.032662
 cyclades_bf,max_delays_ns,11.111
 cyclades_bf,period_ns,100
-cyclades_bf,power_mw,150.948
-cyclades_bf,setup_slack_ns,0.113412
+cyclades_bf,power_mw,150.961
+cyclades_bf,setup_slack_ns,0.494173
 cyclades_bf,synth_cells,54503
 cyclades_bf,timed_endpoints,26935
-cyclades_bf,wire_length_um,2.90803e+06
+cyclades_bf,wire_length_um,2.90932e+06
