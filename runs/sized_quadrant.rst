@@ -111,6 +111,15 @@ converge: 181 violations from its 12th to its 15th iteration, where the third ru
 come down from 122 to 5, and it was stopped there. The third run's form is the stage
 (commit ``e637f54`` puts it back), and its layout is the one signed off below.
 
+A sixth run (commit ``99b893d``) kept the third run's form and added two changes only:
+the 9 buffers under drive 8 whose nets read between 0.47 and 0.49 ns on the extraction,
+``net27035``'s ``buf_4`` among them, sized to ``buf_8`` in place, and ``scan_out[0]``'s
+second repeater halfway to the port, on the row below the SRAM (x 374 um). Its detailed
+route came down more slowly than the third run's (166 violations at its 12th iteration,
+against 78) and reached 0 at its 19th. Its antenna rounds, finish and sign-off had not
+run when this record was written, so the flow stays at the third run's form (commit
+``459709e``).
+
 On the third run's layout, with the sized quadrant, the project's flat checks gave: flat
 setup +0.494 ns at ss and hold +0.054 (ss) and +0.045 ns (ff) in func, +0.083 and +0.030
 ns in shift, all passing; ``conv_clk`` 0.116 ns ahead of its registers at ss (0.100 at
