@@ -72,7 +72,7 @@ databases of that `make signoff` run: `bf_quadrant` SIGNOFF PASS, `cyclades_bf` 
 OPEN and not signed off, with the misses above. Releases 1.1 (runs/release_1_1.rst) and
 1.0 (runs/release_1_0.rst) came before it. CI (`.ci/run`, `make test`) passes at commit
 `30afe12`, run from an empty build folder with an empty HOME (11 min 2 s); the commits
-after it change the final ECO stage back to its third run's form, the pending list,
+after it change the final ECO stage (and back to its third run's form), the pending list,
 records and documents, none of which `make test` runs.
 
 ## Targets and results
@@ -133,6 +133,10 @@ section 5).
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
   final stage routes them again at single width, so the final trunk has no
   double-width wire, against the plan's non-default rule (review row R10).
+* A sixth run of the final ECO stage (commit `99b893d`: the third run's form with 9 weak
+  buffers sized in place and `scan_out[0]`'s second repeater below the SRAM) aims at the
+  two slew nets; its detailed route reached 0 violations, and its antenna rounds, finish
+  and sign-off are still to come (runs/sized_quadrant.rst, section 3).
 * Final ECO stage: its touch-up changes only 13 nets, and yet every net is routed again
   (40 to 80 minutes at eight threads in the runs of runs/sized_quadrant.rst), since
   those nets routed alone do not converge in the band.
