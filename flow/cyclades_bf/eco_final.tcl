@@ -248,6 +248,34 @@ sta::worst_slack -max
 # the limit there.
 set slew_aim [expr {$data_slew_limit * 0.98}]
 set over_aim [slow_nets $slew_aim]
+# A buffer under drive 8 whose net reads within 6% of the limit is sized up
+# in place as well: net27035, a buf_4's at 0.477 ns here, came back over the
+# limit after the full route in the stage's second and third runs (0.517
+# and 0.547 ns), with a diode of the antenna rounds on it. Sizing in place
+# moves few routes; mending every net over 0.45 ns by every means moved so
+# many that 22 pins went over (Sized quadrant and final ECO stage runs,
+# section 3).
+set weak_aim [expr {$data_slew_limit * 0.94}]
+set weak_sized 0
+foreach entry [slow_nets $weak_aim] {
+  lassign $entry net worst
+  if {$worst > $slew_aim} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(1|2|4|6)$} $master]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  puts [format "eco_final: %s (%s) sized to buf_8 in place for %s at %.3f ns" [$inst getName] $master [$net getName] $worst]
+  incr weak_sized
+}
+puts "eco_final: $weak_sized weak buffers between [format %.3f $weak_aim] and [format %.3f $slew_aim] ns sized in place"
 puts "eco_final: [llength $over_aim] signal nets over [format %.3f $slew_aim] ns at ss on the extraction, [sta::max_slew_violation_count] pins over their limit"
 
 global_route -start_incremental
@@ -312,17 +340,31 @@ foreach entry $over_aim {
   puts [format "eco_final: %s slew_repeater_%d %s on %s (%.3f ns, driven by %s %s) at %s um" \
     [string range $cell 17 end] $index $what $name $worst [$inst getName] $master $at]
   incr index
-  # A long wire to an output port gets a second buf_16, two thirds of the
-  # way from the first repeater to the port. The first run of this stage
-  # put one repeater halfway on scan_out[0] (1,919 um from a buf_16 to the
-  # west edge); the legaliser moved it from x 748 um, over an SRAM, to the
-  # channel at x 936 um, and the 1,100 um left to the port read 0.508 ns at
-  # ss (Final ECO stage on the third ECO pass, section 4).
+  # A long wire to an output port gets a second buf_16, halfway from the
+  # first repeater to the port, or on the row just below an SRAM where that
+  # point lies over one. The first run of this stage put one repeater
+  # halfway on scan_out[0] (1,919 um from a buf_16 to the west edge); the
+  # legaliser moved it from x 748 um, over an SRAM, to the channel at x 936
+  # um, and the 1,100 um left to the port read 0.508 ns at ss (Final ECO
+  # stage on the third ECO pass, section 4). The second run put the second
+  # repeater two thirds of the way, beyond the SRAM at x 226 um: the router
+  # took the 1,228 um between the two round the SRAM on met1 and met2, and
+  # the second repeater's pin read 0.510 ns.
   if {$what eq "halfway" && [llength [$net getBTerms]]} {
     set bterm [lindex [$net getBTerms] 0]
     lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] px py
-    set x2 [expr {$x + ($px - $x) * 2.0 / 3.0}]
-    set y2 [expr {$y + ($py - $y) * 2.0 / 3.0}]
+    set x2 [expr {($x + $px) / 2.0}]
+    set y2 [expr {($y + $py) / 2.0}]
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set box [$macro getBBox]
+      if {$x2 > [$box xMin] && $x2 < [$box xMax] && $y2 > [$box yMin] && $y2 < [$box yMax]} {
+        set y2 [expr {[$box yMin] - [ord::microns_to_dbu 10.0]}]
+        puts "eco_final: the second repeater's point lies over [$macro getName] and goes below it"
+      }
+    }
     set at [list [ord::dbu_to_microns [expr {round($x2)}]] [ord::dbu_to_microns [expr {round($y2)}]]]
     insert_buffer -buffer_cell $cell -net [get_nets [$bterm getName]] -location $at \
       -buffer_name slew_repeater_$index -net_name slew_repeater_${index}_net
