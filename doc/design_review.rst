@@ -127,7 +127,8 @@ simulations. A run that does not exist yet is marked planned.
        0.801 ns at ss (Final ECO stage on the third ECO pass, section 4); with the outer
        quadrants' offsets taken out on the sized quadrant, 0.737 ns at ss, 0.436 ns at
        tt and 0.292 ns at ff, late ``u_chbuf0``'s read data registers against early
-       ``u_crossbar`` registers (Sized quadrant and final ECO stage runs, section 5)
+       ``u_crossbar`` registers (Sized quadrant and final ECO stage runs, section 5), and
+       on the signed-off layout 0.748, 0.441 and 0.294 ns (section 6)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -164,7 +165,7 @@ simulations. A run that does not exist yet is marked planned.
        its registers by 0.214 ns at ss, 14 ps past the window, after that stage routed
        the whole tree again (Final ECO stage on the third ECO pass, section 4). With the
        outer quadrants' clock offsets taken out on the sized quadrant, it passes at every
-       corner in both modes (Sized quadrant and final ECO stage runs, section 5)
+       corner in both modes (Sized quadrant and final ECO stage runs, sections 5 and 6)
    * - R14
      - ``conv_clk``'s pin lies in the south strip, which is reserved for the element bus,
        and at x 2,140 um it falls in the 30 um channel between Q1 and Q2.
@@ -489,5 +490,5 @@ simulations. A run that does not exist yet is marked planned.
        with the released top then passes with +0.509 ns at ss, ``elem_slot`` no longer
        among the worst paths (Sized quadrant and final ECO stage runs, sections 1 and 2).
        The final ECO stage then takes the outer quadrants' clock offsets out, and flat
-       timing on its layout passes in both modes (section 5).
+       timing on its layout passes in both modes (sections 5 and 6).
      - Sign-off slack, ``make check-flat-timing``

@@ -129,4 +129,8 @@ signoff_quadrant_11,bf_quadrant,sign-off in make signoff at 03410ff on quadrant_
 signoff_top_18,cyclades_bf,make signoff at 03410ff on eco_final_6's layout with the sized quadrant (SIGNOFF OPEN; 29 pass with routing DRC LVS and antennas clean; open slew on net27035 0.547 ns and the second scan_out repeater's net 0.508 ns),0.494,,0.033,,0,498910
 flat_top_16,cyclades_bf,flat checks in make signoff at 03410ff (flat setup +0.494 and hold pass; conv_clk -0.116 ns at ss passes; skew 0.737 ns at ss missed),0.494,0.000,0.030,,,
 release_1_2,cyclades_bf,make handoff at 03410ff (both levels) from the databases of signoff_top_18 and signoff_quadrant_11 (29 files; quadrant SIGNOFF PASS; top SIGNOFF OPEN),,,,,,
-eco_final_9,cyclades_bf,final ECO stage sixth run at 99b893d (third run's form; 9 weak buffers sized in place; second scan_out repeater below the SRAM; detailed route 0 violations at its 19th iteration; antenna rounds and sign-off not run in this record),,,,,0,
+eco_final_9,cyclades_bf,final ECO stage sixth run at 99b893d (third run's form; 9 weak buffers sized in place; second scan_out repeater below the SRAM; 0 markers at its 19th iteration; antenna round 1 clean; sign-off electrical and antenna pass),0.533,,0.033,,0,
+signoff_quadrant_12,bf_quadrant,sign-off in make signoff at e1e35ae (SIGNOFF PASS; 27 checks); signoff run --release beside it (SIGNOFF PASS; 28 checks),0.765,0.000,0.045,0,0,115960
+signoff_top_19,cyclades_bf,make signoff at e1e35ae on eco_final_9's layout with the sized quadrant (SIGNOFF PASS; 30 checks); signoff run --release beside it (SIGNOFF PASS; 31 checks),0.533,,0.033,,0,498974
+flat_top_17,cyclades_bf,flat checks in make signoff at e1e35ae (flat setup +0.532 and hold pass; conv_clk -0.110 ns at ss passes; skew 0.748 ns at ss missed),0.532,0.000,0.031,,,
+release_1_3,cyclades_bf,make handoff at e1e35ae (both levels) from the databases of signoff_top_19 and signoff_quadrant_12 (29 files; both levels SIGNOFF PASS; --release PASS at both),,,,,,

@@ -109,16 +109,17 @@ the nets between 0.45 and 0.49 ns in place (66 cells), and put the second ``scan
 repeater halfway to the port, on the row below the SRAM. Its detailed route did not
 converge: 181 violations from its 12th to its 15th iteration, where the third run had
 come down from 122 to 5, and it was stopped there. The third run's form is the stage
-(commit ``e637f54`` puts it back), and its layout is the one signed off below.
+(commit ``e637f54`` puts it back), and its layout is the one signed off in section 5.
 
 A sixth run (commit ``99b893d``) kept the third run's form and added two changes only:
 the 9 buffers under drive 8 whose nets read between 0.47 and 0.49 ns on the extraction,
 ``net27035``'s ``buf_4`` among them, sized to ``buf_8`` in place, and ``scan_out[0]``'s
 second repeater halfway to the port, on the row below the SRAM (x 374 um). Its detailed
 route came down more slowly than the third run's (166 violations at its 12th iteration,
-against 78) and reached 0 at its 19th. Its antenna rounds, finish and sign-off had not
-run when this record was written, so the flow stays at the third run's form (commit
-``459709e``).
+against 78) and reached 0 at its 19th; one antenna round left no net over the ratio.
+While it ran, the flow went back to the third run's form (commit ``34e280e``); once its
+layout had passed the sign-off's electrical check, the stage took the sixth run's form
+again (commit ``e1e35ae``), and its layout is the one signed off in section 6.
 
 On the third run's layout, with the sized quadrant, the project's flat checks gave: flat
 setup +0.494 ns at ss and hold +0.054 (ss) and +0.045 ns (ff) in func, +0.083 and +0.030
@@ -188,3 +189,49 @@ skew misses, at ss by 0.037 ns, between ``u_chbuf0``'s read data registers (late
 about 0.5 ns apart; the outer quadrants' offsets, taken out, had set the latest arrivals
 before (0.801 ns). Review rows W14 (``elem_slot``) and R13 (``conv_clk``'s phase) close
 with this run.
+
+6. Sixth run and sign-off
+=========================
+
+The sixth run (section 3) ended its antenna rounds with no net over the ratio after one
+round and no marker, and its layout passed the sign-off command's electrical and antenna
+checks (``signoff run --only electrical,antenna``, which failed only on the pending row
+of the third run's slew, then taken out). The final ECO stage went back to that run's
+form (commit ``e1e35ae``, whose flow is that of ``99b893d``), and one ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` ran on its layout from a checkout of that commit.
+Nothing before the sign-off was rebuilt but the top's GDS. Beside it, ``signoff run
+--release`` ran at both levels on the same layouts (six threads, into folders of their
+own). The target failed on one project check, clock skew; every other step passed.
+
+==============================  ==========================  ==========================
+Check                           Third run (release 1.2)     Sixth run
+==============================  ==========================  ==========================
+Quadrant, sign-off command      SIGNOFF PASS, 27 checks     SIGNOFF PASS, 27 checks;
+                                                            ``--release`` SIGNOFF PASS,
+                                                            28 checks
+Top, sign-off command           SIGNOFF OPEN, 29 pass;      SIGNOFF PASS, 30 checks;
+                                open electrical             ``--release`` SIGNOFF PASS,
+                                                            31 checks
+Routing, DRC, LVS, antennas     clean, clean, pass, clean   clean, clean, pass, clean
+Slew over 0.5 ns at ss          6 pins on 2 nets            none
+Setup at ss, hold               +0.494 ns, +0.033 ns        +0.533 ns, +0.033 ns
+IR drop, power, clock slew      0.77%, 151.0 mW, 116 ps     0.77%, 151.0 mW, 113 ps
+Flat setup, func, ss            +0.494 ns                   +0.532 ns
+Flat hold, func (ss, ff)        +0.054, +0.045 ns           +0.054, +0.045 ns
+Flat hold, shift (ss, ff)       +0.083, +0.030 ns           +0.085, +0.031 ns
+Flat insertion, ss, tt, ff      5.365, 3.019, 1.970 ns      5.349, 3.009, 1.966 ns
+Flat skew, ss, tt, ff           0.737 (missed), 0.436,      0.748 (missed), 0.441,
+                                0.292 ns                    0.294 ns
+``conv_clk`` against its        -0.116, -0.100, -0.048 ns   -0.110, -0.097, -0.047 ns
+registers, ss, tt, ff
+``modem_clk``                   within 0.092 ns             within 0.093 ns
+Scan shift, four-state reset,   pass                        pass
+floorplans, analog drop, cases
+==============================  ==========================  ==========================
+
+Both levels are signed off by the sign-off command. Of the project's checks only flat
+skew misses, at ss by 0.048 ns, between ``u_chbuf0``'s read data registers (latest) and
+``u_crossbar``'s (earliest); tt and ff pass. It stays in ``signoff/pending`` as a listed
+miss with its cause: the 5% derates alone set one register's two edges about 0.5 ns
+apart at 5.3 ns of insertion, which leaves about 0.2 ns for the real spread, and the
+top's regions are balanced by their means (eco_clock), not by their extremes.

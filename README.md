@@ -15,26 +15,26 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-The latest full run is one `make signoff` on the fifth rebuild's layouts, with the
-quadrant through its sizing stage and the top through the third pass of its ECO stage
-and the final ECO stage, from a checkout of commit `03410ff`, whose files are those of
-`e637f54` (runs/sized_quadrant.rst, section 5): both levels from their stamped stages, the
-sign-off command on each, and the project's own checks on the final layouts.
+Both levels are signed off. The latest full run is one `make signoff` on the fifth
+rebuild's layouts, with the quadrant through its sizing stage and the top through the
+third pass of its ECO stage and the final ECO stage, from a checkout of commit `e1e35ae`
+(runs/sized_quadrant.rst, section 6): both levels from their stamped stages, the sign-off
+command on each, and the project's own checks on the final layouts. `signoff run
+--release` ran at both levels on the same layouts beside it.
 
 | Level | Verdict | Record |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks | runs/sized_quadrant.rst, section 5 |
-| `cyclades_bf` | SIGNOFF OPEN, not signed off: 29 checks pass; open: electrical | runs/sized_quadrant.rst, section 5 |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/sized_quadrant.rst, section 6 |
+| `cyclades_bf` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | runs/sized_quadrant.rst, section 6 |
 
-The top is not signed off. Routing, DRC, LVS and antennas are clean, slack passes in both
-modes at every corner (setup +0.494 ns at ss, hold and removal +0.033 ns at worst), and so
-do clocks (clock slew 116 ps at tt), IR drop (0.77%), power (151.0 mW), crossings,
-equivalence, the bench, gate-level simulation, mutants and the rest. Open is slew: 6 pins
-over 0.5 ns at ss on two nets, `net27035` at 0.547 ns and the wire between `scan_out[0]`'s
-two repeaters at 0.508 ns. Of the project's own checks, flat skew misses at ss (0.737 ns,
-limit 0.7 ns); flat timing, insertion, both forwarded clocks, scan shift, the four-state
-reset, the floorplan checks, the analog drop and the bad-input cases pass. Every miss
-stands in `signoff/pending` with its figure and cause.
+At the top, routing, DRC, LVS, antennas and electrical are clean, slack passes in both
+modes at every corner (setup +0.533 ns at ss, hold and removal +0.033 ns at worst), and so
+do clocks (clock slew 113 ps at tt), IR drop (0.77%), power (151.0 mW), crossings,
+equivalence, the bench, gate-level simulation, mutants and the rest. Of the project's own
+checks, flat skew misses at ss (0.748 ns, limit 0.7 ns; tt and ff pass) and stands in
+`signoff/pending` with its cause; flat timing, insertion, both forwarded clocks, scan
+shift, the four-state reset, the floorplan checks, the analog drop and the bad-input
+cases pass. `make signoff` therefore ends failed on that one check.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
 quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
@@ -44,41 +44,41 @@ routed quadrant and routes their 20 nets again; its abstract equals the one that
 was laid out with, so the top keeps its layout and its sign-off, GDS and flat checks take
 the sized quadrant (runs/sized_quadrant.rst, sections 1 and 2). The top's ECO stage is
 that of `44dd0ec` (third pass, runs/eco_fifth_second.rst, section 8). The final ECO stage
-(`flow/cyclades_bf/eco_final.tcl`, as of `26eed09`), in a session of its own on an
-extraction of the ECO's result, mends the 13 nets within 2% of the slew limit, puts a
-second repeater on `scan_out[0]`, ends the met5 run of the first run's antenna net on a
-larger gate, takes out the outer quadrants' clock offsets that the sized quadrant made
-needless, routes every net again and runs its antenna rounds (runs/sized_quadrant.rst,
-section 3).
+(`flow/cyclades_bf/eco_final.tcl`, as of `99b893d`), in a session of its own on an
+extraction of the ECO's result, mends the 13 nets within 2% of the slew limit, sizes the
+weak buffers of nets within 6% in place, puts two repeaters on `scan_out[0]`, ends the
+met5 run of an antenna net on a larger gate, takes out the outer quadrants' clock
+offsets that the sized quadrant made needless, routes every net again and runs its
+antenna rounds (runs/sized_quadrant.rst, sections 3 and 6).
 
-| Figure | Third ECO pass, `make signoff` | Final ECO stage, `make signoff` | Sized quadrant, final ECO stage, `make signoff` |
+| Figure | Final ECO stage (release 1.1), `make signoff` | Sized quadrant, third run (release 1.2), `make signoff` | Sized quadrant, sixth run (release 1.3), `make signoff` |
 |---|---|---|---|
-| Routing markers | 8 | none | none |
-| DRC | 11 `m3.2` | clean | clean |
-| Antennas | none | 1 net | none |
-| Slew over 0.5 ns at ss | 36 pins, worst 0.586 ns | 1 pin, 0.508 ns | 6 pins on 2 nets, worst 0.547 ns |
-| Clock slew at tt (150 ps) | 119 ps | 117 ps | 116 ps |
-| Setup at ss, func | +0.028 ns | +0.113 ns | +0.494 ns |
-| Hold and removal | pass (+0.035 ns) | pass (+0.032 ns) | pass (+0.033 ns) |
-| LVS, IR drop, power | pass, 0.77%, 150.9 mW | pass, 0.77%, 150.9 mW | pass, 0.77%, 151.0 mW |
-| Quadrant setup at ss | +0.022 ns | +0.022 ns | +0.765 ns |
-| Flat insertion, ss | 5.242 ns | 5.417 ns | 5.365 ns |
-| Flat skew, ss | 0.814 ns | 0.801 ns | 0.737 ns |
-| Flat setup, func, ss | -0.198 ns | -0.113 ns | +0.494 ns |
-| `conv_clk` against its registers, ss | -0.112 ns | -0.214 ns | -0.116 ns |
+| Top verdict | SIGNOFF OPEN (antenna, electrical) | SIGNOFF OPEN (electrical) | SIGNOFF PASS |
+| Routing markers, DRC | none, clean | none, clean | none, clean |
+| Antennas | 1 net | none | none |
+| Slew over 0.5 ns at ss | 1 pin, 0.508 ns | 6 pins on 2 nets, worst 0.547 ns | none |
+| Clock slew at tt (150 ps) | 117 ps | 116 ps | 113 ps |
+| Setup at ss, func | +0.113 ns | +0.494 ns | +0.533 ns |
+| Hold and removal | +0.032 ns | +0.033 ns | +0.033 ns |
+| LVS, IR drop, power | pass, 0.77%, 150.9 mW | pass, 0.77%, 151.0 mW | pass, 0.77%, 151.0 mW |
+| Quadrant setup at ss | +0.022 ns | +0.765 ns | +0.765 ns |
+| Flat insertion, ss | 5.417 ns | 5.365 ns | 5.349 ns |
+| Flat skew, ss | 0.801 ns | 0.737 ns | 0.748 ns |
+| Flat setup, func, ss | -0.113 ns | +0.494 ns | +0.532 ns |
+| `conv_clk` against its registers, ss | -0.214 ns | -0.116 ns | -0.110 ns |
 
-Release 1.2 (runs/release_1_2.rst) is the hand-off built by `make handoff` from the
-databases of that `make signoff` run: `bf_quadrant` SIGNOFF PASS, `cyclades_bf` SIGNOFF
-OPEN and not signed off, with the misses above. Releases 1.1 (runs/release_1_1.rst) and
-1.0 (runs/release_1_0.rst) came before it. CI (`.ci/run`, `make test`) passes at commit
-`30afe12`, run from an empty build folder with an empty HOME (11 min 2 s); the commits
-after it change the final ECO stage (and back to its third run's form), the pending list,
-records and documents, none of which `make test` runs.
+Release 1.3 (runs/release_1_3.rst) is the hand-off built by `make handoff` from the
+databases of that `make signoff` run: both levels SIGNOFF PASS, with `signoff run
+--release` passing at both. Releases 1.2, 1.1 and 1.0 (runs/release_1_2.rst,
+runs/release_1_1.rst, runs/release_1_0.rst) came before it. CI (`.ci/run`, `make test`)
+passes at commit `30afe12`, run from an empty build folder with an empty HOME (11 min 2
+s); the commits after it change the final ECO stage, the pending list, records and
+documents, none of which `make test` runs.
 
 ## Targets and results
 
-The figures are those of the `make signoff` run at `03410ff` on the sized quadrant and the
-final ECO stage's layout (runs/sized_quadrant.rst, section 5), and the quadrant's
+The figures are those of the `make signoff` run at `e1e35ae` on the sized quadrant and the
+final ECO stage's sixth run (runs/sized_quadrant.rst, section 6), and the quadrant's
 placement and tree figures those of its records of the fifth rebuild. Figures at the slow
 corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns setup uncertainty;
 those that involve the SRAMs rest on their typical-only view, derated 10%. Flat figures
@@ -89,57 +89,46 @@ table of runs.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +0.765 ns, hold +0.045 ns | runs/sized_quadrant.rst, section 5 |
-| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 130 ps at tt) | runs/sized_quadrant.rst, section 5 |
+| Quadrant setup and hold, both modes | no violation | setup +0.765 ns, hold +0.045 ns | runs/sized_quadrant.rst, section 6 |
+| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 130 ps at tt) | runs/sized_quadrant.rst, section 6 |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
 | Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
 | Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
-| Top setup, routed, ss | no violation | +0.494 ns | runs/sized_quadrant.rst, section 5 |
-| Top hold and removal, routed | no violation | +0.033 ns (shift, ff) | runs/sized_quadrant.rst, section 5 |
-| Top routing, LVS, DRC | clean | clean | runs/sized_quadrant.rst, section 5 |
-| Top antennas | clean | clean | runs/sized_quadrant.rst, section 5 |
-| Top slew, 0.5 ns design limit | no violation | 6 pins at ss on 2 nets, worst 0.547 ns; tt and ff pass (missed) | runs/sized_quadrant.rst, section 5 |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.0 mW | sign-off ir, runs/sized_quadrant.rst, section 5 |
+| Top setup, routed, ss | no violation | +0.533 ns | runs/sized_quadrant.rst, section 6 |
+| Top hold and removal, routed | no violation | +0.033 ns (shift, ff) | runs/sized_quadrant.rst, section 6 |
+| Top routing, LVS, DRC | clean | clean | runs/sized_quadrant.rst, section 6 |
+| Top antennas | clean | clean | runs/sized_quadrant.rst, section 6 |
+| Top slew, 0.5 ns design limit | no violation | no violation | runs/sized_quadrant.rst, section 6 |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.0 mW | sign-off ir, runs/sized_quadrant.rst, section 6 |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.365 ns ss, 3.019 tt, 1.970 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 5 |
-| Clock skew, flat | 0.7 ns or less | 0.737 ns ss (missed), 0.436 tt, 0.292 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 5 |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.116 ns ss, -0.100 tt, -0.048 ff; `modem_clk` within 0.092 ns | `make check-forwarded-clocks`, runs/sized_quadrant.rst, section 5 |
-| Flat setup and hold | no violation | func setup +0.494 ns at ss; hold passes in both modes (+0.030 ns, shift, ff) | `make check-flat-timing`, runs/sized_quadrant.rst, section 5 |
+| Clock insertion, flat | 6.0 ns or less | 5.349 ns ss, 3.009 tt, 1.966 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 6 |
+| Clock skew, flat | 0.7 ns or less | 0.748 ns ss (missed), 0.441 tt, 0.294 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 6 |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.110 ns ss, -0.097 tt, -0.047 ff; `modem_clk` within 0.093 ns | `make check-forwarded-clocks`, runs/sized_quadrant.rst, section 6 |
+| Flat setup and hold | no violation | func setup +0.532 ns at ss; hold passes in both modes (+0.031 ns, shift, ff) | `make check-flat-timing`, runs/sized_quadrant.rst, section 6 |
 | South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-The items below are those of the `make signoff` run at `03410ff` (runs/sized_quadrant.rst,
-section 5).
+The items below are those of the `make signoff` run at `e1e35ae` (runs/sized_quadrant.rst,
+section 6).
 
-* Slew: 6 pins over 0.5 ns at ss on two nets. `net27035`, from a `buf_4` to a buffer
-  and a register about 400 um west, reads 0.477 ns on the final ECO stage's extraction
-  and 0.547 ns on its result, with a diode of the stage's antenna rounds on it. The wire
-  between `scan_out[0]`'s two repeaters runs 1,228 um round an SRAM on met1 and met2
-  (0.508 ns). Every run of the final ECO stage routes every net again, and each has
-  left a few nets over that its extraction read under the limit; mending 107 nets
-  moved so many routes that 22 pins went over, and sizing 66 drivers in place kept its
-  detailed route from converging. Nets in the band can be routed again only with every
-  other net: a mend of the five nets alone stalled at 78 markers (runs/sized_quadrant.rst,
-  sections 3 and 4).
-* Flat skew at ss: 0.737 ns (limit 0.7) between the late edge of `u_chbuf0`'s read data
-  registers and the early edge of `u_crossbar`'s; the 5% derates alone set the two
-  edges of one register about 0.5 ns apart at 5 ns of insertion. tt (0.436 ns) and ff
-  (0.292 ns) pass. Taking out the outer quadrants' clock offsets brought it from 0.801
-  ns; the rest needs a shorter tree or a tighter balance of the top's regions.
+* Flat skew at ss: 0.748 ns (limit 0.7) between the late edge of `u_chbuf0`'s read data
+  registers and the early edge of `u_crossbar`'s; the 5% derates alone set the two edges
+  of one register about 0.5 ns apart at 5.3 ns of insertion. tt (0.441 ns) and ff (0.294
+  ns) pass. Taking out the outer quadrants' clock offsets brought it from 0.801 ns; the
+  rest needs a shorter tree or a balance of the top's regions by their extremes, where
+  the ECO balances their means. `make signoff` ends failed on this check alone.
+* Slew at the top passes, but narrowly by construction: each run of the final ECO stage
+  routes every net again, and its first five runs each left a few nets over the limit
+  that its extraction had read under it (runs/sized_quadrant.rst, section 3). Nets in the
+  band can be routed again only with every other net: a mend of five nets alone stalled
+  at 78 markers (section 4).
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
   final stage routes them again at single width, so the final trunk has no
   double-width wire, against the plan's non-default rule (review row R10).
-* A sixth run of the final ECO stage (commit `99b893d`: the third run's form with 9 weak
-  buffers sized in place and `scan_out[0]`'s second repeater below the SRAM) aims at the
-  two slew nets; its detailed route reached 0 violations, and its antenna rounds, finish
-  and sign-off are still to come (runs/sized_quadrant.rst, section 3).
-* Final ECO stage: its touch-up changes only 13 nets, and yet every net is routed again
-  (40 to 80 minutes at eight threads in the runs of runs/sized_quadrant.rst), since
-  those nets routed alone do not converge in the band.
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
   itself is not yet changed, since that would rebuild everything from it on.
