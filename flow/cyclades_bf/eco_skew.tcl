@@ -398,7 +398,10 @@ proc skew_lift {node} {
   [$pad findITerm X] connect $net
   $input disconnect
   $input connect $net
-  lassign [$node getLocation] x y
+  # Beside the grandparent, so that the new wire lies on the element's own
+  # net, which the session estimates, and not on the grandparent's, whose
+  # extraction would not show it
+  lassign [$grand getLocation] x y
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
   set skew_parent($pad)   $grand
@@ -451,8 +454,13 @@ for {set step 0} {$step < 10} {incr step} {
   set chain [skew_ancestors $last]
   set label [format "latest register %s at %.3f ns" [get_full_name $last] $high]
   # Lift of the leaf's parent, where it and its parent are region buffers,
-  # its grandparent is no trunk or spine buffer, and it was not lifted
-  # before. The sum port registers' grandparent also drives modem_clk's
+  # its grandparent is a strong clock buffer and no trunk or spine buffer,
+  # and it was not lifted before. The first run of this balance also lifted
+  # two branches to the delay elements in front of clock_tap_0 and
+  # clock_tap_1, with the new element beside the lifted buffer: the weak
+  # elements then drove 150 um more wire than the session's extraction
+  # showed, and both taps came 0.24 and 0.17 ns later (Clock skew balance
+  # record, section 3). The sum port registers' grandparent also drives modem_clk's
   # port buffer, which the new element's pin then loads a little.
   set done 0
   if {[llength $chain] >= 4} {
@@ -461,6 +469,7 @@ for {set step 0} {$step < 10} {incr step} {
     set grand  [lindex $chain end-3]
     if {[skew_swappable $node] && [skew_swappable $parent] && $grand ne "root" &&
         ![regexp {^(clock|ring)_(trunk|east|west|centre|forward|tap_conv)} [$grand getName]] &&
+        [regexp {__clkbuf_(8|16)$} [[$grand getMaster] getName]] &&
         ![string match clock_lift_* [$parent getName]]} {
       lassign [skew_range $skew_below_pins($node)] - start
       lassign [skew_lift $node] pad old net
@@ -502,6 +511,20 @@ for {set step 0} {$step < 10} {incr step} {
     break
   }
   skew_keep [lindex $best 0] [lindex $best 1] $label
+}
+
+# The lifts' new nets have no parasitics in the session until they are
+# estimated from the placement: the stage's extraction is read again over
+# the estimate, so that every other net keeps its extracted parasitics and
+# the floor below sees the new nets' wires.
+if {$skew_lifted} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco_final_$corner.spef
+  }
+  sta::worst_slack -max
+  lassign [skew_range $skew_all_pins] low high
+  puts [format "eco_skew: after %d lifts, with their nets estimated, top registers %.3f to %.3f ns late at ss" $skew_lifted $low $high]
 }
 
 # ----------------------------------------------------------------------------
