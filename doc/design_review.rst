@@ -128,7 +128,11 @@ simulations. A run that does not exist yet is marked planned.
        quadrants' offsets taken out on the sized quadrant, 0.737 ns at ss, 0.436 ns at
        tt and 0.292 ns at ff, late ``u_chbuf0``'s read data registers against early
        ``u_crossbar`` registers (Sized quadrant and final ECO stage runs, section 5), and
-       on the signed-off layout 0.748, 0.441 and 0.294 ns (section 6)
+       on the signed-off layout 0.748, 0.441 and 0.294 ns (section 6). Two runs of a
+       balance by extremes in the final ECO stage missed at ss, 0.875 and 0.807 ns, and
+       were not kept: the late branches are set by wire round ``u_chbuf0``'s SRAM and from
+       the north strip to the sum port registers (Clock skew balance record, sections 3
+       to 5)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.

@@ -134,3 +134,7 @@ signoff_quadrant_12,bf_quadrant,sign-off in make signoff at e1e35ae (SIGNOFF PAS
 signoff_top_19,cyclades_bf,make signoff at e1e35ae on eco_final_9's layout with the sized quadrant (SIGNOFF PASS; 30 checks); signoff run --release beside it (SIGNOFF PASS; 31 checks),0.533,,0.033,,0,498974
 flat_top_17,cyclades_bf,flat checks in make signoff at e1e35ae (flat setup +0.532 and hold pass; conv_clk -0.110 ns at ss passes; skew 0.748 ns at ss missed),0.532,0.000,0.031,,,
 release_1_3,cyclades_bf,make handoff at e1e35ae (both levels) from the databases of signoff_top_19 and signoff_quadrant_12 (29 files; both levels SIGNOFF PASS; --release PASS at both),,,,,,
+skew_trial_1,cyclades_bf,clock balance by extremes trial in the final ECO stage's session on eco_final_9's ECO result (masters only; 39 changes; what-if flat skew 0.783 ns at ss),,,,,,
+skew_trial_2,cyclades_bf,clock balance by extremes trial at 87f3c33 (6 lifts and 28 masters; what-if flat skew 0.663 ns at ss),,,,,,
+eco_final_10,cyclades_bf,final ECO stage with the clock balance by extremes at 87f3c33 (6 lifts; 0 markers at its 21st iteration; antenna clean after round 2; flat skew 0.875 ns at ss on the flow's extraction; not kept),,,,,0,
+eco_final_11,cyclades_bf,final ECO stage with the clock balance by extremes at f41842f (4 lifts to strong buffers; 0 markers at its 18th iteration; antenna clean after round 1; flat skew 0.807 ns at ss on the flow's extraction; not kept),,,,,0,

@@ -34,7 +34,10 @@ equivalence, the bench, gate-level simulation, mutants and the rest. Of the proj
 checks, flat skew misses at ss (0.748 ns, limit 0.7 ns; tt and ff pass) and stands in
 `signoff/pending` with its cause; flat timing, insertion, both forwarded clocks, scan
 shift, the four-state reset, the floorplan checks, the analog drop and the bad-input
-cases pass. `make signoff` therefore ends failed on that one check.
+cases pass. `make signoff` therefore ends failed on that one check. Two later runs of a
+clock balance by extremes in the final ECO stage missed that check by more (0.875 and
+0.807 ns at ss) and were not kept (runs/clock_skew_balance.rst); the layout stages at
+this commit are those of `e1e35ae`.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
 quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
@@ -117,9 +120,15 @@ section 6).
 * Flat skew at ss: 0.748 ns (limit 0.7) between the late edge of `u_chbuf0`'s read data
   registers and the early edge of `u_crossbar`'s; the 5% derates alone set the two edges
   of one register about 0.5 ns apart at 5.3 ns of insertion. tt (0.441 ns) and ff (0.294
-  ns) pass. Taking out the outer quadrants' clock offsets brought it from 0.801 ns; the
-  rest needs a shorter tree or a balance of the top's regions by their extremes, where
-  the ECO balances their means. `make signoff` ends failed on this check alone.
+  ns) pass. Taking out the outer quadrants' clock offsets brought it from 0.801 ns. A
+  balance of the top's registers by their extremes in the final ECO stage then ran twice
+  and missed (0.875 and 0.807 ns at ss on the flow's own extraction) and was not kept
+  (runs/clock_skew_balance.rst): its master changes raised the early branches as
+  predicted, but the late branches are set by wire, the read data registers' branches
+  round `u_chbuf0`'s SRAM (0.46 ns of slew at their leaves) and the sum port registers'
+  branch from the north strip, which only a tree stage that gives them branches of their
+  own, or a route and extraction inside the balance, can move. `make signoff` ends failed
+  on this check alone.
 * Slew at the top passes, but narrowly by construction: each run of the final ECO stage
   routes every net again, and its first five runs each left a few nets over the limit
   that its extraction had read under it (runs/sized_quadrant.rst, section 3). Nets in the
