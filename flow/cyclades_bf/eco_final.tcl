@@ -529,14 +529,6 @@ foreach quadrant {u_quad0 u_quad3} {
   }
   puts [format "eco_final: %s clock pin from %.3f to %.3f ns at ss (%d pads, aim %.3f)" $quadrant $start $now [llength $pads] $quad_aim]
 }
-# ----------------------------------------------------------------------------
-# Clock balance by extremes
-# ----------------------------------------------------------------------------
-# The top's registers are brought into a window around their median arrival
-# at ss by other masters on their tree buffers (flow/cyclades_bf/eco_skew.tcl
-# gives the measure and the reason).
-source flow/$design/eco_skew.tcl
-
 # The trunk nets again, since a pad's net may have gone.
 set trunk [trunk_nets]
 puts "eco_final: [llength $trunk] trunk nets after the balance"
