@@ -200,3 +200,22 @@ What the runs show for a next attempt:
 * With the late side as it is, the what-if runs of section 1 put the floor alone at 0.691
   ns, within reach of the limit only with the sum port registers and ``u_chbuf0``'s far
   leaves moved too.
+
+6. Third run: masters only
+==========================
+
+A probe on the sixth run's final layout and sign-off extraction at ss found buffers with
+more drive than ``clkbuf_16`` quicker on the late branches' long wires: ``buf_16`` on
+``clkbuf_3_7__f_clock_tap_3_net`` brought its far leaf 0.049 ns earlier, ``buf_12`` on
+``clock_port_modem`` the sum port registers' ``clkbuf_0`` 0.055 ns earlier, and ``buf_16``
+on that ``clkbuf_0`` its leaves 0.043 ns earlier; ``clkbuf_8`` there made them 0.08 to
+0.32 ns later. The balance's third form (commit ``15fee89``) drops the lifts, takes
+``buf_16`` and ``buf_12`` among its masters, and changes masters only, so that every trial
+is read on extracted wires. It ran without a trial, in the same build folder, while the
+flow at the following commit went back to the sixth run's form. In its session it changed
+42 masters: the latest registers' leaves under ``clock_tap_3`` and ``clock_tap_0`` to
+``buf_12``, the pads in front of ``clock_tap_3``, ``clock_tap_0`` and ``clock_tap_1`` and
+``clock_port_modem`` to quicker masters, and 32 slower masters on the early branches; the
+top's registers came from 4.463 to 4.945 ns to 4.527 to 4.832 ns late at ss (window 4.536
+to 4.786 ns), the latest being ``u_chbuf0``'s SRAM clock pin, with no quicker choice left
+on its path.
