@@ -132,7 +132,10 @@ simulations. A run that does not exist yet is marked planned.
        balance by extremes in the final ECO stage missed at ss, 0.875 and 0.807 ns, and
        were not kept: the late branches are set by wire round ``u_chbuf0``'s SRAM and from
        the north strip to the sum port registers (Clock skew balance record, sections 3
-       to 5)
+       to 5). A third form, masters only, with ``buf_16`` and ``buf_12`` on the late
+       branches' long wires, read 0.640, 0.354 and 0.252 ns in ``make signoff`` at
+       ``15fee89``, but that layout's top failed the electrical check on one net and is not
+       kept (sections 6 and 7)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.

@@ -219,3 +219,63 @@ flow at the following commit went back to the sixth run's form. In its session i
 top's registers came from 4.463 to 4.945 ns to 4.527 to 4.832 ns late at ss (window 4.536
 to 4.786 ns), the latest being ``u_chbuf0``'s SRAM clock pin, with no quicker choice left
 on its path.
+
+Its stage changed 64 cells (new, resized or moved, the antenna split and the touch-up's
+among them), its detailed route reached 0 markers at its 21st iteration, and its first
+antenna round left no net over the ratio; the finish and the GDS followed. The flat check
+of section 3, with the quadrant's current sign-off folder, read:
+
+=======================  ==========================  ===========================
+Corner                   Flat insertion              Flat skew
+=======================  ==========================  ===========================
+ss                       5.261 ns                    0.638 ns
+tt                       2.932 ns                    0.352 ns
+ff                       1.926 ns                    0.251 ns
+=======================  ==========================  ===========================
+
+The worst pair at ss is ``u_chbuf0``'s SRAM clock pin ``clk1`` (latest) against
+``u_quad1``'s early registers, with 0.195 ns credited at ``clock_centre``.
+
+One ``make signoff THREADS=8`` then ran on that layout from a checkout of ``15fee89``
+(nothing before the final ECO stage rebuilt; the quadrant's sign-off ran again on its
+unchanged layout). The quadrant passed again (SIGNOFF PASS, 27 checks). The top failed on
+the electrical check alone (29 passed): four pins over the 0.5 ns slew limit at ss in both
+modes, on ``net27837``, a ``buf_2`` (``place27837``) driving 232 um to a ``buf_8``
+(``place27836``), worst 0.5087 ns at the load and 0.5084 ns at the driver. The stage's
+touch-up sizes weak buffers whose nets read 0.47 ns or more on its extraction, and this
+net read under that before the full route, the same class as the misses of the stage's
+earlier runs (Sized quadrant and final ECO stage runs, section 3). ``make signoff`` ended
+failed on that step alone: every other check of the command and every project step passed
+(flat timing, insertion and skew, the forwarded clocks, scan shift, the four-state reset,
+the floorplan checks, the analog drop and the bad-input cases).
+
+==============================  ==========================  ==========================
+Check                           Sixth run (release 1.3)     Third balance run
+==============================  ==========================  ==========================
+Top, sign-off command           SIGNOFF PASS, 30 checks     SIGNOFF FAIL, 29 pass;
+                                                            electrical: 4 pins, 0.5087
+                                                            ns at ss
+Routing, DRC, LVS, antennas     clean, clean, pass, clean   clean, clean, pass, clean
+Setup at ss, hold (worst)       +0.533 ns, +0.033 ns        +0.530 ns, +0.076 ns
+IR drop, power, clock slew      0.77%, 151.0 mW, 113 ps     0.77%, 150.8 mW, 117 ps
+Flat insertion, ss, tt, ff      5.349, 3.009, 1.966 ns      5.263, 2.932, 1.926 ns
+Flat skew, ss, tt, ff           0.748 (missed), 0.441,      0.640, 0.354, 0.252 ns
+                                0.294 ns
+Flat timing                     pass                        pass (func hold +0.045 ns
+                                                            at ff)
+``conv_clk``, ``modem_clk``     -0.110 ns, within 0.093 ns  -0.127 ns, -0.036 ns at ss
+                                at ss
+==============================  ==========================  ==========================
+
+7. State
+========
+
+The third form of the balance closes flat skew (0.640 ns at ss) with setup, hold, clock
+slew, IR drop and the forwarded clocks as good as or better than on the signed-off layout,
+but its full route pushed one net over the slew limit, so its top is not signed off. The
+flow at this record's commit keeps the final ECO stage of release 1.3, whose layout is
+signed off by the command at both levels and misses flat skew; the third form stays at
+commit ``15fee89``. Its layout would be signed off once ``net27837``'s driver is sized
+before the route (the touch-up's weak-driver rule taken to long wires from ``buf_1`` and
+``buf_2`` cells whatever their extracted slew, or a mend of that net on the routed
+database); that change and a full ``make signoff`` are the next step.

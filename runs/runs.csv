@@ -138,3 +138,7 @@ skew_trial_1,cyclades_bf,clock balance by extremes trial in the final ECO stage'
 skew_trial_2,cyclades_bf,clock balance by extremes trial at 87f3c33 (6 lifts and 28 masters; what-if flat skew 0.663 ns at ss),,,,,,
 eco_final_10,cyclades_bf,final ECO stage with the clock balance by extremes at 87f3c33 (6 lifts; 0 markers at its 21st iteration; antenna clean after round 2; flat skew 0.875 ns at ss on the flow's extraction; not kept),,,,,0,
 eco_final_11,cyclades_bf,final ECO stage with the clock balance by extremes at f41842f (4 lifts to strong buffers; 0 markers at its 18th iteration; antenna clean after round 1; flat skew 0.807 ns at ss on the flow's extraction; not kept),,,,,0,
+eco_final_12,cyclades_bf,final ECO stage with the masters-only clock balance by extremes at 15fee89 (42 masters; 0 markers at its 21st iteration; antenna clean after round 1; not kept),0.530,,0.076,,0,
+signoff_quadrant_13,bf_quadrant,sign-off in make signoff at 15fee89 (unchanged quadrant layout; SIGNOFF PASS; 27 checks),0.765,0.000,0.045,0,0,115960
+signoff_top_20,cyclades_bf,make signoff at 15fee89 on eco_final_12's layout (SIGNOFF FAIL; 29 pass; electrical: 4 pins over 0.5 ns at ss on net27837 up to 0.5087 ns),0.530,,0.076,,0,498687
+flat_top_18,cyclades_bf,flat checks in make signoff at 15fee89 (flat skew 0.640 ns at ss 0.354 tt 0.252 ff passes; flat timing and forwarded clocks pass),,,0.045,,,

@@ -34,10 +34,13 @@ equivalence, the bench, gate-level simulation, mutants and the rest. Of the proj
 checks, flat skew misses at ss (0.748 ns, limit 0.7 ns; tt and ff pass) and stands in
 `signoff/pending` with its cause; flat timing, insertion, both forwarded clocks, scan
 shift, the four-state reset, the floorplan checks, the analog drop and the bad-input
-cases pass. `make signoff` therefore ends failed on that one check. Two later runs of a
-clock balance by extremes in the final ECO stage missed that check by more (0.875 and
-0.807 ns at ss) and were not kept (runs/clock_skew_balance.rst); the layout stages at
-this commit are those of `e1e35ae`.
+cases pass. `make signoff` therefore ends failed on that one check. A clock balance by
+extremes in the final ECO stage then ran three times (runs/clock_skew_balance.rst): the
+first two forms missed flat skew by more (0.875 and 0.807 ns at ss); the third, masters
+only (commit `15fee89`), passes it (0.640 ns at ss, 0.354 at tt, 0.252 at ff) with every
+other project check, but its full route left one net over the slew limit (4 pins, 0.5087
+ns at ss), so that its top failed the sign-off command's electrical check, and it is not
+kept. The layout stages at this commit are those of `e1e35ae`, the layout of release 1.3.
 
 The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
 quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
@@ -126,9 +129,12 @@ section 6).
   (runs/clock_skew_balance.rst): its master changes raised the early branches as
   predicted, but the late branches are set by wire, the read data registers' branches
   round `u_chbuf0`'s SRAM (0.46 ns of slew at their leaves) and the sum port registers'
-  branch from the north strip, which only a tree stage that gives them branches of their
-  own, or a route and extraction inside the balance, can move. `make signoff` ends failed
-  on this check alone.
+  branch from the north strip. A third, masters-only form (`15fee89`, with `buf_16` and
+  `buf_12` on those branches' long wires) passes the check (0.640 ns at ss), but its
+  layout's top failed the electrical check on `net27837` (a `buf_2` driving 232 um, 0.5087
+  ns at ss), which the touch-up had read under its 0.47 ns threshold before the route.
+  Sizing that driver before the route, with that form, and a full `make signoff` are the
+  next step. `make signoff` on the release 1.3 layout ends failed on this check alone.
 * Slew at the top passes, but narrowly by construction: each run of the final ECO stage
   routes every net again, and its first five runs each left a few nets over the limit
   that its extraction had read under it (runs/sized_quadrant.rst, section 3). Nets in the
