@@ -54,6 +54,7 @@ set ring [at_mean_arrival ring_clk]
 #   wgt_*       input    5.5   engine register, up to 3.6 mm along the band
 #   rst_n       input    5.5   top synchroniser at the west end, up to 4 mm
 #   ring_rst_n  input   17.0   as ring_in_*
+#   both_rst_n  input   17.0   as ring_in_*
 #   part_*      output   6.0   crossbar register at the band centre, 1.8 mm
 #   ring_in_*   input   17.0   16 ns at the top's pins and 1 ns of margin
 #   ring_out_*  output  24.0   16 ns at the top's pins and 1 ns of margin;
@@ -101,8 +102,8 @@ set_output_delay {*}$ring -min 0.0  [get_ports {ring_out_data[*] ring_out_frame}
 # ----------------------------------------------------------------------------
 set_input_delay {*}$core -max 5.5  [get_ports rst_n]
 set_input_delay {*}$core -min 0.0  [get_ports rst_n]
-set_input_delay {*}$ring -max 17.0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0.0  [get_ports ring_rst_n]
+set_input_delay {*}$ring -max 17.0 [get_ports {ring_rst_n both_rst_n}]
+set_input_delay {*}$ring -min 0.0  [get_ports {ring_rst_n both_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -151,10 +152,3 @@ set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_pins {u_regs/u_mute_link/u_acknowledge_sync/stage*/D u_regs/u_mute_link/g_replay.u_replay_request_sync/stage*/D}]
 set_false_path -hold -from [get_clocks core_clk] \
   -to [get_pins {u_regs/u_mute_link/u_acknowledge_sync/stage*/D u_regs/u_mute_link/g_replay.u_replay_request_sync/stage*/D}]
-
-# The core reset pin asserts the ring-side both-reset asynchronously; its
-# release is synchronised on the ring clock, so only a bound applies.
-set_max_delay 11.111 -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_regs/u_both_reset_sync/stage*/RESET_B}]
-set_false_path -hold -from [get_ports rst_n] \
-  -to [get_pins {u_regs/u_both_reset_sync/stage*/RESET_B}]

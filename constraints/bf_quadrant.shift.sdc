@@ -50,8 +50,8 @@ set_output_delay {*}$scan -min 0.0  [get_ports {scan_out[*]}]
 # Resets
 # ----------------------------------------------------------------------------
 # In shift the reset pins reach every flop through the bypass muxes.
-set_input_delay {*}$scan -max 19.0 [get_ports {rst_n ring_rst_n}]
-set_input_delay {*}$scan -min 0.0  [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$scan -max 19.0 [get_ports {rst_n ring_rst_n both_rst_n}]
+set_input_delay {*}$scan -min 0.0  [get_ports {rst_n ring_rst_n both_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Functional ports

@@ -186,15 +186,3 @@ set core_to_ring_data [get_pins {u_top_regs/u_status_link/ring_value*/D}]
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring_data
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_data
 
-# ----------------------------------------------------------------------------
-# Core reset into the quadrants' ring domain
-# ----------------------------------------------------------------------------
-# Each quadrant forms its both-reset from its rst_n and ring_rst_n ports and
-# releases it through a ring-clock synchroniser, so the core reset also
-# reaches ring-clock flops inside the quadrant. That crossing is bounded like
-# the others, and its hold is not checked.
-# The core synchroniser's flops launch nothing else into the ring domain.
-set_max_delay 11.111 -ignore_clock_latency -from [get_cells {u_clock_reset/u_core_reset_sync/stage*}] \
-  -to [get_clocks ring_clk]
-set_false_path -hold -from [get_cells {u_clock_reset/u_core_reset_sync/stage*}] \
-  -to [get_clocks ring_clk]

@@ -39,6 +39,10 @@
     {
       "port": "ring_rst_n",
       "active": "low"
+    },
+    {
+      "port": "both_rst_n",
+      "active": "low"
     }
   ],
   "bench": {

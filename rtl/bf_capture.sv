@@ -30,12 +30,16 @@ module bf_capture
   // Acceptance
   // ----------------------------------------------------------------------------
   // A set that arrives before the last step of the previous one is dropped,
-  // even if it carries the strobe, and every accepted set restarts the steps.
+  // unless it carries the strobe: a strobe set is always accepted, and every
+  // accepted set restarts the steps. At two multipliers, where a set takes
+  // four steps and sets come every second cycle, the phase of the accepted
+  // sets thus restarts at every strobe, and the steps of the set in progress
+  // that have not yet started are dropped.
   logic                  busy;
   logic [STEP_WIDTH-1:0] step;
   logic                  accept;
 
-  assign accept = elem_valid && (!busy || (step == LAST_STEP));
+  assign accept = elem_valid && (!busy || (step == LAST_STEP) || elem_slot);
   assign strobe = accept && elem_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,7 +16,8 @@ module bf_clock_reset (
   output logic ring_clk,
   output logic core_rst_n,
   output logic ring_sync_rst_n,
-  output logic both_rst_n
+  output logic both_rst_n,
+  output logic table_rst_n
 );
 
   // ----------------------------------------------------------------------------
@@ -75,6 +76,20 @@ module bf_clock_reset (
     .rst_in_n  (both_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (both_rst_n)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Table reset
+  // ----------------------------------------------------------------------------
+  // The same term released on the core clock. It resets the core side of the
+  // command link and the table write path, so that a table write that the
+  // ring side has handed over is performed even if a core reset or a loss of
+  // lock comes before it is: neither reset alone clears it.
+  bf_reset_sync u_table_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (both_rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (table_rst_n)
   );
 
 endmodule

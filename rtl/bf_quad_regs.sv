@@ -8,9 +8,9 @@ module bf_quad_regs
 (
   input  logic                     clk,
   input  logic                     core_rst_n,
-  input  logic                     rst_n,
   input  logic                     ring_clk,
   input  logic                     ring_rst_n,
+  input  logic                     both_rst_n,
   input  logic                     test_mode,
   input  logic [1:0]               quad_id,
   input  logic [7:0]               ring_in_data,
@@ -25,8 +25,7 @@ module bf_quad_regs
   // Ring resets
   // ----------------------------------------------------------------------------
   logic node_rst_n;
-  logic both_rst_in_n;
-  logic both_rst_n;
+  logic settings_rst_n;
 
   bf_reset_stage u_ring_reset_stage (
     .clk       (ring_clk),
@@ -35,14 +34,15 @@ module bf_quad_regs
     .rst_out_n (node_rst_n)
   );
 
-  // Settings are cleared only while both reset inputs are low
-  assign both_rst_in_n = rst_n || ring_rst_n;
-
-  bf_reset_sync u_both_reset_sync (
+  // The settings take the top's both reset, formed from the two reset pins
+  // and synchronised on the ring clock at the top, so they are cleared only
+  // while both pins are low, whatever the PLL's lock does. The release is
+  // re-timed through one local stage, as the node reset's is.
+  bf_reset_stage u_both_reset_stage (
     .clk       (ring_clk),
-    .rst_in_n  (both_rst_in_n),
+    .rst_in_n  (both_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (both_rst_n)
+    .rst_out_n (settings_rst_n)
   );
 
   // ----------------------------------------------------------------------------
@@ -79,8 +79,8 @@ module bf_quad_regs
 
   assign mute_write = reg_write && (reg_address == QUAD_ADDR_MUTE);
 
-  always_ff @(posedge ring_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge ring_clk or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
       mute <= '0;
     end else if (mute_write) begin
       mute <= reg_write_data[QUAD_ELEMENTS-1:0];

@@ -10,6 +10,7 @@ module bf_quadrant
   input  logic                       ring_clk,
   input  logic                       rst_n,
   input  logic                       ring_rst_n,
+  input  logic                       both_rst_n,
   input  logic                       test_mode,
   input  logic                       scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -61,9 +62,9 @@ module bf_quadrant
   bf_quad_regs u_regs (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
-    .rst_n          (rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_mode      (test_mode),
     .quad_id        (quad_id),
     .ring_in_data   (ring_in_data),

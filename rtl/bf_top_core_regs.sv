@@ -6,6 +6,7 @@
 module bf_top_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
 
   input  logic        setting_valid,
@@ -217,8 +218,11 @@ module bf_top_core_regs (
 
   assign table_command = command_valid && (command_index == COMMAND_TABLE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The pending write takes the table reset, not the core reset: a write
+  // taken from the command link is performed even if a core reset or a loss
+  // of lock comes before it is, after the release if the core clock stops.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table_write_pending <= 1'b0;
     end else if (table_command) begin
       table_write_pending <= 1'b1;
@@ -227,8 +231,8 @@ module bf_top_core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table_write_table <= 1'b0;
       table_write_beam  <= 1'b0;
       table_write_word  <= 9'd0;

@@ -19,6 +19,7 @@ module bf_top_regs (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   output logic        setting_valid,
   output logic [2:0]  setting_index,
   output logic [31:0] setting_data,
@@ -338,6 +339,11 @@ module bf_top_regs (
   logic unused_command_all_seen;
   logic unused_command_core_all_seen;
 
+  // The core side of the command link takes the table reset, not the core
+  // reset, so a command whose request the core has acknowledged is always
+  // delivered: a core reset alone never drops it after the ring side has
+  // seen the acknowledge.
+
   bf_setting_link #(
     .GROUPS (2),
     .WIDTH  (43),
@@ -351,7 +357,7 @@ module bf_top_regs (
     .ring_busy     (command_busy),
     .ring_all_seen (unused_command_all_seen),
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (table_rst_n),
     .core_ready    (command_ready),
     .core_valid    (command_valid),
     .core_index    (command_index),

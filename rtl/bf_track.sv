@@ -6,6 +6,7 @@
 module bf_track (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
 
   input  logic        slot_start,
@@ -280,8 +281,12 @@ module bf_track (
   logic [1:0]      cal_we;
   logic [1:0][7:0] cal_port_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The table ports take the table reset, as the pending write does, so a
+  // core reset never clears a write between its registering here and the
+  // macro's edge. While the core is in reset the engine reads nothing, and a
+  // pending write goes out whenever the core clock runs.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       steer_cs           <= '0;
       steer_we           <= '0;
       steer_port_address <= '0;

@@ -53,6 +53,7 @@ module cyclades_bf (
   logic core_rst_n;
   logic ring_sync_rst_n;
   logic both_rst_n;
+  logic table_rst_n;
 
   bf_clock_reset u_clock_reset (
     .pll_clk         (pll_clk),
@@ -66,7 +67,8 @@ module cyclades_bf (
     .ring_clk        (ring_clock),
     .core_rst_n      (core_rst_n),
     .ring_sync_rst_n (ring_sync_rst_n),
-    .both_rst_n      (both_rst_n)
+    .both_rst_n      (both_rst_n),
+    .table_rst_n     (table_rst_n)
   );
 
   // The top's own core logic re-times the release through one stage, as each
@@ -133,6 +135,7 @@ module cyclades_bf (
     .ring_clk       (ring_clock),
     .rst_n          (core_rst_n),
     .ring_rst_n     (ring_sync_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:2]),
@@ -160,6 +163,7 @@ module cyclades_bf (
     .ring_clk       (ring_clock),
     .rst_n          (core_rst_n),
     .ring_rst_n     (ring_sync_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5:4]),
@@ -187,6 +191,7 @@ module cyclades_bf (
     .ring_clk       (ring_clock),
     .rst_n          (core_rst_n),
     .ring_rst_n     (ring_sync_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:6]),
@@ -214,6 +219,7 @@ module cyclades_bf (
     .ring_clk       (ring_clock),
     .rst_n          (core_rst_n),
     .ring_rst_n     (ring_sync_rst_n),
+    .both_rst_n     (both_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[9:8]),
@@ -263,6 +269,7 @@ module cyclades_bf (
     .pll_lock            (pll_lock),
     .clk                 (core_clk),
     .rst_n               (top_rst_n),
+    .table_rst_n         (table_rst_n),
     .setting_valid       (setting_valid),
     .setting_index       (setting_index),
     .setting_data        (setting_data),
@@ -303,6 +310,7 @@ module cyclades_bf (
   bf_top_core_regs u_core_regs (
     .clk                 (core_clk),
     .rst_n               (top_rst_n),
+    .table_rst_n         (table_rst_n),
     .scan_en             (scan_en),
     .setting_valid       (setting_valid),
     .setting_index       (setting_index),
@@ -389,6 +397,7 @@ module cyclades_bf (
   bf_track u_track (
     .clk                 (core_clk),
     .rst_n               (top_rst_n),
+    .table_rst_n         (table_rst_n),
     .scan_en             (scan_en),
     .slot_start          (slot_start),
     .channel_valid       (channel_valid),

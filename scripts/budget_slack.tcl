@@ -43,7 +43,7 @@ set interfaces {
   weight   from {wgt_valid wgt_beam wgt_elem[*] wgt_data[*]}
   ring_in  from {ring_in_data[*] ring_in_frame}
   ring_out to   {ring_out_data[*] ring_out_frame}
-  resets   from {rst_n ring_rst_n}
+  resets   from {rst_n ring_rst_n both_rst_n}
   scan_in  from {scan_in[*]}
   scan_out to   {scan_out[*]}
 }

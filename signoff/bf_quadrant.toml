@@ -68,13 +68,6 @@ to     = ["u_regs.u_mute_link.core_data"]
 reason = "mute payload, loaded only while request and synchronised acknowledge are low and held while the request is up; the core captures it only on the synchronised request"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_regs.u_both_reset_sync.stage"]
-modes  = ["func"]
-reason = "the core reset pin asserts the quadrant's both-reset asynchronously, and a two-flop bf_reset_sync on the ring clock times its release"
-
-[[crossing]]
 scheme = "static"
 from   = ["quad_id"]
 reason = "quadrant number, tied to a constant at the top and never changed while a clock runs"
@@ -124,6 +117,11 @@ input_ns = [0.0, 17.0]
 modes = ["func"]
 
 [[timing.port]]
+name = "both_rst_n"
+input_ns = [0.0, 17.0]
+modes = ["func"]
+
+[[timing.port]]
 name = "scan_in[0]"
 input_ns = [0.0, 5.5]
 modes = ["func"]
@@ -160,6 +158,11 @@ modes = ["shift"]
 
 [[timing.port]]
 name = "ring_rst_n"
+input_ns = [0.0, 19.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "both_rst_n"
 input_ns = [0.0, 19.0]
 modes = ["shift"]
 

@@ -93,16 +93,16 @@ reason = "status snapshot, loaded by the core only while request and synchronise
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_clock_reset.u_core_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage"]
+to     = ["u_clock_reset.u_core_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage", "u_clock_reset.u_table_reset_sync.stage"]
 modes  = ["func"]
-reason = "the core reset pin asserts the core reset and the both-reset asynchronously, and two-flop bf_reset_sync chains on the core and ring clocks time their release"
+reason = "the core reset pin asserts the core reset, the both-reset and the table reset asynchronously, and two-flop bf_reset_sync chains on the core and ring clocks time their release"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_clock_reset.u_ring_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage"]
+to     = ["u_clock_reset.u_ring_reset_sync.stage", "u_clock_reset.u_both_reset_sync.stage", "u_clock_reset.u_table_reset_sync.stage"]
 modes  = ["func"]
-reason = "the ring reset pin asserts the ring reset and the both-reset asynchronously, and two-flop bf_reset_sync chains on the ring clock time their release"
+reason = "the ring reset pin asserts the ring reset, the both-reset and the table reset asynchronously, and two-flop bf_reset_sync chains on the ring and core clocks time their release"
 
 [[crossing]]
 scheme = "reset"
@@ -110,12 +110,6 @@ from   = ["u_pll.lock"]
 to     = ["u_clock_reset.u_core_reset_sync.stage"]
 modes  = ["func"]
 reason = "loss of lock asserts the core reset asynchronously through the lock term, and the core's two-flop bf_reset_sync times its release"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_clock_reset.u_core_reset_sync.stage[1]"]
-to     = ["u_quad*.rst_n"]
-reason = "the synchronised core reset drives each quadrant's rst_n; inside the quadrant it asserts the ring-side both-reset asynchronously and a two-flop bf_reset_sync on the ring clock times its release, as the quadrant's own crossing entry states"
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -59,7 +59,7 @@ spread_pins south [expr {0.55 * $width}] [expr {0.95 * $width}] [lrange $element
 # North edge: weight bus, clocks and resets, partial, scan at the ends
 spread_pins north [expr {0.02 * $width}] [expr {0.08 * $width}] [concat [bus_bits scan_in] [bus_bits quad_id]]
 spread_pins north [expr {0.12 * $width}] [expr {0.42 * $width}] [concat wgt_valid wgt_beam [bus_bits wgt_elem] [bus_bits wgt_data]]
-spread_pins north [expr {0.47 * $width}] [expr {0.53 * $width}] {test_mode scan_en rst_n clk ring_clk ring_rst_n}
+spread_pins north [expr {0.47 * $width}] [expr {0.53 * $width}] {test_mode scan_en rst_n clk ring_clk ring_rst_n both_rst_n}
 spread_pins north [expr {0.58 * $width}] [expr {0.90 * $width}] [concat part_valid part_beam part_slot [bus_bits part_data]]
 spread_pins north [expr {0.94 * $width}] [expr {0.98 * $width}] [bus_bits scan_out]
 

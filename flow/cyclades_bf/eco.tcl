@@ -451,7 +451,9 @@ foreach index {1 2} {
     -buffer_name reset_delay_ring_$index -net_name reset_delay_ring_${index}_net
 }
 puts "eco: two $delay_cell in series on the whole of net $ring_reset_net"
-foreach sync {core both} {
+# The table reset's synchroniser, on the core clock beside the core one,
+# takes the same cell for the same reason.
+foreach sync {core both table} {
   set by_net [dict create]
   set net_of [dict create]
   foreach pin [get_pins u_clock_reset/u_${sync}_reset_sync/stage*/RESET_B] {

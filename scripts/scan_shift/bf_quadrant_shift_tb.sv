@@ -31,6 +31,7 @@ module bf_quadrant_shift_tb;
     .ring_clk       (scan_clk),
     .rst_n          (1'b1),
     .ring_rst_n     (1'b1),
+    .both_rst_n     (1'b1),
     .test_mode      (1'b1),
     .scan_en        (1'b1),
     .scan_in        (scan_in),
