@@ -31,7 +31,7 @@ $(TOP)/route.stamp: $(TOP)/6_1_groute.odb flow/cyclades_bf/route.tcl flow/cyclad
 $(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/eco_clock.tcl flow/net_pieces.tcl $(QUAD)/capture_latency.txt flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/net_pieces.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/cyclades_bf/eco_skew.tcl flow/net_pieces.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP)/finish.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE

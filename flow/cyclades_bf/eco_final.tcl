@@ -276,6 +276,32 @@ foreach entry [slow_nets $weak_aim] {
   incr weak_sized
 }
 puts "eco_final: $weak_sized weak buffers between [format %.3f $weak_aim] and [format %.3f $slew_aim] ns sized in place"
+# A buffer of drive 1 or 2 whose net reads over 80% of the limit is taken
+# to buf_4 in place: the third run of the clock balance left net27837, a
+# buf_2 driving 232 um, at 0.5087 ns after the full route where this
+# extraction had read it under 0.47 ns (Clock skew balance record, section
+# 7). Weak drivers move most when their wire is routed again.
+set faint_aim [expr {$data_slew_limit * 0.80}]
+set faint_sized 0
+foreach entry [slow_nets $faint_aim] {
+  lassign $entry net worst
+  if {$worst > $slew_aim} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(port|sram)_buffer_\d+$} [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(1|2)$} $master]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  puts [format "eco_final: %s (%s) sized to buf_4 in place for %s at %.3f ns" [$inst getName] $master [$net getName] $worst]
+  incr faint_sized
+}
+puts "eco_final: $faint_sized buffers of drive 1 or 2 between [format %.3f $faint_aim] and [format %.3f $slew_aim] ns sized in place"
 puts "eco_final: [llength $over_aim] signal nets over [format %.3f $slew_aim] ns at ss on the extraction, [sta::max_slew_violation_count] pins over their limit"
 
 global_route -start_incremental
@@ -529,6 +555,14 @@ foreach quadrant {u_quad0 u_quad3} {
   }
   puts [format "eco_final: %s clock pin from %.3f to %.3f ns at ss (%d pads, aim %.3f)" $quadrant $start $now [llength $pads] $quad_aim]
 }
+# ----------------------------------------------------------------------------
+# Clock balance by extremes
+# ----------------------------------------------------------------------------
+# The top's registers are brought into a window around their median arrival
+# at ss by other masters on their tree buffers (flow/cyclades_bf/eco_skew.tcl
+# gives the measure and the reason).
+source flow/$design/eco_skew.tcl
+
 # The trunk nets again, since a pad's net may have gone.
 set trunk [trunk_nets]
 puts "eco_final: [llength $trunk] trunk nets after the balance"
