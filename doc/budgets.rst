@@ -194,10 +194,12 @@ the centre.
 3.5 Resets
 ----------
 
-Both resets come from the synchronisers in ``u_clock_reset`` beside the PLL at the west end
-of the band. Q3's reset pins at 47 to 53% of its width lie up to 4 mm from them. Each
-quadrant re-times the release of ``rst_n`` through one local stage, whose recovery and
-removal these budgets time.
+The three resets of the quadrant come from the synchronisers in ``u_clock_reset`` beside the
+PLL at the west end of the band. ``rst_n`` is the core reset, ``ring_rst_n`` the ring reset
+and ``both_rst_n`` the both reset, which is asserted only while both reset pins are low.
+Q3's reset pins at 47 to 53% of its width lie up to 4 mm from them. Each quadrant re-times
+the release of each reset through one local stage, whose recovery and removal these
+budgets time.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,7 @@ removal these budgets time.
      - input
      - 5.5 ns
      - 0.6 + 0.45 x 4 + 0.7 = 3.1 ns at least
-   * - ``ring_rst_n``
+   * - ``ring_rst_n``, ``both_rst_n``
      - input
      - 17 ns
      - 3.1 ns at least, set as ``ring_in_*``

@@ -59,10 +59,12 @@ simulations. A run that does not exist yet is marked planned.
        apart, so Q3 can miss the first element set that Q0 to Q2 take.
      - high
      - One synchroniser at the top, and one local release stage in each quadrant and in
-       the top's core logic, so all levels leave reset at the same edge. At ``NUM_CMUL`` =
-       2 every accepted set restarts the acceptance window.
+       the top's core logic, so all levels leave reset at the same edge. A strobe set is
+       always accepted and restarts the capture's steps, so at ``NUM_CMUL`` = 2 every
+       strobe starts a slot at either phase of the stream against the core's release.
      - ``test=release`` (release 0 to 6 cycles before the strobe, early and late in the
-       cycle), ``check-reset-x``, flat recovery timing (planned)
+       cycle), the bench at two multipliers, ``check-reset-x``, flat recovery timing
+       (planned)
    * - R5
      - The PLL keep-out lies under 23 south-edge pins of ``u_steer0``, with at most 15 um of
        routing room, and the port-0 pins were wrongly placed all on the south edge.
@@ -272,13 +274,15 @@ simulations. A run that does not exist yet is marked planned.
        block co-simulation of ``bf_chbuf`` against the model (stalls of 1 to 2,100
        cycles, short-slot pairs), ``test=stalls`` with the case ``stall_510``
    * - W2
-     - A loss of lock while ``ring_rst_n`` is low asserts the quadrants' both-reset, since
-       their core reset port carries the lock term, but not the top's, which takes the
-       pins. ``MUTE`` returns to 0 while the top's settings stay.
+     - A quadrant that formed its both reset from its own core reset port, which carries
+       the lock term, would clear ``MUTE`` on a loss of lock while ``ring_rst_n`` is low,
+       while the top's settings stay.
      - low
-     - None. A host that resets the ring while the PLL may lose lock writes ``MUTE`` again
+     - Fixed. The quadrants take the top's both reset, formed from the two pins alone, on
+       their port ``both_rst_n``, so ``MUTE`` keeps its value whenever the pins are not
+       low together, whatever the PLL's lock does, exactly as the top's settings do
        (Cyclades-BF specification, section 8).
-     - ``test=resets`` (lock loss during a ring reset)
+     - The bench's reset runs (loss of lock during a ring reset, ``MUTE`` read back)
    * - W3
      - The PLL's views give ``clk_out`` no output slew, so the first stage of the core tree
        is timed with an ideal edge and its delay is optimistic.

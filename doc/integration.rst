@@ -271,6 +271,9 @@ The ring ports are timed against ``ring_clk`` at the ring registers, and the sca
 mode func against the mean arrival of each chain's clock (Cyclades-BF interface, section
 1).
 
+``ring_clk`` may run slower, with a period of 40 ns or more. The ring times of Cyclades-BF
+interface, sections 8, 9.1 and 10, then grow in proportion to its period.
+
 7. Resets
 =========
 
@@ -325,7 +328,9 @@ The static pins of each mode are given below. Only these two modes are timed.
 =========  =============  ===========  ==================================================
 Mode       ``test_mode``  ``scan_en``  Conditions
 =========  =============  ===========  ==================================================
-func       0              0            ``ref_clk`` and ``ring_clk`` running
+func       0              0            ``ref_clk`` and ``ring_clk`` running.
+                                       ``scan_clk`` may run or stop; it has no
+                                       effect.
 shift      1              1            ``scan_clk`` at up to 25 MHz, ``ref_clk`` held
                                        low, so the PLL is unlocked and its lock term is
                                        masked, resets straight from their pins
@@ -335,11 +340,11 @@ In mode shift the clock muxes select ``scan_clk`` for both trees and both forwar
 every clock gate is open, and every reset comes straight from its pin through the test
 bypass after its synchroniser. The shift constraints count the reset pins from the mean
 ``scan_clk`` arrival with no delay, so the top's ECO puts a delay cell (about 0.8 ns at ss)
-behind the ``ring_rst_n`` pin's buffer and in front of the core reset synchronisers, and in
-front of each ring-to-core synchroniser's first stage; a tester that releases a reset at a
-``scan_clk`` edge meets the registers' removal time with it. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not
-timed, and the chains are ordered by location, so the tester must take the order from the
-final netlist.
+behind the ``ring_rst_n`` pin's buffer, in front of the core, both and table reset
+synchronisers, and in front of each ring-to-core synchroniser's first stage. A tester that
+releases a reset at a ``scan_clk`` edge meets the registers' removal time with it. Capture
+with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed, and the chains are ordered by
+location, so the tester must take the order from the final netlist.
 
 9. SRAM views
 =============

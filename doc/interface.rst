@@ -241,6 +241,14 @@ func. In mode shift both clock ports carry ``scan_clk``, and every port except `
      - input 17 ns
      -
      - Synchronised ring reset, re-timed by one local stage
+   * - ``both_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - input 17 ns
+     -
+     - Both reset of the top (both pins low), synchronised on the ring clock, re-timed by
+       one local stage. It clears ``MUTE``.
    * - ``test_mode``
      - in
      - 1
@@ -369,7 +377,7 @@ clock and is bounded by one core period, without a hold check.
      - output
      - 6.0 ns
      - Crossbar input register at the band centre, up to 1.8 mm
-   * - ``ring_in_*``, ``ring_rst_n``
+   * - ``ring_in_*``, ``ring_rst_n``, ``both_rst_n``
      - input
      - 17 ns
      - 16 ns at the top's pins and 1 ns of margin
@@ -405,10 +413,20 @@ The converter interface presents one set of 16 elements every second cycle. ``el
 marks a set, and ``elem_slot`` marks the first set of a slot, the strobe set. ``elem_slot``
 is ignored while ``elem_valid`` is 0.
 
-A set is accepted when ``elem_valid`` is 1, the core is out of reset, and no set was
-accepted in the previous cycle (``NUM_CMUL`` = 4) or in the previous three cycles
-(``NUM_CMUL`` = 2). A set that is not accepted is ignored whole, its strobe included. Every
-quadrant makes the same decision for every set.
+A set is accepted when ``elem_valid`` is 1, the core is out of reset, and either the set
+carries ``elem_slot`` or no set was accepted in the previous cycle (``NUM_CMUL`` = 4) or in
+the previous three cycles (``NUM_CMUL`` = 2). A set without the strobe that arrives before
+the last step of the previous set is dropped whole. Every quadrant makes the same decision
+for every set.
+
+A strobe set is always accepted and restarts the capture's steps, and the steps of the set
+in progress that have not started are dropped. At ``NUM_CMUL`` = 2, where a set takes four
+steps and sets come every second cycle, every other set is accepted and the phase of the
+accepted sets restarts at every strobe. Every strobe therefore starts a slot, at either
+phase of the stream against the core's release. There, a strobe set that comes two cycles
+after the last accepted set leaves that set with its beam 0 partial only. Beam 0's
+measurement includes that sample, and the channel buffer sends the slot that the strobe
+closes with the words of its whole sets, followed by zero words (section 6.2).
 
 A slot runs from its strobe set to the next accepted strobe set, exclusive. A full slot has
 256 sets, which at one set every second cycle is 512 cycles (5.69 us). Sets before the
@@ -551,8 +569,9 @@ For a read, the addressed node samples the register one ring cycle after it take
 puts the value in B2 to B5 as it forwards them. An unknown address reads 0. For a write, B2
 to B5 pass unchanged, and the addressed node writes the register at the edge that ends the
 cycle after the one in which it takes B5. Writes to unknown or read-only addresses are
-ignored. A frame shorter than 6 bytes passes unchanged and is ignored, and bytes after the
-sixth pass unchanged and are ignored.
+ignored. A frame shorter than 6 bytes writes nothing. Its addressed node still sets the
+acknowledge in B0 and, for a read, puts register bytes in the frame's bytes from B2 on.
+Bytes after the sixth pass unchanged and are ignored.
 
 8. Setting transfer and replay
 ==============================
@@ -593,15 +612,16 @@ the ring side can take the new payload, as stated in section 9.1.
 The core keeps a staged and an applied copy of every group. A received value goes to the
 staged copy. At every strobe, if every group has been received since the last core reset,
 the applied copies take the staged ones, at the edge of Cyclades-BF specification, section
-5. Settings therefore change only at a slot strobe. A setting whose frame ends at
-``ring_in`` at least 2 us before a strobe takes effect at that strobe. The seven groups
-take about 1.7 us together.
+5. Settings therefore change only at a slot strobe. A setting takes effect at a strobe
+whose set is on the pins at least 2 us after the end of the ring cycle of the frame's last
+byte at ``ring_in``. The seven groups take about 1.7 us together.
 
 After a core reset the core raises a replay request, once the ring side's acknowledge of
 the previous replay is low. While the ring side sees the request it marks every group and
 raises its acknowledge, and the core lowers the request when it sees the acknowledge. The
 replay is self-timed and works for a core reset of any length. ``STATUS.settings_valid`` is 0
-from the core reset until every group has been received again.
+from the core reset until every group has been received again. It reads 1 within 3 us of
+the core's release (section 11), while ``ring_rst_n`` is high.
 
 9. Registers
 ============
@@ -609,8 +629,9 @@ from the core reset until every group has been received again.
 9.1 Top node
 ------------
 
-The top node is node 4. Its registers are listed below. The reset column names the reset
-that sets the value, and a setting register is cleared only while both reset pins are low.
+The top node is node 4. Bits outside the listed fields read 0, and writes to them are
+ignored. The reset column names the reset that sets the value, and a setting register is
+cleared only while both reset pins are low. The registers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +727,10 @@ a continuous snapshot and follow a change in the core within 1 us. A ring reset 
 snapshot in flight when the reset starts can be taken with each bit at its value before the
 reset or at its reset value. The first snapshot after the reset replaces it.
 
+A ``STATUS_CLEAR`` write clears ``table_overrun`` at the edge at which the node writes the
+register. When the core is not held in reset, the bits of [8:4] that it selects read 0
+within 2 us of that edge, unless their event comes again.
+
 =====  ==================  ==========  ===================================================
 Bit    Name                Kind        Set when
 =====  ==================  ==========  ===================================================
@@ -723,7 +748,8 @@ Bit    Name                Kind        Set when
 9.2 Quadrant node
 -----------------
 
-A quadrant is node ``quad_id``. Its registers are listed below.
+A quadrant is node ``quad_id``. Bits outside the listed fields read 0, and writes to them
+are ignored. The registers are listed below.
 
 =====  ========  ======  ===================================  =========
 Addr   Name      Access  Bits                                 Reset
@@ -743,10 +769,21 @@ sends the write to the core. The calibration table uses word bits [7:0].
 
 The core performs the write on port 0 of the addressed SRAM in the first cycle in which the
 weight engine does not read that SRAM. ``table_busy`` stays 1 from the accepted write until
-the core has performed it and the ring side has seen that. A ``TABLE_DATA`` write while
-``table_busy`` is 1 is ignored, does not increment the address and sets
+the core has performed it and the ring side has seen that. When the core is not held in
+reset, the SRAM write is performed within 1 us and ``table_busy`` returns to 0 within 2 us
+of the edge at which the top node accepts the ``TABLE_DATA`` write. A ``TABLE_DATA`` write
+while ``table_busy`` is 1 is ignored, does not increment the address and sets
 ``table_overrun``. A host that reads ``table_busy`` as 0 before each ``TABLE_DATA`` write
 never overruns.
+
+A ``TABLE_DATA`` write that the ring side has accepted is always performed. One accepted
+while the core is in reset, or caught by a core reset before it is performed, is performed
+once the core clock runs, at the latest after the release, and ``table_busy`` stays 1 until
+then. The command link's core side, the pending write and the table ports take the table
+reset (Cyclades-BF specification, section 8), which neither ``rst_n`` alone, nor
+``ring_rst_n`` alone, nor a loss of lock asserts. The only exceptions are a ring reset
+before the core has taken the write, which loses it, and both pins low together before it
+is performed, which discard it.
 
 11. Resets at the ports
 =======================
@@ -803,7 +840,9 @@ resource, or a timing rule is broken, and says where the order is free.
    * - Case
      - Outcome
    * - Two element sets closer than the acceptance spacing
-     - The later set is ignored whole, its strobe included (section 3).
+     - The later set is dropped whole unless it carries the strobe. A strobe set is
+       accepted, and the steps of the earlier set that have not started are dropped
+       (section 3).
    * - Early strobe (slot of n < 256 sets)
      - The measurement covers n samples and is valid. The slot is sent with zero words to
        256 per beam. The new sequence starts, and the work of the old one due after the
@@ -827,9 +866,11 @@ resource, or a timing rule is broken, and says where the order is free.
        that of beam 1 (``NUM_CMUL`` = 4).
    * - Ring write to a setting during a slot
      - The readback shows the new value at once. The core applies it at the first strobe
-       whose set is on the pins at least 2 us after the frame's last byte at
-       ``ring_in``. A write closer to a strobe than that takes effect at that strobe or the
-       next, and the order is free.
+       whose set is on the pins at least 2 us after the end of the ring cycle of the
+       frame's last byte at ``ring_in``. A write closer to a strobe than that takes effect
+       at that strobe or a later one, at the latest at the first strobe whose set is on the
+       pins at least 2 us after the end of the ring cycle of the frame's last byte at
+       ``ring_in``, and the order is free.
    * - Two writes to one setting before a strobe
      - The last value written is applied.
    * - Table write and engine read on one SRAM port 0
@@ -856,6 +897,10 @@ resource, or a timing rule is broken, and says where the order is free.
      - As section 11. The settings are sent again and applied at the first strobe after the
        replay. The first slot after the reset runs on zero weights and sets ``zero_power``
        for both beams.
+   * - Core reset, loss of lock or both resets during a table write
+     - A core reset alone or a loss of lock leaves the write to be performed once the core
+       clock runs, at the latest after the release, with ``table_busy`` at 1 until then.
+       Both pins low together discard a write not yet performed (section 10).
    * - Core reset during a status snapshot transfer
      - The snapshot taken can hold each bit at its value before the reset or at its reset
        value, until the next snapshot (section 9.1).
@@ -870,10 +915,12 @@ resource, or a timing rule is broken, and says where the order is free.
      - Handled from the cycle given in section 11.
    * - Frame to a node in ring reset
      - Lost. The node sends idle bytes, so no acknowledge returns. A frame cut by the
-       release of the reset reaches the later nodes shorter than 6 bytes and is ignored.
+       release of the reset reaches the later nodes shorter than 6 bytes and writes nothing
+       (section 7).
    * - Loss of PLL lock while ``ring_rst_n`` is low
-     - The quadrants' both reset is asserted, so their ``MUTE`` registers return to 0,
-       while the top's settings and ``PLL_CFG`` stay (Cyclades-BF specification, section 8).
+     - The core is held in reset while lock is low. The both reset is not asserted, so
+       ``MUTE``, the top's settings and ``PLL_CFG`` keep their values (Cyclades-BF
+       specification, section 8).
    * - ``PLL_CFG`` write
      - Reaches the PLL at once. If the PLL loses lock, the core is held in reset until lock
        returns, and then behaves as after a core reset.

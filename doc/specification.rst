@@ -197,7 +197,7 @@ channel ch, and multiplies them.
    wI    = min(max((wI' + 2^14) >>> 15, -2047), 2047)      (and the same for Q)
 
 The calibration word is read at address e x 16 + ch. The products are at most 2^26 and
-their sum fits 28 bits. The saturation is symmetric because a weight of (-2048, -2048),
+their sum fits 29 bits. The saturation is symmetric because a weight of (-2048, -2048),
 which a calibration word of (-2048, -2048) and a steering word of (32767, 0) would
 otherwise give, makes pQ = 2^19 with a sample of (-128, -128), one beyond 20 bits. The
 weight is applied in the quadrant as y = x w, without a conjugate.
@@ -237,24 +237,33 @@ g_el is decreased.
 4.1 Acceptance and rate
 -----------------------
 
-A quadrant accepts an element set when ``elem_valid`` is 1 and the multipliers have
-finished the previous set. At ``NUM_CMUL`` = 4 the four multipliers form beam 0 in one cycle
-and beam 1 in the next, so a set is accepted at least two cycles after the previous one. At
-``NUM_CMUL`` = 2 each multiplier serves two elements, a beam takes two cycles, and a set is
-accepted at least four cycles after the previous one. A set that comes earlier is ignored
-whole, its strobe included. The top and the quadrants leave reset at the same edge
-(section 8), so all four quadrants always accept the same sets.
+A quadrant accepts an element set when ``elem_valid`` is 1 and either the set carries
+``elem_slot`` or the multipliers have reached the last step of the previous set. A set
+without the strobe that arrives before that step is dropped whole. At ``NUM_CMUL`` = 4 the
+four multipliers form beam 0 in one cycle and beam 1 in the next, so such a set is accepted
+at least two cycles after the previous one. At ``NUM_CMUL`` = 2 each multiplier serves two
+elements, a beam takes two cycles, and such a set is accepted at least four cycles after
+the previous one.
+
+A strobe set is always accepted and restarts the steps, and the steps of the set in
+progress that have not started are dropped. At ``NUM_CMUL`` = 2, where a set takes four
+steps and sets come every second cycle, every other set is accepted and the phase of the
+accepted sets restarts at every strobe. Every strobe therefore starts a slot, at either
+phase of the stream against the core's release. There, a strobe set that comes two cycles
+after the last accepted set leaves that set with its beam 0 partial only (Cyclades-BF
+interface, section 3). The top and the quadrants leave reset at the same edge (section 8),
+so all four quadrants always accept the same sets.
 
 The partial bus of each quadrant carries beam 0 and beam 1 on alternate cycles, and one
 crossbar serves both beams. The rates that follow from the acceptance rule are shown below.
 
-==============================  ====================  ====================
+==============================  ====================  ==========================
 Figure                          ``NUM_CMUL`` = 4      ``NUM_CMUL`` = 2
-==============================  ====================  ====================
-Cycles between accepted sets    2                     4
+==============================  ====================  ==========================
+Cycles between accepted sets    2                     4, or 2 before a strobe
 Samples per beam                45 MS/s               22.5 MS/s
 Sets of a 512-cycle slot taken  256                   128
-==============================  ====================  ====================
+==============================  ====================  ==========================
 
 4.2 Cycle table
 ---------------
@@ -328,7 +337,8 @@ at ``NUM_CMUL`` = 4 and 6 at 2.
      - First ``zero_power`` pulse of beam 0 and of beam 1, when the measurement is valid
        and its power is 0.
    * - t_s + 120
-     - The four new gradients are in use from this cycle.
+     - The four new gradients, formed with the gains, hold and force bits applied at t_s +
+       D, are in use from this cycle.
    * - t_s + 140
      - The engine uses the gradients and the applied calibration channel as they stand.
    * - t_s + 154 + 16b + e
@@ -349,8 +359,11 @@ cycle t_s' + D or earlier still happens, and every later one is dropped. An even
 gradient commit (all four axes or none), a ``zero_power`` pulse or one weight write. Writes
 due in cycles t_s' to t_s' + D land in the shadow set after the swap at t_s'.
 
-A slot of n sets ends at t_s' = t_s + 2n at ``NUM_CMUL`` = 4 and at t_s + 4n at 2. The
-outcomes for the slot that ends at t_s' are shown below.
+A slot of n sets ends at t_s' = t_s + 2n at ``NUM_CMUL`` = 4. At ``NUM_CMUL`` = 2 a strobe
+can come at either phase of the stream, so a slot ends at t_s' = t_s + L, where L = 4n for
+a slot of n whole sets and L = 4n - 2 for one whose last set gives its beam 0 partial only
+(section 4.1). The outcomes for the slot that ends at t_s' are shown below, in n at
+``NUM_CMUL`` = 4 and in L at 2.
 
 .. list-table::
    :header-rows: 1
@@ -361,22 +374,22 @@ outcomes for the slot that ends at t_s' are shown below.
      - ``NUM_CMUL`` = 2
    * - Loop update of the slot's own strobe kept
      - n >= 58
-     - n >= 29
+     - L >= 114
    * - ``zero_power`` of beam 0, beam 1 kept
      - n >= 15, n >= 33
-     - n >= 8, n >= 17
+     - L >= 30, L >= 66
    * - Weight write of beam b, element e issued
      - 160 + 16b + e <= 2n + 5
-     - 160 + 16b + e <= 4n + 6
+     - 160 + 16b + e <= L + 6
    * - Beam 0 swaps at t_s'
      - n >= 88
-     - n >= 44
+     - L >= 176
    * - Beam 1 swaps at t_s'
      - n >= 96
-     - n >= 48
+     - L >= 192
    * - Beam 0, beam 1 armed after t_s'
      - n = 85 to 87, n = 93 to 95
-     - n = 43, n = 47
+     - L = 170 to 174, L = 186 to 190
 
 A slot of 57 sets therefore drops the gradient update of its strobe and a slot of 58 keeps
 it. A beam whose sequence is cut after its element 0 is left with a partial shadow set and
@@ -387,8 +400,8 @@ its active weights until a later sequence writes a whole set. At ``NUM_CMUL`` = 
 In the last row of the table the whole set of a beam is written, but element 15 lands after
 the swap at t_s'. The beam stays armed and swaps that set in at the next strobe, unless the
 new sequence has written the beam's element 0 by then. At ``NUM_CMUL`` = 4 that needs a
-next slot of more than 80 sets for beam 0 and more than 88 for beam 1, and at 2 more than
-40 and 44.
+next slot of more than 80 sets for beam 0 and more than 88 for beam 1, and at 2 an L of
+more than 160 and 176.
 
 6. Memories
 ===========
@@ -506,7 +519,8 @@ taken as a new transfer.
      - Static register outputs
    * - Resets
      - pin to each domain
-     - ``bf_reset_sync``, asserted asynchronously, released through two flops
+     - Four ``bf_reset_sync`` in ``u_clock_reset`` (core and table on the core clock, ring
+       and both on the ring clock), asserted asynchronously, released through two flops
 
 In every handshake the sender loads its payload registers, which have no reset, only while
 its request and the synchronised acknowledge are both low, and the receiver takes the
@@ -526,9 +540,16 @@ logic and each quadrant take the synchronised reset, assert it asynchronously an
 its release through one local stage (``bf_reset_stage``), so the top and all four
 quadrants leave reset at the same edge. Independent synchronisers in each quadrant would
 release up to one cycle apart across the 4 mm strip. The ring reset is released in the
-same way on the ring clock. A third reset, asserted only while both pins are 0 and released
-through a synchroniser on the ring clock, clears the setting registers and the PLL
-configuration.
+same way on the ring clock.
+
+Two more resets are asserted only while both pins are 0, so neither pin alone nor a loss
+of lock asserts them. The both reset is released through ``u_both_reset_sync`` on the ring
+clock. It clears the top's setting registers and the PLL configuration. Each quadrant takes
+it on its port ``both_rst_n``, re-times its release through one local stage
+(``u_regs/u_both_reset_stage``) and clears its ``MUTE`` register with it. The table reset
+is released through ``u_table_reset_sync``, a ``bf_reset_sync`` on the core clock. It
+clears the core side of the command link, the pending table write and the table ports (the
+SRAM chip selects, write enables, addresses and write data, and the write-done flag).
 
 What each reset clears is shown below. The outcomes at the ports are in Cyclades-BF
 interface, section 11.
@@ -545,14 +566,17 @@ interface, section 11.
        bits and applied mute bits, detector, divider, loop (gradients and integrators to
        0), sequencer, channel-buffer writer and drain, core sticky flags, staged and applied
        setting copies (to the register defaults)
-     - Every ring register, the PLL configuration, the table contents
+     - Every ring register, the PLL configuration, the core side of the command link, a
+       table write that the ring side has accepted, the table ports, the table contents
    * - Ring alone (``ring_rst_n``)
      - Ring nodes (frames in flight are lost), the ring side of every link, ``TABLE_ADDR``,
        ``TABLE_DATA``, table writes and status clears not yet taken by the core,
        ``table_overrun``, the status snapshot
-     - Setting registers, ``PLL_CFG``, the core and the settings it applies
+     - Setting registers (``MUTE`` included), ``PLL_CFG``, a table write that the core has
+       taken, the core and the settings it applies
    * - Both together
-     - All of the above, the setting registers and ``PLL_CFG``
+     - All of the above, the setting registers (``MUTE`` included), ``PLL_CFG``, the core
+       side of the command link, a table write not yet performed and the table ports
      - The table contents
 
 After a core reset the core asks the ring side to send every setting again (the replay of
@@ -567,7 +591,10 @@ or through a handshake. That is two edges for a synchroniser, one for the regist
 it and one for the unknown phase. The core reset is observed by the core clock and, through
 the acknowledges of the links, by the ring clock, and the two counts are added. The ring
 reset is observed by the ring clock and, through the requests, by the core clock, whose
-four cycles fit inside four ring periods. The minimum lengths that follow are shown below.
+four cycles fit inside four ring periods. The both reset is observed by the ring clock, and
+the table reset by the core clock and, through the command link's acknowledge, by the ring
+clock, so the overlap of the two pins needs the same length as the core reset. The minimum
+lengths that follow are shown below.
 
 =================================  ==========================  ==========
 Reset                              Rule                        Minimum
@@ -577,11 +604,9 @@ Reset                              Rule                        Minimum
 Both together (overlap)            the longer of the two       204.4 ns
 =================================  ==========================  ==========
 
-A loss of lock while ``ring_rst_n`` is low asserts the both reset of the quadrants, whose
-core reset port carries the lock term, but not that of the top, which takes the pins. The
-quadrants' ``MUTE`` registers then return to 0 while the top's settings stay. This is a
-known weakness (Cyclades-BF design review, W2), and a host that resets the ring while the
-PLL may lose lock writes ``MUTE`` again.
+A loss of lock while ``ring_rst_n`` is low holds the core in reset and asserts neither the
+both reset nor the table reset. ``MUTE`` keeps its value whenever the two pins are not low
+together, whatever the PLL's lock does, exactly as the top's settings do.
 
 The core figure counts core cycles once the PLL runs. The handshakes themselves recover
 from a core reset of any length, so a short loss of lock is safe. A loss of lock holds the
@@ -839,7 +864,8 @@ edges, and the supply pins are the met4 straps.
      - ``wgt_valid``, ``wgt_beam``, ``wgt_elem[3:0]``, ``wgt_data[23:0]``
      - 12 to 42%
    * - North
-     - ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``
+     - ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``,
+       ``both_rst_n``
      - 47 to 53%
    * - North
      - ``part_valid``, ``part_beam``, ``part_slot``, ``part_data[41:0]``
