@@ -46,7 +46,7 @@ test-early: place-quadrant synth-top
 # has failed, and the target fails at the end if any did.
 SIGNOFF_STEPS := signoff-quadrant check-quadrant-eco-abstract signoff-top check-flat-timing check-clock-skew check-forwarded-clocks \
                  check-scan-shift-final check-reset-x check-floorplan-quadrant check-floorplan-quadrant-final \
-                 check-floorplan-top check-floorplan-cases-final check-forwarded-cases check-analog-ir \
+                 check-floorplan-top check-floorplan-cases-top check-floorplan-cases-final check-forwarded-cases check-analog-ir \
                  check-net-pieces-cases
 
 signoff:

@@ -108,12 +108,33 @@ runs/cyclades_bf_route.png: $(TOP)/final.def scripts/layout_picture.py
 # ----------------------------------------------------------------------------
 # Floorplan and scan check of the top
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan-top
+.PHONY: check-floorplan-top check-floorplan-cases-top
 
 # The south strip and clock layers are judged on routed wires, so the top
 # is checked on its final layout.
 check-floorplan-top: $(TOP)/final.odb
 	DESIGN=cyclades_bf ODB=$< STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each top_floorplan_* case damages a copy of the top's power grid database,
+# which has no routed wires yet, and the check must fail on it with the
+# case's expected line. The cases stay out of tests/cases/floorplan_*, which
+# the quadrant's case target runs on its own database.
+TOP_FLOORPLAN_CASES := $(wildcard tests/cases/top_floorplan_*)
+
+check-floorplan-cases-top: $(TOP)/3_pdn.odb
+	@[ -n "$(TOP_FLOORPLAN_CASES)" ] || { echo "FAIL top floorplan cases: none found"; exit 1; }
+	@mkdir -p $(TOP)/cases
+	@for case in $(TOP_FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); \
+	  out=$(TOP)/cases/$$name; \
+	  printf 'read_db %s\nsource %s/edit.tcl\nwrite_db %s.odb\n' $< $$case $$out > $$out.tcl; \
+	  $(OPENROAD) $$out.tcl > $$out.edit.log 2>&1 || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  if DESIGN=cyclades_bf ODB=$$out.odb $(OPENROAD) scripts/check_floorplan.tcl > $$out.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a damaged layout"; exit 1; \
+	  fi; \
+	  grep -qF "$$(cat $$case/expected.txt)" $$out.log || { echo "FAIL $$name: expected line missing"; exit 1; }; \
+	  echo "PASS $$name: $$(grep -F "$$(cat $$case/expected.txt)" $$out.log | head -1)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the top

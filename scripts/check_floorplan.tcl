@@ -282,18 +282,74 @@ if {!$misplaced} {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
+set not_judged {}
+
+# Every shape of a net's wire as {layer via xMin yMin xMax yMax}, with the
+# router's patches, which the path iterator leaves out. A patch is stored as
+# four offsets from the wire's last point.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      lappend shapes [list [[odb::dbWirePathShape_layer_get $item] getName] [$shape isVia] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+
+  # Patches, whose code in the wire's own encoding is 14
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  if {![llength $offsets]} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set offsets [lassign $offsets offset]
+      lassign $offset x0 y0 x1 y1
+      lappend shapes [list [[$decoder getLayer] getName] 0 \
+        [expr {$x + min($x0, $x1)}] [expr {$y + min($y0, $y1)}] [expr {$x + max($x0, $x1)}] [expr {$y + max($y0, $y1)}]]
+    }
+  }
+  return $shapes
+}
+
+# The zone is the owner grown by its halo and clipped to the die. No other
+# instance may overlap it, and no wire, via, patch or supply shape of a net
+# that does not reach the owner. The owner's own nets stay in their
+# corridors: the band of one of their pins on the owner, 1 um either side,
+# from that pin to the zone's edge on its side.
 dict for {name halo} [dict get $target keep_outs] {
   set owner [$block findInst $name]
   if {$owner eq "NULL"} {
     fail keep_out "$name is missing"
     continue
   }
-  set box  [$owner getBBox]
-  set grow [expr {round($halo * $dbu)}]
-  set x0 [expr {[$box xMin] - $grow}]
-  set y0 [expr {[$box yMin] - $grow}]
-  set x1 [expr {[$box xMax] + $grow}]
-  set y1 [expr {[$box yMax] + $grow}]
+  set box    [$owner getBBox]
+  set grow   [expr {round($halo * $dbu)}]
+  set margin [expr {round(1.0 * $dbu)}]
+  set x0 [expr {max([$box xMin] - $grow, [$die xMin])}]
+  set y0 [expr {max([$box yMin] - $grow, [$die yMin])}]
+  set x1 [expr {min([$box xMax] + $grow, [$die xMax])}]
+  set y1 [expr {min([$box yMax] + $grow, [$die yMax])}]
   set inside 0
   foreach inst [$block getInsts] {
     if {$inst eq $owner} {
@@ -305,22 +361,106 @@ dict for {name halo} [dict get $target keep_outs] {
       incr inside
     }
   }
-  foreach net [$block getNets] {
-    set own [lsearch -exact [lmap iterm [$net getITerms] {$iterm getInst}] $owner]
-    if {![$net isSpecial] || $own >= 0} {
+
+  # Corridors of the owner's nets
+  set corridors [dict create]
+  foreach iterm [$owner getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       continue
     }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax]} {
+      set corridor [list [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] $x1 [expr {[$pin yMax] + $margin}]]
+    } else {
+      set corridor [list $x0 [expr {[$pin yMin] - $margin}] [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]]
+    }
+    dict lappend corridors [$net getName] $corridor
+  }
+
+  # Offending shapes, gathered by net, layer and owner's net as {count box}
+  set found    [dict create]
+  set supplies 0
+  set wires    0
+  foreach net [$block getNets] {
+    set shapes {}
     foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
-          fail keep_out "a [$net getName] shape lies within $halo um of $name"
-          incr inside
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set layer [[$via getTopLayer] getName]
+        } else {
+          set layer [[$sbox getTechLayer] getName]
         }
+        lappend shapes [list $layer [$sbox isVia] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        incr supplies
+      }
+    }
+    set routed [wire_shapes $net]
+    incr wires [llength $routed]
+    set own [dict exists $corridors [$net getName]]
+    foreach shape [concat $shapes $routed] {
+      lassign $shape layer via sx0 sy0 sx1 sy1
+      if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
+        continue
+      }
+
+      # An own net's shape passes if its part in the zone lies in a corridor.
+      set kept 0
+      if {$own} {
+        foreach corridor [dict get $corridors [$net getName]] {
+          lassign $corridor cx0 cy0 cx1 cy1
+          if {max($sx0, $x0) >= $cx0 && min($sx1, $x1) <= $cx1 && max($sy0, $y0) >= $cy0 && min($sy1, $y1) <= $cy1} {
+            set kept 1
+          }
+        }
+      }
+      if {$kept} {
+        continue
+      }
+      set key [list [$net getName] [expr {$via ? "a via to $layer" : $layer}] $own]
+      if {[dict exists $found $key]} {
+        lassign [dict get $found $key] count bx0 by0 bx1 by1
+        dict set found $key [list [incr count] [expr {min($bx0, $sx0)}] [expr {min($by0, $sy0)}] \
+          [expr {max($bx1, $sx1)}] [expr {max($by1, $sy1)}]]
+      } else {
+        dict set found $key [list 1 $sx0 $sy0 $sx1 $sy1]
       }
     }
   }
+
+  # Offenders, at most 20 lines
+  set lines 0
+  foreach key [lsort [dict keys $found]] {
+    lassign $key net layer own
+    lassign [dict get $found $key] count bx0 by0 bx1 by1
+    set where [format "%d shape%s in x %.3f to %.3f um, y %.3f to %.3f um" $count [expr {$count > 1 ? "s" : ""}] \
+      [expr {double($bx0) / $dbu}] [expr {double($bx1) / $dbu}] [expr {double($by0) / $dbu}] [expr {double($by1) / $dbu}]]
+    if {[incr lines] > 20} {
+      continue
+    }
+    if {$own} {
+      fail keep_out "$net, a net of $name, runs on $layer outside its corridors within $halo um of $name ($where)"
+    } else {
+      fail keep_out "$net runs on $layer within $halo um of $name ($where)"
+    }
+  }
+  if {$lines > 20} {
+    fail keep_out "[expr {$lines - 20}] more nets and layers not listed"
+  }
+  incr inside $lines
+
+  set judged [format "zone x %.3f to %.3f um, y %.3f to %.3f um; %d instances, %d supply shapes and %d wire shapes of %d nets judged" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
+    [llength [$block getInsts]] $supplies $wires [llength [$block getNets]]]
+  if {$stage ni {routed final}} {
+    lappend not_judged "keep_out wires"
+  }
   if {!$inside} {
-    pass keep_out "nothing within $halo um of $name"
+    pass keep_out "nothing within $halo um of $name but its own nets in their corridors ($judged)"
   }
 }
 
@@ -366,27 +506,6 @@ proc is_buffer {inst} {
   regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
 }
 
-# Every shape of a net's wire as {layer via xMin yMin xMax yMax}
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set item  [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      lappend shapes [list [[odb::dbWirePathShape_layer_get $item] getName] [$shape isVia] \
-        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
-}
-
 # Offending objects are gathered by name and place, {count xMin xMax} each,
 # and reported in at most 20 lines an item after a count of the names.
 proc note_shape {name object place x0 x1} {
@@ -418,7 +537,6 @@ proc report_shapes {item found headline} {
   }
 }
 
-set not_judged {}
 if {[dict exists $target south_strip]} {
   lassign [dict get $target partitions] partition expected
   set partition_boxes {}

@@ -206,47 +206,80 @@ for {set q 0} {$q < 3} {incr q} {
   create_blockage -soft -region [list $x0 $quad_y [expr {$x0 + $channel}] $band_bottom]
 }
 
-# PLL zone routing: met1 to met5 blocked except the corridors to its pins
-# (signal pins on met1 to met4, the supply straps on met4 alone).
-set pll_pins {}
-set pll_origin_y [lindex [[$block findInst u_pll] getOrigin] 1]
-foreach mterm [[[$block findInst u_pll] getMaster] getMTerms] {
-  set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+# PLL zone routing: met1 to met5 blocked over the zone except one corridor
+# per PLL pin, from the pin to the zone's edge on its side, on the pin's
+# layer. The macro blocks met2 and met4 over its signal pins, so a met3 wire
+# is their only way in. The reference also gets met2, where the ECO stage
+# draws it for the antenna rule. A corridor keeps the spacing to a wide
+# shape around the pin and reaches at least one track pitch either side of
+# the pin's centre. The global router counts the pin's track as free only
+# then, and with less the gcell rows of the cfg pins overflow.
+set tech       [ord::get_db_tech]
+set pll        [$block findInst u_pll]
+set pll_centre [expr {([[$pll getBBox] xMin] + [[$pll getBBox] xMax]) / 2}]
+lassign [$pll getOrigin] pll_origin_x pll_origin_y
+lassign [lmap value $zone {expr {round($value * $dbu)}}] zone_west zone_south zone_east zone_north
+set extra_layers [dict create ref_clk met2]
+set corridors {}
+foreach mterm [[$pll getMaster] getMTerms] {
+  set pin [$mterm getName]
   foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend pll_pins [list [ord::dbu_to_microns [expr {[$box yMin] + $pll_origin_y}]] \
-                             [ord::dbu_to_microns [expr {[$box yMax] + $pll_origin_y}]] $supply]
+    foreach shape [$mpin getGeometry] {
+      set x0 [expr {[$shape xMin] + $pll_origin_x}]
+      set y0 [expr {[$shape yMin] + $pll_origin_y}]
+      set x1 [expr {[$shape xMax] + $pll_origin_x}]
+      set y1 [expr {[$shape yMax] + $pll_origin_y}]
+      set layers [list [[$shape getTechLayer] getName]]
+      if {[dict exists $extra_layers $pin]} {
+        lappend layers {*}[dict get $extra_layers $pin]
+      }
+      foreach layer_name $layers {
+        set layer   [$tech findLayer $layer_name]
+        set spacing [$layer getSpacing [expr {$zone_north - $zone_south}]]
+        set reach   [expr {max([$layer getPitch], ($y1 - $y0) / 2 + $spacing)}]
+        set low     [expr {($y0 + $y1) / 2 - $reach}]
+        set high    [expr {($y0 + $y1) / 2 + $reach}]
+        if {$x0 + $x1 > 2 * $pll_centre} {
+          set corridor [list [expr {$x0 - $spacing}] $low $zone_east $high]
+        } else {
+          set corridor [list $zone_west $low [expr {$x1 + $spacing}] $high]
+        }
+        lappend corridors [list $layer_name {*}$corridor]
+        puts [format "floorplan: corridor of u_pll/%s on %s, x %.3f to %.3f um, y %.3f to %.3f um" $pin $layer_name \
+          {*}[lmap index {0 2 1 3} {expr {double([lindex $corridor $index]) / $dbu}}]]
+      }
     }
   }
 }
-set corridor 2.0
-foreach layer_name {met1 met2 met3 met4 met5} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set cuts {}
-  foreach pin $pll_pins {
-    lassign $pin y0 y1 supply
-    if {$layer_name eq "met5" || ($supply && $layer_name ne "met4")} {
-      continue
-    }
-    lappend cuts [list [expr {$y0 - $corridor}] [expr {$y1 + $corridor}]]
-  }
-  set cuts [lsort -real -index 0 $cuts]
 
-  # Horizontal bands between the corridors, full zone width
-  set y $zone_y0
-  foreach cut $cuts {
-    lassign $cut c0 c1
-    if {$c0 > $y} {
-      odb::dbObstruction_create $block $layer \
-        [expr {round($zone_x0 * $dbu)}] [expr {round($y * $dbu)}] \
-        [expr {round($zone_x1 * $dbu)}] [expr {round($c0 * $dbu)}]
+# Zone less the corridors, band by band
+foreach layer_name {met1 met2 met3 met4 met5} {
+  set layer [$tech findLayer $layer_name]
+  set boxes {}
+  set edges [list $zone_south $zone_north]
+  foreach corridor $corridors {
+    if {[lindex $corridor 0] eq $layer_name} {
+      lappend boxes [lrange $corridor 1 4]
+      lappend edges [lindex $corridor 2] [lindex $corridor 4]
     }
-    set y [expr {max($y, $c1)}]
   }
-  if {$y < $zone_y1} {
-    odb::dbObstruction_create $block $layer \
-      [expr {round($zone_x0 * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($zone_x1 * $dbu)}] [expr {round($zone_y1 * $dbu)}]
+  set boxes [lsort -integer -index 0 $boxes]
+  set edges [lsort -integer -unique $edges]
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set x $zone_west
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$box_y0 >= $y1 || $box_y1 <= $y0} {
+        continue
+      }
+      if {$box_x0 > $x} {
+        odb::dbObstruction_create $block $layer $x $y0 $box_x0 $y1
+      }
+      set x [expr {max($x, $box_x1)}]
+    }
+    if {$x < $zone_east} {
+      odb::dbObstruction_create $block $layer $x $y0 $zone_east $y1
+    }
   }
 }
 
