@@ -71,8 +71,12 @@ simulations. A run that does not exist yet is marked planned.
      - high
      - The SRAM row starts east of the keep-out at x 250.24, pin sides are stated
        correctly, and orientations face every pin side to a gap or the band.
-     - Floorplan check on the top's clock-tree database (``make check-floorplan-top``:
-       nothing within 20 um of ``u_pll``, orientations, pins, chains), global route of the
+     - Floorplan check on the top's final layout in ``make signoff``
+       (``make check-floorplan-top``). Its item ``keep_out`` judges every instance, supply
+       shape and wire, via and patch of every net against the PLL zone, and passes a PLL
+       net only inside its own corridor. Two cases must fail it, a foreign wire in the zone
+       and a PLL net outside its corridor (``make check-floorplan-cases-top``). Result in
+       the README. The same check covers orientations, pins and chains. Global route of the
        top (no overflow at the third attempt, W7)
    * - R6
      - A band register on the outer partial buses alone adds beam 0 of one set to beam 1

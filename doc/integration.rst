@@ -129,7 +129,7 @@ and the handed-off LEF holds the exact shapes.
        1,104.64, 2,154.54 and 3,204.44
    * - South
      - ``conv_clk`` (met4)
-     - x 2,139.59, below the channel between Q1 and Q2, with no other pin within 2 um
+     - x 2,139.46, below the channel between Q1 and Q2, with no other pin within 2 um
    * - South
      - ``elem_valid``, ``elem_slot``
      - x 2,159.6 to 2,179.6
@@ -186,7 +186,7 @@ mean arrival at the registers of its interface within 0.2 ns at every corner.
      - Balanced to
      - Interface
    * - ``conv_clk``
-     - south, x 2,139.59, met4, led down the Q1-Q2 channel on a reserved met4 track
+     - south, x 2,139.46, met4, led down the Q1-Q2 channel on a reserved met4 track
      - the quadrants' element capture registers
      - ``elem_*``: input 4.4 ns, hold 0 ns
    * - ``modem_clk``

@@ -675,11 +675,11 @@ regions are shown below, as the floorplan script builds them.
      - y 0 to 24.48
      - Port buffers of the element bus, with taps
    * - Quadrant row
-     - y 24.48 to 324.48
-     - Q0 to Q3 west to east, 1,020 x 300 each, at x 54.74, 1,104.64, 2,154.54 and
+     - y 24.48 to 269.28
+     - Q0 to Q3 west to east, 1,020 x 244.8 each, at x 54.74, 1,104.64, 2,154.54 and
        3,204.44, with channels of 29.9 um
    * - Band
-     - y 324.48 to 598.56 (617.6 below the 1 kB macros)
+     - y 269.28 to 598.56 (617.6 below the 1 kB macros)
      - PLL at the west end, crossbar and detector at the centre, each engine near its
        tables, clock trunk, weight bus, partial buses, ring
    * - SRAM row
@@ -690,8 +690,11 @@ regions are shown below, as the floorplan script builds them.
      - Channel-buffer read capture, output queue, output registers
 
 The core rows start 2.76 um (six sites) inside the east and west edges and one row inside
-the north and south edges. Rows are cut around every macro with a halo of 1.38 um across and
-1.36 um up and down, and rows that cross the PLL zone are cut back to 1.38 um east of it.
+the south edge. Rows are cut around every macro with a halo of 1.38 um across and 1.36 um up
+and down, and rows that cross the PLL zone start at x 221.72, the first site at least
+1.38 um east of it. The north strip keeps only its three lowest rows (y 1,017.28 to
+1,025.44), and only over the two channel buffers (x 1,533.64 to 2,959.64), because a net
+between the strip and the band has to run around an SRAM.
 
 10.1 Width
 ----------
@@ -752,56 +755,91 @@ because the row must start east of the PLL.
 10.2 Height
 -----------
 
-The quadrants set the height of the south row. Synthesis gives 108,900 um2 of quadrant
-cells, scan flops add about 6,600 um2 and taps about 4,900 um2, so about 120,000 um2 are
-placed before repair. At 42% at trial placement that needs a core of about 286,000 um2. The
-width of 1,020 um is fixed by the quadrant row, and the quadrant flow leaves a core margin
-of 5.44 um, so an outline of 1,020 x 300 um gives a core of 1,008.96 x 288.32 um (106 rows)
-and about 290,900 um2. Trial placement read 40.0 to 40.2% and the clock-tree stage 41.5%,
-against the final target of 50% (Quadrant placement, first cut, section 1).
+The quadrants set the height of the south row. A quadrant's utilization (cells and taps over
+the core) must lie within 48 to 52% on the final layout and within 45 to 50% on the placed
+design, because the first full layout grew the quadrant's cells by 4.5% from placement to
+the routed layout (116,818 to 122,103 um2). About 117,000 um2 of cells are expected in the
+final layout, so a core of about 234,000 um2 reads 50%. The width of 1,020 um is fixed by
+the quadrant row, and the quadrant flow leaves a core margin of 5.44 um, which the site grid
+widens to 5.52 um on the west edge and 5.7 um on the east edge. An outline of 1,020 x
+244.8 um therefore gives a core of 1,008.78 x 233.92 um (86 rows) and 235,974 um2.
+Synthesis gives 108,900 um2 of quadrant cells. The placed design holds 115,633 um2 (49.0%)
+and the final layout 119,770 um2 (50.8%) (Quadrant at 50%, rebuild and tree, section 3).
 
-The vertical stack adds up as 24.48 (south strip) + 300 (quadrants) + 274.08 (band) +
+The vertical stack adds up as 24.48 (south strip) + 244.8 (quadrants) + 329.28 (band) +
 416.54 (SRAM row) + 54.9 (north strip) = 1,070 um. Four quadrants and three channels of
 29.9 um take 4,169.7 um. The row starts at x 54.74 and ends at x 4,224.44, and the centre
 channel spans x 2,124.64 to 2,154.54. Quadrant positions are kept on the met2 and met3
 track grids, so that the abstract's pins land on the top's tracks.
 
-The band is 274.08 um high below the 2 kB macros. The top's standard cells take about
-312,000 um2 after synthesis (the top's area less its six SRAMs), which is 28% of the band
+The band is 329.28 um high below the 2 kB macros. The top's standard cells take about
+344,500 um2 after synthesis (the top's area less its six SRAMs), which is 25% of the band
 less the PLL zone, and the north strip and the area west of the SRAM row add room. The west
 half of the band carries the partial buses of Q0 and Q1 (90 wires with tags), the weight
-bus (30) and the ring (about 20), about 140 horizontal wires against about 403 met3
+bus (30) and the ring (about 20), about 140 horizontal wires against about 484 met3
 tracks.
 
 10.3 PLL and keep-out
 ---------------------
 
-The PLL (180 x 140 um) sits at x 20.24 to 200.24 and y 391.0 to 531.0, west of the SRAM
+The PLL (180 x 140 um) sits at x 20.24 to 200.24 and y 363.8 to 503.8, west of the SRAM
 row. Its y position centres it in the band below the 2 kB macros, rounded down to the
 0.68 um track grid. Its keep-out of 20 um on every side makes a zone of x 0 to 220.24 and
-y 371.0 to 551.0, which holds a hard placement blockage and no rows. The zone leaves 30 um
-to the SRAM row, 46.52 um above the quadrant row and 47.56 um below ``u_steer0``.
+y 343.8 to 523.8, which holds a hard placement blockage and no rows. The zone leaves 30 um
+to the SRAM row, 74.52 um above the quadrant row and 74.76 um below ``u_steer0``.
 
-Routing is obstructed on met1 to met5 over the whole zone, except corridors that run across
-it at the height of each PLL pin, 2 um wider than the pin on each side. Signal pins get
-corridors on met1 to met4 and the supply pins on met4 only, and met5 has none. The PLL's
-view also blocks met1 to met5 over its body. ``VDDA`` and ``VSSA`` run on their own met4
-straps from west-edge pins to the PLL's west pins, across the keep-out. The power grid stops
-at the zone (section 12).
+Routing is obstructed on met1 to met5 over the whole zone, except one corridor for each PLL
+pin. A corridor runs from the pin to the zone's edge on the pin's side, eastwards from the
+east pins to x 220.24 and westwards from the west pins to the die edge. It covers the pin
+with the spacing to a wide shape around it and reaches at least one track pitch either side
+of the pin's centre, because the global router counts the pin's track as free only then.
+The signal pins have their corridors on met3, since the PLL's view blocks met2 and met4 over
+them, and ``ref_clk`` has a second one on met2, where the ECO stage draws the reference to
+meet the antenna rule. ``VDDA`` and ``VSSA`` have theirs on met4, where their own straps run
+from the west-edge pins across the keep-out to the PLL's west pins. met1 and met5 have no
+corridor. The PLL's view also blocks met1 to met5 over its body, and the power grid stops at
+the zone (section 12).
+
+The corridors that the floorplan script opens are listed below.
+
+============  ======  ==================  ==================
+Pin           Layer   x (um)              y (um)
+============  ======  ==================  ==================
+``ref_clk``   met3    0 to 21.64          432.82 to 434.18
+``ref_clk``   met2    0 to 21.52          433.02 to 433.98
+``VDDA``      met4    0 to 28.64          383.40 to 404.20
+``VSSA``      met4    0 to 28.64          463.40 to 484.20
+``clk_out``   met3    198.84 to 220.24    432.82 to 434.18
+``cfg[0]``    met3    198.84 to 220.24    465.46 to 466.82
+``cfg[1]``    met3    198.84 to 220.24    468.18 to 469.54
+``cfg[2]``    met3    198.84 to 220.24    470.90 to 472.26
+``cfg[3]``    met3    198.84 to 220.24    473.62 to 474.98
+``cfg[4]``    met3    198.84 to 220.24    476.34 to 477.70
+``cfg[5]``    met3    198.84 to 220.24    479.06 to 480.42
+``cfg[6]``    met3    198.84 to 220.24    481.78 to 483.14
+``cfg[7]``    met3    198.84 to 220.24    484.50 to 485.86
+``lock``      met3    198.84 to 220.24    487.22 to 488.58
+============  ======  ==================  ==================
 
 10.4 Blockages
 --------------
 
 Besides the PLL zone, soft placement blockages fill the five SRAM gaps, from the bottom of
 the western macro of each gap to y 1,015.1, and the three quadrant channels, from y 24.48 to
-324.48. Only repair buffers go there, so that the routes into the macros' side pins and
-the ring hops between quadrants keep their room.
+269.28. Only repair buffers go there, so that the routes into the macros' side pins and
+the ring hops between quadrants keep their room. A soft blockage also fills the south
+strip (y 0 to 24.48), where only the element inputs' buffers and hold delays are placed.
+
+From global routing on, met5 is obstructed over the whole south strip and met4 over all of
+it except below the Q1-Q2 channel (x 2,124.64 to 2,154.54), where ``conv_clk`` runs on met4.
+Any other net in the strip would have to cross a quadrant to reach the band.
 
 10.5 Pins
 ---------
 
 The die pins sit on the edges below. Signal pins are on met3 on the east and west edges and
-on met2 on the north and south edges, and the supply pins are on met4.
+on met2 on the north and south edges, except ``conv_clk`` on met4, and the supply pins are
+on met4.
 
 .. list-table::
    :header-rows: 1
@@ -815,37 +853,44 @@ on met2 on the north and south edges, and the supply pins are on met4.
      - Bits 64q to 64q+31 below 5 to 45% and bits 64q+32 to 64q+63 below 55 to 95% of
        quadrant q's width
    * - South
+     - ``conv_clk``
+     - x 2,139.46, below the middle of the Q1-Q2 channel, with no other pin within 2 um
+   * - South
      - ``elem_valid``, ``elem_slot``
-     - Within 10 um of the die centre, below the centre channel
+     - x 2,159.59 to 2,179.59, east of ``conv_clk``
+   * - North
+     - ``modem_clk``
+     - x 2,246.87, above the centre gap of the channel buffers, with no other pin within
+       2 um
    * - North
      - ``sum_data[31:0]``, ``sum_beam``, ``sum_valid``, ``sum_ready``
      - Within 200 um of the centre gap of the channel buffers (x 2,246.87)
    * - West
      - ``ring_in_frame``, ``ring_in_data[7:0]``
-     - y 264.48 to 314.48, level with Q0's ring input
+     - y 209.28 to 259.28, level with Q0's ring input
    * - West
      - ``ref_clk``
-     - y 460.7, level with the PLL's pin and inside its corridor
+     - y 433.5, level with the PLL's pin and inside its corridor
    * - West
      - ``VDDA``, ``VSSA``
-     - y 411 to 431 and y 491 to 511, level with the PLL's supply pins
+     - y 383.8 to 403.8 and y 463.8 to 483.8, level with the PLL's supply pins
    * - West
      - ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``test_mode``, ``scan_clk``, ``scan_en``
-     - y 571 to 631, above the zone
+     - y 543.8 to 603.8, above the zone
    * - West
      - ``scan_in[9:0]``, ``scan_out[9:0]``
-     - y 651 to 871
+     - y 623.8 to 843.8
    * - East
      - ``ring_out_frame``, ``ring_out_data[7:0]``
-     - y 264.48 to 314.48, level with Q3's ring output
+     - y 209.28 to 259.28, level with Q3's ring output
 
-No other pin lies on the west edge beside the zone. The south edge carries 258 pins over
-4,280 um, one per 16.6 um on average.
+No other pin lies on the west edge beside the zone. The south edge carries 259 signal pins
+over 4,280 um, one per 16.5 um on average.
 
 The quadrant has one abstract for all four copies, with the pins below. Positions are given
 as fractions of the 1,020 um width, and the ring pins as heights above the quadrant's
-south edge. Pins are on met2 on the north and south edges and on met3 on the east and west
-edges, and the supply pins are the met4 straps.
+south edge, which lies 244.8 um below the north edge. Pins are on met2 on the north and
+south edges and on met3 on the east and west edges, and the supply pins are the met4 straps.
 
 .. list-table::
    :header-rows: 1
@@ -875,10 +920,10 @@ edges, and the supply pins are the met4 straps.
      - 94 to 98%
    * - West
      - ``ring_in_frame``, ``ring_in_data[7:0]``
-     - 240 to 290 um
+     - 184.8 to 234.8 um
    * - East
      - ``ring_out_frame``, ``ring_out_data[7:0]``
-     - 240 to 290 um
+     - 184.8 to 234.8 um
 
 The ring pins lie within 60 um of the north corners, so the ring hops straight across the
 channels. It enters Q0 from the west margin below the keep-out and runs through Q0, Q1, the
@@ -1011,7 +1056,7 @@ generated from its power-grid database at every such strap end, 1 um inside the 
 
 The quadrant's grid has met1 rails and met4 straps 1.6 um wide at a pitch of 40.48 um, from
 20.24 um inside its core. Those straps are its supply pins, and the top's met5 straps cross
-them every 60 um. The crossings, 120 for ``VPWR`` and 125 for ``VGND``, are the sources of
+them every 60 um. The crossings, 96 for ``VPWR`` and 100 for ``VGND``, are the sources of
 the quadrant's drop analysis. They are generated from the quadrant's power-grid database
 and the pitch and offset of the top's met5 straps. Fed there, the quadrant's static drop is
 0.31 mV, 0.017% against its share of 0.8% (Quadrant sign-off, section 3).
