@@ -120,7 +120,7 @@ simulations. A run that does not exist yet is marked planned.
      - medium
      - Unbranched trunk to the band centre, then symmetric spines, about 1.5 ns shared, and
        OCV in the clock budget (Cyclades-BF specification, section 11). The trunk is built
-       as designed, two ``clkbuf_16`` stages along the band to the split at x 2,144.6 um,
+       as designed, two ``clkbuf_16`` stages along the band to the split at x 2,139.5 um,
        with one spine driver for each quadrant beside it (Top clock tree, section 4).
      - ``make check-clock-skew`` on the routed top of the second rebuild: skew 1.756 ns at
        ss, 1.005 ns at tt and 0.656 ns at ff (missed at ss and tt, W4); on the fifth
@@ -146,8 +146,9 @@ simulations. A run that does not exist yet is marked planned.
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
      - medium
-     - The outline is sized from the trial placement at 42%. With the synthesised area it
-       is 1,020 x 300 um (Cyclades-BF specification, section 10.2).
+     - The outline is sized from the utilisation windows (45 to 50% placed, 48 to 52%
+       final). With the synthesised area it is 1,020 x 244.8 um (Cyclades-BF
+       specification, section 10.2).
      - Floorplan check (utilisation of the placed quadrant at most 50%), Quadrant placement,
        first cut, sign-off utilisation of the quadrant
    * - R12

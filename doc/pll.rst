@@ -36,7 +36,7 @@ A keep-out of 20 um surrounds the macro on every side. The keep-out holds no
 cells and no power grid, and no routing other than the PLL's own nets on met1
 to met4. With the keep-out the PLL zone is 220 x 180 um. A zone that starts
 at the die's west edge therefore ends at x 220, short of the SRAM row at
-x 250, and its height fits the band of about 203 um.
+x 250, and its height fits the band of about 329 um.
 
 The abstract blocks met1 to met5 over the whole body. On met3 and met4 the
 blockage stops 0.5 um short of each pin, so that a minimum-width wire that

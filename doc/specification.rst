@@ -935,7 +935,7 @@ top routes met1 to met5.
 
 The core clock leaves ``u_pll/clk_out`` on the PLL's east edge and passes the clock mux in
 ``u_clock_reset`` just east of the keep-out. From there it runs unbranched along the middle
-of the band (y 461.5 um) as a trunk of two ``clkbuf_16`` stages to a splitter at x 2,144.6
+of the band (y 433.92 um) as a trunk of two ``clkbuf_16`` stages to a splitter at x 2,139.5
 um, midway between the clock pins of Q1 and Q2. Beside the splitter, one ``clkbuf_16`` for
 each quadrant drives that quadrant's spine wire, so the outer quadrants lie no more stages
 from the PLL than the inner ones. The end of each spine wire feeds a ``clkbuf_8`` just above
@@ -971,7 +971,7 @@ clock pin is reached at about the same time. The budget at the slow corner is sh
      - Budget
    * - PLL pin to the centre split (about 1,940 um)
      - 1.8 ns
-   * - Centre split to the farthest quadrant pin (about 1,720 um)
+   * - Centre split to the farthest quadrant pin (about 1,740 um)
      - 1.7 ns
    * - Inside a quadrant
      - 1.5 ns
