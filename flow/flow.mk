@@ -176,7 +176,7 @@ eco-quadrant:        $(QUAD_ECO)/6_route.odb
 finish-quadrant-eco: $(QUAD_ECO)/final.odb $(QUAD_ECO)/final.gds
 quadrant-eco-views:  $(QUAD_ECO)/bf_quadrant.lef $(foreach corner,$(CORNERS),$(QUAD_ECO)/bf_quadrant_$(corner).lib)
 
-$(QUAD_ECO)/eco.stamp: $(QUAD)/6_route.odb flow/bf_quadrant/eco.tcl $(STAGE_SCRIPTS) FORCE
+$(QUAD_ECO)/eco.stamp: $(QUAD)/6_route.odb $(QUAD)/parasitics_ss_100C_1v60.spef flow/bf_quadrant/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 $(QUAD_ECO)/finish.stamp: $(QUAD_ECO)/6_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE

@@ -107,6 +107,40 @@ if {![dict size $to_size]} {
   error "eco: no cell over [format %.2f $slew_limit] ns on the paths into the gate enables"
 }
 
+# Drivers near the library's slew limit on the routing stage's extraction
+# at ss. The estimate reads long nets with many antenna diodes far too low:
+# the product register of g_cmul[0] bit 9, 320 um and ten diodes, read 0.96
+# ns here and 1.648 ns (limit 1.5) in the sign-off of its layout.
+read_spef $frozen/parasitics_ss_100C_1v60.spef
+set extracted_limit 1.2
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $extracted_limit} {
+    continue
+  }
+  set inst      [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set inst_name [$inst getName]
+  if {[dict exists $to_size $inst_name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(1|2|4|6)$} $master]} {
+    set bigger sky130_fd_sc_hd__buf_8
+  } elseif {[regexp {^(sky130_fd_sc_hd__s?df\w+)_(1|2)$} $master -> family]} {
+    set bigger ${family}_4
+  } elseif {![regexp {__(s?dl|buf_|clkbuf_|dlygate|dlymetal)} $master] && [regexp {^(.*)_(0|1|2)$} $master -> family]} {
+    set bigger ${family}_4
+  } else {
+    set bigger ""
+  }
+  if {$bigger eq "" || [[ord::get_db] findMaster $bigger] eq "NULL"} {
+    puts [format "eco: %s (%s) at %.3f ns on the extraction has no larger size here and is left" $inst_name $master $slew]
+    continue
+  }
+  dict set to_size $inst_name [list $master $bigger $slew]
+  puts [format "eco: %s (%s) at %.3f ns on the extraction" $inst_name $master $slew]
+}
+
 # Cells that stay are held; the resized ones are legalised around them.
 global_route -start_incremental
 set held {}
