@@ -6,12 +6,13 @@ SHELL   := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test test-model test-bench test-flow test-early signoff signoff-quadrant signoff-top \
+.PHONY: all test test-model test-bench test-bench-cmul2 test-flow test-early signoff signoff-quadrant signoff-top \
         check-scan-shift-final cases model-test views clean
 
 all: views
 
 include model/model.mk
+include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
@@ -22,9 +23,10 @@ include flow/handoff.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The test command of the README: lock, bench, mutants and coverage at both
-# levels, the model's own checks, the quadrant's flow through placement with
-# its floorplan and scan checks, and the early constraint checks of every level.
-test: test-model test-bench test-flow test-early
+# levels, the bench at two multipliers, the model's own checks, the
+# quadrant's flow through placement with its floorplan and scan checks, and
+# the early constraint checks of every level.
+test: test-model test-bench test-bench-cmul2 test-flow test-early
 
 test-model: model-test
 

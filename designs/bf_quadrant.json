@@ -87,7 +87,9 @@
       "+test=stalls",
       "+test=tables",
       "+test=controls",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=both_reset",
+      "+test=acceptance"
     ],
     "timescale": "1ns/1ps"
   },

@@ -87,7 +87,10 @@
       "+test=stalls",
       "+test=tables",
       "+test=controls",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=both_reset",
+      "+test=acceptance",
+      "+test=table_reset"
     ],
     "timescale": "1ns/1ps"
   },

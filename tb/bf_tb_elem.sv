@@ -21,6 +21,7 @@ module bf_tb_elem
 
   longint       strobe_cycles [$];
   longint       set_cycles [MAX_SETS];
+  longint       set_offsets [MAX_SETS];
   int           current_set;
   bit           stop_request;
   bit           extra_sets;
@@ -59,6 +60,25 @@ module bf_tb_elem
         sets[set_count++] = {7'h0, index == 0, {16{sample}}};
     sets[set_count++] = {7'h0, 1'b1, {16{sample}}};
   endtask
+
+  // Random sets one every second cycle, as the converter sends them. A lead
+  // of sets without the strobe comes first, then slots of the given lengths
+  // and a strobe set that closes the last slot.
+  task automatic load_random(input int lead, input int lengths [$]);
+    set_count = 0;
+    repeat (lead)
+      add_random(1'b0);
+    foreach (lengths[slot])
+      for (int index = 0; index < lengths[slot]; index++)
+        add_random(index == 0);
+    add_random(1'b1);
+  endtask
+
+  function automatic void add_random(input bit strobe);
+    sets[set_count]        = {7'h0, strobe, random_bus()};
+    set_offsets[set_count] = 2 * set_count;
+    set_count++;
+  endfunction
 
   function automatic bit is_strobe(input int index);
     return sets[index][256];
@@ -126,6 +146,33 @@ module bf_tb_elem
     end
     drive_idle();
   endtask
+
+  // Sets first to last - 1 at their own offsets, counted from set first
+  task automatic play_offsets(input int first, input int last);
+    stop_request = 1'b0;
+    for (int index = first; index < last && !stop_request; index++) begin
+      if (index > first)
+        idle(int'(set_offsets[index] - set_offsets[index - 1]) - 1);
+      drive_set(index);
+      current_set       = index;
+      set_cycles[index] = cycle;
+      if (is_strobe(index))
+        strobe_cycles.push_back(cycle);
+      -> set_driven;
+    end
+    drive_idle();
+  endtask
+
+  // First set on the pins at or after the given cycle, sets still to come
+  // included, while play_offsets runs
+  function automatic int set_from(input longint from_cycle);
+    longint base;
+    base = set_cycles[current_set] - set_offsets[current_set];
+    for (int index = 0; index < set_count; index++)
+      if (base + set_offsets[index] >= from_cycle)
+        return index;
+    return set_count;
+  endfunction
 
   task automatic drive_random_set(input bit strobe);
     @(posedge core_clk);

@@ -23,6 +23,7 @@ module cyclades_bf_tb;
   localparam realtime SNAPSHOT_STEP        = 37ns;
   localparam realtime FORWARD_WINDOW       = 2us;
   localparam realtime FORWARD_SKEW         = 2ns;
+  localparam realtime RESET_STAGGER        = 50ns;
 
   // The ring and reference clocks stand in the same phase every 200 ns
   localparam realtime CLOCK_ALIGNMENT      = 5 * RING_PERIOD;
@@ -40,6 +41,17 @@ module cyclades_bf_tb;
   localparam int      SNAPSHOT_TRIALS      = 8;
   localparam int      ZERO_POWER_SETS      = 40;
   localparam int      FORWARD_MIN_EDGES    = 40;
+  localparam int      WEIGHT_SETS          = 2;
+  localparam int      TABLE_READ_START     = 154;
+  localparam int      TABLE_READ_BEAM      = 16;
+  localparam int      CLOCK_STOP_CYCLES    = 8;
+
+  // A TABLE_DATA frame started this many core cycles before t_s + 154 + 16b
+  // reaches the core's table path in the first cycles of the engine's reads
+  // of beam b, with the ring and reference clocks as the bench aligns them
+  localparam int      TABLE_WRITE_LEAD     = 41;
+
+  localparam logic [23:0] STAGGER_SIGNS    = 24'hCA_135F;
 
   localparam logic [7:0] PLL_TEST_CONFIG   = 8'hA5;
 
@@ -55,6 +67,13 @@ module cyclades_bf_tb;
     RESET_CORE,
     RESET_BOTH
   } reset_kind_t;
+
+  typedef enum int {
+    STREAM_PLAIN,
+    STREAM_RELEASE,
+    STREAM_TABLE_RESET,
+    STREAM_TABLE_LOCK
+  } stream_kind_t;
 
   // ----------------------------------------------------------------------------
   // Design ports
@@ -194,6 +213,29 @@ module cyclades_bf_tb;
   int           gradients_checked;
   int           gradients_skipped;
   bit           background_stop;
+
+  // Scoreboard of streams of random sets. Weight set 0 holds zero weights.
+  logic [23:0]  weight_sets    [WEIGHT_SETS][2][16];
+  int           slot_weights   [MAX_LINES];
+  logic [3:0]   applied_mute   [4];
+  logic [23:0]  applied_signs;
+  logic [767:0] case_weights   [MAX_LINES];
+  bit           predict_pending;
+  int           predict_first;
+  int           predict_accept;
+
+  // Stream requests. Sets from stream_shift_from on come one cycle early.
+  stream_kind_t stream_kind;
+  string        stream_what;
+  bit           stream_pending;
+  int           stream_lead;
+  int           stream_lengths [$];
+  int           stream_shift_from;
+  int           stream_first;
+  int           stream_phase;
+  bit           stream_beam;
+  int           stream_fall;
+  logic [31:0]  stream_word;
 
   // ----------------------------------------------------------------------------
   // Small helpers
@@ -788,6 +830,212 @@ module cyclades_bf_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Scoreboard of random streams
+  // ----------------------------------------------------------------------------
+  // Streams of random sets take the settings' reset values, which keep every
+  // gradient at 0, so every element reads steering word 0 and the weights
+  // follow from the tables alone.
+  function automatic int weight_limit(input longint value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2047)
+      return -2047;
+    return int'(value);
+  endfunction
+
+  function automatic logic [23:0] engine_weight(input logic [31:0] steer, input logic [31:0] cal);
+    longint cosine;
+    longint sine;
+    longint cal_i;
+    longint cal_q;
+    cosine = longint'($signed(steer[31:16]));
+    sine   = longint'($signed(steer[15:0]));
+    cal_i  = longint'($signed(cal[23:12]));
+    cal_q  = longint'($signed(cal[11:0]));
+    return {12'(weight_limit((cosine * cal_i - sine * cal_q + 64'sd16384) >>> 15)),
+            12'(weight_limit((cosine * cal_q + sine * cal_i + 64'sd16384) >>> 15))};
+  endfunction
+
+  task automatic zero_gradient_weights(input int set, input int channel);
+    for (int beam = 0; beam < 2; beam++)
+      for (int element = 0; element < 16; element++)
+        weight_sets[set][beam][element] = engine_weight(table_word(1'b0, 1'(beam), 0),
+                                                        table_word(1'b1, 1'(beam),
+                                                                   16 * element + channel));
+  endtask
+
+  function automatic longint round_channel(input longint value);
+    longint rounded;
+    rounded = (value + 64) >>> 7;
+    if (rounded > 32767)
+      return 32767;
+    if (rounded < -32768)
+      return -32768;
+    return rounded;
+  endfunction
+
+  function automatic logic [31:0] expected_sum(input logic [255:0] data, input int set,
+                                               input bit beam);
+    int          element;
+    longint      sample_i;
+    longint      sample_q;
+    longint      weight_i;
+    longint      weight_q;
+    longint      product_i;
+    longint      product_q;
+    longint      partial_i;
+    longint      partial_q;
+    longint      total_i;
+    longint      total_q;
+    logic [23:0] weight;
+
+    total_i = 0;
+    total_q = 0;
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      product_i = 0;
+      product_q = 0;
+      for (int k = 0; k < 4; k++) begin
+        element = 4 * quadrant + k;
+        if (applied_mute[quadrant][k])
+          continue;
+        sample_i  = longint'($signed(data[16 * element + 8 +: 8]));
+        sample_q  = longint'($signed(data[16 * element +: 8]));
+        weight    = weight_sets[set][beam][element];
+        weight_i  = longint'($signed(weight[23:12]));
+        weight_q  = longint'($signed(weight[11:0]));
+        product_i = product_i + sample_i * weight_i - sample_q * weight_q;
+        product_q = product_q + sample_i * weight_q + sample_q * weight_i;
+      end
+      partial_i = longint'($signed(21'((product_i + 1) >>> 1)));
+      partial_q = longint'($signed(21'((product_q + 1) >>> 1)));
+      if (applied_signs[12 * beam + quadrant]) begin
+        total_i = total_i - partial_i;
+        total_q = total_q - partial_q;
+      end else begin
+        total_i = total_i + partial_i;
+        total_q = total_q + partial_q;
+      end
+    end
+    return {16'(round_channel(total_i)), 16'(round_channel(total_q))};
+  endfunction
+
+  // Word k of a slot is the sum of its k-th whole set, and zero after the last
+  function automatic void predict_slot(input int slot, input int taken [$], inout int words);
+    logic [31:0] value;
+    for (int k = 0; k < SLOT_SETS; k++)
+      for (int beam = 0; beam < 2; beam++) begin
+        value = 32'h0;
+        if (k < taken.size())
+          value = expected_sum(elem.sets[taken[k]][255:0], slot_weights[slot], 1'(beam));
+        sum.expected[words++] = {3'b000, 1'(beam), value};
+      end
+  endfunction
+
+  // Expected words of every slot that the sets from first on close, slot 0
+  // opened by the first strobe set among them. A set without the strobe is
+  // taken accept_cycles or more after the last one taken, a strobe set
+  // always. A set that a strobe cuts before its last step sends no word.
+  task automatic predict_words(input int first, input int accept_cycles);
+    int     taken [$];
+    longint last_taken;
+    longint offset;
+    int     slot;
+    int     words;
+
+    slot       = -1;
+    words      = 0;
+    last_taken = 0;
+    for (int index = first; index < elem.set_count; index++) begin
+      offset = elem.set_offsets[index];
+      if (elem.is_strobe(index)) begin
+        if (slot >= 0) begin
+          if (offset - last_taken < accept_cycles && taken.size() > 1)
+            void'(taken.pop_back());
+          predict_slot(slot, taken, words);
+        end
+        slot++;
+        taken.delete();
+        taken.push_back(index);
+        last_taken = offset;
+      end else if (slot >= 0 && offset - last_taken >= accept_cycles) begin
+        taken.push_back(index);
+        last_taken = offset;
+      end
+    end
+    sum.expected_count = words;
+  endtask
+
+  // One process forms the words for every caller, and one runs every
+  // stream, so that their loops are not copied into each caller.
+  initial begin : predictor
+    forever begin
+      wait (predict_pending);
+      predict_words(predict_first, predict_accept);
+      predict_pending = 1'b0;
+    end
+  end
+
+  task automatic predict_stream(input int first, input int accept_cycles);
+    predict_first   = first;
+    predict_accept  = accept_cycles;
+    predict_pending = 1'b1;
+    wait (!predict_pending);
+  endtask
+
+  // The scoreboard must give the model's own words and weights of case
+  // reset_mute, whose sets come every second cycle and are all taken at four
+  // multipliers. The case leaves every setting but MUTE at its reset value.
+  task automatic check_scoreboard();
+    logic [35:0] model_words [$];
+
+    load_case("reset_mute");
+    $readmemh("tests/cases/reset_mute/weights.hex", case_weights);
+    zero_gradient_weights(1, 0);
+    for (int beam = 0; beam < 2; beam++)
+      for (int element = 0; element < 16; element++)
+        check_equal(weight_sets[1][beam][element],
+                    case_weights[1][24 * (16 * beam + element) +: 24],
+                    $sformatf("scoreboard weight of beam %0d element %0d", beam, element));
+
+    for (int index = 0; index < sum.expected_count; index++)
+      model_words.push_back(sum.expected[index]);
+    for (int index = 0; index < elem.set_count; index++)
+      elem.set_offsets[index] = 2 * index;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      applied_mute[quadrant] = 4'(config_value(quadrant, REG_MUTE));
+    applied_signs   = SIGNS_DEFAULT[23:0];
+    slot_weights    = '{default: 1};
+    slot_weights[0] = 0;
+    predict_stream(0, 2);
+
+    check_equal(sum.expected_count, model_words.size(), "scoreboard words of case reset_mute");
+    for (int index = 0; index < model_words.size(); index++)
+      check_equal(sum.expected[index], model_words[index],
+                  $sformatf("scoreboard word %0d of case reset_mute", index));
+  endtask
+
+  // Applied settings follow the register shadow, and the weights the tables
+  task automatic scoreboard_settings();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      applied_mute[quadrant] = mute[quadrant];
+    applied_signs = settings[0][23:0];
+    for (int beam = 0; beam < 2; beam++)
+      for (int element = 0; element < 16; element++)
+        weight_sets[0][beam][element] = 24'h0;
+    zero_gradient_weights(1, 0);
+  endtask
+
+  function automatic int strobe_after(input int first, input int count);
+    for (int index = first; index < elem.set_count; index++)
+      if (elem.is_strobe(index)) begin
+        if (count == 0)
+          return index;
+        count--;
+      end
+    return elem.set_count;
+  endfunction
+
+  // ----------------------------------------------------------------------------
   // Workload
   // ----------------------------------------------------------------------------
   task automatic run_workload();
@@ -1039,8 +1287,7 @@ module cyclades_bf_tb;
   endtask
 
   // A lost reference drops lock, which resets the core. With the ring in reset
-  // as well, the quadrants' MUTE registers return to 0 and the top keeps its
-  // settings.
+  // as well, every setting keeps its value, the quadrants' MUTE included.
   task automatic lock_loss(input bit with_ring_reset);
     string what;
     what = "lock loss alone";
@@ -1075,8 +1322,6 @@ module cyclades_bf_tb;
       end
     join
 
-    if (with_ring_reset)
-      remember(1, REG_MUTE, 32'h0);
     check_settings(what);
     wait_status(32'h1 << STATUS_PLL_LOCK, 32'h1 << STATUS_PLL_LOCK, LOCK_TIMEOUT,
                 {what, ": lock again"});
@@ -1529,14 +1774,17 @@ module cyclades_bf_tb;
     ring.read_expect(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, 1'b0, 0), '1,
                      "TABLE_ADDR word wraps after 511");
 
-    // A core in reset performs no table write, so the second and third overrun
-    rst_n = 1'b0;
+    // With the reference stopped the core clock stands, so the first write
+    // waits and the second and third overrun
+    ref_run = 1'b0;
+    #(REFERENCE_GAP);
     ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, 1'b1, 10));
     for (int word = 10; word < 13; word++)
       ring.write(NODE_TOP, REG_TABLE_DATA, steer_table1[word]);
     read_status(status);
     check(status[STATUS_TABLE_BUSY] && status[STATUS_OVERRUN],
-          $sformatf("table_busy and table_overrun with the core in reset, STATUS %08h", status));
+          $sformatf("table_busy and table_overrun with the core clock stopped, STATUS %08h",
+                    status));
     ring.read_expect(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, 1'b1, 11), '1,
                      "TABLE_ADDR counts only the accepted write");
     ring.read_expect(NODE_TOP, REG_TABLE_DATA, steer_table1[10], '1,
@@ -1548,10 +1796,9 @@ module cyclades_bf_tb;
       if (steer_loaded[1][word] && steer_table1[word] != steer_table1[10])
         moved_word = word;
     ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, 1'b1, moved_word));
-    #(CORE_RESET_MIN);
-    rst_n = 1'b1;
+    ref_run = 1'b1;
     wait_status(32'h1 << STATUS_TABLE_BUSY, 32'h0, SETTLE_TIMEOUT,
-                "queued table write done after the core reset");
+                "queued table write done once the core clock runs again");
     ring.write(NODE_TOP, REG_STATUS_CLEAR, 32'h1 << STATUS_OVERRUN);
     wait_status(32'h1 << STATUS_OVERRUN, 32'h0, SETTLE_TIMEOUT, "table_overrun cleared");
 
@@ -1630,6 +1877,378 @@ module cyclades_bf_tb;
     ring.write(NODE_TOP, REG_STATUS_CLEAR, STICKY_ALL);
     wait_status(STICKY_ALL, 32'h0, SETTLE_TIMEOUT, "STATUS_CLEAR clears every sticky bit");
     ring_frames();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Random streams with resets
+  // ----------------------------------------------------------------------------
+  // A stream is slots of random sets from a core that has just left reset,
+  // the first slot on zero weights and the others on weight set 1. The
+  // kinds other than STREAM_PLAIN reset the core in its fourth slot while
+  // the stream goes on, and check the slots that follow the release.
+  task automatic run_stream(input stream_kind_t kind, input string what);
+    stream_kind    = kind;
+    stream_what    = what;
+    stream_pending = 1'b1;
+    wait (!stream_pending);
+  endtask
+
+  task automatic set_steer_word(input bit beam, input logic [31:0] word);
+    if (beam)
+      steer_table1[0] = word;
+    else
+      steer_table0[0] = word;
+  endtask
+
+  function automatic longint read_start(input bit beam);
+    return elem.set_cycles[3 * SLOT_SETS] + TABLE_READ_START + TABLE_READ_BEAM * beam;
+  endfunction
+
+  // Words before the reset are checked, and the slots after the release
+  // are predicted from the first set that the core can take
+  task automatic core_reset_in_stream();
+    check(sum.mismatches == 0 && sum.position >= 2 * SLOT_WORDS,
+          $sformatf("%s: %0d words matched before the reset", stream_what, sum.position));
+    sum.ignore();
+    rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    rst_n = 1'b1;
+
+    if (stream_kind == STREAM_TABLE_RESET) begin
+      set_steer_word(stream_beam, stream_word);
+      zero_gradient_weights(1, 0);
+    end
+    stream_first    = elem.set_from(cycle + 4);
+    slot_weights[0] = 0;
+    predict_stream(stream_first, SET_SPACING);
+    sum.start(sum.expected_count);
+  endtask
+
+  // The release comes three cycles before the first cycle out of reset,
+  // which falls at phase stream_phase of four cycles counted from set 0
+  task automatic release_at_phase();
+    longint release_cycle;
+    elem.wait_set(3 * SLOT_SETS + SLOT_SETS / 4);
+    release_cycle = cycle + 20;
+    while ((release_cycle + 3 - elem.set_cycles[0]) % 4 != stream_phase)
+      release_cycle++;
+    wait_cycle(release_cycle - 19);
+    #(DRIVE_DELAY + 19 * clocks.core_period - CORE_RESET_MIN);
+    core_reset_in_stream();
+  endtask
+
+  // TABLE_ADDR goes to steering word 0 of the beam in the third slot, and
+  // the TABLE_DATA write is timed to reach the core early in the engine's
+  // reads of that beam after the fourth strobe, so that it waits for them.
+  // A core reset then falls stream_fall cycles into the reads, or the
+  // reference stops so that the core clock's last edge comes during them
+  // and lock drops. The write must wait with table_busy at 1.
+  task automatic table_write_in_stream();
+    elem.wait_set(2 * SLOT_SETS + SLOT_SETS / 2);
+    ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, stream_beam, 0));
+    ring.read_expect(NODE_TOP, REG_STATUS, 32'h0, 32'h1 << STATUS_TABLE_BUSY,
+                     {stream_what, ": table_busy before the write"});
+    elem.wait_set(3 * SLOT_SETS);
+    wait_cycle(read_start(stream_beam) - TABLE_WRITE_LEAD);
+    fork
+      ring.write(NODE_TOP, REG_TABLE_DATA, stream_word);
+      begin
+        if (stream_kind == STREAM_TABLE_RESET) begin
+          wait_cycle(read_start(stream_beam) + stream_fall);
+          #(DRIVE_DELAY);
+          core_reset_in_stream();
+        end else begin
+          do begin
+            @(posedge ref_clk);
+            #(DRIVE_DELAY);
+          end while (cycle + CLOCK_STOP_CYCLES < read_start(stream_beam) + 2);
+          check(sum.mismatches == 0 && sum.position >= 2 * SLOT_WORDS,
+                $sformatf("%s: %0d words matched before the loss", stream_what, sum.position));
+          sum.ignore();
+          elem.stop();
+          ref_run = 1'b0;
+        end
+      end
+    join
+    if (stream_kind == STREAM_TABLE_LOCK) begin
+      #(REFERENCE_GAP / 2);
+      ring.read_expect(NODE_TOP, REG_STATUS, 32'h1 << STATUS_TABLE_BUSY,
+                       (32'h1 << STATUS_TABLE_BUSY) | (32'h1 << STATUS_PLL_LOCK),
+                       {stream_what, ": table_busy with the write taken and lock lost"});
+      ref_run = 1'b1;
+    end
+  endtask
+
+  task automatic stream_body();
+    bit reached;
+
+    wait_ready_for_traffic();
+    scoreboard_settings();
+    elem.load_random(stream_lead, stream_lengths);
+    if (stream_shift_from >= 0)
+      for (int index = stream_shift_from; index < elem.set_count; index++)
+        elem.set_offsets[index]--;
+    slot_weights    = '{default: 1};
+    slot_weights[0] = 0;
+    stream_first    = 0;
+    predict_stream(0, SET_SPACING);
+    sum.start(sum.expected_count);
+    elem.restart();
+    fork
+      elem.play_offsets(0, elem.set_count);
+      begin
+        case (stream_kind)
+          STREAM_RELEASE:     release_at_phase();
+          STREAM_TABLE_RESET: table_write_in_stream();
+          STREAM_TABLE_LOCK:  table_write_in_stream();
+          default:            ;
+        endcase
+      end
+    join
+
+    if (stream_kind == STREAM_TABLE_LOCK)
+      return;
+    sum.wait_words(sum.expected_count, DRAIN_TIMEOUT, reached);
+    check(reached, $sformatf("%s: %0d of %0d sum words delivered", stream_what, sum.position,
+                             sum.expected_count));
+    sum.wait_quiet(200);
+    note($sformatf("%s: %0d of %0d words, %0d of them wrong", stream_what, sum.position,
+                   sum.expected_count, sum.mismatches));
+    check_equal(sum.position, sum.expected_count, {stream_what, ": sum word count"});
+    if (sum.position > 0)
+      check_equal(sum.word_cycles[0] - elem.set_cycles[strobe_after(stream_first, 1)],
+                  FIRST_WORD_CYCLES,
+                  {stream_what, ": cycles from the second strobe to the first word"});
+    check_status((32'h1 << STATUS_ZERO0) | (32'h1 << STATUS_ZERO1),
+                 {stream_what, ": STATUS at the end"});
+  endtask
+
+  initial begin : streamer
+    forever begin
+      wait (stream_pending);
+      stream_body();
+      stream_pending = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Settings across staggered resets
+  // ----------------------------------------------------------------------------
+  // The two pins are never low together in the first nine sequences, so
+  // SIGNS and every quadrant's MUTE keep their written values, whatever the
+  // PLL's lock does, and the core applies them again after its replay. The
+  // last two hold both pins low together for the minimum overlap, which
+  // clears them.
+  task automatic write_stagger_settings();
+    logic [3:0] values [4] = '{4'h8, 4'h9, 4'h2, 4'h6};
+    setting_write(NODE_TOP, REG_SIGNS, {8'h0, STAGGER_SIGNS});
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      setting_write(quadrant, REG_MUTE, {28'h0, values[quadrant]});
+  endtask
+
+  // rst_n rises in the middle of a core cycle
+  task automatic core_then_ring(input realtime gap);
+    @(posedge core_clk);
+    #(19.5 * clocks.core_period - CORE_RESET_MIN);
+    rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    rst_n = 1'b1;
+    #(gap);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MIN);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_then_core(input realtime gap);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_MIN);
+    ring_rst_n = 1'b1;
+    #(gap);
+    rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    rst_n = 1'b1;
+  endtask
+
+  // Lock drops while ring_rst_n is low, and ring_rst_n rises ring_hold after
+  // the reference returns
+  task automatic lock_loss_in_ring_reset(input realtime ring_hold);
+    ring_rst_n = 1'b0;
+    #(RING_PERIOD);
+    ref_run = 1'b0;
+    #(REFERENCE_GAP);
+    ref_run = 1'b1;
+    #(ring_hold);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic overlapping_resets(input bit core_first);
+    if (core_first)
+      rst_n = 1'b0;
+    else
+      ring_rst_n = 1'b0;
+    #(RESET_STAGGER);
+    assert_reset(RESET_BOTH);
+    #(CORE_RESET_MIN);
+    if (core_first)
+      rst_n = 1'b1;
+    else
+      ring_rst_n = 1'b1;
+    #(RESET_STAGGER);
+    release_reset(RESET_BOTH);
+  endtask
+
+  task automatic run_both_reset();
+    string   what;
+    realtime core_gaps [4] = '{1ns, 4ns, 7ns, 10ns};
+    realtime ring_gaps [3] = '{5ns, 15ns, 30ns};
+    realtime ring_holds [2] = '{REFERENCE_GAP, RELOCK_TIME};
+
+    load_tables();
+    write_config();
+    write_stagger_settings();
+    stream_lead       = 0;
+    stream_lengths    = '{SLOT_SETS, SLOT_SETS};
+    stream_shift_from = -1;
+
+    for (int step = 0; step < 12; step++) begin
+      ring.hold();
+      if (step == 0) begin
+        what = "SIGNS and MUTE written";
+      end else if (step < 5) begin
+        what = $sformatf("ring_rst_n falling %0.0f ns after rst_n rises",
+                         core_gaps[step - 1] / 1ns);
+        core_then_ring(core_gaps[step - 1]);
+      end else if (step < 8) begin
+        what = $sformatf("rst_n falling %0.0f ns after ring_rst_n rises",
+                         ring_gaps[step - 5] / 1ns);
+        ring_then_core(ring_gaps[step - 5]);
+      end else if (step < 10) begin
+        what = $sformatf("lock lost in a ring reset released %0.0f us after the reference returns",
+                         ring_holds[step - 8] / 1us);
+        lock_loss_in_ring_reset(ring_holds[step - 8]);
+      end else begin
+        what = "both resets overlapping for the minimum length, ring_rst_n first";
+        if (step == 10)
+          what = "both resets overlapping for the minimum length, rst_n first";
+        overlapping_resets(step == 10);
+        shadow_defaults();
+      end
+      wait_ring_cycles(8);
+      ring.resume();
+
+      check_settings(what);
+      if (step >= 10)
+        setting_write(NODE_TOP, REG_PLL_CFG, {24'h0, PLL_TEST_CONFIG});
+      run_stream(STREAM_PLAIN, what);
+      if (step >= 10)
+        write_stagger_settings();
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Element sets against the capture steps
+  // ----------------------------------------------------------------------------
+  // Every strobe set must open a slot, also when the stream starts one set
+  // before its first strobe, when the core leaves reset at any phase of the
+  // stream, and when a slot of 255 sets puts the next strobe at the other
+  // phase. At four multipliers a strobe set one cycle behind a taken set is
+  // taken too, and the set before it sends no word.
+  task automatic run_acceptance();
+    string        what;
+    stream_kind_t kind;
+
+    load_tables();
+    write_config();
+
+    for (int trial = 0; trial < 8; trial++) begin
+      if (trial == 7 && bf_pkg::NUM_CMUL != 4)
+        break;
+      kind              = STREAM_PLAIN;
+      stream_lead       = 0;
+      stream_lengths    = '{SLOT_SETS, SLOT_SETS};
+      stream_shift_from = -1;
+      if (trial == 0) begin
+        what        = "stream led by a set without the strobe";
+        stream_lead = 1;
+      end else if (trial < 5) begin
+        kind           = STREAM_RELEASE;
+        stream_phase   = trial - 1;
+        what           = $sformatf("core out of reset at phase %0d of the stream", stream_phase);
+        stream_lengths = '{SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS};
+      end else if (trial < 7) begin
+        what           = "strobe at the other phase after a slot of 255 sets";
+        stream_lengths = '{SLOT_SETS, SLOT_SETS - 1, SLOT_SETS, SLOT_SETS};
+        if (trial == 6) begin
+          what        = "stream led by a set, then a slot of 255 sets";
+          stream_lead = 1;
+        end
+      end else begin
+        what              = "strobe set one cycle behind a taken set";
+        stream_lengths    = '{SLOT_SETS, SLOT_SETS, SLOT_SETS};
+        stream_shift_from = 2 * SLOT_SETS;
+      end
+      pulse_reset(RESET_CORE, 2 * CORE_RESET_MIN);
+      run_stream(kind, what);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Table writes against core resets
+  // ----------------------------------------------------------------------------
+  // Each trial writes steering word 0 of one beam, which every element reads
+  // at gradient 0, with another word of the table. Six trials reset the core
+  // while the write waits for the engine's reads, two stop the reference
+  // instead, and the last writes the word while rst_n is held low. The new
+  // word must act from the second slot after the core's release.
+  task automatic run_table_reset();
+    string what;
+    int    fall_cycles [3] = '{3, 7, 11};
+
+    load_case("reset");
+    load_tables();
+    write_config();
+    stream_lead       = 0;
+    stream_shift_from = -1;
+
+    for (int trial = 0; trial < 9; trial++) begin
+      // Word 0 of both beams is written again as the bench holds it, so a
+      // write lost in one trial does not spill into the next
+      for (int beam = 0; beam < 2; beam++) begin
+        ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, 1'(beam), 0));
+        ring.write(NODE_TOP, REG_TABLE_DATA, table_word(1'b0, 1'(beam), 0));
+        wait_status(32'h1 << STATUS_TABLE_BUSY, 32'h0, SETTLE_TIMEOUT,
+                    "steering word 0 written again");
+      end
+
+      stream_beam    = (trial < 6) ? 1'(trial / 3) : 1'(trial % 2);
+      stream_word    = table_word(1'b0, stream_beam, (37 + 61 * trial) % 512);
+      stream_lengths = '{SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS, SLOT_SETS};
+      pulse_reset(RESET_CORE, 2 * CORE_RESET_MIN);
+
+      if (trial < 6) begin
+        stream_fall = fall_cycles[trial % 3];
+        what        = $sformatf("TABLE_DATA of beam %0d caught by rst_n %0d cycles into the reads",
+                                stream_beam, stream_fall);
+        run_stream(STREAM_TABLE_RESET, what);
+      end else begin
+        if (trial < 8) begin
+          what = $sformatf("TABLE_DATA of beam %0d caught by a loss of lock", stream_beam);
+          run_stream(STREAM_TABLE_LOCK, what);
+          #(RELOCK_TIME);
+        end else begin
+          what  = $sformatf("TABLE_DATA of beam %0d accepted in a core reset", stream_beam);
+          rst_n = 1'b0;
+          ring.write(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, stream_beam, 0));
+          ring.write(NODE_TOP, REG_TABLE_DATA, stream_word);
+          rst_n = 1'b1;
+        end
+        set_steer_word(stream_beam, stream_word);
+        stream_lengths = '{SLOT_SETS, SLOT_SETS};
+        run_stream(STREAM_PLAIN, what);
+      end
+      ring.read_expect(NODE_TOP, REG_TABLE_ADDR, table_address(1'b0, stream_beam, 1), '1,
+                       {what, ": TABLE_ADDR after the write"});
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1721,6 +2340,8 @@ module cyclades_bf_tb;
     background_stop   = 1'b0;
 
     start_up();
+    if (test == "both_reset" || test == "acceptance" || test == "table_reset")
+      check_scoreboard();
     case (test)
       "workload":       run_workload();
       "tracking":       run_tracking();
@@ -1733,6 +2354,9 @@ module cyclades_bf_tb;
       "tables":         run_tables();
       "controls":       run_controls();
       "test_mode":      run_test_mode();
+      "both_reset":     run_both_reset();
+      "acceptance":     run_acceptance();
+      "table_reset":    run_table_reset();
       default:          check(1'b0, {"known run name: ", test});
     endcase
 
