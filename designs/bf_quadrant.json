@@ -88,7 +88,6 @@
       "+test=tables",
       "+test=controls",
       "+test=test_mode",
-      "+test=both_reset",
       "+test=acceptance"
     ],
     "timescale": "1ns/1ps"

@@ -88,9 +88,7 @@
       "+test=tables",
       "+test=controls",
       "+test=test_mode",
-      "+test=both_reset",
-      "+test=acceptance",
-      "+test=table_reset"
+      "+test=acceptance"
     ],
     "timescale": "1ns/1ps"
   },

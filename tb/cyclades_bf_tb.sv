@@ -2345,13 +2345,13 @@ module cyclades_bf_tb;
     case (test)
       "workload":       run_workload();
       "tracking":       run_tracking();
-      "resets":         run_resets();
+      "resets":         begin run_resets(); run_both_reset(); end
       "reset_length":   run_reset_length();
       "reset_transfer": run_reset_transfer();
       "release":        run_release();
       "strobes":        run_strobes();
       "stalls":         run_stalls();
-      "tables":         run_tables();
+      "tables":         begin run_tables(); run_table_reset(); end
       "controls":       run_controls();
       "test_mode":      run_test_mode();
       "both_reset":     run_both_reset();
