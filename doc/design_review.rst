@@ -460,9 +460,8 @@ simulations. A run that does not exist yet is marked planned.
        replay never completes, yet each quadrant applies the ``MUTE`` payload that it took
        at the core's release.
      - low
-     - None yet. The interface's rule (every group received since the core reset) is what
-       the design does and what ``test=resets`` expects. The specification's sentence is to
-       be brought in line with it.
+     - The specification now states the interface's rule (every group received since the
+       core reset), which is what the design does and what ``test=resets`` expects.
      - ``test=resets`` (case ``reset_mute``)
    * - W14
      - The quadrant's element bus budget (5.0 ns after the core clock's mean arrival, Quadrant
@@ -508,3 +507,14 @@ simulations. A run that does not exist yet is marked planned.
        The final ECO stage then takes the outer quadrants' clock offsets out, and flat
        timing on its layout passes in both modes (sections 5 and 6).
      - Sign-off slack, ``make check-flat-timing``
+   * - W15
+     - The table write path (the command link's core side, the pending write and the table
+       ports) takes the table reset, while the engine's read flag, which holds a write back
+       for the cycle of a read of its beam, takes the core reset. The core reset asserts
+       asynchronously, so an assertion within a setup window of a core edge can reach the
+       table port registers through that flag, a reset-domain crossing.
+     - low
+     - None in the design. At worst a write's enable and its done flag could settle apart
+       at that one edge, which would lose that write or perform it twice. The sign-off's crossing check judges clock domains, not reset
+       domains, and no simulation covers the window. Found by reasoning.
+     - None

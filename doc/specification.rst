@@ -580,8 +580,8 @@ interface, section 11.
      - The table contents
 
 After a core reset the core asks the ring side to send every setting again (the replay of
-Cyclades-BF interface, section 8) and applies none before the first strobe after the
-replay is complete. Until then the applied copies hold the register defaults. Element sets
+Cyclades-BF interface, section 8) and applies none before the first strobe by which every
+setting group has arrived since the core reset. Until then the applied copies hold the register defaults. Element sets
 before the first strobe after the reset are multiplied but not used by the detector or the
 channel buffer. The active weights are 0 until the first swap, so the first slot after a
 core reset has zero sum power and sets ``zero_power`` for both beams.

@@ -1,0 +1,99 @@
+=============================
+Sixth rebuild, both levels
+=============================
+
+Three RTL faults and a weak keep-out check were mended together, and both levels were laid
+out again from synthesis, since the quadrant gained a port. The rebuild ran from an empty
+build folder on eight threads, from the commits ``8a899b4`` (RTL), ``06f45dc`` (final ECO
+stage), ``90e53dd`` (PLL corridors and keep-out check) and ``9c4b42d`` (quadrant sizing
+stage). Figures below are from the stages' own reports and logs of that build and from the
+sign-off runs named.
+
+1. Causes and changes
+=====================
+
+The table lists each change with the fault that it answers.
+
+=====================================================  ==========================================
+Change                                                 Cause
+=====================================================  ==========================================
+Each quadrant takes the top's both reset on a port     The quadrants formed their both reset from
+of its own (``both_rst_n``), re-timed by one local     their reset ports, which carry the
+stage                                                  synchronised core reset with the lock term
+                                                       and the synchronised ring reset. A core
+                                                       reset next to a ring reset, or a loss of
+                                                       lock during a ring reset, cleared ``MUTE``
+                                                       with neither pin pair low together
+A strobe set is always accepted and restarts the       At ``NUM_CMUL`` = 2 a set takes four steps
+capture's steps                                        and sets come every second cycle. After a
+                                                       core release at (E - c0) mod 4 of 1 or 2
+                                                       every strobe fell on a dropped set, so no
+                                                       slot ever started
+The core side of the command link, the pending table   A core reset cleared a write that the core
+write and the table ports take the table reset (both   had taken after the ring side had seen the
+pins low, released on the core clock)                  acknowledge, with ``table_busy`` at 0 and
+                                                       the old word in the table
+PLL zone open only in one corridor per pin; the        Bands 2 um either side of every PLL pin
+floorplan check judges every wire, via and patch       ran the whole zone width on met1 to met4,
+                                                       and the check skipped every net that was
+                                                       not special
+Quadrant sizing stage also sizes drivers over 1.2 ns   The new quadrant's product register of
+on the routing stage's extraction                      ``g_cmul[0]`` bit 9 drove 320 um and ten
+                                                       antenna diodes at 1.648 ns (limit 1.5) and
+                                                       127.8 fF (limit 115.4) at ss; the stage's
+                                                       estimate read it at 0.96 ns
+Final ECO stage: masters-only clock balance by         Flat skew at ss missed (0.748 ns) on the
+extremes, and buffers of drive 1 or 2 over 80% of      release 1.3 layout; the balance passed it
+the slew limit taken to ``buf_4`` before the route     on its own run, whose one electrical miss
+                                                       was a ``buf_2`` over 232 um
+=====================================================  ==========================================
+
+The bench gained three sequences, each of which fails on ``8b0e18c`` and passes on
+``8a899b4`` as separate runs (``both_reset``, ``acceptance``, ``table_reset``), at
+``NUM_CMUL`` = 4 in the sign-off's bench and at 2 in ``make test-bench-cmul2``. In the
+sign-off's bench the first and third run on after ``resets`` and ``tables``, since its
+design check allows twelve runs at each level.
+
+2. Quadrant
+===========
+
+The quadrant ran from synthesis to its views in 20 minutes. Its figures at each stage, at
+ss on the stage's own estimate or extraction, are shown below.
+
+======================  ===========  ===========  ===========
+Stage                   Setup (ns)   Hold (ns)    Utilisation
+======================  ===========  ===========  ===========
+Placement               0.586 (tree  0.048 (tree  49.0%
+                        stage)       stage, ff)
+Routing                 0.341        0.051 (ff)   50.7%
+Final                   0.050        0.059 (ff)   50.7%
+Sizing stage, final     1.177        0.058 (ff)   50.8%
+======================  ===========  ===========  ===========
+
+The first layout checks of the sized quadrant (``signoff run --only`` slack, clocks,
+electrical, routing, antenna, DRC, LVS, crossings, equivalence, grid and IR) failed
+electrical on the product register above, 14 pins over at ss. With the sizing stage's new
+rule (eleven cells sized, ``check-quadrant-eco-abstract`` passing) the same checks pass:
+setup +1.176 ns, hold +0.033 ns.
+
+3. Top up to global routing
+===========================
+
+The top's placement left ``elem_valid`` and ``elem_slot`` into the outer quadrants short
+of setup, as in the fifth rebuild: -0.416 ns at ss into ``u_quad3`` with ideal clocks,
+where the quadrant's view asks 3.35 ns of setup behind 1.21 ns of its own tree. After the
+tree stage and global routing only two paths stay short, both from those pins into
+``u_quad0``.
+
+==================================  ================  ================
+Figure                              Fifth rebuild     Sixth rebuild
+==================================  ================  ================
+Placement, setup after repair       +0.083 ns         -0.416 ns
+Global route overflow               0                 0
+Setup after global route, ss        -0.200 ns         -0.055 ns
+Hold after global route (ss, ff)    +0.358, +0.057    +0.386, +0.053
+Cells after global route            94,381            95,266
+==================================  ================  ================
+
+Detailed routing started with setup short of the +0.5 ns set for it, on those two paths
+alone, which the ECO stage has closed before.

@@ -15,71 +15,26 @@ leaves the block on two forwarded clocks, `conv_clk` to the converter interface 
 
 ## Status
 
-Both levels are signed off. The latest full run is one `make signoff` on the fifth
-rebuild's layouts, with the quadrant through its sizing stage and the top through the
-third pass of its ECO stage and the final ECO stage, from a checkout of commit `e1e35ae`
-(runs/sized_quadrant.rst, section 6): both levels from their stamped stages, the sign-off
-command on each, and the project's own checks on the final layouts. `signoff run
---release` ran at both levels on the same layouts beside it.
+Cyclades-BF is not signed off. The RTL changed at commit `8a899b4` (the quadrants' both
+reset, the acceptance of strobe sets and table writes across a core reset) and the
+quadrant gained a port, so both levels are being laid out again from synthesis (the sixth
+rebuild, runs/rebuild_sixth.rst), and `make signoff` has not yet run on the result. No
+layout of the current RTL has a SIGNOFF PASS. Release 1.3 (runs/release_1_3.rst) and the
+figures of the tables below, from `make signoff` at commit `e1e35ae`, are of the RTL
+before that change, and that run also missed flat skew at ss (0.748 ns against 0.7 ns).
 
-| Level | Verdict | Record |
+The state of the sixth rebuild at this commit:
+
+| Level | Reached | Figures |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | runs/sized_quadrant.rst, section 6 |
-| `cyclades_bf` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | runs/sized_quadrant.rst, section 6 |
+| `bf_quadrant` | final layout and sizing stage, views | `signoff run --only` slack, clocks, electrical, routing, antenna, DRC, LVS pass on the sized quadrant (setup +1.176 ns, hold +0.033 ns); bench and design checks pass; the full sign-off has not run |
+| `cyclades_bf` | detailed routing | global route without overflow, setup -0.055 ns at ss on two `elem_slot` and `elem_valid` paths into `u_quad0`, hold +0.053 ns |
 
-At the top, routing, DRC, LVS, antennas and electrical are clean, slack passes in both
-modes at every corner (setup +0.533 ns at ss, hold and removal +0.033 ns at worst), and so
-do clocks (clock slew 113 ps at tt), IR drop (0.77%), power (151.0 mW), crossings,
-equivalence, the bench, gate-level simulation, mutants and the rest. Of the project's own
-checks, flat skew misses at ss (0.748 ns, limit 0.7 ns; tt and ff pass) and stands in
-`signoff/pending` with its cause; flat timing, insertion, both forwarded clocks, scan
-shift, the four-state reset, the floorplan checks, the analog drop and the bad-input
-cases pass. `make signoff` therefore ends failed on that one check. A clock balance by
-extremes in the final ECO stage then ran three times (runs/clock_skew_balance.rst): the
-first two forms missed flat skew by more (0.875 and 0.807 ns at ss); the third, masters
-only (commit `15fee89`), passes it (0.640 ns at ss, 0.354 at tt, 0.252 at ff) with every
-other project check, but its full route left one net over the slew limit (4 pins, 0.5087
-ns at ss), so that its top failed the sign-off command's electrical check, and it is not
-kept. The layout stages at this commit are those of `e1e35ae`, the layout of release 1.3.
-
-The layouts come from the fifth rebuild of both levels (runs/rebuild_fifth.rst): the
-quadrant from the flow of `6c082b4` and the top up to detailed routing from `6b62764` to
-`3486e2e`. The quadrant's sizing stage (`flow/bf_quadrant/eco.tcl`, commit `c491790`)
-sizes the nine weak cells on the paths into the weight stage's clock gate enables on the
-routed quadrant and routes their 20 nets again; its abstract equals the one that the top
-was laid out with, so the top keeps its layout and its sign-off, GDS and flat checks take
-the sized quadrant (runs/sized_quadrant.rst, sections 1 and 2). The top's ECO stage is
-that of `44dd0ec` (third pass, runs/eco_fifth_second.rst, section 8). The final ECO stage
-(`flow/cyclades_bf/eco_final.tcl`, as of `99b893d`), in a session of its own on an
-extraction of the ECO's result, mends the 13 nets within 2% of the slew limit, sizes the
-weak buffers of nets within 6% in place, puts two repeaters on `scan_out[0]`, ends the
-met5 run of an antenna net on a larger gate, takes out the outer quadrants' clock
-offsets that the sized quadrant made needless, routes every net again and runs its
-antenna rounds (runs/sized_quadrant.rst, sections 3 and 6).
-
-| Figure | Final ECO stage (release 1.1), `make signoff` | Sized quadrant, third run (release 1.2), `make signoff` | Sized quadrant, sixth run (release 1.3), `make signoff` |
-|---|---|---|---|
-| Top verdict | SIGNOFF OPEN (antenna, electrical) | SIGNOFF OPEN (electrical) | SIGNOFF PASS |
-| Routing markers, DRC | none, clean | none, clean | none, clean |
-| Antennas | 1 net | none | none |
-| Slew over 0.5 ns at ss | 1 pin, 0.508 ns | 6 pins on 2 nets, worst 0.547 ns | none |
-| Clock slew at tt (150 ps) | 117 ps | 116 ps | 113 ps |
-| Setup at ss, func | +0.113 ns | +0.494 ns | +0.533 ns |
-| Hold and removal | +0.032 ns | +0.033 ns | +0.033 ns |
-| LVS, IR drop, power | pass, 0.77%, 150.9 mW | pass, 0.77%, 151.0 mW | pass, 0.77%, 151.0 mW |
-| Quadrant setup at ss | +0.022 ns | +0.765 ns | +0.765 ns |
-| Flat insertion, ss | 5.417 ns | 5.365 ns | 5.349 ns |
-| Flat skew, ss | 0.801 ns | 0.737 ns | 0.748 ns |
-| Flat setup, func, ss | -0.113 ns | +0.494 ns | +0.532 ns |
-| `conv_clk` against its registers, ss | -0.214 ns | -0.116 ns | -0.110 ns |
-
-Release 1.3 (runs/release_1_3.rst) is the hand-off built by `make handoff` from the
-databases of that `make signoff` run: both levels SIGNOFF PASS, with `signoff run
---release` passing at both. Releases 1.2, 1.1 and 1.0 (runs/release_1_2.rst,
-runs/release_1_1.rst, runs/release_1_0.rst) came before it. CI (`.ci/run`, `make test`)
-passes at commit `30afe12`, run from an empty build folder with an empty HOME (11 min 2
-s); the commits after it change the final ECO stage, the pending list, records and
-documents, none of which `make test` runs.
+The bench's new sequences for the three faults fail on the RTL before `8a899b4` and pass
+after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make test-bench-cmul2`
+(runs/rebuild_sixth.rst, section 1). The PLL keep-out check now judges every wire, via and
+patch against the zone and fails on its two bad cases; it has not yet run on a routed
+layout of the current RTL.
 
 ## Targets and results
 
@@ -117,43 +72,44 @@ table of runs.
 
 ## Open items
 
-The items below are those of the `make signoff` run at `e1e35ae` (runs/sized_quadrant.rst,
-section 6).
-
-* Flat skew at ss: 0.748 ns (limit 0.7) between the late edge of `u_chbuf0`'s read data
-  registers and the early edge of `u_crossbar`'s; the 5% derates alone set the two edges
-  of one register about 0.5 ns apart at 5.3 ns of insertion. tt (0.441 ns) and ff (0.294
-  ns) pass. Taking out the outer quadrants' clock offsets brought it from 0.801 ns. A
-  balance of the top's registers by their extremes in the final ECO stage then ran twice
-  and missed (0.875 and 0.807 ns at ss on the flow's own extraction) and was not kept
-  (runs/clock_skew_balance.rst): its master changes raised the early branches as
-  predicted, but the late branches are set by wire, the read data registers' branches
-  round `u_chbuf0`'s SRAM (0.46 ns of slew at their leaves) and the sum port registers'
-  branch from the north strip. A third, masters-only form (`15fee89`, with `buf_16` and
-  `buf_12` on those branches' long wires) passes the check (0.640 ns at ss), but its
-  layout's top failed the electrical check on `net27837` (a `buf_2` driving 232 um, 0.5087
-  ns at ss), which the touch-up had read under its 0.47 ns threshold before the route.
-  Sizing that driver before the route, with that form, and a full `make signoff` are the
-  next step. `make signoff` on the release 1.3 layout ends failed on this check alone.
+* The sixth rebuild's layouts have not been through `make signoff`, so no figure of the
+  current RTL's layout is signed off, and the tables above are of release 1.3.
+* Flat skew at ss missed on release 1.3 (0.748 ns, limit 0.7; tt 0.441 and ff 0.294 ns
+  pass), between the late edge of `u_chbuf0`'s read data registers and the early edge of
+  `u_crossbar`'s. The final ECO stage now carries the masters-only clock balance by
+  extremes (`flow/cyclades_bf/eco_skew.tcl`), which passed it on the release 1.3 layout
+  (0.640 ns at ss) in a run whose top failed electrical on one `buf_2` net
+  (runs/clock_skew_balance.rst, sections 6 and 7); the stage now sizes such buffers before
+  its route. Both are untried on the rebuild's layout.
 * Slew at the top passes, but narrowly by construction: each run of the final ECO stage
   routes every net again, and its first five runs each left a few nets over the limit
-  that its extraction had read under it (runs/sized_quadrant.rst, section 3). Nets in the
-  band can be routed again only with every other net: a mend of five nets alone stalled
-  at 78 markers (section 4).
+  that its extraction had read under it (runs/sized_quadrant.rst, section 3).
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
   final stage routes them again at single width, so the final trunk has no
   double-width wire, against the plan's non-default rule (review row R10).
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
-  which crosses the PLL zone; the ECO moves both to the zone's east edge. The tree stage
-  itself is not yet changed, since that would rebuild everything from it on.
-* The placed setup is under the +0.5 ns set before detailed routing, on `elem_slot`; the
-  quadrant's sizing stage, which comes after the top's layout, has since given that path
-  about 0.75 ns.
+  which crosses the PLL zone; the ECO moves both to the zone's east edge.
+* The placed setup is under the +0.5 ns set before detailed routing, on `elem_valid` and
+  `elem_slot` into the outer quadrants (-0.416 ns at ss with ideal clocks on the sixth
+  rebuild, -0.055 ns after global routing); the ECO stage has closed these paths on
+  earlier rebuilds.
 * The quadrant's sizing stage comes after the layout from which the top's stages took
   the quadrant's views: the top's placement, tree, routing and ECO stages timed the
   quadrant before it, and its sign-off, flat checks and GDS take the quadrant after it,
   whose abstract is the same (checked in `make signoff`).
+* The table write path now takes the table reset while the engine's read flag, which
+  holds a write back, takes the core reset. A core reset asserted within a setup window of
+  a core edge can therefore reach the table port registers asynchronously (a reset-domain
+  crossing, which the sign-off's crossing check does not judge), which could lose that
+  write or perform it twice. Reasoned, not simulated (review row W15).
+* The bench's `table_reset` trials time the `TABLE_DATA` write against the engine's reads
+  with a lead measured once on the current RTL (41 cycles); a change of the ring or link
+  latency could move the write out of the read window, and those trials would then pass
+  without the fault's window. Its scoreboard for the three new sequences covers gradient
+  0 and the settings' reset values only.
+* The specification's quadrant IR drop (section 12) was measured on an earlier, taller
+  quadrant outline.
 * Four mutants survive and are listed with their reasons (review row W12).
 
 ## Building and testing
@@ -171,7 +127,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's own checks, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the quadrant's flow through placement with the floorplan check (45 to
+at both levels, the bench at `NUM_CMUL` = 2 (`make test-bench-cmul2`), the quadrant's flow through placement with the floorplan check (45 to
 50% placed) and its bad-input cases, the scan-shift and four-state reset checks, and
 `signoff run --early` on every level.
 
@@ -184,7 +140,8 @@ finish at the top, runs `signoff run` in full on the quadrant and then on the to
 and runs the project's own checks on the final layouts: flat timing, clock insertion
 and skew, and the forwarded clocks' phase across both levels, scan shift through
 every chain, the four-state reset simulation, the floorplan checks (the quadrant's
-48 to 52% final window, the top's south strip and clock layers), the analog supply
+48 to 52% final window, the top's south strip, clock layers and PLL keep-out, and the
+keep-out's bad cases), the analog supply
 drop, and the bad-input cases of the layout checks and of the ECO stage's connectivity
 test (`make check-net-pieces-cases`). It runs every step and fails at
 the end if any step failed.
