@@ -142,3 +142,10 @@ eco_final_12,cyclades_bf,final ECO stage with the masters-only clock balance by 
 signoff_quadrant_13,bf_quadrant,sign-off in make signoff at 15fee89 (unchanged quadrant layout; SIGNOFF PASS; 27 checks),0.765,0.000,0.045,0,0,115960
 signoff_top_20,cyclades_bf,make signoff at 15fee89 on eco_final_12's layout (SIGNOFF FAIL; 29 pass; electrical: 4 pins over 0.5 ns at ss on net27837 up to 0.5087 ns),0.530,,0.076,,0,498687
 flat_top_18,cyclades_bf,flat checks in make signoff at 15fee89 (flat skew 0.640 ns at ss 0.354 tt 0.252 ff passes; flat timing and forwarded clocks pass),,,0.045,,,
+synth_quadrant_rebuild6,bf_quadrant,synthesis of the sixth rebuild at 8a899b4 (both_rst_n port; strobe sets always accepted),,,,,,108862
+synth_top_rebuild6,cyclades_bf,synthesis of the sixth rebuild at 8a899b4 (table reset),,,,,,1864051
+place_quadrant_rebuild6,bf_quadrant,placement and tree stage of the sixth rebuild (setup and hold from the tree stage at ss and ff),0.586,0.000,0.048,,,115633
+route_quadrant_rebuild6,bf_quadrant,routing and final stage of the sixth rebuild (final setup at ss),0.050,0.000,0.059,0,,119687
+eco_quadrant_rebuild6,bf_quadrant,quadrant sizing stage at 9c4b42d on the sixth rebuild (22 cells sized; eleven of them over 1.2 ns on the extraction),1.177,0.000,0.058,,0,119874
+place_top_rebuild6,cyclades_bf,placement of the sixth rebuild (elem_valid into u_quad3 after repair with ideal clocks),-0.416,-1.166,,,,3023174
+groute_top_rebuild6,cyclades_bf,tree stage and global route of the sixth rebuild (setup short only on elem_slot and elem_valid into u_quad0),-0.055,-0.076,0.053,0,,3072300

@@ -30,6 +30,9 @@ The state of the sixth rebuild at this commit:
 | `bf_quadrant` | final layout and sizing stage, views | `signoff run --only` slack, clocks, electrical, routing, antenna, DRC, LVS pass on the sized quadrant (setup +1.176 ns, hold +0.033 ns); bench and design checks pass; the full sign-off has not run |
 | `cyclades_bf` | detailed routing | global route without overflow, setup -0.055 ns at ss on two `elem_slot` and `elem_valid` paths into `u_quad0`, hold +0.053 ns |
 
+CI (`.ci/run`, `make test`) passes at commit `e9c8e4b`, run from an empty build folder
+with an empty HOME (27 min 11 s on six threads, beside a layout run on eight).
+
 The bench's new sequences for the three faults fail on the RTL before `8a899b4` and pass
 after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make test-bench-cmul2`
 (runs/rebuild_sixth.rst, section 1). The PLL keep-out check now judges every wire, via and
@@ -127,8 +130,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's own checks, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the bench at `NUM_CMUL` = 2 (`make test-bench-cmul2`), the quadrant's flow through placement with the floorplan check (45 to
-50% placed) and its bad-input cases, the scan-shift and four-state reset checks, and
+at both levels, the bench at `NUM_CMUL` = 2 (`make test-bench-cmul2`), the quadrant's flow
+through placement with the floorplan check (45 to 50% placed) and its bad-input cases, the scan-shift and four-state reset checks, and
 `signoff run --early` on every level.
 
 The full sign-off, which takes hours and runs outside CI, is
