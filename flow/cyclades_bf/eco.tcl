@@ -408,7 +408,11 @@ foreach inst [list $core_mux $trunk_first $select_buffer] {
     }
   }
 }
-lappend estimated $select_old_net
+# Where the select's buffer already took test_mode from that net, the old
+# net is the new one.
+if {$select_old_net ni $estimated} {
+  lappend estimated $select_old_net
+}
 lassign [mux_estimates $estimated] mux_nets mux_body
 set eco_new_nets [lmap net $eco_twin_nets {
   if {![string match clock_twin_eco_* [$net getName]] && ![string match clock_pad_eco_* [$net getName]]} continue
