@@ -990,6 +990,9 @@ module cyclades_bf_tb;
 
     load_case("reset_mute");
     $readmemh("tests/cases/reset_mute/weights.hex", case_weights);
+    for (int beam = 0; beam < 2; beam++)
+      for (int element = 0; element < 16; element++)
+        weight_sets[0][beam][element] = 24'h0;
     zero_gradient_weights(1, 0);
     for (int beam = 0; beam < 2; beam++)
       for (int element = 0; element < 16; element++)
