@@ -97,3 +97,28 @@ Cells after global route            94,381            95,266
 
 Detailed routing started with setup short of the +0.5 ns set for it, on those two paths
 alone, which the ECO stage has closed before.
+
+The routing stage took 1 h 23 min on eight threads and ended with 3 markers, all at the
+PLL zone's north-east corner (two met1 shorts at x 220 to 226 um, y 526 to 529 um, and a
+met2 spacing to the zone's obstruction), and 71 nets over the antenna ratio. The ECO stage
+routes every net again. Its first run stopped before its clock balance::
+
+    Error: eco.tcl, 420 eco: no parasitics of net u_clock_reset\/test_mode (*48136) in build/cyclades_bf/eco_slow.spef
+
+In this netlist the clock mux's select buffer already took ``test_mode`` from the net
+behind the port's buffer, so the stage's move left the net unchanged and listed it twice
+among the nets that it estimates. It now lists it once (``73a9d60``).
+
+4. Quadrant sign-off
+====================
+
+``make signoff-quadrant`` with ``--record`` (the first step of ``make signoff``) ran on the
+sized quadrant at ``9c4b42d``: SIGNOFF FAIL, 26 passed, gatesim failed on
+``test=acceptance`` at both netlists and every seed::
+
+    BENCH FAIL run acceptance, after: [15.960 us] MISMATCH scoreboard word 0 of case reset_mute: expected 0, got fbccf511
+
+The bench's self-check of its scoreboard ran before the zero weight set was written, and
+the gate-level runs start the bench's variables at random values. With the set cleared in
+the check (``8d5b150``) the same step gives SIGNOFF PASS, 27 checks: setup +1.176 ns at ss,
+hold +0.033 ns, clock slew 137.45 ps at tt, 11.082 mW, 18,468 cells after synthesis.

@@ -149,3 +149,5 @@ route_quadrant_rebuild6,bf_quadrant,routing and final stage of the sixth rebuild
 eco_quadrant_rebuild6,bf_quadrant,quadrant sizing stage at 9c4b42d on the sixth rebuild (22 cells sized; eleven of them over 1.2 ns on the extraction),1.177,0.000,0.058,,0,119874
 place_top_rebuild6,cyclades_bf,placement of the sixth rebuild (elem_valid into u_quad3 after repair with ideal clocks),-0.416,-1.166,,,,3023174
 groute_top_rebuild6,cyclades_bf,tree stage and global route of the sixth rebuild (setup short only on elem_slot and elem_valid into u_quad0),-0.055,-0.076,0.053,0,,3072300
+route_top_rebuild6,cyclades_bf,detailed route of the sixth rebuild (3 markers at the PLL zone's north-east corner; 71 nets over the antenna ratio),,,,0,3,
+signoff_quadrant_rebuild6,bf_quadrant,sign-off in make signoff-quadrant at 8d5b150 on the sixth rebuild's sized quadrant (SIGNOFF PASS; 27 checks with record),1.176,0.000,0.033,0,0,115850

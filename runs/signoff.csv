@@ -3,19 +3,19 @@ bf_quadrant,bench_sum_latency_cycles,9
 bf_quadrant,bench_traffic_end_ns,198840
 bf_quadrant,bench_traffic_start_ns,149400
 bf_quadrant,bench_triple_interval_cycles,2
-bf_quadrant,cell_area_um2,115960
+bf_quadrant,cell_area_um2,115855
 bf_quadrant,core_area_um2,235974
 bf_quadrant,die_area_um2,249696
-bf_quadrant,excepted_endpoints,168
-bf_quadrant,exceptions,16
-bf_quadrant,hold_slack_ns,0.044626
+bf_quadrant,excepted_endpoints,144
+bf_quadrant,exceptions,14
+bf_quadrant,hold_slack_ns,0.032512
 bf_quadrant,max_delays_ns,51.111
 bf_quadrant,period_ns,11.111
-bf_quadrant,power_mw,11.003
-bf_quadrant,setup_slack_ns,0.764678
-bf_quadrant,synth_cells,18470
-bf_quadrant,timed_endpoints,6620
-bf_quadrant,wire_length_um,439007
+bf_quadrant,power_mw,11.0823
+bf_quadrant,setup_slack_ns,1.17606
+bf_quadrant,synth_cells,18468
+bf_quadrant,timed_endpoints,6606
+bf_quadrant,wire_length_um,441163
 cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
