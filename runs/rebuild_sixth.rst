@@ -122,3 +122,4 @@ The bench's self-check of its scoreboard ran before the zero weight set was writ
 the gate-level runs start the bench's variables at random values. With the set cleared in
 the check (``8d5b150``) the same step gives SIGNOFF PASS, 27 checks: setup +1.176 ns at ss,
 hold +0.033 ns, clock slew 137.45 ps at tt, 11.082 mW, 18,468 cells after synthesis.
+``signoff run --release`` on the same layout and commit gives SIGNOFF PASS, 28 checks.

@@ -27,7 +27,7 @@ The state of the sixth rebuild at this commit:
 
 | Level | Reached | Figures |
 |---|---|---|
-| `bf_quadrant` | final layout, sizing stage and views | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`, the first step of `make signoff`, at commit `8d5b150`): setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
+| `bf_quadrant` | final layout, sizing stage and views | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`, the first step of `make signoff`, at commit `8d5b150`), and `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout: setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
 | `cyclades_bf` | ECO stage | routing stage: 3 markers at the PLL zone's north-east corner and 71 nets over the antenna ratio, which the ECO stage routes again; global route without overflow, setup -0.055 ns at ss on two `elem_slot` and `elem_valid` paths into `u_quad0`, hold +0.053 ns |
 
 CI (`.ci/run`, `make test`) passes at commit `e9c8e4b`, run from an empty build folder
