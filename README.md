@@ -11,7 +11,7 @@ integer PLL `bf_pll` as a black box whose views are written here. The core clock
 leaves the block on two forwarded clocks, `conv_clk` to the converter interface and
 `modem_clk` to the modem.
 
-![Routed top level](runs/cyclades_bf_route.png)
+![Routed top level of release 1.3](runs/cyclades_bf_route.png)
 
 ## Status
 
@@ -41,9 +41,10 @@ layout of the current RTL.
 
 ## Targets and results
 
-The figures are those of the `make signoff` run at `e1e35ae` on the sized quadrant and the
-final ECO stage's sixth run (runs/sized_quadrant.rst, section 6), and the quadrant's
-placement and tree figures those of its records of the fifth rebuild. Figures at the slow
+The quadrant's figures are those of the sixth rebuild and its sign-off at `8d5b150`
+(runs/rebuild_sixth.rst), on the current RTL. The top's and the flat figures are those of
+the `make signoff` run at `e1e35ae` on release 1.3's layouts (runs/sized_quadrant.rst,
+section 6), of the RTL before `8a899b4`, until the rebuild's top has been through it. Figures at the slow
 corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns setup uncertainty;
 those that involve the SRAMs rest on their typical-only view, derated 10%. Flat figures
 read both levels' final netlists with their extracted parasitics. `runs/runs.csv` is the
@@ -53,10 +54,10 @@ table of runs.
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +0.765 ns, hold +0.045 ns | runs/sized_quadrant.rst, section 6 |
-| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 130 ps at tt) | runs/sized_quadrant.rst, section 6 |
-| Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | floorplan check |
-| Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns | runs/quadrant_50.rst |
+| Quadrant setup and hold, both modes | no violation | setup +1.176 ns, hold +0.033 ns | runs/rebuild_sixth.rst, section 4 |
+| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 137 ps at tt) | runs/rebuild_sixth.rst, section 4 |
+| Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | stage reports of the sixth rebuild |
+| Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns (fifth rebuild) | runs/quadrant_50.rst |
 | Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
 | Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
 | Top setup, routed, ss | no violation | +0.533 ns | runs/sized_quadrant.rst, section 6 |
