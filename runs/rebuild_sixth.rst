@@ -123,3 +123,18 @@ the gate-level runs start the bench's variables at random values. With the set c
 the check (``8d5b150``) the same step gives SIGNOFF PASS, 27 checks: setup +1.176 ns at ss,
 hold +0.033 ns, clock slew 137.45 ps at tt, 11.082 mW, 18,468 cells after synthesis.
 ``signoff run --release`` on the same layout and commit gives SIGNOFF PASS, 28 checks.
+
+5. Floorplan checks so far
+==========================
+
+The floorplan script run by hand on the routing stage's database (``6_route.odb``, which
+the script names as not a final stage) gives for the PLL keep-out::
+
+    PASS keep_out: nothing within 20.0 um of u_pll but its own nets in their corridors (zone x 0.240 to 220.240 um, y 343.800 to 523.800 um; 95266 instances, 41188 supply shapes and 857652 wire shapes of 63433 nets judged)
+
+and passes macros, south strip, clock layers, pins and chains there. The quadrant's placed
+(49.0%) and final (50.8%) checks, the quadrant's final bad case, both top keep-out cases
+and the abstract comparison pass (``make check-floorplan-quadrant
+check-floorplan-quadrant-final check-floorplan-cases-final check-floorplan-cases-top
+check-quadrant-eco-abstract``). The check on the top's final layout runs in ``make
+signoff``.

@@ -36,8 +36,9 @@ with an empty HOME (27 min 11 s on six threads, beside a layout run on eight).
 The bench's new sequences for the three faults fail on the RTL before `8a899b4` and pass
 after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make test-bench-cmul2`
 (runs/rebuild_sixth.rst, section 1). The PLL keep-out check now judges every wire, via and
-patch against the zone and fails on its two bad cases; it has not yet run on a routed
-layout of the current RTL.
+patch against the zone and fails on its two bad cases. Run by hand on the rebuild's routing
+stage database, it passes (857,652 wire shapes of 63,433 nets judged); its run on the final
+layout in `make signoff` is still to come.
 
 ## Targets and results
 
