@@ -138,3 +138,21 @@ and the abstract comparison pass (``make check-floorplan-quadrant
 check-floorplan-quadrant-final check-floorplan-cases-final check-floorplan-cases-top
 check-quadrant-eco-abstract``). The check on the top's final layout runs in ``make
 signoff``.
+
+6. ECO stage
+============
+
+The ECO stage's second run (``73a9d60``) repaired 1,776 pins over their transition limit at
+ss to 27 on its estimate, left setup -0.117 ns at ss on ``elem_slot`` into ``u_quad0`` (2
+endpoints, from -0.275 ns before its repair, with the quadrant's views from before its
+sizing stage) and hold +0.051 ns, rerouted 62,096 nets from their guides and ended its
+detailed route with one marker, again at the PLL zone's north-east corner::
+
+    violation type: Metal Spacing
+        srcs: net:net19594 net:net29263
+        bbox = (221.4200, 525.3700) - (221.5600, 525.4000) on Layer met2
+
+and 59 nets over the antenna ratio before its rounds. The routing stage's three markers
+lay at the same corner. The corner lies where the zone's north and east obstructions
+meet the band's rows; the markers are between two signal nets there, not on the PLL's own
+nets, and their cause is not yet read.

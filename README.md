@@ -28,7 +28,7 @@ The state of the sixth rebuild at this commit:
 | Level | Reached | Figures |
 |---|---|---|
 | `bf_quadrant` | final layout, sizing stage and views | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`, the first step of `make signoff`, at commit `8d5b150`), and `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout: setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
-| `cyclades_bf` | ECO stage | routing stage: 3 markers at the PLL zone's north-east corner and 71 nets over the antenna ratio, which the ECO stage routes again; global route without overflow, setup -0.055 ns at ss on two `elem_slot` and `elem_valid` paths into `u_quad0`, hold +0.053 ns |
+| `cyclades_bf` | ECO stage, antenna rounds | ECO stage's detailed route: 1 marker (met2 spacing at the PLL zone's north-east corner, x 221.4, y 525.4 um), 59 nets over the antenna ratio before its rounds; setup -0.117 ns at ss on its estimate (`elem_slot` into `u_quad0`, 2 endpoints, timed with the quadrant's views from before its sizing stage), hold +0.051 ns; the final ECO stage, finish and the top's sign-off are still to run |
 
 CI (`.ci/run`, `make test`) passes at commit `e9c8e4b`, run from an empty build folder
 with an empty HOME (27 min 11 s on six threads, beside a layout run on eight).
