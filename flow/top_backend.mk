@@ -8,7 +8,7 @@
 cts-top:     $(TOP)/5_cts.odb
 groute-top:  $(TOP)/6_1_groute.odb
 route-top:   $(TOP)/6_route.odb
-eco-top:     $(TOP)/6_3_eco_final.odb
+eco-top:     $(TOP)/6_4_eco_markers.odb
 finish-top:  $(TOP)/final.odb $(TOP)/final.gds
 gds-top:     $(TOP)/final.gds
 picture-top: runs/cyclades_bf_route.png
@@ -34,7 +34,10 @@ $(TOP)/eco.stamp: $(TOP)/6_route.odb flow/cyclades_bf/eco.tcl flow/cyclades_bf/e
 $(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/cyclades_bf/eco_skew.tcl flow/net_pieces.tcl flow/cyclades_bf/ports.tcl flow/extract.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco_markers.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/eco_markers.tcl flow/net_pieces.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/finish.stamp: $(TOP)/6_4_eco_markers.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the sized quadrant's layout and abstract and the SRAM
@@ -80,6 +83,13 @@ $(TOP)/6_3_eco_final.odb: $(TOP)/eco_final.stamp
 	rm -f $@
 	ODB=$(TOP)/6_2_eco.odb PREFIX=$(TOP)/eco_final THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl > $(TOP)/logs/eco_final_extract.log 2>&1
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco_final.tcl > $(TOP)/logs/eco_final.log 2>&1
+
+# The last routing markers, routed again on the final ECO stage's database
+# (flow/cyclades_bf/eco_markers.tcl gives why). Its log and reports name the
+# markers that it found and what it took up.
+$(TOP)/6_4_eco_markers.odb: $(TOP)/eco_markers.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco_markers.tcl > $(TOP)/logs/eco_markers.log 2>&1
 
 # The final database comes with its DEF, netlist and parasitics at each corner.
 $(TOP)/final.odb: $(TOP)/finish.stamp
