@@ -75,8 +75,10 @@ simulations. A run that does not exist yet is marked planned.
        (``make check-floorplan-top``). Its item ``keep_out`` judges every instance, supply
        shape and wire, via and patch of every net against the PLL zone, and passes a PLL
        net only inside its own corridor. Two cases must fail it, a foreign wire in the zone
-       and a PLL net outside its corridor (``make check-floorplan-cases-top``). Result in
-       the README. The same check covers orientations, pins and chains. Global route of the
+       and a PLL net outside its corridor (``make check-floorplan-cases-top``). On the
+       sixth rebuild's final layout it passes (852,057 wire shapes of 63,634 nets judged),
+       and both cases fail it (Sixth rebuild, section 8). The same check covers
+       orientations, pins and chains. Global route of the
        top (no overflow at the third attempt, W7)
    * - R6
      - A band register on the outer partial buses alone adds beam 0 of one set to beam 1
@@ -141,7 +143,10 @@ simulations. A run that does not exist yet is marked planned.
        to 5). A third form, masters only, with ``buf_16`` and ``buf_12`` on the late
        branches' long wires, read 0.640, 0.354 and 0.252 ns in ``make signoff`` at
        ``15fee89``, but that layout's top failed the electrical check on one net and is not
-       kept (sections 6 and 7)
+       kept (sections 6 and 7). On the sixth rebuild, with that form in the final ECO
+       stage, 1.035 ns at ss (missed), 0.559 ns at tt and 0.366 ns at ff, where the
+       earliest registers hang with no leaf buffer on the ECO stage's twin nets (Sixth
+       rebuild, section 8)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.

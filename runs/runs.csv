@@ -151,3 +151,9 @@ place_top_rebuild6,cyclades_bf,placement of the sixth rebuild (elem_valid into u
 groute_top_rebuild6,cyclades_bf,tree stage and global route of the sixth rebuild (setup short only on elem_slot and elem_valid into u_quad0),-0.055,-0.076,0.053,0,,3072300
 route_top_rebuild6,cyclades_bf,detailed route of the sixth rebuild (3 markers at the PLL zone's north-east corner; 71 nets over the antenna ratio),,,,0,3,
 signoff_quadrant_rebuild6,bf_quadrant,sign-off in make signoff-quadrant at 8d5b150 on the sixth rebuild's sized quadrant (SIGNOFF PASS; 27 checks with record),1.176,0.000,0.033,0,0,115850
+route_top_rebuild6_second,cyclades_bf,detailed route of the sixth rebuild's second build from an empty folder (78 nets over the antenna ratio),,,,0,0,
+eco_top_rebuild6_second,cyclades_bf,ECO stage of the second build (setup on its estimate; elem_slot into u_quad0; 0 nets over the antenna ratio after its first round),-0.125,-0.1,0.050,,0,
+eco_final_top_rebuild6_second,cyclades_bf,final ECO stage of the second build (figures on its extraction and estimates; 11 router markers at the PLL zone's north-east corner),-0.215,,0.058,,11,
+eco_markers_top_rebuild6_second,cyclades_bf,marker stage at 50a2a6e (router on the routed database; 2 markers found; none left; no wire changed),,,,,0,
+signoff_quadrant_rebuild6_second,bf_quadrant,make signoff-quadrant at 90422db on the second build (SIGNOFF PASS; 27 checks with record; figures as the first build's),1.176,0.000,0.033,0,0,115850
+signoff_top_rebuild6,cyclades_bf,make signoff-top at 50a2a6e on the sixth rebuild (SIGNOFF FAIL: electrical; slack (hold in mode shift); clocks),0.220,0.000,-0.048,,0,503907

@@ -11,84 +11,113 @@ integer PLL `bf_pll` as a black box whose views are written here. The core clock
 leaves the block on two forwarded clocks, `conv_clk` to the converter interface and
 `modem_clk` to the modem.
 
-![Routed top level of release 1.3](runs/cyclades_bf_route.png)
+![Routed top level of the sixth rebuild](runs/cyclades_bf_route.png)
 
 ## Status
 
-Cyclades-BF is not signed off. The RTL changed at commit `8a899b4` (the quadrants' both
-reset, the acceptance of strobe sets and table writes across a core reset) and the
-quadrant gained a port, so both levels are being laid out again from synthesis (the sixth
-rebuild, runs/rebuild_sixth.rst), and `make signoff` has not yet run on the result. No
-layout of the current RTL has a SIGNOFF PASS. Release 1.3 (runs/release_1_3.rst) and the
-figures of the tables below, from `make signoff` at commit `e1e35ae`, are of the RTL
-before that change, and that run also missed flat skew at ss (0.748 ns against 0.7 ns).
+Cyclades-BF is not signed off. Both levels of the current RTL have been laid out again
+from synthesis (the sixth rebuild, runs/rebuild_sixth.rst), and every step of `make
+signoff` has run on the result, each as its own make target: the quadrant's at commit
+`90422db` and the top's at `50a2a6e`, which changes only the top's stages. The quadrant
+has SIGNOFF PASS, the top has SIGNOFF FAIL.
+The top misses three of the sign-off's checks and two of the project's own:
 
-The state of the sixth rebuild at this commit:
+* electrical: slew over 0.5 ns at ss (164 pins) and tt (45 pins), 152 of them on four
+  nets on which the final ECO stage's antenna round put 33 to 44 diodes each behind a
+  `buf_8` repeater (0.862 ns at ss);
+* slack: hold in mode shift, -0.048 ns at ff on 17 endpoints and -0.019 ns at tt on 1,
+  all on the command link's payload to core data registers, a crossing whose hold the
+  flow does not repair since it is false in mode func;
+* clocks: one register's clock pin at 185 ps at tt (limit 150 ps), hanging with no leaf
+  buffer on a tree net of the ECO stage;
+* `make check-clock-skew`: flat skew 1.035 ns at ss (limit 0.7 ns; tt and ff pass), whose
+  earliest registers hang the same way on the ECO stage's tree nets;
+* `make check-flat-timing`: the same shift-mode hold paths at ff.
 
-| Level | Reached | Figures |
+The DRC, LVS, antenna, routing, IR, power, equivalence, crossings, gate-level and bench
+checks of the top pass, as do every other project check, the PLL keep-out check among
+them. Each miss stands in `signoff/pending` with its cause, and none has been mended.
+With those rows the top's three failed checks read OPEN (`signoff run --only
+slack,clocks,electrical` on the same layout), so a whole run of the top now ends SIGNOFF
+OPEN, which is not signed off, and `make signoff` still fails on the two project checks.
+Release 1.3 (runs/release_1_3.rst) is of the RTL before commit `8a899b4`.
+
+| Level | Sign-off | Figures |
 |---|---|---|
-| `bf_quadrant` | final layout, sizing stage and views | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`, the first step of `make signoff`, at commit `8d5b150`), and `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout: setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
-| `cyclades_bf` | ECO stage, antenna rounds | ECO stage's detailed route: 1 marker (met2 spacing at the PLL zone's north-east corner, x 221.4, y 525.4 um), 59 nets over the antenna ratio before its rounds; setup -0.117 ns at ss on its estimate (`elem_slot` into `u_quad0`, 2 endpoints, timed with the quadrant's views from before its sizing stage), hold +0.051 ns; the final ECO stage, finish and the top's sign-off are still to run |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`); `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout at `8d5b150` | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
+| `cyclades_bf` | SIGNOFF FAIL, 27 checks passed; electrical, slack and clocks failed (`make signoff-top` with `--record`) | setup +0.220 ns at ss, hold -0.048 ns (shift, ff; func +0.059 ns), clock slew 185 ps at tt, 151.7 mW, IR drop 0.77% |
 
-CI (`.ci/run`, `make test`) passes at commit `e9c8e4b`, run from an empty build folder
-with an empty HOME (27 min 11 s on six threads, beside a layout run on eight).
+CI (`.ci/run`, `make test`) passes at commit `90422db`, run from an empty build folder
+with an empty HOME (13 min 18 s on six threads, beside a layout run on eight).
 
-The bench's new sequences for the three faults fail on the RTL before `8a899b4` and pass
-after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make test-bench-cmul2`
-(runs/rebuild_sixth.rst, section 1). The PLL keep-out check now judges every wire, via and
-patch against the zone and fails on its two bad cases. Run by hand on the rebuild's routing
-stage database, it passes (857,652 wire shapes of 63,433 nets judged); its run on the final
-layout in `make signoff` is still to come.
+The bench's sequences for the three faults mended at `8a899b4` fail on the RTL before it
+and pass after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make
+test-bench-cmul2` (runs/rebuild_sixth.rst, section 1). The PLL keep-out check judges
+every wire, via and patch against the zone, fails on its two bad cases, and passes on
+the top's final layout in `make signoff` (852,057 wire shapes of 63,634 nets judged;
+review row R5).
 
 ## Targets and results
 
-The quadrant's figures are those of the sixth rebuild and its sign-off at `8d5b150`
-(runs/rebuild_sixth.rst), on the current RTL. The top's and the flat figures are those of
-the `make signoff` run at `e1e35ae` on release 1.3's layouts (runs/sized_quadrant.rst,
-section 6), of the RTL before `8a899b4`, until the rebuild's top has been through it. Figures at the slow
-corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns setup uncertainty;
-those that involve the SRAMs rest on their typical-only view, derated 10%. Flat figures
-read both levels' final netlists with their extracted parasitics. `runs/runs.csv` is the
-table of runs.
+Figures are those of the steps of `make signoff` on the sixth rebuild's layouts
+(runs/rebuild_sixth.rst, section 8), except where a row names another run. Figures at the
+slow corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns setup
+uncertainty; those that involve the SRAMs rest on their typical-only view, derated 10%.
+Flat figures read both levels' final netlists with their extracted parasitics.
+`runs/runs.csv` is the table of runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles between sum triples of one beam | 2 | 2 | bench `test=workload` |
 | Sum latency, element pins to channel-buffer write | 12 cycles or less | 9 cycles | bench `test=workload` |
-| Quadrant setup and hold, both modes | no violation | setup +1.176 ns, hold +0.033 ns | runs/rebuild_sixth.rst, section 4 |
-| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 137 ps at tt) | runs/rebuild_sixth.rst, section 4 |
-| Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | stage reports of the sixth rebuild |
+| Quadrant setup and hold, both modes | no violation | setup +1.176 ns, hold +0.033 ns | `make signoff-quadrant` |
+| Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 137 ps at tt) | `make signoff-quadrant` |
+| Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | `make check-floorplan-quadrant check-floorplan-quadrant-final` |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns (fifth rebuild) | runs/quadrant_50.rst |
-| Top global route | no overflow | 0 | runs/rebuild_fifth.rst, section 5 |
-| Top placed setup, ss | +0.5 ns before detailed routing | +0.083 ns (missed) | runs/rebuild_fifth.rst, section 5 |
-| Top setup, routed, ss | no violation | +0.533 ns | runs/sized_quadrant.rst, section 6 |
-| Top hold and removal, routed | no violation | +0.033 ns (shift, ff) | runs/sized_quadrant.rst, section 6 |
-| Top routing, LVS, DRC | clean | clean | runs/sized_quadrant.rst, section 6 |
-| Top antennas | clean | clean | runs/sized_quadrant.rst, section 6 |
-| Top slew, 0.5 ns design limit | no violation | no violation | runs/sized_quadrant.rst, section 6 |
-| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.0 mW | sign-off ir, runs/sized_quadrant.rst, section 6 |
+| Top global route | no overflow | 0 | runs/rebuild_sixth.rst, section 7 |
+| Top placed setup, ss | +0.5 ns before detailed routing | -0.416 ns (missed; -0.055 ns after global routing) | runs/rebuild_sixth.rst, section 3 |
+| Top setup, routed, ss | no violation | +0.220 ns | `make signoff-top` |
+| Top hold and removal, routed | no violation | -0.048 ns (missed: shift, ff, 17 endpoints); func +0.059 ns at ff | `make signoff-top` |
+| Top routing, LVS, DRC | clean | clean | `make signoff-top` |
+| Top antennas | clean | clean | `make signoff-top` |
+| Top slew, 0.5 ns design limit | no violation | 164 pins over at ss, 0.862 ns worst (missed) | `make signoff-top` |
+| Top clock slew, tt | 150 ps | 185 ps, one register (missed) | `make signoff-top` |
+| Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.7 mW | `make signoff-top` |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.349 ns ss, 3.009 tt, 1.966 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 6 |
-| Clock skew, flat | 0.7 ns or less | 0.748 ns ss (missed), 0.441 tt, 0.294 ff | `make check-clock-skew`, runs/sized_quadrant.rst, section 6 |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.110 ns ss, -0.097 tt, -0.047 ff; `modem_clk` within 0.093 ns | `make check-forwarded-clocks`, runs/sized_quadrant.rst, section 6 |
-| Flat setup and hold | no violation | func setup +0.532 ns at ss; hold passes in both modes (+0.031 ns, shift, ff) | `make check-flat-timing`, runs/sized_quadrant.rst, section 6 |
-| South strip and clock layers | element bus and `conv_clk` only | pass | `make check-floorplan-top` |
+| Clock insertion, flat | 6.0 ns or less | 5.300 ns ss, 2.960 tt, 1.936 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 1.035 ns ss (missed), 0.559 tt, 0.366 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.180 ns ss, -0.135 tt, -0.066 ff; `modem_clk` within 0.032 ns | `make check-forwarded-clocks` |
+| Flat setup and hold | no violation | func setup +0.218 ns at ss, func hold +0.058 ns at ff; shift hold -0.046 ns at ff (missed) | `make check-flat-timing` |
+| South strip, clock layers and PLL keep-out | element bus and `conv_clk` only; 20 um keep-out | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-* The sixth rebuild's layouts have not been through `make signoff`, so no figure of the
-  current RTL's layout is signed off, and the tables above are of release 1.3.
-* Flat skew at ss missed on release 1.3 (0.748 ns, limit 0.7; tt 0.441 and ff 0.294 ns
-  pass), between the late edge of `u_chbuf0`'s read data registers and the early edge of
-  `u_crossbar`'s. The final ECO stage now carries the masters-only clock balance by
-  extremes (`flow/cyclades_bf/eco_skew.tcl`), which passed it on the release 1.3 layout
-  (0.640 ns at ss) in a run whose top failed electrical on one `buf_2` net
-  (runs/clock_skew_balance.rst, sections 6 and 7); the stage now sizes such buffers before
-  its route. Both are untried on the rebuild's layout.
-* Slew at the top passes, but narrowly by construction: each run of the final ECO stage
-  routes every net again, and its first five runs each left a few nets over the limit
-  that its extraction had read under it (runs/sized_quadrant.rst, section 3).
+* Top slew (sign-off electrical, missed). The final ECO stage puts a `buf_8` repeater
+  beside the driver of a long net and then, in its antenna round, diodes on the same
+  net: four such nets carry 33 to 44 diodes each and reach 0.862 ns at ss. The round
+  judges markers, antennas and open trunk nets, not slew. The address pins of
+  `u_steer1`'s SRAM and four logic nets are over as well. Not mended.
+* Shift-mode hold (sign-off slack and `make check-flat-timing`, missed). The command
+  link's `core_data` registers take `payload_data` across the ring-to-core crossing,
+  whose hold is false in mode func; in mode shift both run on `scan_clk`, and 17 paths
+  miss by up to 0.048 ns at ff. The ECO stage puts delay cells in front of the status
+  link's `ring_value` pins for this reason, but not in front of these. Not mended.
+* Clock slew and flat skew (sign-off clocks, `make check-clock-skew`, missed). Two of the
+  top's registers, `u_chbuf1/read_data1[1]` and `u_track/u_detector/power_bytes[68]`,
+  hang with no leaf buffer on the ECO stage's twin nets (`clock_twin_eco_5_net`,
+  `clock_twin_eco_3_net`): the first's clock pin is at 185 ps at tt, and both are the
+  earliest of the die, one buffer stage early (4.179 and 4.028 ns at ss against the
+  quadrants' latest 5.300 ns; skew 1.035 ns). Without them the next earliest top
+  registers (4.343 ns) would still leave about 0.76 ns. The final ECO stage's balance
+  (`flow/cyclades_bf/eco_skew.tcl`), held to keep setup at its figure before the
+  balance (-0.215 ns on its estimate), lifted none of them into its window. Not mended.
+* PLL zone corner. The routing, ECO and final ECO stages' detailed routes reported 0 to
+  11 markers at the zone's north-east corner, where the rows above the zone and beside
+  it meet the zone's obstructions; the marker stage (`flow/cyclades_bf/eco_markers.tcl`)
+  found 2 of the final ECO stage's 11 in a session of its own and ended with none and no
+  wire changed, and the sign-off's DRC and routing checks pass. The floorplan leaves
+  cells flush with the corner; a margin there is untried.
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
   final stage routes them again at single width, so the final trunk has no
