@@ -244,7 +244,8 @@ Every step of ``make signoff`` ran on this build, each as its own make target: t
 quadrant's steps at ``90422db`` and the top's (``make signoff-top`` with ``--record``, then
 the flat checks) at ``50a2a6e``.
 
-Quadrant: SIGNOFF PASS, 27 checks (section 7).
+Quadrant: SIGNOFF PASS, 27 checks (section 7), and ``signoff run --release`` on the same
+layout at ``c378d8f`` SIGNOFF PASS, 28 checks.
 
 Top: SIGNOFF FAIL, 27 checks passed, electrical, slack and clocks failed. Setup +0.220 ns
 at ss, hold +0.059 ns at ff in mode func, 151.7 mW, IR drop 0.77% (13.9 mV), DRC (236

@@ -44,7 +44,7 @@ Release 1.3 (runs/release_1_3.rst) is of the RTL before commit `8a899b4`.
 
 | Level | Sign-off | Figures |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`); `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout at `8d5b150` | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`); `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout at `c378d8f` | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
 | `cyclades_bf` | SIGNOFF FAIL, 27 checks passed; electrical, slack and clocks failed (`make signoff-top` with `--record`) | setup +0.220 ns at ss, hold -0.048 ns (shift, ff; func +0.059 ns), clock slew 185 ps at tt, 151.7 mW, IR drop 0.77% |
 
 CI (`.ci/run`, `make test`) passes at commit `90422db`, run from an empty build folder
