@@ -318,7 +318,13 @@ The skew's two earliest registers, ``power_bytes[68]`` (4.028 ns early at ss) an
 ``u_chbuf1/read_data1[1]`` (4.179 ns), hang with no leaf buffer on the ECO stage's twin
 nets ``clock_twin_eco_3_net`` (with two ``clkbuf_4`` leaves) and
 ``clock_twin_eco_5_net`` (with four leaves, about 430 um from y 590 to 1020 um round
-``u_chbuf1``'s SRAM); the second is also the clock slew miss. The next earliest top
+``u_chbuf1``'s SRAM); the second is also the clock slew miss. On the routing stage's
+database both already hung on upper nets of the tree stage, beside leaf buffers:
+``power_bytes[68]`` on ``clknet_3_3__leaf_clock_tap_3_net`` (driven by
+``clkbuf_3_3__f_clock_tap_3_net``, 7 loads) and ``read_data1[1]`` on
+``clknet_2_3_0_clock_tap_5_net`` (15 loads). The ECO stage then twinned those two
+drivers for slew and moved each net's far loads, these registers among them, onto the
+twins. The next earliest top
 registers (``u_track/u_detector`` products, 4.343 ns) would still leave about 0.76 ns
 against the quadrants' latest. The final ECO stage's balance left the top's registers
 at 4.095 to 4.757 ns at ss against its window of 4.509 to 4.759 ns, with its trials

@@ -106,7 +106,8 @@ Flat figures read both levels' final netlists with their extracted parasitics.
 * Clock slew and flat skew (sign-off clocks, `make check-clock-skew`, missed). Two of the
   top's registers, `u_chbuf1/read_data1[1]` and `u_track/u_detector/power_bytes[68]`,
   hang with no leaf buffer on the ECO stage's twin nets (`clock_twin_eco_5_net`,
-  `clock_twin_eco_3_net`): the first's clock pin is at 185 ps at tt, and both are the
+  `clock_twin_eco_3_net`), as they already hung on the tree stage's upper nets beside
+  its leaf buffers: the first's clock pin is at 185 ps at tt, and both are the
   earliest of the die, one buffer stage early (4.179 and 4.028 ns at ss against the
   quadrants' latest 5.300 ns; skew 1.035 ns). Without them the next earliest top
   registers (4.343 ns) would still leave about 0.76 ns. The final ECO stage's balance
