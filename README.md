@@ -47,8 +47,8 @@ Release 1.3 (runs/release_1_3.rst) is of the RTL before commit `8a899b4`.
 | `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`); `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout at `c378d8f` | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
 | `cyclades_bf` | SIGNOFF FAIL, 27 checks passed; electrical, slack and clocks failed (`make signoff-top` with `--record`) | setup +0.220 ns at ss, hold -0.048 ns (shift, ff; func +0.059 ns), clock slew 185 ps at tt, 151.7 mW, IR drop 0.77% |
 
-CI (`.ci/run`, `make test`) passes at commit `90422db`, run from an empty build folder
-with an empty HOME (13 min 18 s on six threads, beside a layout run on eight).
+CI (`.ci/run`, `make test`) passes at commit `72be788`, run from an empty build folder
+with an empty HOME (18 min 28 s on six threads).
 
 The bench's sequences for the three faults mended at `8a899b4` fail on the RTL before it
 and pass after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make
