@@ -237,7 +237,7 @@ $(TOP)/pdn.stamp: $(TOP)/2_floorplan.odb flow/cyclades_bf/pdn.tcl flow/cyclades_
 
 # Every stage from placement on times the design with the block views, so
 # each takes them as inputs.
-$(TOP)/place.stamp: $(TOP)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/cyclades_bf/views.tcl \
+$(TOP)/place.stamp: $(TOP)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/cyclades_bf/place_repair.tcl flow/cyclades_bf/views.tcl \
                     flow/cyclades_bf/settings.tcl constraints/cyclades_bf.func.sdc $(TOP_VIEWS) $(KIT_SCRIPTS) FORCE
 	$(stamp)
 

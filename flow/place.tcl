@@ -43,13 +43,21 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# A level may build some nets' buffering itself after the electrical repair,
+# and set the margin of the setup repair below
+# (flow/<design>/place_repair.tcl gives its reasons).
+set place_setup_margin 0.0
+if {[file exists flow/$design/place_repair.tcl]} {
+  source flow/$design/place_repair.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # Setup only (the slow corner binds), so that placed timing is
 # judged after the same kind of repair the later stages make.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 
 # ----------------------------------------------------------------------------
