@@ -8,7 +8,7 @@
 cts-top:     $(TOP)/5_cts.odb
 groute-top:  $(TOP)/6_1_groute.odb
 route-top:   $(TOP)/6_route.odb
-eco-top:     $(TOP)/6_4_eco_markers.odb
+eco-top:     $(TOP)/6_5_eco_slew.odb
 finish-top:  $(TOP)/final.odb $(TOP)/final.gds
 gds-top:     $(TOP)/final.gds
 picture-top: runs/cyclades_bf_route.png
@@ -37,7 +37,11 @@ $(TOP)/eco_final.stamp: $(TOP)/6_2_eco.odb flow/cyclades_bf/eco_final.tcl flow/c
 $(TOP)/eco_markers.stamp: $(TOP)/6_3_eco_final.odb flow/cyclades_bf/eco_markers.tcl flow/net_pieces.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
-$(TOP)/finish.stamp: $(TOP)/6_4_eco_markers.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+$(TOP)/eco_slew.stamp: $(TOP)/6_4_eco_markers.odb flow/cyclades_bf/eco_slew.tcl flow/net_pieces.tcl flow/extract.tcl \
+                        flow/cyclades_bf/ports.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP)/finish.stamp: $(TOP)/6_5_eco_slew.odb flow/cyclades_bf/finish.tcl $(TOP_VIEWS) $(TOP_STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # The GDS takes in the sized quadrant's layout and abstract and the SRAM
@@ -90,6 +94,13 @@ $(TOP)/6_3_eco_final.odb: $(TOP)/eco_final.stamp
 $(TOP)/6_4_eco_markers.odb: $(TOP)/eco_markers.stamp
 	rm -f $@
 	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco_markers.tcl > $(TOP)/logs/eco_markers.log 2>&1
+
+# The last slew repair, by sizing drivers in place on the routed database
+# (flow/cyclades_bf/eco_slew.tcl gives why). Its log lists what it sized and
+# what it left.
+$(TOP)/6_5_eco_slew.odb: $(TOP)/eco_slew.stamp
+	rm -f $@
+	OUT=$(TOP) THREADS=$(THREADS) $(OPENROAD) flow/cyclades_bf/eco_slew.tcl > $(TOP)/logs/eco_slew.log 2>&1
 
 # The final database comes with its DEF, netlist and parasitics at each corner.
 $(TOP)/final.odb: $(TOP)/finish.stamp

@@ -376,6 +376,70 @@ foreach entry $crowded {
 }
 puts "eco: $eco_split clock buffers twinned for slew"
 
+# Leaf buffers for registers on upper tree nets. A register whose clock pin
+# shares a net with tree buffers or clock gates sits one buffer stage ahead
+# of its neighbours, and its pin sees the whole upper net's wire: the tree
+# stage leaves a few so, and a twin above takes them with the far loads.
+# After the twins, the register pins of every such net, twin or not, get a
+# clock buffer of their own at their centre, which puts them at their
+# neighbours' depth; the clock balance below then measures them there.
+proc eco_is_tree_node {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$|__s?dlclkp_\d+$} $master] ||
+                [[$inst getMaster] isBlock]}]
+}
+set eco_leaf 0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $output eq "NULL" || ![eco_is_tree_node [$output getInst]]} {
+    continue
+  }
+  set nodes     0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    } elseif {[eco_is_tree_node $inst]} {
+      incr nodes
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$nodes || ![llength $registers]} {
+    continue
+  }
+  set xs [lmap iterm $registers {lindex [eco_centre $iterm] 0}]
+  set ys [lmap iterm $registers {lindex [eco_centre $iterm] 1}]
+  set leaf_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set leaf_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set master [expr {[llength $registers] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+  set name   clock_leaf_eco_[incr eco_leaf]
+  set leaf   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inner  [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $inner
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  $leaf setLocation $leaf_x $leaf_y
+  $leaf setPlacementStatus PLACED
+  foreach other [list $net $inner] {
+    if {$other ni $eco_twin_nets} {
+      lappend eco_twin_nets $other
+    }
+  }
+  puts [format "eco: %s (%s) takes %d register clock pins off %s, beside %d tree buffers and gates: %s" $name \
+    [string range $master 17 end] [llength $registers] [$net getName] $nodes \
+    [join [lmap iterm $registers {string map {\\ {}} [[$iterm getInst] getName]}] {, }]]
+}
+puts "eco: $eco_leaf leaf buffers for registers on upper tree nets"
+
 # A pad in front of each outer quadrant's tap that has none, for the clock
 # balance's offset (flow/cyclades_bf/eco_clock.tcl): the balance resizes
 # pads only, and in the fifth rebuild clock_tap_u_quad0 had none.
@@ -415,7 +479,7 @@ if {$select_old_net ni $estimated} {
 }
 lassign [mux_estimates $estimated] mux_nets mux_body
 set eco_new_nets [lmap net $eco_twin_nets {
-  if {![string match clock_twin_eco_* [$net getName]] && ![string match clock_pad_eco_* [$net getName]]} continue
+  if {![regexp {^clock_(twin|pad|leaf)_eco_} [$net getName]]} continue
   $net getName
 }]
 foreach corner {slow fast} {
@@ -558,8 +622,10 @@ dict for {net_name pins} $reset_loads {
 # ring-to-core ones, read the status link's request synchroniser 0.086 ns
 # short at ss and the command link's acknowledge synchroniser 0.048 ns at
 # ff. A delay cell goes in front of the first stage of every synchroniser
-# of the three links, both ways; each keeps its one source. Their func
-# setup (maximum delay) slack is 8.5 ns or more at ss.
+# of the three links, both ways, and of the table's pending flag, which
+# together are every synchroniser of the constraints' crossings between
+# the trees; each keeps its one source. Their func setup (maximum delay)
+# slack is 8.5 ns or more at ss.
 set index 0
 foreach pattern {
   u_top_regs/u_setting_link/u_request_sync/stage*/D
@@ -570,6 +636,8 @@ foreach pattern {
   u_top_regs/u_command_link/u_acknowledge_sync/stage*/D
   u_top_regs/u_status_link/u_request_sync/stage*/D
   u_top_regs/u_status_link/u_acknowledge_sync/stage*/D
+  u_top_regs/u_setting_link/g_replay.u_all_seen_sync/stage*/D
+  u_top_regs/u_table_pending_sync/stage*/D
 } {
   set pins [get_pins $pattern]
   if {![llength $pins]} {
@@ -587,10 +655,18 @@ foreach pattern {
 # the status link's crossing data (payload into ring_value, 43 endpoints,
 # -0.072 ns at ff; their func maximum delay slack is 9.0 ns at ss) and the
 # ring input ports into u_quad0's ring pins (-0.038 ns at ff; func setup
-# slack 18.9 ns at ss). Each pin gets a delay cell of its own.
+# slack 18.9 ns at ss). Every crossing data pin of the constraints'
+# crossings between the trees, both ways, is such a path: the setting and
+# command links' core_data and core_index and the status link's
+# ring_value, whose func maximum delay slack is 9 ns or more at ss. Each
+# pin gets a delay cell of its own.
 set index 0
 foreach pattern {
   u_top_regs/u_status_link/ring_value*/D
+  u_top_regs/u_setting_link/core_data*/D
+  u_top_regs/u_setting_link/core_index*/D
+  u_top_regs/u_command_link/core_data*/D
+  u_top_regs/u_command_link/core_index*/D
   u_quad0/ring_in_*
 } {
   set pins [get_pins $pattern]

@@ -334,7 +334,9 @@ foreach entry $over_aim {
     continue
   }
   lassign [centre [$driver getBBox]] dx dy
-  if {[regexp {__buf_(8|12|16)$} $master]} {
+  # A clock buffer of drive 8 or 16 that the repair used on a data net is a
+  # strong driver too: a buf_8 beside it would drive the same wire weaker.
+  if {[regexp {__(clk)?buf_(8|12|16)$} $master]} {
     # A long wire: a buf_16 halfway to the centre of the loads.
     set xs {}
     set ys {}
@@ -637,14 +639,45 @@ if {[llength $open_nets]} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew of a routed database
+# ----------------------------------------------------------------------------
+# The signal nets whose loads read over the transition limit at ss on the
+# database's own extraction. The extraction runs in a session of its own
+# (flow/extract.tcl: it reorders the wires in a way that the router cannot
+# read back), and its parasitics are read here in place of the stage's.
+# An antenna round hangs diodes on long nets, some of which the touch-up
+# above sized for slew, so each round is judged on its own extraction.
+proc routed_slew {db tag} {
+  global out report data_slew_limit
+  set prefix $report/eco_final_$tag
+  set ::env(ODB)    $db
+  set ::env(PREFIX) $prefix
+  if {[catch {exec openroad -no_init -no_splash -exit flow/extract.tcl >& $out/logs/eco_final_extract_$tag.log} message]} {
+    error "eco_final: extraction of $db failed ($message), see $out/logs/eco_final_extract_$tag.log"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  sta::worst_slack -max
+  set over [slow_nets $data_slew_limit]
+  puts [format "eco_final: %s: %d signal nets over %.3f ns at ss on its own extraction%s" [file tail $db] [llength $over] \
+    $data_slew_limit [expr {[llength $over] ? ", worst [join [lmap entry [lrange $over 0 4] {format {%s %.3f} [[lindex $entry 0] getName] [lindex $entry 1]}] {, }]" : ""}]]
+  return [llength $over]
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # As in the ECO stage: up to three rounds of diodes and routing, each kept
-# only with no more markers than the detailed route, fewer nets over the
-# ratio than the best so far and no open trunk net.
+# only with no more markers than the detailed route, no open trunk net, and
+# fewer nets over the antenna ratio than the best so far, or as many and
+# fewer nets over the slew limit. Slew left after the rounds is repaired by
+# the slew stage (flow/cyclades_bf/eco_slew.tcl), which cannot clear
+# antennas.
 set found_antennas [check_antennas -report_file $report/antennas_eco_final_0.txt]
 set best_antennas  $found_antennas
 set best_db        $out/6_3_eco_final_timing.odb
+set best_slew      [routed_slew $best_db timing]
 puts "eco_final: $found_antennas nets over the antenna ratio before the rounds"
 for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion} message]} {
@@ -657,14 +690,18 @@ for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   set found_markers  [markers $report/eco_final_drc_antennas_$round.rpt]
   set found_antennas [check_antennas -report_file $report/antennas_eco_final_$round.txt]
   set open_nets      [open_trunk_nets $trunk]
-  puts "eco_final: antenna round $round left $found_markers markers, $found_antennas nets over the ratio and [llength $open_nets] open trunk nets"
-  if {$found_markers > $base_markers || $found_antennas >= $best_antennas || [llength $open_nets]} {
+  set round_db       $out/6_3_eco_final_round_$round.odb
+  write_db $round_db
+  set found_slew     [routed_slew $round_db round_$round]
+  puts "eco_final: antenna round $round left $found_markers markers, $found_antennas nets over the ratio, $found_slew nets over the slew limit and [llength $open_nets] open trunk nets"
+  if {$found_markers > $base_markers || [llength $open_nets] ||
+      !($found_antennas < $best_antennas || ($found_antennas == $best_antennas && $found_slew < $best_slew))} {
     puts "eco_final: antenna round $round is not kept"
     continue
   }
   set best_antennas $found_antennas
-  set best_db       $out/6_3_eco_final_round_$round.odb
-  write_db $best_db
+  set best_slew     $found_slew
+  set best_db       $round_db
 }
-puts "eco_final: result from [file tail $best_db]"
+puts "eco_final: result from [file tail $best_db], $best_antennas nets over the antenna ratio and $best_slew over the slew limit"
 file copy -force $best_db $out/6_3_eco_final.odb

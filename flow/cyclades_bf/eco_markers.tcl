@@ -49,7 +49,7 @@ proc markers {file} {
 set handle [open $out/logs/eco_final.log]
 set text   [read $handle]
 close $handle
-set kept [lindex [regexp -all -inline -line {^eco_final: result from (\S+)$} $text] end]
+set kept [lindex [regexp -all -inline -line {^eco_final: result from (\S+\.odb)} $text] end]
 if {$kept eq ""} {
   error "eco_markers: the final ECO stage's log names no kept database"
 }

@@ -42,8 +42,17 @@
 # record, section 5); this form changes masters only, so that every trial
 # is read on extracted wires.
 
-# Window, relative to the median late arrival of the top's registers at ss
-set skew_below       0.146
+# Window, relative to the median arrival of the top's registers at ss (the
+# mean of their early and late edges, which this session reads). The flat
+# measure takes the latest quadrant register's late edge against the
+# earliest top register's early edge, less the common path's credit: with
+# the quadrants' latest at 5.300 ns and 0.195 ns of credit (sixth rebuild's
+# sign-off), a top register's early edge must come at 4.405 ns or later at
+# ss for 0.7 ns. An early edge lies about 0.23 ns before the mean of the
+# two, and this session reads the top's median about 0.12 ns before the
+# sign-off, so the bound here is about 0.135 ns under the median; the floor
+# lies 0.12 ns under it.
+set skew_below       0.12
 set skew_above       0.104
 set skew_aim_margin  0.01
 set skew_setup_floor 0.5
@@ -67,13 +76,16 @@ set skew_masters {
   sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-# Buffers that drive registers directly keep a strong master.
+# Buffers that drive registers directly keep a strong master, down to
+# clkbuf_2 for a small early leaf, which the trial's slew test holds to the
+# ceiling at its sinks.
 set skew_leaf_masters {
   sky130_fd_sc_hd__buf_16
   sky130_fd_sc_hd__buf_12
   sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
 }
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ source flow/$design/settings.tcl
 source flow/$design/views.tcl
 source flow/$design/backend.tcl
 
-read_db $out/6_4_eco_markers.odb
+read_db $out/6_5_eco_slew.odb
 source flow/platform.tcl
 source $platform_dir/setRC.tcl
 file mkdir $report
