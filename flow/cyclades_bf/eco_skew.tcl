@@ -390,8 +390,14 @@ proc skew_ancestors {pin} {
   }
   return $chain
 }
-proc skew_cap_score {aim start low high} {
-  if {$high >= $start} {
+# A quicker master moves the whole branch earlier, so a trial is refused
+# where the branch's earliest register goes under the lower of the floor and
+# its place before: without that test, a delay pad made quicker for one late
+# register took the earliest of its 96-pin branch to 4.255 ns, 0.29 ns under
+# the floor and under every top register before the balance (4.362 ns),
+# and the earliest registers' pass could not lift it again.
+proc skew_cap_score {aim start start_low low high} {
+  if {$high >= $start || $low < min($start_low, $::skew_floor)} {
     return ""
   }
   return [expr {abs($high - $aim)}]
@@ -411,7 +417,7 @@ for {set step 0} {$step < 16} {incr step} {
       continue
     }
     lassign [skew_range $skew_below_pins($node)] node_low node_high
-    set found [skew_try $node [list skew_cap_score $aim $node_high]]
+    set found [skew_try $node [list skew_cap_score $aim $node_high $node_low]]
     if {[llength $found] && ($best eq "" || abs([lindex $found 2] - $aim) < abs([lindex $best 3] - $aim))} {
       set best [concat [list $node] $found]
     }
@@ -461,3 +467,20 @@ lassign [skew_range $skew_all_pins] low high
 lassign [skew_timing] setup hold
 puts [format "eco_skew: %d masters changed; top registers %.3f to %.3f ns late at ss (window %.3f to %.3f), setup %.3f ns at ss, hold %.3f ns at ff" \
   $skew_resized $low $high $skew_floor $skew_cap $setup $hold]
+# The registers left under the floor, earliest first, with the buffer that
+# drives each and that buffer's master, for the record
+set skew_under {}
+foreach pin $skew_all_pins {
+  set time [skew_late $pin]
+  if {$time < $skew_floor} {
+    lappend skew_under [list $time $pin]
+  }
+}
+set skew_under [lsort -real -index 0 $skew_under]
+puts "eco_skew: [llength $skew_under] register and SRAM clock pins under the floor"
+foreach entry [lrange $skew_under 0 19] {
+  lassign $entry time pin
+  set owner [expr {[dict exists $skew_owner $pin] ? [dict get $skew_owner $pin] : "root"}]
+  set what  [expr {$owner eq "root" ? "root" : "[$owner getName] ([string range [[$owner getMaster] getName] 17 end])"}]
+  puts [format "eco_skew: under the floor: %.3f ns %s, driven by %s" $time [get_full_name $pin] $what]
+}
