@@ -723,7 +723,8 @@ cleared only while both reset pins are low. The registers are listed below.
 
 The bits of ``STATUS`` are listed below. Bits [8:4] and the gradients come from the core by
 a continuous snapshot and follow a change in the core within 1 us. A ring reset sets them to
-0 until the next snapshot. During a core reset they keep the last snapshot, except that a
+0. From its release they follow the core within 1 us again, and until then they can also show
+a snapshot taken before the release. During a core reset they keep the last snapshot, except that a
 snapshot in flight when the reset starts can be taken with each bit at its value before the
 reset or at its reset value. The first snapshot after the reset replaces it.
 
