@@ -459,9 +459,20 @@ proc skew_raise {node} {
     skew_raise $child
   }
 }
-# Two passes, since a change also moves its siblings a little
-skew_raise root
-skew_raise root
+# A slower master takes load off its parent's net, so each change moves its
+# untouched siblings a little earlier: in a what-if on the ECO stage's
+# routed database, two passes slowed ten of the twelve leaves under
+# clock_tap_0's branch one after the other and left the two that were above
+# the floor when visited at 4.504 ns, 0.044 ns under it. Passes therefore repeat until one
+# changes nothing, six at most.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changed_before $skew_resized
+  skew_raise root
+  if {$skew_resized == $changed_before} {
+    break
+  }
+}
+puts "eco_skew: earliest registers' pass ran [expr {$pass + ($pass < 6)}] times"
 
 lassign [skew_range $skew_all_pins] low high
 lassign [skew_timing] setup hold
