@@ -8,8 +8,9 @@
 # again and adds its antenna rounds' diodes, which can take a net over the
 # 0.5 ns limit at ss that its extraction read under it.
 # This stage reads the last routed database (after the marker stage) on its
-# own extraction and mends each signal net over the aim at its driver, by a
-# larger size of the same cell in the free sites nearest its place: in its
+# own extraction and mends each signal or clock tree net over the aim at its
+# driver, by a larger size of the same cell in the free sites nearest its
+# place (a clkbuf_16 takes buf_16, which drives a long wire better): in its
 # own row or the next row up or down, at most 5 um along, off every hard
 # blockage. No other cell moves, so only the nets of the sized cells are
 # routed again, from their guides, on the routed database.
@@ -20,6 +21,17 @@
 # marker, no more nets over the antenna ratio than before and every trunk
 # net and the PLL reference in one piece; otherwise the database is written
 # unchanged. Nets left over the limit are listed in the log.
+#
+# Clock tree nets count as well: the sign-off holds every pin to the 0.5 ns
+# limit, and on the seventh rebuild two upper nets of clock_tap_4's branch,
+# whose leaves the clock balance had given heavier masters and whose antenna
+# round had put a diode on each, read 0.610 and 0.518 ns at ss there. The
+# trunk nets, which the ECO stage draws whole, are left as they are.
+#
+# A gate pin over the antenna ratio after the final ECO stage's rounds gets
+# the same treatment: its cell takes a larger size of its kind, whose larger
+# gate area lowers the ratio, at least 1.2 times the ratio's excess (on the
+# seventh rebuild, net26601 at 555 against 400 on the input of a buf_4).
 
 set design cyclades_bf
 set out    $::env(OUT)
@@ -84,10 +96,19 @@ proc load_slew {net} {
   }
   return $worst
 }
+proc trunk_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set name [[$driver getInst] getName]
+  return [expr {[regexp {^(clock|ring)_(trunk|east|west|centre|forward|tap_conv|tap_modem|pad_eco)} $name] ||
+                $name eq {u_clock_reset\/u_core_clock_mux\/u_cell}}]
+}
 proc slow_nets {aim} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "ref_clk"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getName] eq "ref_clk" || [trunk_driver $net]} {
       continue
     }
     set worst [load_slew $net]
@@ -107,12 +128,37 @@ set setup_before [sta::worst_slack -corner slow -max]
 set hold_before  [sta::worst_slack -corner fast -min]
 set setup_guard  [expr {min($setup_before, $slew_setup_floor)}]
 set hold_guard   [expr {min($hold_before, $slew_hold_floor)}]
-puts [format "eco_slew: %d signal nets over %.3f ns at ss on the extraction of %s; setup %.3f ns at ss, hold %.3f ns at ff" \
+puts [format "eco_slew: %d signal and clock nets over %.3f ns at ss on the extraction of %s; setup %.3f ns at ss, hold %.3f ns at ff" \
   [llength $over] $slew_aim [file tail $in_db] $setup_before $hold_before]
 if {[llength $over]} {
   puts "eco_slew: over the aim: [list_nets $over]"
 }
-if {![llength $over]} {
+# Gate pins over the antenna ratio, from the checker's report: {net pin ratio
+# limit} for each violated line
+set antennas_in [check_antennas -report_file $report/antennas_eco_slew_in.txt]
+set antenna_pins {}
+set handle [open $report/antennas_eco_slew_in.txt]
+set antenna_net ""
+set antenna_pin ""
+set antenna_ratio ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*Net:\s+(\S+)} $line -> antenna_net]} {
+    set antenna_pin ""
+  } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> antenna_pin]} {
+  } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
+    if {$antenna_pin eq "" || $antenna_ratio eq ""} {
+      error "eco_slew: a violated line without its pin or ratio in $report/antennas_eco_slew_in.txt: $line"
+    }
+    lappend antenna_pins [list $antenna_net $antenna_pin $antenna_ratio $limit]
+  } elseif {[regexp {(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> kind antenna_ratio]} {
+  }
+}
+close $handle
+if {$antennas_in && ![llength $antenna_pins]} {
+  error "eco_slew: $antennas_in nets over the antenna ratio, and no violated pin read from $report/antennas_eco_slew_in.txt"
+}
+puts "eco_slew: $antennas_in nets over the antenna ratio: [join [lmap entry $antenna_pins {format {%s at %s (%.2f, at most %.2f)} {*}$entry}] {, }]"
+if {![llength $over] && ![llength $antenna_pins]} {
   write_db $out/6_5_eco_slew.odb
   puts "eco_slew: database written unchanged"
   exit
@@ -180,11 +226,14 @@ proc fits {inst x0 x1 y0} {
 # um from where it is, on the site grid. Returns {x0 y0 orient} or empty.
 # A slot in another row takes that row's orientation.
 set slot_reach 5.0
-proc nearest_slot {inst width} {
+proc nearest_slot {inst width {reach_um ""}} {
   global rows row_orient site_width dbu slot_reach
+  if {$reach_um eq ""} {
+    set reach_um $slot_reach
+  }
   set box    [$inst getBBox]
   set height [$box getDY]
-  set reach  [expr {int($slot_reach * $dbu / $site_width)}]
+  set reach  [expr {int($reach_um * $dbu / $site_width)}]
   set best   {}
   foreach dy [list 0 $height [expr {-$height}]] {
     set y0 [expr {[$box yMin] + $dy}]
@@ -227,16 +276,25 @@ proc barred {name} {
   }
   return 0
 }
-# Larger sizes of a cell's own kind, smallest first
+# Larger sizes of a cell's own kind, smallest first; a clock buffer also
+# takes a buf of its size or larger after its own kind
 proc larger_masters {master} {
   if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family size]} {
     return {}
   }
+  if {$family eq "sky130_fd_sc_hd__clkbuf"} {
+    set own [larger_masters_of $family $size 0]
+    return [concat $own [larger_masters_of sky130_fd_sc_hd__buf $size 1]]
+  }
+  return [larger_masters_of $family $size 0]
+}
+proc larger_masters_of {family size same} {
   set found {}
   foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
       if {[regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} [$other getName] -> other_family other_size] &&
-          $other_family eq $family && $other_size > $size && ![barred [$other getName]]} {
+          $other_family eq $family && ($other_size > $size || ($same && $other_size == $size)) &&
+          ![barred [$other getName]]} {
         lappend found [list $other_size [$other getName]]
       }
     }
@@ -250,7 +308,7 @@ proc larger_masters {master} {
 proc input_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       lappend nets [$iterm getNet]
     }
   }
@@ -336,6 +394,318 @@ foreach entry $over {
     lappend left "$name [format %.3f $now] (driven by [$inst getName], sized to [string range $master 17 end])"
   }
 }
+# Clock tree nets that a larger driver leaves over the aim: the loads far
+# from the driver (more than half the farthest one's distance, and over
+# 100 um) go onto a clkbuf_16 of their own, halfway between the driver and
+# their centre. On the seventh rebuild each of two upper nets of
+# clock_tap_4's branch ran about 430 um north from its driver to one leaf
+# buffer beside u_chbuf1's read data registers, with its other leaves
+# within 60 um; a buf_16 in place of the driver changed the far end's slew
+# by 1 ps (0.607 ns), so the wire sets it: the route runs about 1,030 um,
+# west along the band to the channel beside u_chbuf1's SRAM, up it on met2
+# and back east on met1 above the SRAM. The repeater therefore goes to the
+# halfway point of the net's global route guides from the driver to the far
+# loads, not of the straight line, which lies over the SRAM. The
+# repeaters' nets get guides from an incremental global route.
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The point halfway along the net's guides from one point to another: the
+# guide boxes that touch form a graph, weighted by the distance between
+# their centres, and the shortest path is walked to half its length.
+proc guide_midpoint {net from to} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $boxes $key] < 0} {
+      lappend boxes $key
+    }
+  }
+  set count [llength $boxes]
+  if {!$count} {
+    return {}
+  }
+  set centres [lmap box $boxes {list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]}]
+  proc nearest_box {centres point} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    return $best
+  }
+  set start [nearest_box $centres $from]
+  set goal  [nearest_box $centres $to]
+  # Dijkstra over the boxes
+  for {set i 0} {$i < $count} {incr i} {
+    set dist($i) 1e18
+    set prev($i) -1
+    set done($i) 0
+  }
+  set dist($start) 0
+  for {set round 0} {$round < $count} {incr round} {
+    set at -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {!$done($i) && ($at < 0 || $dist($i) < $dist($at))} {
+        set at $i
+      }
+    }
+    if {$at < 0 || $dist($at) >= 1e18} {
+      break
+    }
+    set done($at) 1
+    lassign [lindex $boxes $at] ax0 ay0 ax1 ay1
+    for {set j 0} {$j < $count} {incr j} {
+      if {$done($j)} {
+        continue
+      }
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1
+      if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        set step [expr {abs([lindex $centres $at 0] - [lindex $centres $j 0]) + abs([lindex $centres $at 1] - [lindex $centres $j 1])}]
+        if {$dist($at) + $step < $dist($j)} {
+          set dist($j) [expr {$dist($at) + $step}]
+          set prev($j) $at
+        }
+      }
+    }
+  }
+  if {$dist($goal) >= 1e18} {
+    return {}
+  }
+  set path {}
+  for {set at $goal} {$at >= 0} {set at $prev($at)} {
+    set path [linsert $path 0 $at]
+  }
+  set half [expr {$dist($goal) / 2.0}]
+  foreach at $path {
+    if {$dist($at) >= $half} {
+      return [list [lindex $centres $at 0] [lindex $centres $at 1] [expr {$dist($goal)}]]
+    }
+  }
+  return [concat [lindex $centres $goal] $dist($goal)]
+}
+# The free slot nearest a point for a new cell: rows within ten row
+# heights, 60 um either way along
+proc slot_near {inst x y} {
+  global rows row_orient site_width dbu
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set reach  [expr {int(60.0 * $dbu / $site_width)}]
+  set base   [expr {int($x / $site_width) * $site_width}]
+  set best {}
+  foreach y0 [dict keys $rows] {
+    if {abs($y0 - $y) > 10 * $height} {
+      continue
+    }
+    for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
+      set x0 [expr {$base + $step * $site_width}]
+      set distance [expr {abs($x0 - $x) + abs($y0 - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      if {[fits $inst $x0 [expr {$x0 + $width}] $y0]} {
+        set best [list $distance $x0 $y0 [dict get $row_orient $y0]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+set clock_over {}
+foreach entry $over {
+  set net [lindex $entry 0]
+  if {[$net getSigType] eq "CLOCK" && [load_slew $net] > $slew_aim} {
+    lappend clock_over $net
+  }
+}
+set repeat_index 0
+if {[llength $clock_over]} {
+  global_route -start_incremental
+  foreach net $clock_over {
+    set name   [$net getName]
+    set driver [$net getFirstOutput]
+    lassign [centre_of [$driver getBBox]] dx dy
+    set far_limit 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre_of [$iterm getBBox]] x y
+        set far_limit [expr {max($far_limit, abs($x - $dx) + abs($y - $dy))}]
+      }
+    }
+    set far_limit [expr {max($far_limit / 2, 100 * $dbu)}]
+    set far  {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre_of [$iterm getBBox]] x y
+        if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+          lappend far $iterm
+        } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+          incr near
+        }
+      }
+    }
+    if {![llength $far] || !$near} {
+      lappend left "$name (clock: no far loads apart from near ones)"
+      continue
+    }
+    set fx 0
+    set fy 0
+    foreach iterm $far {
+      lassign [centre_of [$iterm getBBox]] x y
+      set fx [expr {$fx + $x / [llength $far]}]
+      set fy [expr {$fy + $y / [llength $far]}]
+    }
+    set halfway [guide_midpoint $net [list $dx $dy] [list $fx $fy]]
+    if {$halfway eq ""} {
+      lappend left "$name (clock: no guide path from the driver to its far loads)"
+      continue
+    }
+    lassign $halfway mx my path_length
+    puts [format "eco_slew: %s: guide path of %.0f um from its driver to %d far loads, halfway at %.1f %.1f um" \
+      $name [ord::dbu_to_microns $path_length] [llength $far] [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
+    set worst_before [load_slew $net]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_slew_eco_$repeat_index]
+    set slot [slot_near $repeater $mx $my]
+    if {$slot eq ""} {
+      odb::dbInst_destroy $repeater
+      lappend left "$name (clock: no free slot for a repeater near [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] um)"
+      continue
+    }
+    lassign $slot x0 y0 orient
+    $repeater setOrient $orient
+    $repeater setLocation $x0 $y0
+    $repeater setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block clock_slew_eco_${repeat_index}_net]
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $report/eco_slew_before_$corner.spef
+    }
+    sta::worst_slack -max
+    set setup     [sta::worst_slack -corner slow -max]
+    set hold      [sta::worst_slack -corner fast -min]
+    set near_slew [load_slew $net]
+    set far_slew  [load_slew $far_net]
+    # The net that keeps the near loads still carries its old route's
+    # extraction here, so only the far net's slew, on the estimate, is
+    # judged; the result's own extraction below reads both.
+    set verdict [expr {$setup < $setup_guard ? "setup" : $hold < $hold_guard ? "hold" :
+                       $far_slew > $slew_aim ? "slew" : ""}]
+    puts [format "eco_slew: clock_slew_eco_%d (clkbuf_16) at %.2f %.2f um for %d far loads of %s: %.3f ns, then %.3f ns (near, old route) and %.3f ns (far, estimated), setup %.3f, hold %.3f%s" \
+      $repeat_index [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [llength $far] $name $worst_before \
+      $near_slew $far_slew $setup $hold [expr {$verdict eq "" ? "" : ", refused ($verdict)"}]]
+    if {$verdict ne ""} {
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $far_net
+      sta::worst_slack -max
+      lappend left "$name [format %.3f $worst_before] (clock: repeater refused, $verdict)"
+      continue
+    }
+    dict lappend occupied $y0 [list $x0 [expr {$x0 + [[$repeater getMaster] getWidth]}] $repeater]
+    lappend sized $repeater
+    incr repeat_index
+  }
+}
+# Gate pins over the antenna ratio: the smallest larger size of the cell
+# whose drive number is at least 1.2 times the ratio's excess over the
+# present one (a cell's gate area grows with its drive number), within
+# 10 um of its place (on the seventh rebuild no size of net26601's buf_4
+# found a slot within 5 um)
+set antenna_reach 10.0
+foreach entry $antenna_pins {
+  lassign $entry net_name pin_name ratio limit
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+    error "eco_slew: antenna pin $pin_name not read"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {/ \\/} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_slew: no cell $inst_name for the antenna pin $pin_name"
+  }
+  set old [[$inst getMaster] getName]
+  if {[lsearch -exact $sized $inst] >= 0 || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
+      ![regexp {_(\d+)$} $old -> size]} {
+    lappend left "antenna $net_name at $pin_name ([string range $old 17 end]: not sized here)"
+    continue
+  }
+  set need     [expr {$size * $ratio / $limit * 1.2}]
+  set feeds    [input_nets $inst]
+  set before   [dict create]
+  foreach feed $feeds {
+    dict set before [$feed getName] [load_slew $feed]
+  }
+  set location [$inst getLocation]
+  set orient   [$inst getOrient]
+  set best     {}
+  foreach master [larger_masters $old] {
+    if {![regexp {_(\d+)$} $master -> other_size] || $other_size < $need} {
+      continue
+    }
+    set slot [nearest_slot $inst [[[ord::get_db] findMaster $master] getWidth] $antenna_reach]
+    if {$slot eq ""} {
+      puts "eco_slew: trial [$inst getName] [string range $master 17 end] for the antenna on $net_name: no free slot within $antenna_reach um"
+      continue
+    }
+    lassign $slot x0 y0 slot_orient
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $slot_orient
+    $inst setLocation $x0 $y0
+    sta::worst_slack -max
+    set setup [sta::worst_slack -corner slow -max]
+    set hold  [sta::worst_slack -corner fast -min]
+    set feeds_ok 1
+    foreach feed $feeds {
+      if {[load_slew $feed] > max($::slew_aim, [dict get $before [$feed getName]])} {
+        set feeds_ok 0
+      }
+    }
+    set verdict [expr {$setup < $setup_guard ? "setup" : $hold < $hold_guard ? "hold" : !$feeds_ok ? "feeding net" : ""}]
+    puts [format "eco_slew: trial %s %s at %.2f %.2f um for the antenna on %s (%.2f, at most %.2f): setup %.3f, hold %.3f%s" \
+      [$inst getName] [string range $master 17 end] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] $net_name \
+      $ratio $limit $setup $hold [expr {$verdict eq "" ? "" : ", refused ($verdict)"}]]
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    sta::worst_slack -max
+    if {$verdict eq ""} {
+      set best [list $master $x0 $y0 $slot_orient]
+      break
+    }
+  }
+  if {$best eq ""} {
+    lappend left "antenna $net_name at $pin_name ([string range $old 17 end]: no larger size fits)"
+    continue
+  }
+  lassign $best master x0 y0 slot_orient
+  set old_y0 [[$inst getBBox] yMin]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $slot_orient
+  $inst setLocation $x0 $y0
+  sta::worst_slack -max
+  occupy $inst $old_y0
+  lappend sized $inst
+  puts [format "eco_slew: %s %s to %s at %.2f %.2f um for the antenna on %s" [$inst getName] [string range $old 17 end] \
+    [string range $master 17 end] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] $net_name]
+}
 puts [format "eco_slew: %d drivers sized in place; setup %.3f ns at ss, hold %.3f ns at ff on the extraction" \
   [llength $sized] [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 if {[llength $left]} {
@@ -417,7 +787,7 @@ proc straight_reference {} {
 }
 
 set trunk    [trunk_nets]
-set antennas [check_antennas -report_file $report/antennas_eco_slew_0.txt]
+set antennas $antennas_in
 set taken    [dict create]
 foreach inst $sized {
   foreach iterm [$inst getITerms] {
@@ -429,23 +799,56 @@ foreach inst $sized {
   }
 }
 puts "eco_slew: [dict size $taken] nets of the sized cells taken up and routed again"
+if {[llength $clock_over]} {
+  global_route -end_incremental -congestion_report_file $report/congestion_eco_slew.rpt
+}
 detailed_route -output_drc $report/eco_slew_drc.rpt -verbose 1 -droute_end_iter 20
 straight_reference
 set found_markers  [markers $report/eco_slew_drc.rpt]
 set found_antennas [check_antennas -report_file $report/antennas_eco_slew_1.txt]
 set open_nets      [open_trunk_nets $trunk]
 puts "eco_slew: the route left $found_markers markers, $found_antennas nets over the antenna ratio (from $antennas) and [llength $open_nets] open trunk nets"
+# A clock repeater's input takes the long wire that its driver had, and can
+# break the antenna rule there (on the seventh rebuild, 737.6 against 400
+# at clock_slew_eco_1/A): up to two rounds of diodes and routing, as in the
+# ECO stages, each kept only with no marker, no open trunk net and fewer
+# nets over the ratio.
+set best_db $out/6_5_eco_slew_route.odb
+write_db $best_db
+if {$found_markers == 0 && ![llength $open_nets] && [llength $clock_over]} {
+  for {set round 1} {$round <= 2 && $found_antennas > 0} {incr round} {
+    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_route_margin -diode_only -allow_congestion} message]} {
+      puts "eco_slew: antenna round $round stopped in its repair ($message) and is not kept"
+      break
+    }
+    drop_reference_diodes
+    detailed_route -output_drc $report/eco_slew_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 20
+    straight_reference
+    set round_markers  [markers $report/eco_slew_drc_antennas_$round.rpt]
+    set round_antennas [check_antennas -report_file $report/antennas_eco_slew_round_$round.txt]
+    set round_open     [open_trunk_nets $trunk]
+    puts "eco_slew: antenna round $round left $round_markers markers, $round_antennas nets over the antenna ratio and [llength $round_open] open trunk nets"
+    if {$round_markers > 0 || [llength $round_open] || $round_antennas >= $found_antennas} {
+      puts "eco_slew: antenna round $round is not kept"
+      break
+    }
+    set found_antennas $round_antennas
+    set best_db $out/6_5_eco_slew_round_$round.odb
+    write_db $best_db
+  }
+}
 if {$found_markers > 0 || $found_antennas > $antennas || [llength $open_nets]} {
   puts "eco_slew: the sizing is not kept; the marker stage's database is written unchanged"
   file copy -force $in_db $out/6_5_eco_slew.odb
   exit
 }
-write_db $out/6_5_eco_slew.odb
+puts "eco_slew: result from [file tail $best_db], $found_antennas nets over the antenna ratio"
+file copy -force $best_db $out/6_5_eco_slew.odb
 
 # The result on its own extraction, for the record
 extract_and_read $out/6_5_eco_slew.odb after
 set still [slow_nets $data_slew_limit]
-puts [format "eco_slew: %d signal nets over %.3f ns at ss on the extraction of the result; setup %.3f ns at ss, hold %.3f ns at ff" \
+puts [format "eco_slew: %d signal and clock nets over %.3f ns at ss on the extraction of the result; setup %.3f ns at ss, hold %.3f ns at ff" \
   [llength $still] $data_slew_limit [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 if {[llength $still]} {
   puts "eco_slew: still over the limit: [list_nets $still]"
