@@ -143,10 +143,11 @@ simulations. A run that does not exist yet is marked planned.
        to 5). A third form, masters only, with ``buf_16`` and ``buf_12`` on the late
        branches' long wires, read 0.640, 0.354 and 0.252 ns in ``make signoff`` at
        ``15fee89``, but that layout's top failed the electrical check on one net and is not
-       kept (sections 6 and 7). On the sixth rebuild, with that form in the final ECO
-       stage, 1.035 ns at ss (missed), 0.559 ns at tt and 0.366 ns at ff, where the
-       earliest registers hang with no leaf buffer on the ECO stage's twin nets (Sixth
-       rebuild, section 8)
+       kept (sections 6 and 7). On the seventh rebuild, with leaf buffers under the
+       ECO stage's twins and the balance's floor pass repeated, 0.688 ns at ss before the
+       slew stage's two clock repeaters and 0.852 ns at ss (missed), 0.505 ns at tt and
+       0.323 ns at ff after them, late ``u_chbuf1``'s read data registers behind the
+       repeaters (Seventh rebuild, sections 5 and 7)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.
@@ -440,7 +441,11 @@ simulations. A run that does not exist yet is marked planned.
        at ss) (Second ECO pass on the fifth rebuild, section 6). The third pass puts
        those cells at the trees' roots and a second cell at the both-trees
        synchroniser: the top's slack check then passes in both modes at every corner,
-       and flat hold passes in both modes at ss and ff (sections 8 and 9).
+       and flat hold passes in both modes at ss and ff (sections 8 and 9). The ECO
+       stage now puts delay cells in front of every ring-to-core data pin of the three
+       links as well; on the seventh rebuild the top's sign-off passes hold in mode
+       shift at every corner and flat shift hold passes with +0.039 ns at ff (Seventh
+       rebuild, sections 3 and 7).
      - Sign-off slack and clocks in mode shift, ``make check-flat-timing``
    * - W12
      - Four mutants survive the benches. In the top, a ring reset stage's test mode

@@ -157,3 +157,14 @@ eco_final_top_rebuild6_second,cyclades_bf,final ECO stage of the second build (f
 eco_markers_top_rebuild6_second,cyclades_bf,marker stage at 50a2a6e (router on the routed database; 2 markers found; none left; no wire changed),,,,,0,
 signoff_quadrant_rebuild6_second,bf_quadrant,make signoff-quadrant at 90422db on the second build (SIGNOFF PASS; 27 checks with record; figures as the first build's),1.176,0.000,0.033,0,0,115850
 signoff_top_rebuild6,cyclades_bf,make signoff-top at 50a2a6e on the sixth rebuild (SIGNOFF FAIL: electrical; slack (hold in mode shift); clocks),0.220,0.000,-0.048,,0,503907
+place_top_rebuild7,cyclades_bf,placement of the seventh rebuild at eb8953d (element bus as two buf_16 chains; setup after repair with ideal clocks),0.513,0.000,,,,3023039
+cts_top_rebuild7,cyclades_bf,tree stage of the seventh rebuild (estimate; hold at ff),-0.203,-0.443,0.040,,,3045782
+groute_top_rebuild7,cyclades_bf,global routing of the seventh rebuild (hold at ff; 95290 cells),-0.066,-0.117,0.057,0,,3072456
+route_top_rebuild7,cyclades_bf,detailed routing of the seventh rebuild (94 nets over the antenna ratio),,,,,0,
+eco_top_rebuild7,cyclades_bf,ECO stage of the seventh rebuild at 3fbb1a4 (681 cells new or changed; 0 nets over the antenna ratio after three rounds),,,,,0,
+eco_final_top_rebuild7,cyclades_bf,final ECO stage of the seventh rebuild (setup and hold on its extraction and estimates before its route; 1 net over the antenna ratio after three rounds),-0.162,,0.061,,0,
+eco_slew_top_rebuild7_first,cyclades_bf,slew stage at 3fbb1a4 (signal nets only; figures on its extraction),-0.128,,0.064,,0,
+signoff_quadrant_rebuild7,bf_quadrant,make signoff at 3fbb1a4 on the seventh rebuild's build (SIGNOFF PASS; 27 checks with record; figures as the sixth rebuild's),1.176,0.000,0.033,0,0,115850
+signoff_top_rebuild7_first,cyclades_bf,make signoff at 3fbb1a4 on the seventh rebuild (SIGNOFF FAIL: antenna on net26601; slack and clocks on pending rows with nothing under them; electrical open on 8 clock pins at ss; every project check passes; flat skew 0.688 ns at ss),0.139,0.000,0.065,,0,505500
+eco_slew_top_rebuild7_second,cyclades_bf,slew stage at e922093 (clock nets and antenna pins too; two clock repeaters; one antenna round; figures on its extraction),-0.128,,0.064,,0,
+signoff_top_rebuild7,cyclades_bf,make signoff at e922093 on the seventh rebuild (top SIGNOFF PASS; 30 checks with record; make signoff fails on check-clock-skew: 0.852 ns at ss),0.140,0.000,0.065,,0,505565

@@ -20,16 +20,16 @@ cyclades_bf,bench_sum_latency_cycles,9
 cyclades_bf,bench_traffic_end_ns,198840
 cyclades_bf,bench_traffic_start_ns,149400
 cyclades_bf,bench_triple_interval_cycles,2
-cyclades_bf,cell_area_um2,503907
+cyclades_bf,cell_area_um2,505565
 cyclades_bf,core_area_um2,4.54582e+06
 cyclades_bf,die_area_um2,4.5796e+06
 cyclades_bf,excepted_endpoints,338
 cyclades_bf,exceptions,18
-cyclades_bf,hold_slack_ns,-0.047827
+cyclades_bf,hold_slack_ns,0.064561
 cyclades_bf,max_delays_ns,11.111
 cyclades_bf,period_ns,100
-cyclades_bf,power_mw,151.744
-cyclades_bf,setup_slack_ns,0.220044
+cyclades_bf,power_mw,151.713
+cyclades_bf,setup_slack_ns,0.139591
 cyclades_bf,synth_cells,54518
 cyclades_bf,timed_endpoints,26949
-cyclades_bf,wire_length_um,2.92356e+06
+cyclades_bf,wire_length_um,2.92497e+06

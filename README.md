@@ -11,59 +11,44 @@ integer PLL `bf_pll` as a black box whose views are written here. The core clock
 leaves the block on two forwarded clocks, `conv_clk` to the converter interface and
 `modem_clk` to the modem.
 
-![Routed top level of the sixth rebuild](runs/cyclades_bf_route.png)
+![Routed top level of the seventh rebuild](runs/cyclades_bf_route.png)
 
 ## Status
 
-Cyclades-BF is not signed off. Both levels of the current RTL have been laid out again
-from synthesis (the sixth rebuild, runs/rebuild_sixth.rst), and every step of `make
-signoff` has run on the result, each as its own make target: the quadrant's at commit
-`90422db` and the top's at `50a2a6e`, which changes only the top's stages. The quadrant
-has SIGNOFF PASS, the top has SIGNOFF FAIL.
-The top misses three of the sign-off's checks and two of the project's own:
-
-* electrical: slew over 0.5 ns at ss (164 pins) and tt (45 pins), 152 of them on four
-  nets on which the final ECO stage's antenna round put 33 to 44 diodes each behind a
-  `buf_8` repeater (0.862 ns at ss);
-* slack: hold in mode shift, -0.048 ns at ff on 17 endpoints and -0.019 ns at tt on 1,
-  all on the command link's payload to core data registers, a crossing whose hold the
-  flow does not repair since it is false in mode func;
-* clocks: one register's clock pin at 185 ps at tt (limit 150 ps), hanging with no leaf
-  buffer on a tree net of the ECO stage;
-* `make check-clock-skew`: flat skew 1.035 ns at ss (limit 0.7 ns; tt and ff pass), whose
-  earliest registers hang the same way on the ECO stage's tree nets;
-* `make check-flat-timing`: the same shift-mode hold paths at ff.
-
-The DRC, LVS, antenna, routing, IR, power, equivalence, crossings, gate-level and bench
-checks of the top pass, as do every other project check, the PLL keep-out check among
-them. Each miss stands in `signoff/pending` with its cause, and none has been mended.
-With those rows the top's three failed checks read OPEN (`signoff run --only
-slack,clocks,electrical` on the same layout), so a whole run of the top now ends SIGNOFF
-OPEN, which is not signed off, and `make signoff` still fails on the two project checks.
-Release 1.3 (runs/release_1_3.rst) is of the RTL before commit `8a899b4`.
+Cyclades-BF is not signed off. One `make signoff` with `--record` on the seventh
+rebuild's layouts, at commit `e922093`, gave SIGNOFF PASS for the quadrant (27 checks)
+and for the top (30 checks), and every project check that it runs passed but one: `make
+check-clock-skew` reads 0.852 ns of flat skew at ss, over the 0.7 ns limit and over the
+0.748 ns of release 1.3, so `make signoff` fails. The latest registers are
+`u_chbuf1`'s read data registers (5.391 ns at ss), behind the two clock repeaters that
+the slew stage put on their branches to meet the slew limit; on the same layout before
+those repeaters the check passed with 0.688 ns, and the top failed sign-off on slew at
+those two clock nets and on one antenna (runs/rebuild_seventh.rst, sections 5 to 7).
+The miss stands in `signoff/pending`. The quadrant's layout is that of the sixth
+rebuild; the top was laid out again from placement. Release 1.3 (runs/release_1_3.rst)
+is of the RTL before commit `8a899b4`.
 
 | Level | Sign-off | Figures |
 |---|---|---|
-| `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff-quadrant` with `--record`); `signoff run --release` SIGNOFF PASS, 28 checks, on the same layout at `c378d8f` | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
-| `cyclades_bf` | SIGNOFF FAIL, 27 checks passed; electrical, slack and clocks failed (`make signoff-top` with `--record`) | setup +0.220 ns at ss, hold -0.048 ns (shift, ff; func +0.059 ns), clock slew 185 ps at tt, 151.7 mW, IR drop 0.77% |
+| `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff` with `--record` at `e922093`) | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
+| `cyclades_bf` | SIGNOFF PASS, 30 checks (the same run) | setup +0.140 ns at ss, hold +0.065 ns, clock slew 103 ps at tt, 151.7 mW, IR drop 0.77% |
 
-CI (`.ci/run`, `make test`) passes at commit `72be788`, run from an empty build folder
-with an empty HOME (18 min 28 s on six threads).
+CI (`.ci/run`, `make test`) passes at commit `e922093`, run from an empty build folder
+with an empty HOME (15 min 53 s on six threads).
 
 The bench's sequences for the three faults mended at `8a899b4` fail on the RTL before it
 and pass after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make
 test-bench-cmul2` (runs/rebuild_sixth.rst, section 1). The PLL keep-out check judges
 every wire, via and patch against the zone, fails on its two bad cases, and passes on
-the top's final layout in `make signoff` (852,057 wire shapes of 63,634 nets judged;
-review row R5).
+the top's final layout in `make signoff` (850,896 wire shapes of 63,739 nets judged; review row R5).
 
 ## Targets and results
 
-Figures are those of the steps of `make signoff` on the sixth rebuild's layouts
-(runs/rebuild_sixth.rst, section 8), except where a row names another run. Figures at the
-slow corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns setup
-uncertainty; those that involve the SRAMs rest on their typical-only view, derated 10%.
-Flat figures read both levels' final netlists with their extracted parasitics.
+Figures are those of the steps of `make signoff` at `e922093` on the seventh rebuild's
+layouts (runs/rebuild_seventh.rst, section 7), except where a row names another run.
+Figures at the slow corner (ss, 1.60 V, 100 C) include 5% OCV derates and the 0.35 ns
+setup uncertainty; those that involve the SRAMs rest on their typical-only view, derated
+10%. Flat figures read both levels' final netlists with their extracted parasitics.
 `runs/runs.csv` is the table of runs.
 
 | Target | Specification | Measured | Run |
@@ -74,50 +59,41 @@ Flat figures read both levels' final netlists with their extracted parasitics.
 | Quadrant DRC, LVS, antennas, routing, clock slew | clean | clean (clock slew 137 ps at tt) | `make signoff-quadrant` |
 | Quadrant utilisation | 45 to 50% placed, 48 to 52% final | 49.0%, 50.8% | `make check-floorplan-quadrant check-floorplan-quadrant-final` |
 | Quadrant clock insertion | 1.6 ns share | 1.26 to 1.68 ns at ss, skew 0.42 ns (fifth rebuild) | runs/quadrant_50.rst |
-| Top global route | no overflow | 0 | runs/rebuild_sixth.rst, section 7 |
-| Top placed setup, ss | +0.5 ns before detailed routing | -0.416 ns (missed; -0.055 ns after global routing) | runs/rebuild_sixth.rst, section 3 |
-| Top setup, routed, ss | no violation | +0.220 ns | `make signoff-top` |
-| Top hold and removal, routed | no violation | -0.048 ns (missed: shift, ff, 17 endpoints); func +0.059 ns at ff | `make signoff-top` |
+| Top global route | no overflow | 0 | runs/rebuild_seventh.rst, section 2 |
+| Top placed setup, ss | +0.5 ns before detailed routing | +0.513 ns (-0.066 ns after global routing) | runs/rebuild_seventh.rst, section 2 |
+| Top setup, routed, ss | no violation | +0.140 ns | `make signoff-top` |
+| Top hold and removal, routed, both modes | no violation | +0.065 ns | `make signoff-top` |
 | Top routing, LVS, DRC | clean | clean | `make signoff-top` |
 | Top antennas | clean | clean | `make signoff-top` |
-| Top slew, 0.5 ns design limit | no violation | 164 pins over at ss, 0.862 ns worst (missed) | `make signoff-top` |
-| Top clock slew, tt | 150 ps | 185 ps, one register (missed) | `make signoff-top` |
+| Top slew, 0.5 ns design limit | no violation | none over, both modes, every corner | `make signoff-top` |
+| Top clock slew, tt | 150 ps | 103 ps | `make signoff-top` |
 | Top static IR drop, VPWR/VGND | 1.2% | 0.77% at 151.7 mW | `make signoff-top` |
 | VDDA/VSSA drop from the west pins | 2% | 0.0088% | `make check-analog-ir` |
-| Clock insertion, flat | 6.0 ns or less | 5.300 ns ss, 2.960 tt, 1.936 ff | `make check-clock-skew` |
-| Clock skew, flat | 0.7 ns or less | 1.035 ns ss (missed), 0.559 tt, 0.366 ff | `make check-clock-skew` |
-| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.180 ns ss, -0.135 tt, -0.066 ff; `modem_clk` within 0.032 ns | `make check-forwarded-clocks` |
-| Flat setup and hold | no violation | func setup +0.218 ns at ss, func hold +0.058 ns at ff; shift hold -0.046 ns at ff (missed) | `make check-flat-timing` |
+| Clock insertion, flat | 6.0 ns or less | 5.391 ns ss, 3.027 tt, 1.967 ff | `make check-clock-skew` |
+| Clock skew, flat | 0.7 ns or less | 0.852 ns ss (missed), 0.505 tt, 0.323 ff | `make check-clock-skew` |
+| Forwarded clock phase | within 0.2 ns | `conv_clk` -0.105 ns ss, -0.092 tt, -0.040 ff; `modem_clk` -0.130, -0.100, -0.075 ns | `make check-forwarded-clocks` |
+| Flat setup and hold | no violation | func setup +0.140 ns at ss, func hold +0.058 ns at ff; shift hold +0.039 ns at ff | `make check-flat-timing` |
 | South strip, clock layers and PLL keep-out | element bus and `conv_clk` only; 20 um keep-out | pass | `make check-floorplan-top` |
 | Outline | at most 4,579,600 um2 | 4,280 x 1,070 um | sign-off goals |
 
 ## Open items
 
-* Top slew (sign-off electrical, missed). The final ECO stage puts a `buf_8` repeater
-  beside the driver of a long net and then, in its antenna round, diodes on the same
-  net: four such nets carry 33 to 44 diodes each and reach 0.862 ns at ss. The round
-  judges markers, antennas and open trunk nets, not slew. The address pins of
-  `u_steer1`'s SRAM and four logic nets are over as well. Not mended.
-* Shift-mode hold (sign-off slack and `make check-flat-timing`, missed). The command
-  link's `core_data` registers take `payload_data` across the ring-to-core crossing,
-  whose hold is false in mode func; in mode shift both run on `scan_clk`, and 17 paths
-  miss by up to 0.048 ns at ff. The ECO stage puts delay cells in front of the status
-  link's `ring_value` pins for this reason, but not in front of these. Not mended.
-* Clock slew and flat skew (sign-off clocks, `make check-clock-skew`, missed). Two of the
-  top's registers, `u_chbuf1/read_data1[1]` and `u_track/u_detector/power_bytes[68]`,
-  hang with no leaf buffer on the ECO stage's twin nets (`clock_twin_eco_5_net`,
-  `clock_twin_eco_3_net`), as they already hung on the tree stage's upper nets beside
-  its leaf buffers: the first's clock pin is at 185 ps at tt, and both are the
-  earliest of the die, one buffer stage early (4.179 and 4.028 ns at ss against the
-  quadrants' latest 5.300 ns; skew 1.035 ns). Without them the next earliest top
-  registers (4.343 ns) would still leave about 0.76 ns. The final ECO stage's balance
-  (`flow/cyclades_bf/eco_skew.tcl`), held to keep setup at its figure before the
-  balance (-0.215 ns on its estimate), lifted none of them into its window. Not mended.
-* PLL zone corner. The routing, ECO and final ECO stages' detailed routes reported 0 to
-  11 markers at the zone's north-east corner, where the rows above the zone and beside
-  it meet the zone's obstructions; the marker stage (`flow/cyclades_bf/eco_markers.tcl`)
-  found 2 of the final ECO stage's 11 in a session of its own and ended with none and no
-  wire changed, and the sign-off's DRC and routing checks pass. The floorplan leaves
+* Flat skew (`make check-clock-skew`, missed): 0.852 ns at ss between `u_chbuf1`'s read
+  data registers (late, 5.391 ns) and `u_quad1`'s shadow weight registers (early). Those
+  registers hang on two far leaves that the slew stage's clock repeaters
+  (`clock_slew_eco_0` and `_1`) now drive, one buffer stage later than before; without
+  the repeaters the skew read 0.688 ns, and their two clock nets broke the slew limit
+  (0.610 ns at ss). The top's earliest registers also lie under the final ECO stage's
+  balance window (4.461 ns at ss on its estimate, floor 4.497 ns): five leaves of one
+  twin under `clock_tap_0` hold each other there, and a trial of them together on one
+  master did worse (runs/rebuild_seventh.rst, sections 4 and 7).
+* Two upper clock nets of `clock_tap_4`'s branch each reach one far leaf beside
+  `u_chbuf1`'s read data registers through about 1,240 um of guides round the SRAM; the
+  slew stage puts a `clkbuf_16` repeater in the channel on each (`clock_slew_eco_0` and
+  `_1`). The tree stage's clustering put each far leaf on a driver beside the near leaves.
+* PLL zone corner. The rows above the PLL zone and beside it meet the zone's
+  obstructions at its north-east corner, where the sixth rebuild's routes reported up to
+  11 markers; the seventh rebuild's detailed routes reported none. The floorplan leaves
   cells flush with the corner; a margin there is untried.
 * Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
   rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
@@ -125,10 +101,6 @@ Flat figures read both levels' final netlists with their extracted parasitics.
   double-width wire, against the plan's non-default rule (review row R10).
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
   which crosses the PLL zone; the ECO moves both to the zone's east edge.
-* The placed setup is under the +0.5 ns set before detailed routing, on `elem_valid` and
-  `elem_slot` into the outer quadrants (-0.416 ns at ss with ideal clocks on the sixth
-  rebuild, -0.055 ns after global routing); the ECO stage has closed these paths on
-  earlier rebuilds.
 * The quadrant's sizing stage comes after the layout from which the top's stages took
   the quadrant's views: the top's placement, tree, routing and ECO stages timed the
   quadrant before it, and its sign-off, flat checks and GDS take the quadrant after it,
