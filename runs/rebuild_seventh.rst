@@ -41,7 +41,8 @@ New slew stage after the marker stage                  A net over the limit on t
 (``flow/cyclades_bf/eco_slew.tcl``): nets over         extraction had no later repair
 0.49 ns at ss on extraction get a larger driver,
 kept only with no marker, no new antenna and no
-open trunk net
+open trunk net; from ``e922093`` clock tree nets,
+with repeaters, and antenna pins too (section 6)
 Final ECO stage's clock balance: a trial may not take  A quicker master for one late register
 a branch's earliest register under the floor, and      took its 96-pin branch 0.29 ns under the
 the earliest registers' pass repeats until it          floor; a slowed leaf moved its untouched
@@ -255,7 +256,26 @@ the antenna rule on one net, this one the skew limit. The repeaters are needed w
 each far leaf hangs at the end of about 1,240 um of route; a repeater that takes the
 place of a tree level (fed from the nets' common parent, ``clknet_2_3_0_clock_tap_4_net``)
 or a far leaf fed from a branch that reaches the SRAM's north side would keep the stage
-count, and neither has been tried.
+count. The first was tried (section 8); the second has not been.
 
 CI (``.ci/run``) passed at ``e922093`` from an empty build folder with an empty HOME in
 15 min 53 s on six threads.
+
+8. Slew stage with one repeater fed from the common parent (not kept)
+=====================================================================
+
+Both slow clock nets are fed by ``clknet_2_3_0_clock_tap_4_net``. A form of the slew
+stage (branch ``repeater-level``, ``d49ce95``) put their four far loads on one
+``clkbuf_16`` in the channel (2265.5, 786.1 um), fed from that net, so that it takes the
+place of the two drivers on the far registers' path and keeps their stage count: setup
+-0.129 ns at ss and hold +0.060 ns at ff on the session's estimate, 0.070 ns of slew on
+the new net's estimate. Run on a copy of the build folder, its route of the 20 nets
+left one met2 spacing marker at the PLL zone's north-east corner::
+
+    violation type: Metal Spacing
+        srcs: net:net28695 net:net25753
+        bbox = (220.8700, 524.1800) - (220.9000, 524.2900) on Layer met2
+
+and a second run of the router left two at the same place, so the stage wrote its
+input database unchanged, and no sign-off ran on it. Neither net was taken up; the
+sized ``nor2_8`` on ``_09288_`` stands 11 um from that corner. The form is not merged.

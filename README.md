@@ -86,7 +86,9 @@ setup uncertainty; those that involve the SRAMs rest on their typical-only view,
   (0.610 ns at ss). The top's earliest registers also lie under the final ECO stage's
   balance window (4.461 ns at ss on its estimate, floor 4.497 ns): five leaves of one
   twin under `clock_tap_0` hold each other there, and a trial of them together on one
-  master did worse (runs/rebuild_seventh.rst, sections 4 and 7).
+  master did worse (runs/rebuild_seventh.rst, sections 4 and 7). One repeater for both
+  far leaves, fed from the two nets' common parent so that the stage count stays, was
+  tried and not kept: its route left a marker at the PLL zone's corner (section 8).
 * Two upper clock nets of `clock_tap_4`'s branch each reach one far leaf beside
   `u_chbuf1`'s read data registers through about 1,240 um of guides round the SRAM; the
   slew stage puts a `clkbuf_16` repeater in the channel on each (`clock_slew_eco_0` and
