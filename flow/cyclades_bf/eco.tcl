@@ -93,6 +93,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The trunk nets lose their double-width rule before the first incremental
+# global route, with their wires kept. In the first run of this stage the
+# antenna round's global route dropped the rule on clock_trunk_0_net for
+# congestion and then stopped with GRT-0183 (heap underflow in its maze
+# route, on a tree net beside it), as the sign-off tool's notes report for
+# nets with such rules; the rule was then taken off before the rounds only,
+# and on the rebuild from an empty folder at 77c81df the repair's own
+# global route dropped it on clock_west_node_net and stopped the same way
+# (net28514). Their names are kept for the connectivity test below.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [llength $trunk_nets] trunk nets without their rule"
+
 # The router's incremental mode must be open while cells change, since it
 # follows every change to the nets. Setup is repaired by sizing and pin
 # swaps only: new buffers make the resizer build trees from the saved
@@ -169,7 +187,7 @@ $select_buffer setPlacementStatus PLACED
 # incremental global route to route again on the present congestion.
 set detoured 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" ||
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [lsearch -exact $trunk_nets $net] >= 0 ||
       [$net getName] eq "ref_clk" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
     continue
   }
@@ -318,7 +336,7 @@ sta::worst_slack -max
 set crowded {}
 foreach net [$block getNets] {
   set output [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || $output eq "NULL" ||
+  if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_nets $net] >= 0 || $output eq "NULL" ||
       ![regexp {__clkbuf_\d+$} [[[$output getInst] getMaster] getName]]} {
     continue
   }
@@ -930,7 +948,7 @@ proc markers {file} {
 set base_markers [markers $report/eco_drc.rpt]
 puts "eco: $base_markers markers after detailed routing"
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" || [$net getName] eq "ref_clk"} {
+  if {[lsearch -exact $trunk_nets $net] >= 0 || [$net getName] eq "ref_clk"} {
     set pieces [net_pieces $net]
     if {$pieces != 1} {
       puts "eco: [$net getName] in $pieces pieces after detailed routing"
@@ -953,20 +971,8 @@ set found_antennas [check_antennas -report_file $report/antennas_eco_0.txt]
 set best_antennas  $found_antennas
 set best_db        $out/6_2_eco_timing.odb
 puts "eco: $found_antennas nets over the antenna ratio before the rounds"
-# The trunk nets lose their double-width rule before the rounds, with their
-# wires kept: in the first run of this stage the diode round's global route
-# dropped the rule on clock_trunk_0_net for congestion and then stopped with
-# GRT-0183 (heap underflow in its maze route, on a tree net beside it), as
-# the sign-off tool's notes report for nets with such rules. Their names
-# are kept for the connectivity test below.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets $net
-    $net setNonDefaultRule NULL
-  }
-}
-puts "eco: [llength $trunk_nets] trunk nets without their rule for the antenna rounds"
+# The trunk nets lost their double-width rule before the repair (above);
+# their names are kept for the connectivity test below.
 for {set round 1} {$round <= 3 && $found_antennas > 0} {incr round} {
   # A round whose repair stops is not kept, and the stage ends with the best
   # database so far.
