@@ -396,17 +396,26 @@ foreach entry $over {
 }
 # Clock tree nets that a larger driver leaves over the aim: the loads far
 # from the driver (more than half the farthest one's distance, and over
-# 100 um) go onto a clkbuf_16 of their own, halfway between the driver and
-# their centre. On the seventh rebuild each of two upper nets of
-# clock_tap_4's branch ran about 430 um north from its driver to one leaf
-# buffer beside u_chbuf1's read data registers, with its other leaves
+# 100 um) are taken off the net and go onto a clkbuf_16 repeater fed from
+# the driver's own input net, so that the repeater takes the driver's place
+# on their path and the far registers keep their stage count. Slow nets
+# that share that input net and whose far loads lie within 200 um of each
+# other share one repeater. On the seventh rebuild each of two upper nets
+# of clock_tap_4's branch ran about 430 um north from its driver to one
+# leaf buffer beside u_chbuf1's read data registers, with its other leaves
 # within 60 um; a buf_16 in place of the driver changed the far end's slew
-# by 1 ps (0.607 ns), so the wire sets it: the route runs about 1,030 um,
+# by 1 ps (0.607 ns), so the wire sets it: the route runs about 1,240 um,
 # west along the band to the channel beside u_chbuf1's SRAM, up it on met2
-# and back east on met1 above the SRAM. The repeater therefore goes to the
-# halfway point of the net's global route guides from the driver to the far
-# loads, not of the straight line, which lies over the SRAM. The
-# repeaters' nets get guides from an incremental global route.
+# and back east on met1 above the SRAM. A repeater on each net itself
+# (the form of commit e922093) met the slew but put one buffer stage in
+# front of those registers, the latest of the design at ss, and took the
+# flat skew from 0.688 to 0.852 ns. The repeater goes to the mean of the
+# halfway points of the nets' global route guides from each driver to its
+# far loads, not of the straight line, which lies over the SRAM. The nets
+# of the repeater, its input net and the nets that lost their far loads get
+# guides from an incremental global route. Where the input net is a trunk
+# net, which the ECO stage draws whole, or a port, the repeater goes on the
+# slow net itself, as before.
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -524,9 +533,34 @@ foreach entry $over {
     lappend clock_over $net
   }
 }
+# Mean arrival of the core clock's rising edge at ss at a set of pins on the
+# session's parasitics, or empty where it is not read
+proc mean_arrival {iterms} {
+  sta::worst_slack -max
+  set sum   0.0
+  set count 0
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[catch {
+      set vertex [lindex [[get_pins [string map {\\ {}} $name]] vertices] 0]
+      set found  [::clock_arrival::at_vertex $vertex rise 1]
+      set sum    [expr {$sum + [dict get $found core_clk slow] * 1e9}]
+      incr count
+    }]} {
+      continue
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+proc format_arrival {value} {
+  return [expr {$value eq "" ? "not read" : [format "%.3f ns" $value]}]
+}
 set repeat_index 0
+set retired [dict create]
 if {[llength $clock_over]} {
   global_route -start_incremental
+  # Far loads and the guide path's halfway point of each slow clock net
+  set plans {}
   foreach net $clock_over {
     set name   [$net getName]
     set driver [$net getFirstOutput]
@@ -570,12 +604,60 @@ if {[llength $clock_over]} {
     lassign $halfway mx my path_length
     puts [format "eco_slew: %s: guide path of %.0f um from its driver to %d far loads, halfway at %.1f %.1f um" \
       $name [ord::dbu_to_microns $path_length] [llength $far] [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
-    set worst_before [load_slew $net]
+    # The driver's input net feeds the repeater, unless it is a trunk net
+    # or has no driving cell
+    set feed  ""
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+      if {[$feed getFirstOutput] eq "NULL" || [trunk_driver $feed]} {
+        puts "eco_slew: $name: its driver's input net [$feed getName] is a trunk net or a port's; the repeater goes on $name itself"
+        set feed ""
+      }
+    }
+    lappend plans [list $net $far $fx $fy $mx $my $feed]
+  }
+  # One repeater for the slow nets on one feed whose far loads lie within
+  # 200 um of the first such net's
+  set groups {}
+  foreach plan $plans {
+    lassign $plan net far fx fy mx my feed
+    set joined 0
+    if {$feed ne ""} {
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g] group_feed group_plans
+        lassign [lindex $group_plans 0] - - gx gy
+        if {$group_feed eq $feed && abs($gx - $fx) + abs($gy - $fy) <= 200 * $dbu} {
+          lset groups $g 1 [concat $group_plans [list $plan]]
+          set joined 1
+          break
+        }
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $feed [list $plan]]
+    }
+  }
+  foreach group $groups {
+    lassign $group feed group_plans
+    set nets  [lmap plan $group_plans {lindex $plan 0}]
+    set names [join [lmap net $nets {$net getName}] {, }]
+    set far   {}
+    set mx    0
+    set my    0
+    foreach plan $group_plans {
+      lappend far {*}[lindex $plan 1]
+      set mx [expr {$mx + [lindex $plan 4] / [llength $group_plans]}]
+      set my [expr {$my + [lindex $plan 5] / [llength $group_plans]}]
+    }
+    set input [expr {$feed eq "" ? [lindex $nets 0] : $feed}]
+    set worst_before [tcl::mathfunc::max {*}[lmap net $nets {load_slew $net}]]
+    set late_before  [mean_arrival $far]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_slew_eco_$repeat_index]
     set slot [slot_near $repeater $mx $my]
     if {$slot eq ""} {
       odb::dbInst_destroy $repeater
-      lappend left "$name (clock: no free slot for a repeater near [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] um)"
+      lappend left "$names (clock: no free slot for a repeater near [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] um)"
       continue
     }
     lassign $slot x0 y0 orient
@@ -584,11 +666,13 @@ if {[llength $clock_over]} {
     $repeater setPlacementStatus PLACED
     set far_net [odb::dbNet_create $block clock_slew_eco_${repeat_index}_net]
     $far_net setSigType CLOCK
+    set homes {}
     foreach iterm $far {
+      lappend homes [$iterm getNet]
       $iterm disconnect
       $iterm connect $far_net
     }
-    [$repeater findITerm A] connect $net
+    [$repeater findITerm A] connect $input
     [$repeater findITerm X] connect $far_net
     estimate_parasitics -placement
     foreach corner {slow fast} {
@@ -597,29 +681,34 @@ if {[llength $clock_over]} {
     sta::worst_slack -max
     set setup     [sta::worst_slack -corner slow -max]
     set hold      [sta::worst_slack -corner fast -min]
-    set near_slew [load_slew $net]
+    set near_slew [tcl::mathfunc::max {*}[lmap net $nets {load_slew $net}]]
     set far_slew  [load_slew $far_net]
-    # The net that keeps the near loads still carries its old route's
-    # extraction here, so only the far net's slew, on the estimate, is
-    # judged; the result's own extraction below reads both.
+    set late_now  [mean_arrival $far]
+    # The nets that keep the near loads, and the feed, still carry their
+    # old route's extraction here, so only the far net's slew, on the
+    # estimate, is judged; the result's own extraction below reads all.
     set verdict [expr {$setup < $setup_guard ? "setup" : $hold < $hold_guard ? "hold" :
                        $far_slew > $slew_aim ? "slew" : ""}]
-    puts [format "eco_slew: clock_slew_eco_%d (clkbuf_16) at %.2f %.2f um for %d far loads of %s: %.3f ns, then %.3f ns (near, old route) and %.3f ns (far, estimated), setup %.3f, hold %.3f%s" \
-      $repeat_index [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [llength $far] $name $worst_before \
-      $near_slew $far_slew $setup $hold [expr {$verdict eq "" ? "" : ", refused ($verdict)"}]]
+    puts [format "eco_slew: clock_slew_eco_%d (clkbuf_16) at %.2f %.2f um, fed from %s, for %d far loads of %s: %.3f ns, then %.3f ns (near, old route) and %.3f ns (far, estimated), setup %.3f, hold %.3f; far loads' clock at ss %s before, %s now%s" \
+      $repeat_index [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [$input getName] [llength $far] $names $worst_before \
+      $near_slew $far_slew $setup $hold [format_arrival $late_before] [format_arrival $late_now] \
+      [expr {$verdict eq "" ? "" : ", refused ($verdict)"}]]
     if {$verdict ne ""} {
-      foreach iterm $far {
+      foreach iterm $far home $homes {
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $home
       }
       odb::dbInst_destroy $repeater
       odb::dbNet_destroy $far_net
       sta::worst_slack -max
-      lappend left "$name [format %.3f $worst_before] (clock: repeater refused, $verdict)"
+      lappend left "$names [format %.3f $worst_before] (clock: repeater refused, $verdict)"
       continue
     }
     dict lappend occupied $y0 [list $x0 [expr {$x0 + [[$repeater getMaster] getWidth]}] $repeater]
     lappend sized $repeater
+    foreach net $nets {
+      dict set retired [$net getName] $net
+    }
     incr repeat_index
   }
 }
@@ -798,13 +887,101 @@ foreach inst $sized {
     }
   }
 }
-puts "eco_slew: [dict size $taken] nets of the sized cells taken up and routed again"
+# The nets that gave their far loads to a clock repeater fed from their
+# driver's input keep their near loads and are routed again too.
+dict for {name net} $retired {
+  if {![dict exists $taken $name] && [$net getWire] ne "NULL"} {
+    dict set taken $name 1
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_slew: [dict size $taken] nets of the sized cells and the repeaters taken up and routed again"
 if {[llength $clock_over]} {
   global_route -end_incremental -congestion_report_file $report/congestion_eco_slew.rpt
 }
-detailed_route -output_drc $report/eco_slew_drc.rpt -verbose 1 -droute_end_iter 20
+
+# Markers that the route leaves: as in the marker stage
+# (flow/cyclades_bf/eco_markers.tcl), the markers' own nets are taken up
+# and routed again, then also the nets of the cells within 2 um of a
+# marker. On the seventh rebuild a form of this stage with one repeater
+# fed from the common input of two slow clock nets left one met2 spacing
+# marker at the PLL zone's north-east corner, between two nets that it had
+# not taken up, and a second run of the router alone left two there.
+proc marker_boxes {file} {
+  set handle [open $file]
+  set text   [read $handle]
+  close $handle
+  set boxes {}
+  foreach {all srcs x0 y0 x1 y1} [regexp -all -inline -line \
+      {srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list $srcs $x0 $y0 $x1 $y1]
+  }
+  if {[llength $boxes] != [markers $file]} {
+    error "eco_slew: [markers $file] markers in $file, but [llength $boxes] read with their box"
+  }
+  return $boxes
+}
+proc take_up {boxes reach_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set nets  [dict create]
+  foreach box $boxes {
+    lassign $box srcs x0 y0 x1 y1
+    foreach {all name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_slew: net $name of a marker is not found"
+      }
+      dict set nets $name $net
+    }
+    set lx [expr {round(($x0 - $reach_um) * $dbu)}]
+    set ly [expr {round(($y0 - $reach_um) * $dbu)}]
+    set hx [expr {round(($x1 + $reach_um) * $dbu)}]
+    set hy [expr {round(($y1 + $reach_um) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] < $lx || [$near xMin] > $hx || [$near yMax] < $ly || [$near yMin] > $hy} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set taken 0
+  dict for {name net} $nets {
+    if {[$net getSigType] in {POWER GROUND} || $name eq "ref_clk" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  return $taken
+}
+# Routes and returns the markers left; the last report is named in the log.
+proc route_clean {tag} {
+  global report
+  detailed_route -output_drc $report/eco_slew_drc$tag.rpt -verbose 1 -droute_end_iter 20
+  set file  $report/eco_slew_drc$tag.rpt
+  set boxes [marker_boxes $file]
+  foreach {attempt reach} {2 0.0 3 2.0} {
+    if {![llength $boxes]} {
+      break
+    }
+    set count [take_up $boxes $reach]
+    puts "eco_slew: route$tag left [llength $boxes] markers; attempt $attempt takes up $count nets within $reach um of them"
+    set file  $report/eco_slew_drc${tag}_$attempt.rpt
+    detailed_route -output_drc $file -verbose 1 -droute_end_iter 20
+    set boxes [marker_boxes $file]
+  }
+  puts "eco_slew: route$tag leaves [llength $boxes] markers ([file tail $file])"
+  return [llength $boxes]
+}
+set found_markers [route_clean ""]
 straight_reference
-set found_markers  [markers $report/eco_slew_drc.rpt]
 set found_antennas [check_antennas -report_file $report/antennas_eco_slew_1.txt]
 set open_nets      [open_trunk_nets $trunk]
 puts "eco_slew: the route left $found_markers markers, $found_antennas nets over the antenna ratio (from $antennas) and [llength $open_nets] open trunk nets"
@@ -822,9 +999,8 @@ if {$found_markers == 0 && ![llength $open_nets] && [llength $clock_over]} {
       break
     }
     drop_reference_diodes
-    detailed_route -output_drc $report/eco_slew_drc_antennas_$round.rpt -verbose 1 -droute_end_iter 20
+    set round_markers [route_clean _antennas_$round]
     straight_reference
-    set round_markers  [markers $report/eco_slew_drc_antennas_$round.rpt]
     set round_antennas [check_antennas -report_file $report/antennas_eco_slew_round_$round.txt]
     set round_open     [open_trunk_nets $trunk]
     puts "eco_slew: antenna round $round left $round_markers markers, $round_antennas nets over the antenna ratio and [llength $round_open] open trunk nets"
