@@ -147,7 +147,9 @@ simulations. A run that does not exist yet is marked planned.
        ECO stage's twins and the balance's floor pass repeated, 0.688 ns at ss before the
        slew stage's two clock repeaters and 0.852 ns at ss (missed), 0.505 ns at tt and
        0.323 ns at ff after them, late ``u_chbuf1``'s read data registers behind the
-       repeaters (Seventh rebuild, sections 5 and 7)
+       repeaters (Seventh rebuild, sections 5 and 7). The slew stage now feeds each such
+       repeater from the slow net's driver's input net, which keeps the stage count; no
+       layout with it has finished (Seventh rebuild, section 9)
    * - R11
      - The first quadrant outline (975 x 323 um) is 49.9% full at synthesis, and taps,
        repair and the tree add 7 to 10 points, so it would end near 58%.

@@ -279,3 +279,45 @@ left one met2 spacing marker at the PLL zone's north-east corner::
 and a second run of the router left two at the same place, so the stage wrote its
 input database unchanged, and no sign-off ran on it. Neither net was taken up; the
 sized ``nor2_8`` on ``_09288_`` stands 11 um from that corner. The form is not merged.
+
+9. Second build from an empty folder (not finished)
+===================================================
+
+The build folder was laid anew and empty, and ``make`` rebuilt both levels from the RTL
+at ``77c81df`` on eight threads, with the ECO stage's fix below from ``3f4d986``. The
+figures are from the stages' own reports and logs of that build. No sign-off has run on
+it.
+
+* Quadrant: every stage ran again; the routing stage ended with 0 markers and the
+  sizing stage sized 22 cells, as on the sixth rebuild.
+* Top placement and tree stage: the same figures as the first build (placed setup
+  +0.513 ns at ss, 3,023,039 um2; the same element bus repeaters at 2161.3, 1604.4,
+  2186.2 and 2674.6 um; tree stage -0.203 ns at ss, 3,045,782 um2).
+* Global routing differs from the first build: setup -0.051 ns at ss (first build
+  -0.066), hold +0.057 ns at ff, 95,355 cells (95,290), overflow 0 (38% of met1, 29% of
+  met2, 33% of met3, 6% of met4, 21% of met5). The layout from here on is therefore a
+  new one, not the first build's.
+* Detailed routing left 19 markers after its 24 iterations, every one at the PLL
+  zone's north-east corner (met1 to met3, x 219.1 to 225.6 um, y 523.3 to 529.5 um),
+  and 84 nets over the antenna ratio.
+* The ECO stage at ``77c81df`` stopped in its first incremental global route::
+
+      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_west_node_net
+      [ERROR GRT-0183] Net net28514: heap underflow during 3D maze routing.
+
+  The stage took the trunk nets' double-width rule off only before its antenna
+  rounds, where the same error had been met; from ``3f4d986`` the rule comes off before
+  the repair. Run again: 676 cells new, resized or moved, 1,898 pins over their
+  transition limit at ss before the electrical repair and 39 after on the stage's
+  estimate, and the route of 61,942 nets left 2 markers, again at the zone's corner
+  (``_09371_`` against the zone's met1 obstruction at 220.04, 523.80 um), and 56 nets
+  over the antenna ratio before the rounds. The rounds were running when this section
+  was written; the final ECO, marker and slew stages had not run.
+
+The slew stage's new form (``9ea3a87``) feeds each repeater from the slow net's
+driver's input net instead of putting it on the net itself, so that the far registers
+keep their stage count (section 7), and follows a route that leaves markers with the
+marker stage's take-up attempts. It has not yet run on a layout.
+
+The corner of the PLL zone has now given markers in every routed stage of this build
+and in the sixth rebuild; the floorplan still leaves cells flush with it.

@@ -168,3 +168,9 @@ signoff_quadrant_rebuild7,bf_quadrant,make signoff at 3fbb1a4 on the seventh reb
 signoff_top_rebuild7_first,cyclades_bf,make signoff at 3fbb1a4 on the seventh rebuild (SIGNOFF FAIL: antenna on net26601; slack and clocks on pending rows with nothing under them; electrical open on 8 clock pins at ss; every project check passes; flat skew 0.688 ns at ss),0.139,0.000,0.065,,0,505500
 eco_slew_top_rebuild7_second,cyclades_bf,slew stage at e922093 (clock nets and antenna pins too; two clock repeaters; one antenna round; figures on its extraction),-0.128,,0.064,,0,
 signoff_top_rebuild7,cyclades_bf,make signoff at e922093 on the seventh rebuild (top SIGNOFF PASS; 30 checks with record; make signoff fails on check-clock-skew: 0.852 ns at ss),0.140,0.000,0.065,,0,505565
+place_top_rebuild7_empty,cyclades_bf,placement of the seventh rebuild's build from an empty folder at 77c81df (as the first build),0.513,0.000,,,,3023039
+cts_top_rebuild7_empty,cyclades_bf,tree stage of the build from an empty folder (estimate; hold at ff; as the first build),-0.203,-0.443,0.040,,,3045782
+groute_top_rebuild7_empty,cyclades_bf,global routing of the build from an empty folder (hold at ff; 95355 cells; differs from the first build),-0.051,-0.052,0.057,0,,3072605
+route_top_rebuild7_empty,cyclades_bf,detailed routing of the build from an empty folder (19 markers at the PLL zone's north-east corner; 84 nets over the antenna ratio),,,,,19,
+eco_top_rebuild7_empty_first,cyclades_bf,ECO stage at 77c81df on the build from an empty folder (stopped: GRT-0183 on net28514 in the repair's global route),,,,,,
+eco_top_rebuild7_empty,cyclades_bf,ECO stage at 3f4d986 on the build from an empty folder (676 cells; route of 61942 nets left 2 markers at the PLL zone's corner and 56 nets over the antenna ratio before the rounds; unfinished when recorded),,,,,2,

@@ -28,6 +28,15 @@ The miss stands in `signoff/pending`. The quadrant's layout is that of the sixth
 rebuild; the top was laid out again from placement. Release 1.3 (runs/release_1_3.rst)
 is of the RTL before commit `8a899b4`.
 
+Since that layout, the slew stage feeds each clock repeater from the slow net's
+driver's input net, so that the far registers keep their stage count (commit
+`9ea3a87`), and the ECO stage takes the trunk nets' double-width rule off before its
+repair, whose global route stopped with `GRT-0183` without that (commit `3f4d986`). No
+layout with these changes has finished, and `make signoff` has not run on one: a
+rebuild from an empty folder had reached the ECO stage's antenna rounds when this
+README was written (runs/rebuild_seventh.rst, section 9). The figures below are
+therefore those of the last finished layout, of commit `e922093`.
+
 | Level | Sign-off | Figures |
 |---|---|---|
 | `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff` with `--record` at `e922093`) | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
@@ -88,17 +97,25 @@ setup uncertainty; those that involve the SRAMs rest on their typical-only view,
   twin under `clock_tap_0` hold each other there, and a trial of them together on one
   master did worse (runs/rebuild_seventh.rst, sections 4 and 7). One repeater for both
   far leaves, fed from the two nets' common parent so that the stage count stays, was
-  tried and not kept: its route left a marker at the PLL zone's corner (section 8).
+  tried on that layout and not kept: its route left a marker at the PLL zone's corner
+  (section 8). The slew stage now builds that form, with the marker stage's take-up
+  attempts after its route (`9ea3a87`); it has not yet run on a layout.
 * Two upper clock nets of `clock_tap_4`'s branch each reach one far leaf beside
   `u_chbuf1`'s read data registers through about 1,240 um of guides round the SRAM; the
   slew stage puts a `clkbuf_16` repeater in the channel on each (`clock_slew_eco_0` and
   `_1`). The tree stage's clustering put each far leaf on a driver beside the near leaves.
 * PLL zone corner. The rows above the PLL zone and beside it meet the zone's
   obstructions at its north-east corner, where the sixth rebuild's routes reported up to
-  11 markers; the seventh rebuild's detailed routes reported none. The floorplan leaves
-  cells flush with the corner; a margin there is untried.
-* Trunk nets: the ECO takes the trunk nets' double-width rule off before its antenna
-  rounds (with it on, the rounds' global route stopped with `GRT-0183` once), and the
+  11 markers; the seventh rebuild's detailed routes reported none, but its rebuild from
+  an empty folder, whose global route differs, left 19 there after detailed routing and
+  2 after the ECO stage's route (runs/rebuild_seventh.rst, section 9). The floorplan
+  leaves cells flush with the corner; a margin there is untried.
+* Global routing of the top does not repeat exactly: the rebuild from an empty folder
+  on the same eight threads matched the first build through the tree stage and then
+  read -0.051 ns against -0.066 ns at ss and 95,355 cells against 95,290.
+* Trunk nets: the ECO takes the trunk nets' double-width rule off before its repair
+  (with it on, the rounds' global route stopped with `GRT-0183` once, and the repair's
+  global route once more on the rebuild from an empty folder), and the
   final stage routes them again at single width, so the final trunk has no
   double-width wire, against the plan's non-default rule (review row R10).
 * The tree stage places the trunk's first buffer beside the mux on the trunk's line,
