@@ -42,8 +42,8 @@ therefore those of the last finished layout, of commit `e922093`.
 | `bf_quadrant` | SIGNOFF PASS, 27 checks (`make signoff` with `--record` at `e922093`) | setup +1.176 ns at ss, hold +0.033 ns, clock slew 137 ps at tt, 11.08 mW |
 | `cyclades_bf` | SIGNOFF PASS, 30 checks (the same run) | setup +0.140 ns at ss, hold +0.065 ns, clock slew 103 ps at tt, 151.7 mW, IR drop 0.77% |
 
-CI (`.ci/run`, `make test`) passes at commit `e922093`, run from an empty build folder
-with an empty HOME (15 min 53 s on six threads).
+CI (`.ci/run`, `make test`) passes at commit `9ea3a87`, run from an empty build folder
+with an empty HOME (15 min 56 s on six threads).
 
 The bench's sequences for the three faults mended at `8a899b4` fail on the RTL before it
 and pass after it, at `NUM_CMUL` = 4 in the sign-off's bench and at 2 in `make
