@@ -311,8 +311,18 @@ it.
   transition limit at ss before the electrical repair and 39 after on the stage's
   estimate, and the route of 61,942 nets left 2 markers, again at the zone's corner
   (``_09371_`` against the zone's met1 obstruction at 220.04, 523.80 um), and 56 nets
-  over the antenna ratio before the rounds. The rounds were running when this section
-  was written; the final ECO, marker and slew stages had not run.
+  over the antenna ratio before the rounds. Round 1 left 3 markers and 3 nets over the
+  ratio, round 2 3 markers and none, so neither was kept (a round may not leave more
+  markers than the stage's route), and the stage's result is its database before the
+  rounds.
+* Final ECO stage at ``2f14005``: 12 repeaters on its extraction, the inner
+  quadrants' clock pins at 3.368 and 3.446 ns at ss (aim 3.407 ns), and the clock
+  balance by extremes, three passes of the earliest registers, 61 masters changed:
+  top registers from 4.455 to 4.935 ns at ss before it to 4.608 to 4.892 ns (window
+  4.645 to 4.869 ns; one pin under the floor, ``u_track/u_detector/power_bytes[68]`` on
+  ``clock_leaf_eco_2``), setup -0.196 ns at ss and hold +0.062 ns at ff on the
+  extraction and estimates before its route of 63,151 nets. The route was running when
+  this section was written; the marker and slew stages had not run.
 
 The slew stage's new form (``9ea3a87``) feeds each repeater from the slow net's
 driver's input net instead of putting it on the net itself, so that the far registers
