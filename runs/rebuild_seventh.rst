@@ -315,7 +315,7 @@ it.
   ratio, round 2 3 markers and none, so neither was kept (a round may not leave more
   markers than the stage's route), and the stage's result is its database before the
   rounds.
-* Final ECO stage at ``2f14005``: 12 repeaters on its extraction, the inner
+* Final ECO stage (scripts of ``3f4d986``): 12 repeaters on its extraction, the inner
   quadrants' clock pins at 3.368 and 3.446 ns at ss (aim 3.407 ns), and the clock
   balance by extremes, three passes of the earliest registers, 61 masters changed:
   top registers from 4.455 to 4.935 ns at ss before it to 4.608 to 4.892 ns (window
