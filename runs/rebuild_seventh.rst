@@ -321,8 +321,20 @@ it.
   top registers from 4.455 to 4.935 ns at ss before it to 4.608 to 4.892 ns (window
   4.645 to 4.869 ns; one pin under the floor, ``u_track/u_detector/power_bytes[68]`` on
   ``clock_leaf_eco_2``), setup -0.196 ns at ss and hold +0.062 ns at ff on the
-  extraction and estimates before its route of 63,151 nets. The route was running when
-  this section was written; the marker and slew stages had not run.
+  extraction and estimates before its route of 63,151 nets. That route left 7 markers,
+  all at the PLL zone's north-east corner (met1 shorts and met2 shorts and spacing at
+  y 523.5 to 528.9 um), 64 nets over the antenna ratio and, on its own extraction, 4
+  signal nets over 0.5 ns at ss (worst ``_12015_`` at 1.148 ns, a ``nand2_8`` at about
+  244, 684 um with the stage's ``buf_8`` repeater beside it). Antenna round 1 left 9
+  markers and was not kept; the later rounds were running when this section was
+  written, and the marker and slew stages had not run.
+
+The PLL zone's corner set every marker of this build's routes. The zone's routing
+obstruction ends at x 220.24 um and the rows above it start flush with its north edge,
+so the routes from the logic above the zone turn east along the obstruction there. A
+margin of the placement at that corner, or of the rows along the zone's north edge, is
+the next change for the floorplan; it has not been tried, and it needs the top laid out
+again from the floorplan.
 
 The slew stage's new form (``9ea3a87``) feeds each repeater from the slow net's
 driver's input net instead of putting it on the net itself, so that the far registers

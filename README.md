@@ -33,8 +33,9 @@ driver's input net, so that the far registers keep their stage count (commit
 `9ea3a87`), and the ECO stage takes the trunk nets' double-width rule off before its
 repair, whose global route stopped with `GRT-0183` without that (commit `3f4d986`). No
 layout with these changes has finished, and `make signoff` has not run on one: a
-rebuild from an empty folder had reached the ECO stage's antenna rounds when this
-README was written (runs/rebuild_seventh.rst, section 9). The figures below are
+rebuild from an empty folder had reached the final ECO stage's antenna rounds when
+this README was written, with routing markers at the PLL zone's corner left by each of
+its routes (runs/rebuild_seventh.rst, section 9). The figures below are
 therefore those of the last finished layout, of commit `e922093`.
 
 | Level | Sign-off | Figures |
