@@ -109,7 +109,7 @@ setup uncertainty; those that involve the SRAMs rest on their typical-only view,
   obstructions at its north-east corner, where the sixth rebuild's routes reported up to
   11 markers; the seventh rebuild's detailed routes reported none, but its rebuild from
   an empty folder, whose global route differs, left 19 there after detailed routing and
-  2 after the ECO stage's route (runs/rebuild_seventh.rst, section 9). The floorplan
+  2 after the ECO stage's route and 7 after the final ECO stage's (runs/rebuild_seventh.rst, section 9). The floorplan
   leaves cells flush with the corner; a margin there is untried.
 * Global routing of the top does not repeat exactly: the rebuild from an empty folder
   on the same eight threads matched the first build through the tree stage and then
